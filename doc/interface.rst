@@ -1,0 +1,417 @@
+Acamar-DLS interface
+====================
+
+This document gives what you see at the ports and registers of ``acamar_dls`` and of its partition
+``dls_ring``. It is complete enough to verify the block from. Every transfer on a valid/ready pair
+takes place on a rising edge of ``clk`` at which both signals are high. A valid, once raised, stays
+high with its data unchanged until the transfer. Every output of the block comes from a register.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asserted asynchronously
+   * - ``rtin_valid``, ``rtin_data``
+     - in
+     - 1, 40
+     - packet from the chip router
+   * - ``rtin_ready``
+     - out
+     - 1
+     - the block accepts a packet on this edge
+   * - ``rtout_valid``, ``rtout_data``
+     - out
+     - 1, 40
+     - return packet (read response)
+   * - ``rtout_ready``
+     - in
+     - 1
+     - the router takes the return packet
+   * - ``tick``
+     - in
+     - 1
+     - timestep tick, one per cycle in which it is high
+   * - ``fb_valid``, ``fb_synapse``, ``fb_later``
+     - in
+     - 1, 10, 1
+     - post-spike feedback for one synapse
+   * - ``fb_ready``
+     - out
+     - 1
+     - the block accepts the feedback on this edge
+   * - ``dr_valid``
+     - out
+     - 4
+     - drain lane p carries a word in this cycle
+   * - ``dr_word``
+     - out
+     - 16
+     - word index of lane p in bits [4p+3:4p]
+   * - ``dr_data``
+     - out
+     - 512
+     - accumulators of lane p in bits [128p+127:128p]
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains
+
+In functional use you hold ``scan_en`` and ``test_mode`` low. ``scan_out`` is low in the RTL, where
+the chains are not yet stitched.
+
+Router packets
+--------------
+
+A packet has a 4-bit opcode in bits [39:36]. Bits that a format does not name are ignored on input
+and zero on output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Fields
+     - Action
+   * - 0x0
+     - no operation
+     - none
+     - accepted and dropped
+   * - 0x1
+     - spike
+     - key [7:0]
+     - translates the key and expands its row
+   * - 0x2
+     - write
+     - target [35:34], lane [33:32], address [31:24], data [15:0]
+     - writes one 16-bit lane
+   * - 0x3
+     - read
+     - target [35:34], lane [33:32], address [31:24]
+     - returns one packet on the return link
+   * - 0x4 to 0xF
+     - undefined
+     - none
+     - accepted and dropped, and ``STATUS.bad_opcode`` is set
+
+The return packet of a read has opcode 0x3, the request's target, lane and address in the same
+bits, and the 16-bit data in bits [15:0]. Read responses leave in request order, one for each
+read. While ``rtout_ready`` is low, a response waits, and later packets wait behind it at the
+input.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Memory
+     - Lanes
+   * - 0
+     - key table (256 words of 32 bits)
+     - lane 0 is bits [15:0], lane 1 is bits [31:16]; lanes 2 and 3 are not written and read as 0
+   * - 1
+     - synapse memory 0 (256 words of 64 bits)
+     - lane k is bits [16k+15:16k]
+   * - 2
+     - synapse memory 1 (256 words of 64 bits)
+     - lane k is bits [16k+15:16k]
+   * - 3
+     - registers (16 bits)
+     - the lane is ignored
+
+A write changes only its own 16 bits of the word. A read after a write to the same address returns
+the new data, because packets take effect in link order.
+
+Key table entry
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - row base, the synapse word address at which the row starts
+   * - [17:8]
+     - row length in synapses, 0 to 1,023
+   * - [18]
+     - valid
+   * - [31:19]
+     - not used; stored and read back
+
+A spike whose entry is not valid, or has length 0, gives no events.
+
+Synapse word
+~~~~~~~~~~~~
+
+A 64-bit synapse word holds two synapses, half 0 in bits [31:0] and half 1 in bits [63:32]. In
+each half:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the half
+     - Field
+   * - [15:0]
+     - weight, signed
+   * - [24:16]
+     - target neuron, 0 to 511
+   * - [28:25]
+     - delay in timesteps, 0 to 15
+   * - [31:29]
+     - not used; stored and read back
+
+Synapse number i of a row (0 to length-1) lies at word address (base + i/4) mod 256, in memory
+(i/2) mod 2 and half i mod 2. The row is expanded in order of i, four synapses a cycle at most. A
+synapse is also named by its global number s = 4 * address + 2 * memory + half (0 to 1,023), which
+is what ``fb_synapse`` carries.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x00
+     - ``CONTROL``
+     - read/write
+     - [0] ``spike_en`` (reset 1), [1] ``feedback_en`` (reset 1), [8] ``bist_start`` (write 1 to
+       start, reads 0)
+   * - 0x01
+     - ``STATUS``
+     - read, write 1 to clear bits 12 and 13
+     - [0] ``ready``, [1] ``bist_running``, [2] ``bist_done``, [3] ``bist_pass``, [7:4]
+       timestep mod 16, [11:8] pending ticks, [12] ``tick_overflow``, [13] ``bad_opcode``
+   * - 0x02
+     - ``BIST_FAIL_LO``
+     - read
+     - fail bit of macros 0 to 15
+   * - 0x03
+     - ``BIST_FAIL_HI``
+     - read
+     - [2:0] fail bits of macros 16 to 18
+
+Other addresses read as 0 and ignore writes. With ``spike_en`` low, spikes are accepted and
+dropped. With ``feedback_en`` low, feedback is accepted and dropped. ``bist_done`` and the fail
+bits keep their values until the next BIST start or reset, and ``bist_pass`` is ``bist_done`` with
+no fail bit set.
+
+.. list-table:: Macro numbers in the BIST fail bits
+   :header-rows: 1
+
+   * - Number
+     - Macro
+   * - 0
+     - key table
+   * - 1, 2
+     - synapse memory 0, 1
+   * - 3 + 4p + b
+     - partition p, bank b
+
+Events and slots
+----------------
+
+A synapse gives one event: target neuron n, weight w and slot (T + delay) mod 16, where T is the
+timestep of its spike. Neuron n lies in partition n[8:7], bank n[6:5], word n[4:1] and half n[0]
+of the accumulator word at address {slot, word} of that bank. Each accumulator is a 16-bit signed
+value, and each event adds its weight with saturation at -32,768 and 32,767. Saturation makes the
+result depend on order, so events reach each accumulator in this order: row order within a
+packet, and packet order on the link.
+
+Ticks
+-----
+
+Each rising edge of ``clk`` at which ``tick`` is high counts one tick. A tick is ordered with the
+router packets as it arrives: it comes after every packet accepted on an earlier edge or on the
+same edge, and before every packet accepted later. When a tick takes effect, slot T is drained
+with every event of the packets ahead of the tick, and T becomes T + 1. Events of packets after the
+tick use the new timestep, however long earlier rows take to expand.
+
+Ticks that cannot take effect yet (during a long row, during BIST, or while a drain is still
+running on a lane) wait in a pending count, which ``STATUS`` shows. The block holds at most 15
+pending ticks. A sixteenth is lost and sets ``STATUS.tick_overflow``. Ticks during reset and
+before ``STATUS.ready`` are ignored.
+
+Drain
+-----
+
+Partition p drains slot T on lane p in 16 consecutive cycles, with ``dr_valid[p]`` high and word
+indices 0 to 15 in order on ``dr_word[4p+3:4p]``. In each cycle, bits [128p+32b+31:128p+32b] of
+``dr_data`` hold the word of bank b, with half 0 in the lower 16 bits. So neuron n appears on lane
+n[8:7], at word index n[4:1], in bits [128 n[8:7] + 32 n[6:5] + 16 n[0] + 15 : 128 n[8:7] + 32
+n[6:5] + 16 n[0]]. Each drained accumulator is cleared to zero. The lanes need not be aligned, and
+a slot is complete when every lane has sent its 16 words. Drains of successive ticks leave each
+lane in tick order. The neuron core has no ready signal and must take each word when it is valid.
+
+Feedback
+--------
+
+``fb_synapse`` names one synapse by its global number s. ``fb_later`` high moves its delay one
+timestep later (saturating at 15), low one earlier (saturating at 0). Feedback is applied exactly
+once, in its own order, as an atomic read-modify-write of the delay field. A row read of the same
+word sees the delay either before or after the update, never a mix; the order between feedback and
+spikes is otherwise free. No configuration write to the same word falls between the read and the
+write of a feedback update. ``fb_ready`` is low during reset, the clear after it, and BIST.
+
+Reset
+-----
+
+``rst_n`` low resets the whole block at once, asynchronously. It must stay low for at least four
+rising edges of ``clk``. It is released through a two-stage synchronizer at the top and one more
+register stage in each partition. A reset loses the configuration: ``CONTROL`` returns to its reset
+value, the key table is written invalid (every word zero) and every accumulator is cleared, both
+in the same 256 cycles after release. The synapse memories hold undefined words until they are
+written. The timestep returns to 0 and pending ticks are dropped.
+
+No port accepts a transfer during reset or before this clear has ended: ``rtin_ready`` and
+``fb_ready`` stay low, ``rtout_valid`` and ``dr_valid`` stay low, and ticks are ignored. The clear
+ends at most 300 cycles after ``rst_n`` rises, and ``STATUS.ready`` then reads 1. A packet or
+feedback presented in the first cycle in which ``rtin_ready`` or ``fb_ready`` is high is accepted.
+
+BIST
+----
+
+Writing 1 to ``CONTROL.bist_start`` starts a BIST run, which tests all 19 macros with March C- at
+140 MHz. From the acceptance of that write until ``bist_done``, spikes and accesses to the three
+memories (targets 0 to 2) are held at the input in link order, feedback is held (``fb_ready``
+low) and ticks wait as pending. Register accesses go on, so you can poll ``STATUS``. A packet that
+is held blocks the packets behind it, so send nothing but register accesses until ``bist_done``.
+
+The run waits until expansion is idle, every event credit has returned and every drain has ended.
+It then runs the 19 march engines at once, then writes every key table entry invalid and clears
+every accumulator through the functional ports, as after reset, and then sets ``bist_done``. The
+synapse memories hold the march's last pattern and must be written again. Held traffic then
+resumes in order and the pending ticks take effect. A run takes fewer than 20,000 cycles from the
+start write to ``bist_done``. A write of ``bist_start`` while a run is in progress is ignored.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - spike and configuration on one key table entry
+     - link order: a spike uses the entry as written by every earlier packet and by no later one
+   * - expansion and configuration on one synapse word
+     - link order: a write takes effect after the rows of all earlier spikes have been read, and
+       before any row of a later spike
+   * - feedback and expansion on one synapse word
+     - order free: the row sees the delay before or after the update, never a mix
+   * - feedback and configuration on one synapse word
+     - order free between the two; the feedback update is atomic
+   * - two feedbacks on one synapse
+     - in ``fb`` order
+   * - events on one accumulator word
+     - in the event order above, with saturation at each add
+   * - event, drain and clear on one accumulator word
+     - an event ahead of the tick is in the drained value; an event after it adds to the cleared
+       word and is drained 16 ticks later at the earliest
+   * - read and write of one word on one edge of a bank macro
+     - never relied on: the bank forwards its two latest sums over the read data
+   * - tick and packet on the same edge
+     - the packet comes first
+   * - tick during a row
+     - the tick takes effect after the row; the whole row uses one timestep
+   * - back-to-back ticks
+     - each is taken, in order; pending ticks are counted
+   * - BIST start during traffic
+     - traffic ahead of the start write finishes and its drains end; traffic after it waits until
+       ``bist_done``
+   * - read request behind a write to the same address
+     - returns the new data
+
+Latency and throughput
+----------------------
+
+Without contention, the first accumulator write of a spike takes place at most 10 cycles after the
+edge at which the spike is accepted. Expansion issues up to four events a cycle, each partition
+takes up to two a cycle, and each bank performs one read-modify-write a cycle. On uniformly random
+targets and delays, with rows of 16 synapses or more and a tick every 1,024 cycles, the block
+sustains at least 3 events a cycle.
+
+Partition ``dls_ring``
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock, reset synchronized at the top
+   * - ``ev_valid``
+     - in
+     - 2
+     - event lane j carries an event
+   * - ``ev_data``
+     - in
+     - 54
+     - lane j in bits [27j+26:27j]: neuron [26:20], slot [19:16], weight [15:0]
+   * - ``ev_tick``
+     - in
+     - 1
+     - tick marker
+   * - ``ev_credit``
+     - out
+     - 4
+     - one pulse per freed queue entry of bank b
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle pulse that starts the partition's BIST
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 4
+     - BIST finished, fail bit of each bank
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 8, 8
+     - scan
+   * - ``dr_valid``, ``dr_word``, ``dr_data``
+     - out
+     - 1, 4, 128
+     - drain lane
+
+The neuron field is n[6:0] of the global neuron: bank [6:5], word [4:1], half [0]. Lane 0 comes
+before lane 1 in a cycle. ``ev_tick`` is never high in a cycle with an event.
+
+Credits. The top sends an event to bank b only against a credit of b. After reset the top holds no
+credits. Each bank first clears its 256 words and then returns ``EVENT_QUEUE_DEPTH`` credits, one
+a cycle. Every event that enters a bank's read-modify-write pipeline, from its queue or through the
+bypass, returns one credit in a later cycle.
+
+Tick marker. The top sends a marker only while it holds at least one credit of every bank of the
+partition, and the marker takes one credit of each bank. It takes one entry in each bank's queue.
+Each bank applies every event ahead of the marker, then the four banks drain slot s together,
+word 0 to 15, where s counts markers since reset modulo 16, and each bank returns the marker's
+credit once its last clear is written. Events behind the marker wait for it. So when every credit
+is home, no event, drain or clear is in flight.
+
+BIST. ``bist_start`` is sent only while every credit is home. The partition runs its four engines,
+then clears its 256 words in each bank, then raises ``bist_done`` with ``bist_fail`` valid, and
+holds both until the next ``bist_start`` or reset. Credits stay home throughout.
