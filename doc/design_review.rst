@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the specification now
+carries, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan,
+rows S1 to S5 from a second review, and later rows from work on the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An uncontended event takes the queue bypass and never occupies an entry, so no credit comes
+       back. After 16 such events the bank has no credit and expansion stalls for good.
+     - serious
+     - Every event that enters a bank's read-modify-write pipeline returns one credit, from the
+       queue or the bypass.
+     - testbench run with more than 24 uncontended events to one bank, then more traffic to it;
+       the message model's deadlock check
+   * - R2
+     - BIST starts while a long row is in expansion and events sit in the queues. The macros
+       forbid access around a ``BIST_EN`` change, drains send march data, and stale forwarding
+       registers add to old sums afterwards.
+     - serious
+     - BIST starts only when spikes, memory accesses, feedback and ticks are held, expansion is
+       idle and every credit has returned. ``MEN`` and ``BIST_MEN`` are low for one cycle on each
+       side of each ``BIST_EN`` change, and the forwarding registers are invalidated.
+     - testbench run that starts BIST in mid-traffic and checks the drains after it; netlist BIST
+       simulation
+   * - R3
+     - A spike arrives after power-up before its key table entry is written. The entry holds
+       power-up data and may be valid, so random events are accumulated and drained.
+     - serious
+     - A reset loses the configuration. The key table is written invalid in the same 256-cycle
+       clear as the accumulators.
+     - testbench run with random memory contents that sends spikes before any configuration and
+       expects empty drains
+   * - R4
+     - The bank's clock gate stops ``A_CLK`` during BIST while ``A_BIST_CLK`` runs. The Liberty
+       times read data only from ``A_CLK``.
+     - serious
+     - ``CLK`` and ``BIST_CLK`` of each macro share one gated branch, enabled while the engine
+       runs.
+     - timing in the ``bist`` mode at both levels; netlist BIST simulation
+   * - R5
+     - Drain port buffers in the east margin sit on Metal1 rails that no TopMetal1 strap crosses.
+     - serious
+     - A TopMetal1 strap runs along the east margin, joined to the TopMetal2 straps. Channels
+       between partitions hold wires only.
+     - the flow's check for unconnected supplies; grid and IR at the top
+   * - R6
+     - A tick arrives while a 64-synapse row is in expansion, and the row is split between two
+       timesteps at a point that depends on stalls.
+     - minor
+     - A tick takes effect between rows. Superseded by S2, which orders ticks with packets.
+     - testbench run with ticks during long rows
+   * - R7
+     - One partition drains at once while another still applies events before its marker. A
+       neuron core that samples all lanes on one valid loses a lane.
+     - minor
+     - Each lane drains under its own ``dr_valid[p]`` and ``dr_word``. A slot is complete when
+       every lane has sent 16 words.
+     - the interface specification; the testbench's drain monitor, one per lane
+   * - R8
+     - With ``test_mode`` bypassing the synchronizer, reset release reaches every flip-flop
+       untimed, and a partition reset register in a chain would clear the partition in mid-shift.
+     - minor
+     - In ``shift`` the reset is held inactive by case analysis. ``test_mode`` bypasses the
+       partition's reset register too, and neither reset register is in a chain.
+     - scan shift simulation through every chain; timing in every mode
+   * - R9
+     - The partition as first drawn leaves too little area to start at 56%.
+     - minor
+     - The partition is about 1,280 by 790 um, halos are 10 um on the sides without pins, and the
+       outline is set from the first synthesis.
+     - the utilization check at placement
+   * - R10
+     - The reason for the early macro clock was stated backwards.
+     - minor
+     - An early macro clock costs setup on the paths into the macro and adds slack to the read
+       data.
+     - timing of macro paths at both corners; the macro path check
+   * - S1
+     - Two or three ticks are pending when BIST ends and leave in consecutive cycles. Markers use
+       no credit and no port reports the end of a drain, so a second marker can arrive during the
+       first drain with no storage for it, and the top cannot see that drains have ended before it
+       starts BIST.
+     - serious
+     - A tick marker takes one credit of each bank of its partition and the bank returns it once
+       the drain has written its last clear. Markers always find an entry, and credits at home mean
+       that no drain is running.
+     - testbench run with ticks pending across BIST; the message model
+   * - S2
+     - A spike is accepted behind a long row, then a tick arrives. The plan holds the tick only
+       until the current row has left, so the later spike's slot depends on the earlier row's
+       length and on bank contention.
+     - serious
+     - A tick is ordered with packets at the input register. It takes effect after every packet
+       accepted before it, and a packet accepted on the same edge comes first.
+     - testbench run with a 400-synapse row, a spike with delay 1 and a tick behind it
+   * - S3
+     - Memory writes sent right behind the BIST start write are accepted and then erased by the
+       march, or ignored because the macro is on its BIST pins.
+     - serious
+     - From the start write until ``bist_done``, spikes and memory accesses are held at the input
+       in link order. Register accesses go on.
+     - testbench run with a key table write right behind the BIST start write
+   * - S4
+     - A synapse memory write follows a long-row spike to a word that the row has not read yet.
+       The plan gives the arbiter no order rule.
+     - minor
+     - A synapse memory access waits until the rows of all earlier spikes have been read, and
+       later rows wait for it.
+     - testbench run with a weight write behind a long row and a second spike after it
+   * - S5
+     - The march writes from a pattern bit and its complement, so it leaves 0x5555 or 0xAAAA in
+       every word, not zero. Accumulators and key table valid bits are then wrong after BIST.
+     - serious
+     - After the march, the key table and the banks are cleared through their functional ports,
+       as after reset. The synapse memories must be written again.
+     - testbench BIST run, which reads the key table and drains after BIST

@@ -1,0 +1,431 @@
+Acamar-DLS specification
+========================
+
+Acamar-DLS is the axonal delay-line scheduler of a neuromorphic node chip. It takes spike packets
+from the chip router, translates each packet's routing key into a synaptic row, expands the row
+into events, and adds each event's weight into the accumulator slot that lies the synapse's delay
+ahead of the current timestep. On every timestep tick the current slot is drained to the neuron
+core and cleared. Post-spike feedback from the neuron core moves a synapse's delay by one slot.
+
+The block is built in IHP SG13G2 for 140 MHz at the slow corner (1.08 V, 125 C), with full scan,
+clock gating and memory BIST. Ports, packet formats, registers and ordering rules are given in
+the interface specification (doc/interface.rst). Key translation follows the cell header
+translation of a generic ATM switch (A Generic Architecture for ATM Systems, section 10.2.2).
+
+Levels
+------
+
+The block has two levels. The top level ``acamar_dls`` holds the link interfaces, the key table,
+the expansion engine and its two synapse memories, the slot crossbar, the configuration, feedback
+and BIST controllers, and the spine. Four instances of the hardened partition ``dls_ring``
+(``u_ring_0`` to ``u_ring_3``) each hold 128 neurons in four accumulator banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``dls_link_in``
+     - router input register and skid buffer, packet decode, tick ordering, ``rtin_ready``
+   * - top
+     - ``dls_key_table``
+     - key table and its configuration access, clear after reset and BIST
+   * - top
+     - ``dls_expand``
+     - row expansion, synapse memory port arbitration (expansion, configuration, feedback)
+   * - top
+     - ``dls_feedback``
+     - feedback queue and atomic read-modify-write of a synapse's delay field
+   * - top
+     - ``dls_slot_xbar``
+     - slot computation, crossbar with four entries of buffering per partition, per-bank credits,
+       tick marker
+   * - top
+     - ``dls_timestep``
+     - tick input, timestep counter, pending ticks
+   * - top
+     - ``dls_config``, ``dls_link_out``
+     - control and status registers, read-back, return link
+   * - top
+     - ``dls_bist_ctrl``
+     - BIST fence, starts the top engines and the four partitions, collects 19 fail bits
+   * - both
+     - ``dls_march``
+     - March C- engine for one macro
+   * - both
+     - ``dls_clock_gate``, ``dls_reset_sync``
+     - wrappers of the clock gate cell and the reset synchronizer
+   * - both
+     - ``dls_sram_1p256x32``, ``dls_sram_1p256x64``, ``dls_sram_2p256x32``
+     - one wrapper per macro type
+   * - partition
+     - ``ring_input``
+     - event bus register, bank decode, tick marker
+   * - partition
+     - ``ring_queue``
+     - per-bank event queue of depth ``EVENT_QUEUE_DEPTH``, two writes and one read per cycle,
+       credit return
+   * - partition
+     - ``ring_bank``
+     - bank scheduler and read-modify-write pipeline with forwarding, drain and clear
+   * - partition
+     - ``ring_drain``
+     - lockstep drain of the four banks, 128-bit drain register
+   * - partition
+     - ``ring_bist``
+     - starts the four engines, clears the banks after the march, returns done and four fail bits
+
+``EVENT_QUEUE_DEPTH`` is the sizing parameter, 16 as planned and 8 to 24 accepted. It is set once,
+after the first synthesis, to bring the placed total nearest 77,000 cells. The sustained rate is
+stated for a depth of 16.
+
+Pipeline
+--------
+
+One clock, ``clk``, runs everything. The table gives the uncontended path of one spike. Edge E0 is
+the edge at which ``rtin_valid`` and ``rtin_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register or macro access
+     - Level
+   * - E0
+     - input register ``in_q`` takes the packet
+     - top
+   * - E1
+     - key table samples its address, driven by ``in_q``
+     - top
+   * - E2
+     - ``kt_q`` takes the key table entry (row base, length)
+     - top
+   * - E3
+     - synapse address counter loads the row base
+     - top
+   * - E4
+     - both synapse memories sample the address
+     - top
+   * - E5
+     - ``syn_q`` takes four synapses
+     - top
+   * - E6
+     - slot = (timestep + delay) mod 16, crossbar output register per partition
+     - top
+   * - E7
+     - partition input register ``ev_q``
+     - partition
+   * - E8
+     - bank macro samples its read address (queue bypass, combinational from ``ev_q``)
+     - partition
+   * - E9
+     - ``rd_q`` takes the read word
+     - partition
+   * - E10
+     - bank macro samples the saturated sum on its write port
+     - partition
+
+The first accumulator write is at E10, which meets the latency limit of 10 cycles with no margin.
+If the bypass at E8 cannot hold 5% setup slack, the synapse address counter is loaded straight
+from the key table's output at E2 instead. Assertions in the RTL hold E0 to E7 at the top and E7
+to E10 in the partition, and a directed run of the testbench measures the whole path.
+
+The accumulate loop is one cycle. A bank reads on port A and writes on port B. ``rd_q`` and the two
+most recent sums (``fwd1_q``, ``fwd2_q``, each with its address) feed a forwarding mux, whose output
+goes through the saturating add straight to port B. A read that meets a write to the same word on
+the same edge returns undefined data, so the forwarding covers the two writes that follow a read.
+The drain and the clear are operations of the same pipeline (read, output, write zero), so they see
+forwarded data too.
+
+Events reach each bank in a fixed order: row order within a packet, packet order on the link,
+lane 0 before lane 1 on a partition bus. Saturation makes the result depend on order, so the RTL,
+the reference model (model/dls_ref.py) and the testbench keep exactly this order.
+
+Ticks
+~~~~~
+
+A tick is placed into the packet stream at the input register, in arrival order. It takes effect
+after every row of the packets accepted before it and before any row of a later packet, so the
+slot of an event never depends on how long earlier rows took to expand or how congested the banks
+were. The crossbar sends the tick marker to each partition only while it holds a credit of every
+bank of that partition, and the marker takes one credit of each bank. The banks return it when the
+drain of that slot has written its last clear. A marker therefore always finds a queue entry, and
+when every credit is at home no event, drain or clear is in flight. Ticks that cannot take effect
+yet are counted, up to 15.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Level
+     - Use
+   * - key table
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - top
+     - row base (8 bits), row length in synapses (10 bits), valid
+   * - synapse memory 0, 1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - top
+     - two synapses a word: target neuron (9 bits), weight (16 bits, signed), delay (4 bits)
+   * - bank 0 to 3 of each partition
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - partition
+     - port A reads, port B writes, address {slot, word}, two 16-bit signed accumulators a word
+
+Every macro sits behind a wrapper with ``A_DLY`` and ``B_DLY`` tied to 1. Every functional macro
+input is driven by a register or by functional logic from registers, and every read data bit goes
+straight to a register. No test mux and no scan cell sits on these paths, and each keeps 5% of the
+period (0.357 ns) of setup slack. The capture and launch registers are ordinary scan flip-flops.
+BIST uses the macros' own BIST pins, and each engine compares the read data after the functional
+capture register, so each read data pin has one load.
+
+The macros' Liberty views give these figures, which set the margins below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - clock to read data, 2P 256x32
+     - 5.25 to 5.57 ns
+     - 1.91 to 2.03 ns
+   * - clock to read data, 1P 256x64
+     - 5.15 to 5.46 ns
+     - 1.88 to 2.01 ns
+   * - hold on inputs, largest
+     - 1.03 ns
+     - 0.34 ns
+   * - setup on inputs
+     - negative to -0.07 ns
+     - up to 0.11 ns
+
+A read leaves 7.142 - 5.57 = 1.57 ns for the wire to ``rd_q``, its setup, the setup uncertainty of
+0.21 ns and the 5% late derate on the macro (0.28 ns), so about 1.0 ns of slack before the wire.
+The macro's clock branch arrives ahead of the registers around it by a planned offset (0.3 ns at
+the slow corner to start with). The offset adds to the read data's slack and pays part of the input
+hold, and it costs setup on the paths into the macro, which have about 3 ns to spare.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - ``scan_en``
+     - ``test_mode``
+     - What is timed
+   * - ``func``
+     - 7.142 ns
+     - 0
+     - 0
+     - all functional paths and ports
+   * - ``shift``
+     - 20.0 ns
+     - 1
+     - 1
+     - scan chains and every port at 8.0 ns, with ``rst_n`` held inactive by case analysis
+   * - ``bist``
+     - 7.142 ns
+     - 0
+     - 0
+     - the BIST run flag ``bist_run_q`` held at 1 by case analysis, so the fenced functional paths
+       drop out and the engines' paths are timed
+
+Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns in every mode. Derates are 5%, early and
+late. Hold is checked at the slow and the fast corner. There are no generated clocks and no
+asynchronous domains.
+
+Clock gates (``sg13g2_slgcp_1`` in ``dls_clock_gate``, test enable from ``scan_en``) stop each bank
+while it is idle, each BIST engine outside BIST, and the configuration registers between writes. A
+macro's ``CLK`` and ``BIST_CLK`` pins share one gated branch, and a bank's gate is enabled while its
+engine runs, because the Liberty times read data only from ``A_CLK``. The top's tree balances each
+partition's clock pin to the latency that the partition's timing view gives.
+
+``rst_n`` asserts asynchronously and is released through ``dls_reset_sync`` (two stages) at the
+top. Each partition registers the synchronized reset once more. ``test_mode`` bypasses both stages,
+and neither is in a scan chain. The minimum reset length of four clock cycles covers the two
+synchronizer stages, the partition's stage and one cycle of margin. A reset loses the
+configuration. After it, the banks clear their accumulators and the key table is written invalid,
+both in the same 256 cycles, and no port accepts a transfer before this clear has ended.
+
+Ports and budgets
+-----------------
+
+Budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Budget (``func``, ``bist``)
+     - Edge
+   * - clock, reset
+     - ``clk``, ``rst_n``
+     - reset asynchronous
+     - west
+   * - router input
+     - ``rtin_valid``, ``rtin_data`` / ``rtin_ready``
+     - 3.9 ns input / 3.6 ns output
+     - west
+   * - return link
+     - ``rtout_valid``, ``rtout_data`` / ``rtout_ready``
+     - 3.6 ns output / 3.9 ns input
+     - west
+   * - tick
+     - ``tick``
+     - 3.2 ns input
+     - east, middle channel
+   * - feedback
+     - ``fb_valid``, ``fb_synapse``, ``fb_later`` / ``fb_ready``
+     - 3.2 ns input / 2.9 ns output
+     - east, middle channel
+   * - drain
+     - ``dr_valid``, ``dr_word``, ``dr_data``
+     - 2.9 ns output
+     - east, lane p beside partition p
+   * - test
+     - ``scan_en``, ``test_mode``, ``scan_in`` / ``scan_out``
+     - 8.0 ns in shift mode
+     - west
+
+An input budget of 3.9 ns and an output budget of 3.6 ns add up to 7.5 ns, more than the period,
+so no combinational path may join an input port to an output port. Every output is registered,
+including ``rtin_ready`` and ``fb_ready``, and the input link uses a skid buffer. The partition's
+port budgets are derived from the top's timing in constraints/budgets.rst.
+
+Test
+----
+
+Scan is inserted by script after the floorplan and stitched by placement. Each partition has 8
+chains, each within 10% of the partition's average. The top has 8 chains, and top chain k runs
+through top segment k and then chain k of partitions 0 to 3, with a lockup latch where a chain
+leaves a level. ``scan_en`` gets a buffer tree.
+
+Each macro has its own ``dls_march`` engine at its own level, running March C- (10 operations a
+word). A 2P bank is written on port B and read on port A. All 19 engines run at once.
+
+.. list-table:: BIST cycle budget
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - fence: expansion idle, credits home, drains ended
+     - up to about 300 in traffic, a few when idle
+   * - ``MEN`` low around the ``BIST_EN`` change, twice
+     - 4
+   * - March C-, 10 operations on 256 words
+     - 2,560
+   * - functional clear of key table and banks
+     - 256
+   * - collection and status
+     - a few
+   * - total
+     - about 2,900, under the limit of 20,000
+
+BIST starts only once the link holds back spike packets and memory accesses, feedback and ticks are
+held, expansion is idle and every credit has returned. Because the tick marker holds a credit until
+its drain is written, credits at home also mean that no drain is running. Each engine keeps ``MEN``
+and ``BIST_MEN`` low for one cycle on each side of a ``BIST_EN`` change, as the macro datasheets
+require, and the forwarding registers are invalidated. The BIST data pins of each engine are driven
+from a pattern bit and its complement, so the march leaves a pattern in every word. The key table
+and the banks are therefore cleared through their functional ports after the march, so BIST ends
+with the key table invalid and the accumulators clear. The synapse memories keep the pattern and
+must be written again.
+
+Floorplan
+---------
+
+The die is a rectangle about twice as tall as wide, about 1,640 by 3,290 um in the plan. The
+outline is set from the first synthesis at 56% starting utilization in the partition and frozen at
+RTL freeze. Utilization means standard-cell area at the start of placement, after scan insertion,
+over the core area less the macros and their halos. scripts/check_floorplan.py measures it.
+
+::
+
+   x=0   300 330                          1,600 1,640
+   +------+--+-------------------------------+--+  y=3,290
+   | top  |  |  u_ring_3                     |dr|
+   | strip|  +-------------------------------+  |  channel 30 um
+   | key  |  |  u_ring_2                     |dr|
+   | syn0 |  +-------------------------------+  |  tick, fb_* cross here
+   | syn1 |  |  u_ring_1                     |dr|
+   | link |  +-------------------------------+  |
+   |      |  |  u_ring_0                     |dr|
+   +------+--+-------------------------------+--+  y=0
+
+The top strip holds the three top macros turned a quarter, so that their pin edge faces east to
+the logic, centered on the die's height so that the crossbar sits between partitions 1 and 2. The
+router and return links enter on the west edge beside the key table. The spine runs north and
+south in the strip, east of the macros, and enters each partition at the middle of its west edge.
+
+Each partition has a west strip (about 460 um) for the input register, the bank decode and the
+queues, then one column of its four macros unturned, in two facing pairs around two channels of
+about 100 um (bank 0 mirrored with its pins up, bank 1 with its pins down, bank 2 mirrored, bank 3),
+then an east strip (about 100 um) for the drain register and the drain pins. The bank logic and
+the BIST drivers sit in the channel beside their pin row. Macros keep a 10 um halo on their sides
+without pins. Plain channels between partitions are 30 um wide (40 at most) and hold wires only. A
+40 um east margin holds the top's drain port registers and buffers.
+
+The partition's height follows from its macro column: four macros of 136.97 um, two pin channels
+of 100 um and the halos of the back-to-back pair and the outer edges make about 790 um. Its width
+is set so that the standard cells start at 56%.
+
+The main floorplan risk is the turned top macros: their pins are on Metal2 at the macro edge under
+a Metal3 obstruction, so pin access and the grid's reach to their Metal4 supply pins are tried at
+global and detailed route before the top flow is trusted.
+
+Power
+-----
+
+Partitions carry Metal1 rails, Metal5 straps across the macros' Metal4 supply pins, and TopMetal1
+straps, which are their supply pins. The top carries TopMetal1 straps over its strip and along its
+east margin, and TopMetal2 straps across the whole die, joined to those and to the partitions'
+TopMetal1 pins, so that every row of the top's own cells reaches the grid. TopMetal2 lines wider
+than 5 um keep 5 um apart where they run side by side for over 50 um (the kit's rule TM2.bR), in
+straps and rings too, and a script of the project measures it. The static drop limit of 3% per rail
+is shared as 1.5% in each partition and 1.5% at the top, because the drops of the two levels add.
+
+.. list-table:: Routing layers
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+   * - ``dls_ring``
+     - Metal1 to Metal5
+     - Metal5, TopMetal1
+   * - ``acamar_dls``
+     - Metal1 to Metal5, in its strip, channels and margins only
+     - TopMetal1, TopMetal2
+
+Sizes and throughput
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+   * - ``dls_ring``
+     - about 16,000 cells, 2,900 flip-flops at depth 16, 4 macros
+   * - ``acamar_dls`` own
+     - about 13,000 cells, 3 macros
+   * - placed total
+     - about 77,000 cells, 19 macros
+
+Expansion issues at most 4 events a cycle. Each partition takes 2 a cycle and each bank performs
+one read-modify-write a cycle. With uniformly random targets, the four events of one cycle spread
+over four partitions and sixteen banks, and the crossbar's four entries per partition absorb the
+cycles in which three or four events go to one partition. About 3.5 events a cycle are expected
+with rows of 16 synapses or more and a tick every 1,024 cycles. The testbench's workload run
+measures the rate, and runs/ records it.
