@@ -1,0 +1,302 @@
+# Flow set-up
+
+set level $::env(LEVEL)
+set out $::env(FLOW_OUT)/$level
+file mkdir $out
+source flow/$level/settings.tcl
+
+# Name the kit views
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set cell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corner slow_1p08V_125C
+
+proc read_libraries {} {
+  read_liberty $::cell_lib
+  foreach macro $::kit_macros {
+    read_liberty $::sram_views/lib/${macro}_$::corner.lib
+  }
+}
+
+proc read_views {} {
+  read_lef $::platform/lef/sg13g2_tech.lef
+  read_lef $::platform/lef/sg13g2_stdcell.lef
+  foreach macro $::kit_macros {
+    read_lef $::sram_views/lef/$macro.lef
+  }
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+  read_libraries
+}
+
+proc read_constraints {} {
+  set sdc $::env(SDC)
+  if {![file exists $sdc]} {
+    error "constraints $sdc not found"
+  }
+  read_sdc $sdc
+  source $::platform/setRC.tcl
+  set_extraction_rules_file $::platform/rcx_patterns.rules
+}
+
+proc load_stage {name} {
+  read_db $::out/$name.odb
+  read_libraries
+  puts "loaded $name"
+}
+
+proc save_stage {name} {
+  write_db $::out/$name.odb
+  write_def $::out/$name.def
+  puts "saved $name"
+}
+
+proc microns {dbu} {
+  return [expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# Round down to a grid in microns
+proc snap {value grid} {
+  return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000.0) / 1000.0}]
+}
+
+# Find the instances of a master, sorted by name
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Read an index from a hierarchical name
+proc name_index {inst pattern} {
+  if {![regexp -- $pattern [$inst getName] -> index]} {
+    error "no index in [$inst getName] for $pattern"
+  }
+  return $index
+}
+
+# Sort instances by the index in their names
+proc sort_by_index {insts pattern} {
+  set keyed {}
+  foreach inst $insts {
+    lappend keyed [list [name_index $inst $pattern] $inst]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+# Find the edge of a master that holds its signal pins
+proc pin_edge {master} {
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set sums {bottom 0 top 0 left 0 right 0}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set distances [list bottom [$box yMin] top [expr {$height - [$box yMax]}] \
+          left [$box xMin] right [expr {$width - [$box xMax]}]]
+        set nearest [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+        dict incr sums $nearest
+      }
+    }
+  }
+  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $sums] 0]
+}
+
+# Choose the orientation that turns the pin edge to a side
+proc facing_orient {edge facing} {
+  set turns {
+    R0   {bottom bottom top top left left right right}
+    MX   {bottom top top bottom left left right right}
+    MY   {bottom bottom top top left right right left}
+    R180 {bottom top top bottom left right right left}
+    R90  {bottom right right top top left left bottom}
+    R270 {bottom left left top top right right bottom}
+  }
+  foreach {orient map} $turns {
+    if {[dict get $map $edge] eq $facing} {
+      return $orient
+    }
+  }
+  error "no orientation turns $edge pins to the $facing"
+}
+
+# Keep cells off a macro's sides, the pin side by a narrower margin
+proc macro_halo {inst facing halo pin_halo} {
+  lassign [box_microns [$inst getBBox]] mx0 my0 mx1 my1
+  set x0 [expr {$mx0 - $halo}]
+  set y0 [expr {$my0 - $halo}]
+  set x1 [expr {$mx1 + $halo}]
+  set y1 [expr {$my1 + $halo}]
+  switch $facing {
+    bottom { set y0 [expr {$my0 - $pin_halo}] }
+    top    { set y1 [expr {$my1 + $pin_halo}] }
+    left   { set x0 [expr {$mx0 - $pin_halo}] }
+    right  { set x1 [expr {$mx1 + $pin_halo}] }
+  }
+  lassign [box_microns [[ord::get_db_block] getCoreArea]] cx0 cy0 cx1 cy1
+  set region [list [expr {max($x0, $cx0)}] [expr {max($y0, $cy0)}] [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}]]
+  create_blockage -region $region -inst [$inst getName]
+}
+
+# List the buses among the ports
+proc bus_names {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(.+)\[\d+\]$} [$bterm getName] -> base]} {
+      dict set names $base 1
+    }
+  }
+  return [lsort [dict keys $names]]
+}
+
+# Lay tracks on the cells' grid
+proc make_signal_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch $::track_pitch_x -y_offset 0 -y_pitch $::track_pitch_y
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Split the rows around the placement blockages
+proc cut_rows_at_blockages {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    lappend boxes [box_microns [$blockage getBBox]]
+  }
+  set cut 0
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] rx0 ry0 rx1 ry1
+    set pieces [list [list $rx0 $rx1]]
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$by1 <= $ry0 || $by0 >= $ry1} {
+        continue
+      }
+      set kept {}
+      foreach piece $pieces {
+        lassign $piece px0 px1
+        if {$bx1 <= $px0 || $bx0 >= $px1} {
+          lappend kept $piece
+          continue
+        }
+        if {$bx0 > $px0} {
+          lappend kept [list $px0 $bx0]
+        }
+        if {$bx1 < $px1} {
+          lappend kept [list $bx1 $px1]
+        }
+      }
+      set pieces $kept
+    }
+    if {$pieces eq [list [list $rx0 $rx1]]} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [microns [$site getWidth]]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set spacing [$row getSpacing]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+      lassign $piece px0 px1
+      set x0 [expr {$rx0 + ceil(($px0 - $rx0) / $site_width - 1e-6) * $site_width}]
+      set sites [expr {int(floor(($px1 - $x0) / $site_width + 1e-6))}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$index $site [dbu $x0] [dbu $ry0] $orient $direction $sites $spacing
+        incr index
+      }
+    }
+    incr cut
+  }
+  puts "cut $cut rows at [llength $boxes] blockages"
+}
+
+# Measure the area of a union of boxes {x0 y0 x1 y1}
+proc union_area {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set xa [lindex $xs $i]
+    set xb [lindex $xs [expr {$i + 1}]]
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set ya [lindex $ys $j]
+      set yb [lindex $ys [expr {$j + 1}]]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+          set area [expr {$area + ($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Report standard-cell area over the core less blocks and blockages
+proc utilization {} {
+  set block [ord::get_db_block]
+  set cell_area 0.0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend kept [box_microns [$inst getBBox]]
+    } elseif {[$master isCore]} {
+      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend kept [box_microns [$blockage getBBox]]
+    }
+  }
+  lassign [box_microns [$block getCoreArea]] cx0 cy0 cx1 cy1
+  set clipped {}
+  foreach box $kept {
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {max($x0, $cx0)}] [expr {max($y0, $cy0)}] [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}]]
+    if {[lindex $box 0] < [lindex $box 2] && [lindex $box 1] < [lindex $box 3]} {
+      lappend clipped $box
+    }
+  }
+  set free [expr {($cx1 - $cx0) * ($cy1 - $cy0) - [union_area $clipped]}]
+  puts [format "utilization %.2f %% (cells %.0f um2, free core %.0f um2)" \
+    [expr {100.0 * $cell_area / $free}] $cell_area $free]
+}

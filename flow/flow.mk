@@ -1,0 +1,92 @@
+# Layout flow
+
+BUILD ?= build
+FLOW_OUT ?= $(BUILD)/flow
+SYNTH_OUT ?= $(BUILD)/synth
+FLOW_PYTHON ?= python3
+FLOW_MODE ?= layout
+FLOW_SDC_dls_ring ?= constraints/dls_ring.sdc
+FLOW_SDC_acamar_dls ?= constraints/acamar_dls.sdc
+
+flow_common := flow/common.tcl flow/scan.tcl
+flow_inputs = flow/$(1)/settings.tcl $(flow_common)
+flow_netlist = $(SYNTH_OUT)/$(1)/synth.v
+flow_lef_dls_ring :=
+flow_lef_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring.lef
+
+# A frozen outline in flow/ wins over the one derived from the netlist
+flow_die = $(firstword $(wildcard flow/$(1)/die.tcl) $(FLOW_OUT)/$(1)/die.tcl)
+
+flow_env = LEVEL=$(1) FLOW_OUT=$(FLOW_OUT) NETLIST=$(call flow_netlist,$(1)) \
+  SDC=$(FLOW_SDC_$(1)) SIGNOFF_MODE=$(FLOW_MODE) DIE=$(call flow_die,$(1)) \
+  PARTITION_DIE=$(call flow_die,dls_ring) BLOCK_LEFS="$(flow_lef_$(1))"
+
+# $(call flow_run,LEVEL,STAGE,SCRIPT)
+flow_run = mkdir -p $(FLOW_OUT)/$(1) && $(call flow_env,$(1)) $(call pnr,$(FLOW_OUT)/$(1)/$(2).log,$(3))
+
+# Outlines
+$(FLOW_OUT)/dls_ring/die.tcl: $(call flow_netlist,dls_ring) flow/dls_ring/outline.tcl flow/dls_ring/settings.tcl $(flow_common)
+	$(call flow_run,dls_ring,0_outline,flow/dls_ring/outline.tcl)
+
+$(FLOW_OUT)/acamar_dls/die.tcl: $(call flow_die,dls_ring) $(flow_lef_acamar_dls) flow/acamar_dls/outline.tcl flow/acamar_dls/settings.tcl $(flow_common)
+	$(call flow_run,acamar_dls,0_outline,flow/acamar_dls/outline.tcl)
+
+# Stages of one level
+define flow_level
+$(FLOW_OUT)/$(1)/1_floorplan.odb: $(call flow_die,$(1)) $(call flow_netlist,$(1)) flow/$(1)/floorplan.tcl $(call flow_inputs,$(1)) $(flow_lef_$(1))
+	$$(call flow_run,$(1),1_floorplan,flow/$(1)/floorplan.tcl)
+
+$(FLOW_OUT)/$(1)/2_power.odb: $(FLOW_OUT)/$(1)/1_floorplan.odb flow/$(1)/power.tcl $(call flow_inputs,$(1))
+	$$(call flow_run,$(1),2_power,flow/$(1)/power.tcl)
+
+$(FLOW_OUT)/$(1)/3_scan_swap.odb: $(FLOW_OUT)/$(1)/2_power.odb flow/scan_swap.tcl $(call flow_inputs,$(1))
+	$$(call flow_run,$(1),3_scan_swap,flow/scan_swap.tcl)
+
+$(FLOW_OUT)/$(1)/4_global_place.odb: $(FLOW_OUT)/$(1)/3_scan_swap.odb flow/global_place.tcl $(call flow_inputs,$(1)) $(FLOW_SDC_$(1))
+	$$(call flow_run,$(1),4_global_place,flow/global_place.tcl)
+
+$(FLOW_OUT)/$(1)/5_scan_stitch.odb: $(FLOW_OUT)/$(1)/4_global_place.odb flow/scan_stitch.tcl $(call flow_inputs,$(1))
+	$$(call flow_run,$(1),5_scan_stitch,flow/scan_stitch.tcl)
+
+$(FLOW_OUT)/$(1)/6_detail_place.odb: $(FLOW_OUT)/$(1)/5_scan_stitch.odb flow/detail_place.tcl $(call flow_inputs,$(1))
+	$$(call flow_run,$(1),6_detail_place,flow/detail_place.tcl)
+
+$(FLOW_OUT)/$(1)/7_global_route.odb: $(FLOW_OUT)/$(1)/6_detail_place.odb flow/global_route.tcl $(call flow_inputs,$(1))
+	$$(call flow_run,$(1),7_global_route,flow/global_route.tcl)
+
+$(FLOW_OUT)/$(1)/placed.png: $(FLOW_OUT)/$(1)/6_detail_place.odb flow/picture.tcl flow/$(1)/settings.tcl
+	LEVEL=$(1) FLOW_OUT=$(FLOW_OUT) BLOCK_LEFS="$(flow_lef_$(1))" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/$(1)/picture.log 2>&1
+
+$(FLOW_OUT)/$(1)/check.txt: $(FLOW_OUT)/$(1)/7_global_route.odb $(flow_lef_$(1)) scripts/check_floorplan.py signoff/$(1).limits.toml
+	$(FLOW_PYTHON) scripts/check_floorplan.py --level $(1) --flow $(FLOW_OUT) \
+	  --die $(call flow_die,$(1)) > $$@.tmp || { cat $$@.tmp; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
+
+.PHONY: flow-$(1) flow-$(1)-place
+flow-$(1): $(FLOW_OUT)/$(1)/7_global_route.odb $(FLOW_OUT)/$(1)/placed.png $(FLOW_OUT)/$(1)/check.txt
+flow-$(1)-place: $(FLOW_OUT)/$(1)/4_global_place.odb
+endef
+
+$(foreach level,dls_ring acamar_dls,$(eval $(call flow_level,$(level))))
+
+# Partition abstract for the top
+$(FLOW_OUT)/dls_ring/dls_ring.lef: $(FLOW_OUT)/dls_ring/6_detail_place.odb flow/abstract.tcl $(call flow_inputs,dls_ring)
+	$(call flow_run,dls_ring,8_abstract,flow/abstract.tcl)
+
+.PHONY: flow flow-outline
+flow: flow-dls_ring flow-acamar_dls
+flow-outline: $(FLOW_OUT)/dls_ring/die.tcl $(FLOW_OUT)/acamar_dls/die.tcl
+
+# The floorplan check must fail on its bad case, item by item
+FLOW_CASE := tests/cases/check_floorplan_bad
+
+.PHONY: flow-check-case
+flow-check-case:
+	mkdir -p $(FLOW_OUT)
+	! $(FLOW_PYTHON) scripts/check_floorplan.py --level dls_ring --settings $(FLOW_CASE)/settings.tcl \
+	  --die $(FLOW_CASE)/die.tcl --start $(FLOW_CASE)/placed.def --placed $(FLOW_CASE)/placed.def \
+	  --guides $(FLOW_CASE)/route.guide > $(FLOW_OUT)/check_case.txt
+	grep '^FAIL' $(FLOW_OUT)/check_case.txt | cut -d: -f1 | diff - $(FLOW_CASE)/expected.txt
+	@echo "floorplan check fails its bad case as expected"

@@ -1,0 +1,25 @@
+# Layout picture after placement
+
+set level $::env(LEVEL)
+set out $::env(FLOW_OUT)/$level
+source flow/$level/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $kit_macros {
+  read_lef $sram_views/lef/$macro.lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+read_def $out/6_detail_place.def
+
+# Draw the cells and blocks under the top straps
+save_image -width 1600 \
+  -display_option {Layers/Metal1 false} \
+  -display_option {Layers/Metal5 false} \
+  -display_option {Nets/Signal false} \
+  $out/placed.png
+puts "wrote $out/placed.png"
