@@ -1,0 +1,17 @@
+// Clock gate wrapper
+module dls_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // Latch-based gate cell
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (scan_en),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule

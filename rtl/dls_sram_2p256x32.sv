@@ -1,0 +1,58 @@
+// Accumulator bank memory wrapper
+module dls_sram_2p256x32 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        bist_enable,
+  input  logic        bist_memory_enable,
+  input  logic        bist_write_enable,
+  input  logic        bist_read_enable,
+  input  logic [7:0]  bist_address,
+  input  logic [31:0] bist_write_data
+);
+
+  // Port A reads and port B writes whole words, on one clock
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (read_enable),
+    .A_WEN       (1'b0),
+    .A_REN       (read_enable),
+    .A_ADDR      (read_address),
+    .A_DIN       ({32{1'b0}}),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_data),
+    .A_BM        ({32{1'b0}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_memory_enable),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (bist_read_enable),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  ({32{1'b0}}),
+    .A_BIST_BM   ({32{1'b0}}),
+    .B_CLK       (clk),
+    .B_MEN       (write_enable),
+    .B_WEN       (write_enable),
+    .B_REN       (1'b0),
+    .B_ADDR      (write_address),
+    .B_DIN       (write_data),
+    .B_DLY       (1'b1),
+    // verilator lint_off PINCONNECTEMPTY
+    .B_DOUT      (),
+    // verilator lint_on PINCONNECTEMPTY
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (clk),
+    .B_BIST_EN   (bist_enable),
+    .B_BIST_MEN  (bist_write_enable),
+    .B_BIST_WEN  (bist_write_enable),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (bist_address),
+    .B_BIST_DIN  (bist_write_data),
+    .B_BIST_BM   ({32{1'b1}})
+  );
+
+endmodule
