@@ -1,0 +1,109 @@
+# Tool commands
+
+# Tools
+SYNTHESIS := gatesyn
+EQUIVALENCE := eqcheck
+PLACE_AND_ROUTE := laypnr
+SIMULATOR := poppy
+SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null)
+EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null | tail -1)
+
+# Command lines for the later stages
+# The router runs OpenROAD scripts and the stock flow (ROUTER_EXE as OPENROAD_EXE); the simulator
+# compiles and runs a testbench in one call.
+ROUTER_EXE := $(shell command -v $(PLACE_AND_ROUTE))
+ROUTER := $(PLACE_AND_ROUTE) -no_init -no_splash -exit -threads $(THREADS)
+SIMULATE := $(SIMULATOR) sim --threads $(THREADS)
+
+# $(call pnr,LOG,SCRIPT) runs one layout script in the router
+pnr = $(ROUTER) -log $(1) $(2)
+
+# Kit views at the slow corner, macros last
+KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBERTY := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(MACROS),$(KIT_VIEWS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SYNTH_LEF := $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Partitions that stay black boxes in each level's netlist
+SYNTH_BOXES_acamar_dls := dls_ring
+SYNTH_BOXES_dls_ring :=
+
+# Scripts whose content each synthesis depends on
+SYNTH_SCRIPTS := tools/synth.tcl tools/sources.py tools/tools.mk /opt/signoff/sdc.tcl
+
+# Check that the tools are there
+check-tools:
+	@for tool in $(SYNTHESIS) $(EQUIVALENCE) $(PLACE_AND_ROUTE) $(SIMULATOR); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools found"
+
+# Hash the inputs of one level's synthesis
+# The stamp is rewritten only when a hash changes, so synthesis follows content, not dates.
+$(BUILD)/synth/%/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@python3 tools/sources.py $* --files > $(@D)/files.txt
+	@{ echo "$(SYNTHESIS_VERSION)"; \
+	   echo "boxes: $(SYNTH_BOXES_$*)"; \
+	   sha256sum $$(cat $(@D)/files.txt) $(wildcard design.json designs/$*.json) \
+	       constraints/$*.sdc $(SYNTH_SCRIPTS) $(SLOW_LIBERTY) $(SYNTH_LEF); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs of $* changed"; fi
+
+# Synthesize one level
+$(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
+	@echo "synthesis of $* ($(SYNTHESIS_VERSION), $(THREADS) threads)"
+	@rm -rf $(@D)/stages $@
+	@python3 tools/sources.py $* > $(@D)/sources.txt
+	$(SYNTHESIS) tools/synth.tcl $* $(@D) $(@D)/sources.txt $(THREADS) $(SYNTH_BOXES_$*) 2>&1 | tee $(@D)/synth.log
+	@sed -n 's/.*\[FLOW-040\] /estimate: /p' $(@D)/synth.log >> $(@D)/summary.txt
+	@cat $(@D)/summary.txt
+
+# Write the reference of one level for the equivalence check
+# The check compares the functional mode, as sign-off does, with scan_en and test_mode held low.
+# Otherwise the resets pass through the test-mode bypass, and the checker's pulse rule finds no
+# partner for some registers with a reset value of 1, which the kit stores inverted.
+# Set EQCHECK_SCAN=1 for a netlist with stitched chains: scan_out is then compared in neither
+# design, since the RTL drives it low.
+EQCHECK_SCAN ?= 0
+EQCHECK_WALL ?= 3600
+EQCHECK_HOLD ?= scan_en=0 test_mode=0
+EQCHECK_REMOVE := $(if $(filter 1,$(EQCHECK_SCAN)),scan_out)
+EQCHECK_CONSTANTS := $(EQCHECK_HOLD)
+EQCHECK_REFERENCE := reference$(if $(filter 1,$(EQCHECK_SCAN)),_scan).v
+
+$(BUILD)/synth/%/$(EQCHECK_REFERENCE): $(BUILD)/synth/%/inputs.sha256
+	@echo "reference of $*"
+	@python3 tools/sources.py $* --flags > $(@D)/sources.f
+	$(SYNTHESIS) ref --top $* $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) \
+	    $(foreach box,$(SYNTH_BOXES_$*),--blackbox $(box)) \
+	    $(foreach port,$(EQCHECK_REMOVE),--remove-port $(port)) \
+	    --threads $(THREADS) --findings $@.found -o $@ -f $(@D)/sources.f 2>&1 | tee $@.log
+
+# Prove a netlist of one level equal to its RTL
+# The netlist is the level's synthesis unless EQCHECK_NETLIST_<level> names another, such as the
+# layout flow's last netlist. The job runs in the real folder, with its inputs one folder below.
+eqcheck_netlist = $(or $(EQCHECK_NETLIST_$(1)),$(BUILD)/synth/$(1)/synth.v)
+
+$(BUILD)/synth/%/eqcheck.sha256: $(BUILD)/synth/%/synth.v $(BUILD)/synth/%/$(EQCHECK_REFERENCE) FORCE
+	@{ echo "$(EQUIVALENCE_VERSION) scan $(EQCHECK_SCAN) hold $(EQCHECK_HOLD) wall $(EQCHECK_WALL)"; \
+	   sha256sum $(call eqcheck_netlist,$*) $(@D)/$(EQCHECK_REFERENCE) $(@D)/$(EQCHECK_REFERENCE).boxes \
+	       $(@D)/inputs.sha256 tools/eqcheck_job.py $(SLOW_LIBERTY); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/synth/%/eqcheck.pass: $(BUILD)/synth/%/eqcheck.sha256
+	@rm -f $@
+	python3 tools/eqcheck_job.py --folder $(@D)/eqcheck --top $* \
+	    --reference $(@D)/$(EQCHECK_REFERENCE) --netlist $(call eqcheck_netlist,$*) --stages $(@D)/stages \
+	    $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) --clock clk \
+	    $(foreach port,$(EQCHECK_REMOVE),--remove-output $(port)) \
+	    $(foreach pair,$(EQCHECK_CONSTANTS),--constant $(pair)) \
+	    --threads $(THREADS) --wall $(EQCHECK_WALL)
+	@echo "equivalence of $* ($(EQUIVALENCE_VERSION)) in $$(realpath $(@D)/eqcheck)"
+	@cd $$(realpath $(@D)/eqcheck) && $(EQUIVALENCE) --config job.yaml > run.txt 2>&1; \
+	    status=$$?; grep -h 'Verdict' run.txt; \
+	    if [ $$status -ne 0 ]; then echo "equivalence of $* failed (exit $$status)"; exit 1; fi
+	@grep -h 'Verdict' $(@D)/eqcheck/run.txt > $@
+
+.PHONY: check-tools FORCE
+FORCE:
