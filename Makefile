@@ -1,0 +1,44 @@
+# Acamar-DLS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := synth
+
+# build/ may be a link into a cache or a plain folder
+BUILD := build
+THREADS ?= 4
+TOP := acamar_dls
+RING := dls_ring
+
+# Tool commands
+include tools/tools.mk
+
+# Synthesis
+synth: synth-ring synth-top
+
+synth-ring: $(BUILD)/synth/$(RING)/synth.v
+
+synth-top: $(BUILD)/synth/$(TOP)/synth.v
+
+# Equivalence of each level's netlist to its RTL
+eqcheck: eqcheck-ring eqcheck-top
+
+eqcheck-ring: $(BUILD)/synth/$(RING)/eqcheck.pass
+
+eqcheck-top: $(BUILD)/synth/$(TOP)/eqcheck.pass
+
+# Remove synthesis results
+clean-synth:
+	rm -rf $(BUILD)/synth
+
+.PHONY: synth synth-ring synth-top eqcheck eqcheck-ring eqcheck-top clean-synth
+
+# Later stages
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif

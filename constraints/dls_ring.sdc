@@ -1,0 +1,123 @@
+# dls_ring constraints
+
+# Select the mode
+# layout is the functional mode with scan_en left free, so that the layout flow also repairs the
+# shift paths, which the sign-off modes time with scan_en held.
+if {[info exists SIGNOFF_MODE]} {
+    set sdc_mode $SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+    error "dls_ring.sdc: SIGNOFF_MODE is not set (func, shift, bist or layout)"
+}
+if {$sdc_mode ni {func shift bist layout}} {
+    error "dls_ring.sdc: unknown mode $sdc_mode"
+}
+
+# Register that holds the partition's BIST run flag
+set bist_flag_register u_bist.bist_run_q
+
+# Core clock
+if {$sdc_mode eq "shift"} {
+    set clock_period 20.0
+} else {
+    set clock_period 7.142
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test inputs by mode
+switch -- $sdc_mode {
+    func {
+        # Hold scan shift off, as in functional use.
+        set_case_analysis 0 [get_ports scan_en]
+        # Hold test mode off, so that resets come from the synchronizer.
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    layout {
+        # Hold test mode off, so that resets come from the synchronizer; scan_en stays free.
+        set_case_analysis 0 [get_ports test_mode]
+    }
+    bist {
+        # Hold scan shift off, as in functional use.
+        set_case_analysis 0 [get_ports scan_en]
+        # Hold test mode off, so that resets come from the synchronizer.
+        set_case_analysis 0 [get_ports test_mode]
+        set bist_flag_cells [get_cells -quiet [list $bist_flag_register ${bist_flag_register}\$*]]
+        if {[llength $bist_flag_cells] != 1} {
+            error "dls_ring.sdc: no single register $bist_flag_register for the BIST run flag"
+        }
+        set bist_flag_name [get_full_name [lindex $bist_flag_cells 0]]
+        # Hold the BIST run flag on, so that the fenced functional paths drop out and the march
+        # engines' own paths are timed.
+        set_case_analysis 1 [get_pins $bist_flag_name/Q]
+        set bist_flag_inverted [get_pins -quiet $bist_flag_name/Q_N]
+        if {[llength $bist_flag_inverted]} {
+            # Hold the run flag's complement output off to match.
+            set_case_analysis 0 $bist_flag_inverted
+        }
+    }
+    shift {
+        # Hold scan shift on, as while the chains shift.
+        set_case_analysis 1 [get_ports scan_en]
+        # Hold test mode on, as while the chains shift.
+        set_case_analysis 1 [get_ports test_mode]
+        # Hold the reset inactive, since in test mode it reaches every register directly.
+        set_case_analysis 1 [get_ports rst_n]
+    }
+}
+
+# Drive and load every port
+# The timing views are written without drivers (SDC_WITHOUT_DRIVERS=1), because a driver on the
+# clock port adds its delay to every arc of the view.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)] || !$::env(SDC_WITHOUT_DRIVERS)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Budgets in ns from the mean clock arrival
+# Every port faces a register at the top, across the spine or the east margin, and shares the
+# period with it.
+if {$sdc_mode eq "shift"} {
+    set port_input 8.0
+    set port_output 8.0
+} else {
+    set port_input 3.0
+    set port_output 3.0
+}
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Event bus and credits
+set_input_delay {*}$outside -max $port_input [get_ports {ev_valid[*] ev_data[*] ev_tick}]
+set_input_delay {*}$outside -min 0.0 [get_ports {ev_valid[*] ev_data[*] ev_tick}]
+set_output_delay {*}$outside -max $port_output [get_ports {ev_credit[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {ev_credit[*]}]
+
+# Reset from the top's synchronizer
+set_input_delay {*}$outside -max $port_input [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# BIST start and result
+set_input_delay {*}$outside -max $port_input [get_ports bist_start]
+set_input_delay {*}$outside -min 0.0 [get_ports bist_start]
+set_output_delay {*}$outside -max $port_output [get_ports {bist_done bist_fail[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail[*]}]
+
+# Scan
+set_input_delay {*}$outside -max $port_input [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max $port_output [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Drain lane
+set_output_delay {*}$outside -max $port_output [get_ports {dr_valid dr_word[*] dr_data[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {dr_valid dr_word[*] dr_data[*]}]
