@@ -63,42 +63,45 @@ $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 # The check compares the functional mode, as sign-off does, with scan_en and test_mode held low.
 # Otherwise the resets pass through the test-mode bypass, and the checker's pulse rule finds no
 # partner for some registers with a reset value of 1, which the kit stores inverted.
-# Set EQCHECK_SCAN=1 for a netlist with stitched chains: scan_out is then compared in neither
+# Set EQUIVALENCE_SCAN=1 for a netlist with stitched chains: scan_out is then compared in neither
 # design, since the RTL drives it low.
-EQCHECK_SCAN ?= 0
-EQCHECK_WALL ?= 3600
-EQCHECK_HOLD ?= scan_en=0 test_mode=0
-EQCHECK_REMOVE := $(if $(filter 1,$(EQCHECK_SCAN)),scan_out)
-EQCHECK_CONSTANTS := $(EQCHECK_HOLD)
-EQCHECK_REFERENCE := reference$(if $(filter 1,$(EQCHECK_SCAN)),_scan).v
+EQUIVALENCE_SCAN ?= 0
+EQUIVALENCE_WALL ?= 3600
+EQUIVALENCE_HOLD ?= scan_en=0 test_mode=0
+EQUIVALENCE_REMOVE := $(if $(filter 1,$(EQUIVALENCE_SCAN)),scan_out)
+EQUIVALENCE_CONSTANTS := $(EQUIVALENCE_HOLD)
+EQUIVALENCE_REFERENCE := reference$(if $(filter 1,$(EQUIVALENCE_SCAN)),_scan).v
 
-$(BUILD)/synth/%/$(EQCHECK_REFERENCE): $(BUILD)/synth/%/inputs.sha256
+$(BUILD)/synth/%/$(EQUIVALENCE_REFERENCE): $(BUILD)/synth/%/inputs.sha256
 	@echo "reference of $*"
 	@python3 tools/sources.py $* --flags > $(@D)/sources.f
 	$(SYNTHESIS) ref --top $* $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) \
 	    $(foreach box,$(SYNTH_BOXES_$*),--blackbox $(box)) \
-	    $(foreach port,$(EQCHECK_REMOVE),--remove-port $(port)) \
+	    $(foreach port,$(EQUIVALENCE_REMOVE),--remove-port $(port)) \
 	    --threads $(THREADS) --findings $@.found -o $@ -f $(@D)/sources.f 2>&1 | tee $@.log
 
 # Prove a netlist of one level equal to its RTL
-# The netlist is the level's synthesis unless EQCHECK_NETLIST_<level> names another, such as the
+# The netlist is the level's synthesis unless EQUIVALENCE_NETLIST_<level> names another, such as the
 # layout flow's last netlist. The job runs in the real folder, with its inputs one folder below.
-eqcheck_netlist = $(or $(EQCHECK_NETLIST_$(1)),$(BUILD)/synth/$(1)/synth.v)
+# $(call equivalence_pass,LEVEL) is the stamp of a passed proof
+equivalence_pass = $(BUILD)/synth/$(1)/eqcheck.pass
 
-$(BUILD)/synth/%/eqcheck.sha256: $(BUILD)/synth/%/synth.v $(BUILD)/synth/%/$(EQCHECK_REFERENCE) FORCE
-	@{ echo "$(EQUIVALENCE_VERSION) scan $(EQCHECK_SCAN) hold $(EQCHECK_HOLD) wall $(EQCHECK_WALL)"; \
-	   sha256sum $(call eqcheck_netlist,$*) $(@D)/$(EQCHECK_REFERENCE) $(@D)/$(EQCHECK_REFERENCE).boxes \
+equivalence_netlist = $(or $(EQUIVALENCE_NETLIST_$(1)),$(BUILD)/synth/$(1)/synth.v)
+
+$(BUILD)/synth/%/eqcheck.sha256: $(BUILD)/synth/%/synth.v $(BUILD)/synth/%/$(EQUIVALENCE_REFERENCE) FORCE
+	@{ echo "$(EQUIVALENCE_VERSION) scan $(EQUIVALENCE_SCAN) hold $(EQUIVALENCE_HOLD) wall $(EQUIVALENCE_WALL)"; \
+	   sha256sum $(call equivalence_netlist,$*) $(@D)/$(EQUIVALENCE_REFERENCE) $(@D)/$(EQUIVALENCE_REFERENCE).boxes \
 	       $(@D)/inputs.sha256 tools/eqcheck_job.py $(SLOW_LIBERTY); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth/%/eqcheck.pass: $(BUILD)/synth/%/eqcheck.sha256
 	@rm -f $@
 	python3 tools/eqcheck_job.py --folder $(@D)/eqcheck --top $* \
-	    --reference $(@D)/$(EQCHECK_REFERENCE) --netlist $(call eqcheck_netlist,$*) --stages $(@D)/stages \
+	    --reference $(@D)/$(EQUIVALENCE_REFERENCE) --netlist $(call equivalence_netlist,$*) --stages $(@D)/stages \
 	    $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) --clock clk \
-	    $(foreach port,$(EQCHECK_REMOVE),--remove-output $(port)) \
-	    $(foreach pair,$(EQCHECK_CONSTANTS),--constant $(pair)) \
-	    --threads $(THREADS) --wall $(EQCHECK_WALL)
+	    $(foreach port,$(EQUIVALENCE_REMOVE),--remove-output $(port)) \
+	    $(foreach pair,$(EQUIVALENCE_CONSTANTS),--constant $(pair)) \
+	    --threads $(THREADS) --wall $(EQUIVALENCE_WALL)
 	@echo "equivalence of $* ($(EQUIVALENCE_VERSION)) in $$(realpath $(@D)/eqcheck)"
 	@cd $$(realpath $(@D)/eqcheck) && $(EQUIVALENCE) --config job.yaml > run.txt 2>&1; \
 	    status=$$?; grep -h 'Verdict' run.txt; \
