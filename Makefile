@@ -23,17 +23,17 @@ synth-ring: $(BUILD)/synth/$(RING)/synth.v
 synth-top: $(BUILD)/synth/$(TOP)/synth.v
 
 # Equivalence of each level's netlist to its RTL
-eqcheck: eqcheck-ring eqcheck-top
+equivalence: equivalence-ring equivalence-top
 
-eqcheck-ring: $(BUILD)/synth/$(RING)/eqcheck.pass
+equivalence-ring: $(call equivalence_pass,$(RING))
 
-eqcheck-top: $(BUILD)/synth/$(TOP)/eqcheck.pass
+equivalence-top: $(call equivalence_pass,$(TOP))
 
 # Remove synthesis results
 clean-synth:
 	rm -rf $(BUILD)/synth
 
-.PHONY: synth synth-ring synth-top eqcheck eqcheck-ring eqcheck-top clean-synth
+.PHONY: synth synth-ring synth-top equivalence equivalence-ring equivalence-top clean-synth
 
 # Later stages
 ifneq ($(wildcard flow/flow.mk),)
