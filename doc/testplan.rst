@@ -1,0 +1,355 @@
+Acamar-DLS test plan
+====================
+
+The top-level testbench (``tb/acamar_dls_tb.sv``, top ``acamar_dls_tb``) checks ``acamar_dls``
+through its ports only, against the rules of the interface specification (Acamar-DLS interface).
+It was written from that document, not from the RTL. It instantiates the block once as ``dut``,
+runs the clock at 7.142 ns or at the period given by ``+period_ns``, and holds ``rst_n`` low for
+exactly four rising edges, the specification's minimum, at every reset.
+
+How the testbench checks
+------------------------
+
+You write a test as a sequence of packets, ticks and feedback. A driver on the falling edge
+presents them on the ports, keeps every valid high with its data until it is taken, and records
+each transfer at the rising edge on which it takes place. Every accepted packet, counted tick and
+accepted feedback is applied at once to the testbench's own model of the block, in link order:
+
+* A spike expands its row in row order. Each event adds its weight to slot (T + delay) mod 16 of
+  its neuron with saturation at -32,768 and 32,767, where T counts the ticks ahead of the spike on
+  the link. A tick on the same edge as a packet comes after it.
+* A tick snapshots slot T mod 16 of all 512 neurons as four lanes of 16 words, clears the slot
+  and moves T on. The expected words join a queue per lane.
+* Writes, reads and register accesses take effect in link order. A read pushes its expected
+  return packet, which must come back in order with the request's target, lane and address and
+  with bits [23:16] zero.
+* A feedback moves the stored delay by one, saturating at 0 and 15, unless ``feedback_en`` is low.
+* A reset, or the acceptance of a BIST start write, clears the accumulators and the key table and
+  marks every synapse lane undefined. A spike that reads an undefined synapse is a testbench error.
+
+A monitor per drain lane takes each word while ``dr_valid[p]`` is high, requires 16 words in
+consecutive cycles with indices 0 to 15, and compares each with the head of that lane's queue. A
+word that no tick asked for, a gap, a wrong index or a wrong value is an error. The lanes are
+checked apart, so they need not be aligned. The return link is checked the same way, with
+``rtout_valid`` and ``rtout_data`` held while ``rtout_ready`` is low.
+
+Port rules checked in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Check
+   * - reset
+     - ``rtin_ready``, ``fb_ready``, ``rtout_valid`` and ``dr_valid`` low from the first edge of
+       reset until ready, ``rtin_ready`` and ``fb_ready`` low for 250 cycles after release and
+       high within 300
+   * - ticks before ready
+     - ignored: no drain follows them and ``STATUS`` shows timestep 0
+   * - ``STATUS``
+     - ``ready`` set, ``bad_opcode`` and ``tick_overflow`` as the model has them, the timestep plus
+       the pending count equal to the ticks taken (mod 16) when no tick is near the read, BIST
+       bits zero before any run and done with pass after one
+   * - return link
+     - responses in request order, none missing, none extra, at most 8 packets taken while a
+       response waits for ``rtout_ready``
+   * - outputs
+     - no unknown value on ``rtin_ready``, ``fb_ready``, ``rtout_valid``, ``dr_valid`` after reset
+       or on drained data
+   * - progress
+     - a run fails when no port moves for 30,000 cycles while work is outstanding, and at its cycle
+       limit (300,000 by default)
+
+The specification leaves open when a pending tick takes effect, so the testbench cannot know the
+block's pending count. It holds back a requested tick while the ticks counted but not yet drained
+on the slowest lane number 15, an upper bound of that count, so that no run loses a tick by
+accident. The ``bist`` run lifts this limit to cause an overflow on purpose.
+
+The order between feedback and spikes is free. The tests therefore keep the synapse words that
+receive feedback out of every row in flight, and read them back only after the feedback has
+settled. One case lets the two meet on purpose and accepts either outcome (see the feedback run).
+
+Some values cannot be predicted from the ports, and the testbench does not compare them: the
+unnamed bits of ``CONTROL`` and ``STATUS``, the ``STATUS`` timestep and pending count near a tick,
+the BIST bits and fail registers during a run, and synapse lanes after a reset or BIST until they
+are written again.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME +seed=N``. A run passes when its last line is ``BENCH PASS``.
+The plan has twelve runs: one per test with seeds 1 to 10 in the order of the table below, then
+``reset`` with seed 11 and ``random`` with seed 12, both with ``+verilator+rand+reset+2
++verilator+seed+N`` so that Verilator starts every flip-flop and memory word of the block from
+random contents. The other runs start from the simulator's initial values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``workload``
+     - Rows of 16 to 64 synapses over 224 words, uniformly random targets, weights and delays.
+       Spikes back to back with random keys, a tick every 1,024 cycles, and feedback to 32 words
+       that no row uses. Measures events a cycle over 8,192 cycles, reads back the feedback words
+       and drains every slot.
+     - throughput (3 events a cycle sustained); the activity for power
+   * - ``pipeline``
+     - One-synapse spikes with a tick on the acceptance edge, and with a tick one edge ahead.
+       Forty uncontended spikes of a row that sends one event to each of the 16 banks, then
+       32-synapse rows that load one bank each, then uncontended spikes again. Then 160 spikes of
+       16-synapse rows spread over four partitions and banks, measuring the acceptance rate.
+     - latency (the drained value and the earliest tick that includes it); R1; peak rate of four
+       events a cycle
+   * - ``config``
+     - Reset values of the registers, writes and reads of every register address, the no-operation
+       and all twelve undefined opcodes, ``bad_opcode`` clearing. Random data into every word and
+       lane of the key table and both synapse memories with random unnamed packet bits, read back
+       in random order under random ``rtout_ready``. Reads right behind writes to the same word,
+       300 cycles with ``rtout_ready`` low, then spikes through the random configuration.
+     - register map, lane rules, read-after-write, return-link backpressure
+   * - ``feedback``
+     - Bursts of up to 20 feedbacks per synapse on delays 0, 1, 14 and 15 next to unrelated spikes
+       and writes, read-back of every delay and spikes through the moved delays. ``feedback_en``
+       low drops feedback, ``spike_en`` low drops spikes. Eight cases start a spike and a
+       feedback on the same word within a few cycles: the event must be drained once, with its
+       weight, at the old delay or the new one, and the stored delay must move by exactly one.
+     - feedback saturation at 0 and 15, feedback order, the enables, atomic update
+   * - ``saturation``
+     - Rows whose partial sums cross both bounds in row order, both halves of one accumulator
+       word in turn, eight words of one bank in one row. Then 400 spikes of full-range weights
+       onto 32 neurons in two banks.
+     - saturation at both bounds in event order, forwarding in the bank
+   * - ``ticks``
+     - A 400-synapse row, a spike with delay 1, then a tick (with the tick on the same edge, and
+       one edge later). Ticks during a 1,023-synapse row, three and five ticks back to back, ticks
+       on the same edge as a spike, a read and a write. A weight write right behind a long-row
+       spike and a key write right behind a spike with that key, each followed by a second
+       spike. Then random spikes with ticks at random gaps.
+     - R6, S2, S4; tick ordering with packets; pending ticks
+   * - ``reset``
+     - Spikes with all 256 keys before any configuration after power-up. Three rounds of a random
+       configuration with valid rows and random traffic, then a reset at a random phase in
+       mid-traffic (once in a drain, once right after a second reset inside the clear). After
+       each release a read and a feedback are held valid before ready and must be taken on the
+       first ready edge, ticks during the clear must be ignored, the registers must read their
+       reset values and all 256 keys must give empty drains. Then a reset in the middle of BIST.
+     - R3; reset at the minimum length in mid-traffic, from a random start in the seed 11 run;
+       access in the first ready cycle
+   * - ``bist``
+     - Fills the accumulators, starts BIST, polls ``STATUS``, sends 17 ticks and presents a
+       feedback during the run. Requires 15 pending ticks and ``tick_overflow`` during the run,
+       no feedback taken before ``bist_done``, done with pass, both fail registers zero, then the
+       15 pending drains, a key table that reads zero, accumulators that drain zero and a block
+       that works again. A second run measures the length again, and a third gets a start write in
+       its middle, which must be ignored.
+     - BIST length, the 19 pass bits, S1 and S5, tick overflow
+   * - ``bist_traffic``
+     - Long rows and ticks in flight, three ticks and the start write on a tick edge, then key
+       table and synapse writes and spikes right behind the start write, and ticks during BIST.
+       Checks the drains of every tick on both sides of BIST, the held writes after it and the
+       spikes that use them. A second run starts behind long rows with ticks pending, then
+       traffic resumes with ticks back to back.
+     - R2, S1, S3
+   * - ``random``
+     - 2,500 random steps: spikes (some invalid or empty rows), memory and key writes, reads,
+       register accesses, undefined opcodes, ``spike_en`` changes, ticks and feedback, under random
+       ``rtout_ready``.
+     - interactions of all of the above
+
+The design review's findings map to runs as follows: R1 ``pipeline``, R2 ``bist_traffic``, R3
+``reset``, R6 ``ticks``, R7 every run (one monitor per lane), S1 ``bist`` and ``bist_traffic``, S2
+``ticks``, S3 ``bist_traffic``, S4 ``ticks``, S5 ``bist``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``events_per_cycle``
+     - ``workload``
+     - events of the spikes accepted in the window over the window's cycles; must be 3.0 or more
+   * - ``window_start_ns``, ``window_end_ns``, ``window_cycles``
+     - ``workload``
+     - the measuring window, for the power run
+   * - ``cycles``
+     - every run
+     - cycles from power-up to the end of the run
+   * - ``peak_events_per_cycle``
+     - ``pipeline``
+     - 16 events per spike over the spacing of accepted spikes in steady state; above 3.0 some
+       cycle must have carried four events, since no cycle carries more than four
+   * - ``tick_drain_cycles``, ``spike_drain_cycles``
+     - ``pipeline``
+     - cycles from a lone tick, and from a spike with a tick on its edge, to the first drained
+       word of its lane
+   * - ``bist_cycles``
+     - ``bist``
+     - cycles from the start write's acceptance to the return of the first ``STATUS`` read that
+       shows ``bist_done``; must be under 20,000
+
+The window of ``events_per_cycle`` counts events when their spike is accepted. The block can hold
+only a few rows and some queue entries at the window's end, against about 28,000 events in the
+window, so the figure is within about 1% of the rate at which events reach the accumulators.
+``bist_cycles`` includes the latency of the polling read, so it is an upper bound.
+
+Results
+-------
+
+On the RTL in the repository when this plan was written, the ten runs that start from the
+simulator's initial values fail in Verilator as sign-off runs it: the block never raises
+``rtin_ready`` after reset (``BENCH FAIL: the block never became ready``). Verilator starts every
+variable at zero, and from an all-zero start the partitions never begin their clear after reset. The four-state simulator shows the same with an
+all-zero two-state start of ``acamar_dls``. These runs stay in the plan as misses until the RTL is
+fixed.
+
+From other start states the block passes. The table also gives Verilator runs from an all-ones
+start (``+verilator+rand+reset+1``), made only to measure the figures and the run time, and the
+four-state simulator's runs from its X start. Cycles and seconds are those of the all-ones runs,
+and of the random-start runs for the last two rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator, as sign-off runs it
+     - Verilator, all-ones start
+     - Four-state simulator
+     - Cycles
+     - Seconds
+   * - ``workload``, seed 1
+     - fail (never ready)
+     - pass
+     - pass
+     - 13,722
+     - 0.31
+   * - ``pipeline``, seed 2
+     - fail (never ready)
+     - pass
+     - pass
+     - 7,370
+     - 0.11
+   * - ``config``, seed 3
+     - fail (never ready)
+     - pass
+     - pass
+     - 25,378
+     - 0.30
+   * - ``feedback``, seed 4
+     - fail (never ready)
+     - pass
+     - pass
+     - 15,073
+     - 0.19
+   * - ``saturation``, seed 5
+     - fail (never ready)
+     - pass
+     - pass
+     - 10,465
+     - 0.14
+   * - ``ticks``, seed 6
+     - fail (never ready)
+     - pass
+     - pass
+     - 9,650
+     - 0.15
+   * - ``reset``, seed 7
+     - fail (never ready)
+     - pass
+     - pass
+     - 28,433
+     - 0.56
+   * - ``bist``, seed 8
+     - fail (never ready)
+     - pass
+     - pass
+     - 22,914
+     - 0.34
+   * - ``bist_traffic``, seed 9
+     - fail (never ready)
+     - pass
+     - pass
+     - 20,430
+     - 0.29
+   * - ``random``, seed 10
+     - fail (never ready)
+     - pass
+     - pass
+     - 42,441
+     - 0.79
+   * - ``reset``, seed 11, random start
+     - pass
+     - (random start)
+     - pass
+     - 27,988
+     - 0.35
+   * - ``random``, seed 12, random start
+     - pass
+     - (random start)
+     - pass
+     - 40,693
+     - 0.91
+
+The twelve runs take about 4.5 s together in Verilator, and the build about 45 s on two threads.
+The figures of these runs are ``events_per_cycle`` 3.446 over 8,192 cycles (window 27,871.655 to
+86,378.919 ns) and ``cycles`` 13,722 from ``workload``, ``peak_events_per_cycle`` 4.000,
+``tick_drain_cycles`` 8 and ``spike_drain_cycles`` 14 from ``pipeline``, and ``bist_cycles`` 3,438
+from ``bist``. Every transcript agrees with the reference model.
+
+Random starts other than the plan's two also show faults. With the RTL's assertions compiled out,
+three of ten drawn start states (Verilator start seeds 3, 4 and 10) fail the ``pipeline`` run after
+a complete reset, and seeds 3 and 4 fail every test: a non-zero first drain, lost events or a wrong
+synapse read-back. One of eight two-state random starts in the four-state simulator fails the same
+way. With the
+assertions compiled in, several random starts stop at the first clock edge on an RTL assertion
+while ``rst_n`` is still low.
+
+Verilator's line coverage of the RTL over the ten fixed runs (from the all-ones start) reaches every
+line and branch except the fail paths of the march engine, the test-mode bypass of the reset
+synchronizer, and the branch in which the feedback unit waits for its write grant, which was never
+refused even with long rows and configuration writes on the same memory.
+
+Reference model and transcript
+------------------------------
+
+``model/dls_ref.py`` is the reference model in Python, exact for the order rules: row order within
+a spike, packet order on the link, ticks ordered with packets, and saturation at every add. Every
+run prints a transcript (see the testbench's README), and ``model/check_transcript.py`` replays
+it through the model and compares every drained word and every memory and ``CONTROL`` read with
+it. It also checks the testbench's own classification of each tick (counted, lost or ignored).
+The two models were written apart, from the same document, so a shared misreading is the risk
+that this cross-check cannot remove.
+
+Checking the checks
+-------------------
+
+The testbench was run against a behavioral stand-in of the block, not kept in the repository,
+with ten faults put in one at a time: no saturation, events stamped with the latest timestep, a
+tick ordered ahead of the packet on its edge, no key table clear after reset, no accumulator clear
+after BIST, feedback that wraps from 15 to 0, drain words in reverse order, one undefined opcode
+that does not set ``bad_opcode``, ticks dropped during BIST, and input that stops for good after 40
+ticks. Every fault failed at least one run. The transcript check was fed a run log with one
+drained bit flipped, one with a tick removed, one without its end line and one without a
+transcript, and failed on each.
+
+Not covered
+-----------
+
+* A BIST fault. No port can make a macro cell fail, and the testbench may not override the
+  kit model's parameters or reach inside ``dut``, so no fail bit is ever seen set. The fail bits
+  are checked at zero after every run, and the netlist BIST simulation is the place for a fault.
+* The latency of 10 cycles itself. The ports show only that the tick on the acceptance edge
+  drains the event and how soon that drain starts. The specification leaves the stage count to
+  assertions in the RTL.
+* Random start states beyond the two drawn by the random-start runs. Each run starts from one
+  drawn state, and the netlist runs from random starts add a few more.
+* Scan and ``test_mode``. Both stay low, and ``scan_out`` is not checked.
+* Tick overflow outside BIST, where the pending count depends on timing that the specification
+  leaves open.
+* The unnamed bits of ``CONTROL`` and ``STATUS``.
