@@ -65,10 +65,10 @@ module dls_march #(
   logic             next_down;
   logic             last_address;
 
-  // Run the engine only in BIST
+  // Run the engine only in BIST and reset
   dls_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (start | (phase_q != IDLE)),
+    .enable    (!rst_n || start || (phase_q != IDLE)),
     .scan_en   (scan_en),
     .gated_clk (engine_clk)
   );

@@ -88,7 +88,9 @@ module ring_bank
 
   // Stop the bank clock while idle
   // The macro's functional and BIST clock pins share this branch, so it runs for the whole march.
-  assign clock_enable = issue_event || drain_active || clear_issue_q || clear_start || bist_run
+  // It also runs during reset, so that the registers behind it take their reset values even where
+  // the reset net never sees a falling edge, as in a simulation that starts at zero.
+  assign clock_enable = !rst_n || issue_event || drain_active || clear_issue_q || clear_start || bist_run
                      || p1_kind_q != NO_OPERATION || p2_kind_q != NO_OPERATION;
 
   dls_clock_gate u_clock_gate (

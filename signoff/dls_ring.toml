@@ -1,0 +1,53 @@
+# Ring partition sign-off
+include = "signoff/dls_ring.limits.toml"
+design = "designs/dls_ring.json"
+
+[files]
+synth = "build/synth/dls_ring/synth.v"
+def = "build/flow/dls_ring/final.def"
+gds = "build/flow/dls_ring/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dls_ring.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dls_ring.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dls_ring.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains and their lockup latches are stitched after placement"
+
+# Port budgets of the partition, derived from the top's timing
+[[timing.port]]
+name = ["ev_*", "rst_n", "bist_start", "scan_*", "test_mode"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["ev_credit*", "bist_done", "bist_fail*", "dr_*", "scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
