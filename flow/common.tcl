@@ -8,13 +8,28 @@ source flow/$level/settings.tcl
 # Name the kit views
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set cell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set corner slow_1p08V_125C
+
+# Take the slow corner unless FLOW_CORNER names another
+# The kit names the fast corner of its memories at -55 C and that of its cells at -40 C.
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corner slow
+if {[info exists ::env(FLOW_CORNER)] && $::env(FLOW_CORNER) ne ""} {
+  set corner $::env(FLOW_CORNER)
+}
+lassign [dict get $corner_views $corner] cell_corner macro_corner
+set cell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 
 proc read_libraries {} {
   read_liberty $::cell_lib
   foreach macro $::kit_macros {
-    read_liberty $::sram_views/lib/${macro}_$::corner.lib
+    read_liberty $::sram_views/lib/${macro}_$::macro_corner.lib
+  }
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
   }
 }
 
@@ -30,14 +45,151 @@ proc read_views {} {
   read_libraries
 }
 
+# Read the constraints, stopping on any warning
+# A name that matches nothing is only a warning to read_sdc, and the constraint is then lost.
 proc read_constraints {} {
   set sdc $::env(SDC)
   if {![file exists $sdc]} {
     error "constraints $sdc not found"
   }
-  read_sdc $sdc
+  tee -variable messages [list read_sdc $sdc]
+  set warnings [regexp -all -inline -line {^(?:\[WARNING [^\]]*\]|Warning:).*$} $messages]
+  if {[llength $warnings] > 0} {
+    foreach warning $warnings {
+      puts "constraint fault: $warning"
+    }
+    error "constraints $sdc: [llength $warnings] warnings while reading"
+  }
+  puts "constraints $sdc read in mode $::env(SIGNOFF_MODE) without warnings"
   source $::platform/setRC.tcl
   set_extraction_rules_file $::platform/rcx_patterns.rules
+}
+
+# Stop on gaps in the constraints, such as an unconstrained endpoint
+# Scan data pins that are still unconnected wait for the stitch, which follows global placement.
+proc check_constraints {} {
+  tee -variable report -quiet {check_setup -verbose}
+  set faults {}
+  set waiting 0
+  set heading ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Warning: (.*)$} $line -> heading]} {
+      continue
+    }
+    set item [string trim $line]
+    if {$item eq ""} {
+      continue
+    }
+    if {[string match "*unconstrained endpoint*" $heading] && [floating_scan_pin $item]} {
+      incr waiting
+      continue
+    }
+    dict lappend faults $heading $item
+  }
+  dict for {heading items} $faults {
+    puts "constraint gap: $heading"
+    foreach item [lrange $items 0 19] {
+      puts "  $item"
+    }
+    if {[llength $items] > 20} {
+      puts "  and [expr {[llength $items] - 20}] more"
+    }
+  }
+  if {[dict size $faults] > 0} {
+    error "constraints leave gaps in mode $::env(SIGNOFF_MODE)"
+  }
+  puts "constraints cover every endpoint in mode $::env(SIGNOFF_MODE) ($waiting scan data pins wait for the stitch)"
+}
+
+proc floating_scan_pin {name} {
+  if {![regexp {^(.*)/SCD$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  return [expr {[[$inst findITerm SCD] getNet] eq "NULL"}]
+}
+
+# Stop on a supply pin that is on no net of its kind
+proc check_supply_pins {} {
+  set faults {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      incr count
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    puts "supply pins on no net of their kind: [lrange $faults 0 19]"
+    error "[llength $faults] of $count supply pins are not on a supply net"
+  }
+  puts "supply pins: $count on their nets"
+}
+
+# Stop on a block that leaves the core, misses the manufacturing grid or overlaps another
+proc check_blocks {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid 1
+  if {[$tech hasManufacturingGrid]} {
+    set grid [$tech getManufacturingGrid]
+  }
+  set core [$block getCoreArea]
+  set faults {}
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    set box [$inst getBBox]
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$value % $grid != 0} {
+        lappend faults "$name is off the [microns $grid] um grid at [box_microns $box]"
+        break
+      }
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name at [box_microns $box] leaves the core [box_microns $core]"
+    }
+    foreach {other other_box} $placed {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend placed $name $box
+  }
+  foreach fault $faults {
+    puts "block fault: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] faults in the block placement"
+  }
+  puts "blocks: [expr {[llength $placed] / 2}] placed legally"
+}
+
+# Break the design on purpose where a fault case asks for it
+proc inject_fault {point} {
+  if {![info exists ::env(FLOW_FAULT)] || $::env(FLOW_FAULT) eq ""} {
+    return
+  }
+  set ::fault_point $point
+  source $::env(FLOW_FAULT)
 }
 
 proc load_stage {name} {

@@ -3,11 +3,14 @@
 source flow/common.tcl
 load_stage 5_scan_stitch
 read_constraints
+check_constraints
 set_routing_layers -signal $signal_layers
 estimate_parasitics -placement
 
-# Repair slew, load and fanout, which also builds the scan_en tree
+# Repair slew, load and fanout
 repair_design
+global_connect
+check_supply_pins
 
 detailed_placement
 improve_placement

@@ -7,22 +7,31 @@ FLOW_PYTHON ?= python3
 FLOW_MODE ?= layout
 FLOW_SDC_dls_ring ?= constraints/dls_ring.sdc
 FLOW_SDC_acamar_dls ?= constraints/acamar_dls.sdc
+FLOW_FAULT ?=
 
 flow_common := flow/common.tcl flow/scan.tcl
 flow_inputs = flow/$(1)/settings.tcl $(flow_common)
 flow_netlist = $(SYNTH_OUT)/$(1)/synth.v
 flow_lef_dls_ring :=
 flow_lef_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring.lef
+flow_lib_dls_ring :=
+flow_lib_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring_slow.lib
 
 # A frozen outline in flow/ wins over the one derived from the netlist
 flow_die = $(firstword $(wildcard flow/$(1)/die.tcl) $(FLOW_OUT)/$(1)/die.tcl)
 
 flow_env = LEVEL=$(1) FLOW_OUT=$(FLOW_OUT) NETLIST=$(call flow_netlist,$(1)) \
   SDC=$(FLOW_SDC_$(1)) SIGNOFF_MODE=$(FLOW_MODE) DIE=$(call flow_die,$(1)) \
-  PARTITION_DIE=$(call flow_die,dls_ring) BLOCK_LEFS="$(flow_lef_$(1))"
+  PARTITION_DIE=$(call flow_die,dls_ring) BLOCK_LEFS="$(flow_lef_$(1))" \
+  BLOCK_LIBS="$(flow_lib_$(1))" FLOW_FAULT=$(FLOW_FAULT)
 
-# $(call flow_run,LEVEL,STAGE,SCRIPT)
-flow_run = mkdir -p $(FLOW_OUT)/$(1) && $(call flow_env,$(1)) $(call pnr,$(FLOW_OUT)/$(1)/$(2).log,$(3))
+# $(call flow_run,LEVEL,STAGE,SCRIPT[,MORE_ENVIRONMENT])
+flow_run = mkdir -p $(FLOW_OUT)/$(1) && $(call flow_env,$(1)) $(4) $(call pnr,$(FLOW_OUT)/$(1)/$(2).log,$(3))
+
+# $(call flow_report,LEVEL,STAGE,MODE) times a saved stage in one mode
+flow_report = $(call flow_env,$(1)) STAGE=$(2) SIGNOFF_MODE=$(3) \
+  $(call pnr,$(FLOW_OUT)/$(1)/$(2)_$(3).log,flow/report.tcl)
+flow_modes := func layout
 
 # Outlines
 $(FLOW_OUT)/dls_ring/die.tcl: $(call flow_netlist,dls_ring) flow/dls_ring/outline.tcl flow/dls_ring/settings.tcl $(flow_common)
@@ -33,7 +42,8 @@ $(FLOW_OUT)/acamar_dls/die.tcl: $(call flow_die,dls_ring) $(flow_lef_acamar_dls)
 
 # Stages of one level
 define flow_level
-$(FLOW_OUT)/$(1)/1_floorplan.odb: $(call flow_die,$(1)) $(call flow_netlist,$(1)) flow/$(1)/floorplan.tcl $(call flow_inputs,$(1)) $(flow_lef_$(1))
+$(FLOW_OUT)/$(1)/1_floorplan.odb: $(call flow_die,$(1)) $(call flow_netlist,$(1)) flow/$(1)/floorplan.tcl $(call flow_inputs,$(1)) \
+  $(flow_lef_$(1)) $(flow_lib_$(1))
 	$$(call flow_run,$(1),1_floorplan,flow/$(1)/floorplan.tcl)
 
 $(FLOW_OUT)/$(1)/2_power.odb: $(FLOW_OUT)/$(1)/1_floorplan.odb flow/$(1)/power.tcl $(call flow_inputs,$(1))
@@ -54,6 +64,12 @@ $(FLOW_OUT)/$(1)/6_detail_place.odb: $(FLOW_OUT)/$(1)/5_scan_stitch.odb flow/det
 $(FLOW_OUT)/$(1)/7_global_route.odb: $(FLOW_OUT)/$(1)/6_detail_place.odb flow/global_route.tcl $(call flow_inputs,$(1))
 	$$(call flow_run,$(1),7_global_route,flow/global_route.tcl)
 
+$(FLOW_OUT)/$(1)/6_detail_place_%.rpt: $(FLOW_OUT)/$(1)/6_detail_place.odb flow/report.tcl $(call flow_inputs,$(1)) $(FLOW_SDC_$(1))
+	$$(call flow_report,$(1),6_detail_place,$$*)
+
+$(FLOW_OUT)/$(1)/7_global_route_%.rpt: $(FLOW_OUT)/$(1)/7_global_route.odb flow/report.tcl $(call flow_inputs,$(1)) $(FLOW_SDC_$(1))
+	$$(call flow_report,$(1),7_global_route,$$*)
+
 $(FLOW_OUT)/$(1)/placed.png: $(FLOW_OUT)/$(1)/6_detail_place.odb flow/picture.tcl flow/$(1)/settings.tcl
 	LEVEL=$(1) FLOW_OUT=$(FLOW_OUT) BLOCK_LEFS="$(flow_lef_$(1))" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_OUT)/$(1)/picture.log 2>&1
@@ -65,18 +81,26 @@ $(FLOW_OUT)/$(1)/check.txt: $(FLOW_OUT)/$(1)/7_global_route.odb $(flow_lef_$(1))
 	cat $$@
 
 .PHONY: flow-$(1) flow-$(1)-place
-flow-$(1): $(FLOW_OUT)/$(1)/7_global_route.odb $(FLOW_OUT)/$(1)/placed.png $(FLOW_OUT)/$(1)/check.txt
+flow-$(1): $(FLOW_OUT)/$(1)/7_global_route.odb $(FLOW_OUT)/$(1)/placed.png $(FLOW_OUT)/$(1)/check.txt \
+  $(foreach stage,6_detail_place 7_global_route,$(foreach mode,$(flow_modes),$(FLOW_OUT)/$(1)/$(stage)_$(mode).rpt))
 flow-$(1)-place: $(FLOW_OUT)/$(1)/4_global_place.odb
 endef
 
 $(foreach level,dls_ring acamar_dls,$(eval $(call flow_level,$(level))))
 
-# Partition abstract for the top
-$(FLOW_OUT)/dls_ring/dls_ring.lef: $(FLOW_OUT)/dls_ring/6_detail_place.odb flow/abstract.tcl $(call flow_inputs,dls_ring)
-	$(call flow_run,dls_ring,8_abstract,flow/abstract.tcl)
+# Partition abstract and timing views for the top, the slow one in the session that writes the LEF
+flow_view_corners := typ fast
 
-.PHONY: flow flow-outline
-flow: flow-dls_ring flow-acamar_dls
+$(FLOW_OUT)/dls_ring/dls_ring.lef $(FLOW_OUT)/dls_ring/dls_ring_slow.lib &: $(FLOW_OUT)/dls_ring/6_detail_place.odb \
+  flow/abstract.tcl $(call flow_inputs,dls_ring) $(FLOW_SDC_dls_ring)
+	$(call flow_run,dls_ring,8_abstract,flow/abstract.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=slow)
+
+$(FLOW_OUT)/dls_ring/dls_ring_%.lib: $(FLOW_OUT)/dls_ring/dls_ring.lef flow/abstract.tcl
+	$(call flow_run,dls_ring,8_abstract_$*,flow/abstract.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=$*)
+
+.PHONY: flow flow-outline flow-views
+flow: flow-dls_ring flow-views flow-acamar_dls
+flow-views: $(foreach corner,slow $(flow_view_corners),$(FLOW_OUT)/dls_ring/dls_ring_$(corner).lib)
 flow-outline: $(FLOW_OUT)/dls_ring/die.tcl $(FLOW_OUT)/acamar_dls/die.tcl
 
 # The floorplan check must fail on its bad case, item by item
@@ -90,3 +114,28 @@ flow-check-case:
 	  --guides $(FLOW_CASE)/route.guide > $(FLOW_OUT)/check_case.txt
 	grep '^FAIL' $(FLOW_OUT)/check_case.txt | cut -d: -f1 | diff - $(FLOW_CASE)/expected.txt
 	@echo "floorplan check fails its bad case as expected"
+
+# Each fault case must stop the partition flow by global placement, with its own message
+# A case is either constraints (NAME.sdc, in place of the partition's) or a script that the
+# stages source at their fault points (NAME.tcl). Runs go to their own folders.
+FLOW_FAULTS := tests/cases/flow_faults
+FLOW_FAULT_OUT := $(FLOW_OUT)/faults
+
+.PHONY: flow-fault-cases
+flow-fault-cases: $(call flow_netlist,dls_ring)
+	@failed=0; \
+	while read -r case message; do \
+	  if [ -f $(FLOW_FAULTS)/$$case.sdc ]; then fault="FLOW_SDC_dls_ring=$(FLOW_FAULTS)/$$case.sdc"; \
+	  else fault="FLOW_FAULT=$(FLOW_FAULTS)/$$case.tcl"; fi; \
+	  rm -rf $(FLOW_FAULT_OUT)/$$case; mkdir -p $(FLOW_FAULT_OUT)/$$case; \
+	  echo "fault case $$case: $$fault"; \
+	  if $(MAKE) --no-print-directory -o $(call flow_netlist,dls_ring) flow-dls_ring-place \
+	      FLOW_OUT=$(FLOW_FAULT_OUT)/$$case $$fault > $(FLOW_FAULT_OUT)/$$case/run.txt 2>&1; then \
+	    echo "FAIL $$case: the flow passed"; failed=1; \
+	  elif grep -E -q "$$message" $(FLOW_FAULT_OUT)/$$case/run.txt; then \
+	    echo "PASS $$case: stopped with '$$(grep -E -m1 "$$message" $(FLOW_FAULT_OUT)/$$case/run.txt)'"; \
+	  else \
+	    echo "FAIL $$case: stopped without '$$message'"; tail -5 $(FLOW_FAULT_OUT)/$$case/run.txt; failed=1; \
+	  fi; \
+	done < $(FLOW_FAULTS)/expected.txt; \
+	exit $$failed

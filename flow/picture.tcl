@@ -16,10 +16,12 @@ foreach lef $::env(BLOCK_LEFS) {
 }
 read_def $out/6_detail_place.def
 
-# Draw the cells and blocks under the top straps
+# Draw the cells and blocks without the rails and straps
 save_image -width 1600 \
   -display_option {Layers/Metal1 false} \
   -display_option {Layers/Metal5 false} \
+  -display_option {Layers/TopMetal1 false} \
+  -display_option {Layers/TopMetal2 false} \
   -display_option {Nets/Signal false} \
   $out/placed.png
 puts "wrote $out/placed.png"

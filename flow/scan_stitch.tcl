@@ -88,11 +88,20 @@ foreach chain $chains {
     set net [$output getNet]
   }
 
+  # Put the latch beside the pin that it drives, since it passes data only from the falling edge
   set tail [lindex $chain end]
   set latch [odb::dbInst_create $block $lockup "scan_lockup_$k"]
   set tie [odb::dbInst_create $block $high "scan_lockup_tie_$k"]
+  if {[llength $partitions] > 0} {
+    set target [[[lindex $partitions 0] findITerm "scan_in\[$k\]"] getBBox]
+  } else {
+    set target [[lindex [[$block findBTerm "scan_out\[$k\]"] getBPins] 0] getBBox]
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max([$target xCenter], [$core xMin]), [$core xMax] - [[$latch getMaster] getWidth])}]
+  set y [expr {min(max([$target yCenter], [$core yMin]), [$core yMax] - [[$latch getMaster] getHeight])}]
   foreach inst [list $latch $tie] {
-    $inst setLocation [[$tail getBBox] xMin] [[$tail getBBox] yMin]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
   [$latch findITerm D] connect $net
@@ -123,6 +132,123 @@ foreach chain $chains {
   puts "chain $k: [llength $chain] cells, [llength $partitions] partitions"
   incr k
 }
+
+# Take the buffers that placement strung on scan_en off again
+# Placement's repair chains them, about 27 deep at the partition, so the tree is built anew.
+set root [[$block findBTerm scan_en] getNet]
+set enable_pins {}
+set strung {}
+set front [list $root 0]
+while {[llength $front] > 0} {
+  set next {}
+  foreach {net inverted} $front {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_buffer $inst]} {
+        lappend strung $inst
+        lappend next [[$inst findITerm X] getNet] $inverted
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend strung $inst
+        lappend next [[$inst findITerm Y] getNet] [expr {!$inverted}]
+      } elseif {$inverted} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] takes scan_en inverted"
+      } else {
+        lappend enable_pins $iterm
+      }
+    }
+  }
+  set front $next
+}
+foreach inst $strung {
+  odb::dbInst_destroy $inst
+}
+puts "scan_en: took [llength $strung] buffers and inverters off [llength $enable_pins] pins"
+
+# Cut a list of {x y pin} into groups of at most size, halving across the longer side
+proc split_groups {nodes size} {
+  set count [llength $nodes]
+  if {$count <= $size} {
+    return [list $nodes]
+  }
+  set groups [expr {($count + $size - 1) / $size}]
+  set low [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  set xs [lmap node $nodes {lindex $node 0}]
+  set ys [lmap node $nodes {lindex $node 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $nodes]
+  return [concat [split_groups [lrange $sorted 0 [expr {$low - 1}]] $size] \
+    [split_groups [lrange $sorted $low end] $size]]
+}
+
+# Drive a group from a new buffer, unless a place is given at the member nearest its centre
+# The centre of a wide group can fall on a block, from which legalization moves a cell far.
+proc drive_group {name master group {place {}}} {
+  set block [ord::get_db_block]
+  if {$place eq ""} {
+    set x 0
+    set y 0
+    foreach node $group {
+      incr x [lindex $node 0]
+      incr y [lindex $node 1]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set nearest {}
+    foreach node $group {
+      set distance [expr {abs([lindex $node 0] - $x) + abs([lindex $node 1] - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [lrange $node 0 1]]
+      }
+    }
+    set place [lindex $nearest 1]
+  }
+  lassign $place x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [new_net $name]
+  [$inst findITerm X] connect $net
+  foreach node $group {
+    rewire [lindex $node 2] $net
+  }
+  set cell [$inst getMaster]
+  $inst setLocation [expr {$x - [$cell getWidth] / 2}] [expr {$y - [$cell getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return [list $x $y [$inst findITerm A]]
+}
+
+# Build the scan_en tree by location, from the pins up to a buffer at the port
+set nodes {}
+foreach iterm $enable_pins {
+  set box [$iterm getBBox]
+  lappend nodes [list [$box xCenter] [$box yCenter] $iterm]
+}
+set depth 0
+set buffers 0
+while {[llength $nodes] > $scan_enable_fanout} {
+  set parents {}
+  set index 0
+  set master [expr {$depth == 0 ? $scan_enable_leaf : $scan_enable_trunk}]
+  foreach group [split_groups $nodes $scan_enable_fanout] {
+    lappend parents [drive_group "scan_en_tree_${depth}_$index" $master $group]
+    incr index
+  }
+  incr buffers $index
+  set nodes $parents
+  incr depth
+}
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set top [drive_group scan_en_tree_root $scan_enable_trunk $nodes [list [$port_box xCenter] [$port_box yCenter]]]
+rewire [lindex $top 2] $root
+incr buffers
+incr depth
+puts "scan_en tree: $buffers buffers in $depth levels to [llength $enable_pins] pins"
 
 # Remove ties and buffers left without loads, and empty nets
 set removed 0
@@ -157,6 +283,7 @@ foreach net [$block getNets] {
 }
 puts "removed $removed cells and $emptied nets left without loads"
 global_connect
+check_supply_pins
 
 # Check the balance within the level
 set lengths {}

@@ -31,6 +31,8 @@ foreach inst [scan_candidates] {
   incr swapped
 }
 puts "swapped $swapped flip-flops for scan cells"
+global_connect
+check_supply_pins
 
 utilization
 save_stage 3_scan_swap

@@ -58,6 +58,8 @@ foreach inst $memories {
   set top [expr {$y - $macro_halo}]
 }
 cut_rows
+inject_fault blocks
+check_blocks
 
 # Keep the channels for wires only
 set channels [list \
@@ -84,6 +86,33 @@ set channel_low [lindex [lindex $lanes [expr {$middle - 1}]] 1]
 set channel_high [lindex [lindex $lanes $middle] 0]
 set_io_pin_constraint -pin_names [get_ports $pins_east_middle] -region right:$channel_low-$channel_high
 
+# Find the pin of a block that feeds a net, back through the port's register or buffers
+proc feeding_pin {net inst} {
+  for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        return $iterm
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set input [$driver findITerm D]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
 # Put drain lane p beside partition p, each pin level with the partition pin that feeds it
 set die_x1 [microns [[$block getDieArea] xMax]]
 for {set lane 0} {$lane < $partition_count} {incr lane} {
@@ -97,13 +126,11 @@ for {set lane 0} {$lane < $partition_count} {incr lane} {
   }
   set aligned 0
   foreach name $names {
-    set net [[$block findBTerm $name] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $partition} {
-        set y [microns [[$iterm getBBox] yCenter]]
-        place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_x1 $y] -force_to_die_boundary
-        incr aligned
-      }
+    set iterm [feeding_pin [[$block findBTerm $name] getNet] $partition]
+    if {$iterm ne "NULL"} {
+      set y [microns [[$iterm getBBox] yCenter]]
+      place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_x1 $y] -force_to_die_boundary
+      incr aligned
     }
   }
   if {$aligned != [llength $names]} {

@@ -67,6 +67,8 @@ define_pdn_grid -name partitions -macro -cells $partition_master -grid_over_boun
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen -failed_via_report $out/2_power_vias.rpt
+inject_fault supply
+check_supply_pins
 
 foreach net $supply_nets {
   check_power_grid -net $net -floorplanning -error_file $out/2_power_$net.rpt

@@ -6,7 +6,8 @@ set kit_macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 # Outline
 set row_height 3.78
 set site_width 0.48
-set strip_width 300.0
+# The strip is wider than the plan's 300 um, at which its upright layers overflowed at global route.
+set strip_width 360.0
 set spine_channel 30.0
 set partition_channel 30.0
 set edge_margin 20.0
@@ -56,6 +57,8 @@ set scan_balance 10.0
 set scan_lockup sg13g2_dllrq_1
 set scan_exclude {}
 set scan_enable_fanout 8
+set scan_enable_leaf sg13g2_buf_4
+set scan_enable_trunk sg13g2_buf_8
 
 # Placement
 set place_density 0.55

@@ -27,6 +27,8 @@ add_pdn_connect -grid banks -layers [list Metal4 $macro_strap_layer]
 add_pdn_connect -grid banks -layers [list $macro_strap_layer $strap_layer]
 
 pdngen -failed_via_report $out/2_power_vias.rpt
+inject_fault supply
+check_supply_pins
 
 foreach net $supply_nets {
   check_power_grid -net $net -floorplanning -error_file $out/2_power_$net.rpt

@@ -27,6 +27,7 @@ set track_pitch_y 0.42
 # Pins
 set pins_west {clk rst_n ev_valid* ev_data* ev_tick ev_credit* bist_* scan_* test_mode}
 set pins_east {dr_*}
+set east_data_bus dr_data
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set west_pin_span 240.0
@@ -49,6 +50,8 @@ set scan_balance 10.0
 set scan_lockup sg13g2_dllrq_1
 set scan_exclude {}
 set scan_enable_fanout 8
+set scan_enable_leaf sg13g2_buf_4
+set scan_enable_trunk sg13g2_buf_8
 
 # Placement
 set place_density 0.66
