@@ -55,7 +55,7 @@ read_sdc -read_dir /opt/signoff constraints/$level.sdc
 
 # Build, keeping the inner stages for the equivalence check
 synthesize -stages $output/stages
-write_netlist $output/synth.v
+write_netlist $output/synth.v.new
 write_register_record $output/registers.tsv
 
 # Report
@@ -118,3 +118,6 @@ puts $stream [format "%-40s %.3f" worst_slack_ideal_clock_ns [worst_slack -max]]
 puts $stream [format "%-40s %.3f" total_negative_slack_ideal_clock_ns [total_negative_slack -max]]
 close $stream
 puts "synthesis of $level done: [dict get $counts cells] cells, [dict get $counts registers] flip-flops, worst slack [format %.3f [worst_slack -max]] ns"
+
+# Replace the netlist in one step, so a layout run never reads a half-written file
+file rename -force $output/synth.v.new $output/synth.v

@@ -53,7 +53,7 @@ $(BUILD)/synth/%/inputs.sha256: FORCE
 # Synthesize one level
 $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 	@echo "synthesis of $* ($(SYNTHESIS_VERSION), $(THREADS) threads)"
-	@rm -rf $(@D)/stages $@
+	@rm -rf $(@D)/stages
 	@python3 tools/sources.py $* > $(@D)/sources.txt
 	$(SYNTHESIS) tools/synth.tcl $* $(@D) $(@D)/sources.txt $(THREADS) $(SYNTH_BOXES_$*) 2>&1 | tee $(@D)/synth.log
 	@sed -n 's/.*\[FLOW-040\] /estimate: /p' $(@D)/synth.log >> $(@D)/summary.txt
