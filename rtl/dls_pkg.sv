@@ -2,7 +2,8 @@
 package dls_pkg;
 
   // Queue sizing
-  localparam int EVENT_QUEUE_DEPTH = 16;
+  // Set from the first synthesis so that the placed total comes nearest 77,000 cells (runs/).
+  localparam int EVENT_QUEUE_DEPTH = 13;
 
   // Partition event bus
   localparam int LANE_COUNT = 2;
