@@ -42,3 +42,9 @@ endif
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
+
+# Continuous integration checks (the test command)
+ci:
+	bash scripts/ci.sh
+
+.PHONY: ci

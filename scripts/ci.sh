@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${CI_THREADS:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "== $name: $*"
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAILED in $((SECONDS - start)) s, last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# Check one sign-off report for its verdict
+verdict() {
+    local log=$1
+    shift
+    signoff run "$@" -j "$threads" > "$log.full" 2>&1
+    local status=$?
+    tail -n 40 "$log.full"
+    grep -q '^SIGNOFF \(PASS\|PARTIAL\|OPEN\)' "$log.full" && [ $status -eq 0 ]
+}
+
+# Locked limits
+step lock signoff lock
+
+# Function at both levels
+step function_ring verdict "$out/function_ring" signoff/dls_ring.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_function_ring
+step function_top verdict "$out/function_top" signoff/acamar_dls.toml \
+    --only lock,design,bench,mutants --out build/signoff/ci_function_top
+
+# Partition flow through global placement
+step place_ring make THREADS="$threads" flow-dls_ring-place
+
+# Equivalence of the placed partition's netlist to the RTL
+step equivalence_ring make THREADS="$threads" equivalence-ring-placed
+
+# Constraints and taps before routing
+step early_ring verdict "$out/early_ring" signoff/dls_ring.toml \
+    --early build/flow/dls_ring/4_global_place.def --out build/signoff/ci_early_ring
+step synth_top make THREADS="$threads" synth-top
+step early_top verdict "$out/early_top" signoff/acamar_dls.toml \
+    --early build/synth/acamar_dls/synth.v --out build/signoff/ci_early_top
+
+# Floorplan and scan targets of the placed partition
+step floorplan_ring make THREADS="$threads" check-floorplan-ring
+step floorplan_bad_case make flow-check-case
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
