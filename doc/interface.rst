@@ -296,7 +296,8 @@ memories (targets 0 to 2) are held at the input in link order, feedback is held 
 low) and ticks wait as pending. Register accesses go on, so you can poll ``STATUS``. A packet that
 is held blocks the packets behind it, so send nothing but register accesses until ``bist_done``.
 
-The run waits until expansion is idle, every event credit has returned and every drain has ended.
+Ticks accepted before the start write take effect, and their drains end, before the march. The run
+waits until expansion is idle, every event credit has returned and every drain has ended.
 It then runs the 19 march engines at once, then writes every key table entry invalid and clears
 every accumulator through the functional ports, as after reset, and then sets ``bist_done``. The
 synapse memories hold the march's last pattern and must be written again. Held traffic then
@@ -379,7 +380,7 @@ Partition ``dls_ring``
    * - ``ev_credit``
      - out
      - 4
-     - one pulse per freed queue entry of bank b
+     - one pulse per credit that bank b returns
    * - ``bist_start``
      - in
      - 1
@@ -403,7 +404,9 @@ before lane 1 in a cycle. ``ev_tick`` is never high in a cycle with an event.
 Credits. The top sends an event to bank b only against a credit of b. After reset the top holds no
 credits. Each bank first clears its 256 words and then returns ``EVENT_QUEUE_DEPTH`` credits, one
 a cycle. Every event that enters a bank's read-modify-write pipeline, from its queue or through the
-bypass, returns one credit in a later cycle.
+bypass, returns one credit. The bank counts the credits that it owes and sends each pulse from a
+register, so the top counts a credit no earlier than the edge at which its event's sum is written.
+Only with that latency does a full count of credits at the top mean that nothing is in flight.
 
 Tick marker. The top sends a marker only while it holds at least one credit of every bank of the
 partition, and the marker takes one credit of each bank. It takes one entry in each bank's queue.
