@@ -26,6 +26,25 @@ def remove_outputs(text, top, ports):
     return text
 
 
+def join_lockups(text, cells):
+    """Replace each latch of the named cells by an assignment of its D to its Q."""
+    joined = 0
+    for cell in cells:
+        pattern = r"^\s*" + re.escape(cell) + r"\s+(\S+)\s*\((.*?)\);"
+        for match in list(re.finditer(pattern, text, re.M | re.S)):
+            pins = dict(re.findall(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*[,)]|\s*$)", match.group(2), re.S))
+            if "D" not in pins or "Q" not in pins:
+                sys.exit(f"eqcheck_job.py: lockup {match.group(1)} has no D or Q")
+            readers = [pin for pin, net in re.findall(r"\.(\w+)\(\s*(.*?)\s*\)", text) if net == pins["Q"]]
+            if readers.count("Q") != 1 or any(pin not in ("Q", "SCD") for pin in readers):
+                sys.exit(f"eqcheck_job.py: lockup {match.group(1)} drives more than scan data pins: {readers}")
+            text = text.replace(match.group(0), f"\n  assign {pins['Q']} = {pins['D']};", 1)
+            joined += 1
+    if cells and joined == 0:
+        sys.exit(f"eqcheck_job.py: no lockup latch of {' '.join(cells)} in the netlist")
+    return text, joined
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
@@ -37,6 +56,9 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--remove-output", action="append", default=[])
+    parser.add_argument("--reset", action="append", default=[], help="NAME=VALUE")
+    parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--lockup", action="append", default=[], help="latch cell to join through")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
     arguments = parser.parse_args()
@@ -53,6 +75,9 @@ def main():
         netlist = stream.read()
     if arguments.remove_output:
         netlist = remove_outputs(netlist, arguments.top, arguments.remove_output)
+    if arguments.lockup:
+        netlist, joined = join_lockups(netlist, arguments.lockup)
+        print(f"eqcheck_job.py: joined D to Q of {joined} lockup latches, which only scan data pins read")
     with open(os.path.join(inputs, "netlist.v"), "w") as stream:
         stream.write(netlist)
     hints = []
@@ -84,13 +109,17 @@ def main():
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(os.path.realpath(name) for name in arguments.lib)}",
-        "mode: replace",
+        f"mode: {'reset' if arguments.reset else 'replace'}",
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(arguments.clock)}",
     ]
     if hints:
         lines.append(f"hints: {quoted(hints)}")
+    if arguments.reset:
+        pairs = [item.split("=", 1) for item in arguments.reset]
+        lines.append("reset: {" + ", ".join(f"{name}: {value}" for name, value in pairs) + "}")
+        lines.append(f"reset_cycles: {arguments.reset_cycles}")
     if arguments.constant:
         pairs = [item.split("=", 1) for item in arguments.constant]
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in pairs) + "}")

@@ -7,6 +7,7 @@ PLACE_AND_ROUTE := laypnr
 SIMULATOR := poppy
 SYNTHESIS_VERSION := $(shell $(SYNTHESIS) --version 2>/dev/null)
 EQUIVALENCE_VERSION := $(shell $(EQUIVALENCE) --version 2>/dev/null | tail -1)
+ROUTER_VERSION := $(shell $(PLACE_AND_ROUTE) --version 2>/dev/null)
 
 # Command lines for the later stages
 # The router runs OpenROAD scripts and the stock flow (ROUTER_EXE as OPENROAD_EXE); the simulator
@@ -65,7 +66,15 @@ $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 # partner for some registers with a reset value of 1, which the kit stores inverted.
 # Set EQUIVALENCE_SCAN=1 for a netlist with stitched chains: scan_out is then compared in neither
 # design, since the RTL drives it low.
+# Set EQUIVALENCE_RESET (such as rst_n=0) to compare both designs from a reset held for
+# EQUIVALENCE_RESET_CYCLES ticks, where registers without a reset leave the checker no relation to
+# find from power-up. EQUIVALENCE_LOCKUPS names the lockup latch cells of a stitched netlist: the
+# job's copy of the netlist joins each latch's D to its Q, which only scan data pins read, and
+# scan_en held low leaves those unread.
 EQUIVALENCE_SCAN ?= 0
+EQUIVALENCE_RESET ?=
+EQUIVALENCE_RESET_CYCLES ?= 4
+EQUIVALENCE_LOCKUPS ?=
 EQUIVALENCE_WALL ?= 3600
 EQUIVALENCE_HOLD ?= scan_en=0 test_mode=0
 EQUIVALENCE_REMOVE := $(if $(filter 1,$(EQUIVALENCE_SCAN)),scan_out)
@@ -90,6 +99,7 @@ equivalence_netlist = $(or $(EQUIVALENCE_NETLIST_$(1)),$(BUILD)/synth/$(1)/synth
 
 $(BUILD)/synth/%/eqcheck.sha256: $(BUILD)/synth/%/synth.v $(BUILD)/synth/%/$(EQUIVALENCE_REFERENCE) FORCE
 	@{ echo "$(EQUIVALENCE_VERSION) scan $(EQUIVALENCE_SCAN) hold $(EQUIVALENCE_HOLD) wall $(EQUIVALENCE_WALL)"; \
+	   echo "reset $(EQUIVALENCE_RESET) for $(EQUIVALENCE_RESET_CYCLES) lockups $(EQUIVALENCE_LOCKUPS)"; \
 	   sha256sum $(call equivalence_netlist,$*) $(@D)/$(EQUIVALENCE_REFERENCE) $(@D)/$(EQUIVALENCE_REFERENCE).boxes \
 	       $(@D)/inputs.sha256 tools/eqcheck_job.py $(SLOW_LIBERTY); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -101,6 +111,8 @@ $(BUILD)/synth/%/eqcheck.pass: $(BUILD)/synth/%/eqcheck.sha256
 	    $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) --clock clk \
 	    $(foreach port,$(EQUIVALENCE_REMOVE),--remove-output $(port)) \
 	    $(foreach pair,$(EQUIVALENCE_CONSTANTS),--constant $(pair)) \
+	    $(foreach pair,$(EQUIVALENCE_RESET),--reset $(pair)) $(if $(EQUIVALENCE_RESET),--reset-cycles $(EQUIVALENCE_RESET_CYCLES)) \
+	    $(foreach cell,$(EQUIVALENCE_LOCKUPS),--lockup $(cell)) \
 	    --threads $(THREADS) --wall $(EQUIVALENCE_WALL)
 	@echo "equivalence of $* ($(EQUIVALENCE_VERSION)) in $$(realpath $(@D)/eqcheck)"
 	@cd $$(realpath $(@D)/eqcheck) && $(EQUIVALENCE) --config job.yaml > run.txt 2>&1; \
