@@ -44,6 +44,9 @@ switch -- $sdc_mode {
     layout {
         # Hold test mode off, so that resets come from the synchronizer; scan_en stays free.
         set_case_analysis 0 [get_ports test_mode]
+        # Time scan_en for hold only. Its setup belongs to shift, where sign-off gives it 12 ns.
+        # Against the 3.9 ns budget of the functional cycle no tree across the die meets it.
+        set_false_path -setup -from [get_ports scan_en]
     }
     bist {
         # Hold scan shift off, as in functional use.

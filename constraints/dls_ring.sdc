@@ -44,6 +44,9 @@ switch -- $sdc_mode {
     layout {
         # Hold test mode off, so that resets come from the synchronizer; scan_en stays free.
         set_case_analysis 0 [get_ports test_mode]
+        # Time scan_en for hold only. Its setup belongs to shift, where sign-off gives it 12 ns,
+        # and not to the 3.0 ns budget of the functional cycle, in which scan_en stays low.
+        set_false_path -setup -from [get_ports scan_en]
     }
     bist {
         # Hold scan shift off, as in functional use.

@@ -17,7 +17,7 @@ if {[string match 7_* $stage]} {
 }
 
 # Count the cells by kind
-set counts {cells 0 blocks 0 registers 0 scan_cells 0 lockups 0 clock_gates 0 buffers 0 inverters 0 ties 0}
+set counts {cells 0 blocks 0 registers 0 scan_cells 0 latches 0 clock_gates 0 buffers 0 inverters 0 ties 0}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -26,8 +26,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   dict incr counts cells
-  if {$name eq $scan_lockup} {
-    dict incr counts lockups
+  if {[string match sg13g2_dl\[hl\]* $name]} {
+    dict incr counts latches
   } elseif {[string match sg13g2_sdfrbp* $name]} {
     dict incr counts scan_cells
     dict incr counts registers
@@ -60,11 +60,46 @@ puts $summary [format "%-28s %d" max_slew_violations [sta::max_slew_violation_co
 puts $summary [format "%-28s %d" max_capacitance_violations [sta::max_capacitance_violation_count]]
 puts $summary [format "%-28s %d" max_fanout_violations [sta::max_fanout_violation_count]]
 
-# Find the worst setup slack into registers and blocks, without the ports
-tee -variable ends -quiet [list report_checks -path_delay max -to [all_registers -data_pins] -format end]
-set inside ""
-regexp {group clk\s.*?(-?[0-9.]+) \((?:MET|VIOLATED)\)} $ends -> inside
-puts $summary [format "%-28s %s" setup_worst_slack_inside_ns $inside]
+# Find the worst setup slack inside the level and at its ports
+# A latch that borrows time shows a slack of 0 at its input, so it is judged by the time that it
+# may still borrow.
+tee -variable ends -quiet [list report_checks -path_delay max -group_path_count 100000 -format end]
+set group ""
+set inside {}
+set at_ports {}
+set latch_pins {}
+foreach line [split $ends "\n"] {
+  regexp {^max_delay/setup group (\S+)} $line -> group
+  if {$group ne "clk" || ![regexp {^(\S+) .* (-?[0-9.]+) \((?:MET|VIOLATED)\)$} $line -> pin slack]} {
+    continue
+  }
+  set inst [[ord::get_db_block] findInst [file dirname $pin]]
+  if {[string first / $pin] < 0} {
+    lappend at_ports $slack
+  } elseif {$inst ne "NULL" && [string match sg13g2_dl\[hl\]* [[$inst getMaster] getName]]} {
+    lappend latch_pins $pin $slack
+  } else {
+    lappend inside $slack
+  }
+}
+proc least {values} {
+  if {[llength $values] == 0} {
+    return none
+  }
+  return [format %.3f [tcl::mathfunc::min {*}$values]]
+}
+set margins {}
+foreach {pin slack} $latch_pins {
+  tee -variable path -quiet [list report_checks -path_delay max -to $pin -digits 3]
+  if {$slack >= 0 && [regexp {max time borrow\s+(-?[0-9.]+)} $path -> most] &&
+      [regexp {actual time borrow\s+(-?[0-9.]+)} $path -> used]} {
+    set slack [expr {$most - $used}]
+  }
+  lappend margins $slack
+}
+puts $summary [format "%-28s %s" setup_worst_slack_inside_ns [least $inside]]
+puts $summary [format "%-28s %s" setup_worst_slack_ports_ns [least $at_ports]]
+puts $summary [format "%-28s %s" latch_borrow_margin_ns [least $margins]]
 
 # Split the hold misses between block pins and the rest
 tee -variable ends -quiet [list report_checks -path_delay min -group_path_count 100000 -format end -slack_max 0.0]

@@ -69,9 +69,19 @@ if {[info exists partition_master]} {
   set partitions [sort_by_index [instances_of $partition_master] $partition_index]
 }
 
-# Stitch each chain, ending it with a lockup latch where it leaves this level
-set lockup [$db findMaster $scan_lockup]
-set high [$db findMaster sg13g2_tiehi]
+# Stitch each chain
+# At a partition, a lockup latch opens every chain, so each crossing into a partition has its latch
+# inside it and scan_out comes straight from a flip-flop. The latch is open while the clock of the
+# chain's first flip-flop is high: data launched by a later upstream clock still passes within that
+# half cycle, and data from an earlier one waits for the edge at which the flip-flop samples.
+set lockup NULL
+if {[llength $partitions] == 0} {
+  set lockup [$db findMaster $scan_lockup]
+  if {$lockup eq "NULL" || [$lockup findMTerm GATE] eq "NULL"} {
+    error "$scan_lockup is no latch that is open while GATE is high"
+  }
+}
+set core [$block getCoreArea]
 set k 0
 foreach chain $chains {
   set net [port_net_forward "scan_in\[$k\]"]
@@ -79,6 +89,21 @@ foreach chain $chains {
     set net [new_net "scan_in_$k"]
     [$block findBTerm "scan_in\[$k\]"] connect $net
   }
+
+  # Open the chain with the latch, beside the input that feeds it
+  if {$lockup ne "NULL"} {
+    set latch [odb::dbInst_create $block $lockup "scan_lockup_$k"]
+    set target [[lindex [[$block findBTerm "scan_in\[$k\]"] getBPins] 0] getBBox]
+    set x [expr {min(max([$target xCenter], [$core xMin]), [$core xMax] - [$lockup getWidth])}]
+    set y [expr {min(max([$target yCenter], [$core yMin]), [$core yMax] - [$lockup getHeight])}]
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm D] connect $net
+    [$latch findITerm GATE] connect [[[lindex $chain 0] findITerm CLK] getNet]
+    set net [new_net "scan_lockup_$k"]
+    [$latch findITerm Q] connect $net
+  }
+
   foreach inst $chain {
     rewire [$inst findITerm SCD] $net
     set output [$inst findITerm Q]
@@ -87,29 +112,6 @@ foreach chain $chains {
     }
     set net [$output getNet]
   }
-
-  # Put the latch beside the pin that it drives, since it passes data only from the falling edge
-  set tail [lindex $chain end]
-  set latch [odb::dbInst_create $block $lockup "scan_lockup_$k"]
-  set tie [odb::dbInst_create $block $high "scan_lockup_tie_$k"]
-  if {[llength $partitions] > 0} {
-    set target [[[lindex $partitions 0] findITerm "scan_in\[$k\]"] getBBox]
-  } else {
-    set target [[lindex [[$block findBTerm "scan_out\[$k\]"] getBPins] 0] getBBox]
-  }
-  set core [$block getCoreArea]
-  set x [expr {min(max([$target xCenter], [$core xMin]), [$core xMax] - [[$latch getMaster] getWidth])}]
-  set y [expr {min(max([$target yCenter], [$core yMin]), [$core yMax] - [[$latch getMaster] getHeight])}]
-  foreach inst [list $latch $tie] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  [$latch findITerm D] connect $net
-  [$latch findITerm GATE_N] connect [[$tail findITerm CLK] getNet]
-  [$tie findITerm L_HI] connect [new_net "scan_lockup_high_$k"]
-  [$latch findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
-  set net [new_net "scan_lockup_$k"]
-  [$latch findITerm Q] connect $net
 
   foreach partition $partitions {
     rewire [$partition findITerm "scan_in\[$k\]"] $net
@@ -129,7 +131,7 @@ foreach chain $chains {
     set old [$sink getNet]
   }
   rewire $sink $net
-  puts "chain $k: [llength $chain] cells, [llength $partitions] partitions"
+  puts "chain $k: [llength $chain] cells, [expr {$lockup ne "NULL"}] lockup latch, [llength $partitions] partitions"
   incr k
 }
 

@@ -415,6 +415,8 @@ def check_layers(report, settings, placed, guides, layer_order):
     report.check("supply layers", placed.supply_layers and not extra,
                  "%s, allowed %s" % (" ".join(sorted(placed.supply_layers)) or "no supply wires", " ".join(sorted(supply))))
     if guides is None:
+        return
+    if not guides:
         report.check("route guide layers", False, "no guide file")
         return
     used = defaultdict(int)
@@ -458,14 +460,14 @@ def chain_sinks(design, masters, net, seen):
     return sinks
 
 
-def trace_chains(design, masters, settings, partition_lengths=None):
-    design.lockup = settings["scan_lockup"]
+def trace_chains(design, masters, count, lockup, partition_lengths=None):
+    design.lockup = lockup
     chains = []
     problems = []
-    for k in range(int(settings["scan_chains"])):
+    for k in range(count):
         port = "scan_in[%d]" % k
         net = design.pin_net.get(("PIN", port))
-        length, lockups, partitions = 0, 0, []
+        length, partitions, elements = 0, [], []
         visited = set()
         while True:
             if net is None:
@@ -486,26 +488,63 @@ def trace_chains(design, masters, settings, partition_lengths=None):
             visited.add(inst)
             if pin == "SCD":
                 length += 1
+                elements.append(("flop", inst))
                 net = design.pin_net.get((inst, "Q"))
             elif pin == "D":
-                lockups += 1
+                elements.append(("lockup", inst))
                 net = design.pin_net.get((inst, "Q"))
             else:
                 partitions.append(inst)
+                elements.append(("partition", inst))
                 if partition_lengths is None or len(partition_lengths) <= k:
                     problems.append("chain %d enters %s with no partition chain known" % (k, inst))
                     break
                 length += partition_lengths[k]
                 net = design.pin_net.get((inst, "scan_out[%d]" % k))
-        chains.append({"length": length, "lockups": lockups, "partitions": partitions, "cells": visited})
+        lockups = [inst for kind, inst in elements if kind == "lockup"]
+        chains.append({"length": length, "lockups": lockups, "partitions": partitions, "cells": visited,
+                       "elements": elements})
     return chains, problems
 
 
-def check_scan(report, settings, placed, masters, partition_chains, partitions):
-    chains, problems = trace_chains(placed, masters, settings, partition_chains)
+def entry_latched(chain):
+    """A chain opens with its one lockup latch, and a flip-flop drives its scan_out."""
+    elements = chain["elements"]
+    return (len(chain["lockups"]) == 1 and len(elements) >= 2 and elements[0][0] == "lockup"
+            and elements[-1][0] == "flop")
+
+
+def check_lockups(report, placed, masters, chains, partition_chains):
+    if partition_chains is None:
+        wrong = [i for i, c in enumerate(chains) if not entry_latched(c)]
+        report.check("lockup latches", not wrong, "one at the entry of each chain, scan_out from a flip-flop%s" %
+                     ("; chains %s differ" % wrong if wrong else ""))
+        clocks = []
+        for i, chain in enumerate(chains):
+            if not entry_latched(chain):
+                continue
+            latch = chain["lockups"][0]
+            kind, first = chain["elements"][1]
+            gate = placed.pin_net.get((latch, "GATE"))
+            if "GATE" not in masters[placed.components[latch]["master"]].pins or gate is None or \
+                    kind != "flop" or gate != placed.pin_net.get((first, "CLK")):
+                clocks.append(i)
+        report.check("lockup clocks", not clocks, "each entry latch open while its first flip-flop's clock is high%s" %
+                     ("; chains %s differ" % clocks if clocks else ""))
+        return
+    own = [i for i, c in enumerate(chains) if c["lockups"]]
+    bare = [i for i, c in enumerate(partition_chains) if not entry_latched(c)]
+    report.check("lockup latches", not own and not bare,
+                 "none at this level, one at the entry of each partition chain%s%s" %
+                 ("; chains %s hold their own" % own if own else "", "; partition chains %s lack theirs" % bare if bare else ""))
+
+
+def check_scan(report, settings, placed, masters, lockup, partition_chains, partitions):
+    count = int(settings["scan_chains"])
+    inside = [c["length"] for c in partition_chains] if partition_chains is not None else None
+    chains, problems = trace_chains(placed, masters, count, lockup, inside)
     report.check("scan chains traced", not problems, "; ".join(problems[:4]) if problems else "%d chains" % len(chains))
     lengths = [c["length"] for c in chains]
-    count = int(settings["scan_chains"])
     report.check("scan chain count", len(chains) == count and all(lengths), "%d chains, plan %d" % (len(chains), count))
     if lengths and all(lengths):
         average = sum(lengths) / len(lengths)
@@ -513,9 +552,7 @@ def check_scan(report, settings, placed, masters, partition_chains, partitions):
         limit = number(settings, "scan_balance")
         report.check("scan balance", worst <= limit,
                      "lengths %s, average %.1f, worst %.2f %% off, limit %.0f %%" % (lengths, average, worst, limit))
-    wrong_lockups = [i for i, c in enumerate(chains) if c["lockups"] != 1]
-    report.check("lockup latches", not wrong_lockups, "one where each chain leaves the level%s" %
-                 ("; chains %s differ" % wrong_lockups if wrong_lockups else ""))
+    check_lockups(report, placed, masters, chains, partition_chains)
     if partitions:
         order = [i for i, c in enumerate(chains) if c["partitions"] != partitions]
         report.check("partition order", not order, "each chain passes %s%s" % (" ".join(partitions), "; chains %s differ" % order if order else ""))
@@ -570,6 +607,8 @@ def main():
     parser.add_argument("--start", help="design at the start of placement; default 3_scan_swap.def")
     parser.add_argument("--placed", help="placed design; default 6_detail_place.def")
     parser.add_argument("--guides", help="route guides; default 7_global_route.guide")
+    parser.add_argument("--stage", choices=("place", "route"), default="route",
+                        help="place leaves out the route guides, which global routing writes")
     parser.add_argument("--partition", help="placed partition for the top's chains; default dls_ring/6_detail_place.def")
     parser.add_argument("--partition-settings", default="flow/dls_ring/settings.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF views")
@@ -582,6 +621,7 @@ def main():
     top = "partition_master" in settings
 
     partition_settings = read_tcl_settings(args.partition_settings) if top else None
+    lockup = (partition_settings if top else settings)["scan_lockup"]
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
     technology = os.path.join(platform, "sg13g2_tech.lef")
@@ -617,16 +657,15 @@ def main():
         check_top_pins(report, settings, placed, masters, partitions, boxes, memories)
         print("tracing the partition's chains", flush=True)
         partition = Design(args.partition or os.path.join(args.flow, "dls_ring", "6_detail_place.def"))
-        chains, problems = trace_chains(partition, masters, partition_settings)
+        partition_chains, problems = trace_chains(partition, masters, int(partition_settings["scan_chains"]), lockup)
         report.check("partition chains traced", not problems, "; ".join(problems[:3]) if problems else
-                     "lengths %s" % [c["length"] for c in chains])
-        partition_chains = [c["length"] for c in chains]
+                     "lengths %s" % [c["length"] for c in partition_chains])
     else:
         check_partition_floorplan(report, settings, outline, placed, masters)
         check_pins(report, settings, placed, masters, False)
 
     print("tracing the chains", flush=True)
-    check_scan(report, settings, placed, masters, partition_chains, partitions)
+    check_scan(report, settings, placed, masters, lockup, partition_chains, partitions)
 
     limits_path = args.limits or "signoff/%s.limits.toml" % args.level
     with open(limits_path, "rb") as handle:
@@ -642,7 +681,12 @@ def main():
         print("SKIP routing limits: %s has no [routing] table" % limits_path, flush=True)
 
     guides = args.guides or os.path.join(folder, "7_global_route.guide")
-    check_layers(report, settings, placed, guides if os.path.exists(guides) else None, layer_order)
+    if args.stage == "place":
+        print("SKIP route guide layers: checked after placement, before global routing", flush=True)
+        guides = None
+    elif not os.path.exists(guides):
+        guides = ""
+    check_layers(report, settings, placed, guides, layer_order)
 
     print("floorplan check of %s: %d failed" % (args.level, report.failed), flush=True)
     return 1 if report.failed else 0

@@ -47,7 +47,7 @@ set macro_strap_offset 6.0
 # Scan
 set scan_chains 8
 set scan_balance 10.0
-set scan_lockup sg13g2_dllrq_1
+set scan_lockup sg13g2_dlhq_1
 set scan_exclude {}
 set scan_enable_fanout 8
 set scan_enable_leaf sg13g2_buf_4

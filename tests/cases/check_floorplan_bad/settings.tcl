@@ -14,7 +14,7 @@ set pins_east {dr_*}
 set west_pin_span 200.0
 set scan_chains 2
 set scan_balance 10.0
-set scan_lockup sg13g2_dllrq_1
+set scan_lockup sg13g2_dlhq_1
 set scan_enable_fanout 8
 set signal_layers Metal1-Metal5
 set supply_layers {Metal1 Metal5 TopMetal1}
