@@ -54,7 +54,7 @@ step equivalence_ring make THREADS="$threads" equivalence-ring-placed
 
 # Constraints and taps before routing
 step early_ring verdict "$out/early_ring" signoff/dls_ring.toml \
-    --early build/flow/dls_ring/4_global_place.def --out build/signoff/ci_early_ring
+    --early build/flow/dls_ring/6_detail_place.def --out build/signoff/ci_early_ring
 step synth_top make THREADS="$threads" synth-top
 step early_top verdict "$out/early_top" signoff/acamar_dls.toml \
     --early build/synth/acamar_dls/synth.v --out build/signoff/ci_early_top
