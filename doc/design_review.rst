@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan,
-rows S1 to S5 from a second review, and later rows from work on the design.
+rows S1 to S5 from a second review, and rows D1 to D4 from work on the design.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +125,30 @@ rows S1 to S5 from a second review, and later rows from work on the design.
      - After the march, the key table and the banks are cleared through their functional ports,
        as after reset. The synapse memories must be written again.
      - testbench BIST run, which reads the key table and drains after BIST
+   * - D1
+     - From a start of zeros, the bank's clock gate is enabled only by registers behind it. The
+       synchronized reset net never falls, so those registers never take their reset values, the
+       banks never clear and no credit returns. The block is never ready.
+     - serious
+     - The bank and march clock gates also run while the reset is asserted.
+     - all twelve testbench runs in Verilator from zero and random starts (runs/bench-zero-start.rst)
+   * - D2
+     - The top strip at 300 um leaves about 150 um beside the turned memories for the link logic,
+       expansion, crossbar and spine. Global route overflowed by 1,335 to 6,623 tracks.
+     - serious
+     - The strip is 360 um wide and the die about 1,550 um.
+     - global route of the top (runs/top-strip-width.rst)
+   * - D3
+     - A falling-edge lockup latch at a partition chain's exit launches ``scan_out`` after the
+       falling edge, which the 3.0 ns output budget cannot take in ``func``.
+     - minor
+     - Each partition chain opens with an active-high lockup latch instead, and ``scan_out`` leaves
+       from a flip-flop.
+     - the floorplan check's lockup items; timing of ``scan_out`` in every mode
+   * - D4
+     - A tick that arrives after a BIST start write takes effect before the start write has left
+       the input register, and BIST then waits for a timestep that has passed (protocol model,
+       first full run).
+     - serious
+     - A tick waits for a BIST start write ordered ahead of it, as it waits for a spike.
+     - the message model's fault 11; a testbench run with a tick on the edge of a BIST start write

@@ -308,8 +308,11 @@ Test
 
 Scan is inserted by script after the floorplan and stitched by placement. Each partition has 8
 chains, each within 10% of the partition's average. The top has 8 chains, and top chain k runs
-through top segment k and then chain k of partitions 0 to 3, with a lockup latch where a chain
-leaves a level. ``scan_en`` gets a buffer tree.
+through top segment k and then chain k of partitions 0 to 3. Each partition chain opens with a
+lockup latch (``sg13g2_dlhq_1``, open while the clock is high, on the first flip-flop's clock), so
+every crossing between levels has one latch and each partition's ``scan_out`` leaves from a
+flip-flop. A latch at the chain's exit would have launched ``scan_out`` at the falling edge, too late
+for the output budget in ``func``. ``scan_en`` gets a buffer tree.
 
 Each macro has its own ``dls_march`` engine at its own level, running March C- (10 operations a
 word). A 2P bank is written on port B and read on port A. All 19 engines run at once.
@@ -345,30 +348,52 @@ must be written again.
 Floorplan
 ---------
 
-The die is a rectangle about twice as tall as wide, about 1,640 by 3,290 um in the plan. The
-outline is set from the first synthesis at 56% starting utilization in the partition and frozen at
-RTL freeze. Utilization means standard-cell area at the start of placement, after scan insertion,
-over the core area less the macros and their halos. scripts/check_floorplan.py measures it.
+The die is a rectangle about twice as tall as wide. The plan drew it at about 1,640 by 3,290 um.
+The outline is set from the first synthesis at 56% starting utilization in the partition, and is
+frozen at RTL freeze. Utilization means standard-cell area at the start of placement, after scan
+insertion, over the core area less the macros and their halos. scripts/check_floorplan.py measures
+it.
 
 ::
 
-   x=0   300 330                          1,600 1,640
-   +------+--+-------------------------------+--+  y=3,290
-   | top  |  |  u_ring_3                     |dr|
-   | strip|  +-------------------------------+  |  channel 30 um
-   | key  |  |  u_ring_2                     |dr|
-   | syn0 |  +-------------------------------+  |  tick, fb_* cross here
-   | syn1 |  |  u_ring_1                     |dr|
-   | link |  +-------------------------------+  |
-   |      |  |  u_ring_0                     |dr|
-   +------+--+-------------------------------+--+  y=0
+   x=0      360 390                       1,510 1,550
+   +---------+--+---------------------------+--+  y=3,323
+   | top     |  |  u_ring_3                 |dr|
+   | strip   |  +---------------------------+  |  channel 30 um
+   | key     |  |  u_ring_2                 |dr|
+   | syn0    |  +---------------------------+  |  tick, fb_* cross here
+   | syn1    |  |  u_ring_1                 |dr|
+   | link    |  +---------------------------+  |
+   |         |  |  u_ring_0                 |dr|
+   +---------+--+---------------------------+--+  y=0
+
+.. list-table:: Outline at queue depth 13 (run pl-2)
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Area (mm2)
+     - Starting utilization
+   * - ``dls_ring``
+     - 1,119.84 x 797.58
+     - 0.893
+     - 55.97%
+   * - ``acamar_dls``
+     - 1,550.40 x 3,322.62
+     - 5.151
+     - 19.67% (own cells over its free area)
+
+The top strip is 360 um wide, not the plan's 300 um. At 300 um its upright layers overflowed at
+global route by over a thousand tracks (runs/top-strip-width.rst). A 30 um channel separates the
+strip from the partitions, the partitions are stacked at a pitch of 827.82 um with 30 um channels
+between them, and a 40 um east margin holds the drain port registers.
 
 The top strip holds the three top macros turned a quarter, so that their pin edge faces east to
 the logic, centered on the die's height so that the crossbar sits between partitions 1 and 2. The
 router and return links enter on the west edge beside the key table. The spine runs north and
 south in the strip, east of the macros, and enters each partition at the middle of its west edge.
 
-Each partition has a west strip (about 460 um) for the input register, the bank decode and the
+Each partition has a west strip (295 um at depth 13) for the input register, the bank decode and the
 queues, then one column of its four macros unturned, in two facing pairs around two channels of
 about 100 um (bank 0 mirrored with its pins up, bank 1 with its pins down, bank 2 mirrored, bank 3),
 then an east strip (about 100 um) for the drain register and the drain pins. The bank logic and
@@ -377,8 +402,9 @@ without pins. Plain channels between partitions are 30 um wide (40 at most) and 
 40 um east margin holds the top's drain port registers and buffers.
 
 The partition's height follows from its macro column: four macros of 136.97 um, two pin channels
-of 100 um and the halos of the back-to-back pair and the outer edges make about 790 um. Its width
-is set so that the standard cells start at 56%.
+of 100 um and the halos of the back-to-back pair and the outer edges make a core 790 um tall, and
+one row of margin above and below gives 797.58 um. Its width is set so that the standard cells
+start at 56%: 256,496 um2 of cells after scan swap over 458,242 um2 of free core gives 1,119.84 um.
 
 The main floorplan risk is the turned top macros: their pins are on Metal2 at the macro edge under
 a Metal3 obstruction, so pin access and the grid's reach to their Metal4 supply pins are tried at

@@ -5,7 +5,9 @@ The top-level testbench (``tb/acamar_dls_tb.sv``, top ``acamar_dls_tb``) checks 
 through its ports only, against the rules of the interface specification (Acamar-DLS interface).
 It was written from that document, not from the RTL. It instantiates the block once as ``dut``,
 runs the clock at 7.142 ns or at the period given by ``+period_ns``, and holds ``rst_n`` low for
-exactly four rising edges, the specification's minimum, at every reset.
+exactly four rising edges, the specification's minimum, at every reset. The three SRAM macros are
+simulated by the testbench's own models in ``tb/models/`` (section Memory models), which the
+sign-off configurations of both levels name as the macros' models.
 
 How the testbench checks
 ------------------------
@@ -26,6 +28,10 @@ accepted feedback is applied at once to the testbench's own model of the block, 
 * A feedback moves the stored delay by one, saturating at 0 and 15, unless ``feedback_en`` is low.
 * A reset, or the acceptance of a BIST start write, clears the accumulators and the key table and
   marks every synapse lane undefined. A spike that reads an undefined synapse is a testbench error.
+* The acceptance of a BIST start write also fixes the fail bits that the run must report: none,
+  or the bit of the one macro in which the test has set a stuck cell. ``bist_pass`` must be their
+  absence, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` must show exactly them from ``bist_done`` until
+  the next start or reset.
 
 A monitor per drain lane takes each word while ``dr_valid[p]`` is high, requires 16 words in
 consecutive cycles with indices 0 to 15, and compares each with the head of that lane's queue. A
@@ -49,7 +55,12 @@ Port rules checked in every run:
    * - ``STATUS``
      - ``ready`` set, ``bad_opcode`` and ``tick_overflow`` as the model has them, the timestep plus
        the pending count equal to the ticks taken (mod 16) when no tick is near the read, BIST
-       bits zero before any run and done with pass after one
+       bits zero before any run, and after one done, with pass exactly when no fail bit is expected
+   * - BIST fence
+     - no drain of a tick that came after the start write begins earlier than a ``STATUS`` read
+       that was accepted later and still shows ``bist_running``
+   * - memory pins
+     - checked by the memory models (section Memory models)
    * - return link
      - responses in request order, none missing, none extra, at most 8 packets taken while a
        response waits for ``rtout_ready``
@@ -73,6 +84,56 @@ Some values cannot be predicted from the ports, and the testbench does not compa
 unnamed bits of ``CONTROL`` and ``STATUS``, the ``STATUS`` timestep and pending count near a tick,
 the BIST bits and fail registers during a run, and synapse lanes after a reset or BIST until they
 are written again.
+
+Memory models
+-------------
+
+``tb/models/`` holds a behavioral model of each SRAM macro, written from the kit's datasheets,
+with the ports of the kit's models. ``BIST_EN`` selects the BIST pins, clock included. ``MEN``,
+``REN`` and ``WEN`` give no operation, read, write or write-through as in the datasheets'
+operation tables. A write changes only the bits whose mask bit is 1, a read returns its word after
+the edge, write-through returns the new word, and the read data hold in every other cycle. The
+2P model writes each port's word after the edge, so a read on port A sees the old word, and a
+read that meets a write of port B to the same word on the same edge returns a spoiled word
+(unknown in a four-state simulator, else the complement of the old word), since the datasheet
+leaves it undefined and the design must not use it.
+
+The models also check the design's use of the pins, and stop the run with ``$error`` on:
+
+* an operation on the edge just before or just after a change of ``BIST_EN``, within one clock
+  period of it (the datasheets ask for no operation one cycle on each side). A reset may cut a
+  march short, so nothing is checked while ``rst_n`` is low;
+* an operation while ``DLY`` is not 1, or with an unknown address or enable.
+
+A test can put a stuck cell into one macro through variables of the package
+``acamar_dls_tb_pkg``, which the models read: ``fault_place``, ``fault_address``, ``fault_bit``,
+``fault_value``, and ``fault_serial``, which tells the models to look again. The model whose
+instance path contains ``fault_place``, once every run of other characters in the path is reduced
+to one underscore, returns ``fault_value`` in bit ``fault_bit`` of every read of word
+``fault_address``, on either port and in BIST. The testbench maps the macro numbers of the fail
+bits to instance paths as the RTL names them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro number
+     - Instance path, reduced
+   * - 0
+     - ``u_key_table_u_sram``
+   * - 1, 2
+     - ``u_expand_u_sram_0``, ``u_expand_u_sram_1``
+   * - 3 + 4p + b
+     - ``u_ring_p_u_bank_b``
+
+This table is the one place where the testbench follows the RTL's instance names. A renamed
+instance leaves its macro without the fault, and the ``bist`` run then fails on a BIST that
+passes where a fail bit is expected. With ``+no_faults`` the testbench sets no fault and expects
+every BIST to pass, so that the whole bench can run on the kit's models.
+
+Before the models were named in the sign-off configurations, the twelve runs were made with
+``+no_faults`` once on the kit's models and once on these (runs ``tb2-kit`` and ``tb2-own``,
+Verilator, on the working tree of commit 691c6a5): all 24 passed, and every transcript was
+identical between the two.
 
 Runs
 ----
@@ -99,60 +160,87 @@ random contents. The other runs start from the simulator's initial values.
    * - ``pipeline``
      - One-synapse spikes with a tick on the acceptance edge, and with a tick one edge ahead.
        Forty uncontended spikes of a row that sends one event to each of the 16 banks, then
-       32-synapse rows that load one bank each, then uncontended spikes again. Then 160 spikes of
-       16-synapse rows spread over four partitions and banks, measuring the acceptance rate.
-     - latency (the drained value and the earliest tick that includes it); R1; peak rate of four
-       events a cycle
+       32-synapse rows that load one bank each, then uncontended spikes again. For each of the
+       16 banks, 13 rounds in which a busy neighbour holds the tick marker at the head of the
+       bank's queue while events fill the queue to its depth behind it and events to the other
+       banks pass on both lanes; some of the queued events have delay 15. Rows of four events to
+       one word with a tick on the spike's edge or the next. Then eight back-to-back rows of 64
+       events to each bank in turn, with a tick on the last, whose drain must start at most
+       512 / 0.9 cycles after the first spike. Then 160 spikes of 16-synapse rows spread over four partitions and
+       banks, measuring the acceptance rate.
+     - latency (the drained value and the earliest tick that includes it); R1; credits and queue
+       entries of every bank at full depth; forwarding into the drain; peak rate of four events
+       a cycle
    * - ``config``
      - Reset values of the registers, writes and reads of every register address, the no-operation
        and all twelve undefined opcodes, ``bad_opcode`` clearing. Random data into every word and
        lane of the key table and both synapse memories with random unnamed packet bits, read back
        in random order under random ``rtout_ready``. Reads right behind writes to the same word,
-       300 cycles with ``rtout_ready`` low, then spikes through the random configuration.
-     - register map, lane rules, read-after-write, return-link backpressure
+       300 cycles with ``rtout_ready`` low. Twelve reads of ``CONTROL`` with packet bit 8 set
+       behind a stalled return link: a tick must drain and a feedback must be taken within 200
+       cycles, and no BIST may start. Then spikes through the random configuration.
+     - register map, lane rules, read-after-write, return-link backpressure, the start decode
    * - ``feedback``
      - Bursts of up to 20 feedbacks per synapse on delays 0, 1, 14 and 15 next to unrelated spikes
-       and writes, read-back of every delay and spikes through the moved delays. ``feedback_en``
-       low drops feedback, ``spike_en`` low drops spikes. Eight cases start a spike and a
-       feedback on the same word within a few cycles: the event must be drained once, with its
-       weight, at the old delay or the new one, and the stored delay must move by exactly one.
-     - feedback saturation at 0 and 15, feedback order, the enables, atomic update
+       and writes, read-back of every delay and spikes through the moved delays. Feedback during
+       192-synapse rows to one bank, which stall expansion. ``feedback_en`` low drops feedback,
+       ``spike_en`` low drops spikes. Eight cases start a spike and a feedback on the same word
+       within a few cycles: the event must be drained once, with its weight, at the old delay or
+       the new one, and the stored delay must move by exactly one. Sixteen cases send a feedback
+       and a write to the same word on one edge or on adjacent edges: a write to the delay's lane
+       must read back as written, or as written and then moved by one, and a write to the weight
+       lane must keep both the weight and the moved delay.
+     - feedback saturation at 0 and 15, feedback order, the enables, atomic update, feedback
+       against configuration writes
    * - ``saturation``
      - Rows whose partial sums cross both bounds in row order, both halves of one accumulator
        word in turn, eight words of one bank in one row. Then 400 spikes of full-range weights
-       onto 32 neurons in two banks.
-     - saturation at both bounds in event order, forwarding in the bank
+       onto 32 neurons in two banks. Then 14 events that fill a bank's queue, followed by events
+       to word w, to another word or the other half of w, and to w again, which leave the queue
+       back to back. Then two events to one word in one cycle at a bound (32,767, then 1 and -1;
+       -32,768, then -1 and 1), with the bank's queue empty and holding events.
+     - saturation at both bounds in event order, forwarding in the bank, lane order
    * - ``ticks``
      - A 400-synapse row, a spike with delay 1, then a tick (with the tick on the same edge, and
-       one edge later). Ticks during a 1,023-synapse row, three and five ticks back to back, ticks
-       on the same edge as a spike, a read and a write. A weight write right behind a long-row
-       spike and a key write right behind a spike with that key, each followed by a second
-       spike. Then random spikes with ticks at random gaps.
+       one edge later). Ticks during a 1,023-synapse row and during a 64-synapse row of delay 0,
+       three and five ticks back to back, ticks on the same edge as a spike, a read and a write. A
+       delay-15 spike right behind a tick, to the neuron that the tick drains. A weight write right
+       behind a long-row spike and a key write right behind a spike with that key, each followed by
+       a second spike. Then random spikes with ticks at random gaps.
      - R6, S2, S4; tick ordering with packets; pending ticks
    * - ``reset``
-     - Spikes with all 256 keys before any configuration after power-up. Three rounds of a random
-       configuration with valid rows and random traffic, then a reset at a random phase in
-       mid-traffic (once in a drain, once right after a second reset inside the clear). After
-       each release a read and a feedback are held valid before ready and must be taken on the
-       first ready edge, ticks during the clear must be ignored, the registers must read their
-       reset values and all 256 keys must give empty drains. Then a reset in the middle of BIST.
+     - A BIST run right after the power-up reset. Spikes with all 256 keys before any
+       configuration. Three rounds of a random configuration with valid rows and random traffic,
+       then a reset at a random phase in mid-traffic (once in a drain, once right after a second
+       reset inside the clear). After each release a packet and a feedback are held valid before
+       ready and must be taken on the first ready edge, ticks during the clear must be ignored, the
+       registers must read their reset values and all 256 keys must give empty drains. In one round
+       the held packet is a spike, followed by a row of 16 events to one bank and its spike with a
+       tick. Then a reset in the middle of BIST, a BIST run right after it, and a reset with
+       ``test_mode`` high.
      - R3; reset at the minimum length in mid-traffic, from a random start in the seed 11 run;
-       access in the first ready cycle
+       access in the first ready cycle; BIST from a random start
    * - ``bist``
      - Fills the accumulators, starts BIST, polls ``STATUS``, sends 17 ticks and presents a
        feedback during the run. Requires 15 pending ticks and ``tick_overflow`` during the run,
        no feedback taken before ``bist_done``, done with pass, both fail registers zero, then the
        15 pending drains, a key table that reads zero, accumulators that drain zero and a block
        that works again. A second run measures the length again, and a third gets a start write in
-       its middle, which must be ignored.
-     - BIST length, the 19 pass bits, S1 and S5, tick overflow
+       its middle, which must be ignored. Then 19 runs, each with a stuck cell in another macro in
+       random order: each must fail with exactly that macro's bit. A run without a fault must then
+       pass. A failing run followed by a reset must leave the fail bits clear and the next run
+       passing.
+     - BIST length, the 19 fail bits set and cleared, S1 and S5, tick overflow
    * - ``bist_traffic``
      - Long rows and ticks in flight, three ticks and the start write on a tick edge, then key
        table and synapse writes and spikes right behind the start write, and ticks during BIST.
        Checks the drains of every tick on both sides of BIST, the held writes after it and the
        spikes that use them. A second run starts behind long rows with ticks pending, then
-       traffic resumes with ticks back to back.
-     - R2, S1, S3
+       traffic resumes with ticks back to back. A third run is started while a row of delay-0 and
+       delay-1 events expands, with a tick one packet ahead of the start write, one on its edge and
+       one on the next edge. A fourth is started while a tick marker waits for a busy bank and
+       a queue is full behind it.
+     - R2, S1, S3; the protocol models' counterexample
    * - ``random``
      - 2,500 random steps: spikes (some invalid or empty rows), memory and key writes, reads,
        register accesses, undefined opcodes, ``spike_en`` changes, ticks and feedback, under random
@@ -162,6 +250,70 @@ random contents. The other runs start from the simulator's initial values.
 The design review's findings map to runs as follows: R1 ``pipeline``, R2 ``bist_traffic``, R3
 ``reset``, R6 ``ticks``, R7 every run (one monitor per lane), S1 ``bist`` and ``bist_traffic``, S2
 ``ticks``, S3 ``bist_traffic``, S4 ``ticks``, S5 ``bist``.
+
+Directed runs from the protocol models
+--------------------------------------
+
+The protocol models (Protocol models, section Directed runs) list fifteen directed runs. Each is
+part of an existing run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - No.
+     - Directed run
+     - Where
+   * - 1
+     - BIST start write with ticks on its edge and the next, a delay-0 row in expansion, a tick one
+       edge ahead (the counterexample of the message model)
+     - ``bist_traffic``, third run: the two later ticks must drain zero, and after ``bist_done``
+       (BIST fence check); the earlier one drains the row
+   * - 2
+     - tick on the edge of a delay-0 spike
+     - ``pipeline``, one-synapse spikes
+   * - 3
+     - tick during a 64-synapse row of delay 0
+     - ``ticks``, on the next edge and four edges later
+   * - 4
+     - delay-15 spike after a tick, to a neuron of the slot under drain
+     - ``ticks`` (right behind the tick); ``pipeline``, hot banks (behind a waiting marker)
+   * - 5
+     - more than ``EVENT_QUEUE_DEPTH`` uncontended events to one bank, then a tick and more events
+     - ``pipeline``: 40 a bank, then single-bank rows with ticks, then the rate check of every bank
+   * - 6
+     - three events leaving a full queue back to back, first and third to one word
+     - ``saturation``, with another word and with the other half between
+   * - 7
+     - events to one word one and two cycles ahead of the marker
+     - ``pipeline``, rows of four events to one word with a tick on the spike's edge or the next
+   * - 8
+     - two events to one bank in one cycle at a bound, queue empty and holding events
+     - ``saturation``
+   * - 9
+     - a marker held at the head for other banks while events behind it arrive for the drained slot
+     - ``pipeline``, hot banks
+   * - 10
+     - feedback and a configuration write to one synapse word, same and adjacent cycles
+     - ``feedback``
+   * - 11
+     - delay write right behind a spike whose row holds it, then a second spike
+     - ``ticks``, weight and delay write behind a long-row spike
+   * - 12
+     - spike in the first cycle of ``rtin_ready`` after reset
+     - ``reset``: the held spike hits the cleared key table and so gives no events. A row needs its
+       synapse and key writes first, so its spike comes about 40 edges after ready, once every
+       credit is home (see Not covered)
+   * - 13
+     - BIST start while events are queued and a marker waits for a drain
+     - ``bist_traffic``, fourth run
+   * - 14
+     - end of a drain with events behind its marker, counting ``ev_credit`` pulses
+     - not visible at the ports; the rate check of every bank after the drains shows that no
+       more credits are lost than the credit loop can spare (see Not covered)
+   * - 15
+     - ticks on consecutive edges while a drain runs
+     - ``ticks``, three and five back to back; ``bist``, pending ticks
 
 Figures
 -------
@@ -185,6 +337,10 @@ Figures
      - ``pipeline``
      - 16 events per spike over the spacing of accepted spikes in steady state; above 3.0 some
        cycle must have carried four events, since no cycle carries more than four
+   * - ``bank_events_per_cycle``
+     - ``pipeline``
+     - lowest over the 16 banks of 512 events over the cycles from the first of eight spikes to
+       the first drained word of the tick on the last; must be 0.9 or more
    * - ``tick_drain_cycles``, ``spike_drain_cycles``
      - ``pipeline``
      - cycles from a lone tick, and from a spike with a tick on its edge, to the first drained
