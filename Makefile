@@ -8,6 +8,8 @@ SHELL := /bin/bash
 
 # build/ may be a link into a cache or a plain folder
 BUILD := build
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 TOP := acamar_dls
 RING := dls_ring
