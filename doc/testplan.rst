@@ -74,16 +74,22 @@ Port rules checked in every run:
 The specification leaves open when a pending tick takes effect, so the testbench cannot know the
 block's pending count. It holds back a requested tick while the ticks counted but not yet drained
 on the slowest lane number 15, an upper bound of that count, so that no run loses a tick by
-accident. The ``bist`` run lifts this limit to cause an overflow on purpose.
+accident. The ``bist`` run lifts this limit to cause an overflow on purpose. The interface does
+name the reasons for which a tick waits (a long row, BIST, a drain still running) and those for
+which ``fb_ready`` is low (reset, the clear after it, BIST). A stalled return link is none of
+them, so the ``config`` run requires a tick to drain, and a feedback to be taken, within 200
+cycles while read responses wait.
 
-The order between feedback and spikes is free. The tests therefore keep the synapse words that
-receive feedback out of every row in flight, and read them back only after the feedback has
-settled. One case lets the two meet on purpose and accepts either outcome (see the feedback run).
+The order between feedback and spikes, and between feedback and configuration writes, is free.
+The tests therefore keep the synapse words that receive feedback out of every row in flight and
+away from writes, and read them back only after the feedback has settled. Two groups of cases in
+the ``feedback`` run let them meet on purpose and accept either outcome.
 
 Some values cannot be predicted from the ports, and the testbench does not compare them: the
 unnamed bits of ``CONTROL`` and ``STATUS``, the ``STATUS`` timestep and pending count near a tick,
-the BIST bits and fail registers during a run, and synapse lanes after a reset or BIST until they
-are written again.
+the BIST bits and fail registers during a run, synapse lanes after a reset or BIST until they
+are written again, and a lane that a feedback and a write reach together, which the test reads
+back and judges itself before it writes the lane again.
 
 Memory models
 -------------
@@ -132,8 +138,8 @@ every BIST to pass, so that the whole bench can run on the kit's models.
 
 Before the models were named in the sign-off configurations, the twelve runs were made with
 ``+no_faults`` once on the kit's models and once on these (runs ``tb2-kit`` and ``tb2-own``,
-Verilator, on the working tree of commit 691c6a5): all 24 passed, and every transcript was
-identical between the two.
+Verilator, on the RTL of commit 691c6a5): all 24 passed, and every transcript was identical
+between the two.
 
 Runs
 ----
@@ -358,118 +364,187 @@ window, so the figure is within about 1% of the rate at which events reach the a
 Results
 -------
 
-On the RTL in the repository when this plan was written, the ten runs that start from the
-simulator's initial values fail in Verilator as sign-off runs it: the block never raises
-``rtin_ready`` after reset (``BENCH FAIL: the block never became ready``). Verilator starts every
-variable at zero, and from an all-zero start the partitions never begin their clear after reset. The four-state simulator shows the same with an
-all-zero two-state start of ``acamar_dls``. These runs stay in the plan as misses until the RTL is
-fixed.
-
-From other start states the block passes. The table also gives Verilator runs from an all-ones
-start (``+verilator+rand+reset+1``), made only to measure the figures and the run time, and the
-four-state simulator's runs from its X start. Cycles and seconds are those of the all-ones runs,
-and of the random-start runs for the last two rows.
+Run ``tb2`` made the twelve runs in Verilator with ``tb/run_bench.py --build build/tb2`` on the RTL
+of commit 691c6a5, with the memory models of this plan. Run ``tb2-poppy`` made them in the
+four-state simulator from the same file list, from its unknown start, and the two random-start
+runs from a two-state random start of ``acamar_dls`` drawn with their seed. Every run passed in
+both, and every transcript of both agrees with the reference model.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Verilator, as sign-off runs it
-     - Verilator, all-ones start
-     - Four-state simulator
+     - Verilator
      - Cycles
      - Seconds
+     - Four-state simulator
+     - Seconds
    * - ``workload``, seed 1
-     - fail (never ready)
      - pass
+     - 13,720
+     - 0.3
      - pass
-     - 13,722
-     - 0.31
+     - 1.0
    * - ``pipeline``, seed 2
-     - fail (never ready)
      - pass
+     - 42,848
+     - 0.8
      - pass
-     - 7,370
-     - 0.11
+     - 1.6
    * - ``config``, seed 3
-     - fail (never ready)
      - pass
+     - 26,223
+     - 0.4
      - pass
-     - 25,378
-     - 0.30
+     - 0.8
    * - ``feedback``, seed 4
-     - fail (never ready)
      - pass
+     - 20,920
+     - 0.5
      - pass
-     - 15,073
-     - 0.19
+     - 1.0
    * - ``saturation``, seed 5
-     - fail (never ready)
      - pass
+     - 11,762
+     - 0.3
      - pass
-     - 10,465
-     - 0.14
+     - 0.5
    * - ``ticks``, seed 6
-     - fail (never ready)
      - pass
+     - 10,893
+     - 0.3
      - pass
-     - 9,650
-     - 0.15
+     - 0.8
    * - ``reset``, seed 7
-     - fail (never ready)
      - pass
+     - 41,994
+     - 1.1
      - pass
-     - 28,433
-     - 0.56
+     - 1.9
    * - ``bist``, seed 8
-     - fail (never ready)
      - pass
+     - 93,341
+     - 2.0
      - pass
-     - 22,914
-     - 0.34
+     - 5.3
    * - ``bist_traffic``, seed 9
-     - fail (never ready)
      - pass
+     - 28,083
+     - 0.6
      - pass
-     - 20,430
-     - 0.29
+     - 1.7
    * - ``random``, seed 10
-     - fail (never ready)
      - pass
+     - 42,850
+     - 0.6
      - pass
-     - 42,441
-     - 0.79
+     - 2.6
    * - ``reset``, seed 11, random start
      - pass
-     - (random start)
+     - 40,786
+     - 0.5
      - pass
-     - 27,988
-     - 0.35
+     - 5.0
    * - ``random``, seed 12, random start
      - pass
-     - (random start)
+     - 41,136
+     - 0.6
      - pass
-     - 40,693
-     - 0.91
+     - 7.7
 
-The twelve runs take about 4.5 s together in Verilator, and the build about 45 s on two threads.
-The figures of these runs are ``events_per_cycle`` 3.446 over 8,192 cycles (window 27,871.655 to
-86,378.919 ns) and ``cycles`` 13,722 from ``workload``, ``peak_events_per_cycle`` 4.000,
-``tick_drain_cycles`` 8 and ``spike_drain_cycles`` 14 from ``pipeline``, and ``bist_cycles`` 3,438
-from ``bist``. Every transcript agrees with the reference model.
+The twelve runs took 8.0 s together in Verilator on a shared machine (6.3 s in an earlier run of
+the same testbench), and the build 69 s on four threads. The figures of run ``tb2`` are
+``events_per_cycle`` 3.446 over 8,192 cycles (window 27,850.229 to 86,357.493 ns) and ``cycles``
+13,720 from ``workload``; ``bank_events_per_cycle`` 0.977, ``peak_events_per_cycle`` 4.000,
+``tick_drain_cycles`` 8 and ``spike_drain_cycles`` 14 from ``pipeline``; and ``bist_cycles`` 3,534
+from ``bist``. The four-state simulator gave the same figures, but for ``cycles`` in seven runs,
+which differ by up to 1,874 (``random``, seed 10). Several calls of the testbench take two random
+draws as arguments, for example a lane and a data word, and the language leaves the order in which
+arguments are evaluated open, so the two simulators build different random data from the same
+seed. Both sets of runs pass and agree with the reference model, but they are not the same
+stimulus. The sign-off run ``tb2_top`` (below) gave the same figures as ``tb2``.
 
-Random starts other than the plan's two also show faults. With the RTL's assertions compiled out,
-three of ten drawn start states (Verilator start seeds 3, 4 and 10) fail the ``pipeline`` run after
-a complete reset, and seeds 3 and 4 fail every test: a non-zero first drain, lost events or a wrong
-synapse read-back. One of eight two-state random starts in the four-state simulator fails the same
-way. With the
-assertions compiled in, several random starts stop at the first clock edge on an RTL assertion
-while ``rst_n`` is still low.
+The testbench also passed all ten fixed runs from an all-ones start and from Verilator's random
+starts drawn with seeds 4 and 10, and, with the RTL's assertions turned off at run time
+(``+verilator+noassert``), from seeds 3, 5, 6 and 7. With the assertions on, the start drawn with
+seed 3 stops every run at the first clock edge, on the assertion ``marker_alone`` of
+``ring_input`` in partition 1, while ``rst_n`` is low. The block's outputs are not wrong there,
+since reset has not acted yet, so this is a matter for the assertion's own reset condition in the
+RTL.
 
-Verilator's line coverage of the RTL over the ten fixed runs (from the all-ones start) reaches every
-line and branch except the fail paths of the march engine, the test-mode bypass of the reset
-synchronizer, and the branch in which the feedback unit waits for its write grant, which was never
-refused even with long rows and configuration writes on the same memory.
+Sign-off
+--------
+
+Run ``tb2_top`` is ``signoff run signoff/acamar_dls.toml --only lock,design,bench,coverage,mutants
+-j 4``, with the testbench of this plan on the RTL of commit 691c6a5. Every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 12 runs pass
+   * - coverage
+     - lines 100 % (716 of 716), branches 100 % (341 of 341)
+   * - mutants, all
+     - 29 of 30 caught (96.7 %, bar 85 %); 20 more were set aside by rule and redrawn
+   * - mutants, control
+     - 18 of 20 caught (90 %, bar 70 %)
+
+The partition's configuration (``signoff run signoff/dls_ring.toml --only design,bench``, run
+``tb2_ring``) passed too, with the partition tested in place as the four instances of
+``acamar_dls_tb.dut``.
+
+Against the RTL of commit 8ae6a21, six mutants of the same draw survived the plan's earlier
+testbench. Three of them are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Test that catches it
+     - Run
+   * - ``dls_link_in.sv`` line 170, ``in_opcode_q == OPCODE_WRITE`` stuck at 1 in the start decode
+     - ``CONTROL`` reads with bit 8 set behind a stalled return link: the read is taken as a start
+       write on its way, so the tick and the feedback wait as long as the link stalls
+     - ``config``
+   * - ``ring_queue.sv`` line 72, ``write1_valid`` stuck at 1 in the entry write of
+       ``u_ring_3.u_queue_3`` (in the entry write for the last index only, as Yosys unrolls the
+       loop)
+     - hot banks: a queue at its full depth while lane 1 carries events for other banks, at each
+       write position in turn
+     - ``pipeline``
+   * - ``dls_march.sv`` line 204, the clear of the result at the start stuck at 0 in
+       ``u_ring_1.u_bist.u_march_3``
+     - the stuck-cell runs: the run after the fault in macro 10 keeps bit 10 set
+     - ``bist``
+
+The other three are the known survivors below.
+
+Known survivors
+~~~~~~~~~~~~~~~
+
+No test at the ports can catch these three mutants, because none changes any output of the block
+under the protocol that the block's own top level follows. Each was also put into a copy of the
+RTL in every instance of its module, and the twelve runs passed (run ``tb2-mutants``).
+
+* ``dls_march.sv`` line 71: the enable of the engine's clock gate stuck at 1. The engine then
+  runs while idle, and in the idle phase every register loads the value it holds: the phase
+  stays idle, the macro enables are computed as zero, the compare pipeline shifts zeros, and done
+  and fail keep their values. Only the clock power changes.
+* ``dls_march.sv`` line 148: ``second_q`` never reset. The engine loads ``second_q`` with 0 in
+  its settle phase, which every run passes through before the run phase, the only phase that
+  reads it, and a reset always returns the engine to idle. The ``reset`` run starts a BIST right
+  after the power-up reset (from a random start in the seed 11 run) and right after a reset in
+  mid-BIST; both pass with the mutant, as they must.
+* ``ring_bank.sv`` line 106: ``!bist_run`` stuck at 1 in the bank's running condition. During
+  BIST the bank would issue an event if one stood at its queue head, but the top starts BIST only
+  with every credit home, so the queue and the input register are empty, and it holds spikes at
+  its input until ``bist_done``. The read enable is also held off by ``bist_run``. No stimulus at
+  the top's ports can place an event in a bank during BIST, and the partition has no bench of its
+  own that could break the protocol.
 
 Reference model and transcript
 ------------------------------
@@ -478,7 +553,9 @@ Reference model and transcript
 a spike, packet order on the link, ticks ordered with packets, and saturation at every add. Every
 run prints a transcript (see the testbench's README), and ``model/check_transcript.py`` replays
 it through the model and compares every drained word and every memory and ``CONTROL`` read with
-it. It also checks the testbench's own classification of each tick (counted, lost or ignored).
+it. It also checks the testbench's own classification of each tick (counted, lost or ignored), and
+takes the expected BIST fail bits from the transcript (``@X``). A drained word or a compared response
+bit that the simulator shows as unknown is a mismatch.
 The two models were written apart, from the same document, so a shared misreading is the risk
 that this cross-check cannot remove.
 
@@ -492,20 +569,50 @@ after BIST, feedback that wraps from 15 to 0, drain words in reverse order, one 
 that does not set ``bad_opcode``, ticks dropped during BIST, and input that stops for good after 40
 ticks. Every fault failed at least one run. The transcript check was fed a run log with one
 drained bit flipped, one with a tick removed, one without its end line and one without a
-transcript, and failed on each.
+transcript, and failed on each. It also failed on a log whose compared read response had an
+unknown digit.
+
+The checks added with the memory models and the directed runs were seen to fail on copies of the
+RTL with one change each, built with ``tb/run_bench.py --rtl`` (run ``tb2-mutants``, not kept in
+the repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the copy
+     - Failed check
+   * - the start decode of ``dls_link_in`` ignores the opcode
+     - ``config``: tick and feedback wait behind stalled ``CONTROL`` reads
+   * - ``write1_valid`` stuck at 1 in the entry write of one index of one queue, for each of the
+       13 indices of three queues in turn (with ``+verilator+noassert``, from an all-ones start)
+     - ``pipeline``: drained values of the hot-bank rounds
+   * - the result of one march engine not cleared at start
+     - ``bist``: fail bits of the run after a fault
+   * - a march engine that raises ``BIST_EN`` one cycle late, with its first operation one cycle
+       after it
+     - the memory model: operation in the cycle after a ``BIST_EN`` change
+   * - the second forwarding register of every bank never hit (with ``+verilator+noassert``)
+     - drained values in nine of the twelve runs
 
 Not covered
 -----------
 
-* A BIST fault. No port can make a macro cell fail, and the testbench may not override the
-  kit model's parameters or reach inside ``dut``, so no fail bit is ever seen set. The fail bits
-  are checked at zero after every run, and the netlist BIST simulation is the place for a fault.
+* Faults other than one stuck cell a run. The memory models give no coupling, transition or
+  address-decoder faults, and no fault in two macros at once.
+* Credits counted exactly. ``ev_credit`` is inside the block, so a bank that loses a few credits
+  but keeps enough to cover its credit loop still reaches the rate that ``pipeline`` requires. A
+  spike after reset also comes too late to meet the first credits, because its row needs its
+  synapse and key writes first.
 * The latency of 10 cycles itself. The ports show only that the tick on the acceptance edge
   drains the event and how soon that drain starts. The specification leaves the stage count to
   assertions in the RTL.
 * Random start states beyond the two drawn by the random-start runs. Each run starts from one
   drawn state, and the netlist runs from random starts add a few more.
-* Scan and ``test_mode``. Both stay low, and ``scan_out`` is not checked.
+* Scan. ``scan_en`` stays low and ``scan_out`` is not checked. ``test_mode`` rises only around one
+  reset in the ``reset`` run, where the specification says that it bypasses the reset
+  synchronizer, and the interface leaves the block's function with it high unstated.
 * Tick overflow outside BIST, where the pending count depends on timing that the specification
   leaves open.
 * The unnamed bits of ``CONTROL`` and ``STATUS``.
+* The macros' timing. The memory models check the ``BIST_EN`` rule in clock cycles and return
+  read data at the edge, and the equality with the kit's models was shown on the twelve runs only.

@@ -13,6 +13,20 @@ import dls_ref  # noqa: E402
 TICK_LETTERS = {"K": "counted", "L": "lost", "I": "ignored"}
 
 
+def hex_word(text):
+    """Value of a hex word from the simulator, and the mask of its unknown bits (x or z digits)."""
+    value = 0
+    unknown = 0
+    for digit in text.lower():
+        value <<= 4
+        unknown <<= 4
+        if digit in "xz":
+            unknown |= 0xF
+        else:
+            value |= int(digit, 16)
+    return value, unknown
+
+
 class Replay:
     def __init__(self, name, limit):
         self.name = name
@@ -50,11 +64,15 @@ class Replay:
             self.model.feedback(int(words[2]), words[3] == "1")
             self.counts["feedback"] += 1
         elif kind == "@W":
-            self.drained(line_number, int(words[2]), int(words[3]), int(words[4], 16))
+            self.drained(line_number, int(words[2]), int(words[3]), *hex_word(words[4]))
         elif kind == "@Q":
-            self.response(line_number, int(words[2], 16))
+            self.response(line_number, *hex_word(words[2]))
         elif kind == "@D":
             self.model.bist_done()
+        elif kind == "@U":
+            self.model.forget(int(words[1]), int(words[2]), int(words[3]))
+        elif kind == "@X":
+            self.model.fault_bits = int(words[1], 16)
         elif kind == "@Z":
             self.model.fuzzy.add(int(words[1]))
         elif kind == "@z":
@@ -87,8 +105,10 @@ class Replay:
             for word in range(dls_ref.WORDS):
                 self.drains[lane].append((self.model.ticks - 1, word, outcome[lane][word]))
 
-    def drained(self, line_number, lane, word, data):
+    def drained(self, line_number, lane, word, data, unknown):
         self.counts["words"] += 1
+        if unknown:
+            self.report(line_number, f"lane {lane} word {word} carries unknown bits")
         if not self.drains[lane]:
             self.report(line_number, f"lane {lane} drains a word that no tick asked for")
             return
@@ -104,13 +124,15 @@ class Replay:
                     neuron = 128 * lane + 32 * (part // 2) + 2 * expected_word + part % 2
                     self.report(line_number, f"tick {tick} neuron {neuron}: drained {got}, expected {want}")
 
-    def response(self, line_number, data):
+    def response(self, line_number, data, unknown):
         self.counts["responses"] += 1
         if not self.responses:
             self.report(line_number, f"unexpected return packet {data:010x}")
             return
         expected, mask = self.responses.popleft()
-        if data & mask != expected & mask:
+        if unknown & mask:
+            self.report(line_number, f"return packet {data:010x} has unknown bits {unknown & mask:010x} that it must define")
+        elif data & mask != expected & mask:
             self.report(line_number, f"return packet {data:010x}, expected {expected:010x} under mask {mask:010x}")
 
     def finish(self, line_number):

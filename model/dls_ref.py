@@ -79,6 +79,7 @@ class DlsRef:
 
     def __init__(self):
         self.fuzzy = set()
+        self.fault_bits = 0
         self.reset()
 
     # Reset and BIST
@@ -95,6 +96,7 @@ class DlsRef:
         self.ready = False
         self.bist_active = False
         self.bist_ticks = 0
+        self.fail = 0
         self.events = 0
 
     def bist_start(self):
@@ -103,6 +105,7 @@ class DlsRef:
         self.known = [[0] * 256 for _ in range(2)]
         self.bist_active = True
         self.bist_ticks = 0
+        self.fail = self.fault_bits
 
     def bist_done(self):
         self.bist_active = False
@@ -181,8 +184,10 @@ class DlsRef:
         elif address == REG_STATUS:
             mask = 0
         elif address == REG_FAIL_LO:
+            data = self.fail & 0xFFFF
             mask = 0 if self.bist_active else 0xFFFF
         elif address == REG_FAIL_HI:
+            data = self.fail >> 16 & 0x7
             mask = 0 if self.bist_active else 0x0007
         return header | data, (0xFFFFFF << 16) | mask
 
@@ -217,6 +222,10 @@ class DlsRef:
         delay = field(self.syn[memory][address], shift, 4)
         delay = min(delay + 1, 15) if later else max(delay - 1, 0)
         self.syn[memory][address] = self.syn[memory][address] & ~(0xF << shift) | delay << shift
+
+    def forget(self, target, lane, address):
+        """Leave one synapse lane undefined until it is written again."""
+        self.known[target - 1][address] &= ~(1 << lane)
 
     def word_mask(self, lane, word):
         """Mask of a drained word without the neurons whose timing is left open."""
