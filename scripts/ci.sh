@@ -42,9 +42,9 @@ step lock signoff lock
 
 # Function at both levels
 step function_ring verdict "$out/function_ring" signoff/dls_ring.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_function_ring
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_ring
 step function_top verdict "$out/function_top" signoff/acamar_dls.toml \
-    --only lock,design,bench,mutants --out build/signoff/ci_function_top
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top
 
 # Partition flow through global placement
 step place_ring make THREADS="$threads" flow-dls_ring-place
