@@ -3,10 +3,13 @@ include = "signoff/acamar_dls.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/acamar_dls/synth.v"
-def = "build/flow/acamar_dls/final.def"
-gds = "build/flow/acamar_dls/final.gds"
+def = "$layout/acamar_dls/final.def"
+gds = "$layout/acamar_dls/final.gds"
 
 [[mode]]
 name = "func"
@@ -34,9 +37,9 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "dls_ring"
-lef = "build/flow/dls_ring/dls_ring.lef"
-gds = "build/flow/dls_ring/final.gds"
-lib = { slow = "build/flow/dls_ring/dls_ring_slow.lib", typical = "build/flow/dls_ring/dls_ring_typ.lib", fast = "build/flow/dls_ring/dls_ring_fast.lib" }
+lef = "$layout/dls_ring/dls_ring.lef"
+gds = "$layout/dls_ring/final.gds"
+lib = { slow = "$layout/dls_ring/dls_ring_slow.lib", typical = "$layout/dls_ring/dls_ring_typ.lib", fast = "$layout/dls_ring/dls_ring_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

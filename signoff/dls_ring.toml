@@ -2,10 +2,13 @@
 include = "signoff/dls_ring.limits.toml"
 design = "designs/dls_ring.json"
 
+[vars]
+layout = "build/flow"
+
 [files]
 synth = "build/synth/dls_ring/synth.v"
-def = "build/flow/dls_ring/final.def"
-gds = "build/flow/dls_ring/final.gds"
+def = "$layout/dls_ring/final.def"
+gds = "$layout/dls_ring/final.gds"
 
 [[mode]]
 name = "func"
@@ -61,3 +64,8 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each partition chain opens with a lockup latch, which holds scan data across clock skew between levels"
