@@ -82,6 +82,8 @@ if {[llength $partitions] == 0} {
   }
 }
 set core [$block getCoreArea]
+set scan_input_buffer [$db findMaster sg13g2_buf_2]
+
 set k 0
 foreach chain $chains {
   set net [port_net_forward "scan_in\[$k\]"]
@@ -98,9 +100,18 @@ foreach chain $chains {
     set y [expr {min(max([$target yCenter], [$core yMin]), [$core yMax] - [$lockup getHeight])}]
     $latch setLocation $x $y
     $latch setPlacementStatus PLACED
+
+    # Buffer the input port, so that no port meets the latch directly
+    set buffer [odb::dbInst_create $block $scan_input_buffer "scan_in_buffer_$k"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [new_net "scan_in_buffer_${k}_net"]
+    [$buffer findITerm X] connect $net
+
     [$latch findITerm D] connect $net
     [$latch findITerm GATE] connect [[[lindex $chain 0] findITerm CLK] getNet]
-    set net [new_net "scan_lockup_$k"]
+    set net [new_net "scan_lockup_${k}_net"]
     [$latch findITerm Q] connect $net
   }
 
@@ -214,7 +225,7 @@ proc drive_group {name master group {place {}}} {
   set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [new_net $name]
+  set net [new_net ${name}_net]
   [$inst findITerm X] connect $net
   foreach node $group {
     rewire [lindex $node 2] $net
