@@ -13,7 +13,9 @@ set core_margin_y 3.78
 set east_strip 100.0
 set bank_channel 100.0
 set macro_halo 10.0
-set pin_halo 0.0
+# Keep one row clear on the pin side too: a standard-cell well closer than that to a bank's
+# edge broke NW.b1 (1.8 um of P-well between N-wells) in the first routed partition.
+set pin_halo 4.0
 
 # Macros
 set bank_master RM_IHPSG13_2P_256x32_c2_bm_bist
