@@ -66,6 +66,7 @@ module dls_expand (
   logic [3:0]   syn_mask_q;
   logic [3:0]   syn_stamp_q;
   logic [127:0] syn_q;
+  logic         capture_clk;
 
   logic [7:0]   entry_base;
   logic [9:0]   entry_length;
@@ -279,10 +280,16 @@ module dls_expand (
   end
 
   // Capture the read words, and every cycle of BIST for the march compare
-  always_ff @(posedge clk) begin
-    if (syn_capture || bist_run_q) begin
-      syn_q <= {read_data[1], read_data[0]};
-    end
+  // The enable gates the clock, not the data, so that read data reaches syn_q through no logic.
+  dls_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (syn_capture || bist_run_q),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    syn_q <= {read_data[1], read_data[0]};
   end
 
   // March engines

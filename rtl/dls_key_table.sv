@@ -45,6 +45,7 @@ module dls_key_table (
   logic        kt_is_read_q;
   logic [3:0]  kt_stamp_q;
   logic [31:0] kt_q;
+  logic        capture_clk;
 
   logic        lookup;
   logic        kt_release;
@@ -151,10 +152,16 @@ module dls_key_table (
   end
 
   // Capture the read word, and every cycle of BIST for the march compare
-  always_ff @(posedge clk) begin
-    if (kt_capture || bist_run_q) begin
-      kt_q <= read_data;
-    end
+  // The enable gates the clock, not the data, so that read data reaches kt_q through no logic.
+  dls_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (kt_capture || bist_run_q),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    kt_q <= read_data;
   end
 
   // March engine
