@@ -50,3 +50,8 @@ ci:
 	bash scripts/ci.sh
 
 .PHONY: ci
+
+# Own layout and timing checks
+ifneq ($(wildcard scripts/layout_checks.mk),)
+include scripts/layout_checks.mk
+endif

@@ -62,6 +62,7 @@ step early_top verdict "$out/early_top" signoff/acamar_dls.toml \
 # Floorplan and scan targets of the placed partition
 step floorplan_ring make THREADS="$threads" check-floorplan-ring
 step floorplan_bad_case make flow-check-case
+step layout_check_cases make check-layout-cases
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then

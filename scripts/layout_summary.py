@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+# Layout check verdicts
+
+import argparse
+import json
+import os
+import re
+import sys
+
+
+class Report:
+    def __init__(self, title, path):
+        self.title = title
+        self.path = path
+        self.lines = []
+        self.failures = 0
+
+    def say(self, text=""):
+        print(text)
+        self.lines.append(text)
+
+    def fail(self, text, count=1):
+        self.failures += count
+        self.say("FAIL " + text)
+
+    def note(self, text):
+        self.say("NOTE " + text)
+
+    def close(self):
+        verdict = "FAIL" if self.failures else "PASS"
+        self.say("%s: %s (%d failures)" % (self.title, verdict, self.failures))
+        if self.path:
+            with open(self.path, "w") as handle:
+                handle.write("\n".join(self.lines) + "\n")
+        return 1 if self.failures else 0
+
+
+def load(report, folder, mode, corner):
+    path = os.path.join(folder, "%s_%s.json" % (mode, corner))
+    if not os.path.exists(path):
+        report.fail("mode %s, corner %s: no figures, the session stopped (see %s)"
+                    % (mode, corner, path.replace(".json", ".log")))
+        return None
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        report.fail("mode %s, corner %s: figures unreadable: %s" % (mode, corner, error))
+        return None
+
+
+def number(value):
+    return "-" if value is None else "%.3f" % value
+
+
+def note_sources(report, figures):
+    parasitics = {item.get("parasitics") for item in figures}
+    clocks = {item.get("clocks") for item in figures}
+    gaps = max([item.get("parasitic_gaps", 0) for item in figures] or [0])
+    if parasitics - {"spef"}:
+        report.note("parasitics: %s, not the back end's extracted SPEF; figures are for development only"
+                    % ", ".join(sorted(str(item) for item in parasitics)))
+    if clocks - {"propagated"}:
+        report.note("clocks: %s, no built tree; hold and skew are not judged for real" % ", ".join(sorted(clocks)))
+    if gaps:
+        report.note("up to %d loaded nets had no parasitics in a session" % gaps)
+
+
+# Flat timing
+
+def timing(args):
+    report = Report("flat timing", args.report)
+    figures = []
+    report.say("Slacks in ns. A latch that borrows counts 0, so the worst other endpoint is shown beside WNS.")
+    report.say("%-6s %-6s %9s %9s %10s %6s %9s %10s %6s  %s" % (
+        "mode", "corner", "setup WNS", "past latch", "setup TNS", "fails", "hold WNS", "hold TNS", "fails",
+        "worst setup | hold endpoint"))
+    for mode in args.modes.split():
+        for corner in args.corners.split():
+            item = load(report, args.folder, mode, corner)
+            if item is None:
+                continue
+            figures.append(item)
+            report.say("%-6s %-6s %9s %9s %10s %6s %9s %10s %6s  %s | %s" % (
+                mode, corner, number(item["setup_wns_ns"]), number(item["setup_worst_register_slack_ns"]),
+                number(item["setup_tns_ns"]),
+                item["setup_failing_endpoints"], number(item["hold_wns_ns"]), number(item["hold_tns_ns"]),
+                item["hold_failing_endpoints"], item["setup_worst_endpoint"] or "-", item["hold_worst_endpoint"] or "-"))
+            for side in ("setup", "hold"):
+                wns = item["%s_wns_ns" % side]
+                if wns is None:
+                    report.fail("mode %s, corner %s: no %s path is timed" % (mode, corner, side))
+                elif wns < 0:
+                    report.fail("mode %s, corner %s: %s slack %.3f ns, TNS %.3f ns over %d endpoints" % (
+                        mode, corner, side, wns, item["%s_tns_ns" % side], item["%s_failing_endpoints" % side]))
+    note_sources(report, figures)
+    return report.close()
+
+
+# Memory paths
+
+def macros(args):
+    report = Report("memory paths", args.report)
+    modes = args.modes.split()
+    figures = []
+    memories = {}
+    for mode in modes:
+        for corner in args.corners.split():
+            item = load(report, args.folder, mode, corner)
+            if item is None:
+                continue
+            figures.append(item)
+            margin = item["margin_ns"]
+            for memory in item["memories"]:
+                entry = memories.setdefault(memory["name"], {"master": memory["master"], "faults": [], "modes": {}})
+                entry["modes"][mode] = memory
+                for fault in memory["faults"]:
+                    if "setup slack" in fault:
+                        fault = "%s in %s" % (fault, mode)
+                    if fault not in entry["faults"]:
+                        entry["faults"].append(fault)
+                if mode == modes[0] and memory["untimed"]:
+                    entry["faults"].append("%d functional pins are not timed in %s, as %s" % (
+                        memory["untimed"], mode, " ".join(memory["untimed_pins"][:4])))
+    if figures and not memories:
+        report.fail("no memory found")
+    report.say("%-45s %-32s %6s %5s %5s  %-22s %-22s" % (
+        "memory", "macro", "inputs", "tied", "read", "worst input slack", "worst read slack"))
+    for name in sorted(memories):
+        entry = memories[name]
+        first = next(iter(entry["modes"].values()))
+        worst = {}
+        for kind in ("input", "read"):
+            values = [(memory["worst_%s_slack_ns" % kind], modes.index(mode), mode)
+                      for mode, memory in entry["modes"].items() if memory["worst_%s_slack_ns" % kind] is not None]
+            worst[kind] = "%.3f ns (%s)" % (min(values)[0], min(values)[2]) if values else "-"
+        report.say("%-45s %-32s %6d %5d %5d  %-22s %-22s" % (
+            name, entry["master"], first["inputs"], first["tied"], first["read_pins"], worst["input"], worst["read"]))
+        for fault in entry["faults"][:args.shown]:
+            report.fail("%s: %s" % (name, fault))
+        if len(entry["faults"]) > args.shown:
+            hidden = len(entry["faults"]) - args.shown
+            report.fail("%s: %d more faults like these (see %s)" % (name, hidden, args.folder), hidden)
+    if figures:
+        report.say("setup margin: %.3f ns at the slow corner in %s" % (figures[0]["margin_ns"], ", ".join(modes)))
+    note_sources(report, figures)
+    return report.close()
+
+
+# Clock path slew
+
+def sdc_text(path):
+    with open(path) as handle:
+        text = handle.read()
+    text = text.replace("\\\n", " ")
+    return "\n".join(line.split("#", 1)[0] if line.lstrip().startswith("#") else line for line in text.splitlines())
+
+
+def clock_limits(path):
+    return [line.strip() for line in sdc_text(path).splitlines()
+            if re.search(r"\bset_max_transition\b", line) and "-clock_path" in line]
+
+
+def clock_limit(args):
+    if not os.path.exists(args.sdc):
+        print("FAIL missing input: constraints %s" % args.sdc)
+        return 2
+    lines = clock_limits(args.sdc)
+    for line in lines:
+        print("clock path slew limit: %s" % line)
+    return 0 if lines else 1
+
+
+def clock_slew(args):
+    report = Report("clock path slew", args.report)
+    if not os.path.exists(args.sdc):
+        report.fail("missing input: constraints %s" % args.sdc)
+        return report.close()
+    lines = clock_limits(args.sdc)
+    if not lines:
+        report.say("N/A: %s sets no set_max_transition -clock_path, so no limit applies to clock paths"
+                   % args.sdc)
+        return report.close()
+    figures = []
+    report.say("%-6s %-5s %9s %7s %6s  %s" % ("mode", "corner", "limit", "pins", "over", "worst pin"))
+    for mode in args.modes.split():
+        for corner in args.corners.split():
+            item = load(report, args.folder, mode, corner)
+            if item is None:
+                continue
+            figures.append(item)
+            if item["limit_ns"] is None:
+                report.say("%-6s %-5s N/A: no clock path limit in this mode" % (mode, corner))
+                continue
+            report.say("%-6s %-5s %9.3f %7d %6d  %s %s ns" % (
+                mode, corner, item["limit_ns"], item["pins"], item["over"], item["worst_pin"], number(item["worst_slew_ns"])))
+            if item["pins"] == 0:
+                report.fail("mode %s, corner %s: no clock pin found" % (mode, corner))
+            for pin, slew in item["over_pins"]:
+                report.fail("mode %s, corner %s: %s slew %.3f ns over %.3f" % (mode, corner, pin, slew, item["limit_ns"]))
+            if item["over"] > len(item["over_pins"]):
+                report.fail("mode %s, corner %s: %d more pins over the limit" % (
+                    mode, corner, item["over"] - len(item["over_pins"])))
+    note_sources(report, figures)
+    return report.close()
+
+
+# Utilization, channels and clock tree
+
+def utilization(args):
+    report = Report("utilization and clock tree", args.report)
+    for level in args.levels.split():
+        path = os.path.join(args.folder, "%s.json" % level)
+        if not os.path.exists(path):
+            report.fail("%s: no figures, the session stopped (see %s)" % (level, path.replace(".json", ".log")))
+            continue
+        with open(path) as handle:
+            item = json.load(handle)
+        report.say("%s at %s" % (level, item["database"]))
+        report.say("  die %.2f x %.2f um, core %.0f um2, blocks and halos %.0f um2, free %.0f um2" % (
+            item["die_width_um"], item["die_height_um"], item["core_area_um2"], item["blocked_area_um2"],
+            item["free_area_um2"]))
+        report.say("  cells %d, area %.0f um2 (fill left out), utilization %.2f %% of the free core" % (
+            item["cells"], item["cell_area_um2"], item["utilization_pct"]))
+        if item["free_area_um2"] <= 0:
+            report.fail("%s: no free core area" % level)
+        if level == args.top:
+            channels = item["channels"]
+            if not channels:
+                report.fail("%s: no channel between partitions found" % level)
+            for channel in channels:
+                text = "%s: channel between %s and %s %.2f um" % (level, channel["below"], channel["above"], channel["width_um"])
+                if channel["width_um"] < 0 or channel["width_um"] > args.channel_max:
+                    report.fail("%s, allowed 0 to %.1f" % (text, args.channel_max))
+                else:
+                    report.say("  " + text.split(": ", 1)[1])
+            if item.get("east_margin_um") is not None:
+                report.say("  east margin %.2f um" % item["east_margin_um"])
+    figures = []
+    for corner in args.corners.split():
+        item = load(report, args.folder, "func", corner)
+        if item is None:
+            continue
+        figures.append(item)
+        if not item["measured"]:
+            report.say("clock tree at %s (func): not measured, clocks are %s at this stage" % (corner, item["clocks"]))
+            continue
+        report.say("clock tree at %s (func): skew %s ns setup, %s ns hold; latency %s to %s ns" % (
+            corner, number(item["setup_skew_ns"]), number(item["hold_skew_ns"]),
+            number(item["latency_min_ns"]), number(item["latency_max_ns"])))
+        report.say("  %-12s %-9s %6s %9s %9s %9s %9s" % ("level", "sinks", "count", "min", "mean", "max", "spread"))
+        for group in item["groups"]:
+            report.say("  %-12s %-9s %6d %9s %9s %9s %9s" % (
+                group["level"], group["kind"], group["count"], number(group["min_ns"]), number(group["mean_ns"]),
+                number(group["max_ns"]), number(group["spread_ns"])))
+        if not item["groups"]:
+            report.fail("clock tree at %s: no clock pin found" % corner)
+    note_sources(report, figures)
+    return report.close()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge the figures of the layout checks")
+    commands = parser.add_subparsers(dest="command", required=True)
+    for name in ("timing", "macros", "clock-slew"):
+        command = commands.add_parser(name)
+        command.add_argument("--folder", required=True)
+        command.add_argument("--modes", required=True)
+        command.add_argument("--corners", required=True)
+        command.add_argument("--report")
+        if name == "clock-slew":
+            command.add_argument("--sdc", required=True)
+        if name == "macros":
+            command.add_argument("--shown", type=int, default=6, help="faults listed for each memory")
+    command = commands.add_parser("clock-limit")
+    command.add_argument("--sdc", required=True)
+    command = commands.add_parser("utilization")
+    command.add_argument("--folder", required=True)
+    command.add_argument("--levels", required=True)
+    command.add_argument("--top", required=True)
+    command.add_argument("--corners", required=True)
+    command.add_argument("--channel-max", type=float, required=True)
+    command.add_argument("--report")
+    args = parser.parse_args()
+    action = {"timing": timing, "macros": macros, "clock-limit": clock_limit, "clock-slew": clock_slew,
+              "utilization": utilization}[args.command]
+    return action(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
