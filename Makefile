@@ -55,3 +55,8 @@ ci:
 ifneq ($(wildcard scripts/layout_checks.mk),)
 include scripts/layout_checks.mk
 endif
+
+# Own netlist simulations: scan shift, BIST, unknowns after reset
+ifneq ($(wildcard scripts/checks.mk),)
+include scripts/checks.mk
+endif
