@@ -71,7 +71,8 @@ the link otherwise quiet:
 
 1. Write ``CONTROL`` with ``bist_start`` set and the enables kept: ``2C00000103``.
 2. Read ``STATUS`` (``3C01000000``) until bit 2, ``bist_done``, is set. A run takes about
-   3,400 cycles from the start write, and fewer than 20,000 in every case.
+   3,100 cycles from the start write (3,091 in the netlist BIST simulation of the placed
+   design), and fewer than 20,000 in every case.
 3. Read ``BIST_FAIL_LO`` (``3C02000000``) and ``BIST_FAIL_HI`` (``3C03000000``). Bit
    m is set when macro m failed. Macro 0 is the key table, 1 and 2 the synapse memories, and
    3 + 4p + b bank b of partition p. ``STATUS`` bit 3 reads 1 when all 19 passed.

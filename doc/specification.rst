@@ -333,7 +333,8 @@ word). A 2P bank is written on port B and read on port A. All 19 engines run at 
    * - collection and status
      - a few
    * - total
-     - about 2,900, under the limit of 20,000
+     - about 2,900 planned; 3,091 measured in the netlist BIST simulation of the placed design,
+       under the limit of 20,000
 
 BIST starts only once the link holds back spike packets and memory accesses, feedback and ticks are
 held, expansion is idle and every credit has returned. Because the tick marker holds a credit until
