@@ -145,22 +145,9 @@ flow_check_inputs_acamar_dls := $(FLOW_OUT)/dls_ring/6_detail_place.odb flow/dls
 
 $(foreach level,dls_ring acamar_dls,$(eval $(call flow_level,$(level))))
 
-# Partition abstract and timing views for the top, the slow one in the session that writes the LEF
-flow_view_corners := typ fast
-
-$(FLOW_OUT)/dls_ring/8_abstract_%.sha256: $(FLOW_OUT)/dls_ring/6_detail_place.odb flow/abstract.tcl \
-  $(call flow_inputs,dls_ring) $(call flow_sdc,dls_ring) $(flow_kit) FORCE
-	$(flow_stamp)
-
-$(FLOW_OUT)/dls_ring/dls_ring.lef $(FLOW_OUT)/dls_ring/dls_ring_slow.lib &: $(FLOW_OUT)/dls_ring/8_abstract_slow.sha256
-	$(call flow_run,dls_ring,8_abstract,flow/abstract.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=slow)
-
-$(FLOW_OUT)/dls_ring/dls_ring_%.lib: $(FLOW_OUT)/dls_ring/8_abstract_%.sha256
-	$(call flow_run,dls_ring,8_abstract_$*,flow/abstract.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=$*)
-
 .PHONY: flow flow-outline flow-views
-flow: flow-dls_ring flow-views flow-acamar_dls
-flow-views: $(foreach corner,slow $(flow_view_corners),$(FLOW_OUT)/dls_ring/dls_ring_$(corner).lib)
+flow: backend-dls_ring flow-views backend-acamar_dls
+flow-views: backend-views
 flow-outline: $(FLOW_OUT)/dls_ring/die.tcl $(FLOW_OUT)/acamar_dls/die.tcl
 
 # Partition checks for CI, on the placed and stitched partition without global route
@@ -233,3 +220,6 @@ flow-fault-cases: $(call flow_netlist,dls_ring)
 
 .PHONY: FORCE
 FORCE:
+
+# Clock tree, routing, ECO, fill, GDS and the partition's views
+include flow/backend.mk

@@ -102,9 +102,11 @@ foreach chain $chains {
     $latch setPlacementStatus PLACED
 
     # Buffer the input port, so that no port meets the latch directly
+    # Timing repair would remove a buffer that serves no slack, so it is marked to stay.
     set buffer [odb::dbInst_create $block $scan_input_buffer "scan_in_buffer_$k"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     [$buffer findITerm A] connect $net
     set net [new_net "scan_in_buffer_${k}_net"]
     [$buffer findITerm X] connect $net

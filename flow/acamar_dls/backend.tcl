@@ -1,0 +1,55 @@
+# Top back-end settings
+
+# Cells
+set dont_use_cells {
+  sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_sighold
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dlh* sg13g2_dll*
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
+}
+
+# Clock tree
+set cts_cluster_size 8
+# The builder spaces its buffers itself: a distance of 160 um gave the partition 20 levels and
+# 1.6 ns of latency, against 6 levels and 1.2 ns without one.
+set cts_buffer_distance ""
+set cts_max_skew 0.1
+set max_clock_fanout 8
+set small_clock_buffer sg13g2_buf_4
+
+# Clock offsets at the slow corner
+set macro_clock_offset 0.3
+set offset_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set offset_inverters {sg13g2_inv_4 sg13g2_inv_8}
+set offset_max_slew 0.15
+set restore_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set gate_restore_tolerance 0.05
+set lockup_pattern scan_lockup_*
+set lockup_clock_offset 0.0
+
+# Repair
+set slew_margin 30
+set cap_margin 20
+set setup_margin 0.05
+set hold_margin 0.03
+set macro_hold_margin 0.1
+set hold_aim -0.001
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Upright wires along the turned memories' pin edges left too little room to reach their pins
+set pin_edge_layers {Metal2}
+set pin_edge_adjustment 0.8
+set pin_edge_width 12.0
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set route_rounds 3
+
+# ECO
+set eco_setup_margin 0.03
+set eco_hold_margin 0.03
+set pin_driver_reach 20.0
+set pin_buffer sg13g2_buf_2
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,791 @@
+# Back-end set-up
+
+source flow/common.tcl
+source flow/$level/backend.tcl
+set corners {slow fast}
+set start_time [clock seconds]
+
+# Name a partition view of another corner
+proc corner_view {path corner} {
+  regsub {_slow\.lib$} $path "_$corner.lib" path
+  return $path
+}
+
+# Read every Liberty view once for each corner
+proc read_corner_libraries {} {
+  foreach name $::corners {
+    lassign [dict get $::corner_views $name] cell_corner macro_corner
+    read_liberty -corner $name $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+    foreach macro $::kit_macros {
+      read_liberty -corner $name $::sram_views/lib/${macro}_$macro_corner.lib
+    }
+    foreach lib $::env(BLOCK_LIBS) {
+      set view [corner_view $lib $name]
+      if {![file exists $view]} {
+        error "partition view $view not found"
+      }
+      read_liberty -corner $name $view
+    }
+  }
+}
+
+# Load a stage at both corners with the constraints, which count the port budgets from the tree
+# once it is built
+proc load_corners {name {tree_built 1}} {
+  set ::clock_tree_built $tree_built
+  define_corners {*}$::corners
+  read_db $::out/$name.odb
+  read_corner_libraries
+  set_dont_use $::dont_use_cells
+  read_constraints
+  set_routing_layers -signal $::signal_layers
+  puts "loaded $name at corners $::corners"
+}
+
+# Read the arrival of the clock's rising edge at a pin, midway between early and late
+# Behind an odd number of inverters the edge falls there.
+proc clock_arrival {pin corner} {
+  tee -variable text -quiet [list report_arrival -scene $corner -digits 5 $pin]
+  if {![regexp {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+    error "no clock arrival at $pin: $text"
+  }
+  if {$rise_early ne "---"} {
+    return [expr {($rise_early + $rise_late) / 2.0}]
+  }
+  return [expr {($fall_early + $fall_late) / 2.0}]
+}
+
+proc mean {values} {
+  if {[llength $values] == 0} {
+    return 0.0
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Find the clock pins of a macro
+proc macro_clock_pins {inst} {
+  set pins {}
+  foreach pin [get_pins -quiet [$inst getName]/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
+# Find the clock pins of the registers that launch into a macro or capture from it
+proc macro_neighbours {inst} {
+  set name [$inst getName]
+  set data {}
+  foreach pin [get_pins -quiet $name/*] {
+    if {![get_property $pin is_clock]} {
+      lappend data $pin
+    }
+  }
+  set cells [concat [get_fanin -to $data -flat -startpoints_only -only_cells] \
+    [get_fanout -from $data -flat -endpoints_only -only_cells]]
+  set clock_pins {}
+  foreach cell $cells {
+    if {[get_full_name $cell] eq $name} {
+      continue
+    }
+    foreach pin [get_pins -quiet [get_full_name $cell]/*] {
+      if {[get_property $pin is_register_clock]} {
+        dict set clock_pins [get_full_name $pin] 1
+      }
+    }
+  }
+  return [dict keys $clock_pins]
+}
+
+# Find the kit's macros
+proc kit_macro_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] in $::kit_macros} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Measure each macro's clock offset: its neighbours' mean arrival less its own
+proc macro_offsets {corner} {
+  set offsets {}
+  foreach inst [kit_macro_instances] {
+    set own {}
+    foreach pin [macro_clock_pins $inst] {
+      lappend own [clock_arrival $pin $corner]
+    }
+    set around {}
+    foreach pin [macro_neighbours $inst] {
+      lappend around [clock_arrival $pin $corner]
+    }
+    dict set offsets [$inst getName] [list [expr {[mean $around] - [mean $own]}] [mean $own] [mean $around] [llength $around]]
+  }
+  return $offsets
+}
+
+# List the nets from a sink's clock net up to the gate or port that roots its tree
+# Each entry is {net driver_pin inverted}, inverted counting from the sink's own net.
+proc clock_path_up {net} {
+  set path {}
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend path [list $net "[$inst getName]/[[$driver getMTerm] getName]" $inverted]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      break
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else { continue }
+    }] 0] getNet]
+  }
+  return $path
+}
+
+proc load_count {net} {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Give clock sinks a driver of their own, fed from their net or one further up the tree, whichever
+# brings them, or the pins that they clock, nearest a target time
+# The sinks share one net. The new driver is a buffer on a net of the sinks' polarity, or an
+# inverter on one of the other, placed among the sinks or beside the net's driver. Each choice is
+# timed on the placement, and the nearest whose slew at the sinks stays under the limit is kept.
+# A leaf driver left without loads goes.
+set offset_count 0
+proc retarget_clock {pins target corner {measured {}}} {
+  if {$measured eq ""} {
+    set measured $pins
+  }
+  set block [ord::get_db_block]
+  set leaf [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]]
+  set leaf_name [$leaf getName]
+  set now [mean [lmap pin $measured { clock_arrival $pin $corner }]]
+  set best {}
+  set best_error [expr {abs($now - $target)}]
+  set index 0
+  foreach step [clock_path_up $leaf] {
+    lassign $step net driver inverted
+    if {[incr index] > 1 && [load_count $net] >= $::max_clock_fanout} {
+      continue
+    }
+    set masters [expr {$inverted ? $::offset_inverters : $::offset_buffers}]
+    foreach master $masters {
+      foreach place {sinks source} {
+        set name [offset_driver $pins $leaf_name [$net getName] $master $place]
+        estimate_parasitics -placement
+        set time [mean [lmap pin $measured { clock_arrival $pin $corner }]]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] slew_max }]]
+        remove_offset_driver $name $pins $leaf_name
+        if {$slew <= $::offset_max_slew && abs($time - $target) < $best_error} {
+          set best [list [$net getName] $master $place $time $slew]
+          set best_error [expr {abs($time - $target)}]
+        }
+      }
+    }
+  }
+  estimate_parasitics -placement
+  if {$best eq ""} {
+    return [format "stays on %s at %.3f ns" $leaf_name $now]
+  }
+  lassign $best net_name master place time slew
+  set name [offset_driver $pins $leaf_name $net_name $master $place]
+  set removed ""
+  if {[load_count $leaf] == 0} {
+    foreach iterm [$leaf getITerms] {
+      set removed [[$iterm getInst] getName]
+      delete_instance $removed
+    }
+    delete_net $leaf_name
+  }
+  return [format "%s (%s beside the %s) from %s: %.3f ns, slew %.3f ns, was %.3f ns on %s%s" $name $master $place \
+    $net_name $time $slew $now $leaf_name [expr {$removed ne "" ? ", removed $removed" : ""}]]
+}
+
+# Drive clock sinks from a new cell on another net, placed among them or beside that net's driver
+proc offset_driver {pins leaf_name net_name master place} {
+  set block [ord::get_db_block]
+  set name clock_offset_[incr ::offset_count]
+  make_instance $name $master
+  make_net ${name}_net
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      connect_pin $net_name $name/[[$iterm getMTerm] getName]
+    } elseif {[$iterm isOutputSignal]} {
+      connect_pin ${name}_net $name/[[$iterm getMTerm] getName]
+    }
+  }
+  set boxes {}
+  if {$place eq "sinks"} {
+    foreach pin $pins {
+      regexp {^(.*)/[^/]+$} $pin -> sink
+      lappend boxes [[$block findInst $sink] getBBox]
+    }
+  } else {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend boxes [[$iterm getInst] getBBox]
+      }
+    }
+  }
+  set x [expr {round([mean [lmap box $boxes { $box xCenter }]])}]
+  set y [expr {round([mean [lmap box $boxes { $box yCenter }]])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach pin $pins {
+    disconnect_pin $leaf_name $pin
+    connect_pin ${name}_net $pin
+  }
+  return $name
+}
+
+proc remove_offset_driver {name pins leaf_name} {
+  foreach pin $pins {
+    disconnect_pin ${name}_net $pin
+    connect_pin $leaf_name $pin
+  }
+  delete_instance $name
+  delete_net ${name}_net
+}
+
+# List the register and gate clock pins under a clock net, through its buffers and inverters
+proc clock_sinks_below {net} {
+  set sinks {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {![[$inst getMaster] isBlock]} {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+# Move a clock gate up the tree and restore its registers' latency with a buffer behind it
+# Its output then arrives a stage earlier, for a macro on its branch to tap. The pairs of upstream
+# net and buffer are timed on the placement, and the one that keeps the registers nearest their
+# old mean arrival is kept.
+proc advance_gate {gate corner} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal] && [get_property [get_pins $gate/[[$iterm getMTerm] getName]] is_clock]} {
+      set input $iterm
+    }
+  }
+  set output_net [[$output getNet] getName]
+  set input_net [[$input getNet] getName]
+  set input_pin $gate/[[$input getMTerm] getName]
+  set sinks [clock_sinks_below [$output getNet]]
+  set before [mean [lmap pin $sinks { clock_arrival $pin $corner }]]
+  set best {}
+  set best_error 1e9
+  foreach step [lrange [clock_path_up [$input getNet]] 1 end] {
+    lassign $step net driver inverted
+    if {$inverted || [load_count $net] >= $::max_clock_fanout} {
+      continue
+    }
+    foreach master $::restore_buffers {
+      set name [restore_buffer $gate $output_net $master]
+      disconnect_pin $input_net $input_pin
+      connect_pin [$net getName] $input_pin
+      estimate_parasitics -placement
+      set after [mean [lmap pin $sinks { clock_arrival $pin $corner }]]
+      disconnect_pin [$net getName] $input_pin
+      connect_pin $input_net $input_pin
+      remove_buffer_behind $name $output_net
+      puts [format "  gate %s on %s behind %s: registers at %.3f ns" $gate [$net getName] $master $after]
+      if {abs($after - $before) < $best_error} {
+        set best [list [$net getName] $master $after]
+        set best_error [expr {abs($after - $before)}]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  if {$best eq "" || $best_error > $::gate_restore_tolerance} {
+    return [format "gate %s stays: no restoring buffer came within %.3f ns" $gate $::gate_restore_tolerance]
+  }
+  lassign $best net_name master after
+  set name [restore_buffer $gate $output_net $master]
+  disconnect_pin $input_net $input_pin
+  connect_pin $net_name $input_pin
+  estimate_parasitics -placement
+  return [format "gate %s moved from %s to %s behind %s (%s): its registers at %.3f ns, were %.3f ns" \
+    $gate $input_net $net_name $name $master $after $before]
+}
+
+# Put a buffer beside a gate, driving all that its output drove
+proc restore_buffer {gate output_net master} {
+  set block [ord::get_db_block]
+  set name clock_restore_[incr ::offset_count]
+  make_instance $name $master
+  make_net ${name}_net
+  set inst [$block findInst $name]
+  set loads {}
+  foreach iterm [[$block findNet $output_net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach pin $loads {
+    disconnect_pin $output_net $pin
+    connect_pin ${name}_net $pin
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      connect_pin $output_net $name/[[$iterm getMTerm] getName]
+    } elseif {[$iterm isOutputSignal]} {
+      connect_pin ${name}_net $name/[[$iterm getMTerm] getName]
+    }
+  }
+  set box [[$block findInst $gate] getBBox]
+  $inst setLocation [$box xCenter] [$box yCenter]
+  $inst setPlacementStatus PLACED
+  return $name
+}
+
+proc remove_buffer_behind {name output_net} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [[$block findNet ${name}_net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  delete_instance $name
+  delete_net ${name}_net
+  foreach pin $loads {
+    connect_pin $output_net $pin
+  }
+}
+
+# Clock each macro ahead of its neighbouring registers
+# A gate that clocks the macro alone moves up the tree itself. A gate that also clocks registers
+# first moves a stage up behind a buffer that keeps its registers where they were, and the macro
+# then takes its own driver.
+proc advance_macro_clocks {offset corner} {
+  set block [ord::get_db_block]
+  foreach inst [kit_macro_instances] {
+    set pins {}
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    set around [mean [lmap pin [macro_neighbours $inst] { clock_arrival $pin $corner }]]
+    set target [expr {$around - $offset}]
+    set leaf [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]]
+    set root [lindex [clock_path_up $leaf] end 1]
+    regexp {^(.*)/[^/]+$} $root -> gate
+    set moved $pins
+    if {[string match *lgcp* [get_property [get_cells $gate] ref_name]]} {
+      set gate_output [[[$block findInst $gate] findITerm GCLK] getNet]
+      if {[llength [clock_sinks_below $gate_output]] == 0} {
+        set moved [lmap pin [get_pins -of_objects [get_cells $gate] -filter "is_clock == 1 && direction == input"] {
+          get_full_name $pin
+        }]
+      } else {
+        puts [advance_gate $gate $corner]
+      }
+    }
+    puts [format "macro %s: neighbours at %.3f ns, target %.3f ns, %s" [$inst getName] $around $target \
+      [retarget_clock $moved $target $corner $pins]]
+  }
+}
+
+# Clock the named registers apart from the mean of all registers, earlier by a positive offset and
+# later by a negative one, in groups by leaf net
+proc offset_register_clocks {pattern offset corner} {
+  set all {}
+  foreach pin [get_pins -quiet -of_objects [all_registers -cells] -filter "is_register_clock == 1"] {
+    lappend all [clock_arrival [get_full_name $pin] $corner]
+  }
+  set target [expr {[mean $all] - $offset}]
+  set groups {}
+  foreach cell [get_cells -quiet $pattern] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+  dict for {net pins} $groups {
+    puts [format "registers on %s (%d): mean of registers %.3f ns, target %.3f ns, %s" $net [llength $pins] \
+      [mean $all] $target [retarget_clock $pins $target $corner]]
+  }
+}
+
+# Give a tree to every clock net that a gate or port drives straight into registers
+proc buffer_bare_clock_nets {buffer} {
+  set done {}
+  foreach pin [get_pins -quiet -of_objects [all_registers -cells] -filter "is_register_clock == 1"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $done [get_full_name $net]]} {
+      continue
+    }
+    dict set done [get_full_name $net] 1
+    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    set path [clock_path_up $db_net]
+    if {[llength $path] > 1} {
+      continue
+    }
+    set name [get_full_name $net]
+    insert_buffer -buffer_cell $buffer -net $name -buffer_name clock_mend -net_name clock_mend_net
+    puts "clock net $name had no buffer: mended"
+  }
+}
+
+# Find the side of a placed macro that holds most of its signal pins
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set counts {left 0 right 0 bottom 0 top 0}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set distances [list left [expr {[$pin xMin] - [$box xMin]}] right [expr {[$box xMax] - [$pin xMax]}] \
+      bottom [expr {[$pin yMin] - [$box yMin]}] top [expr {[$box yMax] - [$pin yMax]}]]
+    dict incr counts [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+  }
+  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+}
+
+# Keep wires that pass along a macro's pin edge out of the strip in front of its pins
+proc clear_pin_edges {layers adjustment width} {
+  foreach inst [kit_macro_instances] {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set side [pin_side $inst]
+    switch $side {
+      left   { set region [list [expr {$x0 - $width}] $y0 $x0 $y1] }
+      right  { set region [list $x1 $y0 [expr {$x1 + $width}] $y1] }
+      bottom { set region [list $x0 [expr {$y0 - $width}] $x1 $y0] }
+      top    { set region [list $x0 $y1 $x1 [expr {$y1 + $width}]] }
+    }
+    foreach layer $layers {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    }
+    puts "pin edge of [$inst getName] ($side): $layers cut by $adjustment over $width um"
+  }
+}
+
+# Put an antenna diode beside each input pin of the partitions and beside each gate that they drive
+proc protect_block_pins {cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set diode_pin [lindex [lmap mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} { set mterm } else { continue }
+  }] 0]
+  set places {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::kit_macros} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend places $net [$iterm getBBox]
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lappend places $net [[$load getInst] getBBox]
+        }
+      }
+    }
+  }
+  set count 0
+  foreach {net box} $places {
+    set diode [odb::dbInst_create $block $master block_diode_[incr count]]
+    [$diode findITerm [$diode_pin getName]] connect $net
+    $diode setLocation [$box xMin] [$box yMin]
+    $diode setPlacementStatus PLACED
+  }
+  puts "antenna diodes at partition pins and the gates they drive: $count"
+}
+
+# Route in detail, then repair antennas and route again while that gains
+# Long wires that detailed routing lays differently from the global routes can break antenna
+# rules again, and a round of routing after their repair may clear the last spacing markers.
+proc route_rounds {stage} {
+  detailed_route -output_drc $::out/${stage}_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  set antennas [check_antennas -report_file $::out/${stage}_antenna.rpt]
+  puts "round 0: $violations router violations, $antennas antenna violations"
+  for {set round 1} {$round <= $::route_rounds && ($violations > 0 || $antennas > 0)} {incr round} {
+    if {$antennas > 0} {
+      repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+      detailed_placement
+      check_placement -verbose
+      global_connect
+    }
+    set before [list $violations $antennas]
+    detailed_route -output_drc $::out/${stage}_drc.rpt -verbose 1
+    set violations [detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $::out/${stage}_antenna.rpt]
+    puts "round $round: $violations router violations, $antennas antenna violations"
+    if {[list $violations $antennas] eq $before} {
+      puts "no progress in round $round: stopping"
+      break
+    }
+  }
+  return [list $violations $antennas]
+}
+
+# Read the nets named in a router violation report
+proc marker_nets {file} {
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
+  }
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  close $stream
+  return [dict keys $nets]
+}
+
+# Read the nets named in an antenna report
+proc antenna_nets {file} {
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
+  }
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend nets $name
+    }
+  }
+  close $stream
+  return $nets
+}
+
+# Give each macro input on a marked net a buffer of its own beside the pin, where the net's
+# driver stands further off than a reach
+# Long nets that pass along the turned memories' pin edge leave their neighbours no room.
+proc buffer_far_macro_pins {nets reach cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getBBox]
+      } elseif {[[[$iterm getInst] getMaster] getName] in $::kit_macros} {
+        lappend pins $iterm
+      }
+    }
+    foreach iterm $pins {
+      set box [$iterm getBBox]
+      if {$driver ne "" && [microns [expr {abs([$driver xCenter] - [$box xCenter]) + \
+        abs([$driver yCenter] - [$box yCenter])}]] <= $reach} {
+        continue
+      }
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name pin_buffer -net_name pin_buffer_net \
+        -location [list [microns [$box xCenter]] [microns [$box yCenter]]]
+      puts "buffered $pin on $name"
+      incr count
+    }
+  }
+  return $count
+}
+
+# Read the clocks' hold uncertainty from the constraints as read
+proc hold_uncertainty {} {
+  write_sdc $::out/.constraints.sdc
+  set file [open $::out/.constraints.sdc]
+  set text [read $file]
+  close $file
+  file delete $::out/.constraints.sdc
+  if {![regexp {set_clock_uncertainty -hold ([0-9.eE+-]+)} $text -> base]} {
+    error "no hold uncertainty in the constraints"
+  }
+  return $base
+}
+
+# Repair hold with a margin everywhere and a wider one into the macros
+# The margins go into the hold uncertainty of the clocks and of the macros' clock pins for the
+# repair alone, and the repair itself aims just under zero: with a margin of its own it also pads
+# ends that already meet it, which took ten times the cells at the top.
+proc repair_hold {margin macro_margin} {
+  set base [hold_uncertainty]
+  set_clock_uncertainty -hold [expr {$base + $margin}] [all_clocks]
+  set macro_pins {}
+  foreach inst [kit_macro_instances] {
+    lappend macro_pins {*}[macro_clock_pins $inst]
+  }
+  set_clock_uncertainty -hold [expr {$base + $margin + $macro_margin}] $macro_pins
+  puts [format "hold repair to %.3f ns, %.3f ns into the macros" $margin [expr {$margin + $macro_margin}]]
+  repair_timing -hold -hold_margin $::hold_aim
+  set_clock_uncertainty -hold $base [all_clocks]
+  set_clock_uncertainty -hold $base $macro_pins
+}
+
+# Write the cells that a step added, by master
+proc count_new_cells {before name} {
+  set masters {}
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      dict incr masters [[$inst getMaster] getName]
+      incr count
+    }
+  }
+  set file [open $::out/$name.rpt w]
+  puts $file "cells $count"
+  dict for {master number} $masters {
+    puts $file "$master $number"
+  }
+  close $file
+  puts "$name: $count cells ($masters)"
+}
+
+# List the pins of every signal net
+proc net_pins {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# Write each macro's clock offset at both corners
+proc report_offsets {stage} {
+  set file [open $::out/${stage}_offsets.rpt w]
+  puts $file [format "%-32s %-6s %10s %10s %10s %6s" macro corner offset_ns macro_ns around_ns count]
+  foreach corner $::corners {
+    dict for {name figures} [macro_offsets $corner] {
+      lassign $figures offset own around count
+      puts $file [format "%-32s %-6s %10.3f %10.3f %10.3f %6d" $name $corner $offset $own $around $count]
+    }
+  }
+  close $file
+  set file [open $::out/${stage}_offsets.rpt]
+  puts [read $file]
+  close $file
+}
+
+# Print and keep the slack of each corner
+proc timing_summary {stage} {
+  set file [open $::out/${stage}_timing.rpt w]
+  puts $file "# $::level at $stage, mode $::env(SIGNOFF_MODE)"
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    foreach {side label} {max setup min hold} {
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+      puts $file [format "%-28s %.4f" ${label}_worst_slack_${corner}_ns $worst]
+      puts $file [format "%-28s %.3f" ${label}_tns_${corner}_ns $total]
+    }
+  }
+  puts $file [format "%-28s %d" run_time_s [expr {[clock seconds] - $::start_time}]]
+  puts $file [format "%-28s %d" max_slew_violations [sta::max_slew_violation_count]]
+  puts $file [format "%-28s %d" max_capacitance_violations [sta::max_capacitance_violation_count]]
+  puts $file [format "%-28s %d" max_fanout_violations [sta::max_fanout_violation_count]]
+  set counts [cell_counts]
+  dict for {kind count} $counts {
+    puts $file [format "%-28s %s" $kind $count]
+  }
+  close $file
+  set file [open $::out/${stage}_timing.rpt]
+  puts [read $file]
+  close $file
+}
+
+# Count cells and area without fill, and the hold and clock cells
+proc cell_counts {} {
+  set counts {cells 0 cell_area_um2 0.0 hold_cells 0 clock_cells 0 antenna_cells 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+      continue
+    }
+    dict incr counts cells
+    dict set counts cell_area_um2 [format %.0f [expr {[dict get $counts cell_area_um2] + \
+      [microns [$master getWidth]] * [microns [$master getHeight]]}]]
+    if {[string match sg13g2_antennanp $name]} {
+      dict incr counts antenna_cells
+    }
+    if {[string match hold* [$inst getName]] || [string match sg13g2_dlygate* $name]} {
+      dict incr counts hold_cells
+    }
+    if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]] || \
+      [string match clock_* [$inst getName]]} {
+      dict incr counts clock_cells
+    }
+  }
+  return $counts
+}
+
+# Show the worst paths of each corner
+proc worst_paths {count} {
+  foreach corner $::corners {
+    report_checks -path_delay max -scenes $corner -group_path_count $count -format end
+    report_checks -path_delay min -scenes $corner -group_path_count $count -format end
+  }
+  report_checks -path_delay max -scenes slow -group_path_count 1 -fields {fanout cap slew} -digits 3
+  report_checks -path_delay min -scenes fast -group_path_count 1 -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}

@@ -1,0 +1,112 @@
+# ECO on the routed design
+
+source flow/backend_common.tcl
+load_corners 8_route
+set block [ord::get_db_block]
+extract_parasitics -for_timing
+timing_summary 9_eco_before
+
+# Read the router's and antenna markers of the route
+set marked [marker_nets $out/8_route_drc.rpt]
+set antennas [antenna_nets $out/8_route_antenna.rpt]
+puts "ECO: [llength $marked] nets at router markers, [llength $antennas] antenna nets"
+
+# Note each instance's master and place and each net's pins
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before [net_pins]
+
+# Mend the misses with the routes held open for edits
+# Slew and load are repaired first, with the margins of the tree's stage on the extracted wires,
+# since the sharper edges that it gives macro inputs can take back some of their hold.
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set misses 0
+foreach corner $corners {
+  set scene [sta::find_scene $corner]
+  if {[sta::worst_slack_scene $scene max] < 0.0} {
+    incr misses
+  }
+  if {[sta::worst_slack_scene $scene min] < $eco_hold_margin * 1e-9} {
+    incr misses
+  }
+}
+incr misses [sta::max_slew_violation_count]
+incr misses [sta::max_capacitance_violation_count]
+incr misses [sta::max_fanout_violation_count]
+puts "ECO: $misses timing misses"
+if {$misses > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  repair_hold $eco_hold_margin $macro_hold_margin
+}
+set buffered [buffer_far_macro_pins $marked $pin_driver_reach $pin_buffer]
+puts "ECO: $buffered macro pins buffered"
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne \
+    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr changed
+  }
+}
+
+if {$changed == 0 && [llength $marked] == 0 && [llength $antennas] == 0} {
+  global_route -end_incremental
+  puts "ECO: nothing to mend"
+} else {
+  detailed_placement
+  check_placement -verbose
+
+  # Destroy the wires of every net whose pins changed, moved or were resized, and of the nets at
+  # the markers
+  set touched {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    if {![dict exists $before $name]} {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach name [concat $marked $antennas] {
+    dict set touched $name 1
+  }
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "ECO: $added cells added, [dict size $touched] nets touched, $destroyed wires destroyed"
+  global_route -end_incremental -guide_file $out/9_eco.guide
+
+  lassign [route_rounds 9_eco] violations antennas
+  puts "ECO: $violations router violations, $antennas antenna violations"
+  global_connect
+  check_supply_pins
+}
+save_stage 9_eco
+
+# Report the figures on extracted wires
+extract_parasitics -for_timing
+report_offsets 9_eco
+timing_summary 9_eco
+worst_paths 10

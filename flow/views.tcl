@@ -1,0 +1,18 @@
+# Partition abstract and timing views from the final layout
+
+source flow/common.tcl
+load_stage final
+
+# Block every layer in use, so that the top routes around the partition
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}
+
+# Write the corner's timing view on extracted wires, with the built tree
+# Each corner has a session of its own, and the constraints are read without port drivers,
+# whose delay would go into every arc.
+set ::clock_tree_built 1
+read_constraints
+extract_parasitics -for_timing
+write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
+report_clock_latency
