@@ -300,7 +300,8 @@ Ticks accepted before the start write take effect, and their drains end, before 
 waits until expansion is idle, every event credit has returned and every drain has ended.
 It then runs the 19 march engines at once, then writes every key table entry invalid and clears
 every accumulator through the functional ports, as after reset, and then sets ``bist_done``. The
-synapse memories hold the march's last pattern and must be written again. Held traffic then
+synapse memories hold the march's last pattern, 0xAAAA in every 16-bit lane of every word after a
+passing run, and must be written again. Held traffic then
 resumes in order and the pending ticks take effect. A run takes fewer than 20,000 cycles from the
 start write to ``bist_done``. A write of ``bist_start`` while a run is in progress is ignored.
 
