@@ -92,9 +92,16 @@ set_max_fanout 8 [current_design]
 if {$sdc_mode eq "shift"} {
     set port_input 8.0
     set port_output 8.0
+    set chain_input 8.0
+    set chain_output 8.0
 } else {
     set port_input 3.0
     set port_output 3.0
+    # A chain runs from one partition's scan_out to the next one's scan_in across a 30 um
+    # channel, so the two budgets share one period. scan_in feeds a lockup latch that closes at
+    # the falling edge and gets the smaller share.
+    set chain_input 2.0
+    set chain_output 4.5
 }
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -116,9 +123,11 @@ set_output_delay {*}$outside -max $port_output [get_ports {bist_done bist_fail[*
 set_output_delay {*}$outside -min 0.0 [get_ports {bist_done bist_fail[*]}]
 
 # Scan
-set_input_delay {*}$outside -max $port_input [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max $port_output [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max $port_input [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max $chain_input [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $chain_output [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Drain lane

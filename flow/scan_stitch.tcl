@@ -102,11 +102,9 @@ foreach chain $chains {
     $latch setPlacementStatus PLACED
 
     # Buffer the input port, so that no port meets the latch directly
-    # Timing repair would remove a buffer that serves no slack, so it is marked to stay.
     set buffer [odb::dbInst_create $block $scan_input_buffer "scan_in_buffer_$k"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     [$buffer findITerm A] connect $net
     set net [new_net "scan_in_buffer_${k}_net"]
     [$buffer findITerm X] connect $net
@@ -310,6 +308,13 @@ set spread [expr {100.0 * max([tcl::mathfunc::max {*}$lengths] - $average, $aver
 puts [format "chain lengths %s, average %.1f, largest deviation %.2f %%" $lengths $average $spread]
 if {$spread > $scan_balance} {
   error "chains deviate by more than $scan_balance %"
+}
+
+# Keep the scan input buffers through timing repair, which removes buffers that serve no slack
+foreach inst [$block getInsts] {
+  if {[string match scan_in_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 
 save_stage 5_scan_stitch

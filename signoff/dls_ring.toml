@@ -43,12 +43,22 @@ reason = "scan chains and their lockup latches are stitched after placement"
 
 # Port budgets of the partition, derived from the top's timing
 [[timing.port]]
-name = ["ev_*", "rst_n", "bist_start", "scan_*", "test_mode"]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["ev_*", "rst_n", "bist_start", "scan_en", "test_mode"]
 modes = ["func", "bist"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
-name = ["ev_credit*", "bist_done", "bist_fail*", "dr_*", "scan_out*"]
+name = ["ev_credit*", "bist_done", "bist_fail*", "dr_*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 3.0]
 
