@@ -1,0 +1,23 @@
+name,figure,value
+dls_ring,bench_bank_events_per_cycle,0.977
+dls_ring,bench_bist_cycles,3534
+dls_ring,bench_cycles,13720
+dls_ring,bench_events_per_cycle,3.446
+dls_ring,bench_peak_events_per_cycle,4
+dls_ring,bench_spike_drain_cycles,14
+dls_ring,bench_tick_drain_cycles,8
+dls_ring,bench_window_cycles,8192
+dls_ring,bench_window_end_ns,86357.5
+dls_ring,bench_window_start_ns,27850.2
+dls_ring,cell_area_um2,280726
+dls_ring,core_area_um2,894555
+dls_ring,die_area_um2,904647
+dls_ring,excepted_endpoints,0
+dls_ring,exceptions,8
+dls_ring,hold_slack_ns,0.047592
+dls_ring,period_ns,7.142
+dls_ring,power_mw,15.4945
+dls_ring,setup_slack_ns,0
+dls_ring,synth_cells,13687
+dls_ring,timed_endpoints,16867
+dls_ring,wire_length_um,899816
