@@ -70,16 +70,16 @@ if {[info exists partition_master]} {
 }
 
 # Stitch each chain
-# At a partition, a lockup latch opens every chain, so each crossing into a partition has its latch
-# inside it and scan_out comes straight from a flip-flop. The latch is open while the clock of the
-# chain's first flip-flop is high: data launched by a later upstream clock still passes within that
-# half cycle, and data from an earlier one waits for the edge at which the flip-flop samples.
-set lockup NULL
-if {[llength $partitions] == 0} {
-  set lockup [$db findMaster $scan_lockup]
-  if {$lockup eq "NULL" || [$lockup findMTerm GATE] eq "NULL"} {
-    error "$scan_lockup is no latch that is open while GATE is high"
-  }
+# A lockup latch opens every chain segment that follows a crossing between levels: each partition
+# chain in the partition, and at the top the segment after partition 3, since top chain k runs
+# from scan_in[k] through chain k of partitions 0 to 3 and then through top segment k. Each
+# partition's scan_in then meets the same net as in the RTL, and scan_out comes from a flip-flop.
+# The latch is open while the clock of the segment's first flip-flop is high: data launched by a
+# later upstream clock still passes within that half cycle, and data from an earlier one waits for
+# the edge at which the flip-flop samples.
+set lockup [$db findMaster $scan_lockup]
+if {$lockup eq "NULL" || [$lockup findMTerm GATE] eq "NULL"} {
+  error "$scan_lockup is no latch that is open while GATE is high"
 }
 set core [$block getCoreArea]
 set scan_input_buffer [$db findMaster sg13g2_buf_2]
@@ -91,29 +91,37 @@ foreach chain $chains {
     set net [new_net "scan_in_$k"]
     [$block findBTerm "scan_in\[$k\]"] connect $net
   }
+  set target [[lindex [[$block findBTerm "scan_in\[$k\]"] getBPins] 0] getBBox]
 
-  # Open the chain with the latch, beside the input that feeds it
-  if {$lockup ne "NULL"} {
-    set latch [odb::dbInst_create $block $lockup "scan_lockup_$k"]
-    set target [[lindex [[$block findBTerm "scan_in\[$k\]"] getBPins] 0] getBBox]
-    set x [expr {min(max([$target xCenter], [$core xMin]), [$core xMax] - [$lockup getWidth])}]
-    set y [expr {min(max([$target yCenter], [$core yMin]), [$core yMax] - [$lockup getHeight])}]
-    $latch setLocation $x $y
-    $latch setPlacementStatus PLACED
+  # Pass the partitions first, in order
+  foreach partition $partitions {
+    rewire [$partition findITerm "scan_in\[$k\]"] $net
+    set net [new_net "scan_[$partition getName]_$k"]
+    rewire [$partition findITerm "scan_out\[$k\]"] $net
+    set target [[$partition findITerm "scan_out\[$k\]"] getBBox]
+  }
 
-    # Buffer the input port, so that no port meets the latch directly
+  # Open the segment with the latch, beside the pin that feeds it
+  set latch [odb::dbInst_create $block $lockup "scan_lockup_$k"]
+  set x [expr {min(max([$target xCenter], [$core xMin]), [$core xMax] - [$lockup getWidth])}]
+  set y [expr {min(max([$target yCenter], [$core yMin]), [$core yMax] - [$lockup getHeight])}]
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+
+  # Buffer an input port, so that no port meets the latch directly
+  if {[llength $partitions] == 0} {
     set buffer [odb::dbInst_create $block $scan_input_buffer "scan_in_buffer_$k"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [new_net "scan_in_buffer_${k}_net"]
     [$buffer findITerm X] connect $net
-
-    [$latch findITerm D] connect $net
-    [$latch findITerm GATE] connect [[[lindex $chain 0] findITerm CLK] getNet]
-    set net [new_net "scan_lockup_${k}_net"]
-    [$latch findITerm Q] connect $net
   }
+
+  [$latch findITerm D] connect $net
+  [$latch findITerm GATE] connect [[[lindex $chain 0] findITerm CLK] getNet]
+  set net [new_net "scan_lockup_${k}_net"]
+  [$latch findITerm Q] connect $net
 
   foreach inst $chain {
     rewire [$inst findITerm SCD] $net
@@ -122,12 +130,6 @@ foreach chain $chains {
       $output connect [new_net "scan_q_[$inst getName]"]
     }
     set net [$output getNet]
-  }
-
-  foreach partition $partitions {
-    rewire [$partition findITerm "scan_in\[$k\]"] $net
-    set net [new_net "scan_[$partition getName]_$k"]
-    rewire [$partition findITerm "scan_out\[$k\]"] $net
   }
 
   # Drive scan_out through the buffers that lead to it
@@ -142,7 +144,7 @@ foreach chain $chains {
     set old [$sink getNet]
   }
   rewire $sink $net
-  puts "chain $k: [llength $chain] cells, [expr {$lockup ne "NULL"}] lockup latch, [llength $partitions] partitions"
+  puts "chain $k: [llength $partitions] partitions, a lockup latch, [llength $chain] cells"
   incr k
 }
 

@@ -532,11 +532,18 @@ def check_lockups(report, placed, masters, chains, partition_chains):
         report.check("lockup clocks", not clocks, "each entry latch open while its first flip-flop's clock is high%s" %
                      ("; chains %s differ" % clocks if clocks else ""))
         return
-    own = [i for i, c in enumerate(chains) if c["lockups"]]
+    # At the top the partitions come first, then the latch that opens the top segment
+    wrong = []
+    for i, chain in enumerate(chains):
+        kinds = [kind for kind, inst in chain["elements"]]
+        partition_count = kinds.count("partition")
+        if len(chain["lockups"]) != 1 or kinds[:partition_count] != ["partition"] * partition_count \
+                or kinds[partition_count:partition_count + 2] != ["lockup", "flop"] or kinds[-1] != "flop":
+            wrong.append(i)
     bare = [i for i, c in enumerate(partition_chains) if not entry_latched(c)]
-    report.check("lockup latches", not own and not bare,
-                 "none at this level, one at the entry of each partition chain%s%s" %
-                 ("; chains %s hold their own" % own if own else "", "; partition chains %s lack theirs" % bare if bare else ""))
+    report.check("lockup latches", not wrong and not bare,
+                 "one after the partitions at the entry of each top segment, one at the entry of each partition chain%s%s" %
+                 ("; chains %s differ" % wrong if wrong else "", "; partition chains %s lack theirs" % bare if bare else ""))
 
 
 def check_scan(report, settings, placed, masters, lockup, partition_chains, partitions):

@@ -54,6 +54,7 @@ set die_strap_offset 30.0
 # Scan
 set scan_chains 8
 set scan_balance 10.0
+set scan_lockup sg13g2_dlhq_1
 set scan_exclude {}
 set scan_enable_fanout 8
 set scan_enable_leaf sg13g2_buf_4
