@@ -26,12 +26,16 @@ accepted feedback is applied at once to the testbench's own model of the block, 
   return packet, which must come back in order with the request's target, lane and address and
   with bits [23:16] zero.
 * A feedback moves the stored delay by one, saturating at 0 and 15, unless ``feedback_en`` is low.
-* A reset, or the acceptance of a BIST start write, clears the accumulators and the key table and
-  marks every synapse lane undefined. A spike that reads an undefined synapse is a testbench error.
+* A reset, or the acceptance of a BIST start write, clears the accumulators and the key table. A
+  reset marks every synapse lane undefined. A spike that reads an undefined synapse is a
+  testbench error.
 * The acceptance of a BIST start write also fixes the fail bits that the run must report: none,
   or the bit of the one macro in which the test has set a stuck cell. ``bist_pass`` must be their
   absence, and ``BIST_FAIL_LO`` and ``BIST_FAIL_HI`` must show exactly them from ``bist_done`` until
-  the next start or reset.
+  the next start or reset. A run that must pass sets every lane of every word of both synapse
+  memories to 0xAAAA, the pattern that the interface gives for a passing run, and a run that must
+  fail marks them undefined. Packets held behind the start write see the memories as BIST left
+  them, since they take effect after ``bist_done``.
 
 A monitor per drain lane takes each word while ``dr_valid[p]`` is high, requires 16 words in
 consecutive cycles with indices 0 to 15, and compares each with the head of that lane's queue. A
@@ -87,8 +91,8 @@ the ``feedback`` run let them meet on purpose and accept either outcome.
 
 Some values cannot be predicted from the ports, and the testbench does not compare them: the
 unnamed bits of ``CONTROL`` and ``STATUS``, the ``STATUS`` timestep and pending count near a tick,
-the BIST bits and fail registers during a run, synapse lanes after a reset or BIST until they
-are written again, and a lane that a feedback and a write reach together, which the test reads
+the BIST bits and fail registers during a run, synapse lanes after a reset or a failing BIST until
+they are written again, and a lane that a feedback and a write reach together, which the test reads
 back and judges itself before it writes the lane again.
 
 Memory models
@@ -223,20 +227,24 @@ random contents. The other runs start from the simulator's initial values.
        registers must read their reset values and all 256 keys must give empty drains. In one round
        the held packet is a spike, followed by a row of 16 events to one bank and its spike with a
        tick. Then a reset in the middle of BIST, a BIST run right after it, and a reset with
-       ``test_mode`` high.
+       ``test_mode`` high. After the two BIST runs, every lane of both synapse memories is read at
+       32, then 16 words (0, 255 and the rest at random), and must hold 0xAAAA.
      - R3; reset at the minimum length in mid-traffic, from a random start in the seed 11 run;
-       access in the first ready cycle; BIST from a random start
+       access in the first ready cycle; BIST from a random start, and the pattern it leaves
    * - ``bist``
      - Fills the accumulators, starts BIST, polls ``STATUS``, sends 17 ticks and presents a
        feedback during the run. Requires 15 pending ticks and ``tick_overflow`` during the run,
        no feedback taken before ``bist_done``, done with pass, both fail registers zero, then the
-       15 pending drains, a key table that reads zero, accumulators that drain zero and a block
-       that works again. A second run measures the length again, and a third gets a start write in
-       its middle, which must be ignored. Then 19 runs, each with a stuck cell in another macro in
-       random order: each must fail with exactly that macro's bit. A run without a fault must then
-       pass. A failing run followed by a reset must leave the fail bits clear and the next run
-       passing.
-     - BIST length, the 19 fail bits set and cleared, S1 and S5, tick overflow
+       15 pending drains, every lane of all 256 words of both synapse memories reading 0xAAAA but
+       for the delay that the held feedback moved, a key table that reads zero, accumulators that
+       drain zero and a block that works again. A second run measures the length again, and a
+       third gets a start write in its middle, which must be ignored. Then 19 runs, each with a
+       stuck cell in another macro in random order: each must fail with exactly that macro's bit.
+       A run without a fault must then pass. A failing run followed by a reset must leave the fail
+       bits clear and the next run passing. After the third run and the last two passing runs,
+       16 synapse words (0, 255 and 14 at random) are read back as 0xAAAA.
+     - BIST length, the 19 fail bits set and cleared, S1 and S5, tick overflow, the pattern that a
+       passing run leaves in the synapse memories
    * - ``bist_traffic``
      - Long rows and ticks in flight, three ticks and the start write on a tick edge, then key
        table and synapse writes and spikes right behind the start write, and ticks during BIST.
@@ -245,13 +253,16 @@ random contents. The other runs start from the simulator's initial values.
        traffic resumes with ticks back to back. A third run is started while a row of delay-0 and
        delay-1 events expands, with a tick one packet ahead of the start write, one on its edge and
        one on the next edge. A fourth is started while a tick marker waits for a busy bank and
-       a queue is full behind it.
+       a queue is full behind it. After each of the four runs, 16 synapse words (after the first)
+       or 8 are read back, and every lane that no write after the start reached must hold 0xAAAA.
      - R2, S1, S3; the protocol models' counterexample
    * - ``random``
-     - 2,500 random steps: spikes (some invalid or empty rows), memory and key writes, reads,
-       register accesses, undefined opcodes, ``spike_en`` changes, ticks and feedback, under random
+     - Sixteen ticks before any other packet, whose drains must all be zero, then 2,500 random
+       steps: spikes (some invalid or empty rows), memory and key writes, reads, register
+       accesses, undefined opcodes, ``spike_en`` changes, ticks and feedback, under random
        ``rtout_ready``.
-     - interactions of all of the above
+     - interactions of all of the above; the clear after power-up from a random start in the
+       seed 12 run
 
 The design review's findings map to runs as follows: R1 ``pipeline``, R2 ``bist_traffic``, R3
 ``reset``, R6 ``ticks``, R7 every run (one monitor per lane), S1 ``bist`` and ``bist_traffic``, S2
@@ -364,9 +375,9 @@ window, so the figure is within about 1% of the rate at which events reach the a
 Results
 -------
 
-Run ``tb2`` made the twelve runs in Verilator with ``tb/run_bench.py --build build/tb2`` on the RTL
-of commit 691c6a5, with the memory models of this plan. Run ``tb2-poppy`` made them in the
-four-state simulator from the same file list, from its unknown start, and the two random-start
+Run ``tb3`` made the twelve runs in Verilator with ``tb/run_bench.py --build build/tb3 --jobs 2``
+on the RTL of commit a49823a, with the memory models of this plan. Run ``tb3-poppy`` made them in
+the four-state simulator from the same file list, from its unknown start, and the two random-start
 runs from a two-state random start of ``acamar_dls`` drawn with their seed. Every run passed in
 both, and every transcript of both agrees with the reference model.
 
@@ -378,123 +389,155 @@ both, and every transcript of both agrees with the reference model.
      - Cycles
      - Seconds
      - Four-state simulator
+     - Cycles
      - Seconds
    * - ``workload``, seed 1
      - pass
      - 13,720
-     - 0.3
+     - 0.2
      - pass
-     - 1.0
+     - 13,720
+     - 1.2
    * - ``pipeline``, seed 2
      - pass
      - 42,848
-     - 0.8
+     - 0.5
      - pass
-     - 1.6
+     - 42,848
+     - 1.2
    * - ``config``, seed 3
      - pass
      - 26,223
-     - 0.4
+     - 0.3
      - pass
-     - 0.8
+     - 26,222
+     - 0.6
    * - ``feedback``, seed 4
      - pass
      - 20,920
-     - 0.5
+     - 0.2
      - pass
-     - 1.0
+     - 20,928
+     - 0.5
    * - ``saturation``, seed 5
      - pass
      - 11,762
-     - 0.3
+     - 0.1
      - pass
-     - 0.5
+     - 11,747
+     - 0.4
    * - ``ticks``, seed 6
      - pass
      - 10,893
-     - 0.3
+     - 0.1
      - pass
+     - 10,906
      - 0.8
    * - ``reset``, seed 7
      - pass
-     - 41,994
-     - 1.1
+     - 43,258
+     - 0.5
      - pass
+     - 44,645
      - 1.9
    * - ``bist``, seed 8
      - pass
-     - 93,341
-     - 2.0
+     - 103,137
+     - 1.4
      - pass
-     - 5.3
+     - 103,137
+     - 5.6
    * - ``bist_traffic``, seed 9
      - pass
-     - 28,083
-     - 0.6
+     - 29,509
+     - 0.4
      - pass
-     - 1.7
+     - 29,509
+     - 1.5
    * - ``random``, seed 10
      - pass
-     - 42,850
+     - 43,282
      - 0.6
      - pass
-     - 2.6
+     - 41,408
+     - 1.9
    * - ``reset``, seed 11, random start
      - pass
-     - 40,786
+     - 43,858
      - 0.5
      - pass
-     - 5.0
+     - 43,174
+     - 5.6
    * - ``random``, seed 12, random start
      - pass
-     - 41,136
+     - 41,568
      - 0.6
      - pass
-     - 7.7
+     - 48,966
+     - 7.3
 
-The twelve runs took 8.0 s together in Verilator on a shared machine (6.3 s in an earlier run of
-the same testbench), and the build 69 s on four threads. The figures of run ``tb2`` are
-``events_per_cycle`` 3.446 over 8,192 cycles (window 27,850.229 to 86,357.493 ns) and ``cycles``
-13,720 from ``workload``; ``bank_events_per_cycle`` 0.977, ``peak_events_per_cycle`` 4.000,
-``tick_drain_cycles`` 8 and ``spike_drain_cycles`` 14 from ``pipeline``; and ``bist_cycles`` 3,534
-from ``bist``. The four-state simulator gave the same figures, but for ``cycles`` in seven runs,
-which differ by up to 1,874 (``random``, seed 10). Several calls of the testbench take two random
-draws as arguments, for example a lane and a data word, and the language leaves the order in which
-arguments are evaluated open, so the two simulators build different random data from the same
-seed. Both sets of runs pass and agree with the reference model, but they are not the same
-stimulus. The sign-off run ``tb2_top`` (below) gave the same figures as ``tb2``.
+The twelve runs took 5.3 s together in Verilator (7.5 s in a later repeat under other load),
+and the build 63 s on two threads. The four-state simulator's seconds are those of each whole call,
+which also compiles the testbench, from the simulator's cache after the first call. The figures of
+run ``tb3`` are ``events_per_cycle`` 3.446 over 8,192 cycles (window 27,850.229 to 86,357.493 ns)
+and ``cycles`` 13,720 from ``workload``; ``bank_events_per_cycle`` 0.977, ``peak_events_per_cycle``
+4.000, ``tick_drain_cycles`` 8 and ``spike_drain_cycles`` 14 from ``pipeline``; and ``bist_cycles``
+3,534 from ``bist``. The four-state simulator gave the same figures, but for ``cycles`` in eight
+runs. Several calls of the testbench take two random draws as arguments, for example a lane and a
+data word, and the language leaves the order in which arguments are evaluated open, so the two
+simulators build different random data from the same seed. Both sets of runs pass and agree with the
+reference model, but they are not the same stimulus.
 
-The testbench also passed all ten fixed runs from an all-ones start and from Verilator's random
-starts drawn with seeds 4 and 10, and, with the RTL's assertions turned off at run time
-(``+verilator+noassert``), from seeds 3, 5, 6 and 7. With the assertions on, the start drawn with
-seed 3 stops every run at the first clock edge, on the assertion ``marker_alone`` of
-``ring_input`` in partition 1, while ``rst_n`` is low. The block's outputs are not wrong there,
-since reset has not acted yet, so this is a matter for the assertion's own reset condition in the
-RTL.
+The four runs that read the BIST pattern (``reset`` with seeds 7 and 11, ``bist`` and
+``bist_traffic``) also passed with ``+no_faults`` on the kit's memory models (run ``tb3-kit``),
+and their transcripts agree with the reference model.
+
+Against run ``tb2`` of the earlier testbench, the reads of the BIST pattern and the sixteen empty
+drains at the start of ``random`` add about 16,400 cycles over six runs, 9,800 of them in the
+``bist`` run, which reads back all 256 words of both synapse memories once. The other six runs
+kept their cycle counts.
+
+The testbench of run ``tb3`` also passed all ten fixed runs from an all-ones start and from
+Verilator's random starts drawn with seeds 4 and 10 (run ``tb3-starts``), and every transcript
+agrees with the reference model. The earlier testbench had also passed them, with the RTL's
+assertions turned off at run time (``+verilator+noassert``), from seeds 3, 5, 6 and 7. With the
+assertions on, the start drawn with seed 3 stopped every run at the first clock edge, on the
+assertion ``marker_alone`` of ``ring_input`` in partition 1, while ``rst_n`` was low. The block's
+outputs are not wrong there, since reset has not acted yet, so this is a matter for the assertion's
+own reset condition in the RTL.
 
 Sign-off
 --------
 
-Run ``tb2_top`` is ``signoff run signoff/acamar_dls.toml --only lock,design,bench,coverage,mutants
--j 4``, with the testbench of this plan on the RTL of commit 691c6a5. Every check passed:
+Run ``tb3_top`` is ``signoff run signoff/acamar_dls.toml --only lock,design,bench,coverage,mutants
+-j 2``, and run ``tb3_ring`` is ``signoff run signoff/dls_ring.toml --only lock,design,bench,mutants
+-j 2``, both with the testbench of this plan on the RTL of commit a49823a. The partition is tested
+in place, as the four instances of ``acamar_dls_tb.dut``, and its mutants are put into
+``u_ring_0``. Every check that ran passed:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Result
+     - ``tb3_top``
+     - ``tb3_ring``
    * - bench
      - 12 of 12 runs pass
+     - 12 of 12 runs pass
    * - coverage
-     - lines 100 % (716 of 716), branches 100 % (341 of 341)
+     - lines 100 % (714 of 714), branches 100 % (337 of 337)
+     - not run
    * - mutants, all
      - 29 of 30 caught (96.7 %, bar 85 %); 20 more were set aside by rule and redrawn
+     - 27 of 30 caught (90 %, bar 85 %)
    * - mutants, control
      - 18 of 20 caught (90 %, bar 70 %)
+     - 19 of 20 caught (95 %, bar 70 %)
 
-The partition's configuration (``signoff run signoff/dls_ring.toml --only design,bench``, run
-``tb2_ring``) passed too, with the partition tested in place as the four instances of
-``acamar_dls_tb.dut``.
+Both draws are those of the earlier sign-off runs of both levels, and the reads of the BIST pattern
+changed no verdict in them: none of the drawn mutants changes the pattern that the synapse
+memories keep (section Known survivors). The earlier run ``tb2_top``, on the RTL of commit 691c6a5,
+gave the same results at the top level, but for coverage (716 lines and 341 branches).
 
 Against the RTL of commit 8ae6a21, six mutants of the same draw survived the plan's earlier
 testbench. Three of them are now caught:
@@ -526,9 +569,11 @@ The other three are the known survivors below.
 Known survivors
 ~~~~~~~~~~~~~~~
 
-No test at the ports can catch these three mutants, because none changes any output of the block
-under the protocol that the block's own top level follows. Each was also put into a copy of the
-RTL in every instance of its module, and the twelve runs passed (run ``tb2-mutants``).
+No test at the ports can catch the seven mutants below, because none changes any output of the
+block under the protocol that the block's own top level follows.
+
+Three survive in the top level's draw. Each was also put into a copy of the RTL in every instance
+of its module, and the twelve runs of the earlier testbench passed (run ``tb2-mutants``).
 
 * ``dls_march.sv`` line 71: the enable of the engine's clock gate stuck at 1. The engine then
   runs while idle, and in the idle phase every register loads the value it holds: the phase
@@ -545,6 +590,42 @@ RTL in every instance of its module, and the twelve runs passed (run ``tb2-mutan
   its input until ``bist_done``. The read enable is also held off by ``bist_run``. No stimulus at
   the top's ports can place an event in a bank during BIST, and the partition has no bench of its
   own that could break the protocol.
+
+Four survive in the partition's draw. The copies named below are those of run ``tb3-mutants``
+(section Checking the checks).
+
+* ``dls_march.sv`` line 106, in the engine of bank 3: the pattern bit that the settle phase sets
+  is inverted. The engine then writes and expects the complement in every element, so the march
+  still passes and still finds every stuck cell that the memory models can set, and it leaves
+  0x5555 instead of 0xAAAA in the bank's words. The partition then clears all 256 words of every
+  bank before it raises ``bist_done`` (Acamar-DLS interface, section Partition ``dls_ring``), so
+  the pattern never reaches an accumulator or a drain. The interface gives the pattern only for
+  the synapse memories, whose engines are the top's. There the reads of the pattern catch the
+  same change: a copy with the bit inverted in the engines of both synapse memories fails the
+  ``reset``, ``bist`` and ``bist_traffic`` runs and the seed 11 run, on reads that return 0x5555.
+  A copy with it inverted in all 16 bank engines passes the twelve runs.
+* ``ring_bank.sv`` line 134, in bank 0: bit 3 of the address inverted in the compare that finds the
+  last clear write, so that it matches word 0xF7 instead of 0xFF. The bank still clears all 256
+  words, since its clear counter stops on a compare of its own that the mutant leaves alone. Only
+  the end of the bank's busy flag, and after reset its first credits, come 8 cycles early, while the
+  clears of words 0xFA to 0xFF are still being issued. An event or a tick marker in the bank in
+  those cycles would be lost or would spoil the drain, but none can arrive. After reset the top
+  becomes ready only when it holds every credit of every bank, and the other three banks of the
+  partition return theirs at the usual time. After BIST the partition raises ``bist_done`` only when
+  all four banks are clear, and the top then clears the key table before its own ``bist_done``. A
+  clear that really skipped words 0xF8 to 0xFF (slot 15, words 8 to 15) would be caught: after every
+  reset and every BIST, the ``reset`` run drains all 16 slots before any event can reach slot 15,
+  and the ``random`` run drains them before any traffic, both from random starts in the seed 11 and
+  12 runs. A copy whose bank clear stops at word 0xF7 fails both, on neurons of words 8 to 15 in
+  slot 15. A copy with the mutant in all 16 banks passes the twelve runs, with ``rtin_ready`` rising
+  269 cycles after the release of reset instead of 277, within the interface's limit.
+* ``ring_bank.sv`` line 106, in bank 2: the mutant of the top level's list above, in another bank.
+* ``ring_bank.sv`` line 94, in bank 3: ``p1_kind_q != NO_OPERATION`` stuck at 1 in the enable of
+  the bank's clock gate, so the bank clock never stops. While the bank is idle, its operation
+  registers load "no operation" again, the address, weight and read registers load values that
+  nothing uses without an operation, the forwarding registers move only on a write, and the
+  macro sees clock edges with its enables low. Only the clock power changes. A copy with the
+  enable tied high in all 16 banks passes the twelve runs.
 
 Reference model and transcript
 ------------------------------
@@ -593,6 +674,29 @@ the repository):
      - the memory model: operation in the cycle after a ``BIST_EN`` change
    * - the second forwarding register of every bank never hit (with ``+verilator+noassert``)
      - drained values in nine of the twelve runs
+
+The reads of the BIST pattern and the empty drains at the start of ``random`` were seen to fail,
+and the partition's survivors to pass, on copies made the same way for run ``tb3-mutants`` (RTL of
+commit a49823a, twelve runs each, not kept in the repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in the copy
+     - Result
+   * - the settle phase sets the pattern bit to 1 in the engines of both synapse memories
+     - ``reset`` (seeds 7 and 11), ``bist`` and ``bist_traffic`` fail on synapse reads of 0x5555
+       where 0xAAAA is expected, and the transcript check fails on the same responses
+   * - the same in the 16 bank engines only
+     - all twelve runs pass
+   * - the bank clear stops at word 0xF7, both in its counter and in its last-write compare
+     - the two random-start runs fail on drained values of slot 15, words 8 to 15: seed 12 in the
+       empty drains before any traffic, seed 11 after the first BIST (-21,846, the march's 0xAAAA).
+       The ``random`` run from zero contents passes
+   * - bit 3 of the address inverted in the last-write compare of all 16 banks
+     - all twelve runs pass
+   * - the enable of the clock gate of all 16 banks tied high
+     - all twelve runs pass
 
 Not covered
 -----------

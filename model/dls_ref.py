@@ -5,6 +5,7 @@ NEURONS = 512
 LANES = 4
 WORDS = 16
 PENDING_LIMIT = 15
+BIST_PATTERN = 0xAAAA_AAAA_AAAA_AAAA
 
 OP_NOP = 0x0
 OP_SPIKE = 0x1
@@ -100,9 +101,11 @@ class DlsRef:
         self.events = 0
 
     def bist_start(self):
+        """A passing run leaves 0xAAAA in every synapse lane; a failing one leaves them undefined."""
         self.acc = [[0] * NEURONS for _ in range(SLOTS)]
         self.key = [0] * 256
-        self.known = [[0] * 256 for _ in range(2)]
+        self.syn = [[BIST_PATTERN] * 256 for _ in range(2)]
+        self.known = [[0 if self.fault_bits else 0xF] * 256 for _ in range(2)]
         self.bist_active = True
         self.bist_ticks = 0
         self.fail = self.fault_bits
