@@ -29,9 +29,11 @@ proc read_corner_libraries {} {
   }
 }
 
-# Load a stage at both corners with the constraints, which count the port budgets from the tree
-# once it is built
-proc load_corners {name {tree_built 1}} {
+# Load a stage at both corners with the constraints
+# Once the tree is built, the constraints count the port budgets from the register nearest the
+# mean clock arrival. They are read again once the wires are estimated or extracted (placement,
+# global or extracted), since without wires that register can lie well off the mean.
+proc load_corners {name {tree_built 1} {wires ""}} {
   set ::clock_tree_built $tree_built
   define_corners {*}$::corners
   read_db $::out/$name.odb
@@ -39,7 +41,15 @@ proc load_corners {name {tree_built 1}} {
   set_dont_use $::dont_use_cells
   read_constraints
   set_routing_layers -signal $::signal_layers
-  puts "loaded $name at corners $::corners"
+  switch -- $wires {
+    placement { estimate_parasitics -placement }
+    global { estimate_parasitics -global_routing }
+    extracted { extract_parasitics -for_timing }
+  }
+  if {$wires ne "" && $tree_built} {
+    read_constraints
+  }
+  puts "loaded $name at corners $::corners with wires from [expr {$wires eq "" ? "nowhere" : $wires}]"
 }
 
 # Read the arrival of the clock's rising edge at a pin, midway between early and late
@@ -55,6 +65,7 @@ proc clock_arrival {pin corner} {
   return [expr {($fall_early + $fall_late) / 2.0}]
 }
 
+# Average a list
 proc mean {values} {
   if {[llength $values] == 0} {
     return 0.0
@@ -157,6 +168,7 @@ proc clock_path_up {net} {
   return $path
 }
 
+# Count the loads of a net
 proc load_count {net} {
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -261,6 +273,7 @@ proc offset_driver {pins leaf_name net_name master place} {
   return $name
 }
 
+# Take a trial driver out again
 proc remove_offset_driver {name pins leaf_name} {
   foreach pin $pins {
     disconnect_pin ${name}_net $pin
@@ -384,6 +397,7 @@ proc restore_buffer {gate output_net master} {
   return $name
 }
 
+# Take a restoring buffer out again
 proc remove_buffer_behind {name output_net} {
   set block [ord::get_db_block]
   set loads {}
@@ -545,9 +559,10 @@ proc protect_block_pins {cell} {
   puts "antenna diodes at partition pins and the gates they drive: $count"
 }
 
-# Route in detail, then repair antennas and route again while that gains
+# Route in detail, then repair antennas and route again for a few rounds
 # Long wires that detailed routing lays differently from the global routes can break antenna
-# rules again, and a round of routing after their repair may clear the last spacing markers.
+# rules again. The last spacing markers sat at the turned memories' pin edges, where the router
+# went round in the same moves: each round draws its choices with a seed of its own.
 proc route_rounds {stage} {
   detailed_route -output_drc $::out/${stage}_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
@@ -560,15 +575,10 @@ proc route_rounds {stage} {
       check_placement -verbose
       global_connect
     }
-    set before [list $violations $antennas]
-    detailed_route -output_drc $::out/${stage}_drc.rpt -verbose 1
+    detailed_route -output_drc $::out/${stage}_drc.rpt -verbose 1 -or_seed $round
     set violations [detailed_route_num_drvs]
     set antennas [check_antennas -report_file $::out/${stage}_antenna.rpt]
-    puts "round $round: $violations router violations, $antennas antenna violations"
-    if {[list $violations $antennas] eq $before} {
-      puts "no progress in round $round: stopping"
-      break
-    }
+    puts "round $round (seed $round): $violations router violations, $antennas antenna violations"
   }
   return [list $violations $antennas]
 }

@@ -17,8 +17,8 @@ report_cts -out_file $out/7_cts_tree.rpt
 
 # Count the port budgets from the built tree
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 
 # Clock the macros early and the lockup latches apart
 advance_macro_clocks $macro_clock_offset slow
@@ -27,6 +27,7 @@ if {$lockup_clock_offset != 0} {
 }
 detailed_placement
 estimate_parasitics -placement
+read_constraints
 report_clock_latency
 report_clock_skew
 

@@ -1,9 +1,8 @@
 # ECO on the routed design
 
 source flow/backend_common.tcl
-load_corners 8_route
+load_corners 8_route 1 extracted
 set block [ord::get_db_block]
-extract_parasitics -for_timing
 timing_summary 9_eco_before
 
 # Read the router's and antenna markers of the route
@@ -107,6 +106,7 @@ save_stage 9_eco
 
 # Report the figures on extracted wires
 extract_parasitics -for_timing
+read_constraints
 report_offsets 9_eco
 timing_summary 9_eco
 worst_paths 10

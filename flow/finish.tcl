@@ -27,6 +27,7 @@ close $file
 
 # Report the figures on extracted wires
 extract_parasitics -for_timing
+read_constraints
 report_offsets final
 timing_summary final
 worst_paths 10

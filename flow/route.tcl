@@ -1,7 +1,7 @@
 # Global and detailed routing
 
 source flow/backend_common.tcl
-load_corners 7_cts
+load_corners 7_cts 1 placement
 set block [ord::get_db_block]
 
 # Set the global-route capacity of each layer
@@ -25,6 +25,7 @@ if {[llength $::env(BLOCK_LEFS)] > 0} {
 
 global_route -guide_file $out/8_route.guide -congestion_report_file $out/8_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 timing_summary 8_global_route
 
 # Repair antennas on the global routes
@@ -40,6 +41,7 @@ save_stage 8_route
 
 # Report the figures on extracted wires
 extract_parasitics -for_timing
+read_constraints
 timing_summary 8_route
 worst_paths 10
 utilization

@@ -14,5 +14,6 @@ if {$corner eq "slow"} {
 set ::clock_tree_built 1
 read_constraints
 extract_parasitics -for_timing
+read_constraints
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 report_clock_latency

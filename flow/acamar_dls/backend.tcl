@@ -43,7 +43,7 @@ set pin_edge_adjustment 0.8
 set pin_edge_width 12.0
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set route_rounds 3
+set route_rounds 4
 
 # ECO
 set eco_setup_margin 0.03

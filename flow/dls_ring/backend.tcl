@@ -41,7 +41,7 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set pin_edge_layers {}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-set route_rounds 3
+set route_rounds 4
 
 # ECO
 set eco_setup_margin 0.03
