@@ -132,3 +132,10 @@ set_input_delay {*}$outside -max $other_input [get_ports {scan_en test_mode scan
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max $other_output [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+if {$sdc_mode ne "shift"} {
+    # Leave the setup of scan_in to shift. Each scan_in reaches only the lockup latch that opens
+    # chain k of partition 0, which drives only a scan flip-flop's scan data pin, so with scan_en
+    # low nothing captures it (scripts/check_floorplan.py traces every chain with one sink a net).
+    # The latch closes half a cycle after the edge, before the 3.9 ns input budget ends.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+}
