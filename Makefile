@@ -60,3 +60,30 @@ endif
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
+
+# Whole sign-off: every level from a clean checkout to GDS, the sign-off command, then the own checks
+SIGNOFF_THREADS ?= 8
+
+signoff: synth flow
+	signoff run signoff/dls_ring.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/dls_ring
+	signoff run signoff/acamar_dls.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/acamar_dls
+	$(MAKE) check-netlists check-layout
+
+# Hand-off views of both levels, from the flow and the sign-off run's extraction
+HANDOFF := $(BUILD)/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)
+	for level in $(RING) $(TOP); do \
+	    cp $(BUILD)/flow/$$level/final.gds $(HANDOFF)/$$level.gds && \
+	    cp $(BUILD)/flow/$$level/final.v $(HANDOFF)/$$level.v && \
+	    cp $(BUILD)/flow/$$level/final.def $(HANDOFF)/$$level.def && \
+	    cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc && \
+	    for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
+	        cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); \
+	    done || exit 1; \
+	done
+	cp $(BUILD)/flow/$(RING)/$(RING).lef $(BUILD)/flow/$(RING)/$(RING)_*.lib $(HANDOFF)/
+	ls $(HANDOFF)
+
+.PHONY: signoff handoff
