@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan,
-rows S1 to S5 from a second review, and rows D1 to D4 from work on the design.
+rows S1 to S5 from a second review, and rows D1 to D5 from work on the design.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,12 @@ rows S1 to S5 from a second review, and rows D1 to D4 from work on the design.
      - serious
      - A tick waits for a BIST start write ordered ahead of it, as it waits for a spike.
      - the message model's fault 11; a testbench run with a tick on the edge of a BIST start write
+   * - D5
+     - With the top segment first in each top chain, every partition's ``scan_in`` is driven by a
+       top flip-flop in the layout but by the top's port or the previous partition in the RTL, so
+       sign-off's equivalence checks fail on 32 partition inputs.
+     - minor
+     - Top chain k runs through the partitions first and then through top segment k, which opens
+       with its own lockup latch. The top's ``scan_in`` setup is left to ``shift``, since in the
+       functional modes it reaches only a lockup latch.
+     - sign-off's equiv and rtl checks at the top; the scan shift simulation

@@ -308,11 +308,13 @@ Test
 
 Scan is inserted by script after the floorplan and stitched by placement. Each partition has 8
 chains, each within 10% of the partition's average. The top has 8 chains, and top chain k runs
-through top segment k and then chain k of partitions 0 to 3. Each partition chain opens with a
-lockup latch (``sg13g2_dlhq_1``, open while the clock is high, on the first flip-flop's clock), so
-every crossing between levels has one latch and each partition's ``scan_out`` leaves from a
-flip-flop. A latch at the chain's exit would have launched ``scan_out`` at the falling edge, too late
-for the output budget in ``func``. ``scan_en`` gets a buffer tree.
+from ``scan_in[k]`` through chain k of partitions 0 to 3 and then through top segment k to
+``scan_out[k]``. The plan had the top segment first; with the partitions first, each partition's
+``scan_in`` meets the same net as in the RTL, which the equivalence checks compare. Each partition
+chain and each top segment opens with a lockup latch (``sg13g2_dlhq_1``, open while the clock is
+high, on the first flip-flop's clock), so every crossing between levels has one latch and every
+``scan_out`` leaves from a flip-flop. A latch at a chain's exit would have launched ``scan_out``
+at the falling edge, too late for the output budget in ``func``. ``scan_en`` gets a buffer tree.
 
 Each macro has its own ``dls_march`` engine at its own level, running March C- (10 operations a
 word). A 2P bank is written on port B and read on port A. All 19 engines run at once.
@@ -357,7 +359,7 @@ it.
 
 ::
 
-   x=0      360 390                       1,510 1,550
+   x=0      360 390                       1,524 1,565
    +---------+--+---------------------------+--+  y=3,323
    | top     |  |  u_ring_3                 |dr|
    | strip   |  +---------------------------+  |  channel 30 um
@@ -368,7 +370,7 @@ it.
    |         |  |  u_ring_0                 |dr|
    +---------+--+---------------------------+--+  y=0
 
-.. list-table:: Outline at queue depth 13 (run pl-2)
+.. list-table:: Outline frozen at RTL freeze (flow/dls_ring/die.tcl, flow/acamar_dls/die.tcl)
    :header-rows: 1
 
    * - Level
@@ -376,13 +378,13 @@ it.
      - Area (mm2)
      - Starting utilization
    * - ``dls_ring``
-     - 1,119.84 x 797.58
-     - 0.893
-     - 55.97%
+     - 1,134.24 x 797.58
+     - 0.905
+     - 56.00%
    * - ``acamar_dls``
-     - 1,550.40 x 3,322.62
-     - 5.151
-     - 19.67% (own cells over its free area)
+     - 1,564.80 x 3,322.62
+     - 5.199
+     - about 20% (own cells over its free area)
 
 The top strip is 360 um wide, not the plan's 300 um. At 300 um its upright layers overflowed at
 global route by over a thousand tracks (runs/top-strip-width.rst). A 30 um channel separates the
@@ -394,7 +396,7 @@ the logic, centered on the die's height so that the crossbar sits between partit
 router and return links enter on the west edge beside the key table. The spine runs north and
 south in the strip, east of the macros, and enters each partition at the middle of its west edge.
 
-Each partition has a west strip (295 um at depth 13) for the input register, the bank decode and the
+Each partition has a west strip (309 um) for the input register, the bank decode and the
 queues, then one column of its four macros unturned, in two facing pairs around two channels of
 about 100 um (bank 0 mirrored with its pins up, bank 1 with its pins down, bank 2 mirrored, bank 3),
 then an east strip (about 100 um) for the drain register and the drain pins. The bank logic and
@@ -405,7 +407,9 @@ without pins. Plain channels between partitions are 30 um wide (40 at most) and 
 The partition's height follows from its macro column: four macros of 136.97 um, two pin channels
 of 100 um and the halos of the back-to-back pair and the outer edges make a core 790 um tall, and
 one row of margin above and below gives 797.58 um. Its width is set so that the standard cells
-start at 56%: 256,496 um2 of cells after scan swap over 458,242 um2 of free core gives 1,119.84 um.
+start at 56%: 256,496 um2 of cells after scan swap over 458,053 um2 of free core gives 1,134.24 um.
+One row is kept clear on each bank's pin side, since a cell's N-well closer to the bank broke the
+kit's rule NW.b1.
 
 The main floorplan risk is the turned top macros: their pins are on Metal2 at the macro edge under
 a Metal3 obstruction, so pin access and the grid's reach to their Metal4 supply pins are tried at
@@ -456,3 +460,11 @@ over four partitions and sixteen banks, and the crossbar's four entries per part
 cycles in which three or four events go to one partition. About 3.5 events a cycle are expected
 with rows of 16 synapses or more and a tick every 1,024 cycles. The testbench's workload run
 measures the rate, and runs/ records it.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section, with ``EVENT_QUEUE_DEPTH`` at 13 and the
+outline above: a die of 1,564.80 by 3,322.62 um (5.199 mm2), with partitions of 1,134.24 by 797.58
+um. Later RTL changes need a reason from a report, a review finding or a failing test, and are
+recorded in runs/.
