@@ -52,3 +52,19 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "the board's reset, released through the two-stage synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["rtin_data[16]", "rtin_data[17]", "rtin_data[18]", "rtin_data[19]", "rtin_data[20]", "rtin_data[21]", "rtin_data[22]", "rtin_data[23]"]
+reason = "bits 23 to 16 of a router packet carry no field in any format and are ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each top chain segment opens with a lockup latch, which holds scan data across clock skew between levels"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func", "bist"]
+reason = "scan data, which reaches only the lockup latch of partition 0's chain and is captured by nothing while scan_en is low; its setup is timed in shift"
