@@ -1,10 +1,10 @@
 # Layout checks of the project
 
 # Stage and inputs
-# The back end writes final.{odb,def,v,gds} and final_slow.spef and final_fast.spef into each
-# level's folder.
+# The back end writes final.{odb,def,v,gds} into each level's folder, and the sign-off run
+# extracts the final layout's parasitics at each corner.
 # An earlier stage is checked on a netlist written from its database, and on parasitics that
-# LAYOUT_PARASITICS chooses: spef reads the back end's files, placement and global_route estimate
+# LAYOUT_PARASITICS chooses: spef reads extracted files, placement and global_route estimate
 # them, extract extracts a routed stage here. Clocks are ideal only where LAYOUT_CLOCKS says so.
 LAYOUT_STAGE ?= final
 LAYOUT_FLOW ?= $(or $(FLOW_OUT),$(BUILD)/flow)
@@ -38,7 +38,10 @@ LAYOUT_FAULTS_SHOWN ?= 6
 # Files of each level, overridable one by one
 layout_exported = $(or $(filter-out final,$(LAYOUT_STAGE)),$(filter-out spef none,$(LAYOUT_PARASITICS)))
 layout_default_netlist = $(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_FLOW)/$(1)/final.v,$(LAYOUT_OUT)/netlists/$(1).v)
-layout_default_spef = $(if $(filter spef,$(LAYOUT_PARASITICS)),$(LAYOUT_FLOW)/$(1)/$(LAYOUT_STAGE)_$(2).spef,$(LAYOUT_OUT)/parasitics/$(1)_$(2).spef)
+# The final layout's parasitics are those that the sign-off run extracted, with its min and max RC
+layout_signoff_corner_slow := slow_1p08V_125C
+layout_signoff_corner_fast := fast_1p32V_m40C
+layout_default_spef = $(if $(filter spef,$(LAYOUT_PARASITICS)),$(if $(filter final,$(LAYOUT_STAGE)),$(BUILD)/signoff/$(1)/parasitics/$(layout_signoff_corner_$(2)).spef,$(LAYOUT_FLOW)/$(1)/$(LAYOUT_STAGE)_$(2).spef),$(LAYOUT_OUT)/parasitics/$(1)_$(2).spef)
 $(foreach level,acamar_dls dls_ring,\
   $(eval LAYOUT_DATABASE_$(level) ?= $$(LAYOUT_FLOW)/$(level)/$$(LAYOUT_STAGE).odb)\
   $(eval LAYOUT_NETLIST_$(level) ?= $$(call layout_default_netlist,$(level)))\
