@@ -97,3 +97,25 @@ file.
      - -
      - 5.151
      - placement-depth13.rst
+   * - so-ring-3
+     - 0e002f6 (see record)
+     - dls_ring
+     - sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.061
+     - -
+     - 0
+     - 0.905
+     - signoff-first.rst
+   * - so-top-3
+     - ee0c646 (see record)
+     - acamar_dls
+     - sign-off
+     - +0.554
+     - 0
+     - +0.059
+     - -
+     - 2 (Metal2 spacing)
+     - 5.199
+     - signoff-first.rst

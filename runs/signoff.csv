@@ -9,18 +9,18 @@ acamar_dls,bench_tick_drain_cycles,8
 acamar_dls,bench_window_cycles,8192
 acamar_dls,bench_window_end_ns,86357.5
 acamar_dls,bench_window_start_ns,27850.2
-acamar_dls,cell_area_um2,242444
+acamar_dls,cell_area_um2,241371
 acamar_dls,core_area_um2,5.18422e+06
 acamar_dls,die_area_um2,5.19924e+06
-acamar_dls,excepted_endpoints,0
-acamar_dls,exceptions,8
-acamar_dls,hold_slack_ns,0.058865
+acamar_dls,excepted_endpoints,16
+acamar_dls,exceptions,9
+acamar_dls,hold_slack_ns,0.041034
 acamar_dls,period_ns,7.142
-acamar_dls,power_mw,89.9716
-acamar_dls,setup_slack_ns,0.553765
-acamar_dls,synth_cells,11382
-acamar_dls,timed_endpoints,15484
-acamar_dls,wire_length_um,1.35623e+06
+acamar_dls,power_mw,89.1805
+acamar_dls,setup_slack_ns,0
+acamar_dls,synth_cells,11369
+acamar_dls,timed_endpoints,15492
+acamar_dls,wire_length_um,1.30431e+06
 dls_ring,bench_bank_events_per_cycle,0.977
 dls_ring,bench_bist_cycles,3534
 dls_ring,bench_cycles,13720

@@ -8,46 +8,60 @@ built in IHP SG13G2 for 140 MHz at the slow corner (1.08 V, 125 C), with full sc
 and memory BIST, as a top level `acamar_dls` with three SRAMs and four hardened partitions
 `dls_ring` with four SRAMs each.
 
-![Top level after placement](doc/images/acamar_dls_placed.png)
+<img src="doc/images/acamar_dls_final.png" alt="Routed top level" width="180"> <img src="doc/images/dls_ring_final.png" alt="Routed partition" width="300">
 
-The design is **not signed off**. It is placed at both levels; clock tree, routing and sign-off
-are open (see Status).
+The design is **not signed off**. Both levels are routed to GDS. The partition has passed a whole
+sign-off run; the top's last whole run failed on two router spacing markers at a turned memory's
+pin edge (see Status and signoff/pending).
 
 ## Targets and results
 
-Figures come from the runs named in the table, at the commit given. Run records are in runs/.
+Run records and the run table are in runs/. `so-ring-2` and `so-top-3` are the whole sign-off runs
+described in runs/signoff-first.rst.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| clock, slow corner, partition after placement | 140 MHz (7.142 ns), WNS within 5% | +0.38 ns inside, +2.37 ns at ports (ideal clock) | pl-2, 3c47a23 |
-| clock, slow corner, top after placement | 140 MHz (7.142 ns), WNS within 5% | +0.70 ns (ideal clock) | pl-2, 3c47a23 |
-| hold, after placement | no violation | -0.53 ns at SRAM inputs, no clock tree yet | pl-2, 3c47a23 |
-| sustained events per cycle | at least 3.0 | 3.446 | testbench workload, tb-2, a9b89a7 |
-| peak events per cycle | 4 | 4 seen in one cycle | testbench pipeline, tb-2, a9b89a7 |
-| BIST, all 19 macros | under 20,000 cycles | 3,438 (to the status read) | testbench bist, tb-2, a9b89a7 |
-| event queue depth | 8 to 24, 16 planned | 13 | syn-3, 9abc8db |
-| partition cells, placed | about 16,000 | 16,071 | pl-2, 3c47a23 |
-| top cells of its own, placed | about 13,000 | 14,702 | pl-2, 3c47a23 |
-| placed total | about 77,000 | 78,986 | pl-2, 3c47a23 |
-| partition starting utilization | 56% | 55.97% | pl-2, 3c47a23 |
-| die | about twice as tall as wide, fixed at RTL freeze | 1,550.40 x 3,322.62 um (not yet frozen) | pl-2, 3c47a23 |
-| scan chains | 8 a level, within 10% of the average | 8 a level, 0.28% (partition), 0.26% (top) | pl-2, 3c47a23 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | so-ring-2, see the record |
+| sign-off, top | SIGNOFF PASS | fails routing (2 Metal2 spacing markers) | so-top-3, see the record |
+| setup, all modes, slow and fast, partition | slack not negative | 0.000 ns (lockup latches borrow; all else positive) | so-ring-2 |
+| hold, all modes and corners, partition | slack not negative | +0.061 ns | so-ring-2 |
+| flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | setup +0.29 ns past the latches, hold +0.026 ns | own check on so-top-3's extraction |
+| static IR drop, partition share | 1.5% | 0.058% | so-ring-2 |
+| sustained events per cycle | at least 3.0 | 3.446 | testbench workload |
+| peak events per cycle | 4 | 4 seen in one cycle | testbench pipeline |
+| BIST, all 19 macros | under 20,000 cycles | 3,091 on the flat placed and routed netlists | own netlist BIST check |
+| macro paths | no test logic, 0.357 ns setup slack | no test logic; worst slack above 0.357 ns | own macro path check |
+| scan chains | 8 a level, within 10% | 8 a level, 0.28% (partition), 0.26% (top); shift simulation passes | own checks |
+| coverage | 90% of lines and branches | 100% and 100% | so-ring-2 |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 96.7% and 90% | so-ring-2, tb3_top |
+| event queue depth | 8 to 24, 16 planned | 13 | syn-3 |
+| placed total | about 77,000 | 78,986 at placement (pl-2) | pl-2 |
+| partition starting utilization | 56% | 56.00% | outline of the freeze |
+| die | fixed at RTL freeze | 1,564.80 x 3,322.62 um, partitions 1,134.24 x 797.58 um | frozen in flow/*/die.tcl |
 
 ## Status
 
+The RTL and the outline are frozen (doc/specification.rst, section RTL freeze).
+
 Closed:
 
-- Specification, interface, design review and protocol models (doc/, model/).
-- RTL of both levels, hand-written, one module per file (rtl/).
-- Testbench of twelve runs, self-checking, with a Python reference model that replays every run's
-  transcript (tb/, model/dls_ref.py).
-- Constraints for the modes `func`, `shift` and `bist` at both levels (constraints/).
-- Layout flow through global route at both levels (flow/).
+- Specification, interface, integration notes, design review and protocol models (doc/, model/).
+- RTL of both levels and a twelve-run testbench with a Python reference model (rtl/, tb/).
+- Constraints for `func`, `shift` and `bist` at both levels, with derived partition budgets.
+- Layout flow from synthesis to GDS at both levels, with scan, clock trees, an ECO stage and the
+  partition's timing views (flow/, tools/).
+- The partition's whole sign-off.
+- Own checks: floorplan, scan shift simulation, netlist BIST, unknowns after reset, flat timing,
+  macro paths, TopMetal2 spacing, clock slew, utilization and IR share (scripts/, tests/).
 
 Open:
 
-- Clock tree, routing, GDS and sign-off at both levels.
-- Coverage, netlist BIST simulation, scan shift simulation, flat timing and the other own checks.
+- The top's routing leaves two Metal2 spacing markers at the pin edge of a turned synapse memory,
+  in some runs of the router and not in others (signoff/pending).
+- The partition's early macro clock reaches 0.13 to 0.24 ns, short of the planned 0.3 ns; all
+  hold and setup slacks are met without it.
+- The figures above come from runs on a working tree that held back-end edits committed later in
+  b462bb2; a clean rebuild and sign-off from this commit is the next step.
 
 ## Using it
 
@@ -59,12 +73,14 @@ make ci
 
 It needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools
 named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. Make
-`build/` a link to a folder with room (a full run writes some gigabytes), or let make create it.
+`build/` a link to a folder with room, or let make create it.
 
 | Target | Result |
 |---|---|
 | `make synth` | netlists of both levels in build/synth/ |
-| `make flow` | both levels through global route in build/flow/ |
+| `make flow` | both levels to GDS in build/flow/, with the partition's views |
+| `make signoff` | everything from a clean checkout, the sign-off command at both levels and the own checks |
+| `make handoff` | GDS, netlists, DEF, SDC, SPEF, LEF and Liberty in build/handoff/ |
 | `make model` | the protocol models (needs rumur) |
 | `python3 tb/run_bench.py` | the testbench's twelve runs in Verilator |
 | `make ci` | the CI checks |
@@ -74,13 +90,13 @@ named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK i
 | Folder | Content |
 |---|---|
 | rtl/ | RTL |
-| tb/ | testbench |
+| tb/ | testbench and SRAM models with fault injection |
 | model/ | protocol models and reference model |
 | constraints/ | SDC by level and mode, partition budgets |
 | flow/ | layout scripts, one per stage |
 | tools/ | tool command lines, synthesis script, tool versions |
 | signoff/ | sign-off configuration and pending items |
-| doc/ | specification, interface, design review, test plan |
+| doc/ | specification, interface, integration notes, design review, test plan, models |
 | runs/ | run table and run records |
 | scripts/ | own checks and CI |
 | tests/ | cases for the own checks |
