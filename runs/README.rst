@@ -112,10 +112,10 @@ file.
      - ee0c646 (see record)
      - acamar_dls
      - sign-off
-     - +0.554
+     - 0.000 (latches)
      - 0
-     - +0.059
+     - +0.041
      - -
-     - 2 (Metal2 spacing)
+     - 2 router, 3 deck
      - 5.199
      - signoff-first.rst

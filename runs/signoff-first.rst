@@ -56,7 +56,7 @@ its own lockup latch, and the top's ``scan_in`` setup is left to ``shift``. ``so
 once, because ``[[inserted]]`` takes top ports only.
 
 ``so-top-3`` (at ee0c646, on a layout built while back-end edits were still being made in the working
-tree) passed every check but ``routing``:
+tree) passed every check but ``routing`` and ``drc``:
 
 ::
 
@@ -68,7 +68,11 @@ tree) passed every check but ``routing``:
            fail rules/Metal_Spacing/Metal2: 2 in routing/violations.txt: net4739 and
            pin_buffer_net5373 at 129.120 1045.580 um, net4739 and pin_buffer_net5373 at 129.600 1045.613 um
 
-The two markers lie at the pin edge of synapse memory 0, which is turned a quarter so that its
+The kit's deck, in ``drc``, found the same two markers (M2.b) and a third one 12 um away, a Metal1
+spacing marker (M1.e at 128.95, 1034.04 um). The other 28 checks passed, with setup slack 0.000 ns
+(the top segments' lockup latches borrow), hold slack +0.041 ns and 89.2 mW on the workload.
+
+The markers lie at the pin edge of synapse memory 0, which is turned a quarter so that its
 pins face east: pins 0.51 um apart on Metal2 under the macro's Metal3 obstruction, reached along
 the edge. This is the floorplan risk that the plan names. The router's rounds cleared it in some
 runs and not in others; the flow's own check counted none where sign-off's checker found two.

@@ -11,8 +11,8 @@ and memory BIST, as a top level `acamar_dls` with three SRAMs and four hardened 
 <img src="doc/images/acamar_dls_final.png" alt="Routed top level" width="180"> <img src="doc/images/dls_ring_final.png" alt="Routed partition" width="300">
 
 The design is **not signed off**. Both levels are routed to GDS. The partition has passed a whole
-sign-off run; the top's last whole run failed on two router spacing markers at a turned memory's
-pin edge (see Status and signoff/pending).
+sign-off run; the top's last whole run passed 28 checks and failed routing and DRC on three
+spacing markers at a turned memory's pin edge (see Status and signoff/pending).
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ described in runs/signoff-first.rst.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | so-ring-2, see the record |
-| sign-off, top | SIGNOFF PASS | fails routing (2 Metal2 spacing markers) | so-top-3, see the record |
+| sign-off, top | SIGNOFF PASS | 28 checks pass; routing and DRC fail on 3 spacing markers at one memory pin edge | so-top-3, see the record |
 | setup, all modes, slow and fast, partition | slack not negative | 0.000 ns (lockup latches borrow; all else positive) | so-ring-2 |
 | hold, all modes and corners, partition | slack not negative | +0.061 ns | so-ring-2 |
 | flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | setup +0.29 ns past the latches, hold +0.026 ns | own check on so-top-3's extraction |
@@ -56,8 +56,8 @@ Closed:
 
 Open:
 
-- The top's routing leaves two Metal2 spacing markers at the pin edge of a turned synapse memory,
-  in some runs of the router and not in others (signoff/pending).
+- The top's routing leaves two Metal2 and one Metal1 spacing markers at the pin edge of a turned
+  synapse memory, in some runs of the router and not in others (signoff/pending).
 - The partition's early macro clock reaches 0.13 to 0.24 ns, short of the planned 0.3 ns; all
   hold and setup slacks are met without it.
 - The figures above come from runs on a working tree that held back-end edits committed later in
