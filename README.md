@@ -60,8 +60,9 @@ Open:
   synapse memory, in some runs of the router and not in others (signoff/pending).
 - The partition's early macro clock reaches 0.13 to 0.24 ns, short of the planned 0.3 ns; all
   hold and setup slacks are met without it.
-- The figures above come from runs on a working tree that held back-end edits committed later in
-  b462bb2; a clean rebuild and sign-off from this commit is the next step.
+- The sign-off runs were made on layouts built while back-end edits were still in the working tree.
+  A rebuild from the committed files (after ee0c646) gave the same partition GDS and the same routed
+  top database, so the figures stand for this commit; the whole runs were not repeated on it.
 
 ## Using it
 
