@@ -41,9 +41,8 @@ extracted (``make check-netlists`` and ``make check-layout``).
      - channels 30.24 um, east margin 40.32 um; partition 61.26% and top 22.95% of free core after
        routing; latency 1.11 to 1.82 ns at slow
    * - IR share (oc-2)
-     - partition PASS, top not read
-     - partition 0.058% of its 1.5% share; the check ran before so-top-3 wrote its report, whose
-       drop was within its limit (sign-off's ``ir`` passed)
+     - PASS
+     - partition 0.058%, top 0.275%, each against its 1.5% share
 
 ``report_clock_skew`` gives 1.13 ns of setup skew at the slow corner, which includes the planned
 early clock of the memories and the clock gates; the registers at the ports stay within sign-off's

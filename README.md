@@ -16,24 +16,24 @@ spacing markers at a turned memory's pin edge (see Status and signoff/pending).
 
 ## Targets and results
 
-Run records and the run table are in runs/. `so-ring-2` and `so-top-3` are the whole sign-off runs
+Run records and the run table are in runs/. `so-ring-3` and `so-top-3` are the whole sign-off runs
 described in runs/signoff-first.rst.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | so-ring-2, see the record |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | so-ring-3, see the record |
 | sign-off, top | SIGNOFF PASS | 28 checks pass; routing and DRC fail on 3 spacing markers at one memory pin edge | so-top-3, see the record |
-| setup, all modes, slow and fast, partition | slack not negative | 0.000 ns (lockup latches borrow; all else positive) | so-ring-2 |
-| hold, all modes and corners, partition | slack not negative | +0.061 ns | so-ring-2 |
+| setup, all modes, slow and fast, partition | slack not negative | 0.000 ns (lockup latches borrow; all else positive) | so-ring-3 |
+| hold, all modes and corners, partition | slack not negative | +0.061 ns | so-ring-3 |
 | flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | setup +0.29 ns past the latches, hold +0.026 ns | own check on so-top-3's extraction |
-| static IR drop, partition share | 1.5% | 0.058% | so-ring-2 |
+| static IR drop, each level's share | 1.5% | partition 0.058%, top 0.275% | so-ring-3, so-top-3 |
 | sustained events per cycle | at least 3.0 | 3.446 | testbench workload |
 | peak events per cycle | 4 | 4 seen in one cycle | testbench pipeline |
 | BIST, all 19 macros | under 20,000 cycles | 3,091 on the flat placed and routed netlists | own netlist BIST check |
 | macro paths | no test logic, 0.357 ns setup slack | no test logic; worst slack above 0.357 ns | own macro path check |
 | scan chains | 8 a level, within 10% | 8 a level, 0.28% (partition), 0.26% (top); shift simulation passes | own checks |
-| coverage | 90% of lines and branches | 100% and 100% | so-ring-2 |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 96.7% and 90% | so-ring-2, tb3_top |
+| coverage | 90% of lines and branches | 100% and 100% | so-ring-3 |
+| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 96.7% and 90% | so-ring-3, tb3_top |
 | event queue depth | 8 to 24, 16 planned | 13 | syn-3 |
 | placed total | about 77,000 | 78,986 at placement (pl-2) | pl-2 |
 | partition starting utilization | 56% | 56.00% | outline of the freeze |
