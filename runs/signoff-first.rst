@@ -80,3 +80,11 @@ runs and not in others; the flow's own check counted none where sign-off's check
 The flat timing check on ``so-top-3``'s extraction, with the partitions' own, passed in all three
 modes at both corners: setup +0.29 ns past the lockup latches at the slow corner, hold +0.026 ns at
 the fast corner.
+
+Run ``rt-1`` tried the pin edge once more, from the same placement: the global router's Metal2
+capacity in front of the turned memories' pins down to 5% (from 20%) and up to eight routing rounds
+with seeds of their own. The same two markers stayed through rounds 0, 1 and 2 while the antenna
+violations fell from 77 to 3, so the run was stopped. Earlier tries with a 5 um and a 10 um pin-side
+keep-out, memories snapped to the Metal3 pitch, and a buffer beside each far-driven memory pin
+(runs/top-strip-width.rst and the ECO stage) each left one to four markers. The markers remain
+open in signoff/pending.
