@@ -376,7 +376,7 @@ Results
 -------
 
 Run ``tb3`` made the twelve runs in Verilator with ``tb/run_bench.py --build build/tb3 --jobs 2``
-on the RTL of commit a49823a, with the memory models of this plan. Run ``tb3-poppy`` made them in
+on the RTL of commit a49823a, with the memory models of this plan. Run ``tb3-four-state`` made them in
 the four-state simulator from the same file list, from its unknown start, and the two random-start
 runs from a two-state random start of ``acamar_dls`` drawn with their seed. Every run passed in
 both, and every transcript of both agrees with the reference model.
