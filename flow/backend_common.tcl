@@ -503,22 +503,193 @@ proc pin_side {inst} {
   return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
 }
 
-# Keep wires that pass along a macro's pin edge out of the strip in front of its pins
-proc clear_pin_edges {layers adjustment width} {
-  foreach inst [kit_macro_instances] {
-    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
-    set side [pin_side $inst]
-    switch $side {
-      left   { set region [list [expr {$x0 - $width}] $y0 $x0 $y1] }
-      right  { set region [list $x1 $y0 [expr {$x1 + $width}] $y1] }
-      bottom { set region [list $x0 [expr {$y0 - $width}] $x1 $y0] }
-      top    { set region [list $x0 $y1 $x1 [expr {$y1 + $width}]] }
-    }
-    foreach layer $layers {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-    }
-    puts "pin edge of [$inst getName] ($side): $layers cut by $adjustment over $width um"
+# Gap between two rectangles {x0 y0 x1 y1}, corner to corner where they overlap in neither axis
+proc rect_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+  set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+  return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+}
+
+# Shapes of one escape, by layer, in database units
+# The via's shapes come as {layer x0 y0 x1 y1} about its centre.
+proc escape_shapes {pin column track reach half_width via_shapes} {
+  lassign $pin iterm net x y
+  set low [expr {min($y, $track)}]
+  set high [expr {max($y, $track)}]
+  set shapes [dict create \
+    Metal2 [list [list [expr {min($x, $column) - $half_width}] [expr {$y - $half_width}] \
+                   [expr {max($x, $column) + $half_width}] [expr {$y + $half_width}]] \
+                 [list [expr {$column - $half_width}] [expr {$low - $half_width}] \
+                   [expr {$column + $half_width}] [expr {$high + $half_width}]]] \
+    Metal3 [list [list [expr {min($column, $reach) - $half_width}] [expr {$track - $half_width}] \
+                   [expr {max($column, $reach) + $half_width}] [expr {$track + $half_width}]]]]
+  foreach shape $via_shapes {
+    lassign $shape layer x0 y0 x1 y1
+    dict lappend shapes $layer [list [expr {$column + $x0}] [expr {$track + $y0}] [expr {$column + $x1}] [expr {$track + $y1}]]
   }
+  return $shapes
+}
+
+# Tell whether shapes keep their spacing from those of other nets
+proc escape_clear {net y shapes taken spacing} {
+  foreach {other other_y other_shapes} $taken {
+    if {$other eq $net || abs($other_y - $y) > 3000} {
+      continue
+    }
+    dict for {layer rects} $shapes {
+      if {![dict exists $other_shapes $layer]} {
+        continue
+      }
+      foreach a $rects {
+        foreach b [dict get $other_shapes $layer] {
+          if {[rect_gap $a $b] < [dict get $spacing $layer]} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Route each signal pin on the side edge of a turned memory out to a Metal3 track
+# The memories obstruct Metal1 and Metal3 over their pins, so each pin is left on Metal2 across
+# the upright Metal2 tracks. Pins stand 0.51 um apart and Metal3 tracks 0.42 um, so most pins
+# are off track, and jogs to a track beside the edge broke Metal2 spacing where neighbours jog
+# towards each other. Each pin goes out to the first column of Metal2 tracks where its jog and
+# via keep clear of all other escapes, taking the pin's own stub as running on past the columns
+# until its pin is placed. Three columns suffice for pins at 0.51 um. The plan depends only on
+# the pins and tracks, so an ECO can draw it again for the nets whose wires it destroyed.
+proc escape_macro_pins {first_gap columns spacing {unrouted_only 0}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set via [$tech findVia Via2_XX]
+  set m2 [$tech findLayer Metal2]
+  set m3 [$tech findLayer Metal3]
+  lassign [[$block findTrackGrid $m3] getGridPatternY 0] track_origin track_count track_step
+  lassign [[$block findTrackGrid $m2] getGridPatternX 0] column_origin column_count column_step
+  set half_width [expr {[$m2 getWidth] / 2}]
+  if {[$m3 getWidth] != [$m2 getWidth]} {
+    error "escapes assume Metal2 and Metal3 of one width"
+  }
+  set via_shapes {}
+  foreach box [$via getBoxes] {
+    lappend via_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rules [dict create]
+  dict for {layer value} $spacing {
+    dict set rules $layer [expr {$value * $units}]
+  }
+  set left_over 0
+  foreach inst [kit_macro_instances] {
+    set side [pin_side $inst]
+    if {$side ni {left right}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set sign [expr {$side eq "right" ? 1 : -1}]
+    set edge [expr {$side eq "right" ? [$box xMax] : [$box xMin]}]
+    set start [expr {$edge + $sign * $first_gap * $units}]
+    set first [expr {$side eq "right" ? ceil(($start - $column_origin) / double($column_step)) : floor(($start - $column_origin) / double($column_step))}]
+    set first_column [expr {$column_origin + int($first) * $column_step}]
+    set reach [expr {$first_column + $sign * $columns * $column_step}]
+
+    # Collect the pins on the edge
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      if {abs(($side eq "right" ? [$pin xMax] : [$pin xMin]) - $edge) > 0} {
+        continue
+      }
+      lappend pins [list $iterm [$net getName] [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    }
+    set pins [lsort -integer -index 3 $pins]
+
+    # Take each pin's stub as running on past the columns until the pin is placed
+    set taken {}
+    set waiting [dict create]
+    foreach pin $pins {
+      lassign $pin iterm net x y
+      dict set waiting [$iterm getMTerm] [list $net $y [dict create Metal2 [list [list [expr {min($x, $reach) - $half_width}] [expr {$y - $half_width}] [expr {max($x, $reach) + $half_width}] [expr {$y + $half_width}]]]]]
+    }
+    set routes {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set x_column [expr {$first_column + $sign * $column * $column_step}]
+      foreach pin $pins {
+        lassign $pin iterm net x y
+        set key [$iterm getMTerm]
+        if {![dict exists $waiting $key]} {
+          continue
+        }
+        set nearest [expr {round(($y - $track_origin) / double($track_step))}]
+        set tracks {}
+        foreach step {0 -1 1 -2 2} {
+          lappend tracks [expr {$track_origin + ($nearest + $step) * $track_step}]
+        }
+        set tracks [lsort -command [list apply {{y a b} {expr {abs($a - $y) - abs($b - $y)}}} $y] $tracks]
+        set others $taken
+        dict for {other_key entry} $waiting {
+          if {$other_key ne $key} {
+            lappend others {*}$entry
+          }
+        }
+        foreach track $tracks {
+          set shapes [escape_shapes $pin $x_column $track $reach $half_width $via_shapes]
+          if {[escape_clear $net $y $shapes $others $rules]} {
+            lappend taken $net $y $shapes
+            lappend routes [list $iterm $net $x $y $x_column $track]
+            dict unset waiting $key
+            break
+          }
+        }
+      }
+    }
+    incr left_over [dict size $waiting]
+
+    # Draw the escapes, one wire a net
+    set by_net [dict create]
+    foreach route $routes {
+      dict lappend by_net [lindex $route 1] $route
+    }
+    set drawn 0
+    dict for {name net_routes} $by_net {
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL" && $unrouted_only} {
+        continue
+      }
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set wire [odb::dbWire_create $net]
+      set encoder [odb::dbWireEncoder]
+      $encoder begin $wire
+      foreach route $net_routes {
+        lassign $route iterm net_name x y x_column track
+        $encoder newPath $m2 ROUTED
+        $encoder addPoint $x $y
+        $encoder addITerm $iterm
+        $encoder addPoint $x_column $y
+        if {$track != $y} {
+          $encoder addPoint $x_column $track
+        }
+        $encoder addTechVia $via
+        $encoder addPoint $reach $track
+        incr drawn
+      }
+      $encoder end
+    }
+    puts [format "%s (%s): %d pins escaped to Metal3 in %d columns from x %.2f, %d drawn, %d left to the router" \
+      [$inst getName] $side [llength $routes] $columns [expr {$first_column / double($units)}] $drawn [dict size $waiting]]
+  }
+  return $left_over
 }
 
 # Put an antenna diode beside each input pin of the partitions and beside each gate that they drive

@@ -95,6 +95,9 @@ if {$changed == 0 && [llength $marked] == 0 && [llength $antennas] == 0} {
     }
   }
   puts "ECO: $added cells added, [dict size $touched] nets touched, $destroyed wires destroyed"
+  if {$pin_escape_columns > 0} {
+    escape_macro_pins $pin_escape_gap $pin_escape_columns $pin_escape_spacing 1
+  }
   global_route -end_incremental -guide_file $out/9_eco.guide
 
   lassign [route_rounds 9_eco] violations antennas

@@ -8,8 +8,10 @@ set block [ord::get_db_block]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-if {[llength $pin_edge_layers] > 0} {
-  clear_pin_edges $pin_edge_layers $pin_edge_adjustment $pin_edge_width
+
+# Keep Metal1 off the memories' edges
+if {$macro_metal1_strip > 0} {
+  keep_metal1_off_macros $macro_metal1_strip
 }
 
 # Protect the partitions' pins with antenna diodes
@@ -21,6 +23,12 @@ if {[llength $::env(BLOCK_LEFS)] > 0} {
   detailed_placement
   global_connect
   check_supply_pins
+}
+
+# Lead the turned memories' pins out to Metal3 tracks
+if {$pin_escape_columns > 0} {
+  set left_over [escape_macro_pins $pin_escape_gap $pin_escape_columns $pin_escape_spacing]
+  puts "pins left to the router: $left_over"
 }
 
 global_route -guide_file $out/8_route.guide -congestion_report_file $out/8_congestion.rpt -verbose

@@ -35,15 +35,17 @@ set macro_hold_margin 0.1
 set hold_aim -0.001
 
 # Routing
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-
-# Upright wires along the turned memories' pin edges left too little room to reach their pins
-set pin_edge_layers {Metal2}
-set pin_edge_adjustment 0.8
-set pin_edge_width 12.0
+# The top's detailed route takes minutes, so global routing keeps less margin than the partition's.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.1}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set route_rounds 4
+
+# Pins of the turned memories
+set pin_escape_columns 4
+set pin_escape_gap 0.6
+set pin_escape_spacing {Metal2 0.22 Metal3 0.22 Via2 0.23}
+set macro_metal1_strip 0.1
 
 # ECO
 set eco_setup_margin 0.03

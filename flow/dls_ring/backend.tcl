@@ -38,10 +38,11 @@ set hold_aim -0.001
 
 # Routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set pin_edge_layers {}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set route_rounds 4
+set pin_escape_columns 0
+set macro_metal1_strip 0.0
 
 # ECO
 set eco_setup_margin 0.03
