@@ -55,7 +55,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $margin_strap_width -pitch $ma
 # Lay the straps across the die, which are the supply pins
 add_pdn_stripe -grid core -layer TopMetal2 -width $die_strap_width -pitch $die_strap_pitch \
   -offset $die_strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Join the rails to the straps through narrow via stacks
+# A stack as wide as the 6 um strap blocked every upright track beneath it at each rail, and
+# global routing overflowed under the strap pairs in the strip. Two columns of cuts carry the
+# rails' few milliamps.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Join the memories' pins, which the turn lays across the strip's straps

@@ -46,6 +46,7 @@ set rail_width 0.44
 set strap_width 6.0
 set strap_spacing 8.0
 set strap_pitch 80.0
+set rail_via_columns 2
 set margin_strap_width 6.0
 set die_strap_width 10.0
 set die_strap_pitch 100.0
