@@ -78,7 +78,11 @@ switch -- $sdc_mode {
 }
 
 # Drive and load every port
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without drivers (SDC_WITHOUT_DRIVERS=1), because a driver
+# on the clock port adds its delay to every arc of the view.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)] || !$::env(SDC_WITHOUT_DRIVERS)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 

@@ -66,3 +66,22 @@ $(FLOW_OUT)/dls_ring/dls_ring_fast.lib: $(FLOW_OUT)/dls_ring/views_fast.sha256
 .PHONY: backend backend-views
 backend-views: $(foreach corner,slow typ fast,$(FLOW_OUT)/dls_ring/dls_ring_$(corner).lib)
 backend: backend-dls_ring backend-views backend-acamar_dls
+
+# The top's own abstract and timing views, for the node chip, written the same way
+top_views_inputs := $(FLOW_OUT)/acamar_dls/final.odb flow/views.tcl $(call flow_inputs,acamar_dls) \
+  $(call flow_sdc,acamar_dls) $(foreach corner,slow typ fast,$(FLOW_OUT)/dls_ring/dls_ring_$(corner).lib) $(flow_kit)
+
+$(FLOW_OUT)/acamar_dls/views_%.sha256: $(top_views_inputs) FORCE
+	$(flow_stamp)
+
+$(FLOW_OUT)/acamar_dls/acamar_dls.lef $(FLOW_OUT)/acamar_dls/acamar_dls_slow.lib &: $(FLOW_OUT)/acamar_dls/views_slow.sha256
+	$(call flow_run,acamar_dls,views_slow,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=slow BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_slow.lib)
+
+$(FLOW_OUT)/acamar_dls/acamar_dls_typ.lib: $(FLOW_OUT)/acamar_dls/views_typ.sha256
+	$(call flow_run,acamar_dls,views_typ,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=typ BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_typ.lib)
+
+$(FLOW_OUT)/acamar_dls/acamar_dls_fast.lib: $(FLOW_OUT)/acamar_dls/views_fast.sha256
+	$(call flow_run,acamar_dls,views_fast,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=fast BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_fast.lib)
+
+.PHONY: top-views
+top-views: $(foreach corner,slow typ fast,$(FLOW_OUT)/acamar_dls/acamar_dls_$(corner).lib)

@@ -1,4 +1,4 @@
-# Partition abstract and timing views from the final layout
+# Abstract and timing views of a level from its final layout
 
 source flow/common.tcl
 load_stage final
