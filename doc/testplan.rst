@@ -2,8 +2,10 @@ Acamar-DLS test plan
 ====================
 
 The top-level testbench (``tb/acamar_dls_tb.sv``, top ``acamar_dls_tb``) checks ``acamar_dls``
-through its ports only, against the rules of the interface specification (Acamar-DLS interface).
-It was written from that document, not from the RTL. It instantiates the block once as ``dut``,
+through its ports, against the rules of the interface specification (Acamar-DLS interface).
+It was written from that document, not from the RTL. Only the latency to the first accumulator
+write and the accumulate loop are measured inside the block, at the bank macros' write ports
+(section Bank write probe). The testbench instantiates the block once as ``dut``,
 runs the clock at 7.142 ns or at the period given by ``+period_ns``, and holds ``rst_n`` low for
 exactly four rising edges, the specification's minimum, at every reset. The three SRAM macros are
 simulated by the testbench's own models in ``tb/models/`` (section Memory models), which the
@@ -135,10 +137,22 @@ bits to instance paths as the RTL names them:
    * - 3 + 4p + b
      - ``u_ring_p_u_bank_b``
 
-This table is the one place where the testbench follows the RTL's instance names. A renamed
-instance leaves its macro without the fault, and the ``bist`` run then fails on a BIST that
-passes where a fail bit is expected. With ``+no_faults`` the testbench sets no fault and expects
+This table and the bank write probe are the two places where the testbench follows the RTL's
+instance names. A renamed instance leaves its macro without the fault, and the ``bist`` run then
+fails on a BIST that passes where a fail bit is expected. With ``+no_faults`` the testbench sets no fault and expects
 every BIST to pass, so that the whole bench can run on the kit's models.
+
+Bank write probe
+~~~~~~~~~~~~~~~~
+
+The 2P model also reports every functional write of port B (``MEN`` and ``WEN`` high with
+``BIST_EN`` low) while the package variable ``probe_on`` is set. Each report holds the model's
+reduced instance path, the address, the word written and the number of the rising edge, which the
+testbench places in ``next_edge`` on every falling edge. The testbench finds the partition and bank
+from the words ``ring_p`` and ``bank_b`` of the path, in that order. The sign-off command does not
+let a testbench reach into ``dut`` by hierarchical names, and the netlists join the names of the
+levels (``u_ring_0.\u_bank_0.u_memory.u_macro``), so the probe goes through the model, which
+the netlist simulations use too. The kit's models report nothing, so the probes fail on them.
 
 Before the models were named in the sign-off configurations, the twelve runs were made with
 ``+no_faults`` once on the kit's models and once on these (runs ``tb2-kit`` and ``tb2-own``,
@@ -177,10 +191,11 @@ random contents. The other runs start from the simulator's initial values.
        one word with a tick on the spike's edge or the next. Then eight back-to-back rows of 64
        events to each bank in turn, with a tick on the last, whose drain must start at most
        512 / 0.9 cycles after the first spike. Then 160 spikes of 16-synapse rows spread over four partitions and
-       banks, measuring the acceptance rate.
+       banks, measuring the acceptance rate. Then the two probes of section Probes of the
+       pipeline.
      - latency (the drained value and the earliest tick that includes it); R1; credits and queue
        entries of every bank at full depth; forwarding into the drain; peak rate of four events
-       a cycle
+       a cycle; latency to the first accumulator write; the one-cycle accumulate loop
    * - ``config``
      - Reset values of the registers, writes and reads of every register address, the no-operation
        and all twelve undefined opcodes, ``bad_opcode`` clearing. Random data into every word and
@@ -267,6 +282,42 @@ random contents. The other runs start from the simulator's initial values.
 The design review's findings map to runs as follows: R1 ``pipeline``, R2 ``bist_traffic``, R3
 ``reset``, R6 ``ticks``, R7 every run (one monitor per lane), S1 ``bist`` and ``bist_traffic``, S2
 ``ticks``, S3 ``bist_traffic``, S4 ``ticks``, S5 ``bist``.
+
+Probes of the pipeline
+----------------------
+
+The ``pipeline`` run ends with two probes on the bank macros' write ports (section Bank write
+probe). Each probe starts only when no packet, tick, feedback, response or drain is outstanding,
+and 32 cycles later, so the block is idle. Edge E0 is the edge at which ``rtin_valid`` and
+``rtin_ready`` are both high, as in the specification's pipeline table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 36
+
+   * - Probe
+     - Stimulus
+     - Pass criterion
+   * - first write
+     - Sixteen spikes of one-synapse rows, one to each bank of the four partitions, with delay
+       (7i + 3) mod 16 for spike i, so that every delay and a different slot occur. Each spike
+       is sent alone, and the probe records the bank writes until 64 cycles after E0.
+     - exactly one write, to the event's bank at address {slot, word} with the sum of the model,
+       and none before E0; the latency from E0 to the write at most 10 cycles over all sixteen
+       (``+latency_limit=N`` sets another limit)
+   * - same word
+     - Eight rows of 12 events to one accumulator word, one row to each partition in turn, at a
+       random bank, word and delay. In even rows every event goes to one neuron, in odd rows to
+       either half of the word at random. Weights run from -12,000 to 12,000, so a partial sum
+       can reach a bound.
+       Twelve events fit in the bank's queue of 13, so none waits for a credit.
+     - twelve writes, all to that word, each with the model's partial sum in row order; the
+       writes over the edges from the first write to the last, inclusive, at least 1.0 in every
+       row (``+update_rate_limit=X`` sets another limit)
+
+Writes of one word on consecutive edges show that each read-modify-write took the sum of the one
+before it from the forwarding registers, because each event reads the word before or on the edge
+at which the previous sum is written.
 
 Directed runs from the protocol models
 --------------------------------------
@@ -362,6 +413,17 @@ Figures
      - ``pipeline``
      - cycles from a lone tick, and from a spike with a tick on its edge, to the first drained
        word of its lane
+   * - ``first_write_latency_cycles``
+     - ``pipeline``
+     - largest number of cycles from E0 to the first accumulator write over the sixteen spikes of
+       the first-write probe; must be 10 or less
+   * - ``first_write_latency_min_cycles``, ``first_write_latency_max_cycles``
+     - ``pipeline``
+     - smallest and largest of the same sixteen latencies
+   * - ``bank_same_word_updates_per_cycle``
+     - ``pipeline``
+     - lowest over the eight rows of the same-word probe of the writes per edge, from the first
+       write to the last; must be 1.0
    * - ``bist_cycles``
      - ``bist``
      - cycles from the start write's acceptance to the return of the first ``STATUS`` read that
@@ -497,6 +559,28 @@ drains at the start of ``random`` add about 16,400 cycles over six runs, 9,800 o
 ``bist`` run, which reads back all 256 words of both synapse memories once. The other six runs
 kept their cycle counts.
 
+The probes of the pipeline came after run ``tb3``. With them, on the same RTL, the ``pipeline`` run
+with seed 2 passes in Verilator and in the four-state simulator, and its transcript agrees with the
+reference model in both. It takes 45,952 cycles instead of 42,848. Its stimulus up to the probes
+and its earlier figures are unchanged, and so are the other eleven runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Verilator
+     - Four-state simulator
+   * - ``first_write_latency_cycles`` (min, max)
+     - 10 (10, 10)
+     - 10 (10, 10)
+   * - ``bank_same_word_updates_per_cycle``
+     - 1.000
+     - 1.000
+
+Every one of the sixteen spikes is written at E10, at each bank and with each delay, which meets
+the specification's limit of 10 cycles with no margin, as its pipeline table has it. Each row of
+the same-word probe was written on twelve consecutive edges with every partial sum right.
+
 The testbench of run ``tb3`` also passed all ten fixed runs from an all-ones start and from
 Verilator's random starts drawn with seeds 4 and 10 (run ``tb3-starts``), and every transcript
 agrees with the reference model. The earlier testbench had also passed them, with the RTL's
@@ -538,6 +622,27 @@ Both draws are those of the earlier sign-off runs of both levels, and the reads 
 changed no verdict in them: none of the drawn mutants changes the pattern that the synapse
 memories keep (section Known survivors). The earlier run ``tb2_top``, on the RTL of commit 691c6a5,
 gave the same results at the top level, but for coverage (716 lines and 341 branches).
+
+With the probes of the pipeline, these checks pass on the same RTL, each run with ``-j 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/acamar_dls.toml --only bench,coverage``
+     - 12 of 12 runs pass; lines 100 % (714 of 714), branches 100 % (337 of 337)
+   * - ``signoff run signoff/dls_ring.toml --only bench``
+     - 12 of 12 runs pass
+   * - ``signoff run signoff/acamar_dls.toml --only gatesim``
+     - 24 of 24 items pass: every run on the synthesis netlist and on the final netlist, from three
+       random starts and from all ones, with the probes at 10 cycles and 1.000 in every
+       ``pipeline`` run
+
+The sign-off command reads the new figures as ``bench_first_write_latency_cycles`` 10 and
+``bench_bank_same_word_updates_per_cycle`` 1. The mutants were not run again. The probes come after
+all earlier stimulus of ``pipeline`` and only add checks, so a mutant that a run caught before is
+still caught.
 
 Against the RTL of commit 8ae6a21, six mutants of the same draw survived the plan's earlier
 testbench. Three of them are now caught:
@@ -698,6 +803,32 @@ commit a49823a, twelve runs each, not kept in the repository):
    * - the enable of the clock gate of all 16 banks tied high
      - all twelve runs pass
 
+The probes were seen to fail with their limits set below the measured figures by plusarg, and on
+copies of the RTL made with ``tb/run_bench.py --rtl`` (``pipeline`` with seed 2, RTL of commit
+a49823a, not kept in the repository). The copies ran with ``+verilator+noassert``, so that only
+the testbench judged them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - ``+latency_limit=9``, RTL unchanged
+     - fails on the first-write probe (10 cycles, above 9), in Verilator and in the four-state
+       simulator
+   * - ``+update_rate_limit=1.1``, RTL unchanged
+     - fails on the same-word probe (1.000 updates a cycle, below 1.100)
+   * - the queue never passes an event straight from the bus to its bank (bypass off)
+     - fails on the first-write probe alone, at 11 cycles. The drained values, the other figures
+       and the transcript check still pass. The RTL's assertion ``latency_e7_e10`` passes too with
+       the assertions on, since its condition needs the bypass
+   * - a bank issues an event only when none entered its pipeline on the edge before
+     - fails on ``bank_events_per_cycle`` (0.495) in the 16 banks and on the same-word probe: 12
+       writes over 23 edges, 0.522 a cycle
+   * - neither forwarding register ever hit
+     - stops on drained values with 25 errors before the probes, whose word compare is not
+       reached
+
 Not covered
 -----------
 
@@ -707,9 +838,8 @@ Not covered
   but keeps enough to cover its credit loop still reaches the rate that ``pipeline`` requires. A
   spike after reset also comes too late to meet the first credits, because its row needs its
   synapse and key writes first.
-* The latency of 10 cycles itself. The ports show only that the tick on the acceptance edge
-  drains the event and how soon that drain starts. The specification leaves the stage count to
-  assertions in the RTL.
+* The latency to the first accumulator write with other traffic in flight, which the
+  specification does not bound, and the probes on the kit's memory models, which report no writes.
 * Random start states beyond the two drawn by the random-start runs. Each run starts from one
   drawn state, and the netlist runs from random starts add a few more.
 * Scan. ``scan_en`` stays low and ``scan_out`` is not checked. ``test_mode`` rises only around one
