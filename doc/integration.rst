@@ -66,17 +66,52 @@ times 4 plus lane), the address, a zero byte and the 16 data bits.
 Chip test: memory BIST
 ----------------------
 
-BIST tests all 19 macros at once with March C- at 140 MHz. Run it through the router link, with
-the link otherwise quiet:
+BIST tests all 19 memory macros at once with March C- at 140 MHz. You run it from the tester through
+the router link after a reset, with ``scan_en`` and ``test_mode`` held low. The link must otherwise
+stay quiet until the run has ended, because a spike or memory access sent during the run is held at
+the input and blocks the register reads behind it.
 
-1. Write ``CONTROL`` with ``bist_start`` set and the enables kept: ``2C00000103``.
-2. Read ``STATUS`` (``3C01000000``) until bit 2, ``bist_done``, is set. A run takes about
-   3,100 cycles from the start write (3,091 in the netlist BIST simulation of the placed
-   design), and fewer than 20,000 in every case.
-3. Read ``BIST_FAIL_LO`` (``3C02000000``) and ``BIST_FAIL_HI`` (``3C03000000``). Bit
-   m is set when macro m failed. Macro 0 is the key table, 1 and 2 the synapse memories, and
-   3 + 4p + b bank b of partition p. ``STATUS`` bit 3 reads 1 when all 19 passed.
-4. Write the synapse memories and the key table again before use. BIST leaves the key table
-   invalid and every accumulator clear, and the synapse memories hold the march pattern.
+Send the packets below in order. The write is taken once ``rtin_ready`` is high after reset. Send
+the ``STATUS`` read again after each return until the return shows ``bist_done``, then read the two
+fail registers once each. Compare each return packet with the table on the bits set in its mask.
+The ``STATUS`` mask leaves out bits [15:4], which hold the timestep, the pending ticks and the two
+sticky flags. All of them read 0 after a reset when no tick and no bad packet has arrived.
 
-Ticks that arrive during the run wait as pending ticks and take effect after it.
+The run has passed when ``STATUS`` returns ``bist_done`` and ``bist_pass`` together and both fail
+registers return zero data. Every failing macro sets its own fail bit and leaves ``bist_pass`` low.
+Fail bit m is bit m of ``BIST_FAIL_LO`` for m up to 15, and bit m - 16 of ``BIST_FAIL_HI`` above
+that. The table of fail bits below gives the memory, the level and the instance path behind each
+bit. A run that shows no ``bist_done`` 20,000 cycles after the start write has failed as well,
+since that is the specification's limit.
+
+A run takes 3,091 cycles from the acceptance of the start write to the acceptance of the first
+``STATUS`` read that returns ``bist_done``, which is 22.1 us at 140 MHz. The figure includes the
+latency of that read. It comes from the netlist BIST simulation (``make check-bist-netlist``) of the
+routed netlists of both levels as the layout stands (``final.v`` with SHA-256 beginning 72aca8e8 at
+the top and 42f068c2 in the partition). The run in which every macro passes and the run with a
+stuck read bit in macro 12 took the same 3,091 cycles. With traffic ahead of the start write, the
+wait for the expansion and the drains to finish can add about 300 cycles.
+
+.. include:: bist_sequence.rst
+
+BIST leaves the memories as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Content after BIST
+   * - key table
+     - every entry zero, so no key is valid
+   * - synapse memories 0 and 1
+     - the march's last pattern, 0xAAAA in every 16-bit lane of every word after a passing run,
+       and undefined data in a memory that failed
+   * - accumulator banks of the four partitions
+     - zero
+
+Before you send traffic again, write every synapse word that a row uses and then the key table
+entries, in the same way as after reset (see Configuring the block). ``CONTROL`` keeps the enables
+that the start write carried, here ``spike_en`` and ``feedback_en`` at 1, so write it again only if
+you want other values. If ``STATUS`` shows ``tick_overflow`` or ``bad_opcode``, clear them by writing
+1 to their bits. Ticks that arrive during the run wait as pending ticks and take effect after it, so
+the timestep may have moved on when the run ends.
