@@ -32,7 +32,10 @@ proc read_corner_libraries {corner} {
   }
   lassign [dict get $::corner_views $corner] cell_corner macro_corner
   set views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  set cells $views/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+  # Take the cells from LAYOUT_CELL_VIEWS where a check must time exactly as sign-off does. Sign-off
+  # reads the flow platform's copy of the cell library, an older release than the kit's.
+  set cell_views [setting LAYOUT_CELL_VIEWS $views/sg13g2_stdcell/lib]
+  set cells $cell_views/sg13g2_stdcell_$cell_corner.lib
   need_file $cells "cell library at $corner"
   read_liberty $cells
   foreach macro [setting LAYOUT_MACROS] {
@@ -41,6 +44,16 @@ proc read_corner_libraries {corner} {
     read_liberty $view
   }
   puts "libraries: cells $cell_corner, memories $macro_corner"
+  if {$cell_views ne "$views/sg13g2_stdcell/lib"} {
+    puts "cell views: $cell_views"
+  }
+
+  # Read the timing views of blocks that the level holds as macros
+  foreach view [setting LAYOUT_BLOCK_VIEWS ""] {
+    need_file $view "block timing view at $corner"
+    read_liberty $view
+    puts "block view: $view"
+  }
 }
 
 # Read the constraints of a mode, stopping on any warning
@@ -94,15 +107,28 @@ proc parasitic_gaps {} {
 
 # Link the levels, read their parasitics and the top's constraints for one mode and corner
 # Each block instance takes the block level's netlist and its SPEF under the instance's path.
+# LAYOUT_DEF_TOP reads a level alone from its routed DEF and the LEFs in LAYOUT_LEFS instead of its
+# netlist. openroad needs this, since it links no netlist without a technology.
 proc load_flat {mode corner} {
   set top [setting LAYOUT_TOP]
   set block [setting LAYOUT_BLOCK ""]
   set instances [setting LAYOUT_INSTANCES ""]
   set parasitics [setting LAYOUT_PARASITICS]
   set clocks [setting LAYOUT_CLOCKS]
+  set layout [setting LAYOUT_DEF_TOP ""]
+  if {$layout ne "" && $block ne ""} {
+    error "a layout is read for $top alone, not with the netlist of $block"
+  }
 
   # Check that every input is there before reading any
-  set inputs [list "netlist of $top" [setting LAYOUT_NETLIST_TOP]]
+  if {$layout ne ""} {
+    set inputs [list "layout of $top" $layout]
+    foreach lef [setting LAYOUT_LEFS] {
+      lappend inputs "LEF" $lef
+    }
+  } else {
+    set inputs [list "netlist of $top" [setting LAYOUT_NETLIST_TOP]]
+  }
   if {$block ne ""} {
     lappend inputs "netlist of $block" [setting LAYOUT_NETLIST_BLOCK]
   }
@@ -128,12 +154,23 @@ proc load_flat {mode corner} {
   }
   read_corner_libraries $corner
 
-  # Read the netlists
-  if {$block ne ""} {
-    read_verilog [setting LAYOUT_NETLIST_BLOCK]
+  # Read the netlists, or the level's layout
+  if {$layout ne ""} {
+    foreach lef [setting LAYOUT_LEFS] {
+      read_lef $lef
+    }
+    read_def $layout
+    set design [[ord::get_db_block] getName]
+    if {$design ne $top} {
+      error "layout $layout holds $design, not $top"
+    }
+  } else {
+    if {$block ne ""} {
+      read_verilog [setting LAYOUT_NETLIST_BLOCK]
+    }
+    read_verilog [setting LAYOUT_NETLIST_TOP]
+    link_design $top
   }
-  read_verilog [setting LAYOUT_NETLIST_TOP]
-  link_design $top
   puts "linked $top: [llength [get_cells -hierarchical *]] instances"
 
   # Check that each block instance is there
@@ -204,11 +241,37 @@ proc load_flat {mode corner} {
 }
 
 # Turn a slack or slew in ns into a number, or null where nothing is timed
-proc figure {value} {
+proc figure {value {digits 4}} {
   if {$value eq "" || [string match -nocase *inf* $value] || abs($value) > 1e20} {
     return null
   }
-  return [format %.4f $value]
+  return [format %.${digits}f $value]
+}
+
+# Find the worst endpoint of each side that is not a latch
+# A latch that borrows shows a slack of 0, which would hide the worst register behind it.
+proc latch_pin {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  return [string match {sg13g2_dl[hl]*} [get_property $cell ref_name]]
+}
+
+proc worst_end {side} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+  set latches 0
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[latch_pin $pin]} {
+      incr latches
+      continue
+    }
+    return [list [get_full_name $pin] [figure [get_property $path slack]] $latches \
+      [get_full_name [get_property $path startpoint]]]
+  }
+  return [list "" null $latches ""]
 }
 
 # Write figures as JSON

@@ -5,31 +5,6 @@ set mode [setting LAYOUT_MODE]
 set corner [setting LAYOUT_CORNER]
 load_flat $mode $corner
 
-# Find the worst endpoint of each side that is not a latch
-# A latch that borrows shows a slack of 0, which would hide the worst register behind it.
-proc latch_pin {pin} {
-  set name [get_full_name $pin]
-  if {[string first / $name] < 0} {
-    return 0
-  }
-  set cell [get_cells -of_objects $pin]
-  return [string match {sg13g2_dl[hl]*} [get_property $cell ref_name]]
-}
-
-proc worst_end {side} {
-  set paths [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
-  set latches 0
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    if {[latch_pin $pin]} {
-      incr latches
-      continue
-    }
-    return [list [get_full_name $pin] [figure [get_property $path slack]] $latches]
-  }
-  return [list "" null $latches]
-}
-
 # Measure setup and hold
 set pairs {}
 foreach {side name} {max setup min hold} {

@@ -41,7 +41,7 @@ layout_default_netlist = $(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_FLOW)/$(1
 # The final layout's parasitics are those that the sign-off run extracted, with its min and max RC
 layout_signoff_corner_slow := slow_1p08V_125C
 layout_signoff_corner_fast := fast_1p32V_m40C
-layout_default_spef = $(if $(filter spef,$(LAYOUT_PARASITICS)),$(if $(filter final,$(LAYOUT_STAGE)),$(BUILD)/signoff/$(1)/parasitics/$(layout_signoff_corner_$(2)).spef,$(LAYOUT_FLOW)/$(1)/$(LAYOUT_STAGE)_$(2).spef),$(LAYOUT_OUT)/parasitics/$(1)_$(2).spef)
+layout_default_spef = $(if $(filter spef,$(LAYOUT_PARASITICS)),$(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_SIGNOFF)/$(1)/parasitics/$(layout_signoff_corner_$(2)).spef,$(LAYOUT_FLOW)/$(1)/$(LAYOUT_STAGE)_$(2).spef),$(LAYOUT_OUT)/parasitics/$(1)_$(2).spef)
 $(foreach level,acamar_dls dls_ring,\
   $(eval LAYOUT_DATABASE_$(level) ?= $$(LAYOUT_FLOW)/$(level)/$$(LAYOUT_STAGE).odb)\
   $(eval LAYOUT_NETLIST_$(level) ?= $$(call layout_default_netlist,$(level)))\
@@ -183,7 +183,7 @@ check-layout-cases:
 	@$(LAYOUT_PYTHON) $(LAYOUT_CASES)/ir_case.py $(LAYOUT_CASE_OUT)/ir
 	@failed=0; \
 	$(call layout_case_run,flat_timing,check-flat-timing $(layout_case_design)) \
-	$(call layout_case_run,flat_timing_missing,check-flat-timing LAYOUT_FLOW=$(LAYOUT_CASE_OUT)/no_layout LAYOUT_MODES=func LAYOUT_CORNERS=slow) \
+	$(call layout_case_run,flat_timing_missing,check-flat-timing LAYOUT_FLOW=$(LAYOUT_CASE_OUT)/no_layout LAYOUT_SIGNOFF=$(LAYOUT_CASE_OUT)/no_layout LAYOUT_MODES=func LAYOUT_CORNERS=slow) \
 	$(call layout_case_run,macro_paths,check-macro-paths $(layout_case_design) LAYOUT_FAULTS_SHOWN=100) \
 	$(call layout_case_run,tm2,check-tm2 LAYOUT_STAGE=final LAYOUT_GDS=$(LAYOUT_CASE_OUT)/tm2_case.gds) \
 	$(call layout_case_run,clock_slew,check-clock-slew $(layout_case_design) LAYOUT_SDC_layout_case=$(LAYOUT_CASES)/clock_slew.sdc) \
@@ -196,3 +196,8 @@ check-layout-cases:
 
 .PHONY: check-flat-timing check-macro-paths check-tm2 check-clock-slew check-utilization check-ir-share check-layout \
   check-layout-cases
+
+# Timing of each level alone
+ifneq ($(wildcard scripts/level_timing.mk),)
+include scripts/level_timing.mk
+endif
