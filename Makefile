@@ -63,27 +63,30 @@ endif
 
 # Whole sign-off: every level from a clean checkout to GDS, the sign-off command, then the own checks
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
 
+# Every step runs even when one before it fails, and the target fails at the end.
 signoff: synth flow
-	signoff run signoff/dls_ring.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/dls_ring
-	signoff run signoff/acamar_dls.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/acamar_dls
-	$(MAKE) check-netlists check-layout
+	@status=0; \
+	signoff run signoff/dls_ring.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dls_ring || status=1; \
+	signoff run signoff/acamar_dls.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/acamar_dls || status=1; \
+	$(MAKE) -k check-netlists check-layout level-timing || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
+	exit $$status
 
 # Hand-off views of both levels, from the flow and the sign-off run's extraction
 HANDOFF := $(BUILD)/handoff
 
-handoff:
+handoff: top-views
 	mkdir -p $(HANDOFF)
-	for level in $(RING) $(TOP); do \
-	    cp $(BUILD)/flow/$$level/final.gds $(HANDOFF)/$$level.gds && \
-	    cp $(BUILD)/flow/$$level/final.v $(HANDOFF)/$$level.v && \
-	    cp $(BUILD)/flow/$$level/final.def $(HANDOFF)/$$level.def && \
-	    cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc && \
-	    for spef in $(BUILD)/signoff/$$level/parasitics/*.spef; do \
-	        cp $$spef $(HANDOFF)/$${level}_$$(basename $$spef); \
-	    done || exit 1; \
-	done
-	cp $(BUILD)/flow/$(RING)/$(RING).lef $(BUILD)/flow/$(RING)/$(RING)_*.lib $(HANDOFF)/
-	ls $(HANDOFF)
+	$(MAKE) handoff-docs-check bist-sequence-check
+	cp doc/pinout.rst doc/scan_chains.rst doc/integration.rst doc/bist_sequence.rst $(HANDOFF)/
+	$(MAKE) handoff-sdc check-handoff-sdc
+	python3 scripts/handoff.py --build $(BUILD)
 
 .PHONY: signoff handoff
+
+# Hand-off documents and constraints
+include scripts/handoff_docs.mk
+include scripts/bist_sequence.mk
+include scripts/handoff_sdc.mk

@@ -64,6 +64,9 @@ step floorplan_ring make THREADS="$threads" check-floorplan-ring
 step floorplan_bad_case make flow-check-case
 step layout_check_cases make check-layout-cases
 
+# BIST sequence of the chip-test notes against its source and the RTL
+step bist_sequence make bist-sequence-check
+
 echo
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
