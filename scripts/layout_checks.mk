@@ -29,6 +29,8 @@ LAYOUT_SDC_dls_ring ?= constraints/dls_ring.sdc
 
 # Limits of the specification
 LAYOUT_MACRO_MARGIN ?= 0.357
+# Memory input setup is held to the margin at the slow corner, and hold is read at the fast one
+LAYOUT_MACRO_CORNERS ?= slow fast
 LAYOUT_CHANNEL_MAX ?= 40
 LAYOUT_IR_SHARE ?= 1.5
 
@@ -107,9 +109,9 @@ check-macro-paths:
 	@rm -rf $(LAYOUT_OUT)/macro_paths && mkdir -p $(LAYOUT_OUT)/macro_paths
 	@echo "memory paths of $(LAYOUT_TOP) at $(LAYOUT_STAGE): parasitics $(LAYOUT_PARASITICS), clocks $(LAYOUT_CLOCKS)"
 	@$(layout_export)
-	@$(foreach mode,$(LAYOUT_MODES),$(call layout_session,$(LAYOUT_OUT)/macro_paths,scripts/macro_paths.tcl,$(mode),slow))
+	@$(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(LAYOUT_MACRO_CORNERS),$(call layout_session,$(LAYOUT_OUT)/macro_paths,scripts/macro_paths.tcl,$(mode),$(corner))))
 	@$(LAYOUT_PYTHON) scripts/layout_summary.py macros --folder $(LAYOUT_OUT)/macro_paths \
-	  --modes "$(LAYOUT_MODES)" --corners slow --shown $(LAYOUT_FAULTS_SHOWN) --report $(LAYOUT_OUT)/macro_paths.rpt
+	  --modes "$(LAYOUT_MODES)" --corners "$(LAYOUT_MACRO_CORNERS)" --shown $(LAYOUT_FAULTS_SHOWN) --report $(LAYOUT_OUT)/macro_paths.rpt
 
 # 3. TopMetal2 spacing of wide lines on the top's GDS
 # Before the GDS exists, the top's DEF serves, with its wires and no cell or block layout.

@@ -102,47 +102,55 @@ def timing(args):
 def macros(args):
     report = Report("memory paths", args.report)
     modes = args.modes.split()
+    corners = args.corners.split()
     figures = []
     memories = {}
     for mode in modes:
-        for corner in args.corners.split():
+        for corner in corners:
             item = load(report, args.folder, mode, corner)
             if item is None:
                 continue
             figures.append(item)
-            margin = item["margin_ns"]
             for memory in item["memories"]:
-                entry = memories.setdefault(memory["name"], {"master": memory["master"], "faults": [], "modes": {}})
-                entry["modes"][mode] = memory
+                entry = memories.setdefault(memory["name"], {"master": memory["master"], "faults": [], "runs": {}})
+                entry["runs"][(mode, corner)] = memory
                 for fault in memory["faults"]:
-                    if "setup slack" in fault:
-                        fault = "%s in %s" % (fault, mode)
+                    if "slack" in fault:
+                        fault = "%s in %s at %s" % (fault, mode, corner)
                     if fault not in entry["faults"]:
                         entry["faults"].append(fault)
-                if mode == modes[0] and memory["untimed"]:
+                if mode == modes[0] and corner == corners[0] and memory["untimed"]:
                     entry["faults"].append("%d functional pins are not timed in %s, as %s" % (
                         memory["untimed"], mode, " ".join(memory["untimed_pins"][:4])))
     if figures and not memories:
         report.fail("no memory found")
-    report.say("%-45s %-32s %6s %5s %5s  %-22s %-22s" % (
-        "memory", "macro", "inputs", "tied", "read", "worst input slack", "worst read slack"))
+    report.say("%-45s %-32s %6s %5s %5s  %-24s %-24s %-24s" % (
+        "memory", "macro", "inputs", "tied", "read", "worst input setup", "worst read setup", "worst input hold"))
+
+    # Setup is shown at the slowest corner that ran and hold at the fastest
+    def worst(entry, key, corner):
+        values = [(memory[key], modes.index(mode), mode) for (mode, run_corner), memory in entry["runs"].items()
+                  if run_corner == corner and memory.get(key) is not None]
+        if not values:
+            return "-"
+        value, _, mode = min(values)
+        return "%.3f ns (%s, %s)" % (value, mode, corner)
+
     for name in sorted(memories):
         entry = memories[name]
-        first = next(iter(entry["modes"].values()))
-        worst = {}
-        for kind in ("input", "read"):
-            values = [(memory["worst_%s_slack_ns" % kind], modes.index(mode), mode)
-                      for mode, memory in entry["modes"].items() if memory["worst_%s_slack_ns" % kind] is not None]
-            worst[kind] = "%.3f ns (%s)" % (min(values)[0], min(values)[2]) if values else "-"
-        report.say("%-45s %-32s %6d %5d %5d  %-22s %-22s" % (
-            name, entry["master"], first["inputs"], first["tied"], first["read_pins"], worst["input"], worst["read"]))
+        first = next(iter(entry["runs"].values()))
+        report.say("%-45s %-32s %6d %5d %5d  %-24s %-24s %-24s" % (
+            name, entry["master"], first["inputs"], first["tied"], first["read_pins"],
+            worst(entry, "worst_input_slack_ns", corners[0]), worst(entry, "worst_read_slack_ns", corners[0]),
+            worst(entry, "worst_input_hold_ns", corners[-1])))
         for fault in entry["faults"][:args.shown]:
             report.fail("%s: %s" % (name, fault))
         if len(entry["faults"]) > args.shown:
             hidden = len(entry["faults"]) - args.shown
             report.fail("%s: %d more faults like these (see %s)" % (name, hidden, args.folder), hidden)
     if figures:
-        report.say("setup margin: %.3f ns at the slow corner in %s" % (figures[0]["margin_ns"], ", ".join(modes)))
+        report.say("setup margin: %.3f ns in %s at %s; hold not negative" % (
+            figures[0]["margin_ns"], ", ".join(modes), ", ".join(corners)))
     note_sources(report, figures)
     return report.close()
 

@@ -1,4 +1,4 @@
-# Memory paths of one mode at the slow corner
+# Memory paths of one mode and corner
 
 source scripts/flat_design.tcl
 set mode [setting LAYOUT_MODE]
@@ -171,6 +171,8 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
   set faults {}
   set worst_input null
   set worst_input_pin ""
+  set worst_hold null
+  set worst_hold_pin ""
   set worst_read null
   set worst_read_pin ""
   set untimed_pins {}
@@ -211,6 +213,16 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
         set worst_input $slack
         set worst_input_pin $pin_name
       }
+
+      # Measure its hold slack, which binds at the fast corner
+      set hold [figure [get_property $pin slack_min]]
+      if {$hold ne "null" && ($worst_hold eq "null" || $hold < $worst_hold)} {
+        set worst_hold $hold
+        set worst_hold_pin $pin_name
+      }
+      if {$hold ne "null" && $hold < 0.0} {
+        lappend faults "$pin_name: hold slack $hold ns"
+      }
     } elseif {$worst_read eq "null" || $slack < $worst_read} {
       set worst_read $slack
       set worst_read_pin $pin_name
@@ -230,6 +242,7 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
   set entry [list name [json_string $name] master [json_string [get_property $memory ref_name]] \
     worst_input_slack_ns $worst_input worst_input_pin [json_string $worst_input_pin] \
     worst_read_slack_ns $worst_read worst_read_pin [json_string $worst_read_pin] \
+    worst_input_hold_ns $worst_hold worst_input_hold_pin [json_string $worst_hold_pin] \
     faults [json_list $faults] untimed_pins [json_list [lrange $untimed_pins 0 9]]]
   dict for {key value} $counts {
     lappend entry $key $value
