@@ -692,6 +692,30 @@ proc escape_macro_pins {first_gap columns spacing {unrouted_only 0}} {
   return $left_over
 }
 
+# Lay a thin Metal1 obstruction along each edge of the memories
+# The memories' LEF obstructs Metal1 over the whole macro, and the router keeps only the minimum
+# spacing from an obstruction, while the memory's own Metal1 at its edge is wide: M1.e wants
+# 0.22 um beside it. The strip adds its width to the router's 0.18 um.
+proc keep_metal1_off_macros {width} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer Metal1]
+  set strip [expr {round($width * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [kit_macro_instances] {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    odb::dbObstruction_create $block $layer [expr {$x0 - $strip}] [expr {$y0 - $strip}] $x0 [expr {$y1 + $strip}]
+    odb::dbObstruction_create $block $layer $x1 [expr {$y0 - $strip}] [expr {$x1 + $strip}] [expr {$y1 + $strip}]
+    odb::dbObstruction_create $block $layer $x0 [expr {$y0 - $strip}] $x1 $y0
+    odb::dbObstruction_create $block $layer $x0 $y1 $x1 [expr {$y1 + $strip}]
+    incr count
+  }
+  puts "Metal1 kept $width um further off $count memories"
+}
+
 # Put an antenna diode beside each input pin of the partitions and beside each gate that they drive
 proc protect_block_pins {cell} {
   set block [ord::get_db_block]
