@@ -94,7 +94,10 @@ def main():
     if abstract:
         sys.exit(f"cells without layout: {' '.join(sorted(abstract))}")
 
-    layout.write(globals()["out"])
+    # Write no dates, so that two builds of one commit give the same file
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(globals()["out"], options)
     print(f"wrote {globals()['out']}")
 
 
