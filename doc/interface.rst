@@ -298,12 +298,14 @@ is held blocks the packets behind it, so send nothing but register accesses unti
 
 Ticks accepted before the start write take effect, and their drains end, before the march. The run
 waits until expansion is idle, every event credit has returned and every drain has ended.
-It then runs the 19 march engines at once, then writes every key table entry invalid and clears
-every accumulator through the functional ports, as after reset, and then sets ``bist_done``. The
+It then runs the 19 march engines at once. Each partition then clears every accumulator through
+its banks' functional ports, and once all four have reported, the top writes every key table entry
+invalid in the next 256 cycles and sets ``bist_done``. The
 synapse memories hold the march's last pattern, 0xAAAA in every 16-bit lane of every word after a
 passing run, and must be written again. Held traffic then
 resumes in order and the pending ticks take effect. A run takes fewer than 20,000 cycles from the
-start write to ``bist_done``. A write of ``bist_start`` while a run is in progress is ignored.
+start write to ``bist_done``. A write of ``bist_start`` while a run is in progress starts nothing,
+but the other bits of that ``CONTROL`` write take effect.
 
 Where requests meet
 -------------------

@@ -330,12 +330,12 @@ word). A 2P bank is written on port B and read on port A. All 19 engines run at 
      - 4
    * - March C-, 10 operations on 256 words
      - 2,560
-   * - functional clear of key table and banks
-     - 256
+   * - functional clear of the banks, then of the key table
+     - 512
    * - collection and status
      - a few
    * - total
-     - about 2,900 planned; 3,091 measured in the netlist BIST simulation of the placed design,
+     - about 3,100; 3,091 measured in the netlist BIST simulation of the placed design,
        under the limit of 20,000
 
 BIST starts only once the link holds back spike packets and memory accesses, feedback and ticks are
@@ -468,3 +468,18 @@ The RTL is frozen at the commit that adds this section, with ``EVENT_QUEUE_DEPTH
 outline above: a die of 1,564.80 by 3,322.62 um (5.199 mm2), with partitions of 1,134.24 by 797.58
 um. Later RTL changes need a reason from a report, a review finding or a failing test, and are
 recorded in runs/.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Record
+   * - the stages of ``dls_reset_sync`` are ``sg13g2_dfrbpq_1`` cells instead of inferred
+       registers; the logic is unchanged
+     - the top's gate-level simulation from random starts fired a partition queue assertion at the
+       first clock edge, because an inferred register with its reset low from time zero is not
+       cleared before that edge
+     - runs/closure.rst
