@@ -319,4 +319,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the port buffers through later repairs
+# Setup repair after the clock tree removed the buffer on fb_valid, a port with a tight budget, and
+# left the port on logic, which sign-off does not accept.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "port buffers kept through repair: $kept"
+
 save_stage 5_scan_stitch
