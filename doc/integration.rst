@@ -10,10 +10,204 @@ Clock and reset
 ---------------
 
 Drive ``clk`` at 140 MHz in functional use and in BIST, and at 50 MHz for scan shift. The block has
-no other clock and no asynchronous domain. ``rst_n`` may be asserted at any time without regard to
-the clock, and must stay low for at least four cycles of ``clk``. It is released inside the block
-through a two-stage synchronizer. After release, wait until ``rtin_ready`` is high (at most 300
-cycles) before you expect a packet to be taken.
+no other clock and no asynchronous domain.
+
+The measured figures in this section and in the sections on supply, keep-outs and power come from
+the clean sign-off run of commit 5235c8e, a whole ``make signoff`` from a clean checkout of that commit. The
+partition passed every check of that run. The top failed two, the simulation of its final netlist
+(an overflow assertion in a partition's event queue, in every test) and a missing input buffer on
+``fb_valid``, so the top's figures may move when these are fixed.
+
+Clock pin
+~~~~~~~~~
+
+Each level has one clock pin, ``clk``, on its west edge. You connect only the top's, because the
+top's own clock tree drives the partitions' pins. A position is the centre of the pin shape,
+measured up the west edge from the south-west corner, as in the Acamar-DLS pin order.
+
+.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit 5235c8e
+   :header-rows: 1
+
+   * - Level
+     - Pin
+     - Edge
+     - Layer
+     - Position (um)
+     - Shape (um)
+   * - ``acamar_dls``
+     - ``clk``
+     - west
+     - Metal3
+     - 2,354.10
+     - 0.20 along the edge, 0.72 deep
+   * - ``dls_ring``
+     - ``clk``
+     - west
+     - Metal3
+     - 412.86
+     - 0.20 along the edge, 0.72 deep
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock reaches the registers of a level some time after it enters the level's ``clk`` pin. The
+table below gives this insertion delay at the register clock pins, counted from each level's own
+``clk`` pin, and the skew, which is the latest arrival less the earliest. The top's rows count its
+own 1,836 registers and the partition's rows its 2,472. The memories' clock pins are left out,
+because their branch is built to arrive early (see the specification, section Memories). The
+arrivals are those of the sign-off timer on the run's own extraction, with the constraints' 5%
+derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figures.
+
+.. list-table:: Insertion delay and skew in ns from each level's clk pin, clean sign-off run of
+   commit 5235c8e
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Min
+     - Mean
+     - Max
+     - Skew
+   * - ``acamar_dls``
+     - slow (1.08 V, 125 C)
+     - 1.641
+     - 1.719
+     - 1.781
+     - 0.140
+   * - ``acamar_dls``
+     - typical (1.20 V, 25 C)
+     - 1.022
+     - 1.101
+     - 1.140
+     - 0.118
+   * - ``acamar_dls``
+     - fast (1.32 V, -40 C)
+     - 0.673
+     - 0.755
+     - 0.783
+     - 0.109
+   * - ``dls_ring``
+     - slow (1.08 V, 125 C)
+     - 0.941
+     - 1.014
+     - 1.152
+     - 0.211
+   * - ``dls_ring``
+     - typical (1.20 V, 25 C)
+     - 0.593
+     - 0.646
+     - 0.756
+     - 0.163
+   * - ``dls_ring``
+     - fast (1.32 V, -40 C)
+     - 0.394
+     - 0.432
+     - 0.520
+     - 0.125
+
+Seen from the top's ``clk`` pin, the registers of the four partitions arrive as in the table
+below, which comes from the project's flat timing of both levels on the same run's extraction, at
+the slow and the fast corner. The top's tree drives each partition's ``clk`` pin early by the
+insertion delay of the partition's timing view. The partitions' mean arrival is 0.16 to 0.20 ns
+ahead of the top registers' at the slow corner and 0.04 to 0.09 ns ahead at the fast corner. Each
+figure here is the mean of a pin's early and late arrival.
+
+.. list-table:: Insertion delay in ns from the top's clk pin, flat, clean sign-off run of commit
+   5235c8e
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+   * - slow
+     - the top's 1,836
+     - 1.640
+     - 1.719
+     - 1.781
+   * - slow
+     - the partitions', 2,472 in each
+     - 1.446
+     - 1.519 to 1.558
+     - 1.697
+   * - fast
+     - the top's 1,836
+     - 0.673
+     - 0.754
+     - 0.782
+   * - fast
+     - the partitions', 2,472 in each
+     - 0.628
+     - 0.667 to 0.719
+     - 0.808
+
+What your clock tree must provide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block was closed with the clock below, and yours must be no worse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - period in ``func`` and ``bist``
+     - 7.142 ns (140 MHz)
+   * - period in ``shift``
+     - 20.0 ns (50 MHz)
+   * - duty cycle
+     - 50%, because the lockup latches and the pulse-width checks use both edges
+   * - uncertainty
+     - 0.21 ns for setup and 0.05 ns for hold, within which your clock's jitter must fit
+
+The port budgets (see Timing at the ports) count from the mean arrival at the block's registers,
+not from its ``clk`` pin. Your registers that exchange data with the block must therefore see the
+clock edge together with the block's registers, so your tree must reach the block's ``clk`` pin
+earlier than those registers by the mean insertion delay of the top in the first table above.
+
+The top's timing views carry this delay for you. ``make handoff`` writes them from the final layout
+as ``acamar_dls_slow.lib``, ``acamar_dls_typ.lib`` and ``acamar_dls_fast.lib``, together with the
+abstract ``acamar_dls.lef``. Each view gives the insertion delay on its ``clk`` pin as a
+``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, and counts the setup, hold and
+clock-to-output arcs of every port from the ``clk`` pin with that delay included. Read the view of
+each corner into your timer with propagated clocks, and let your clock tree builder balance the
+block's ``clk`` pin as a sink whose registers lie the view's insertion delay behind it, as the top's
+tree does for its partitions. Set no clock latency of your own on the pin, because the view already
+holds it. The views take their delays from the flow's own extraction at nominal wire RC, not from
+the sign-off run, so they differ somewhat from the figures above.
+
+Reset
+~~~~~
+
+``rst_n`` is active low and enters on the west edge beside the router link. You may assert it at
+any time without regard to the clock, and it resets the block at once. Keep it low for the time in
+the table below with ``clk`` running, and release it at any time. The release passes the two-stage
+synchronizer at the top and one more register stage in each partition, and the least time low
+covers these three stages and one cycle of margin. After the release the block clears its
+accumulators and writes its key table invalid, so wait until ``rtin_ready`` is high before you
+expect a packet to be taken.
+
+In scan test (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` reaches every register
+directly, so hold it high while you shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - active level
+     - low
+   * - assertion
+     - asynchronous, at any time
+   * - least time low
+     - four rising edges of ``clk``
+   * - register stages of the release, top
+     - 2
+   * - register stages of the release, partitions
+     - 3
+   * - from the release to ``rtin_ready`` high
+     - at most 300 cycles
 
 Timing at the ports
 -------------------
@@ -62,6 +256,213 @@ times 4 plus lane), the address, a zero byte and the 16 data bits.
        (lane 1 holds length bits [9:8] and the valid bit)
    * - send spike 0x2A
      - ``100000002A``
+
+Supply
+------
+
+The block has one supply net, ``VDD``, and one ground net, ``VSS``, with no power domain and no
+switch. Their pins at the top are the top's TopMetal2 straps, which run across the whole die from
+the west edge to the east edge, and your grid connects there. The partitions' pins are their
+TopMetal1 straps, which the top's TopMetal2 straps join from above, so you connect nothing to the
+partitions.
+
+The table gives every strap layer of both levels. Positions are strap centres in each level's own
+coordinates, from its south-west corner. The flow's settings place the first TopMetal2 strap of the
+top 30 um above the core's lower edge and the first TopMetal1 strap of the partition 20 um east of
+the core's west edge, and the final layouts agree.
+
+.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit 5235c8e
+   :header-rows: 1
+
+   * - Level
+     - Layer and direction
+     - Width (um)
+     - Pitch of a net (um)
+     - Centres (um)
+     - Use
+   * - ``acamar_dls``
+     - TopMetal2, west to east across the die
+     - 10.0
+     - 100
+     - ``VSS`` at y = 33.78 + 100k, ``VDD`` at y = 83.78 + 100k, for k = 0 to 32
+     - supply pins, where your grid connects
+   * - ``acamar_dls``
+     - TopMetal1, south to north over the full height
+     - 6.0
+     - 80
+     - ``VSS`` at x = 22.44 + 80k, ``VDD`` at x = 36.44 + 80k, for k = 0 to 3, over the strip,
+       and ``VSS`` at x = 1,531.44, ``VDD`` at x = 1,551.36 in the east margin
+     - join the rails of the strip and the margin
+   * - ``dls_ring``
+     - TopMetal1, south to north over the full height
+     - 6.0
+     - 80
+     - ``VSS`` at x = 20.96 + 80k, ``VDD`` at x = 60.96 + 80k, for k = 0 to 13
+     - supply pins, joined by the top's TopMetal2 straps
+   * - ``dls_ring``
+     - Metal5, west to east over the banks
+     - 3.0
+     - 24
+     - five ``VDD`` and six ``VSS`` straps over each bank
+     - join the banks' Metal4 supply pins
+   * - both
+     - Metal1 rails along the rows
+     - 0.44
+     - 7.56
+     - on the row boundaries
+     - standard cells
+
+Continue each of the top's TopMetal2 straps past the west and east edges of the die with TopMetal2
+of your own, and join it to your grid there, for example through TopVia2 to TopMetal1 straps of
+yours beside the block. Feed every strap at both ends. TopMetal2 is the top layer of the stack, so
+the straps cannot be reached from above, and a TopMetal2 line along an edge would short the two
+nets. Where a TopMetal2 line of yours wider than 5 um runs beside one of the block's for over 50 um,
+keep the two 5 um apart (the kit's rule TM2.bR). The short TopMetal1 pin shapes on the north and
+south edges are the ends of the top's own straps and need no connection.
+
+The sign-off run measured the static drop of each level at the power of the testbench workload (see
+Power), at the typical corner (1.20 V). It held the level's supply pins ideal, the top's TopMetal2
+straps over their whole length and the partition's TopMetal1 straps likewise, so the drop in your
+grid and along the top's straps is not in these figures. The top's analysis draws the power of each
+partition at the partition's pins. A cell in a partition sees the top's drop at those pins and the
+partition's own drop together, so the specification's limit of 3% per rail is shared as 1.5% for
+each level, and the two drops are added to check the rail. The sum of the two worst figures bounds
+the drop at every cell of a partition.
+
+.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit 5235c8e
+   :header-rows: 1
+
+   * - Level
+     - ``VDD``
+     - ``VSS``
+     - Allowed
+   * - ``dls_ring``
+     - 0.058 (0.70 mV)
+     - 0.041 (0.49 mV)
+     - 1.5
+   * - ``acamar_dls``, with the partitions' power
+     - 0.358 (4.30 mV)
+     - 0.320 (3.84 mV)
+     - 1.5
+   * - both levels added
+     - 0.416 (5.00 mV)
+     - 0.361 (4.33 mV)
+     - 3
+
+Keep-outs and blockages
+-----------------------
+
+Treat the block as a hard macro. Place nothing inside its outline and route nothing of yours over it,
+on any layer. Every signal pin is on Metal3 at the west or east edge (see the Acamar-DLS pin order),
+so reach the pins on Metal3 from outside the outline.
+
+.. list-table:: Layers in use, final layouts of the clean sign-off run of commit 5235c8e
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Supply
+     - Abstract
+   * - ``acamar_dls``
+     - Metal1 to Metal5, in its strip, channels and margins, and none on TopMetal1 or TopMetal2
+     - Metal1, TopMetal1, TopMetal2
+     - ``acamar_dls.lef`` blocks every layer in use over the whole outline
+   * - ``dls_ring``
+     - Metal1 to Metal5
+     - Metal1, Metal5, TopMetal1
+     - ``dls_ring.lef`` blocks Metal1 to TopMetal1 over the whole outline
+
+Inside the block, the floorplan keeps cells off the memories' edges and out of the channels, and
+the top's router keeps Metal1 a little further off its memories. These keep-outs concern only the
+block's own cells and wires.
+
+.. list-table:: Halos and blockages inside the block
+   :header-rows: 1
+
+   * - Level
+     - Where
+     - Kind
+     - Size
+   * - ``dls_ring``
+     - around each bank
+     - placement halo
+     - 10 um on the sides without pins, 4 um on the pin side
+   * - ``acamar_dls``
+     - around each of the three memories
+     - placement halo
+     - 10 um on the sides without pins, 5 um on the pin side
+   * - ``acamar_dls``
+     - along every edge of the three memories
+     - Metal1 routing blockage
+     - 0.10 um wide
+   * - ``acamar_dls``
+     - every channel in the table below, and the gaps below and above the partition column
+     - placement blockage
+     - the full channel
+
+The channels of the top hold wires only, apart from the east margin.
+
+.. list-table:: Channels of the top, clean sign-off run of commit 5235c8e
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Holds
+   * - between the strip and the partitions
+     - 30.00
+     - the spine's wires into each partition's west edge
+   * - between ``u_ring_0`` and ``u_ring_1``
+     - 30.24
+     - wires
+   * - between ``u_ring_1`` and ``u_ring_2``
+     - 30.24
+     - wires, with ``tick`` and ``fb_*`` from the east edge
+   * - between ``u_ring_2`` and ``u_ring_3``
+     - 30.24
+     - wires
+   * - east margin
+     - 40.32
+     - the drain port registers and buffers
+
+The specification's limit for a channel between partitions is 40 um.
+
+Power
+-----
+
+The table gives the power of the testbench's workload run (test ``workload``, seed 1) on the final
+netlists with extracted parasitics, in the ``func`` mode at the typical corner (1.20 V, 25 C), with
+``clk`` at 7.142 ns over the 97,992 ns of the run. The run writes the memories and then sends
+spikes back to back, with rows of 16 to 64 synapses and a tick every 1,024 cycles, and 3.446 events
+a cycle are taken. The figures are estimates. The SRAM macros' power comes from their Liberty views,
+which are an abstract model of the macros, and glitch power is left out, because the activity comes
+from a simulation without cell delays. The top counts each of its four partitions with the power
+that the partition's own run measured on ``u_ring_0``. No other corner was computed.
+
+.. list-table:: Power in mW on the testbench workload, typical corner, clean sign-off run of commit
+   5235c8e
+   :header-rows: 1
+
+   * - Part
+     - ``dls_ring``, one instance
+     - ``acamar_dls``, whole block
+   * - total
+     - 15.47
+     - 89.39
+   * - internal
+     - 11.99
+     - 20.50
+   * - switching
+     - 3.48
+     - 6.99
+   * - leakage
+     - 0.004
+     - 0.004
+   * - in macros, part of the total
+     - 0.50 in the four banks
+     - 69.56, which is 61.89 in the four partitions and 7.66 in the three memories
+
+At the top, the internal, switching and leakage power cover the top's own cells and its three
+memories, and the total adds the four partitions to them.
 
 Chip test: memory BIST
 ----------------------
