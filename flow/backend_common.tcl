@@ -846,17 +846,39 @@ proc buffer_far_macro_pins {nets reach cell} {
   return $count
 }
 
-# Read the clocks' hold uncertainty from the constraints as read
-proc hold_uncertainty {} {
+# Read the clocks' setup or hold uncertainty from the constraints as read
+proc clock_uncertainty {side} {
   write_sdc $::out/.constraints.sdc
   set file [open $::out/.constraints.sdc]
   set text [read $file]
   close $file
   file delete $::out/.constraints.sdc
-  if {![regexp {set_clock_uncertainty -hold ([0-9.eE+-]+)} $text -> base]} {
-    error "no hold uncertainty in the constraints"
+  if {![regexp "set_clock_uncertainty -$side (\\S+)" $text -> base] || ![string is double -strict $base]} {
+    error "no $side uncertainty in the constraints"
   }
   return $base
+}
+
+proc hold_uncertainty {} {
+  return [clock_uncertainty hold]
+}
+
+# Repair setup with the specification's margin on the paths into the macros
+# The margin goes into the setup uncertainty of the macros' clock pins for the repair alone. Input
+# paths met the flow's margin and missed the memory margin where a macro's early branch met a late
+# gated branch of the logic.
+proc repair_setup {margin macro_margin args} {
+  set base [clock_uncertainty setup]
+  set macro_pins {}
+  foreach inst [kit_macro_instances] {
+    lappend macro_pins {*}[macro_clock_pins $inst]
+  }
+  if {$macro_margin > $margin} {
+    set_clock_uncertainty -setup [expr {$base + $macro_margin - $margin}] $macro_pins
+  }
+  puts [format "setup repair to %.3f ns, %.3f ns into the macros" $margin [expr {max($margin, $macro_margin)}]]
+  repair_timing -setup -setup_margin $margin {*}$args
+  set_clock_uncertainty -setup $base $macro_pins
 }
 
 # Repair hold with a margin everywhere and a wider one into the macros

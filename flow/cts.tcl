@@ -34,7 +34,7 @@ report_clock_skew
 # Repair slew, load and fanout, then setup and hold at both corners
 # The margins cover long nets, whose slew read over half as much again at sign-off as here.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin $macro_setup_margin
 set before_hold {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_hold [$inst getName] 1

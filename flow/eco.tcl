@@ -37,7 +37,7 @@ incr misses [sta::max_capacitance_violation_count]
 incr misses [sta::max_fanout_violation_count]
 puts "ECO: $misses timing misses"
 if {$misses > 0} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  repair_setup $eco_setup_margin $macro_setup_margin -skip_pin_swap
   repair_hold $eco_hold_margin $macro_hold_margin
 }
 set buffered [buffer_far_macro_pins $marked $pin_driver_reach $pin_buffer]

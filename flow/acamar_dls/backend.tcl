@@ -30,6 +30,8 @@ set lockup_clock_offset 0.0
 set slew_margin 30
 set cap_margin 20
 set setup_margin 0.05
+# The specification's 5% of the period on memory paths, with 0.04 ns for the later wires
+set macro_setup_margin 0.4
 set hold_margin 0.03
 set macro_hold_margin 0.1
 set hold_aim -0.001

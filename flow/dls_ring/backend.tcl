@@ -32,6 +32,9 @@ set lockup_clock_offset -0.15
 set slew_margin 30
 set cap_margin 20
 set setup_margin 0.05
+# The banks' inputs keep about 1 ns, so the memory margin needs no repair here. With it, repair put
+# inverter pairs on the banks' read data, which the memory path check does not accept.
+set macro_setup_margin 0.05
 set hold_margin 0.03
 set macro_hold_margin 0.1
 set hold_aim -0.001
