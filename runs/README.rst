@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is at the slow corner with ideal clocks before
-the clock tree, in ``func`` unless the row says otherwise, and hold is the worst hold slack. Area is
-the die's. A dash means the stage did not give that figure. Records of the runs are beside this
+the clock tree, in ``func`` unless the row says otherwise, and hold is the worst hold slack. Rows
+that reach detailed routing give the flow's own figures on extracted wires with the built tree, and
+sign-off rows the sign-off command's. Overflow is the top's global route before detailed routing.
+Area is the die's. A dash means the stage did not give that figure. Records of the runs are beside this
 file.
 
 .. list-table::
@@ -119,3 +121,58 @@ file.
      - 2 router, 3 deck
      - 5.199
      - signoff-first.rst
+   * - rt-2
+     - 5b2dbf2 + route edits
+     - acamar_dls, Metal1 strip, off-track spreading
+     - detailed route
+     - 0.000 (latches)
+     - 0
+     - +0.034
+     - 1,259
+     - 2 router
+     - 5.199
+     - closure.rst
+   * - rt-3
+     - 5b2dbf2 + route edits
+     - acamar_dls, escapes
+     - detailed route
+     - 0.000 (latches)
+     - 0
+     - +0.029
+     - 609
+     - 0
+     - 5.199
+     - closure.rst
+   * - rt-4
+     - 5b2dbf2 + route edits
+     - acamar_dls, escapes, lower margins (two builds)
+     - detailed route
+     - 0.000 (latches)
+     - 0
+     - +0.029
+     - 14
+     - 0
+     - 5.199
+     - closure.rst
+   * - rt-5
+     - 5b2dbf2 + route edits
+     - acamar_dls, escapes, Metal2 0.3
+     - final
+     - 0.000 (latches)
+     - 0
+     - +0.030
+     - 6
+     - 0
+     - 5.199
+     - closure.rst
+   * - rt-6
+     - 5235c8e, 6 threads
+     - both levels, narrow rail vias (two builds)
+     - final
+     - 0.000 (latches)
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 5.199
+     - closure.rst
