@@ -61,6 +61,8 @@ def main():
     parser.add_argument("--lockup", action="append", default=[], help="latch cell to join through")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
+    parser.add_argument("--allow-cancelling", action="store_true",
+                        help="let logic that cancels before a clear pass (logic_that_cancels: allow)")
     arguments = parser.parse_args()
 
     folder = os.path.realpath(arguments.folder)
@@ -123,6 +125,9 @@ def main():
     if arguments.constant:
         pairs = [item.split("=", 1) for item in arguments.constant]
         lines.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in pairs) + "}")
+    if arguments.allow_cancelling:
+        lines.append("logic_that_cancels: allow")
+        print("eqcheck_job.py: logic_that_cancels allow; logic that could pulse a clock or clear alike in both is not looked for")
     lines += [
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",

@@ -75,6 +75,11 @@ EQUIVALENCE_SCAN ?= 0
 EQUIVALENCE_RESET ?=
 EQUIVALENCE_RESET_CYCLES ?= 4
 EQUIVALENCE_LOCKUPS ?=
+# Set EQUIVALENCE_ALLOW_CANCELLING=1 to let eqcheck pass logic that cancels before a clear (a weaker
+# claim, which its pass line names). With test_mode held at 0, the reset synchronizer's test bypass
+# leaves each register's clear wired to rst_n without depending on it, and eqcheck refuses that
+# (exit 3) since the synchronizer's stages are kit cells.
+EQUIVALENCE_ALLOW_CANCELLING ?= 0
 EQUIVALENCE_WALL ?= 3600
 EQUIVALENCE_HOLD ?= scan_en=0 test_mode=0
 EQUIVALENCE_REMOVE := $(if $(filter 1,$(EQUIVALENCE_SCAN)),scan_out)
@@ -100,6 +105,7 @@ equivalence_netlist = $(or $(EQUIVALENCE_NETLIST_$(1)),$(BUILD)/synth/$(1)/synth
 $(BUILD)/synth/%/eqcheck.sha256: $(BUILD)/synth/%/synth.v $(BUILD)/synth/%/$(EQUIVALENCE_REFERENCE) FORCE
 	@{ echo "$(EQUIVALENCE_VERSION) scan $(EQUIVALENCE_SCAN) hold $(EQUIVALENCE_HOLD) wall $(EQUIVALENCE_WALL)"; \
 	   echo "reset $(EQUIVALENCE_RESET) for $(EQUIVALENCE_RESET_CYCLES) lockups $(EQUIVALENCE_LOCKUPS)"; \
+	   echo "cancelling $(EQUIVALENCE_ALLOW_CANCELLING)"; \
 	   sha256sum $(call equivalence_netlist,$*) $(@D)/$(EQUIVALENCE_REFERENCE) $(@D)/$(EQUIVALENCE_REFERENCE).boxes \
 	       $(@D)/inputs.sha256 tools/eqcheck_job.py $(SLOW_LIBERTY); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -113,6 +119,7 @@ $(BUILD)/synth/%/eqcheck.pass: $(BUILD)/synth/%/eqcheck.sha256
 	    $(foreach pair,$(EQUIVALENCE_CONSTANTS),--constant $(pair)) \
 	    $(foreach pair,$(EQUIVALENCE_RESET),--reset $(pair)) $(if $(EQUIVALENCE_RESET),--reset-cycles $(EQUIVALENCE_RESET_CYCLES)) \
 	    $(foreach cell,$(EQUIVALENCE_LOCKUPS),--lockup $(cell)) \
+	    $(if $(filter 1,$(EQUIVALENCE_ALLOW_CANCELLING)),--allow-cancelling) \
 	    --threads $(THREADS) --wall $(EQUIVALENCE_WALL)
 	@echo "equivalence of $* ($(EQUIVALENCE_VERSION)) in $$(realpath $(@D)/eqcheck)"
 	@cd $$(realpath $(@D)/eqcheck) && $(EQUIVALENCE) --config job.yaml > run.txt 2>&1; \
