@@ -175,11 +175,13 @@ $(FLOW_OUT)/dls_ring/6_detail_place.v: $(FLOW_OUT)/dls_ring/6_detail_place_netli
 
 # The proof starts from a reset, since the partition's registers without one leave no relation to
 # find from power-up, and it joins each lockup latch through, as scan_en held low leaves it unread.
+# It lets logic that cancels before a clear pass: with test_mode held at 0, the reset synchronizer's
+# test bypass leaves every clear wired to rst_n without depending on it.
 flow_lockup := $(shell sed -n 's/^set scan_lockup //p' flow/dls_ring/settings.tcl)
 
 equivalence-ring-placed: $(FLOW_OUT)/dls_ring/6_detail_place.v
 	$(MAKE) --no-print-directory equivalence-ring EQUIVALENCE_NETLIST_dls_ring=$< EQUIVALENCE_SCAN=1 \
-	  EQUIVALENCE_RESET=rst_n=0 EQUIVALENCE_LOCKUPS=$(flow_lockup)
+	  EQUIVALENCE_RESET=rst_n=0 EQUIVALENCE_LOCKUPS=$(flow_lockup) EQUIVALENCE_ALLOW_CANCELLING=1
 
 # The floorplan check must fail on its bad case, item by item
 FLOW_CASE := tests/cases/check_floorplan_bad
