@@ -13,10 +13,8 @@ Drive ``clk`` at 140 MHz in functional use and in BIST, and at 50 MHz for scan s
 no other clock and no asynchronous domain.
 
 The measured figures in this section and in the sections on supply, keep-outs and power come from
-the clean sign-off run of commit 5235c8e, a whole ``make signoff`` from a clean checkout of that commit. The
-partition passed every check of that run. The top failed two, the simulation of its final netlist
-(an overflow assertion in a partition's event queue, in every test) and a missing input buffer on
-``fb_valid``, so the top's figures may move when these are fixed.
+the clean sign-off run of commit f6b0c5f, a whole ``make signoff`` from a clean checkout of that
+commit. Both levels passed every check of that run.
 
 Clock pin
 ~~~~~~~~~
@@ -25,7 +23,7 @@ Each level has one clock pin, ``clk``, on its west edge. You connect only the to
 top's own clock tree drives the partitions' pins. A position is the centre of the pin shape,
 measured up the west edge from the south-west corner, as in the Acamar-DLS pin order.
 
-.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit 5235c8e
+.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit f6b0c5f
    :header-rows: 1
 
    * - Level
@@ -44,7 +42,7 @@ measured up the west edge from the south-west corner, as in the Acamar-DLS pin o
      - ``clk``
      - west
      - Metal3
-     - 412.86
+     - 415.38
      - 0.20 along the edge, 0.72 deep
 
 Insertion delay and skew
@@ -59,7 +57,7 @@ arrivals are those of the sign-off timer on the run's own extraction, with the c
 derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figures.
 
 .. list-table:: Insertion delay and skew in ns from each level's clk pin, clean sign-off run of
-   commit 5235c8e
+   commit f6b0c5f
    :header-rows: 1
 
    * - Level
@@ -70,50 +68,50 @@ derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figu
      - Skew
    * - ``acamar_dls``
      - slow (1.08 V, 125 C)
-     - 1.641
-     - 1.719
-     - 1.781
-     - 0.140
+     - 1.955
+     - 2.056
+     - 2.168
+     - 0.213
    * - ``acamar_dls``
      - typical (1.20 V, 25 C)
-     - 1.022
-     - 1.101
-     - 1.140
-     - 0.118
+     - 1.223
+     - 1.315
+     - 1.382
+     - 0.159
    * - ``acamar_dls``
      - fast (1.32 V, -40 C)
-     - 0.673
-     - 0.755
-     - 0.783
-     - 0.109
+     - 0.811
+     - 0.899
+     - 0.946
+     - 0.135
    * - ``dls_ring``
      - slow (1.08 V, 125 C)
-     - 0.941
-     - 1.014
-     - 1.152
-     - 0.211
+     - 1.321
+     - 1.385
+     - 1.510
+     - 0.189
    * - ``dls_ring``
      - typical (1.20 V, 25 C)
-     - 0.593
-     - 0.646
-     - 0.756
-     - 0.163
+     - 0.801
+     - 0.858
+     - 0.945
+     - 0.143
    * - ``dls_ring``
      - fast (1.32 V, -40 C)
-     - 0.394
-     - 0.432
-     - 0.520
-     - 0.125
+     - 0.505
+     - 0.557
+     - 0.632
+     - 0.127
 
 Seen from the top's ``clk`` pin, the registers of the four partitions arrive as in the table
 below, which comes from the project's flat timing of both levels on the same run's extraction, at
 the slow and the fast corner. The top's tree drives each partition's ``clk`` pin early by the
-insertion delay of the partition's timing view. The partitions' mean arrival is 0.16 to 0.20 ns
-ahead of the top registers' at the slow corner and 0.04 to 0.09 ns ahead at the fast corner. Each
+insertion delay of the partition's timing view. The partitions' mean arrival is 0.09 to 0.12 ns
+ahead of the top registers' at the slow corner and 0.04 to 0.08 ns ahead at the fast corner. Each
 figure here is the mean of a pin's early and late arrival.
 
 .. list-table:: Insertion delay in ns from the top's clk pin, flat, clean sign-off run of commit
-   5235c8e
+   f6b0c5f
    :header-rows: 1
 
    * - Corner
@@ -123,24 +121,24 @@ figure here is the mean of a pin's early and late arrival.
      - Max
    * - slow
      - the top's 1,836
-     - 1.640
-     - 1.719
-     - 1.781
+     - 1.957
+     - 2.057
+     - 2.169
    * - slow
      - the partitions', 2,472 in each
-     - 1.446
-     - 1.519 to 1.558
-     - 1.697
+     - 1.875
+     - 1.939 to 1.964
+     - 2.088
    * - fast
      - the top's 1,836
-     - 0.673
-     - 0.754
-     - 0.782
+     - 0.810
+     - 0.898
+     - 0.945
    * - fast
      - the partitions', 2,472 in each
-     - 0.628
-     - 0.667 to 0.719
-     - 0.808
+     - 0.771
+     - 0.822 to 0.861
+     - 0.936
 
 What your clock tree must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +269,7 @@ coordinates, from its south-west corner. The flow's settings place the first Top
 top 30 um above the core's lower edge and the first TopMetal1 strap of the partition 20 um east of
 the core's west edge, and the final layouts agree.
 
-.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit 5235c8e
+.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit f6b0c5f
    :header-rows: 1
 
    * - Level
@@ -329,7 +327,7 @@ partition's own drop together, so the specification's limit of 3% per rail is sh
 each level, and the two drops are added to check the rail. The sum of the two worst figures bounds
 the drop at every cell of a partition.
 
-.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit 5235c8e
+.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit f6b0c5f
    :header-rows: 1
 
    * - Level
@@ -337,16 +335,16 @@ the drop at every cell of a partition.
      - ``VSS``
      - Allowed
    * - ``dls_ring``
-     - 0.058 (0.70 mV)
-     - 0.041 (0.49 mV)
+     - 0.090 (1.08 mV)
+     - 0.041 (0.50 mV)
      - 1.5
    * - ``acamar_dls``, with the partitions' power
-     - 0.358 (4.30 mV)
-     - 0.320 (3.84 mV)
+     - 0.304 (3.65 mV)
+     - 0.418 (5.01 mV)
      - 1.5
    * - both levels added
-     - 0.416 (5.00 mV)
-     - 0.361 (4.33 mV)
+     - 0.394 (4.72 mV)
+     - 0.459 (5.51 mV)
      - 3
 
 Keep-outs and blockages
@@ -356,7 +354,7 @@ Treat the block as a hard macro. Place nothing inside its outline and route noth
 on any layer. Every signal pin is on Metal3 at the west or east edge (see the Acamar-DLS pin order),
 so reach the pins on Metal3 from outside the outline.
 
-.. list-table:: Layers in use, final layouts of the clean sign-off run of commit 5235c8e
+.. list-table:: Layers in use, final layouts of the clean sign-off run of commit f6b0c5f
    :header-rows: 1
 
    * - Level
@@ -402,7 +400,7 @@ block's own cells and wires.
 
 The channels of the top hold wires only, apart from the east margin.
 
-.. list-table:: Channels of the top, clean sign-off run of commit 5235c8e
+.. list-table:: Channels of the top, clean sign-off run of commit f6b0c5f
    :header-rows: 1
 
    * - Channel
@@ -439,27 +437,27 @@ from a simulation without cell delays. The top counts each of its four partition
 that the partition's own run measured on ``u_ring_0``. No other corner was computed.
 
 .. list-table:: Power in mW on the testbench workload, typical corner, clean sign-off run of commit
-   5235c8e
+   f6b0c5f
    :header-rows: 1
 
    * - Part
      - ``dls_ring``, one instance
      - ``acamar_dls``, whole block
    * - total
-     - 15.47
-     - 89.39
+     - 16.73
+     - 95.31
    * - internal
-     - 11.99
-     - 20.50
+     - 13.11
+     - 21.09
    * - switching
-     - 3.48
-     - 6.99
+     - 3.61
+     - 7.30
    * - leakage
      - 0.004
      - 0.004
    * - in macros, part of the total
      - 0.50 in the four banks
-     - 69.56, which is 61.89 in the four partitions and 7.66 in the three memories
+     - 74.58, which is 66.92 in the four partitions and 7.66 in the three memories
 
 At the top, the internal, switching and leakage power cover the top's own cells and its three
 memories, and the total adds the four partitions to them.
@@ -488,10 +486,10 @@ since that is the specification's limit.
 A run takes 3,091 cycles from the acceptance of the start write to the acceptance of the first
 ``STATUS`` read that returns ``bist_done``, which is 22.1 us at 140 MHz. The figure includes the
 latency of that read. It comes from the netlist BIST simulation (``make check-bist-netlist``) of the
-routed netlists of both levels as the layout stands (``final.v`` with SHA-256 beginning 72aca8e8 at
-the top and 42f068c2 in the partition). The run in which every macro passes and the run with a
-stuck read bit in macro 12 took the same 3,091 cycles. With traffic ahead of the start write, the
-wait for the expansion and the drains to finish can add about 300 cycles.
+clean sign-off run of commit f6b0c5f, which ran on the routed netlists (``final.v``) of both levels
+of that run. The run in which every macro passes and the run with a stuck read bit in macro 12 took
+the same 3,091 cycles. With traffic ahead of the start write, the wait for the expansion and the
+drains to finish can add about 300 cycles.
 
 .. include:: bist_sequence.rst
 

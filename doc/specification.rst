@@ -212,6 +212,72 @@ The macro's clock branch arrives ahead of the registers around it by a planned o
 the slow corner to start with). The offset adds to the read data's slack and pays part of the input
 hold, and it costs setup on the paths into the macro, which have about 3 ns to spare.
 
+The clock tree script aims each memory's branch 0.3 ns ahead of the mean arrival at the registers
+that exchange data with it, and the buffers that it can place land it within the ranges below,
+which are the design's offsets. The figures are from the flow's report of the final layout of the
+clean sign-off run (runs/closure.rst).
+
+.. list-table:: Memory clock offsets
+   :header-rows: 1
+
+   * - Level
+     - Memories
+     - Slow corner
+     - Fast corner
+   * - ``dls_ring``
+     - the four banks
+     - 0.257 to 0.314 ns
+     - 0.098 to 0.132 ns
+   * - ``acamar_dls``
+     - key table, synapse memories 0 and 1
+     - 0.308 to 0.363 ns
+     - 0.133 to 0.191 ns
+
+A memory input whose driver sits behind a late gated branch sees more than the offset. Setup repair
+therefore holds the top's paths into the memories to 0.4 ns, and the memory path check measures
+every memory pin in each mode against 5% of the period (0.357 ns) at the slow corner and against
+zero hold at the fast corner. The margins that the offsets leave in the clean sign-off run, worst
+over the memories of each level:
+
+.. list-table:: Memory path margins
+   :header-rows: 1
+
+   * - Mode
+     - Level
+     - Input setup, slow
+     - Read data setup, slow
+     - Input hold, fast
+   * - ``func``
+     - ``acamar_dls``
+     - 0.771 ns
+     - 0.668 ns
+     - 0.130 ns
+   * - ``func``
+     - ``dls_ring``
+     - 1.017 ns
+     - 1.259 ns
+     - 0.130 ns
+   * - ``shift``
+     - ``acamar_dls``
+     - 13.629 ns
+     - 13.526 ns
+     - 0.130 ns
+   * - ``shift``
+     - ``dls_ring``
+     - 13.875 ns
+     - 14.117 ns
+     - 0.130 ns
+   * - ``bist``
+     - ``acamar_dls``
+     - not read by the check (see the README)
+     - 0.668 ns
+     - not read by the check
+   * - ``bist``
+     - ``dls_ring``
+     - 1.017 ns
+     - 1.259 ns
+     - 0.130 ns
+
 Clocks, resets and modes
 ------------------------
 
@@ -315,6 +381,61 @@ chain and each top segment opens with a lockup latch (``sg13g2_dlhq_1``, open wh
 high, on the first flip-flop's clock), so every crossing between levels has one latch and every
 ``scan_out`` leaves from a flip-flop. A latch at a chain's exit would have launched ``scan_out``
 at the falling edge, too late for the output budget in ``func``. ``scan_en`` gets a buffer tree.
+
+Each lockup latch is an ``sg13g2_dlhq_1``, transparent while ``clk`` is high, on the clock branch of
+the first flip-flop of its segment. The last flip-flop of the segment before it launches at the
+rising edge, while the latch is open, so the data passes through at once, and timing counts the
+time from the opening edge to the data's arrival as borrowed by the latch from the path behind it.
+Sign-off therefore reports 0.000 ns of setup slack at every latch, in every mode, and the margin
+shows on the paths that leave the latches. The latch closes at the falling edge and holds its data
+until the next rising edge, so data launched at one edge cannot run through to the next segment
+before that segment has captured the data of the edge before. This half period is the hold margin
+across the clock skew between the levels. In the clean sign-off run (``level-timing`` on its
+extraction) the chains keep these margins in ``shift``:
+
+.. list-table:: Scan chain margins in shift (50 MHz)
+   :header-rows: 1
+
+   * - Level, corner
+     - Hold into the latches
+     - Borrowed at most
+     - Borrow left
+     - Setup behind the latches
+     - Hold behind the latches
+     - Worst scan hold
+   * - ``dls_ring``, slow
+     - 9.970 ns
+     - 8.365 ns
+     - 1.400 ns
+     - 10.551 ns
+     - 0.552 ns
+     - 0.278 ns
+   * - ``dls_ring``, fast
+     - 9.965 ns
+     - 8.283 ns
+     - 1.626 ns
+     - 11.307 ns
+     - 0.198 ns
+     - 0.032 ns
+   * - ``acamar_dls``, slow
+     - 10.144 ns
+     - 1.083 ns
+     - 8.686 ns
+     - 15.379 ns
+     - 0.804 ns
+     - 0.286 ns
+   * - ``acamar_dls``, fast
+     - 10.010 ns
+     - 0.578 ns
+     - 9.338 ns
+     - 18.237 ns
+     - 0.260 ns
+     - 0.086 ns
+
+The partition's latches borrow most of the half period in ``shift`` because its ``scan_in`` budget
+(8.0 ns input delay) leaves the data late. At the top, the worst setup of a scan path is 0.697 ns
+(slow), from ``scan_in[3]`` into partition 0, where the partition's timing view checks
+``scan_in`` against the falling edge for its entry latch.
 
 Each macro has its own ``dls_march`` engine at its own level, running March C- (10 operations a
 word). A 2P bank is written on port B and read on port A. All 19 engines run at once.

@@ -167,3 +167,113 @@ are repaired to 0.4 ns (0.357 ns and 0.04 ns for the wires that follow). At the 
 0.670 ns at the same pin in a trial build. In the partition, whose bank inputs keep about 1 ns,
 the raised uncertainty led the repair to put pairs of inverters on 36 read data paths, which the
 memory path check refuses, so the partition keeps its general margin there.
+
+Repeatable routing
+------------------
+
+With the thread count pinned by the Makefile (4), the clean run and a second ``make flow`` from a
+clean checkout of the same commit, each in an empty build folder, gave the same files:
+
+::
+
+   a7177e04f109b250fbc8f5e7afb98dd4f898f2d4f567d7a32de08fa01c10b897  acamar_dls/final.def
+   7785f6e11a0fcb9f7da975646519d4da4e672160b899e635cff95cf26e888214  dls_ring/final.def
+   3b43614f8dd5577f430c670449456ec72844aa9208df36f200aae02e8826c415  acamar_dls/final.gds
+   a4d480e576e4461dc3994ef5b593071438cad8621e7e3c975fae8cb8343353b5  dls_ring/final.gds
+
+Trial builds with 6 threads gave the same DEF as with 4. The GDS is written without dates since
+685332c; before, two merges of one DEF differed only in their date records. The top's global route
+ended with no overflow and the router with no marker in every build of this commit.
+
+Clean runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Partition
+     - Top
+     - Own checks
+     - Next
+   * - first clean run
+     - 5235c8e
+     - SIGNOFF PASS
+     - FAIL: ``gatesim`` 12 of 24, ``electrical`` 27 of 28 (``fb_valid``)
+     - pass
+     - reset synchronizer of kit cells, port buffers kept
+   * - second clean run
+     - 48aa372
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - memory paths: 1 failure (``A_MEN``, 0.318 ns); hand-off stopped on an uncommitted script
+     - memory input margin in repair; the script committed
+   * - ``so-f6b0c5f``
+     - f6b0c5f
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - pass, and ``make handoff`` passed
+     - release
+
+In ``so-f6b0c5f`` the own checks gave, among others:
+
+::
+
+   flat timing: func slow setup WNS -0.000, past the latches 0.301; hold 0.172 (slow), 0.013 (fast)
+   memory paths: PASS (0 failures)
+   PASS acamar_dls: static drop 0.418 % of the supply, share 1.50 %
+   PASS bist_cycles 3091, limit 20000
+   level timing: PASS (0 failures), every worst slack 0.0000 ns from sign-off's
+
+Margins past the lockup latches are in the README and, for ``shift``, in the specification (section
+Test). The lockup latches borrow, so the sign-off command reports 0.000 ns of setup everywhere; the
+level timing reproduces its worst setup and hold in every mode and corner to 0.0000 ns and reports
+the worst endpoint that is not a latch.
+
+The sign-off command times cells with the flow platform's copy of the cell library, while the flow
+and the own checks read the kit's later release. On single paths the two disagree: the partition's
+``func`` hold at the slow corner read 0.148 ns with the kit's library and 0.198 ns with the
+platform's, and one path at the top 0.294 ns against 0.428 ns. The level timing therefore reads
+the platform's copy, as sign-off does, and the flat timing and memory path checks keep the kit's,
+which was the stricter in every case seen.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Before (run)
+     - After (so-f6b0c5f)
+   * - routing markers at the top
+     - 2 Metal2 spacing (so-top-3)
+     - 0
+   * - deck DRC at the top
+     - M2.b 2, M1.e 1 (so-top-3)
+     - 0
+   * - global-route overflow at the top
+     - 1,259 tracks (so-top-3 build), 177 (pl-2)
+     - 0
+   * - gate-level simulation at the top
+     - 12 of 24 failed (first clean run)
+     - 24 of 24
+   * - port buffers
+     - ``fb_valid`` without one (first clean run)
+     - every port buffered
+   * - memory input setup at the top
+     - 0.318 ns (second clean run)
+     - 0.771 ns
+   * - worst hold, partition and top
+     - +0.061 ns, +0.041 ns (so-ring-3, so-top-3)
+     - +0.032 ns, +0.053 ns
+   * - static IR drop, partition and top
+     - 0.058%, 0.275%
+     - 0.090%, 0.418%
+   * - memory clock offset, partition, slow
+     - 0.13 to 0.24 ns
+     - 0.26 to 0.31 ns (stated as the design's in the specification)
+   * - power on the workload
+     - 15.5 mW, 89.2 mW
+     - 16.7 mW, 95.3 mW

@@ -10,59 +10,86 @@ and memory BIST, as a top level `acamar_dls` with three SRAMs and four hardened 
 
 <img src="doc/images/acamar_dls_final.png" alt="Routed top level" width="180"> <img src="doc/images/dls_ring_final.png" alt="Routed partition" width="300">
 
-The design is **not signed off**. Both levels are routed to GDS. The partition has passed a whole
-sign-off run; the top's last whole run passed 28 checks and failed routing and DRC on three
-spacing markers at a turned memory's pin edge (see Status and signoff/pending).
+**Release 1.0.** Both levels are signed off: one `make signoff` from a clean checkout of commit
+f6b0c5f, with `build/` linked to an empty folder, gave SIGNOFF PASS at `dls_ring` and at
+`acamar_dls`, and every own check passed. `make handoff` then wrote the hand-off views. The figures
+below are from that run, `so-f6b0c5f`, unless a row names another (runs/closure.rst,
+runs/release.rst).
 
 ## Targets and results
 
-Run records and the run table are in runs/. `so-ring-3` and `so-top-3` are the whole sign-off runs
-described in runs/signoff-first.rst.
-
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | so-ring-3, see the record |
-| sign-off, top | SIGNOFF PASS | 28 checks pass; routing and DRC fail on 3 spacing markers at one memory pin edge | so-top-3, see the record |
-| setup, all modes, slow and fast, partition | slack not negative | 0.000 ns (lockup latches borrow; all else positive) | so-ring-3 |
-| hold, all modes and corners, partition | slack not negative | +0.061 ns | so-ring-3 |
-| flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | setup +0.29 ns past the latches, hold +0.026 ns | own check on so-top-3's extraction |
-| static IR drop, each level's share | 1.5% | partition 0.058%, top 0.275% | so-ring-3, so-top-3 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | so-f6b0c5f |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | so-f6b0c5f |
+| release bars | nothing open | SIGNOFF PASS with the release bars at both levels (30 and 31 checks) | release-f6b0c5f |
+| setup, every mode, slow and fast, each level | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches, see the table below | so-f6b0c5f |
+| hold, every mode and corner | slack not negative | partition +0.032 ns, top +0.053 ns (fast corner) | so-f6b0c5f |
+| flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | setup +0.301 ns past the latches, hold +0.013 ns | own check on so-f6b0c5f's extraction |
+| static IR drop, each level's share of 3% | 1.5% a level | partition 0.090%, top 0.418% | so-f6b0c5f |
+| power on the workload, typical corner | estimate | partition 16.7 mW, top 95.3 mW with its four partitions (SRAMs from their Liberty views, so an estimate) | so-f6b0c5f |
 | sustained events per cycle | at least 3.0 | 3.446 | testbench workload |
-| peak events per cycle | 4 | 4 seen in one cycle | testbench pipeline |
-| BIST, all 19 macros | under 20,000 cycles | 3,091 on the flat placed and routed netlists | own netlist BIST check |
-| macro paths | no test logic, 0.357 ns setup slack | no test logic; worst slack above 0.357 ns | own macro path check |
-| scan chains | 8 a level, within 10% | 8 a level, 0.28% (partition), 0.26% (top); shift simulation passes | own checks |
-| coverage | 90% of lines and branches | 100% and 100% | so-ring-3 |
-| mutants | 85% of 30, 70% of 20 in control | partition 90% and 95%; top 96.7% and 90% | so-ring-3, tb3_top |
-| event queue depth | 8 to 24, 16 planned | 13 | syn-3 |
-| placed total | about 77,000 | 78,986 at placement (pl-2) | pl-2 |
+| peak events per cycle | 4 | 4 in one cycle | testbench pipeline |
+| spike packet to first accumulator write, no contention | at most 10 cycles | 10 cycles, each of 16 probes | testbench pipeline |
+| accumulate loop | one cycle | 1.000 updates a cycle on one word; loop setup +1.018 ns (selects) and +1.486 ns (read data) at slow | testbench pipeline; level timing |
+| BIST, all 19 macros | under 20,000 cycles at 140 MHz | 3,091 cycles (22.1 us) on the routed netlists | own netlist BIST check |
+| memory paths | no test logic, 0.357 ns setup | no test logic; input setup at least 0.771 ns, read data 0.668 ns (slow); input hold at least 0.130 ns (fast) | own memory path check |
+| scan chains | 8 a level, within 10% of the average | 8 a level, 0.28% (partition) and 0.26% (top); every chain shifts in simulation | own checks |
+| channels between partitions | at most 40 um | 30.24 um (east margin 40.32 um is no channel between partitions) | own utilization check |
+| clock tree, partition | none set | insertion 1.385 ns, skew 0.189 ns, slew 76 ps (slow) | so-f6b0c5f |
+| clock tree, top | none set | insertion 2.056 ns, skew 0.213 ns, slew 84 ps (slow) | so-f6b0c5f |
+| global-route overflow, top | none (closure) | 0 tracks | so-f6b0c5f build log |
+| die area, frozen outline | 5,199,236 um2 top, 904,648 um2 partition | 5,199,236 um2 and 904,647 um2 | so-f6b0c5f |
+| placed cells | about 77,000 | 83,217 (top 16,217 and 4 x 16,750) | so-f6b0c5f |
 | partition starting utilization | 56% | 56.00% | outline of the freeze |
-| die | fixed at RTL freeze | 1,564.80 x 3,322.62 um, partitions 1,134.24 x 797.58 um | frozen in flow/*/die.tcl |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | so-f6b0c5f |
+| mutants | 85% of 30, 70% of 20 in control | partition 86.7% and 95%, top 96.7% and 95% | so-f6b0c5f |
+| event queue depth | 8 to 24, 16 planned | 13 | syn-3 |
+| repeatable routing | same result from one commit | two builds gave the same final DEF and GDS of both levels | runs/closure.rst |
+
+Worst setup slack apart from the lockup latches, and worst hold, from the level timing on the
+sign-off run's extraction (`make level-timing`, which reproduces the run's worst slacks exactly):
+
+| Level | Mode | Setup past the latches, slow | Setup past the latches, fast | Hold, slow | Hold, fast |
+|---|---|---|---|---|---|
+| dls_ring | func | 0.708 ns | 2.086 ns | 0.209 ns | 0.032 ns |
+| dls_ring | shift | 9.079 ns | 10.847 ns | 0.209 ns | 0.032 ns |
+| dls_ring | bist | 0.833 ns | 2.086 ns | 0.209 ns | 0.032 ns |
+| acamar_dls | func | 0.288 ns | 2.107 ns | 0.226 ns | 0.053 ns |
+| acamar_dls | shift | 0.697 ns | 1.376 ns | 0.226 ns | 0.053 ns |
+| acamar_dls | bist | 0.288 ns | 2.107 ns | 0.226 ns | 0.053 ns |
 
 ## Status
 
-The RTL and the outline are frozen (doc/specification.rst, section RTL freeze).
-
 Closed:
 
-- Specification, interface, integration notes, design review and protocol models (doc/, model/).
+- Specification, interface, integration notes with the BIST sequence for chip test, pin order,
+  scan chains, design review and protocol models (doc/, model/).
 - RTL of both levels and a twelve-run testbench with a Python reference model (rtl/, tb/).
-- Constraints for `func`, `shift` and `bist` at both levels, with derived partition budgets.
-- Layout flow from synthesis to GDS at both levels, with scan, clock trees, an ECO stage and the
-  partition's timing views (flow/, tools/).
-- The partition's whole sign-off.
+- Constraints for `func`, `shift` and `bist` at both levels, with derived partition budgets, and
+  stand-alone hand-off constraints by level and mode that reproduce the sign-off slacks.
+- Layout flow from synthesis to GDS at both levels, with scan, clock trees, scripted escapes for
+  the turned memories' pins, an ECO stage and the views of both levels (flow/, tools/).
+- Whole sign-off of both levels from a clean checkout, and the hand-off (`make handoff`).
 - Own checks: floorplan, scan shift simulation, netlist BIST, unknowns after reset, flat timing,
-  macro paths, TopMetal2 spacing, clock slew, utilization and IR share (scripts/, tests/).
+  level margins, memory paths, TopMetal2 spacing, clock slew, utilization and IR share.
 
 Open:
 
-- The top's routing leaves two Metal2 and one Metal1 spacing markers at the pin edge of a turned
-  synapse memory, in some runs of the router and not in others (signoff/pending).
-- The partition's early macro clock reaches 0.13 to 0.24 ns, short of the planned 0.3 ns; all
-  hold and setup slacks are met without it.
-- The sign-off runs were made on layouts built while back-end edits were still in the working tree.
-  A rebuild from the committed files (after ee0c646) gave the same partition GDS and the same routed
-  top database, so the figures stand for this commit; the whole runs were not repeated on it.
+- The memory path check reads no slack on the top memories' inputs in `bist`: its flat session
+  leaves them untimed there, and it counts untimed pins only in the first mode. A session of the
+  top alone under the hand-off constraints times them (6.08 ns at `A_BIST_ADDR[0]` of synapse
+  memory 1), and `func` times the same paths at the same period.
+- No mode times capture in test mode (`test_mode` high with `scan_en` low), so capture timing is
+  not signed off (doc/scan_chains.rst).
+- The placed partition's proof in CI lets logic that cancels before a clear pass, a weaker claim
+  (tools/README.rst).
+- The partition's global route ends 6 tracks over its adjusted capacity, with free tracks left; the
+  closure asked for none only at the top.
+- The sign-off command times cells with the flow platform's copy of the cell library, and the flow
+  and the own checks with the kit's later release; the own checks' figures differ from sign-off's
+  by up to 0.14 ns on single paths (runs/closure.rst).
+- Known surviving mutants are listed with reasons in doc/testplan.rst.
 
 ## Using it
 
@@ -80,11 +107,15 @@ named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK i
 |---|---|
 | `make synth` | netlists of both levels in build/synth/ |
 | `make flow` | both levels to GDS in build/flow/, with the partition's views |
-| `make signoff` | everything from a clean checkout, the sign-off command at both levels and the own checks |
-| `make handoff` | GDS, netlists, DEF, SDC, SPEF, LEF and Liberty in build/handoff/ |
+| `make signoff` | everything from a clean checkout, the sign-off command at both levels and the own checks (about 30 minutes on 15 cores) |
+| `make handoff` | after `make signoff`: GDS, netlists, DEF, LEF, Liberty at three corners, SPEF, SDC by mode, budgets, pin order, scan chains and BIST notes in build/handoff/, with MANIFEST |
 | `make model` | the protocol models (needs rumur) |
 | `python3 tb/run_bench.py` | the testbench's twelve runs in Verilator |
 | `make ci` | the CI checks |
+
+To rebuild the release, check out commit f6b0c5f, link `build/` to an empty folder, and run
+`make signoff SIGNOFF_ARGS=--record` and then `make handoff`. The SHA-256 of each hand-off file of
+the release run is in runs/release.rst.
 
 ## Layout of the repository
 
@@ -96,8 +127,8 @@ named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK i
 | constraints/ | SDC by level and mode, partition budgets |
 | flow/ | layout scripts, one per stage |
 | tools/ | tool command lines, synthesis script, tool versions |
-| signoff/ | sign-off configuration and pending items |
-| doc/ | specification, interface, integration notes, design review, test plan, models |
+| signoff/ | sign-off configuration |
+| doc/ | specification, interface, integration notes, pin order, scan chains, design review, test plan, models |
 | runs/ | run table and run records |
-| scripts/ | own checks and CI |
-| tests/ | cases for the own checks |
+| scripts/ | own checks, hand-off writers and CI |
+| tests/ | cases for the own checks, and the BIST sequence |
