@@ -85,3 +85,15 @@ $(FLOW_OUT)/acamar_dls/acamar_dls_fast.lib: $(FLOW_OUT)/acamar_dls/views_fast.sh
 
 .PHONY: top-views
 top-views: $(foreach corner,slow typ fast,$(FLOW_OUT)/acamar_dls/acamar_dls_$(corner).lib)
+
+# The README's pictures of both final levels, written again by hand after a clean run
+doc_picture_width_dls_ring := 400
+doc_picture_width_acamar_dls := 360
+
+.PHONY: doc-pictures
+doc-pictures:
+	for level in dls_ring acamar_dls; do \
+	  LEVEL=$$level FLOW_OUT=$(FLOW_OUT) BLOCK_LEFS="$$([ $$level = acamar_dls ] && echo $(flow_lef_acamar_dls))" \
+	    PICTURE=doc/images/$${level}_final.png PICTURE_WIDTH=$$([ $$level = acamar_dls ] && echo $(doc_picture_width_acamar_dls) || echo $(doc_picture_width_dls_ring)) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/final_picture.tcl || exit 1; \
+	done

@@ -17,8 +17,15 @@ foreach lef $::env(BLOCK_LEFS) {
 read_def $out/final.def
 
 # Draw the routing over the cells, without the top straps
-save_image -width 1600 \
+# PICTURE and PICTURE_WIDTH give the file and width of a smaller copy, such as the README's.
+set picture $out/final.png
+set width 1600
+if {[info exists ::env(PICTURE)] && $::env(PICTURE) ne ""} {
+  set picture $::env(PICTURE)
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Layers/TopMetal1 false} \
   -display_option {Layers/TopMetal2 false} \
-  $out/final.png
-puts "wrote $out/final.png"
+  $picture
+puts "wrote $picture"
