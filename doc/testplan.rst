@@ -243,9 +243,17 @@ random contents. The other runs start from the simulator's initial values.
        the held packet is a spike, followed by a row of 16 events to one bank and its spike with a
        tick. Then a reset in the middle of BIST, a BIST run right after it, and a reset with
        ``test_mode`` high. After the two BIST runs, every lane of both synapse memories is read at
-       32, then 16 words (0, 255 and the rest at random), and must hold 0xAAAA.
+       32, then 16 words (0, 255 and the rest at random), and must hold 0xAAAA. The run ends with
+       two resets of the minimum length from an idle block, with ``scan_en`` low, first with
+       ``test_mode`` low and then with it high. For each, the edges from the release of ``rst_n``
+       to the first edge with ``rtin_ready`` high are counted, and the count with ``test_mode``
+       high must be exactly 3 lower. The banks start the clear whose end sets readiness, and they
+       are reset through the partition's stage behind the top's two, so ``test_mode`` bypasses 3
+       stages on that path. Both counts are printed in the log (277 and 274 edges on the current
+       RTL).
      - R3; reset at the minimum length in mid-traffic, from a random start in the seed 11 run;
-       access in the first ready cycle; BIST from a random start, and the pattern it leaves
+       access in the first ready cycle; BIST from a random start, and the pattern it leaves; the
+       reset synchronizer bypass of both levels
    * - ``bist``
      - Fills the accumulators, starts BIST, polls ``STATUS``, sends 17 ticks and presents a
        feedback during the run. Requires 15 pending ticks and ``tick_overflow`` during the run,
@@ -732,6 +740,15 @@ Four survive in the partition's draw. The copies named below are those of run ``
   macro sees clock edges with its enables low. Only the clock power changes. A copy with the
   enable tied high in all 16 banks passes the twelve runs.
 
+With the reset synchronizer built of kit cells (RTL of commit 3f57330), the partition's draw also
+left ``dls_reset_sync.sv`` line 29 alive: ``test_mode`` stuck at 0 in the partition's own stage, so
+that its bypass is lost. The partition then leaves reset one edge later with ``test_mode`` high,
+which the one reset with ``test_mode`` high did not notice. The bypass check at the end of the
+``reset`` run now catches it (mutant 7 of the partition's draw, caught by ``reset`` with seed 7),
+and it is no longer a survivor. A copy of the RTL whose partition ties the stage's ``test_mode``
+low fails both ``reset`` runs with ``rtin_ready`` 2 edges earlier instead of 3 (277 and 275
+edges).
+
 Reference model and transcript
 ------------------------------
 
@@ -842,8 +859,8 @@ Not covered
   specification does not bound, and the probes on the kit's memory models, which report no writes.
 * Random start states beyond the two drawn by the random-start runs. Each run starts from one
   drawn state, and the netlist runs from random starts add a few more.
-* Scan. ``scan_en`` stays low and ``scan_out`` is not checked. ``test_mode`` rises only around one
-  reset in the ``reset`` run, where the specification says that it bypasses the reset
+* Scan. ``scan_en`` stays low and ``scan_out`` is not checked. ``test_mode`` rises only around two
+  resets in the ``reset`` run, where the specification says that it bypasses the reset
   synchronizer, and the interface leaves the block's function with it high unstated.
 * Tick overflow outside BIST, where the pending count depends on timing that the specification
   leaves open.
