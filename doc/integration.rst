@@ -13,7 +13,7 @@ Drive ``clk`` at 140 MHz in functional use and in BIST, and at 50 MHz for scan s
 no other clock and no asynchronous domain.
 
 The measured figures in this section and in the sections on supply, keep-outs and power come from
-the clean sign-off run of commit f6b0c5f, a whole ``make signoff`` from a clean checkout of that
+the clean sign-off run of commit 5006dde, a whole ``make signoff`` from a clean checkout of that
 commit. Both levels passed every check of that run.
 
 Clock pin
@@ -23,7 +23,7 @@ Each level has one clock pin, ``clk``, on its west edge. You connect only the to
 top's own clock tree drives the partitions' pins. A position is the centre of the pin shape,
 measured up the west edge from the south-west corner, as in the Acamar-DLS pin order.
 
-.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit f6b0c5f
+.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit 5006dde
    :header-rows: 1
 
    * - Level
@@ -57,7 +57,7 @@ arrivals are those of the sign-off timer on the run's own extraction, with the c
 derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figures.
 
 .. list-table:: Insertion delay and skew in ns from each level's clk pin, clean sign-off run of
-   commit f6b0c5f
+   commit 5006dde
    :header-rows: 1
 
    * - Level
@@ -111,7 +111,7 @@ ahead of the top registers' at the slow corner and 0.04 to 0.08 ns ahead at the 
 figure here is the mean of a pin's early and late arrival.
 
 .. list-table:: Insertion delay in ns from the top's clk pin, flat, clean sign-off run of commit
-   f6b0c5f
+   5006dde
    :header-rows: 1
 
    * - Corner
@@ -269,7 +269,7 @@ coordinates, from its south-west corner. The flow's settings place the first Top
 top 30 um above the core's lower edge and the first TopMetal1 strap of the partition 20 um east of
 the core's west edge, and the final layouts agree.
 
-.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit f6b0c5f
+.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit 5006dde
    :header-rows: 1
 
    * - Level
@@ -327,7 +327,7 @@ partition's own drop together, so the specification's limit of 3% per rail is sh
 each level, and the two drops are added to check the rail. The sum of the two worst figures bounds
 the drop at every cell of a partition.
 
-.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit f6b0c5f
+.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit 5006dde
    :header-rows: 1
 
    * - Level
@@ -354,7 +354,7 @@ Treat the block as a hard macro. Place nothing inside its outline and route noth
 on any layer. Every signal pin is on Metal3 at the west or east edge (see the Acamar-DLS pin order),
 so reach the pins on Metal3 from outside the outline.
 
-.. list-table:: Layers in use, final layouts of the clean sign-off run of commit f6b0c5f
+.. list-table:: Layers in use, final layouts of the clean sign-off run of commit 5006dde
    :header-rows: 1
 
    * - Level
@@ -400,7 +400,7 @@ block's own cells and wires.
 
 The channels of the top hold wires only, apart from the east margin.
 
-.. list-table:: Channels of the top, clean sign-off run of commit f6b0c5f
+.. list-table:: Channels of the top, clean sign-off run of commit 5006dde
    :header-rows: 1
 
    * - Channel
@@ -437,7 +437,7 @@ from a simulation without cell delays. The top counts each of its four partition
 that the partition's own run measured on ``u_ring_0``. No other corner was computed.
 
 .. list-table:: Power in mW on the testbench workload, typical corner, clean sign-off run of commit
-   f6b0c5f
+   5006dde
    :header-rows: 1
 
    * - Part
@@ -486,7 +486,7 @@ since that is the specification's limit.
 A run takes 3,091 cycles from the acceptance of the start write to the acceptance of the first
 ``STATUS`` read that returns ``bist_done``, which is 22.1 us at 140 MHz. The figure includes the
 latency of that read. It comes from the netlist BIST simulation (``make check-bist-netlist``) of the
-clean sign-off run of commit f6b0c5f, which ran on the routed netlists (``final.v``) of both levels
+clean sign-off run of commit 5006dde, which ran on the routed netlists (``final.v``) of both levels
 of that run. The run in which every macro passes and the run with a stuck read bit in macro 12 took
 the same 3,091 cycles. With traffic ahead of the start write, the wait for the expansion and the
 drains to finish can add about 300 cycles.

@@ -249,7 +249,7 @@ over the memories of each level:
      - Input hold, fast
    * - ``func``
      - ``acamar_dls``
-     - 0.771 ns
+     - 0.770 ns
      - 0.668 ns
      - 0.130 ns
    * - ``func``

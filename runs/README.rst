@@ -176,3 +176,25 @@ file.
      - 0
      - 5.199
      - closure.rst
+   * - so-ring-5006dde
+     - 5006dde
+     - dls_ring, clean run
+     - sign-off, SIGNOFF PASS
+     - 0.000 (latches); +0.708 past them
+     - 0
+     - +0.032
+     - -
+     - 0
+     - 0.905
+     - closure.rst, release.rst
+   * - so-top-5006dde
+     - 5006dde
+     - acamar_dls, clean run
+     - sign-off, SIGNOFF PASS
+     - 0.000 (latches); +0.288 past them
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 5.199
+     - closure.rst, release.rst

@@ -2,9 +2,11 @@ Closure of both levels
 ======================
 
 This record covers the runs between the first whole sign-off (``so-top-3``, runs/signoff-first.rst)
-and the clean sign-off run ``so-5235c8e``, a ``make signoff`` from a clean checkout of commit
-5235c8e with ``build/`` linked to an empty folder. Trial routes ``rt-2`` to ``rt-6`` were run
-from the clock tree database of the build that ``so-top-3`` judged, each with its own output folder.
+and the clean sign-off run ``so-5006dde`` of release 1.0. A clean run is a ``make signoff`` from a
+clean checkout of one commit with ``build/`` linked to an empty folder; four were made, at 5235c8e,
+48aa372, f6b0c5f and 5006dde (section Clean runs). Trial routes ``rt-2`` to ``rt-5`` were run from
+the clock tree database of the build that ``so-top-3`` judged, and ``rt-6`` was a full build, each
+with its own output folder.
 
 The pin edge of the turned memories
 -----------------------------------
@@ -214,9 +216,17 @@ Clean runs
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
      - pass, and ``make handoff`` passed
-     - release
+     - a test for a new surviving mutant (doc/testplan.rst)
+   * - ``so-5006dde``
+     - 5006dde
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - pass, and ``make handoff`` passed
+     - release 1.0
 
-In ``so-f6b0c5f`` the own checks gave, among others:
+``so-5006dde`` differs from ``so-f6b0c5f`` only in the testbench, so its layouts are the same files
+(the four SHA-256 above), and its figures are the same but for the partition's mutants (90% of all
+against 86.7%). In ``so-5006dde`` the own checks gave, among others:
 
 ::
 
@@ -246,7 +256,7 @@ Before and after
 
    * - Class
      - Before (run)
-     - After (so-f6b0c5f)
+     - After (so-5006dde)
    * - routing markers at the top
      - 2 Metal2 spacing (so-top-3)
      - 0
@@ -264,7 +274,7 @@ Before and after
      - every port buffered
    * - memory input setup at the top
      - 0.318 ns (second clean run)
-     - 0.771 ns
+     - 0.770 ns
    * - worst hold, partition and top
      - +0.061 ns, +0.041 ns (so-ring-3, so-top-3)
      - +0.032 ns, +0.053 ns

@@ -1,12 +1,13 @@
 Release 1.0
 ===========
 
-Release 1.0 of Acamar-DLS is the clean sign-off run ``so-f6b0c5f``: ``make signoff
-SIGNOFF_ARGS=--record`` and then ``make handoff`` from a clean checkout of commit f6b0c5f, with
+Release 1.0 of Acamar-DLS is the clean sign-off run ``so-5006dde``: ``make signoff
+SIGNOFF_ARGS=--record`` and then ``make handoff`` from a clean checkout of commit 5006dde, with
 ``build/`` linked to an empty folder. Both levels gave SIGNOFF PASS (29 checks at ``dls_ring``, 30
 at ``acamar_dls``), every own check passed, and ``make handoff`` passed its checks of the pin
 order, the scan chains, the BIST sequence and the hand-off constraints. ``make signoff`` took
-1,408 s and ``make handoff`` 123 s on 15 cores.
+1,829 s and ``make handoff`` 146 s on 15 cores. CI (``.ci/run`` with an empty home) passed 12
+of 12 steps on the same commit.
 
 The release bars were then run on the same build, each level into a folder of its own:
 
@@ -17,8 +18,8 @@ The release bars were then run on the same build, each level into a folder of it
    signoff run signoff/acamar_dls.toml --release -j 8 --out build/release/acamar_dls
    SIGNOFF PASS acamar_dls: 31 passed; not applicable: frozen, rebuilt, faults
 
-Against the run before them, the release runs also judged ``record`` (28 of 28 figures within 2%
-of runs/signoff.csv, which the clean run had written).
+Against the clean run, the release runs also judge ``record``: the run's main figures within 2% of
+runs/signoff.csv, which the clean run wrote.
 
 Hand-off constraints read back
 ------------------------------
@@ -77,7 +78,7 @@ Hand-off files
      - ``1682e0b96691af82068052c98d4487c8d18c1bc92a996a932a79d22cd40a2a87``
      - flow/views.tcl, the timing view at fast_1p32V_m40C on extracted wires
    * - ``acamar_dls_fast.spef``
-     - ``ec5dc515109c3db2043e84cf0b12d637a78dad30510a6ad2add0d5974bf75b55``
+     - ``25092e362f0e7b49da227a9da8f2e7220173b2bd17b5776eebdfebb9a26d323d``
      - the sign-off run's extraction at fast_1p32V_m40C
    * - ``acamar_dls_func.sdc``
      - ``23901a5117b35be8683f632b162b5087d2272ded510f060299d46a2e14f109e5``
@@ -89,13 +90,13 @@ Hand-off files
      - ``56808530c9640be7c636f1a298c3931095cd12ab0a5274bccc7b1fcb91455422``
      - flow/views.tcl, the timing view at slow_1p08V_125C on extracted wires
    * - ``acamar_dls_slow.spef``
-     - ``c1f9d4ba4367ca534ceed944a74cdfdea031b979d44e2f1d9a1025f0d388e0bc``
+     - ``65e34cd6b4c72828426c0dc25583678b30c539a920b2533f5c1836ecd0f6cc80``
      - the sign-off run's extraction at slow_1p08V_125C
    * - ``acamar_dls_typ.lib``
      - ``5e5c56a8e609456f28694a63c77e2fe9851560d4cf1107328181df4986ff017c``
      - flow/views.tcl, the timing view at typ_1p20V_25C on extracted wires
    * - ``acamar_dls_typ.spef``
-     - ``b32e74338f8aa4126878ff12734cc450d8192edc5402c7010313badd094afb84``
+     - ``77bb43dc1fc4fd33cc284d3e46b75fc1d9d7c21ec8e29e6498fdd5737e6e3e06``
      - the sign-off run's extraction at typ_1p20V_25C
    * - ``bist_sequence.rst``
      - ``142ac4d2011a7116df2907b522f989a6cf99edcf4d38ed04d5dde1a3d6c4a8c1``
@@ -122,7 +123,7 @@ Hand-off files
      - ``974b61bdfa1f46611a2eeaa1ed3d0820b73be60b1719ed82a5bacb0b882b2c80``
      - flow/views.tcl, the timing view at fast_1p32V_m40C on extracted wires
    * - ``dls_ring_fast.spef``
-     - ``68f6b73da52983752e59189ad1982639a2537a055f18c2fb36525b345457c16c``
+     - ``a96270132dc4c7c35fc4dfe26ff26313a82466cfc6be7ea255100c1af9c0a292``
      - the sign-off run's extraction at fast_1p32V_m40C
    * - ``dls_ring_func.sdc``
      - ``77767208c1b6805dea0777b2589b70c81fc7ee64547c1a138adb7f935f819c3a``
@@ -134,16 +135,16 @@ Hand-off files
      - ``a282b3d3e4fe8b7042152f197ed59d9274282b9747f7b9968b6886666cc2f8a6``
      - flow/views.tcl, the timing view at slow_1p08V_125C on extracted wires
    * - ``dls_ring_slow.spef``
-     - ``b61eb99518df0cdd19ab25c99bed1d2d810dd4d19d70d2792ffcab265f56e34b``
+     - ``4fb3b1a63e681768f6f3a49bfafae8c280d96f8adb8ca04c036d0bc0c4061684``
      - the sign-off run's extraction at slow_1p08V_125C
    * - ``dls_ring_typ.lib``
      - ``e18d70bd11a2469c4f8c951e01768d2d277be513a7c54347897551cc1566ef92``
      - flow/views.tcl, the timing view at typ_1p20V_25C on extracted wires
    * - ``dls_ring_typ.spef``
-     - ``90acd8ca4d6e53c0ab48f11d6552033beb88795bb95e11b03577ccc6dcdb5c4b``
+     - ``3e06da998828337612a781fa9160607b3dca79fd96dbffcfc7244812b2d5d04f``
      - the sign-off run's extraction at typ_1p20V_25C
    * - ``integration.rst``
-     - ``2fb54387bcf7d157e10534e8a94d84015aafeaa78a3e3579d17b101064cd2ebb``
+     - ``14a999e16462797c3d590e814991104ff30b3aaf44d80f11de1315986fdad021``
      - doc/integration.rst
    * - ``pinout.rst``
      - ``ba84acf86ecbc571f26ec02792b560cd35191d62620d6f0745f6fd6f407e7fe9``
