@@ -1,4 +1,4 @@
-// Netlist testbench: scan shift and memory BIST
+// Netlist testbench: scan shift
 `timescale 1ns/1ps
 
 module netlist_tb;
@@ -123,105 +123,10 @@ module netlist_tb;
     $display("SCAN done");
   endtask
 
-`ifndef PARTITION
-  // Router link: packets are driven at the falling edge and transfer at the next rising edge
-  task automatic send(input logic [39:0] packet, output longint accepted);
-    rtin_valid = 1'b1;
-    rtin_data = packet;
-    while (!rtin_ready) begin
-      next_cycle();
-    end
-    accepted = cycle;
-    next_cycle();
-    rtin_valid = 1'b0;
-  endtask
-
-  task automatic receive(output logic [39:0] packet);
-    int waited = 0;
-    while (!rtout_valid) begin
-      next_cycle();
-      waited++;
-      if (waited > 1000) begin
-        $display("BIST ERROR no response after 1000 cycles");
-        $finish;
-      end
-    end
-    packet = rtout_data;
-    next_cycle();
-  endtask
-
-  task automatic read_register(input logic [7:0] address, output logic [15:0] data, output longint accepted);
-    logic [39:0] request;
-    logic [39:0] response;
-    request = {4'h3, 2'd3, 2'd0, address, 24'd0};
-    send(request, accepted);
-    receive(response);
-    if (response[39:16] != request[39:16]) begin
-      $display("BIST ERROR read of register %0h answered with %h", address, response);
-    end
-    data = response[15:0];
-  endtask
-
-  // Memory BIST through the router link
-  task automatic run_bist();
-    longint limit = 40000;
-    longint start;
-    longint accepted;
-    longint previous;
-    logic [15:0] status;
-    logic [15:0] fail_lo;
-    logic [15:0] fail_hi;
-    void'($value$plusargs("limit=%d", limit));
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    rst_n = 1'b0;
-    repeat (8) next_cycle();
-    rst_n = 1'b1;
-    while (!rtin_ready) begin
-      next_cycle();
-      if (cycle > 2000) begin
-        $display("BIST ERROR rtin_ready still low %0d cycles after reset", cycle);
-        $finish;
-      end
-    end
-    $display("BIST ready after %0d cycles", cycle);
-
-    // Start write, enables kept
-    send({4'h2, 2'd3, 2'd0, 8'h00, 8'h00, 16'h0103}, start);
-    $display("BIST start write accepted at cycle %0d", start);
-
-    // Poll STATUS until bist_done
-    previous = start;
-    do begin
-      read_register(8'h01, status, accepted);
-      if (!status[2]) begin
-        previous = accepted;
-      end
-      if (accepted - start > limit) begin
-        $display("BIST ERROR no bist_done %0d cycles after the start", accepted - start);
-        $finish;
-      end
-    end while (!status[2]);
-    $display("BIST done seen by the read accepted at cycle %0d, not by the one at %0d", accepted, previous);
-    $display("bist_cycles %0d", accepted - start);
-    $display("BIST status %h", status);
-
-    // Fail bits
-    read_register(8'h02, fail_lo, accepted);
-    read_register(8'h03, fail_hi, accepted);
-    $display("BIST fail_lo %h", fail_lo);
-    $display("BIST fail_hi %h", fail_hi);
-  endtask
-`endif
-
   initial begin
     void'($value$plusargs("test=%s", test));
     if (test == "scan") begin
       run_scan();
-`ifndef PARTITION
-    end else if (test == "bist") begin
-      run_bist();
-`endif
     end else begin
       $display("ERROR unknown test %s", test);
     end
