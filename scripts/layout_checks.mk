@@ -158,6 +158,8 @@ check-layout: check-flat-timing check-macro-paths check-tm2 check-clock-slew che
 # Bad inputs, each of which its check must fail with the lines listed for it
 # The memory case is a netlist of one memory with a faulty cell on some of its paths and a clock
 # too fast for a read. It serves the flat timing and clock slew checks too, without parasitics.
+# The untimed memory case holds a fenced memory and a free one, and loses the paths into one live
+# pin of each in bist, the second of its two modes.
 LAYOUT_CASES := tests/cases/layout_checks
 LAYOUT_CASE_OUT := $(BUILD)/checks/cases
 layout_case_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -187,6 +189,9 @@ check-layout-cases:
 	$(call layout_case_run,flat_timing,check-flat-timing $(layout_case_design)) \
 	$(call layout_case_run,flat_timing_missing,check-flat-timing LAYOUT_FLOW=$(LAYOUT_CASE_OUT)/no_layout LAYOUT_SIGNOFF=$(LAYOUT_CASE_OUT)/no_layout LAYOUT_MODES=func LAYOUT_CORNERS=slow) \
 	$(call layout_case_run,macro_paths,check-macro-paths $(layout_case_design) LAYOUT_FAULTS_SHOWN=100) \
+	$(call layout_case_run,macro_untimed,check-macro-paths $(layout_case_design) LAYOUT_TOP=untimed_case \
+	  LAYOUT_MODES="func bist" LAYOUT_NETLIST_untimed_case=$(LAYOUT_CASES)/untimed_case.v \
+	  LAYOUT_SDC_untimed_case=$(LAYOUT_CASES)/untimed_case.sdc) \
 	$(call layout_case_run,tm2,check-tm2 LAYOUT_STAGE=final LAYOUT_GDS=$(LAYOUT_CASE_OUT)/tm2_case.gds) \
 	$(call layout_case_run,clock_slew,check-clock-slew $(layout_case_design) LAYOUT_SDC_layout_case=$(LAYOUT_CASES)/clock_slew.sdc) \
 	$(call layout_case_run,utilization,check-utilization LAYOUT_TOP=channel_case LAYOUT_BLOCK=ring_case LAYOUT_LEVELS=channel_case \

@@ -55,14 +55,20 @@ foreach cell [get_fanout -from $test_ports -flat -only_cells -trace_arcs all] {
 puts "test logic: [dict size $test_cells] cells in the fanout of [lmap port $test_ports { get_full_name $port }]"
 
 # Sort a macro's pins
+# The BIST side of a port is timed like its functional side, since the BIST mode fences the
+# functional side off and runs the memory through the BIST pins at the full clock. The library
+# gives the clocks, the delay trim and the BIST select no timing check.
 proc pin_role {pin} {
   set name [get_property $pin lib_pin_name]
   regsub {\[\d+\]$} $name "" base
   set direction [get_property $pin direction]
-  if {[string match *BIST* $base] || [string match *_DLY $base] || [string match *_CLK $base]} {
+  if {[string match *_DLY $base] || [string match *_CLK $base] || [string match *_BIST_EN $base]} {
     return other
   }
   if {$direction eq "input"} {
+    if {[string match *_BIST_* $base]} {
+      return bist_input
+    }
     return input
   }
   if {[string match *_DOUT $base]} {
@@ -71,7 +77,52 @@ proc pin_role {pin} {
   return other
 }
 
-# Check the cone into a functional input
+# Tell why a pin has no slack
+# A held pin is itself constant under the mode's case analysis. A fenced pin has every check
+# disabled by a constant, because the case analysis or a tie holds its port's enable off (the
+# functional side in bist). A live pin keeps an enabled check, so its missing slack is a lost path.
+proc pin_state {pin} {
+  tee -variable text -quiet [list report_constant $pin]
+  set lines [lsearch -all -inline -not -exact [split [string trim $text] "\n"] ""]
+  if {[llength $lines] != 1 || ![regexp {^\S+ ([01XRF])( case=\S+)?$} [lindex $lines 0] -> value]} {
+    error "unparsed constant of [get_full_name $pin]: $text"
+  }
+  if {$value in {0 1}} {
+    return held
+  }
+
+  tee -variable text -quiet [list report_edges -to $pin]
+  set checks 0
+  set disabled 0
+  set role ""
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^\S+ -> \S+ (.+)$} $line -> role]} {
+      if {$role ne "wire"} {
+        incr checks
+      }
+    } elseif {$role eq ""} {
+      error "unparsed edge of [get_full_name $pin]: $line"
+    } elseif {[regexp {^\s+Disabled by constant$} $line]} {
+      if {$role ne "wire"} {
+        incr disabled
+      }
+    } elseif {![regexp {^\s+(Condition: |Disabled by |[v^] -> [v^] )} $line]} {
+      error "unparsed edge of [get_full_name $pin]: $line"
+    }
+  }
+  if {$checks == 0} {
+    return unchecked
+  }
+  if {$disabled == $checks} {
+    return fenced
+  }
+  return live
+}
+
+# Check the cone into an input
 proc input_faults {pin macro_name} {
   set faults {}
   set cells [get_fanin -to $pin -flat -only_cells -trace_arcs all]
@@ -165,9 +216,10 @@ puts "memories: [llength $memories]"
 set reports {}
 set fault_count 0
 set slack_fault_count 0
+set totals {live 0 timed 0 held 0 fenced 0 tied 0 untimed 0}
 foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $memories] {
   set name [get_full_name $memory]
-  set counts {inputs 0 tied 0 read_pins 0 unused_read_pins 0 untimed 0}
+  set counts {inputs 0 bist_inputs 0 tied 0 read_pins 0 unused_read_pins 0 live 0 timed 0 held 0 fenced 0 untimed 0}
   set faults {}
   set worst_input null
   set worst_input_pin ""
@@ -176,19 +228,20 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
   set worst_read null
   set worst_read_pin ""
   set untimed_pins {}
+  set live_inputs 0
   foreach pin [get_pins -of_objects $memory] {
     set role [pin_role $pin]
     if {$role eq "other"} {
       continue
     }
     set pin_name [get_full_name $pin]
-    if {$role eq "input"} {
+    if {$role in {input bist_input}} {
       lassign [input_faults $pin $name] pin_faults tied
       if {$tied} {
         dict incr counts tied
         continue
       }
-      dict incr counts inputs
+      dict incr counts [expr {$role eq "input" ? "inputs" : "bist_inputs"}]
     } else {
       lassign [read_faults $pin $name] pin_faults unused
       if {$unused} {
@@ -201,14 +254,34 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
       lappend faults "$pin_name: $fault"
     }
 
-    # Measure its setup slack
+    # Sort a pin without setup slack
+    # A pin that the case analysis leaves live must be timed in every mode and corner.
     set slack [figure [get_property $pin slack_max]]
     if {$slack eq "null"} {
+      set state [pin_state $pin]
+      if {$state in {held fenced}} {
+        dict incr counts $state
+        continue
+      }
+      dict incr counts live
       dict incr counts untimed
       lappend untimed_pins $pin_name
+      if {$state eq "unchecked"} {
+        lappend faults "$pin_name: no setup slack, and the library gives it no check"
+      } else {
+        lappend faults "$pin_name: live but has no setup slack"
+      }
       continue
     }
-    if {$role eq "input"} {
+    dict incr counts live
+    dict incr counts timed
+    if {$role eq "read_data"} {
+      if {$worst_read eq "null" || $slack < $worst_read} {
+        set worst_read $slack
+        set worst_read_pin $pin_name
+      }
+    } else {
+      incr live_inputs
       if {$worst_input eq "null" || $slack < $worst_input} {
         set worst_input $slack
         set worst_input_pin $pin_name
@@ -216,25 +289,33 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
 
       # Measure its hold slack, which binds at the fast corner
       set hold [figure [get_property $pin slack_min]]
-      if {$hold ne "null" && ($worst_hold eq "null" || $hold < $worst_hold)} {
-        set worst_hold $hold
-        set worst_hold_pin $pin_name
+      if {$hold eq "null"} {
+        lappend faults "$pin_name: live but has no hold slack"
+      } else {
+        if {$worst_hold eq "null" || $hold < $worst_hold} {
+          set worst_hold $hold
+          set worst_hold_pin $pin_name
+        }
+        if {$hold < 0.0} {
+          lappend faults "$pin_name: hold slack $hold ns"
+        }
       }
-      if {$hold ne "null" && $hold < 0.0} {
-        lappend faults "$pin_name: hold slack $hold ns"
-      }
-    } elseif {$worst_read eq "null" || $slack < $worst_read} {
-      set worst_read $slack
-      set worst_read_pin $pin_name
     }
     if {$slack < $margin} {
       lappend faults "$pin_name: setup slack $slack ns, under $margin"
       incr slack_fault_count
     }
   }
+  if {$live_inputs == 0 && [dict get $counts untimed] == 0} {
+    lappend faults "no input is live and timed in $mode at $corner"
+  }
   incr fault_count [llength $faults]
-  puts [format "%-45s inputs %3d tied %3d read %3d untimed %3d worst input %s (%s) worst read %s (%s) faults %d" \
-    $name [dict get $counts inputs] [dict get $counts tied] [dict get $counts read_pins] [dict get $counts untimed] \
+  foreach key [dict keys $totals] {
+    dict incr totals $key [dict get $counts $key]
+  }
+  puts [format "%-45s inputs %3d bist %3d tied %3d read %3d live %3d timed %3d constant %3d worst input %s (%s) worst read %s (%s) faults %d" \
+    $name [dict get $counts inputs] [dict get $counts bist_inputs] [dict get $counts tied] [dict get $counts read_pins] \
+    [dict get $counts live] [dict get $counts timed] [expr {[dict get $counts held] + [dict get $counts fenced]}] \
     $worst_input $worst_input_pin $worst_read $worst_read_pin [llength $faults]]
   foreach fault [lrange $faults 0 19] {
     puts "  fault $fault"
@@ -252,5 +333,8 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
 
 write_figures [setting LAYOUT_FIGURES] [list mode [json_string $mode] corner [json_string $corner] \
   margin_ns $margin parasitics [json_string [setting LAYOUT_PARASITICS]] clocks [json_string [setting LAYOUT_CLOCKS]] \
-  parasitic_gaps $::parasitic_gap_count memories [json_array $reports]]
-puts "memory paths in $mode: $fault_count faults, $slack_fault_count of them slack"
+  parasitic_gaps $::parasitic_gap_count memories [json_array $reports] pins [json_object $totals]]
+puts [format "memory paths in %s at %s: live %d, timed %d, constant %d (held %d, fenced %d), tied %d;\
+  %d faults, %d on setup margin, %d live pins without slack" $mode $corner [dict get $totals live] [dict get $totals timed] \
+  [expr {[dict get $totals held] + [dict get $totals fenced]}] [dict get $totals held] [dict get $totals fenced] \
+  [dict get $totals tied] $fault_count $slack_fault_count [dict get $totals untimed]]

@@ -1,0 +1,26 @@
+# Memory untimed pin case constraints
+
+set sdc_mode $SIGNOFF_MODE
+create_clock -name clk -period 7.142 [get_ports clk]
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Hold the test inputs off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Fence the functional side of memory_0 in bist
+# The false path is the fault of this case. It leaves one live pin of each memory without a path
+# in bist only, the second mode that the check reads, while func times every pin.
+if {$sdc_mode eq "bist"} {
+    set_case_analysis 1 [get_pins bist_run_reg/Q]
+    set_false_path -to [get_pins {memory_0/A_BIST_ADDR[1] memory_1/A_ADDR[1]}]
+}
+
+# Drive and load every port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_input_delay -clock clk -max 1.0 [get_ports d_in]
+set_input_delay -clock clk -min 0.0 [get_ports d_in]
+set_output_delay -clock clk -max 1.0 [all_outputs]
+set_output_delay -clock clk -min 0.0 [all_outputs]
+set_load 0.020 [all_outputs]
