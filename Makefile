@@ -70,7 +70,7 @@ signoff: synth flow
 	@status=0; \
 	signoff run signoff/dls_ring.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dls_ring || status=1; \
 	signoff run signoff/acamar_dls.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/acamar_dls || status=1; \
-	$(MAKE) -k check-netlists check-layout level-timing || status=1; \
+	$(MAKE) -k check-netlists check-layout level-timing cell-growth || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
 
@@ -90,3 +90,4 @@ handoff: top-views
 include scripts/handoff_docs.mk
 include scripts/bist_sequence.mk
 include scripts/handoff_sdc.mk
+include scripts/cell_growth.mk
