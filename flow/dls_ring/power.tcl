@@ -17,7 +17,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+
+# Join the rails to the straps through narrow via stacks
+# A stack as wide as the 6 um strap blocked every upright track beneath it at each rail, and
+# global routing overflowed on Metal2 under the straps beside the banks' pin edges.
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns $rail_via_columns
 
 # Cross the banks' supply pins with straps
 define_pdn_grid -name banks -macro -cells $bank_master -grid_over_boundary

@@ -41,6 +41,7 @@ set strap_layer TopMetal1
 set strap_width 6.0
 set strap_pitch 80.0
 set strap_offset 20.0
+set rail_via_columns 2
 set macro_strap_layer Metal5
 set macro_strap_width 3.0
 set macro_strap_pitch 24.0
