@@ -2,7 +2,7 @@
 
 # Select the mode
 # layout is the functional mode with scan_en left free, so that the layout flow also repairs the
-# shift paths, which the sign-off modes time with scan_en held.
+# shift paths. shift times shift and capture cycles together at the test clock.
 if {[info exists SIGNOFF_MODE]} {
     set sdc_mode $SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -68,11 +68,11 @@ switch -- $sdc_mode {
         }
     }
     shift {
-        # Hold scan shift on, as while the chains shift.
-        set_case_analysis 1 [get_ports scan_en]
-        # Hold test mode on, as while the chains shift.
+        # Leave scan_en free, so that both shift and capture cycles are timed.
+        # Hold test mode on, as through shift and capture.
         set_case_analysis 1 [get_ports test_mode]
-        # Hold the reset inactive, since in test mode it reaches every register directly.
+        # Hold the reset inactive. In test mode it reaches every register's asynchronous reset
+        # directly, and chip test keeps it high through shift and capture.
         set_case_analysis 1 [get_ports rst_n]
     }
 }

@@ -15,5 +15,10 @@ set ::clock_tree_built 1
 read_constraints
 extract_parasitics -for_timing
 read_constraints
+
+# Give scan_en its setup arc back
+# The layout's constraints leave it out of the functional cycle, but the level above times it in
+# shift, where scan_en is free.
+unset_path_exceptions -setup -from [get_ports scan_en]
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 report_clock_latency

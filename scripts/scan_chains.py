@@ -155,6 +155,14 @@ def mode_row(level, mode, constraints):
 def shift_timing(constraints, chain_in, chain_out):
     period = next(iter(constraints.clocks.values()))[0]
 
+    # Check the case analysis that the text below describes
+    held = constraints.held_ports
+    if "scan_en" in held:
+        fail("%s holds scan_en at %s in shift, so capture cycles are not timed" % (constraints.path, held["scan_en"]))
+    for port in ("test_mode", "rst_n"):
+        if held.get(port) != "1":
+            fail("%s does not hold %s high in shift" % (constraints.path, port))
+
     def budget(port, kind, side):
         value = constraints.delays.get((port, kind, side))
         if not value:
@@ -279,10 +287,12 @@ def render(data):
     lines += paragraph(
         "To shift, hold ``test_mode`` high and ``rst_n`` high, raise ``scan_en`` and clock ``clk`` at %g MHz "
         "(%s ns), as the ``shift`` mode times it. In test mode ``rst_n`` bypasses the two synchronizer stages "
-        "at the top and each partition's own reset stage, and reaches every register directly, so a low "
-        "``rst_n`` clears the chains and its release is not timed. Set ``rst_n`` high before the first shift "
-        "clock and keep it there. ``scan_en`` %s, so that every flip-flop takes its scan input and every gated "
-        "branch of the clock runs while you shift." % (1000.0 / period, ns(period), data["enables"]))
+        "at the top and each partition's own reset stage, and reaches every register's asynchronous reset "
+        "directly, so a low ``rst_n`` clears the chains. The constraints therefore hold ``rst_n`` high by case "
+        "analysis in ``shift`` and do not time its release in test mode. Set ``rst_n`` high before the first "
+        "shift clock and keep it high through every shift and capture cycle. ``scan_en`` %s, so that every "
+        "flip-flop takes its scan input and every gated branch of the clock runs while you shift." % (
+            1000.0 / period, ns(period), data["enables"]))
     lines += paragraph(
         "In ``shift`` %s has %s ns of input delay and %s %s ns of output delay against the %s ns period, with "
         "minimum delays of %s ns. Change ``scan_in`` after a rising edge of ``clk`` and have it settled no "
@@ -294,11 +304,12 @@ def render(data):
             "every output" if uniform else "``scan_out``", ns(output_budget), ns(period), ns(minimum),
             ns(input_budget), ns(period - output_budget), "{:,}".format(max(lengths))))
     lines += paragraph(
-        "Drop ``scan_en`` for the capture cycles and keep ``test_mode`` high. No mode of the constraints holds "
-        "``test_mode`` high with ``scan_en`` low, so the timing of a capture cycle in test mode is not signed "
-        "off. The ``func`` mode times the functional paths at the full clock rate with ``test_mode`` low. "
+        "Drop ``scan_en`` for the capture cycles and keep ``test_mode`` and ``rst_n`` high. The ``shift`` mode "
+        "leaves ``scan_en`` free, so it times the capture cycles in test mode at the same %g MHz test clock, "
+        "setup and hold at the slow and the fast corner. Capture at the full clock rate in test mode is not "
+        "timed. The ``func`` mode times the functional paths at the full clock rate with ``test_mode`` low. "
         "For functional use and for memory BIST, which runs through the router link, hold ``scan_en`` and "
-        "``test_mode`` low.")
+        "``test_mode`` low." % (1000.0 / period))
     while lines and lines[-1] == "":
         lines.pop()
     return "\n".join(lines) + "\n"
