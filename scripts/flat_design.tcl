@@ -32,10 +32,7 @@ proc read_corner_libraries {corner} {
   }
   lassign [dict get $::corner_views $corner] cell_corner macro_corner
   set views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  # Take the cells from LAYOUT_CELL_VIEWS where a check must time exactly as sign-off does. Sign-off
-  # reads the flow platform's copy of the cell library, an older release than the kit's.
-  set cell_views [setting LAYOUT_CELL_VIEWS $views/sg13g2_stdcell/lib]
-  set cells $cell_views/sg13g2_stdcell_$cell_corner.lib
+  set cells $views/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
   need_file $cells "cell library at $corner"
   read_liberty $cells
   foreach macro [setting LAYOUT_MACROS] {
@@ -44,9 +41,6 @@ proc read_corner_libraries {corner} {
     read_liberty $view
   }
   puts "libraries: cells $cell_corner, memories $macro_corner"
-  if {$cell_views ne "$views/sg13g2_stdcell/lib"} {
-    puts "cell views: $cell_views"
-  }
 
   # Read the timing views of blocks that the level holds as macros
   foreach view [setting LAYOUT_BLOCK_VIEWS ""] {

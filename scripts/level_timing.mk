@@ -15,9 +15,6 @@ LEVEL_TIMING_STA ?= openroad -no_init -no_splash -exit
 LEVEL_TIMING_BLOCKS_acamar_dls ?= dls_ring
 LEVEL_TIMING_BLOCKS_dls_ring ?=
 
-# Sign-off reads the flow platform's cell library, not the kit's later release
-LEVEL_TIMING_CELL_VIEWS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-
 # Largest difference from sign-off's worst slacks, in ns
 LEVEL_TIMING_TOLERANCE ?= 0.002
 
@@ -48,17 +45,17 @@ mkdir -p $(LEVEL_TIMING_OUT)/$(1); rm -f $(call level_timing_figures,$(1),$(2),$
 LAYOUT_TOP=$(1) LAYOUT_BLOCK= LAYOUT_INSTANCES= LAYOUT_MACROS="$(LAYOUT_MACROS)" \
   LAYOUT_DEF_TOP=$(LEVEL_TIMING_FLOW)/$(1)/final.def LAYOUT_LEFS="$(call level_timing_lefs,$(1))" \
   LAYOUT_SPEF_TOP=$(call level_timing_spef,$(1),$(3)) LAYOUT_SDC=constraints/$(1).sdc \
-  LAYOUT_PARASITICS=spef LAYOUT_CLOCKS=propagated LAYOUT_CELL_VIEWS=$(LEVEL_TIMING_CELL_VIEWS) \
+  LAYOUT_PARASITICS=spef LAYOUT_CLOCKS=propagated \
   LAYOUT_BLOCK_VIEWS="$(call level_timing_block_views,$(1),$(3))" \
   LAYOUT_MODE=$(2) LAYOUT_CORNER=$(3) LAYOUT_CORNER_NAME=$(layout_signoff_corner_$(3)) \
   LAYOUT_LOOP_FROM="$(call level_timing_loop,$(1),$(2),FROM)" \
   LAYOUT_LOOP_OTHERS="$(call level_timing_loop,$(1),$(2),OTHERS)" \
   LAYOUT_LOOP_TO="$(call level_timing_loop,$(1),$(2),TO)" LAYOUT_FIGURES=$(call level_timing_figures,$(1),$(2),$(3)).json \
   $(LEVEL_TIMING_STA) -threads $(LEVEL_TIMING_THREADS) -log $(call level_timing_figures,$(1),$(2),$(3)).log \
-  scripts/level_timing.tcl > /dev/null 2>&1 \
+  scripts/level_timing.tcl > $(call level_timing_figures,$(1),$(2),$(3)).out 2>&1 \
   || { echo "level timing of $(1) stopped in mode $(2), corner $(3):"; \
-       grep -E '^(FAIL|Error|\[ERROR)|constraint fault' $(call level_timing_figures,$(1),$(2),$(3)).log | head -20; }; \
-grep -E '^(worst slack|setup past|lockup latches|scan paths|accumulate loop|nets without)' \
+       grep -E '^(FAIL|Error|\[ERROR)|constraint fault' $(call level_timing_figures,$(1),$(2),$(3)).out | head -20; }; \
+grep -E '^(worst slack|setup past|functional|lockup latches|scan paths|accumulate loop|nets without)' \
   $(call level_timing_figures,$(1),$(2),$(3)).log | sed 's/^/  /' || true
 endef
 
@@ -83,9 +80,12 @@ level-timing-summary:
 	@$(level_timing_summary)
 
 # Bad inputs, each of which the summary must fail with the lines listed for it
-# Both take the figures of a finished level-timing run.
+# They are made from the figures of a finished level-timing run, so that only the fault put in
+# differs from a passing input.
 LEVEL_TIMING_CASES := tests/cases/level_timing
 LEVEL_TIMING_CASE_OUT ?= $(LEVEL_TIMING_OUT)/cases
+level_timing_case_ring = --levels dls_ring --modes "$(LEVEL_TIMING_MODES)" --corners "$(LEVEL_TIMING_CORNERS)" \
+  --tolerance $(LEVEL_TIMING_TOLERANCE) --loop dls_ring --loop-modes "$(LEVEL_TIMING_LOOP_MODES)"
 
 # $(call level_timing_case,NAME,ARGUMENTS) runs the summary on one bad input and compares its failures
 define level_timing_case
@@ -103,12 +103,17 @@ endef
 
 level-timing-cases:
 	@rm -rf $(LEVEL_TIMING_CASE_OUT) && mkdir -p $(LEVEL_TIMING_CASE_OUT)
+	@$(LEVEL_TIMING_PYTHON) $(LEVEL_TIMING_CASES)/bad_inputs.py --folder $(LEVEL_TIMING_OUT) --level dls_ring \
+	  --modes "$(LEVEL_TIMING_MODES)" --corners "$(LEVEL_TIMING_CORNERS)" --out $(LEVEL_TIMING_CASE_OUT) > /dev/null
 	@failed=0; \
-	$(call level_timing_case,signoff_mismatch,--folder $(LEVEL_TIMING_OUT) --levels dls_ring --modes "$(LEVEL_TIMING_MODES)" \
-	  --corners "$(LEVEL_TIMING_CORNERS)" --tolerance $(LEVEL_TIMING_TOLERANCE) \
-	  --signoff dls_ring=$(LEVEL_TIMING_CASES)/dls_ring/report.json --loop dls_ring --loop-modes "$(LEVEL_TIMING_LOOP_MODES)") \
+	$(call level_timing_case,signoff_mismatch,--folder $(LEVEL_TIMING_OUT) $(level_timing_case_ring) \
+	  --signoff dls_ring=$(LEVEL_TIMING_CASE_OUT)/signoff_mismatch.json) \
 	$(call level_timing_case,no_figures,--folder $(LEVEL_TIMING_CASE_OUT)/none --levels dls_ring --modes func \
 	  --corners slow --tolerance $(LEVEL_TIMING_TOLERANCE) --signoff dls_ring=$(LEVEL_TIMING_SIGNOFF)/dls_ring/report.json) \
+	$(call level_timing_case,functional_missing,--folder $(LEVEL_TIMING_CASE_OUT)/functional_missing \
+	  $(level_timing_case_ring) --signoff dls_ring=$(LEVEL_TIMING_CASE_OUT)/signoff.json) \
+	$(call level_timing_case,functional_unparsable,--folder $(LEVEL_TIMING_CASE_OUT)/functional_unparsable \
+	  $(level_timing_case_ring) --signoff dls_ring=$(LEVEL_TIMING_CASE_OUT)/signoff.json) \
 	exit $$failed
 
 .PHONY: level-timing level-timing-summary level-timing-cases $(level_timing_runs)

@@ -15,6 +15,10 @@ def number(value, digits=3):
     return "-" if value is None else "%.*f" % (digits, value)
 
 
+def is_number(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool)
+
+
 def load_json(report, path, what):
     if not os.path.exists(path):
         report.fail("%s: missing (%s)" % (what, path))
@@ -73,6 +77,32 @@ def check_layout(report, level, item, signoff, checked):
         report.fail("%s: %s is not the layout that sign-off extracted" % (level, layout))
 
 
+# Check the functional section of one session's figures
+FUNCTIONAL_KEYS = ("functional_endpoints", "functional_setup_ns", "functional_setup_start", "functional_setup_end",
+                   "functional_hold_ns", "functional_hold_start", "functional_hold_end")
+
+
+def check_functional(label, item):
+    missing = [key for key in FUNCTIONAL_KEYS if key not in item]
+    if missing:
+        return ["%s: no functional figures (%s missing)" % (label, ", ".join(missing))]
+    faults = []
+    count = item["functional_endpoints"]
+    if not isinstance(count, int) or isinstance(count, bool) or count <= 0:
+        faults.append("%s: functional endpoints counted as %r" % (label, count))
+    for side in ("setup", "hold"):
+        value = item["functional_%s_ns" % side]
+        if value is None:
+            faults.append("%s: no functional endpoint timed for %s" % (label, side))
+        elif not is_number(value):
+            faults.append("%s: functional %s slack %r is not a number" % (label, side, value))
+        for end in ("start", "end"):
+            name = item["functional_%s_%s" % (side, end)]
+            if not isinstance(name, str) or not name:
+                faults.append("%s: functional %s path has no %spoint" % (label, side, end))
+    return faults
+
+
 def judge(report, label, value, what):
     if value is None:
         report.fail("%s: no %s" % (label, what))
@@ -117,6 +147,24 @@ def summary(args):
                 number(item["loop_others_setup_ns"])))
 
         report.say("")
+        report.say("Functional endpoints: neither scan data, scan enable nor latch pins, and no path from a latch")
+        report.say("%-6s %-6s %-5s %9s %10s %9s  %s" % (
+            "mode", "corner", "check", "all", "functional", "endpoints", "worst functional path"))
+        functional_faults = [check_functional("%s %s %s" % (level, item["mode"], item["corner"]), item)
+                             for item in items]
+        for item in items:
+            for side, every in (("setup", item["setup_ns"]), ("hold", item["hold_ns"])):
+                value = item.get("functional_%s_ns" % side)
+                start = item.get("functional_%s_start" % side)
+                end = item.get("functional_%s_end" % side)
+                shown = number(value) if value is None or is_number(value) else "?"
+                report.say("%-6s %-6s %-5s %9s %10s %9s  %s" % (
+                    item["mode"], item["corner"], side, number(every), shown, item.get("functional_endpoints", "?"),
+                    "%s -> %s" % (start, end) if start and end else "?"))
+        libraries = sorted({str(item.get("cell_library") or "not recorded") for item in items})
+        report.say("Cell library: %s" % ", ".join(libraries))
+
+        report.say("")
         report.say("Worst slacks against sign-off's report (at most %.3f ns apart)" % args.tolerance)
         report.say("%-6s %-6s %10s %10s %10s %10s %10s %10s" % (
             "mode", "corner", "setup", "sign-off", "apart", "hold", "sign-off", "apart"))
@@ -150,7 +198,7 @@ def summary(args):
 
         report.say("")
         report.say("Worst paths")
-        for item in items:
+        for item, faults in zip(items, functional_faults):
             label = "%s %s %s" % (level, item["mode"], item["corner"])
             report.say("%-6s %-6s past the latches: %s -> %s" % (
                 item["mode"], item["corner"], item["setup_past_latches_start"], item["setup_past_latches_end"]))
@@ -163,6 +211,11 @@ def summary(args):
                 report.say("%13s scan: setup at %s, hold at %s" % ("", item["scan_setup_end"], item["scan_hold_end"]))
 
             # Judge the margins that sign-off's worst slacks hide
+            for fault in faults:
+                report.fail(fault)
+            if not faults:
+                judge(report, label, item["functional_setup_ns"], "functional setup slack")
+                judge(report, label, item["functional_hold_ns"], "functional hold slack")
             judge(report, label, item["setup_past_latches_ns"], "setup slack past the latches")
             judge(report, label, item["after_latch_setup_ns"], "setup slack after the lockup latches")
             judge(report, label, item["after_latch_hold_ns"], "hold slack after the lockup latches")

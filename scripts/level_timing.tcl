@@ -55,6 +55,57 @@ proc latch_borrow {latch} {
   return [list [figure $actual] [figure $limit]]
 }
 
+# Tell a pin of a latch from others
+# Lockup latches count by name, whatever their cell.
+proc latch_cell_pin {pin} {
+  if {[string first / [get_full_name $pin]] < 0} {
+    return 0
+  }
+  return [expr {[latch_pin $pin] || [dict exists $::latch_names [get_full_name [get_cells -of_objects $pin]]]}]
+}
+
+# Tell a functional endpoint from a scan or latch pin
+proc functional_end {pin} {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} {
+    return [expr {![regexp {^scan_out(\[[0-9]+\])?$} $name]}]
+  }
+  if {[latch_cell_pin $pin]} {
+    return 0
+  }
+  set port [get_property $pin lib_pin_name]
+  return [expr {$port ni {SCD SCE scan_en} && ![regexp {^scan_in(\[[0-9]+\])?$} $port]}]
+}
+
+# Give the worst functional path of one side
+# Endpoints behind a latch are searched from their other startpoints only.
+proc functional_worst {side clear_ends behind_starts behind_ends} {
+  set check [dict get {max setup min hold} $side]
+  set searches {}
+  if {[llength $clear_ends] > 0} {
+    lappend searches [list -to $clear_ends]
+  }
+  if {[llength $behind_starts] > 0} {
+    lappend searches [list -from $behind_starts -to $behind_ends]
+  }
+  set worst [list null "" ""]
+  foreach search $searches {
+    set found [worst_path $side {*}$search]
+    if {[lindex $found 0] ne "null" && ([lindex $worst 0] eq "null" || [lindex $found 0] < [lindex $worst 0])} {
+      set worst $found
+    }
+  }
+  lassign $worst slack start
+  if {$slack eq "null"} {
+    error "no functional endpoint of $::level is timed for $check in mode $::mode"
+  }
+  set start_pin [get_pins -quiet $start]
+  if {[llength $start_pin] == 1 && [latch_cell_pin $start_pin]} {
+    error "the worst functional $check path starts at the latch pin $start"
+  }
+  return $worst
+}
+
 # Measure the worst slacks of every check
 set setup_all [figure [expr {[sta::worst_slack_cmd max] * 1e9}] 6]
 set hold_all [figure [expr {[sta::worst_slack_cmd min] * 1e9}] 6]
@@ -129,6 +180,63 @@ lassign [worst_path max -to $scan_pins] scan_setup scan_setup_start scan_setup_e
 lassign [worst_path min -to $scan_pins] scan_hold scan_hold_start scan_hold_end
 puts "scan paths into [llength $scan_pins] pins: setup $scan_setup ns at $scan_setup_end, hold $scan_hold ns at $scan_hold_end"
 
+# Find the functional endpoints
+# Scan data and scan enable pins, the partitions' scan inputs, the scan outputs and every latch pin
+# are left out. Everything else counts, whatever the mode's case analysis leaves timed.
+set latch_cells [concat [all_registers -level_sensitive] [get_cells $lockups]]
+set latch_names [dict create]
+foreach cell $latch_cells {
+  dict set latch_names [get_full_name $cell] 1
+}
+
+set endpoints [sta::endpoints]
+set functional_ends {}
+foreach pin $endpoints {
+  if {[functional_end $pin]} {
+    lappend functional_ends $pin
+  }
+}
+if {[llength $functional_ends] == 0} {
+  error "no functional endpoint among the [llength $endpoints] endpoints of $level"
+}
+
+# Split off the functional endpoints that a latch reaches
+# Paths launched by a latch do not count, so these endpoints are timed from their other startpoints.
+set latch_outputs [get_pins -quiet -of_objects $latch_cells -filter "direction == output"]
+set latch_reach [dict create]
+if {[llength $latch_outputs] > 0} {
+  foreach pin [get_fanout -from $latch_outputs -endpoints_only -flat -trace_arcs all] {
+    dict set latch_reach [get_full_name $pin] 1
+  }
+}
+set clear_ends {}
+set behind_ends {}
+foreach pin $functional_ends {
+  if {[dict exists $latch_reach [get_full_name $pin]]} {
+    lappend behind_ends $pin
+  } else {
+    lappend clear_ends $pin
+  }
+}
+set behind_starts {}
+if {[llength $behind_ends] > 0} {
+  foreach pin [get_fanin -to $behind_ends -startpoints_only -flat -trace_arcs all] {
+    if {![latch_cell_pin $pin]} {
+      lappend behind_starts $pin
+    }
+  }
+}
+puts "functional endpoints: [llength $functional_ends] of [llength $endpoints],\
+  [llength $behind_ends] of them behind a latch"
+
+# Measure the worst functional paths of each side
+lassign [functional_worst max $clear_ends $behind_starts $behind_ends] \
+  functional_setup functional_setup_start functional_setup_end
+lassign [functional_worst min $clear_ends $behind_starts $behind_ends] \
+  functional_hold functional_hold_start functional_hold_end
+puts "functional setup: $functional_setup ns, from $functional_setup_start to $functional_setup_end"
+puts "functional hold: $functional_hold ns, from $functional_hold_start to $functional_hold_end"
+
 # Measure the accumulate loop, from the read and forwarding registers to the write data
 set loop_setup null
 set loop_start ""
@@ -159,12 +267,25 @@ if {$loop_from ne ""} {
   }
 }
 
+# Name the cell library that was read
+set cell_library [lmap library [get_libs -quiet sg13g2_stdcell_*] { get_property $library filename }]
+if {[llength $cell_library] != 1} {
+  error "expected one standard-cell library, read {$cell_library}"
+}
+puts "cell library: $cell_library"
+
 # Write the figures
 write_figures [setting LAYOUT_FIGURES] [list level [json_string $level] mode [json_string $mode] \
   corner [json_string $corner] corner_name [json_string $corner_name] \
   layout [json_string $layout] parasitics [json_string $parasitics] \
-  cell_views [json_string [setting LAYOUT_CELL_VIEWS ""]] parasitic_gaps $::parasitic_gap_count \
+  cell_library [json_string $cell_library] parasitic_gaps $::parasitic_gap_count \
   setup_ns $setup_all hold_ns $hold_all \
+  endpoints [llength $endpoints] functional_endpoints [llength $functional_ends] \
+  functional_behind_latches [llength $behind_ends] \
+  functional_setup_ns $functional_setup functional_setup_start [json_string $functional_setup_start] \
+  functional_setup_end [json_string $functional_setup_end] \
+  functional_hold_ns $functional_hold functional_hold_start [json_string $functional_hold_start] \
+  functional_hold_end [json_string $functional_hold_end] \
   setup_past_latches_ns $past_slack setup_past_latches_start [json_string $past_start] \
   setup_past_latches_end [json_string $past_end] latch_endpoints_ahead $latches_ahead \
   lockup_latches [llength $lockups] other_latches $other_latches \
@@ -185,6 +306,12 @@ write_figures [setting LAYOUT_FIGURES] [list level [json_string $level] mode [js
 # Show the worst paths
 puts "\nWorst setup path past the latches"
 report_checks -path_delay max -to $past_end -format full_clock_expanded -digits 3 -fields {cap slew fanout}
+puts "\nWorst functional setup path"
+report_checks -path_delay max -from $functional_setup_start -to $functional_setup_end -format full_clock_expanded \
+  -digits 3 -fields {cap slew fanout}
+puts "\nWorst functional hold path"
+report_checks -path_delay min -from $functional_hold_start -to $functional_hold_end -format full_clock_expanded \
+  -digits 3 -fields {cap slew fanout}
 puts "\nWorst setup path after a lockup latch"
 report_checks -path_delay max -through [get_pins [lmap latch $lockups { string cat $latch /Q }]] \
   -format full_clock_expanded -digits 3 -fields {cap slew fanout}
