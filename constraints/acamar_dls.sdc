@@ -44,9 +44,14 @@ switch -- $sdc_mode {
     layout {
         # Hold test mode off, so that resets come from the synchronizer; scan_en stays free.
         set_case_analysis 0 [get_ports test_mode]
-        # Time scan_en for hold only. Its setup belongs to shift, where sign-off gives it 12 ns.
-        # Against the 3.9 ns budget of the functional cycle no tree across the die meets it.
-        set_false_path -setup -from [get_ports scan_en]
+        # Time scan_en's setup over two functional cycles, and its hold at the first edge.
+        # scan_en changes only at the test clock, where shift gives it 20.0 - 8.0 = 12.0 ns. Two
+        # cycles less the 3.9 ns input budget leave 10.4 ns, so a tree that the layout repairs to
+        # this also meets shift, which sign-off times without an exception. Within one functional
+        # cycle no tree across the die meets the budget, and with no setup check at all the tree
+        # into the partitions grew to 8.1 ns and missed shift by 1.36 ns.
+        set_multicycle_path -setup 2 -from [get_ports scan_en]
+        set_multicycle_path -hold 1 -from [get_ports scan_en]
     }
     bist {
         # Hold scan shift off, as in functional use.

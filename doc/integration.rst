@@ -187,7 +187,8 @@ accumulators and writes its key table invalid, so wait until ``rtin_ready`` is h
 expect a packet to be taken.
 
 In scan test (``test_mode`` high) the synchronizer is bypassed and ``rst_n`` reaches every register
-directly, so hold it high while you shift.
+directly, so hold it high through every shift and capture cycle. The ``shift`` constraints hold it
+high and do not time it.
 
 .. list-table::
    :header-rows: 1

@@ -16,9 +16,9 @@ read_constraints
 extract_parasitics -for_timing
 read_constraints
 
-# Give scan_en its setup arc back
-# The layout's constraints leave it out of the functional cycle, but the level above times it in
-# shift, where scan_en is free.
-unset_path_exceptions -setup -from [get_ports scan_en]
+# Give scan_en its own setup and hold arcs back
+# The layout's constraints move or drop its setup check, but the level above times it in shift,
+# where scan_en is free.
+unset_path_exceptions -from [get_ports scan_en]
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 report_clock_latency
