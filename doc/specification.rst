@@ -296,15 +296,26 @@ Clocks, resets and modes
      - all functional paths and ports
    * - ``shift``
      - 20.0 ns
+     - free
      - 1
-     - 1
-     - scan chains and every port at 8.0 ns, with ``rst_n`` held inactive by case analysis
+     - shift and capture cycles together, and every port at 8.0 ns, with ``rst_n`` held inactive by
+       case analysis
    * - ``bist``
      - 7.142 ns
      - 0
      - 0
      - the BIST run flag ``bist_run_q`` held at 1 by case analysis, so the fenced functional paths
        drop out and the engines' paths are timed
+
+The ``shift`` mode leaves ``scan_en`` free, so it times every shift cycle (scan data pins, the
+lockup latches, ``scan_in`` and ``scan_out``) and every capture cycle in test mode (the functional
+paths, with the clock gates on their functional enables and the resets on the bypass) at the 50 MHz
+test clock, setup and hold at the slow and the fast corner. ``rst_n`` is held high by case
+analysis, because in test mode it drives every register's asynchronous reset directly and chip
+test keeps it high through shift and capture. The modes do not time capture in test mode at the
+full clock rate (at-speed capture at 140 MHz), nor ``rst_n`` as a timed input in test mode. The
+functional paths are timed at 140 MHz in ``func`` with ``test_mode`` low, which differs from test
+mode only in the source of the registers' resets.
 
 Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns in every mode. Derates are 5%, early and
 late. Hold is checked at the slow and the fast corner. There are no generated clocks and no
@@ -563,17 +574,102 @@ is shared as 1.5% in each partition and 1.5% at the top, because the drops of th
 Sizes and throughput
 --------------------
 
-.. list-table::
+A level's size is counted in placed cells, the standard cells of its own final layout with the
+antenna diodes included. Fill cells, memories and partitions are not counted. The flow places no
+tap cells, because the kit has none. The planned size is that of the release 1.0 layout (run
+so-5006dde), at an ``EVENT_QUEUE_DEPTH`` of 13.
+
+.. list-table:: Planned size (so-5006dde)
    :header-rows: 1
 
-   * - Item
-     - Estimate
+   * - Level
+     - Placed cells
+     - Antenna diodes among them
+     - Flip-flops, lockup latches
+     - Macros
    * - ``dls_ring``
-     - about 16,000 cells, 2,900 flip-flops at depth 16, 4 macros
+     - 16,750
+     - 1
+     - 2,464, 8
+     - 4
    * - ``acamar_dls`` own
-     - about 13,000 cells, 3 macros
-   * - placed total
-     - about 77,000 cells, 19 macros
+     - 16,217
+     - 882
+     - 1,828, 8
+     - 3
+   * - chip (the top's own cells and four partitions)
+     - 83,217
+     - 886
+     - 11,684, 40
+     - 19
+
+Before layout, the plan was about 77,000 cells, with about 16,000 in each partition and 13,000 at
+the top. That estimate scaled synthesis by the growth of the first placement, which stopped short
+of the clock tree, timing repair and routing. The clock tree, setup and hold repair and the
+antenna diodes add 860 cells to each partition and 1,877 to the top, and the chip ends 6,217 cells
+(8.1%) above the estimate.
+
+The growth from the synthesis netlist to the final layout is split by cause below. Each cause
+counts the cells that it inserted and that remain in the final layout, less the synthesis cells
+that it removed. You can count any build in the same way with ``make cell-growth``, which fails if
+a cell fits no cause or the causes do not add up to the final count.
+
+.. list-table:: Growth by cause (so-5006dde)
+   :header-rows: 1
+
+   * - Cause
+     - ``dls_ring``
+     - ``acamar_dls`` own
+     - Chip
+   * - synthesis netlist, without memories and partitions
+     - 13,692
+     - 11,466
+     - 66,234
+   * - scan: lockup latches, scan enable tree, scan input buffers
+     - +304
+     - +271
+     - +1,487
+   * - port buffers
+     - +201
+     - +627
+     - +1,431
+   * - slew, load and fanout repair
+     - +902
+     - +1,812
+     - +5,420
+   * - tie cells
+     - +791
+     - +164
+     - +3,328
+   * - clock tree
+     - +475
+     - +391
+     - +2,291
+   * - setup repair
+     - +186
+     - +16
+     - +760
+   * - hold repair
+     - +198
+     - +588
+     - +1,380
+   * - antenna diodes
+     - +1
+     - +882
+     - +886
+   * - final layout
+     - 16,750 (+22.3%)
+     - 16,217 (+41.4%)
+     - 83,217 (+25.6%)
+
+The scan swap adds no cells, since each flip-flop takes its scan twin in place. In placement, the
+slew, load and fanout repair replaces the synthesis buffers and inverters with its own, and its net
+is well below the 2,350 cells that it leaves in a partition and the 2,465 at the top. Setup repair
+rebuilds some logic in the same way. Synthesis drives every constant from one tie cell of each
+kind, and detailed placement gives each tied pin a tie cell of its own. Nearly all of these pins
+are memory inputs that the design holds constant, such as bit masks, BIST inputs and delay
+selects. At the top, 862 of the antenna diodes guard the partitions' pins and the gates that the
+partitions drive, and 20 come from antenna repair.
 
 Expansion issues at most 4 events a cycle. Each partition takes 2 a cycle and each bank performs
 one read-modify-write a cycle. With uniformly random targets, the four events of one cycle spread
