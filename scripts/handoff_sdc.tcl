@@ -29,12 +29,12 @@ if {$block ne ""} {
 }
 
 # Load the final layout at the slow and fast corners
-# The cells are timed with the platform's library, as in sign-off. The PDK's copy gives other
-# pin capacitance ranges and can move the register that is nearest the mean clock arrival.
+# The cells are timed with the PDK's library, as in sign-off. Another copy gives other pin
+# capacitance ranges and can move the register that is nearest the mean clock arrival.
 define_corners {*}$corners
 foreach corner $corners {
   lassign [dict get $corner_views $corner] cell_corner macro_corner
-  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_corner.lib
+  read_liberty -corner $corner $views/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
   foreach macro $kit_macros {
     read_liberty -corner $corner $views/sg13g2_sram/lib/${macro}_$macro_corner.lib
   }

@@ -28,8 +28,8 @@ if {$block ne ""} {
 }
 
 # Load the final layout at one corner, as sign-off does
-# The cells are timed with the platform's library, which sign-off reads.
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+# The cells are timed with the PDK's library, which sign-off reads.
+read_liberty $views/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
 foreach macro $kit_macros {
   read_liberty $views/sg13g2_sram/lib/${macro}_$macro_corner.lib
 }
