@@ -9,12 +9,12 @@ packet formats and registers are given in the interface specification.
 Clock and reset
 ---------------
 
-Drive ``clk`` at 140 MHz in functional use and in BIST, and at 50 MHz for scan shift. The block has
-no other clock and no asynchronous domain.
+Drive ``clk`` at 140 MHz in functional use and in BIST, and at 50 MHz in scan test, for the capture
+cycles as well as the shift cycles. The block has no other clock and no asynchronous domain.
 
 The measured figures in this section and in the sections on supply, keep-outs and power come from
-the clean sign-off run of commit 5006dde, a whole ``make signoff`` from a clean checkout of that
-commit. Both levels passed every check of that run.
+the clean sign-off run of commit b86ed2f (``so-b86ed2f``), a whole ``make signoff`` from a clean
+checkout of that commit. Both levels passed every check of that run.
 
 Clock pin
 ~~~~~~~~~
@@ -23,7 +23,7 @@ Each level has one clock pin, ``clk``, on its west edge. You connect only the to
 top's own clock tree drives the partitions' pins. A position is the centre of the pin shape,
 measured up the west edge from the south-west corner, as in the Acamar-DLS pin order.
 
-.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit 5006dde
+.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit b86ed2f
    :header-rows: 1
 
    * - Level
@@ -57,7 +57,7 @@ arrivals are those of the sign-off timer on the run's own extraction, with the c
 derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figures.
 
 .. list-table:: Insertion delay and skew in ns from each level's clk pin, clean sign-off run of
-   commit 5006dde
+   commit b86ed2f
    :header-rows: 1
 
    * - Level
@@ -69,49 +69,50 @@ derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figu
    * - ``acamar_dls``
      - slow (1.08 V, 125 C)
      - 1.955
-     - 2.056
-     - 2.168
-     - 0.213
+     - 1.989
+     - 2.037
+     - 0.082
    * - ``acamar_dls``
      - typical (1.20 V, 25 C)
-     - 1.223
-     - 1.315
-     - 1.382
-     - 0.159
+     - 1.198
+     - 1.231
+     - 1.295
+     - 0.098
    * - ``acamar_dls``
      - fast (1.32 V, -40 C)
-     - 0.811
-     - 0.899
-     - 0.946
-     - 0.135
+     - 0.766
+     - 0.809
+     - 0.874
+     - 0.108
    * - ``dls_ring``
      - slow (1.08 V, 125 C)
-     - 1.321
-     - 1.385
-     - 1.510
-     - 0.189
+     - 0.973
+     - 1.070
+     - 1.176
+     - 0.203
    * - ``dls_ring``
      - typical (1.20 V, 25 C)
-     - 0.801
-     - 0.858
-     - 0.945
-     - 0.143
+     - 0.607
+     - 0.685
+     - 0.765
+     - 0.157
    * - ``dls_ring``
      - fast (1.32 V, -40 C)
-     - 0.505
-     - 0.557
-     - 0.632
-     - 0.127
+     - 0.405
+     - 0.467
+     - 0.528
+     - 0.124
 
 Seen from the top's ``clk`` pin, the registers of the four partitions arrive as in the table
 below, which comes from the project's flat timing of both levels on the same run's extraction, at
 the slow and the fast corner. The top's tree drives each partition's ``clk`` pin early by the
-insertion delay of the partition's timing view. The partitions' mean arrival is 0.09 to 0.12 ns
-ahead of the top registers' at the slow corner and 0.04 to 0.08 ns ahead at the fast corner. Each
-figure here is the mean of a pin's early and late arrival.
+insertion delay of the partition's timing view. The partitions' mean arrival is 0.10 to 0.14 ns
+ahead of the top registers' at the slow corner. At the fast corner it is 0.01 ns ahead in
+``u_ring_2`` and ``u_ring_3`` and 0.02 ns behind in ``u_ring_0`` and ``u_ring_1``. Each figure here
+is the mean of a pin's early and late arrival.
 
 .. list-table:: Insertion delay in ns from the top's clk pin, flat, clean sign-off run of commit
-   5006dde
+   b86ed2f
    :header-rows: 1
 
    * - Corner
@@ -121,24 +122,24 @@ figure here is the mean of a pin's early and late arrival.
      - Max
    * - slow
      - the top's 1,836
-     - 1.957
-     - 2.057
-     - 2.169
+     - 1.955
+     - 1.989
+     - 2.037
    * - slow
      - the partitions', 2,472 in each
-     - 1.875
-     - 1.939 to 1.964
-     - 2.088
+     - 1.752
+     - 1.851 to 1.893
+     - 1.997
    * - fast
      - the top's 1,836
+     - 0.767
      - 0.810
-     - 0.898
-     - 0.945
+     - 0.874
    * - fast
      - the partitions', 2,472 in each
-     - 0.771
-     - 0.822 to 0.861
-     - 0.936
+     - 0.735
+     - 0.798 to 0.830
+     - 0.891
 
 What your clock tree must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,7 +228,7 @@ registers. Every output comes from a register, and no input reaches an output wi
      - 3.2 ns input delay
    * - ``fb_ready``, ``dr_valid``, ``dr_word``, ``dr_data``
      - 2.9 ns output delay
-   * - every port in scan shift
+   * - every port in scan test, shift and capture cycles
      - 8.0 ns, input and output
 
 Each input expects a driver no weaker than ``sg13g2_buf_4``, and each output drives up to 20 fF.
@@ -270,7 +271,7 @@ coordinates, from its south-west corner. The flow's settings place the first Top
 top 30 um above the core's lower edge and the first TopMetal1 strap of the partition 20 um east of
 the core's west edge, and the final layouts agree.
 
-.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit 5006dde
+.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit b86ed2f
    :header-rows: 1
 
    * - Level
@@ -328,7 +329,7 @@ partition's own drop together, so the specification's limit of 3% per rail is sh
 each level, and the two drops are added to check the rail. The sum of the two worst figures bounds
 the drop at every cell of a partition.
 
-.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit 5006dde
+.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit b86ed2f
    :header-rows: 1
 
    * - Level
@@ -336,16 +337,16 @@ the drop at every cell of a partition.
      - ``VSS``
      - Allowed
    * - ``dls_ring``
-     - 0.090 (1.08 mV)
-     - 0.041 (0.50 mV)
+     - 0.152 (1.82 mV)
+     - 0.138 (1.66 mV)
      - 1.5
    * - ``acamar_dls``, with the partitions' power
-     - 0.304 (3.65 mV)
-     - 0.418 (5.01 mV)
+     - 0.322 (3.86 mV)
+     - 0.318 (3.81 mV)
      - 1.5
    * - both levels added
-     - 0.394 (4.72 mV)
-     - 0.459 (5.51 mV)
+     - 0.474 (5.68 mV)
+     - 0.456 (5.47 mV)
      - 3
 
 Keep-outs and blockages
@@ -355,7 +356,7 @@ Treat the block as a hard macro. Place nothing inside its outline and route noth
 on any layer. Every signal pin is on Metal3 at the west or east edge (see the Acamar-DLS pin order),
 so reach the pins on Metal3 from outside the outline.
 
-.. list-table:: Layers in use, final layouts of the clean sign-off run of commit 5006dde
+.. list-table:: Layers in use, final layouts of the clean sign-off run of commit b86ed2f
    :header-rows: 1
 
    * - Level
@@ -401,7 +402,7 @@ block's own cells and wires.
 
 The channels of the top hold wires only, apart from the east margin.
 
-.. list-table:: Channels of the top, clean sign-off run of commit 5006dde
+.. list-table:: Channels of the top, clean sign-off run of commit b86ed2f
    :header-rows: 1
 
    * - Channel
@@ -438,27 +439,27 @@ from a simulation without cell delays. The top counts each of its four partition
 that the partition's own run measured on ``u_ring_0``. No other corner was computed.
 
 .. list-table:: Power in mW on the testbench workload, typical corner, clean sign-off run of commit
-   5006dde
+   b86ed2f
    :header-rows: 1
 
    * - Part
      - ``dls_ring``, one instance
      - ``acamar_dls``, whole block
    * - total
-     - 16.73
-     - 95.31
+     - 15.68
+     - 90.92
    * - internal
-     - 13.11
-     - 21.09
+     - 12.00
+     - 20.76
    * - switching
-     - 3.61
-     - 7.30
+     - 3.67
+     - 7.45
    * - leakage
      - 0.004
-     - 0.004
+     - 0.003
    * - in macros, part of the total
      - 0.50 in the four banks
-     - 74.58, which is 66.92 in the four partitions and 7.66 in the three memories
+     - 70.37, which is 62.71 in the four partitions and 7.66 in the three memories
 
 At the top, the internal, switching and leakage power cover the top's own cells and its three
 memories, and the total adds the four partitions to them.
@@ -487,7 +488,7 @@ since that is the specification's limit.
 A run takes 3,091 cycles from the acceptance of the start write to the acceptance of the first
 ``STATUS`` read that returns ``bist_done``, which is 22.1 us at 140 MHz. The figure includes the
 latency of that read. It comes from the netlist BIST simulation (``make check-bist-netlist``) of the
-clean sign-off run of commit 5006dde, which ran on the routed netlists (``final.v``) of both levels
+clean sign-off run of commit b86ed2f, which ran on the routed netlists (``final.v``) of both levels
 of that run. The run in which every macro passes and the run with a stuck read bit in macro 12 took
 the same 3,091 cycles. With traffic ahead of the start write, the wait for the expansion and the
 drains to finish can add about 300 cycles.

@@ -213,9 +213,11 @@ the slow corner to start with). The offset adds to the read data's slack and pay
 hold, and it costs setup on the paths into the macro, which have about 3 ns to spare.
 
 The clock tree script aims each memory's branch 0.3 ns ahead of the mean arrival at the registers
-that exchange data with it, and the buffers that it can place land it within the ranges below,
-which are the design's offsets. The figures are from the flow's report of the final layout of the
-clean sign-off run (runs/closure.rst).
+that exchange data with it. At the top, the buffers that it can place land the branches close to
+this aim. In the partition, a bank's branch already starts at the output of the bank's clock gate,
+which the tree reaches too late for the full offset, so the banks lead by less than the aim, and
+the memory path margins below still hold. The ranges below are the design's offsets, from the
+flow's report of the final layouts of the clean sign-off run of release 1.1 (so-b86ed2f).
 
 .. list-table:: Memory clock offsets
    :header-rows: 1
@@ -226,18 +228,18 @@ clean sign-off run (runs/closure.rst).
      - Fast corner
    * - ``dls_ring``
      - the four banks
-     - 0.257 to 0.314 ns
-     - 0.098 to 0.132 ns
+     - 0.135 to 0.243 ns
+     - 0.051 to 0.098 ns
    * - ``acamar_dls``
      - key table, synapse memories 0 and 1
-     - 0.308 to 0.363 ns
-     - 0.133 to 0.191 ns
+     - 0.287 to 0.337 ns
+     - 0.118 to 0.151 ns
 
 A memory input whose driver sits behind a late gated branch sees more than the offset. Setup repair
 therefore holds the top's paths into the memories to 0.4 ns, and the memory path check measures
-every memory pin in each mode against 5% of the period (0.357 ns) at the slow corner and against
-zero hold at the fast corner. The margins that the offsets leave in the clean sign-off run, worst
-over the memories of each level:
+every memory pin, functional and BIST, in each mode against 5% of the period (0.357 ns) at the slow
+corner and against zero hold at the fast corner. The margins that the offsets leave in so-b86ed2f,
+worst over the memories of each level:
 
 .. list-table:: Memory path margins
    :header-rows: 1
@@ -249,34 +251,34 @@ over the memories of each level:
      - Input hold, fast
    * - ``func``
      - ``acamar_dls``
-     - 0.770 ns
-     - 0.668 ns
-     - 0.130 ns
+     - 0.472 ns
+     - 0.506 ns
+     - 0.038 ns
    * - ``func``
      - ``dls_ring``
-     - 1.017 ns
-     - 1.259 ns
-     - 0.130 ns
+     - 0.956 ns
+     - 0.943 ns
+     - 0.033 ns
    * - ``shift``
      - ``acamar_dls``
-     - 13.629 ns
-     - 13.526 ns
-     - 0.130 ns
+     - 13.330 ns
+     - 13.364 ns
+     - 0.038 ns
    * - ``shift``
      - ``dls_ring``
-     - 13.875 ns
-     - 14.117 ns
-     - 0.130 ns
+     - 13.813 ns
+     - 13.801 ns
+     - 0.033 ns
    * - ``bist``
      - ``acamar_dls``
-     - not read by the check (see the README)
-     - 0.668 ns
-     - not read by the check
+     - 4.713 ns
+     - 0.506 ns
+     - 0.038 ns
    * - ``bist``
      - ``dls_ring``
-     - 1.017 ns
-     - 1.259 ns
-     - 0.130 ns
+     - 0.956 ns
+     - 0.943 ns
+     - 0.033 ns
 
 Clocks, resets and modes
 ------------------------
@@ -401,8 +403,8 @@ Sign-off therefore reports 0.000 ns of setup slack at every latch, in every mode
 shows on the paths that leave the latches. The latch closes at the falling edge and holds its data
 until the next rising edge, so data launched at one edge cannot run through to the next segment
 before that segment has captured the data of the edge before. This half period is the hold margin
-across the clock skew between the levels. In the clean sign-off run (``level-timing`` on its
-extraction) the chains keep these margins in ``shift``:
+across the clock skew between the levels. In so-b86ed2f (``level-timing`` on its extraction) the
+chains keep these margins in ``shift``:
 
 .. list-table:: Scan chain margins in shift (50 MHz)
    :header-rows: 1
@@ -415,36 +417,36 @@ extraction) the chains keep these margins in ``shift``:
      - Hold behind the latches
      - Worst scan hold
    * - ``dls_ring``, slow
-     - 9.970 ns
-     - 8.365 ns
-     - 1.400 ns
-     - 10.551 ns
-     - 0.552 ns
-     - 0.278 ns
-   * - ``dls_ring``, fast
-     - 9.965 ns
-     - 8.283 ns
-     - 1.626 ns
-     - 11.307 ns
-     - 0.198 ns
-     - 0.032 ns
-   * - ``acamar_dls``, slow
-     - 10.144 ns
-     - 1.083 ns
-     - 8.686 ns
-     - 15.379 ns
-     - 0.804 ns
+     - 9.913 ns
+     - 8.450 ns
+     - 1.390 ns
+     - 10.403 ns
+     - 0.427 ns
      - 0.286 ns
+   * - ``dls_ring``, fast
+     - 9.938 ns
+     - 8.349 ns
+     - 1.588 ns
+     - 11.263 ns
+     - 0.102 ns
+     - 0.050 ns
+   * - ``acamar_dls``, slow
+     - 10.207 ns
+     - 0.892 ns
+     - 8.822 ns
+     - 14.874 ns
+     - 0.756 ns
+     - 0.362 ns
    * - ``acamar_dls``, fast
-     - 10.010 ns
-     - 0.578 ns
-     - 9.338 ns
-     - 18.237 ns
-     - 0.260 ns
-     - 0.086 ns
+     - 10.048 ns
+     - 0.542 ns
+     - 9.364 ns
+     - 18.047 ns
+     - 0.241 ns
+     - 0.083 ns
 
 The partition's latches borrow most of the half period in ``shift`` because its ``scan_in`` budget
-(8.0 ns input delay) leaves the data late. At the top, the worst setup of a scan path is 0.697 ns
+(8.0 ns input delay) leaves the data late. At the top, the worst setup of a scan path is 0.633 ns
 (slow), from ``scan_in[3]`` into partition 0, where the partition's timing view checks
 ``scan_in`` against the falling edge for its entry latch.
 
@@ -576,10 +578,10 @@ Sizes and throughput
 
 A level's size is counted in placed cells, the standard cells of its own final layout with the
 antenna diodes included. Fill cells, memories and partitions are not counted. The flow places no
-tap cells, because the kit has none. The planned size is that of the release 1.0 layout (run
-so-5006dde), at an ``EVENT_QUEUE_DEPTH`` of 13.
+tap cells, because the kit has none. The planned size is that of the release 1.1 layout (run
+so-b86ed2f), at an ``EVENT_QUEUE_DEPTH`` of 13.
 
-.. list-table:: Planned size (so-5006dde)
+.. list-table:: Planned size (so-b86ed2f)
    :header-rows: 1
 
    * - Level
@@ -588,33 +590,39 @@ so-5006dde), at an ``EVENT_QUEUE_DEPTH`` of 13.
      - Flip-flops, lockup latches
      - Macros
    * - ``dls_ring``
-     - 16,750
+     - 16,807
      - 1
      - 2,464, 8
      - 4
    * - ``acamar_dls`` own
-     - 16,217
-     - 882
+     - 15,379
+     - 876
      - 1,828, 8
      - 3
    * - chip (the top's own cells and four partitions)
-     - 83,217
-     - 886
+     - 82,607
+     - 880
      - 11,684, 40
      - 19
+
+Release 1.0 had 83,217 placed cells (16,217 at the top, 16,750 in each partition), and since then
+the top, laid out again with a repaired ``scan_en`` tree of 101 fewer buffers, has lost 342 hold
+buffers, 763 cells of slew, load and fanout repair and 6 antenna diodes and gained 389 in setup
+repair, while the partition, placed anew after the change to its rail vias, has 57 cells more,
+chiefly from 100 more hold buffers.
 
 Before layout, the plan was about 77,000 cells, with about 16,000 in each partition and 13,000 at
 the top. That estimate scaled synthesis by the growth of the first placement, which stopped short
 of the clock tree, timing repair and routing. The clock tree, setup and hold repair and the
-antenna diodes add 860 cells to each partition and 1,877 to the top, and the chip ends 6,217 cells
-(8.1%) above the estimate.
+antenna diodes add 932 cells to each partition and 1,904 to the top, and the chip ends 5,607 cells
+(7.3%) above the estimate.
 
 The growth from the synthesis netlist to the final layout is split by cause below. Each cause
 counts the cells that it inserted and that remain in the final layout, less the synthesis cells
 that it removed. You can count any build in the same way with ``make cell-growth``, which fails if
 a cell fits no cause or the causes do not add up to the final count.
 
-.. list-table:: Growth by cause (so-5006dde)
+.. list-table:: Growth by cause (so-b86ed2f)
    :header-rows: 1
 
    * - Cause
@@ -626,50 +634,54 @@ a cell fits no cause or the causes do not add up to the final count.
      - 11,466
      - 66,234
    * - scan: lockup latches, scan enable tree, scan input buffers
-     - +304
-     - +271
-     - +1,487
+     - +331
+     - +170
+     - +1,494
    * - port buffers
      - +201
-     - +627
-     - +1,431
+     - +625
+     - +1,429
    * - slew, load and fanout repair
-     - +902
-     - +1,812
-     - +5,420
+     - +859
+     - +1,049
+     - +4,485
    * - tie cells
-     - +791
+     - +792
      - +164
-     - +3,328
+     - +3,332
    * - clock tree
-     - +475
-     - +391
-     - +2,291
+     - +460
+     - +377
+     - +2,217
    * - setup repair
-     - +186
-     - +16
-     - +760
+     - +173
+     - +405
+     - +1,097
    * - hold repair
-     - +198
-     - +588
-     - +1,380
+     - +298
+     - +246
+     - +1,438
    * - antenna diodes
      - +1
-     - +882
-     - +886
+     - +876
+     - +880
+   * - buffers at far memory pins, after routing
+     - +0
+     - +1
+     - +1
    * - final layout
-     - 16,750 (+22.3%)
-     - 16,217 (+41.4%)
-     - 83,217 (+25.6%)
+     - 16,807 (+22.8%)
+     - 15,379 (+34.1%)
+     - 82,607 (+24.7%)
 
 The scan swap adds no cells, since each flip-flop takes its scan twin in place. In placement, the
 slew, load and fanout repair replaces the synthesis buffers and inverters with its own, and its net
-is well below the 2,350 cells that it leaves in a partition and the 2,465 at the top. Setup repair
+is well below the 2,299 cells that it leaves in a partition and the 1,702 at the top. Setup repair
 rebuilds some logic in the same way. Synthesis drives every constant from one tie cell of each
 kind, and detailed placement gives each tied pin a tie cell of its own. Nearly all of these pins
 are memory inputs that the design holds constant, such as bit masks, BIST inputs and delay
 selects. At the top, 862 of the antenna diodes guard the partitions' pins and the gates that the
-partitions drive, and 20 come from antenna repair.
+partitions drive, and 14 come from antenna repair.
 
 Expansion issues at most 4 events a cycle. Each partition takes 2 a cycle and each bank performs
 one read-modify-write a cycle. With uniformly random targets, the four events of one cycle spread
