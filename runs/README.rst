@@ -198,3 +198,69 @@ file.
      - 0
      - 5.199
      - closure.rst, release.rst
+   * - sc-1
+     - 20fb130 + shift and corner edits
+     - both levels, release 1.0 layouts, PDK's cell library, sign-off timing only
+     - sign-off timing
+     - 0.000 (latches); +0.647 and +0.278 past them
+     - 0
+     - +0.013 and +0.039
+     - -
+     - -
+     - -
+     - release-1.1.rst
+   * - gr-1
+     - b63acb6 + two-column rail vias
+     - dls_ring
+     - sign-off
+     - 0.000 (latches)
+     - 0
+     - +0.059
+     - 0 (partition)
+     - 0
+     - 0.905
+     - release-1.1.rst
+   * - sc-2
+     - 44e9d86
+     - acamar_dls, scan_en free in shift, tree not yet repaired
+     - sign-off
+     - -1.360 (shift, scan_en into u_ring_3)
+     - -1.360
+     - +0.038
+     - 0
+     - 0
+     - 5.199
+     - release-1.1.rst
+   * - rc-b533505
+     - b533505
+     - both levels, clean run
+     - sign-off, SIGNOFF PASS; hand-off read-back failed
+     - 0.000 (latches)
+     - 0
+     - +0.033 and +0.038
+     - 0
+     - 0
+     - 5.199
+     - release-1.1.rst
+   * - so-ring-b86ed2f
+     - b86ed2f
+     - dls_ring, clean run
+     - sign-off, SIGNOFF PASS
+     - 0.000 (latches); +0.311 past them
+     - 0
+     - +0.033
+     - 0 (partition)
+     - 0
+     - 0.905
+     - release-1.1.rst
+   * - so-top-b86ed2f
+     - b86ed2f
+     - acamar_dls, clean run
+     - sign-off, SIGNOFF PASS
+     - 0.000 (latches); +0.396 past them
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 5.199
+     - release-1.1.rst

@@ -246,7 +246,8 @@ and the own checks read the kit's later release. On single paths the two disagre
 ``func`` hold at the slow corner read 0.148 ns with the kit's library and 0.198 ns with the
 platform's, and one path at the top 0.294 ns against 0.428 ns. The level timing therefore reads
 the platform's copy, as sign-off does, and the flat timing and memory path checks keep the kit's,
-which was the stricter in every case seen.
+which was the stricter in every case seen. Release 1.1 moved sign-off onto the kit's library and
+dropped the level timing's switch (runs/release-1.1.rst).
 
 Before and after
 ----------------

@@ -13,18 +13,18 @@ acamar_dls,bench_tick_drain_cycles,8
 acamar_dls,bench_window_cycles,8192
 acamar_dls,bench_window_end_ns,86357.5
 acamar_dls,bench_window_start_ns,27850.2
-acamar_dls,cell_area_um2,244020
+acamar_dls,cell_area_um2,235896
 acamar_dls,core_area_um2,5.18422e+06
 acamar_dls,die_area_um2,5.19924e+06
 acamar_dls,excepted_endpoints,16
-acamar_dls,exceptions,9
-acamar_dls,hold_slack_ns,0.05309
+acamar_dls,exceptions,8
+acamar_dls,hold_slack_ns,0.038084
 acamar_dls,period_ns,7.142
-acamar_dls,power_mw,95.3104
+acamar_dls,power_mw,90.9246
 acamar_dls,setup_slack_ns,0
 acamar_dls,synth_cells,11466
-acamar_dls,timed_endpoints,15492
-acamar_dls,wire_length_um,1.29665e+06
+acamar_dls,timed_endpoints,17331
+acamar_dls,wire_length_um,1.27963e+06
 dls_ring,bench_bank_events_per_cycle,0.977
 dls_ring,bench_bank_same_word_updates_per_cycle,1
 dls_ring,bench_bist_cycles,3534
@@ -39,15 +39,15 @@ dls_ring,bench_tick_drain_cycles,8
 dls_ring,bench_window_cycles,8192
 dls_ring,bench_window_end_ns,86357.5
 dls_ring,bench_window_start_ns,27850.2
-dls_ring,cell_area_um2,282553
+dls_ring,cell_area_um2,281250
 dls_ring,core_area_um2,894555
 dls_ring,die_area_um2,904647
 dls_ring,excepted_endpoints,0
-dls_ring,exceptions,8
-dls_ring,hold_slack_ns,0.032236
+dls_ring,exceptions,7
+dls_ring,hold_slack_ns,0.032882
 dls_ring,period_ns,7.142
-dls_ring,power_mw,16.7298
+dls_ring,power_mw,15.677
 dls_ring,setup_slack_ns,0
 dls_ring,synth_cells,13692
-dls_ring,timed_endpoints,16867
-dls_ring,wire_length_um,902833
+dls_ring,timed_endpoints,19338
+dls_ring,wire_length_um,894199
