@@ -91,3 +91,4 @@ include scripts/handoff_docs.mk
 include scripts/bist_sequence.mk
 include scripts/handoff_sdc.mk
 include scripts/cell_growth.mk
+include scripts/power_breakdown.mk

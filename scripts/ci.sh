@@ -67,6 +67,7 @@ step layout_check_cases make check-layout-cases
 # BIST sequence of the chip-test notes against its source and the RTL
 step bist_sequence make bist-sequence-check
 step cell_growth_case make cell-growth-case
+step power_breakdown_case make power-breakdown-case
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
