@@ -133,7 +133,8 @@ module acamar_dls
 
   logic [3:0]   dr_valid_q;
   logic [15:0]  dr_word_q;
-  logic [511:0] dr_data_q;
+  logic [DRAIN_DATA_WIDTH-1:0]            dr_data_q [RING_COUNT];
+  logic [RING_COUNT-1:0]                  drain_clk;
   logic [7:0]   unused_scan;
 
   // Synchronize the reset release
@@ -289,6 +290,7 @@ module acamar_dls
   dls_slot_xbar u_slot_xbar (
     .clk             (clk),
     .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
     .word_valid      (word_valid),
     .word_mask       (word_mask),
     .word_stamp      (word_stamp),
@@ -482,13 +484,26 @@ module acamar_dls
     end
   end
 
-  always_ff @(posedge clk) begin
-    dr_data_q <= ring_dr_data;
+  // Load each partition's drain data only with its valid
+  // A partition changes dr_data only on the edge that raises its dr_valid, so the lanes read the
+  // same as when they loaded every cycle.
+  for (genvar p = 0; p < RING_COUNT; p++) begin : g_drain
+    dls_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (ring_dr_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (drain_clk[p])
+    );
+
+    always_ff @(posedge drain_clk[p]) begin
+      dr_data_q[p] <= ring_dr_data[p*DRAIN_DATA_WIDTH +: DRAIN_DATA_WIDTH];
+    end
+
+    assign dr_data[p*DRAIN_DATA_WIDTH +: DRAIN_DATA_WIDTH] = dr_data_q[p];
   end
 
   assign dr_valid = dr_valid_q;
   assign dr_word = dr_word_q;
-  assign dr_data = dr_data_q;
   assign unused_scan = ring_scan_out[3*8 +: 8];
   assign scan_out = 8'd0;
 

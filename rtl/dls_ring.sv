@@ -72,6 +72,7 @@ module dls_ring
   ring_input u_input (
     .clk          (clk),
     .rst_n        (rst_local_n),
+    .scan_en      (scan_en),
     .ev_valid     (ev_valid),
     .ev_data      (ev_data),
     .ev_tick      (ev_tick),
@@ -85,6 +86,7 @@ module dls_ring
   ring_queue u_queue_0 (
     .clk             (clk),
     .rst_n           (rst_local_n),
+    .scan_en         (scan_en),
     .first_valid     (first_valid[0]),
     .first_entry     (first_entry[0]),
     .second_valid    (second_valid[0]),
@@ -103,6 +105,7 @@ module dls_ring
   ring_queue u_queue_1 (
     .clk             (clk),
     .rst_n           (rst_local_n),
+    .scan_en         (scan_en),
     .first_valid     (first_valid[1]),
     .first_entry     (first_entry[1]),
     .second_valid    (second_valid[1]),
@@ -121,6 +124,7 @@ module dls_ring
   ring_queue u_queue_2 (
     .clk             (clk),
     .rst_n           (rst_local_n),
+    .scan_en         (scan_en),
     .first_valid     (first_valid[2]),
     .first_entry     (first_entry[2]),
     .second_valid    (second_valid[2]),
@@ -139,6 +143,7 @@ module dls_ring
   ring_queue u_queue_3 (
     .clk             (clk),
     .rst_n           (rst_local_n),
+    .scan_en         (scan_en),
     .first_valid     (first_valid[3]),
     .first_entry     (first_entry[3]),
     .second_valid    (second_valid[3]),
@@ -275,6 +280,7 @@ module dls_ring
   ring_drain u_drain (
     .clk           (clk),
     .rst_n         (rst_local_n),
+    .scan_en       (scan_en),
     .marker_ready  (marker_ready),
     .marker_pop    (marker_pop),
     .drain_active  (drain_active),

@@ -4,6 +4,7 @@ module dls_slot_xbar
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic                                word_valid,
   input  logic [3:0]                          word_mask,
@@ -129,6 +130,9 @@ module dls_slot_xbar
     logic [1:0]              arriving;
     logic [SYNAPSE_COUNT-1:0] write;
     logic [1:0]              place [SYNAPSE_COUNT];
+    logic [BUFFER_DEPTH-1:0] slot_write;
+    event_t                  slot_event [BUFFER_DEPTH];
+    logic [BUFFER_DEPTH-1:0] slot_clk;
     event_t                  first_arrival;
     event_t                  second_arrival;
     event_t                  candidate [LANE_COUNT];
@@ -213,11 +217,29 @@ module dls_slot_xbar
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < SYNAPSE_COUNT; i++) begin
-        if (write[i]) begin
-          buffer_q[place[i]] <= incoming_event[i];
+    // Clock each buffer place only on the edge that writes it
+    // Ranks differ between the word's events to one partition, so at most one event takes a place.
+    for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_place
+      always_comb begin
+        slot_write[e] = 1'b0;
+        slot_event[e] = incoming_event[0];
+        for (int i = 0; i < SYNAPSE_COUNT; i++) begin
+          if (write[i] && (place[i] == 2'(e))) begin
+            slot_write[e] = 1'b1;
+            slot_event[e] = incoming_event[i];
+          end
         end
+      end
+
+      dls_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (slot_write[e]),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk[e])
+      );
+
+      always_ff @(posedge slot_clk[e]) begin
+        buffer_q[e] <= slot_event[e];
       end
     end
 

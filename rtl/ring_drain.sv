@@ -4,6 +4,7 @@ module ring_drain
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic [BANK_COUNT-1:0]         marker_ready,
   output logic                          marker_pop,
   output logic                          drain_active,
@@ -29,6 +30,7 @@ module ring_drain
   logic                          dr_valid_q;
   logic [WORD_INDEX_WIDTH-1:0]   dr_word_q;
   logic [DRAIN_DATA_WIDTH-1:0]   dr_data_q;
+  logic                          data_clk;
 
   // Start when every bank holds its marker
   // Each marker stays at the head of its queue until the drain's last clear is written, so a
@@ -80,10 +82,15 @@ module ring_drain
   end
 
   // Take the drained words at the write stage (E10)
-  always_ff @(posedge clk) begin
-    if (stage2_valid_q) begin
-      dr_data_q <= drain_data;
-    end
+  dls_clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (stage2_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    dr_data_q <= drain_data;
   end
 
   assign dr_valid = dr_valid_q;

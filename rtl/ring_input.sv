@@ -4,6 +4,7 @@ module ring_input
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     scan_en,
   input  logic [LANE_COUNT-1:0]                    ev_valid,
   input  logic [LANE_COUNT*EVENT_WIDTH-1:0]        ev_data,
   input  logic                                     ev_tick,
@@ -14,8 +15,9 @@ module ring_input
 );
 
   logic [LANE_COUNT-1:0]             ev_valid_q;
-  logic [LANE_COUNT*EVENT_WIDTH-1:0] ev_data_q;
+  logic [EVENT_WIDTH-1:0]            ev_data_q [LANE_COUNT];
   logic                              ev_tick_q;
+  logic [LANE_COUNT-1:0]             lane_clk;
 
   bank_entry_t [LANE_COUNT-1:0]      lane_entry;
   logic [LANE_COUNT-1:0][1:0]        lane_bank;
@@ -32,19 +34,29 @@ module ring_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    ev_data_q <= ev_data;
+  // Load each lane's data only with its valid
+  for (genvar j = 0; j < LANE_COUNT; j++) begin : g_lane
+    dls_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (ev_valid[j]),
+      .scan_en   (scan_en),
+      .gated_clk (lane_clk[j])
+    );
+
+    always_ff @(posedge lane_clk[j]) begin
+      ev_data_q[j] <= ev_data[j*EVENT_WIDTH +: EVENT_WIDTH];
+    end
   end
 
   // Split each lane into bank and entry
   // Lane fields: neuron [26:20] (bank [26:25], word [24:21], half [20]), slot [19:16], weight [15:0].
   always_comb begin
     for (int j = 0; j < LANE_COUNT; j++) begin
-      lane_bank[j] = ev_data_q[j*EVENT_WIDTH+25 +: 2];
+      lane_bank[j] = ev_data_q[j][25 +: 2];
       lane_entry[j].marker = 1'b0;
-      lane_entry[j].address = {ev_data_q[j*EVENT_WIDTH+16 +: SLOT_WIDTH], ev_data_q[j*EVENT_WIDTH+21 +: WORD_INDEX_WIDTH]};
-      lane_entry[j].half = ev_data_q[j*EVENT_WIDTH+20];
-      lane_entry[j].weight = ev_data_q[j*EVENT_WIDTH +: WEIGHT_WIDTH];
+      lane_entry[j].address = {ev_data_q[j][16 +: SLOT_WIDTH], ev_data_q[j][21 +: WORD_INDEX_WIDTH]};
+      lane_entry[j].half = ev_data_q[j][20];
+      lane_entry[j].weight = ev_data_q[j][0 +: WEIGHT_WIDTH];
     end
   end
 

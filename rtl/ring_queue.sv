@@ -6,6 +6,7 @@ module ring_queue
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        first_valid,
   input  bank_entry_t first_entry,
   input  logic        second_valid,
@@ -25,7 +26,7 @@ module ring_queue
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(DEPTH - 1);
 
-  bank_entry_t [DEPTH-1:0] entry_q;
+  bank_entry_t             entry_q [DEPTH];
   logic [INDEX_WIDTH-1:0]  read_index_q;
   logic [INDEX_WIDTH-1:0]  write_index_q;
   logic [INDEX_WIDTH-1:0]  write_index_next;
@@ -42,6 +43,9 @@ module ring_queue
   logic                    write1_valid;
   logic [COUNT_WIDTH:0]    count_next;
   logic [COUNT_WIDTH:0]    owed_next;
+  logic [DEPTH-1:0]        write0_hit;
+  logic [DEPTH-1:0]        write1_hit;
+  logic [DEPTH-1:0]        entry_clk;
 
   function automatic logic [INDEX_WIDTH-1:0] advance(input logic [INDEX_WIDTH-1:0] index);
     return (index == LAST_INDEX) ? '0 : index + INDEX_WIDTH'(1);
@@ -49,7 +53,15 @@ module ring_queue
 
   // Present the head, or the first incoming entry when empty
   assign stored = count_q != '0;
-  assign stored_head = entry_q[read_index_q];
+  always_comb begin
+    stored_head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_index_q == INDEX_WIDTH'(e)) begin
+        stored_head = entry_q[e];
+      end
+    end
+  end
+
   assign head_valid = stored || first_valid;
   assign head_entry = stored ? stored_head : first_entry;
   assign empty = !stored;
@@ -65,13 +77,21 @@ module ring_queue
   assign write_index_next = advance(write_index_q);
 
   // Write up to two entries
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (write0_valid && write_index_q == INDEX_WIDTH'(e)) begin
-        entry_q[e] <= write0_entry;
-      end else if (write1_valid && write_index_next == INDEX_WIDTH'(e)) begin
-        entry_q[e] <= second_entry;
-      end
+  // Each entry has a clock gate of its own that opens only on the edge that writes it, so the
+  // entries that hold take no clock.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    assign write0_hit[e] = write0_valid && write_index_q == INDEX_WIDTH'(e);
+    assign write1_hit[e] = write1_valid && write_index_next == INDEX_WIDTH'(e);
+
+    dls_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (write0_hit[e] || write1_hit[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_q[e] <= write0_hit[e] ? write0_entry : second_entry;
     end
   end
 
