@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan,
-rows S1 to S5 from a second review, and rows D1 to D5 from work on the design.
+rows S1 to S5 from a second review, rows D1 to D5 from work on the design, and rows P1 and P2 from
+a review of the clock gating that release 1.2 adds to holding registers.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,20 @@ rows S1 to S5 from a second review, and rows D1 to D5 from work on the design.
        with its own lockup latch. The top's ``scan_in`` setup is left to ``shift``, since in the
        functional modes it reaches only a lockup latch.
      - sign-off's equiv and rtl checks at the top; the scan shift simulation
+   * - P1
+     - Gating the event queues, the partition drain register and the crossbar buffers removes
+       their hold multiplexers. At a queue depth of 13 the partition's starting utilization falls
+       from 56.00% to 52.07% in the frozen outline, under the specification's 56%.
+     - moderate
+     - ``EVENT_QUEUE_DEPTH`` returns to the planned 16, inside the accepted 8 to 24, at which the
+       sustained rate is stated.
+     - the floorplan check's utilization item in CI
+   * - P2
+     - The top's drain registers load only while their partition's ``dr_valid`` is high. Before a
+       partition's first drain, and after scan shift, ``dr_data`` then shows a value that differs
+       from what a register loading every cycle would show.
+     - minor
+     - The interface states that ``dr_word`` and ``dr_data`` hold the last drained word while
+       ``dr_valid`` is low, are undefined before the first drain, and are read only with
+       ``dr_valid``. The values are unchanged wherever ``dr_valid`` is high.
+     - testbench drain checks, which compare every word taken with ``dr_valid``

@@ -261,6 +261,8 @@ n[8:7], at word index n[4:1], in bits [128 n[8:7] + 32 n[6:5] + 16 n[0] + 15 : 1
 n[6:5] + 16 n[0]]. Each drained accumulator is cleared to zero. The lanes need not be aligned, and
 a slot is complete when every lane has sent its 16 words. Drains of successive ticks leave each
 lane in tick order. The neuron core has no ready signal and must take each word when it is valid.
+While ``dr_valid[p]`` is low, lane p's ``dr_word`` and ``dr_data`` hold the last drained word, and
+``dr_data`` is undefined before the lane's first drain, so read them only with ``dr_valid[p]``.
 
 Feedback
 --------

@@ -2,8 +2,8 @@
 package dls_pkg;
 
   // Queue sizing
-  // Set from the first synthesis so that the placed total comes nearest 77,000 cells (runs/).
-  localparam int EVENT_QUEUE_DEPTH = 13;
+  // Set so that the partition starts placement at 56% utilization in the frozen outline (runs/).
+  localparam int EVENT_QUEUE_DEPTH = 15;
 
   // Partition event bus
   localparam int LANE_COUNT = 2;
