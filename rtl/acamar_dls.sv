@@ -133,8 +133,6 @@ module acamar_dls
 
   logic [3:0]   dr_valid_q;
   logic [15:0]  dr_word_q;
-  logic [DRAIN_DATA_WIDTH-1:0]            dr_data_q [RING_COUNT];
-  logic [RING_COUNT-1:0]                  drain_clk;
   logic [7:0]   unused_scan;
 
   // Synchronize the reset release
@@ -488,18 +486,21 @@ module acamar_dls
   // A partition changes dr_data only on the edge that raises its dr_valid, so the lanes read the
   // same as when they loaded every cycle.
   for (genvar p = 0; p < RING_COUNT; p++) begin : g_drain
+    logic                        drain_clk;
+    logic [DRAIN_DATA_WIDTH-1:0] dr_data_q;
+
     dls_clock_gate u_clock_gate (
       .clk       (clk),
       .enable    (ring_dr_valid[p]),
       .scan_en   (scan_en),
-      .gated_clk (drain_clk[p])
+      .gated_clk (drain_clk)
     );
 
-    always_ff @(posedge drain_clk[p]) begin
-      dr_data_q[p] <= ring_dr_data[p*DRAIN_DATA_WIDTH +: DRAIN_DATA_WIDTH];
+    always_ff @(posedge drain_clk) begin
+      dr_data_q <= ring_dr_data[p*DRAIN_DATA_WIDTH +: DRAIN_DATA_WIDTH];
     end
 
-    assign dr_data[p*DRAIN_DATA_WIDTH +: DRAIN_DATA_WIDTH] = dr_data_q[p];
+    assign dr_data[p*DRAIN_DATA_WIDTH +: DRAIN_DATA_WIDTH] = dr_data_q;
   end
 
   assign dr_valid = dr_valid_q;

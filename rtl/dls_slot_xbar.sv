@@ -111,7 +111,7 @@ module dls_slot_xbar
 
   // One buffer, credit set and output register per partition
   for (genvar p = 0; p < PARTITION_COUNT; p++) begin : g_partition
-    event_t                  buffer_q [BUFFER_DEPTH];
+    event_t [BUFFER_DEPTH-1:0] buffer_value;
     logic [1:0]              head_q;
     logic [1:0]              tail_q;
     logic [BUFFER_DEPTH:1]   level_q;
@@ -130,9 +130,6 @@ module dls_slot_xbar
     logic [1:0]              arriving;
     logic [SYNAPSE_COUNT-1:0] write;
     logic [1:0]              place [SYNAPSE_COUNT];
-    logic [BUFFER_DEPTH-1:0] slot_write;
-    event_t                  slot_event [BUFFER_DEPTH];
-    logic [BUFFER_DEPTH-1:0] slot_clk;
     event_t                  first_arrival;
     event_t                  second_arrival;
     event_t                  candidate [LANE_COUNT];
@@ -179,8 +176,8 @@ module dls_slot_xbar
     end
 
     // Offer the two oldest events, buffered ones first
-    assign candidate[0] = some ? buffer_q[head_q] : first_arrival;
-    assign candidate[1] = several ? buffer_q[head_q + 2'd1] : (single ? first_arrival : second_arrival);
+    assign candidate[0] = some ? buffer_value[head_q] : first_arrival;
+    assign candidate[1] = several ? buffer_value[head_q + 2'd1] : (single ? first_arrival : second_arrival);
     assign candidate_bank[0] = candidate[0][EVENT_WIDTH-1 -: 2];
     assign candidate_bank[1] = candidate[1][EVENT_WIDTH-1 -: 2];
 
@@ -220,27 +217,34 @@ module dls_slot_xbar
     // Clock each buffer place only on the edge that writes it
     // Ranks differ between the word's events to one partition, so at most one event takes a place.
     for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_place
+      logic   slot_write;
+      event_t slot_event;
+      logic   slot_clk;
+      event_t buffer_q;
+
       always_comb begin
-        slot_write[e] = 1'b0;
-        slot_event[e] = incoming_event[0];
+        slot_write = 1'b0;
+        slot_event = incoming_event[0];
         for (int i = 0; i < SYNAPSE_COUNT; i++) begin
           if (write[i] && (place[i] == 2'(e))) begin
-            slot_write[e] = 1'b1;
-            slot_event[e] = incoming_event[i];
+            slot_write = 1'b1;
+            slot_event = incoming_event[i];
           end
         end
       end
 
       dls_clock_gate u_clock_gate (
         .clk       (clk),
-        .enable    (slot_write[e]),
+        .enable    (slot_write),
         .scan_en   (scan_en),
-        .gated_clk (slot_clk[e])
+        .gated_clk (slot_clk)
       );
 
-      always_ff @(posedge slot_clk[e]) begin
-        buffer_q[e] <= slot_event[e];
+      always_ff @(posedge slot_clk) begin
+        buffer_q <= slot_event;
       end
+
+      assign buffer_value[e] = buffer_q;
     end
 
     // Move the tail past the accepted events and the head past the sent ones

@@ -15,9 +15,8 @@ module ring_input
 );
 
   logic [LANE_COUNT-1:0]             ev_valid_q;
-  logic [EVENT_WIDTH-1:0]            ev_data_q [LANE_COUNT];
+  logic [LANE_COUNT-1:0][EVENT_WIDTH-1:0] lane_data;
   logic                              ev_tick_q;
-  logic [LANE_COUNT-1:0]             lane_clk;
 
   bank_entry_t [LANE_COUNT-1:0]      lane_entry;
   logic [LANE_COUNT-1:0][1:0]        lane_bank;
@@ -36,27 +35,32 @@ module ring_input
 
   // Load each lane's data only with its valid
   for (genvar j = 0; j < LANE_COUNT; j++) begin : g_lane
+    logic                   lane_clk;
+    logic [EVENT_WIDTH-1:0] ev_data_q;
+
     dls_clock_gate u_clock_gate (
       .clk       (clk),
       .enable    (ev_valid[j]),
       .scan_en   (scan_en),
-      .gated_clk (lane_clk[j])
+      .gated_clk (lane_clk)
     );
 
-    always_ff @(posedge lane_clk[j]) begin
-      ev_data_q[j] <= ev_data[j*EVENT_WIDTH +: EVENT_WIDTH];
+    always_ff @(posedge lane_clk) begin
+      ev_data_q <= ev_data[j*EVENT_WIDTH +: EVENT_WIDTH];
     end
+
+    assign lane_data[j] = ev_data_q;
   end
 
   // Split each lane into bank and entry
   // Lane fields: neuron [26:20] (bank [26:25], word [24:21], half [20]), slot [19:16], weight [15:0].
   always_comb begin
     for (int j = 0; j < LANE_COUNT; j++) begin
-      lane_bank[j] = ev_data_q[j][25 +: 2];
+      lane_bank[j] = lane_data[j][25 +: 2];
       lane_entry[j].marker = 1'b0;
-      lane_entry[j].address = {ev_data_q[j][16 +: SLOT_WIDTH], ev_data_q[j][21 +: WORD_INDEX_WIDTH]};
-      lane_entry[j].half = ev_data_q[j][20];
-      lane_entry[j].weight = ev_data_q[j][0 +: WEIGHT_WIDTH];
+      lane_entry[j].address = {lane_data[j][16 +: SLOT_WIDTH], lane_data[j][21 +: WORD_INDEX_WIDTH]};
+      lane_entry[j].half = lane_data[j][20];
+      lane_entry[j].weight = lane_data[j][0 +: WEIGHT_WIDTH];
     end
   end
 

@@ -26,7 +26,7 @@ module ring_queue
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(DEPTH - 1);
 
-  bank_entry_t             entry_q [DEPTH];
+  bank_entry_t [DEPTH-1:0] entry_value;
   logic [INDEX_WIDTH-1:0]  read_index_q;
   logic [INDEX_WIDTH-1:0]  write_index_q;
   logic [INDEX_WIDTH-1:0]  write_index_next;
@@ -43,9 +43,6 @@ module ring_queue
   logic                    write1_valid;
   logic [COUNT_WIDTH:0]    count_next;
   logic [COUNT_WIDTH:0]    owed_next;
-  logic [DEPTH-1:0]        write0_hit;
-  logic [DEPTH-1:0]        write1_hit;
-  logic [DEPTH-1:0]        entry_clk;
 
   function automatic logic [INDEX_WIDTH-1:0] advance(input logic [INDEX_WIDTH-1:0] index);
     return (index == LAST_INDEX) ? '0 : index + INDEX_WIDTH'(1);
@@ -57,7 +54,7 @@ module ring_queue
     stored_head = '0;
     for (int e = 0; e < DEPTH; e++) begin
       if (read_index_q == INDEX_WIDTH'(e)) begin
-        stored_head = entry_q[e];
+        stored_head = entry_value[e];
       end
     end
   end
@@ -80,19 +77,26 @@ module ring_queue
   // Each entry has a clock gate of its own that opens only on the edge that writes it, so the
   // entries that hold take no clock.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    assign write0_hit[e] = write0_valid && write_index_q == INDEX_WIDTH'(e);
-    assign write1_hit[e] = write1_valid && write_index_next == INDEX_WIDTH'(e);
+    logic        write0_hit;
+    logic        write1_hit;
+    logic        entry_clk;
+    bank_entry_t entry_q;
+
+    assign write0_hit = write0_valid && write_index_q == INDEX_WIDTH'(e);
+    assign write1_hit = write1_valid && write_index_next == INDEX_WIDTH'(e);
 
     dls_clock_gate u_clock_gate (
       .clk       (clk),
-      .enable    (write0_hit[e] || write1_hit[e]),
+      .enable    (write0_hit || write1_hit),
       .scan_en   (scan_en),
-      .gated_clk (entry_clk[e])
+      .gated_clk (entry_clk)
     );
 
-    always_ff @(posedge entry_clk[e]) begin
-      entry_q[e] <= write0_hit[e] ? write0_entry : second_entry;
+    always_ff @(posedge entry_clk) begin
+      entry_q <= write0_hit ? write0_entry : second_entry;
     end
+
+    assign entry_value[e] = entry_q;
   end
 
   // Move the indices and the count
