@@ -38,6 +38,11 @@ sdc = ["constraints/dls_ring.sdc"]
 name = "bist"
 sdc = ["constraints/dls_ring.sdc"]
 
+# Workload power of one partition at the typical corner, its share of the block's plan
+[[goal]]
+figure = "power_mw"
+max = 8.0
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
