@@ -865,22 +865,173 @@ proc hold_uncertainty {} {
   return [clock_uncertainty hold]
 }
 
-# Repair setup with the specification's margin on the paths into the macros
-# The margin goes into the setup uncertainty of the macros' clock pins for the repair alone. Input
-# paths met the flow's margin and missed the memory margin where a macro's early branch met a late
-# gated branch of the logic.
+# Repair setup with the specification's margin on the paths into and out of the macros
+# The margin goes into the setup uncertainty of the macros' clock pins, and of the registers that
+# take their read data, for the repair alone. Input paths met the flow's margin and missed the
+# memory margin where a macro's early branch met a late gated branch of the logic. A read data
+# register placed 600 um from its memory pin behind a small buffer kept only the flow's margin.
 proc repair_setup {margin macro_margin args} {
+  mend_read_inverters
   set base [clock_uncertainty setup]
   set macro_pins {}
   foreach inst [kit_macro_instances] {
     lappend macro_pins {*}[macro_clock_pins $inst]
+    lappend macro_pins {*}[macro_read_clock_pins $inst]
   }
+  set macro_pins [lsort -unique $macro_pins]
   if {$macro_margin > $margin} {
     set_clock_uncertainty -setup [expr {$base + $macro_margin - $margin}] $macro_pins
   }
-  puts [format "setup repair to %.3f ns, %.3f ns into the macros" $margin [expr {max($margin, $macro_margin)}]]
+  puts [format "setup repair to %.3f ns, %.3f ns into and out of the macros" $margin \
+    [expr {max($margin, $macro_margin)}]]
   repair_timing -setup -setup_margin $margin {*}$args
   set_clock_uncertainty -setup $base $macro_pins
+  mend_read_inverters
+}
+
+# Turn each pair of inverters on a memory's read data into one buffer
+# Repair buffers long read nets with inverter pairs as well, which would put logic between a
+# memory and its first register. The buffer takes the second inverter's drive and place.
+proc mend_read_inverters {} {
+  set block [ord::get_db_block]
+  set mended 0
+  foreach inst [kit_macro_instances] {
+    set front {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend front [$iterm getNet]
+      }
+    }
+    while {[llength $front] > 0} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          set sink [$iterm getInst]
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set master [[$sink getMaster] getName]
+          if {[regexp {^sg13g2_inv_(\d+)$} $master]} {
+            set pair [inverter_pair $sink]
+            if {$pair ne ""} {
+              lappend next [pair_to_buffer $sink $pair]
+              incr mended
+            }
+          } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            lappend next [output_net $sink]
+          }
+        }
+      }
+      set front [lsearch -all -inline -not $next NULL]
+    }
+  }
+  puts "read data: $mended inverter pairs turned into buffers"
+}
+
+# Return the inverter that an inverter alone drives, if any
+proc inverter_pair {first} {
+  set net [output_net $first]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set second [[lindex $loads 0] getInst]
+  if {![regexp {^sg13g2_inv_\d+$} [[$second getMaster] getName]]} {
+    return ""
+  }
+  return $second
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Put a buffer of the second inverter's drive in place of both, and return its output net
+proc pair_to_buffer {first second} {
+  set block [ord::get_db_block]
+  regexp {^sg13g2_inv_(\d+)$} [[$second getMaster] getName] -> drive
+  set master sg13g2_buf_$drive
+  if {[[ord::get_db] findMaster $master] eq "NULL"} {
+    set master sg13g2_buf_16
+  }
+  set in_net [[input_net $first] getName]
+  set mid_net [[output_net $first] getName]
+  set out_net [[output_net $second] getName]
+  set location [$second getLocation]
+  set name read_buffer_[incr ::read_buffer_count]
+  delete_instance [$first getName]
+  delete_instance [$second getName]
+  delete_net $mid_net
+  make_instance $name $master
+  set buffer [$block findInst $name]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      connect_pin $in_net $name/[[$iterm getMTerm] getName]
+    } elseif {[$iterm isOutputSignal]} {
+      connect_pin $out_net $name/[[$iterm getMTerm] getName]
+    }
+  }
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return [$block findNet $out_net]
+}
+
+# Find the clock pins of the registers that a macro's outputs reach through buffers and inverters
+proc macro_read_clock_pins {inst} {
+  set ends {}
+  set front {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|dlygate|inv)} [[$sink getMaster] getName]]} {
+          foreach output [$sink getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {![[$sink getMaster] isBlock]} {
+          lappend ends [$sink getName]
+        }
+      }
+    }
+    set front $next
+  }
+  set pins {}
+  foreach name [lsort -unique $ends] {
+    foreach pin [get_pins -quiet $name/*] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return $pins
 }
 
 # Repair hold with a margin everywhere and a wider one into the macros
