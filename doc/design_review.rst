@@ -167,8 +167,8 @@ a review of the clock gating that release 1.2 adds to holding registers.
        their hold multiplexers. At a queue depth of 13 the partition's starting utilization falls
        from 56.00% to 52.07% in the frozen outline, under the specification's 56%.
      - moderate
-     - ``EVENT_QUEUE_DEPTH`` returns to the planned 16, inside the accepted 8 to 24, at which the
-       sustained rate is stated.
+     - ``EVENT_QUEUE_DEPTH`` is raised to 15, inside the accepted 8 to 24: at 16 the partition
+       started at 58.66%, over the floorplan check's 1% tolerance, and at 15 it starts at 56.34%.
      - the floorplan check's utilization item in CI
    * - P2
      - The top's drain registers load only while their partition's ``dr_valid`` is high. Before a

@@ -77,9 +77,11 @@ and BIST controllers, and the spine. Four instances of the hardened partition ``
      - ``ring_bist``
      - starts the four engines, clears the banks after the march, returns done and four fail bits
 
-``EVENT_QUEUE_DEPTH`` is the sizing parameter, 16 as planned and 8 to 24 accepted. It is set once,
-after the first synthesis, to bring the placed total nearest 77,000 cells. The sustained rate is
-stated for a depth of 16.
+``EVENT_QUEUE_DEPTH`` is the sizing parameter, 16 as planned and 8 to 24 accepted. It was set
+after the first synthesis to 13, to bring the placed total nearest 77,000 cells. Release 1.2 sets
+it to 15, so that the partition keeps its 56% starting utilization in the frozen outline once
+clock gating has taken the hold multiplexers out of the queue entries. The sustained rate is
+stated for a depth of 16, and the testbench measures it at 15.
 
 Pipeline
 --------
@@ -324,7 +326,11 @@ late. Hold is checked at the slow and the fast corner. There are no generated cl
 asynchronous domains.
 
 Clock gates (``sg13g2_slgcp_1`` in ``dls_clock_gate``, test enable from ``scan_en``) stop each bank
-while it is idle, each BIST engine outside BIST, and the configuration registers between writes. A
+while it is idle, each BIST engine outside BIST, and the configuration registers between writes.
+Registers that hold on most cycles load on a gate of their own that opens only on the edges that
+write them: each event queue entry (15 gates a queue), each lane of the partition's bus input
+register, the partition's drain register, each crossbar buffer place (16 gates) and each of the
+top's four drain lanes. The partition has 71 gates and the top 29. A
 macro's ``CLK`` and ``BIST_CLK`` pins share one gated branch, and a bank's gate is enabled while its
 engine runs, because the Liberty times read data only from ``A_CLK``. The top's tree balances each
 partition's clock pin to the latency that the partition's timing view gives.
@@ -693,7 +699,7 @@ measures the rate, and runs/ records it.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that adds this section, with ``EVENT_QUEUE_DEPTH`` at 13 and the
+The RTL was frozen at the commit that adds this section, with ``EVENT_QUEUE_DEPTH`` at 13 and the
 outline above: a die of 1,564.80 by 3,322.62 um (5.199 mm2), with partitions of 1,134.24 by 797.58
 um. Later RTL changes need a reason from a report, a review finding or a failing test, and are
 recorded in runs/.
@@ -712,3 +718,13 @@ Changes after the freeze:
        first clock edge, because an inferred register with its reset low from time zero is not
        cleared before that edge
      - runs/closure.rst
+   * - each event queue entry, each crossbar buffer place, each lane of the partition's bus input
+       register, the partition's drain register and each of the top's drain lanes loads on a gated
+       clock that runs only on the edges that write it
+     - release 1.1's workload power put 9.28 mW of each partition's 15.68 mW on flip-flop clock
+       pins, 6.6 mW of it on queue entries that hold on most cycles
+     - runs/power-baseline.rst, runs/release-1.2.rst
+   * - ``EVENT_QUEUE_DEPTH`` is 15
+     - without the hold multiplexers that the gating removed, the partition started placement at
+       52.07% utilization at a depth of 13, under the specification's 56%
+     - runs/release-1.2.rst
