@@ -1041,70 +1041,32 @@ proc macro_read_clock_pins {inst} {
 proc repair_hold {margin macro_margin} {
   set base [hold_uncertainty]
   set_clock_uncertainty -hold [expr {$base + $margin}] [all_clocks]
-  set port_pins [port_capture_clock_pins]
-  set_clock_uncertainty -hold [expr {$base + $margin + $::port_hold_margin}] $port_pins
   set macro_pins {}
   foreach inst [kit_macro_instances] {
     lappend macro_pins {*}[macro_clock_pins $inst]
   }
   set_clock_uncertainty -hold [expr {$base + $margin + $macro_margin}] $macro_pins
-  puts [format "hold repair to %.3f ns, %.3f ns from %d port registers, %.3f ns into the macros" $margin \
-    [expr {$margin + $::port_hold_margin}] [llength $port_pins] [expr {$margin + $macro_margin}]]
+  set ports [port_hold_margin [expr {-$::port_hold_margin}]]
+  puts [format "hold repair to %.3f ns, %.3f ns from %d input ports, %.3f ns into the macros" $margin \
+    [expr {$margin + $::port_hold_margin}] [llength $ports] [expr {$margin + $macro_margin}]]
   repair_timing -hold -hold_margin $::hold_aim
+  port_hold_margin 0.0
   set_clock_uncertainty -hold $base [all_clocks]
-  set_clock_uncertainty -hold $base $port_pins
   set_clock_uncertainty -hold $base $macro_pins
 }
 
-# Find the clock pins of the registers that an input port reaches through buffers alone
-# Partitions are left out, since their clock pin would take the margin for every path into them,
-# and so are ports that reach many registers (scan enable, test mode), for the same reason.
-# Port budgets count from the register nearest the mean clock arrival. With both corners loaded
-# the flow picks one register for the two, while sign-off picks one a corner, so hold from the
-# ports reads up to 0.05 ns worse at sign-off than here.
-proc port_capture_clock_pins {} {
-  set block [ord::get_db_block]
-  set pins {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set ends {}
-    set front [list [$bterm getNet]]
-    while {[llength $front] > 0} {
-      set next {}
-      foreach net $front {
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend next [$output getNet]
-              }
-            }
-          } elseif {![[$inst getMaster] isBlock]} {
-            lappend ends [$inst getName]
-          }
-        }
-      }
-      set front $next
-    }
-    set ends [lsort -unique $ends]
-    if {[llength $ends] > $::port_hold_fanout} {
-      continue
-    }
-    foreach inst $ends {
-      foreach pin [get_pins -quiet $inst/*] {
-        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
-          lappend pins [get_full_name $pin]
-        }
-      }
-    }
+# Set the minimum input delay of every input port but the clock, from the constraints' reference
+# The constraints give every input a minimum of 0.0 ns from the register nearest the mean clock
+# arrival. With both corners loaded the flow picks one register for the two, while sign-off picks
+# one a corner and the flat timing one over both levels, so hold from the ports read up to 0.05 ns
+# worse there than here. Hold repair takes a negative minimum for that, and 0.0 is set again after.
+proc port_hold_margin {delay} {
+  if {[info commands at_mean_arrival] eq ""} {
+    source /opt/signoff/sdc.tcl
   }
-  return [lsort -unique $pins]
+  set ports [all_inputs -no_clocks]
+  set_input_delay -min $delay {*}[at_mean_arrival clk] $ports
+  return $ports
 }
 
 # Write the cells that a step added, by master

@@ -34,9 +34,8 @@ set setup_margin 0.05
 set macro_setup_margin 0.4
 set hold_margin 0.03
 set macro_hold_margin 0.1
-# Sign-off times port paths against a register of its own at each corner
+# Sign-off and the flat timing count port budgets from a reference register of their own
 set port_hold_margin 0.06
-set port_hold_fanout 8
 set hold_aim -0.001
 
 # Routing

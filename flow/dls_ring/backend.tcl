@@ -37,9 +37,9 @@ set setup_margin 0.05
 set macro_setup_margin 0.05
 set hold_margin 0.03
 set macro_hold_margin 0.1
-# Sign-off times port paths against a register of its own at each corner
-set port_hold_margin 0.06
-set port_hold_fanout 8
+# No extra hold from the ports: the partition's ports are timed flat at the top, and a margin on
+# rst_n padded its path into the bank clock gates until their setup failed
+set port_hold_margin 0.0
 set hold_aim -0.001
 
 # Routing
