@@ -89,7 +89,7 @@ endef
 # Stages of one level
 define flow_level
 $(call flow_stage,$(1),1_floorplan,flow/$(1)/floorplan.tcl,$(call flow_die,$(1)) $(call flow_netlist,$(1)) \
-  $(flow_lef_$(1)) $(flow_lib_$(1)))
+  $(wildcard flow/$(1)/released_pins.tcl) $(flow_lef_$(1)) $(flow_lib_$(1)))
 $(call flow_stage,$(1),2_power,flow/$(1)/power.tcl,$(FLOW_OUT)/$(1)/1_floorplan.odb $(call flow_die,$(1)))
 $(call flow_stage,$(1),3_scan_swap,flow/scan_swap.tcl,$(FLOW_OUT)/$(1)/2_power.odb)
 $(call flow_stage,$(1),4_global_place,flow/global_place.tcl,$(FLOW_OUT)/$(1)/3_scan_swap.odb $(call flow_sdc,$(1)))
