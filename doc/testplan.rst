@@ -740,6 +740,17 @@ Four survive in the partition's draw. The copies named below are those of run ``
   macro sees clock edges with its enables low. Only the clock power changes. A copy with the
   enable tied high in all 16 banks passes the twelve runs.
 
+The clock gates that release 1.2 adds to holding registers leave the list unchanged. In the clean
+sign-off run of the release RTL the partition's draw again leaves the three partition mutants above
+that its draw reaches (lines 134 and 106 of ``ring_bank.sv`` and line 106 of ``dls_march.sv``),
+and the top's draw the three above. One new mutant, bit 2 of ``write_index_q`` stuck at 0 in the
+gate enable of queue entry 11, is proved equivalent by the sign-off: entry 11 is 1011 in binary, so
+that bit is compared with 0 anyway. The new gates' registers have no hold multiplexer, so a gate
+that opens too often loads a wrong value and the drain checks catch it. The older gates of the
+banks and march engines keep their registers' hold logic, so a mutant that only opens them more
+often (such as the line 71 mutant above) changes nothing but power. A testbench check on those
+gates' enable duty, or a bound on the workload power, would catch it; the testbench has neither.
+
 With the reset synchronizer built of kit cells (RTL of commit 3f57330), the partition's draw also
 left ``dls_reset_sync.sv`` line 29 alive: ``test_mode`` stuck at 0 in the partition's own stage, so
 that its bypass is lost. The partition then leaves reset one edge later with ``test_mode`` high,

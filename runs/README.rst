@@ -264,3 +264,58 @@ file.
      - 0
      - 5.199
      - release-1.1.rst
+   * - pw-1
+     - 4fd7456
+     - dls_ring, depth 13
+     - routed, sign-off power and slack only; floorplan check failed at 52.07% utilization
+     - 0.000 (latches)
+     - 0
+     - +0.026
+     - 0 (partition)
+     - 0
+     - 0.905
+     - release-1.2.rst
+   * - so-54c2ad8
+     - 54c2ad8
+     - both levels, clean run
+     - sign-off, SIGNOFF PASS; flat timing failed hold by 0.010 ns
+     - 0.000 (latches)
+     - 0
+     - +0.016 and +0.050
+     - 0
+     - 0
+     - 5.199
+     - release-1.2.rst
+   * - so-c507adf
+     - c507adf
+     - both levels, clean run
+     - sign-off, SIGNOFF PASS, release bars passed; the block's pins had moved
+     - 0.000 (latches)
+     - 0
+     - +0.013 and +0.067
+     - 0
+     - 0
+     - 5.199
+     - release-1.2.rst
+   * - so-ring-dc359ab
+     - dc359ab
+     - dls_ring, clean run
+     - sign-off, SIGNOFF PASS
+     - 0.000 (latches); +0.003 past them
+     - 0
+     - +0.013
+     - 0 (partition)
+     - 0
+     - 0.905
+     - release-1.2.rst
+   * - so-top-dc359ab
+     - dc359ab
+     - acamar_dls, clean run
+     - sign-off, SIGNOFF PASS
+     - 0.000 (latches); +0.355 past them
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 5.199
+     - release-1.2.rst
