@@ -13,7 +13,7 @@ Drive ``clk`` at 140 MHz in functional use and in BIST, and at 50 MHz in scan te
 cycles as well as the shift cycles. The block has no other clock and no asynchronous domain.
 
 The measured figures in this section and in the sections on supply, keep-outs and power come from
-the clean sign-off run of commit b86ed2f (``so-b86ed2f``), a whole ``make signoff`` from a clean
+the clean sign-off run of commit dc359ab (``so-dc359ab``), a whole ``make signoff`` from a clean
 checkout of that commit. Both levels passed every check of that run.
 
 Clock pin
@@ -23,7 +23,11 @@ Each level has one clock pin, ``clk``, on its west edge. You connect only the to
 top's own clock tree drives the partitions' pins. A position is the centre of the pin shape,
 measured up the west edge from the south-west corner, as in the Acamar-DLS pin order.
 
-.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit b86ed2f
+The block's pins are at their release 1.1 positions, because the flow places the top's pins from
+the released positions. The partition's pins were placed anew, and its ``clk`` pin is now at
+393.54 um, where release 1.1 had it at 415.38 um.
+
+.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit dc359ab
    :header-rows: 1
 
    * - Level
@@ -42,7 +46,7 @@ measured up the west edge from the south-west corner, as in the Acamar-DLS pin o
      - ``clk``
      - west
      - Metal3
-     - 415.38
+     - 393.54
      - 0.20 along the edge, 0.72 deep
 
 Insertion delay and skew
@@ -51,13 +55,13 @@ Insertion delay and skew
 The clock reaches the registers of a level some time after it enters the level's ``clk`` pin. The
 table below gives this insertion delay at the register clock pins, counted from each level's own
 ``clk`` pin, and the skew, which is the latest arrival less the earliest. The top's rows count its
-own 1,836 registers and the partition's rows its 2,472. The memories' clock pins are left out,
+own 1,836 registers and the partition's rows its 2,680. The memories' clock pins are left out,
 because their branch is built to arrive early (see the specification, section Memories). The
 arrivals are those of the sign-off timer on the run's own extraction, with the constraints' 5%
 derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figures.
 
 .. list-table:: Insertion delay and skew in ns from each level's clk pin, clean sign-off run of
-   commit b86ed2f
+   commit dc359ab
    :header-rows: 1
 
    * - Level
@@ -68,51 +72,50 @@ derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figu
      - Skew
    * - ``acamar_dls``
      - slow (1.08 V, 125 C)
-     - 1.955
-     - 1.989
-     - 2.037
-     - 0.082
+     - 1.944
+     - 2.000
+     - 2.093
+     - 0.150
    * - ``acamar_dls``
      - typical (1.20 V, 25 C)
-     - 1.198
-     - 1.231
-     - 1.295
-     - 0.098
+     - 1.239
+     - 1.284
+     - 1.359
+     - 0.119
    * - ``acamar_dls``
      - fast (1.32 V, -40 C)
-     - 0.766
-     - 0.809
-     - 0.874
-     - 0.108
+     - 0.846
+     - 0.881
+     - 0.957
+     - 0.111
    * - ``dls_ring``
      - slow (1.08 V, 125 C)
-     - 0.973
-     - 1.070
-     - 1.176
-     - 0.203
+     - 1.165
+     - 1.258
+     - 1.506
+     - 0.340
    * - ``dls_ring``
      - typical (1.20 V, 25 C)
-     - 0.607
-     - 0.685
-     - 0.765
-     - 0.157
+     - 0.742
+     - 0.811
+     - 0.951
+     - 0.209
    * - ``dls_ring``
      - fast (1.32 V, -40 C)
-     - 0.405
-     - 0.467
-     - 0.528
-     - 0.124
+     - 0.496
+     - 0.551
+     - 0.643
+     - 0.148
 
 Seen from the top's ``clk`` pin, the registers of the four partitions arrive as in the table
 below, which comes from the project's flat timing of both levels on the same run's extraction, at
 the slow and the fast corner. The top's tree drives each partition's ``clk`` pin early by the
-insertion delay of the partition's timing view. The partitions' mean arrival is 0.10 to 0.14 ns
-ahead of the top registers' at the slow corner. At the fast corner it is 0.01 ns ahead in
-``u_ring_2`` and ``u_ring_3`` and 0.02 ns behind in ``u_ring_0`` and ``u_ring_1``. Each figure here
-is the mean of a pin's early and late arrival.
+insertion delay of the partition's timing view. The partitions' mean arrival is 0.19 to 0.24 ns
+ahead of the top registers' at the slow corner and 0.06 to 0.07 ns ahead at the fast corner. Each
+figure here is the mean of a pin's early and late arrival.
 
 .. list-table:: Insertion delay in ns from the top's clk pin, flat, clean sign-off run of commit
-   b86ed2f
+   dc359ab
    :header-rows: 1
 
    * - Corner
@@ -122,24 +125,24 @@ is the mean of a pin's early and late arrival.
      - Max
    * - slow
      - the top's 1,836
-     - 1.955
-     - 1.989
-     - 2.037
+     - 1.945
+     - 2.001
+     - 2.094
    * - slow
-     - the partitions', 2,472 in each
-     - 1.752
-     - 1.851 to 1.893
-     - 1.997
+     - the partitions', 2,680 in each
+     - 1.674
+     - 1.766 to 1.811
+     - 2.059
    * - fast
      - the top's 1,836
-     - 0.767
-     - 0.810
-     - 0.874
+     - 0.847
+     - 0.881
+     - 0.958
    * - fast
-     - the partitions', 2,472 in each
-     - 0.735
-     - 0.798 to 0.830
-     - 0.891
+     - the partitions', 2,680 in each
+     - 0.757
+     - 0.813 to 0.822
+     - 0.915
 
 What your clock tree must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,7 +274,7 @@ coordinates, from its south-west corner. The flow's settings place the first Top
 top 30 um above the core's lower edge and the first TopMetal1 strap of the partition 20 um east of
 the core's west edge, and the final layouts agree.
 
-.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit b86ed2f
+.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit dc359ab
    :header-rows: 1
 
    * - Level
@@ -329,7 +332,7 @@ partition's own drop together, so the specification's limit of 3% per rail is sh
 each level, and the two drops are added to check the rail. The sum of the two worst figures bounds
 the drop at every cell of a partition.
 
-.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit b86ed2f
+.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit dc359ab
    :header-rows: 1
 
    * - Level
@@ -337,16 +340,16 @@ the drop at every cell of a partition.
      - ``VSS``
      - Allowed
    * - ``dls_ring``
-     - 0.152 (1.82 mV)
-     - 0.138 (1.66 mV)
+     - 0.153 (1.83 mV)
+     - 0.126 (1.51 mV)
      - 1.5
    * - ``acamar_dls``, with the partitions' power
-     - 0.322 (3.86 mV)
-     - 0.318 (3.81 mV)
+     - 0.335 (4.02 mV)
+     - 0.331 (3.97 mV)
      - 1.5
    * - both levels added
-     - 0.474 (5.68 mV)
-     - 0.456 (5.47 mV)
+     - 0.488 (5.85 mV)
+     - 0.457 (5.48 mV)
      - 3
 
 Keep-outs and blockages
@@ -356,7 +359,7 @@ Treat the block as a hard macro. Place nothing inside its outline and route noth
 on any layer. Every signal pin is on Metal3 at the west or east edge (see the Acamar-DLS pin order),
 so reach the pins on Metal3 from outside the outline.
 
-.. list-table:: Layers in use, final layouts of the clean sign-off run of commit b86ed2f
+.. list-table:: Layers in use, final layouts of the clean sign-off run of commit dc359ab
    :header-rows: 1
 
    * - Level
@@ -402,7 +405,7 @@ block's own cells and wires.
 
 The channels of the top hold wires only, apart from the east margin.
 
-.. list-table:: Channels of the top, clean sign-off run of commit b86ed2f
+.. list-table:: Channels of the top, clean sign-off run of commit dc359ab
    :header-rows: 1
 
    * - Channel
@@ -431,35 +434,37 @@ Power
 
 The table gives the power of the testbench's workload run (test ``workload``, seed 1) on the final
 netlists with extracted parasitics, in the ``func`` mode at the typical corner (1.20 V, 25 C), with
-``clk`` at 7.142 ns over the 97,992 ns of the run. The run writes the memories and then sends
+``clk`` at 7.142 ns over the 98,006 ns of the run. The run writes the memories and then sends
 spikes back to back, with rows of 16 to 64 synapses and a tick every 1,024 cycles, and 3.446 events
 a cycle are taken. The figures are estimates. The SRAM macros' power comes from their Liberty views,
 which are an abstract model of the macros, and glitch power is left out, because the activity comes
 from a simulation without cell delays. The top counts each of its four partitions with the power
-that the partition's own run measured on ``u_ring_0``. No other corner was computed.
+that the partition's own run measured on ``u_ring_0``. Of the four, ``u_ring_0`` carries the least
+traffic (the top's activity gives its lane 0 ``ev_valid`` a duty of about 0.38, against up to 0.46
+in the others), so the block's figure is somewhat low. No other corner was computed.
 
 .. list-table:: Power in mW on the testbench workload, typical corner, clean sign-off run of commit
-   b86ed2f
+   dc359ab
    :header-rows: 1
 
    * - Part
      - ``dls_ring``, one instance
      - ``acamar_dls``, whole block
    * - total
-     - 15.68
-     - 90.92
+     - 7.12
+     - 50.81
    * - internal
-     - 12.00
-     - 20.76
+     - 4.92
+     - 15.99
    * - switching
-     - 3.67
-     - 7.45
+     - 2.20
+     - 6.34
    * - leakage
      - 0.004
-     - 0.003
+     - 0.004
    * - in macros, part of the total
      - 0.50 in the four banks
-     - 70.37, which is 62.71 in the four partitions and 7.66 in the three memories
+     - 36.14, which is 28.49 in the four partitions and 7.65 in the three memories
 
 At the top, the internal, switching and leakage power cover the top's own cells and its three
 memories, and the total adds the four partitions to them.
@@ -488,7 +493,7 @@ since that is the specification's limit.
 A run takes 3,091 cycles from the acceptance of the start write to the acceptance of the first
 ``STATUS`` read that returns ``bist_done``, which is 22.1 us at 140 MHz. The figure includes the
 latency of that read. It comes from the netlist BIST simulation (``make check-bist-netlist``) of the
-clean sign-off run of commit b86ed2f, which ran on the routed netlists (``final.v``) of both levels
+clean sign-off run of commit dc359ab, which ran on the routed netlists (``final.v``) of both levels
 of that run. The run in which every macro passes and the run with a stuck read bit in macro 12 took
 the same 3,091 cycles. With traffic ahead of the start write, the wait for the expansion and the
 drains to finish can add about 300 cycles.

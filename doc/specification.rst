@@ -215,11 +215,12 @@ the slow corner to start with). The offset adds to the read data's slack and pay
 hold, and it costs setup on the paths into the macro, which have about 3 ns to spare.
 
 The clock tree script aims each memory's branch 0.3 ns ahead of the mean arrival at the registers
-that exchange data with it. At the top, the buffers that it can place land the branches close to
-this aim. In the partition, a bank's branch already starts at the output of the bank's clock gate,
-which the tree reaches too late for the full offset, so the banks lead by less than the aim, and
-the memory path margins below still hold. The ranges below are the design's offsets, from the
-flow's report of the final layouts of the clean sign-off run of release 1.1 (so-b86ed2f).
+that exchange data with it. At the top, the buffers that it can place leave the branches 0.01 to
+0.03 ns short of this aim at the slow corner. In the partition, a bank's branch already starts at
+the output of the bank's clock gate, which the tree reaches too late for the full offset, so the
+banks lead by 0.04 to 0.14 ns less than the aim, and the memory path margins below still hold. The
+ranges below are the design's offsets, from the flow's report of the final layouts of the clean
+sign-off run of release 1.2 (so-dc359ab).
 
 .. list-table:: Memory clock offsets
    :header-rows: 1
@@ -230,17 +231,17 @@ flow's report of the final layouts of the clean sign-off run of release 1.1 (so-
      - Fast corner
    * - ``dls_ring``
      - the four banks
-     - 0.135 to 0.243 ns
-     - 0.051 to 0.098 ns
+     - 0.158 to 0.261 ns
+     - 0.050 to 0.093 ns
    * - ``acamar_dls``
      - key table, synapse memories 0 and 1
-     - 0.287 to 0.337 ns
-     - 0.118 to 0.151 ns
+     - 0.274 to 0.290 ns
+     - 0.117 to 0.127 ns
 
 A memory input whose driver sits behind a late gated branch sees more than the offset. Setup repair
 therefore holds the top's paths into the memories to 0.4 ns, and the memory path check measures
 every memory pin, functional and BIST, in each mode against 5% of the period (0.357 ns) at the slow
-corner and against zero hold at the fast corner. The margins that the offsets leave in so-b86ed2f,
+corner and against zero hold at the fast corner. The margins that the offsets leave in so-dc359ab,
 worst over the memories of each level:
 
 .. list-table:: Memory path margins
@@ -253,34 +254,34 @@ worst over the memories of each level:
      - Input hold, fast
    * - ``func``
      - ``acamar_dls``
-     - 0.472 ns
-     - 0.506 ns
-     - 0.038 ns
+     - 0.463 ns
+     - 0.960 ns
+     - 0.135 ns
    * - ``func``
      - ``dls_ring``
-     - 0.956 ns
-     - 0.943 ns
-     - 0.033 ns
+     - 1.013 ns
+     - 1.112 ns
+     - 0.129 ns
    * - ``shift``
      - ``acamar_dls``
-     - 13.330 ns
-     - 13.364 ns
-     - 0.038 ns
+     - 13.321 ns
+     - 13.818 ns
+     - 0.135 ns
    * - ``shift``
      - ``dls_ring``
-     - 13.813 ns
-     - 13.801 ns
-     - 0.033 ns
+     - 13.871 ns
+     - 13.970 ns
+     - 0.129 ns
    * - ``bist``
      - ``acamar_dls``
-     - 4.713 ns
-     - 0.506 ns
-     - 0.038 ns
+     - 4.497 ns
+     - 0.960 ns
+     - 0.135 ns
    * - ``bist``
      - ``dls_ring``
-     - 0.956 ns
-     - 0.943 ns
-     - 0.033 ns
+     - 1.013 ns
+     - 1.112 ns
+     - 0.129 ns
 
 Clocks, resets and modes
 ------------------------
@@ -409,7 +410,7 @@ Sign-off therefore reports 0.000 ns of setup slack at every latch, in every mode
 shows on the paths that leave the latches. The latch closes at the falling edge and holds its data
 until the next rising edge, so data launched at one edge cannot run through to the next segment
 before that segment has captured the data of the edge before. This half period is the hold margin
-across the clock skew between the levels. In so-b86ed2f (``level-timing`` on its extraction) the
+across the clock skew between the levels. In so-dc359ab (``level-timing`` on its extraction) the
 chains keep these margins in ``shift``:
 
 .. list-table:: Scan chain margins in shift (50 MHz)
@@ -423,36 +424,36 @@ chains keep these margins in ``shift``:
      - Hold behind the latches
      - Worst scan hold
    * - ``dls_ring``, slow
-     - 9.913 ns
-     - 8.450 ns
-     - 1.390 ns
-     - 10.403 ns
-     - 0.427 ns
-     - 0.286 ns
+     - 9.892 ns
+     - 8.424 ns
+     - 1.393 ns
+     - 10.637 ns
+     - 0.424 ns
+     - 0.233 ns
    * - ``dls_ring``, fast
-     - 9.938 ns
-     - 8.349 ns
-     - 1.588 ns
-     - 11.263 ns
-     - 0.102 ns
-     - 0.050 ns
+     - 9.935 ns
+     - 8.338 ns
+     - 1.591 ns
+     - 11.329 ns
+     - 0.127 ns
+     - 0.013 ns
    * - ``acamar_dls``, slow
-     - 10.207 ns
-     - 0.892 ns
-     - 8.822 ns
-     - 14.874 ns
-     - 0.756 ns
-     - 0.362 ns
+     - 10.021 ns
+     - 0.946 ns
+     - 8.816 ns
+     - 14.962 ns
+     - 0.676 ns
+     - 0.335 ns
    * - ``acamar_dls``, fast
-     - 10.048 ns
-     - 0.542 ns
-     - 9.364 ns
-     - 18.047 ns
-     - 0.241 ns
-     - 0.083 ns
+     - 9.908 ns
+     - 0.512 ns
+     - 9.406 ns
+     - 18.065 ns
+     - 0.223 ns
+     - 0.080 ns
 
 The partition's latches borrow most of the half period in ``shift`` because its ``scan_in`` budget
-(8.0 ns input delay) leaves the data late. At the top, the worst setup of a scan path is 0.633 ns
+(8.0 ns input delay) leaves the data late. At the top, the worst setup of a scan path is 0.547 ns
 (slow), from ``scan_in[3]`` into partition 0, where the partition's timing view checks
 ``scan_in`` against the falling edge for its entry latch.
 
@@ -584,10 +585,10 @@ Sizes and throughput
 
 A level's size is counted in placed cells, the standard cells of its own final layout with the
 antenna diodes included. Fill cells, memories and partitions are not counted. The flow places no
-tap cells, because the kit has none. The planned size is that of the release 1.1 layout (run
-so-b86ed2f), at an ``EVENT_QUEUE_DEPTH`` of 13.
+tap cells, because the kit has none. The planned size is that of the release 1.2 layout (run
+so-dc359ab), at an ``EVENT_QUEUE_DEPTH`` of 15.
 
-.. list-table:: Planned size (so-b86ed2f)
+.. list-table:: Planned size (so-dc359ab)
    :header-rows: 1
 
    * - Level
@@ -596,39 +597,41 @@ so-b86ed2f), at an ``EVENT_QUEUE_DEPTH`` of 13.
      - Flip-flops, lockup latches
      - Macros
    * - ``dls_ring``
-     - 16,807
-     - 1
-     - 2,464, 8
+     - 16,017
+     - 3
+     - 2,672, 8
      - 4
    * - ``acamar_dls`` own
-     - 15,379
-     - 876
+     - 15,436
+     - 893
      - 1,828, 8
      - 3
    * - chip (the top's own cells and four partitions)
-     - 82,607
-     - 880
-     - 11,684, 40
+     - 79,504
+     - 905
+     - 12,516, 40
      - 19
 
-Release 1.0 had 83,217 placed cells (16,217 at the top, 16,750 in each partition), and since then
-the top, laid out again with a repaired ``scan_en`` tree of 101 fewer buffers, has lost 342 hold
-buffers, 763 cells of slew, load and fanout repair and 6 antenna diodes and gained 389 in setup
-repair, while the partition, placed anew after the change to its rail vias, has 57 cells more,
-chiefly from 100 more hold buffers.
+Release 1.1 had 82,607 placed cells (15,379 at the top, 16,807 in each partition) at a queue depth
+of 13. In release 1.2, clock gates take the hold multiplexers out of the registers that hold on
+most cycles, and the queue depth went from 13 to 15 so that the partition keeps its 56% starting
+utilization. The partition's synthesis netlist is still 1,039 cells smaller, and the partition ends
+with 790 cells fewer. The top's netlist is 873 cells smaller, but its hold repair adds 917 cells more,
+512 chains of them on the drain lanes' data inputs, whose gated clocks arrive later than the
+partitions' outputs change, so the top ends with 57 cells more.
 
 Before layout, the plan was about 77,000 cells, with about 16,000 in each partition and 13,000 at
 the top. That estimate scaled synthesis by the growth of the first placement, which stopped short
 of the clock tree, timing repair and routing. The clock tree, setup and hold repair and the
-antenna diodes add 932 cells to each partition and 1,904 to the top, and the chip ends 5,607 cells
-(7.3%) above the estimate.
+antenna diodes add 1,033 cells to each partition and 2,540 to the top, and the chip ends 2,504
+cells (3.3%) above the estimate.
 
 The growth from the synthesis netlist to the final layout is split by cause below. Each cause
 counts the cells that it inserted and that remain in the final layout, less the synthesis cells
 that it removed. You can count any build in the same way with ``make cell-growth``, which fails if
 a cell fits no cause or the causes do not add up to the final count.
 
-.. list-table:: Growth by cause (so-b86ed2f)
+.. list-table:: Growth by cause (so-dc359ab)
    :header-rows: 1
 
    * - Cause
@@ -636,58 +639,58 @@ a cell fits no cause or the causes do not add up to the final count.
      - ``acamar_dls`` own
      - Chip
    * - synthesis netlist, without memories and partitions
-     - 13,692
-     - 11,466
-     - 66,234
+     - 12,653
+     - 10,593
+     - 61,205
    * - scan: lockup latches, scan enable tree, scan input buffers
-     - +331
-     - +170
-     - +1,494
+     - +360
+     - +270
+     - +1,710
    * - port buffers
      - +201
-     - +625
-     - +1,429
+     - +619
+     - +1,423
    * - slew, load and fanout repair
-     - +859
-     - +1,049
-     - +4,485
+     - +978
+     - +1,251
+     - +5,163
    * - tie cells
      - +792
-     - +164
-     - +3,332
+     - +163
+     - +3,331
    * - clock tree
-     - +460
-     - +377
-     - +2,217
+     - +593
+     - +401
+     - +2,773
    * - setup repair
-     - +173
-     - +405
-     - +1,097
+     - +128
+     - +83
+     - +595
    * - hold repair
-     - +298
-     - +246
-     - +1,438
+     - +309
+     - +1,163
+     - +2,399
    * - antenna diodes
-     - +1
-     - +876
-     - +880
+     - +3
+     - +893
+     - +905
    * - buffers at far memory pins, after routing
      - +0
-     - +1
-     - +1
+     - +0
+     - +0
    * - final layout
-     - 16,807 (+22.8%)
-     - 15,379 (+34.1%)
-     - 82,607 (+24.7%)
+     - 16,017 (+26.6%)
+     - 15,436 (+45.7%)
+     - 79,504 (+29.9%)
 
 The scan swap adds no cells, since each flip-flop takes its scan twin in place. In placement, the
 slew, load and fanout repair replaces the synthesis buffers and inverters with its own, and its net
-is well below the 2,299 cells that it leaves in a partition and the 1,702 at the top. Setup repair
+is well below the 2,200 cells that it leaves in a partition and the 2,060 at the top. Setup repair
 rebuilds some logic in the same way. Synthesis drives every constant from one tie cell of each
 kind, and detailed placement gives each tied pin a tie cell of its own. Nearly all of these pins
 are memory inputs that the design holds constant, such as bit masks, BIST inputs and delay
 selects. At the top, 862 of the antenna diodes guard the partitions' pins and the gates that the
-partitions drive, and 14 come from antenna repair.
+partitions drive, and 31 come from antenna repair.
 
 Expansion issues at most 4 events a cycle. Each partition takes 2 a cycle and each bank performs
 one read-modify-write a cycle. With uniformly random targets, the four events of one cycle spread
