@@ -82,7 +82,10 @@ Runs on the way
 
 The first layouts with the gated RTL at depth 13 read 7.01 mW for the partition and 22.35 mW for
 the top's own cells (sign-off's power check alone), so the goal was met by the first attempt, and
-no second attempt at power was needed. The work after that held the other targets:
+no second attempt at power was needed. Each step was judged on sign-off's power check of the
+complete layout rather than on an estimate at placement or after the clock tree, because the
+whole flow of both levels took about three minutes here; no placement-stage power estimate was
+made. The work after that held the other targets:
 
 - Utilization: the floorplan check failed at 52.07% (depth 13) and 58.66% (depth 16), and passes
   at 56.34% (depth 15).
