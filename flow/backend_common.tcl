@@ -44,7 +44,7 @@ proc load_corners {name {tree_built 1} {wires ""}} {
   switch -- $wires {
     placement { estimate_parasitics -placement }
     global { estimate_parasitics -global_routing }
-    extracted { extract_parasitics -for_timing }
+    extracted { extract_corners }
   }
   if {$wires ne "" && $tree_built} {
     read_constraints
@@ -1055,17 +1055,20 @@ proc repair_hold {margin macro_margin} {
   set_clock_uncertainty -hold $base $macro_pins
 }
 
-# Set the minimum input delay of every input port but the clock, from the constraints' reference
-# The constraints give every input a minimum of 0.0 ns from the register nearest the mean clock
-# arrival. With both corners loaded the flow picks one register for the two, while sign-off picks
-# one a corner and the flat timing one over both levels, so hold from the ports read up to 0.05 ns
-# worse there than here. Hold repair takes a negative minimum for that, and 0.0 is set again after.
+# Set the minimum input delay of every input port but the clock, from the hold reference
+# Hold repair takes a negative minimum for a margin on the ports, and 0.0 is set again after.
 proc port_hold_margin {delay} {
   if {[info commands at_mean_arrival] eq ""} {
     source /opt/signoff/sdc.tcl
   }
+  set references [port_references]
+  if {[dict size $references] > 0} {
+    set reference [list -clock clk -reference_pin [get_pins [dict get $references min]]]
+  } else {
+    set reference [at_mean_arrival clk]
+  }
   set ports [all_inputs -no_clocks]
-  set_input_delay -min $delay {*}[at_mean_arrival clk] $ports
+  set_input_delay -min $delay {*}$reference $ports
   return $ports
 }
 
@@ -1121,6 +1124,24 @@ proc report_offsets {stage} {
   set file [open $::out/${stage}_offsets.rpt]
   puts [read $file]
   close $file
+}
+
+# Count the setup ends at the slow corner short of a margin, the lockup latches aside
+# The latches borrow and always read 0.0 ns.
+proc setup_short_of {margin} {
+  tee -variable text -quiet [list report_checks -path_delay max -scenes slow -group_path_count 100 \
+    -slack_max $margin -format end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+)} $line -> endpoint slack]} {
+      regexp {^(.*)/[^/]+$} $endpoint -> cell
+      if {![string match $::lockup_pattern $cell]} {
+        puts [format "setup short of %.3f ns: %s at %.4f ns" $margin $endpoint $slack]
+        incr count
+      }
+    }
+  }
+  return $count
 }
 
 # Print and keep the slack of each corner

@@ -52,7 +52,23 @@ proc read_constraints {} {
   if {![file exists $sdc]} {
     error "constraints $sdc not found"
   }
-  tee -variable messages [list read_sdc $sdc]
+  set references [port_references]
+  if {[dict size $references] > 0} {
+    foreach command {set_input_delay set_output_delay} {
+      rename ::$command ::flow_sdc_$command
+      interp alias {} ::$command {} ::port_delay_at_corner $command $references
+    }
+  }
+  set failed [catch {tee -variable messages [list read_sdc $sdc]} result]
+  if {[dict size $references] > 0} {
+    foreach command {set_input_delay set_output_delay} {
+      interp alias {} ::$command {}
+      rename ::flow_sdc_$command ::$command
+    }
+  }
+  if {$failed} {
+    error $result
+  }
   set warnings [regexp -all -inline -line {^(?:\[WARNING [^\]]*\]|Warning:).*$} $messages]
   if {[llength $warnings] > 0} {
     foreach warning $warnings {
@@ -61,8 +77,134 @@ proc read_constraints {} {
     error "constraints $sdc: [llength $warnings] warnings while reading"
   }
   puts "constraints $sdc read in mode $::env(SIGNOFF_MODE) without warnings"
+  if {[dict size $references] > 0} {
+    puts "port budgets count from [dict get $references max] for setup and [dict get $references min] for hold"
+  }
   source $::platform/setRC.tcl
+  set_kit_via_resistances
   set_extraction_rules_file $::platform/rcx_patterns.rules
+}
+
+# Give the via layers the kit's resistance again
+# The platform's wire values set a tenth of it, which made clock arrivals read up to 0.08 ns
+# early at the slow corner against sign-off's extraction.
+proc set_kit_via_resistances {} {
+  if {![info exists ::kit_via_resistances]} {
+    set file [open $::platform/lef/sg13g2_tech.lef]
+    set text [read $file]
+    close $file
+    set ::kit_via_resistances {}
+    foreach {match layer body} [regexp -all -inline {LAYER (\S+)\s+TYPE CUT ;(.*?)END \1} $text] {
+      if {[regexp {RESISTANCE ([0-9.]+) ;} $body -> ohms]} {
+        dict set ::kit_via_resistances $layer $ohms
+      }
+    }
+    if {[dict size $::kit_via_resistances] == 0} {
+      error "no via resistance in the technology LEF"
+    }
+  }
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::kit_via_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+
+# Extract the routed wires and give each corner its own capacitance
+# Sign-off times the slow corner at 1.12 times the extracted capacitance and the fast one at
+# 0.88 times. The factor goes into each corner's copy of the parasitics as its capacitance unit.
+# The router's own extraction read clock stages up to 0.04 ns off the open extractor's on the
+# same wires, and hold 0.026 ns better, so the open extractor writes the parasitics.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc extract_corners {} {
+  set nominal $::out/extracted_[pid].spef
+  set ::env(EXTRACT_DEF) $::out/extracted_[pid].def
+  set ::env(EXTRACT_SPEF) $nominal
+  set ::env(EXTRACT_RULES) $::platform/rcx_patterns.rules
+  set ::env(EXTRACT_LEFS) [concat $::platform/lef/sg13g2_tech.lef $::platform/lef/sg13g2_stdcell.lef \
+    [lmap macro $::kit_macros { string cat $::sram_views/lef/$macro.lef }] $::env(BLOCK_LEFS)]
+  write_def $::env(EXTRACT_DEF)
+  exec openroad -no_splash -no_init -exit -threads [ord::thread_count] flow/extract.tcl >& $::out/extracted_[pid].log
+  file delete $::out/extracted_[pid].log
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "parasitics $nominal: no capacitance unit of 1 PF"
+  }
+  if {[llength [sta::scenes]] < 2} {
+    set corners [list $::corner]
+  } else {
+    set corners [lmap scene [sta::scenes] { $scene name }]
+  }
+  foreach corner $corners {
+    set scale [dict get $::capacitance_scale $corner]
+    set copy $::out/extracted_[pid]_$corner.spef
+    set file [open $copy w]
+    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $file
+    if {[llength $corners] == 1} {
+      read_spef $copy
+    } else {
+      read_spef -corner $corner $copy
+    }
+    file delete $copy
+    puts "parasitics at $corner: capacitance times $scale"
+  }
+  file delete $nominal $::env(EXTRACT_DEF)
+}
+
+# Find the registers that sign-off counts port budgets from, one at each corner
+# Sign-off reads one corner at a time and takes the register nearest that corner's mean clock
+# arrival. With both corners loaded, setup of the ports counts from the slow corner's register
+# and hold from the fast one's. Empty before the tree, before the first reading of the
+# constraints, or with one corner.
+proc port_references {} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return {}
+  }
+  if {[info commands ::clock_arrival::sinks] eq "" || [llength [sta::scenes]] < 2 || [llength [all_clocks]] == 0} {
+    return {}
+  }
+  set found [::clock_arrival::sinks clk]
+  set references {}
+  foreach {side corner} {max slow min fast} {
+    if {![dict exists $found $corner]} {
+      error "no clock arrivals at the $corner corner"
+    }
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] }]
+    dict set references $side [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  }
+  return $references
+}
+
+# Set a port delay from the register of its side
+proc port_delay_at_corner {command references args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at < 0} {
+    return [::flow_sdc_$command {*}$args]
+  }
+  set sides {}
+  foreach side {max min} {
+    if {"-$side" in $args} {
+      lappend sides $side
+    }
+  }
+  if {[llength $sides] == 0} {
+    set sides {max min}
+  }
+  foreach side $sides {
+    set words [lreplace $args $at [expr {$at + 1}] -reference_pin [get_pins [dict get $references $side]]]
+    if {"-$side" ni $words} {
+      set words [linsert $words end-1 -$side]
+    }
+    ::flow_sdc_$command {*}$words
+  }
 }
 
 # Stop on gaps in the constraints, such as an unconstrained endpoint

@@ -32,6 +32,7 @@ foreach corner $corners {
     incr misses
   }
 }
+incr misses [setup_short_of $eco_setup_margin]
 incr misses [sta::max_slew_violation_count]
 incr misses [sta::max_capacitance_violation_count]
 incr misses [sta::max_fanout_violation_count]
@@ -108,7 +109,7 @@ if {$changed == 0 && [llength $marked] == 0 && [llength $antennas] == 0} {
 save_stage 9_eco
 
 # Report the figures on extracted wires
-extract_parasitics -for_timing
+extract_corners
 read_constraints
 report_offsets 9_eco
 timing_summary 9_eco

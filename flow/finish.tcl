@@ -26,7 +26,7 @@ puts "router violations: [llength [regexp -all -inline {violation type} [read $f
 close $file
 
 # Report the figures on extracted wires
-extract_parasitics -for_timing
+extract_corners
 read_constraints
 report_offsets final
 timing_summary final

@@ -48,7 +48,7 @@ check_supply_pins
 save_stage 8_route
 
 # Report the figures on extracted wires
-extract_parasitics -for_timing
+extract_corners
 read_constraints
 timing_summary 8_route
 worst_paths 10

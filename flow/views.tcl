@@ -13,7 +13,7 @@ if {$corner eq "slow"} {
 # whose delay would go into every arc.
 set ::clock_tree_built 1
 read_constraints
-extract_parasitics -for_timing
+extract_corners
 read_constraints
 
 # Give scan_en its own setup and hold arcs back
