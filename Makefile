@@ -92,3 +92,4 @@ include scripts/bist_sequence.mk
 include scripts/handoff_sdc.mk
 include scripts/cell_growth.mk
 include scripts/power_breakdown.mk
+include scripts/power_copies.mk

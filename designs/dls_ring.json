@@ -47,7 +47,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_ring_0",
+    "instance": "dut.u_ring_1",
     "plusargs": [
       "+test=workload +seed=1",
       "+test=pipeline +seed=2",

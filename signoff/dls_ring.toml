@@ -38,10 +38,12 @@ sdc = ["constraints/dls_ring.sdc"]
 name = "bist"
 sdc = ["constraints/dls_ring.sdc"]
 
-# Workload power of one partition at the typical corner, its share of the block's plan
+# Workload power of the busiest partition copy at the typical corner
+# The bench names u_ring_1, which carries the most traffic on the workload. Four copies at this
+# bound and the top's own 24.0 mW stay within the block's 77.2 mW: (77.2 - 24.0) / 4 = 13.3.
 [[goal]]
 figure = "power_mw"
-max = 8.0
+max = 13.3
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
