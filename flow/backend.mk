@@ -9,7 +9,10 @@ backend_libraries := $(flow_kit_views)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 backend_blocks_dls_ring :=
 backend_blocks_acamar_dls := $(FLOW_OUT)/dls_ring/final.gds
 backend_views = $(flow_lef_$(1)) $(foreach corner,slow fast,$(subst _slow.lib,_$(corner).lib,$(flow_lib_$(1))))
-backend_inputs = flow/backend_common.tcl flow/$(1)/backend.tcl $(call flow_sdc,$(1)) $(call backend_views,$(1))
+backend_clock_dls_ring :=
+backend_clock_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring_clock_slow.txt
+backend_inputs = flow/backend_common.tcl flow/$(1)/backend.tcl $(call flow_sdc,$(1)) $(call backend_views,$(1)) \
+  $(backend_clock_$(1))
 
 # Stages of one level
 define backend_level
@@ -54,7 +57,8 @@ $(FLOW_OUT)/dls_ring/views_%.sha256: $(FLOW_OUT)/dls_ring/final.odb flow/views.t
   $(call flow_inputs,dls_ring) $(call flow_sdc,dls_ring) $(flow_kit) FORCE
 	$(flow_stamp)
 
-$(FLOW_OUT)/dls_ring/dls_ring.lef $(FLOW_OUT)/dls_ring/dls_ring_slow.lib &: $(FLOW_OUT)/dls_ring/views_slow.sha256
+$(FLOW_OUT)/dls_ring/dls_ring.lef $(FLOW_OUT)/dls_ring/dls_ring_slow.lib $(FLOW_OUT)/dls_ring/dls_ring_clock_slow.txt &: \
+  $(FLOW_OUT)/dls_ring/views_slow.sha256
 	$(call flow_run,dls_ring,views_slow,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=slow)
 
 $(FLOW_OUT)/dls_ring/dls_ring_typ.lib: $(FLOW_OUT)/dls_ring/views_typ.sha256

@@ -449,6 +449,51 @@ proc advance_macro_clocks {offset corner} {
   }
 }
 
+# Clock each partition's registers in step with the level's own
+# The tree builder balanced each partition's clock pin to the late insertion of its timing view,
+# so that the partition's registers ran about 0.24 ns ahead of the top's at the slow corner.
+# The gated drain lanes, which take the partitions' outputs, then needed delay cells on every
+# bit. Each pin takes a driver that brings it nearest the mean of the level's registers less the
+# partition's mean insertion, which its slow view's session wrote.
+proc align_partition_clocks {corner} {
+  set view [lindex $::env(BLOCK_LIBS) 0]
+  set file [open [regsub {_slow\.lib$} $view "_clock_$corner.txt"]]
+  set insertion [string trim [read $file]]
+  close $file
+  if {![string is double -strict $insertion]} {
+    error "no mean clock insertion of the partition in [regsub {_slow\.lib$} $view "_clock_$corner.txt"]"
+  }
+  set level_mean [mean [lmap pin [level_register_clock_pins] { clock_arrival $pin $corner }]]
+  set target [expr {$level_mean - $insertion}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::kit_macros} {
+      continue
+    }
+    set pin [$inst getName]/clk
+    # Take up to three drivers in turn, since one buffer stage moves the pin about 0.12 ns
+    for {set round 0} {$round < 3} {incr round} {
+      set result [retarget_clock [list $pin] $target $corner]
+      puts [format "partition %s: registers of the level at %.3f ns, its insertion %.3f ns, pin target %.3f ns, %s" \
+        [$inst getName] $level_mean $insertion $target $result]
+      if {[string match "stays*" $result]} {
+        break
+      }
+    }
+  }
+}
+
+# List the clock pins of the level's own registers, macros and clock gates aside
+proc level_register_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [all_registers -cells -edge_triggered -rise_clock clk] \
+    -filter "is_register_clock == 1"] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
+
 # Clock the named registers apart from the mean of all registers, earlier by a positive offset and
 # later by a negative one, in groups by leaf net
 proc offset_register_clocks {pattern offset corner} {

@@ -20,6 +20,11 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 
+# Clock the partitions in step with the level's registers
+if {[llength $::env(BLOCK_LIBS)] > 0} {
+  align_partition_clocks slow
+}
+
 # Clock the macros early and the lockup latches apart
 advance_macro_clocks $macro_clock_offset slow
 if {$lockup_clock_offset != 0} {
@@ -39,7 +44,7 @@ set before_hold {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before_hold [$inst getName] 1
 }
-repair_hold $hold_margin $macro_hold_margin
+repair_hold $cts_hold_margin [expr {$hold_margin + $macro_hold_margin - $cts_hold_margin}]
 count_new_cells $before_hold 7_cts_hold_cells
 
 detailed_placement

@@ -22,3 +22,8 @@ read_constraints
 unset_path_exceptions -from [get_ports scan_en]
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
 report_clock_latency
+
+# Write the mean clock arrival at the registers, which the level above clocks its lanes to
+set file [open $out/${level}_clock_$corner.txt w]
+puts $file [format "%.4f" [mean_clock_arrival clk]]
+close $file

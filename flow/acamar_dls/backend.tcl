@@ -34,8 +34,13 @@ set setup_margin 0.05
 set macro_setup_margin 0.4
 set hold_margin 0.03
 set macro_hold_margin 0.1
-# Sign-off and the flat timing count port budgets from a reference register of their own
-set port_hold_margin 0.06
+# The tree's estimated wires put the top's long trunks up to 0.1 ns slower than extraction at the
+# fast corner, more on the gated drain lanes' branches than on the partitions', and a repair there
+# padded about 400 lane bits that met hold once routed. On the tree only hold misses over 0.15 ns
+# are repaired, the macros' inputs aside, and the ECO repairs the rest on extracted wires.
+set cts_hold_margin -0.15
+# No extra hold from the ports: the flow counts port hold from sign-off's fast reference register
+set port_hold_margin 0.0
 set hold_aim -0.001
 
 # Routing

@@ -37,6 +37,7 @@ set setup_margin 0.05
 set macro_setup_margin 0.05
 set hold_margin 0.03
 set macro_hold_margin 0.1
+set cts_hold_margin $hold_margin
 # No extra hold from the ports: the partition's ports are timed flat at the top, and a margin on
 # rst_n padded its path into the bank clock gates until their setup failed
 set port_hold_margin 0.0
