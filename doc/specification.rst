@@ -699,6 +699,164 @@ cycles in which three or four events go to one partition. About 3.5 events a cyc
 with rows of 16 synapses or more and a tick every 1,024 cycles. The testbench's workload run
 measures the rate, and runs/ records it.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry clusters of spare cells, so that a logic fix found after the base layers are
+made can be wired from spares by changing metal and vias only. A cluster holds the gates of a
+usual logic fix: an inverter or buffer to mend a polarity or a load, two-input NAND and NOR gates
+and AND-OR-invert and OR-AND-invert gates (``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``) for a missed or
+wrong term of a condition, a 2:1 multiplexer for a select, and reset flip-flops
+(``sg13g2_dfrbp_1``) for a missed pipeline stage or flag. Such a fix takes one to three gates and
+at most one register, and a partition cluster holds two of them. The top has fewer cells for each
+register area it must cover, so its cluster holds one of each type.
+
+.. list-table:: Spare cluster contents (flow/LEVEL/settings.tcl, "Spare cells")
+   :header-rows: 1
+
+   * - Cell
+     - ``dls_ring``
+     - ``acamar_dls``
+   * - ``sg13g2_inv_1``
+     - 2
+     - 1
+   * - ``sg13g2_buf_1``
+     - 1
+     - 1
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - 1 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``
+     - 1 each
+     - 1 each
+   * - ``sg13g2_dfrbp_1``
+     - 2
+     - 1
+   * - ``sg13g2_tielo`` (one for each 8 tied pins)
+     - 4
+     - 3
+
+The clusters are spread so that every register lies within 150 um of a cluster's centre. From
+there a spare reaches any pin near the register with at most 212 um of routed wire (about 42 fF
+with the pin), which a NAND2 of drive 1 drives in 0.42 ns with a 0.40 ns slew at the slow corner.
+A two-gate fix therefore costs under 1 ns, and every spare output stays far inside the kit's
+0.3 pF and 2.5 ns limits. A cluster is also placed in the rows beside the pin edge of each memory
+and along the edge that holds the ``dr_*`` ports, one for every 300 um of that edge's pins, since
+fixes gather where the memory and drain paths are timed. Registers are the cells that timing
+counts as sequential (flip-flops, latches and clock gates), spares left out.
+
+The count follows from the reach: the flow places the clusters at the memories and the port edge
+first and then as few further clusters as cover the remaining registers, planned 10 um inside the
+reach for the cluster's own spread and later legalization. This gives 1.5% to 2% of the placed
+cells, ties aside.
+
+.. list-table:: Spares in the layout of the release 1.2 sources (``make flow``)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spares, ties
+     - Share of placed cells
+     - Worst register distance
+     - Utilization after placement
+   * - ``dls_ring``
+     - 22
+     - 264, 88
+     - 1.63% of 16,215
+     - 144.1 um
+     - 61.50% (60.45% without spares)
+   * - ``acamar_dls``
+     - 38
+     - 304, 114
+     - 1.98% of 15,323
+     - 142.3 um
+     - 21.52% (21.03% without spares)
+
+The spares are placed after the scan chains are stitched, at the start of detailed placement
+(flow/spares.tcl), so they are in no chain. Every input is tied low through an ``sg13g2_tielo``
+of its own cluster, with at most 8 pins on a tie, and every output is left open. A spare flip-flop
+with its clock, data and reset tied low stays in reset. The spare gates, their ties and the tie
+nets are held with ``dont_touch``, so no repair removes, resizes or buffers them. The flip-flops are
+left free, because the clock tree builder stops at a held register, and no repair touches them
+since they lie on no timed path. Names start with ``spare_`` followed by the cluster number, the
+function and an index (``spare_7_nand2_1``); ties are ``spare_7_tie_0`` on the net
+``spare_7_tie_0_net``. ``make cell-growth`` counts the spares and their ties apart from the other
+placed cells, and ``make spare-reach`` checks the final DEF of both levels: every cluster complete
+and placed, no spare on a scan net, every spare input on a spare tie with at most 8 pins, no load on
+a spare output, and every register within the reach.
+
+A spare flip-flop that a fix takes gets its clock from the nearest leaf net of the clock tree that
+still has room under the fanout limit of 8. A register that joins a group behind a clock gate is
+clocked from a leaf behind the same gate. Its reset comes from the reset net of the registers it
+joins. The tree is not rebuilt, so the leaf's skew changes by one load.
+
+Patch format
+~~~~~~~~~~~~
+
+A patch is a text file with one statement a line. ``#`` starts a comment.
+
+.. list-table:: Patch statements
+   :header-rows: 1
+
+   * - Statement
+     - Meaning
+   * - ``gate NAME FUNCTION PIN=REF ...``
+     - a new gate, mapped onto the nearest free spare of the function (``inv``, ``buf``,
+       ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``dfrbp``); every input pin must be
+       named, and an output that is not named stays open
+   * - ``reconnect INST/PIN REF``
+     - moves an existing pin to another net
+   * - ``disconnect INST/PIN``
+     - takes an existing pin off its net
+
+.. list-table:: References
+   :header-rows: 1
+
+   * - Reference
+     - Net
+   * - ``net:NAME``
+     - an existing net
+   * - ``pin:INST/PIN``
+     - the net on an existing pin
+   * - ``new:NAME``
+     - a new net, made by the first statement that names it
+   * - ``clock``
+     - the nearest clock leaf with room that no clock gate drives
+   * - ``clock:INST``
+     - the nearest clock leaf with room under the same gate or tree root as register INST
+   * - ``tie``
+     - the spare's own tie, kept
+
+A free spare has open outputs and every input on a spare tie. Each gate goes to the free spare of
+its function nearest the centre of the pins that it connects; a gate that connects only new nets
+follows the gates already mapped onto them. A patch that needs a function that no free spare
+offers stops the stage before any edit.
+
+Running an ECO
+~~~~~~~~~~~~~~
+
+The stage works on a copy of a level's routed final database. Put ``final.odb`` in
+``ECO_OUT/LEVEL`` (``build/eco/flow`` by default) and run::
+
+   make eco-metal ECO_LEVEL=dls_ring ECO_PATCH=PATCH
+
+flow/eco_metal.tcl maps the gates, takes the used spares' inputs off their ties and wires them,
+destroys the wires of exactly the nets whose pins changed, and routes those again with an
+incremental global route and a detailed route that cures antennas with metal alone. Cells and fill
+stay where they are, and the stage stops if any cell was added, moved or resized, or if router or
+antenna violations remain. It writes ``eco_metal.odb``, ``.def``, ``.v`` and ``.gds`` (merged as
+for the final level), with the slack before and after in ``eco_metal_before_timing.rpt`` and
+``eco_metal_timing.rpt``. signoff/dls_ring_eco.toml signs the patched partition off with the
+partition's limits, and its ``[frozen]`` table holds the cells in place (base layers, fill
+included), the pins and the outline against the routed partition before the ECO.
+
+``make eco-proof`` runs the stage on a copy of the partition with the test patch of
+tests/cases/eco_patch, which keeps the logic: the BIST fail flag of bank 3 takes its next state
+through a NAND2 wired as an inverter and an inverter, and a spare flip-flop shadows the flag from a
+clock leaf under the flag's own clock root. The patch names registers only, which synthesis keeps
+from build to build. It then signs the result off (frozen, slack and routing) and runs the stage on
+a patch that asks for an exclusive OR, which must stop it.
+
 RTL freeze
 ----------
 

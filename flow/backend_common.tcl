@@ -499,6 +499,9 @@ proc level_register_clock_pins {} {
 proc offset_register_clocks {pattern offset corner} {
   set all {}
   foreach pin [get_pins -quiet -of_objects [all_registers -cells] -filter "is_register_clock == 1"] {
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
     lappend all [clock_arrival [get_full_name $pin] $corner]
   }
   set target [expr {[mean $all] - $offset}]
@@ -519,7 +522,8 @@ proc buffer_bare_clock_nets {buffer} {
   set done {}
   foreach pin [get_pins -quiet -of_objects [all_registers -cells] -filter "is_register_clock == 1"] {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [dict exists $done [get_full_name $net]]} {
+    # Skip clock pins that no clock reaches, such as those of spare flip-flops, which are tied.
+    if {$net eq "" || [llength [get_property $pin clocks]] == 0 || [dict exists $done [get_full_name $net]]} {
       continue
     }
     dict set done [get_full_name $net] 1

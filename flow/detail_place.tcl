@@ -1,10 +1,14 @@
 # Detailed placement
 
 source flow/common.tcl
+source flow/spares.tcl
 load_stage 5_scan_stitch
 read_constraints
 check_constraints
 set_routing_layers -signal $signal_layers
+
+# Add the spare clusters, outside the chains, which are stitched by now
+insert_spares
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
@@ -47,6 +51,7 @@ while {[llength $front] > 0} {
   }
 }
 puts "scan_en tree: $buffers buffers and inverters in $depth levels to $loads pins"
+report_spares
 
 # Report the figures
 utilization

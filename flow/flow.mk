@@ -94,7 +94,8 @@ $(call flow_stage,$(1),2_power,flow/$(1)/power.tcl,$(FLOW_OUT)/$(1)/1_floorplan.
 $(call flow_stage,$(1),3_scan_swap,flow/scan_swap.tcl,$(FLOW_OUT)/$(1)/2_power.odb)
 $(call flow_stage,$(1),4_global_place,flow/global_place.tcl,$(FLOW_OUT)/$(1)/3_scan_swap.odb $(call flow_sdc,$(1)))
 $(call flow_stage,$(1),5_scan_stitch,flow/scan_stitch.tcl,$(FLOW_OUT)/$(1)/4_global_place.odb)
-$(call flow_stage,$(1),6_detail_place,flow/detail_place.tcl,$(FLOW_OUT)/$(1)/5_scan_stitch.odb $(call flow_sdc,$(1)))
+$(call flow_stage,$(1),6_detail_place,flow/detail_place.tcl,$(FLOW_OUT)/$(1)/5_scan_stitch.odb flow/spares.tcl \
+  $(call flow_sdc,$(1)))
 $(call flow_stage,$(1),7_global_route,flow/global_route.tcl,$(FLOW_OUT)/$(1)/6_detail_place.odb $(call flow_sdc,$(1)))
 
 # Reports of a saved stage in each mode
@@ -225,3 +226,6 @@ FORCE:
 
 # Clock tree, routing, ECO, fill, GDS and the partition's views
 include flow/backend.mk
+
+# Spare cells: their reach check and the metal-only ECO stage
+include flow/spares.mk

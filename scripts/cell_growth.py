@@ -12,7 +12,9 @@ LEVELS = ["dls_ring", "acamar_dls"]
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1", "tri"}
 
 CAUSES = ["scan", "port buffers", "slew, load and fanout repair", "tie cells", "clock tree", "setup repair",
-          "hold repair", "antenna diodes", "ECO pin buffers"]
+          "hold repair", "antenna diodes", "ECO pin buffers", "spare cells"]
+SPARE = re.compile(r"spare_\d+_\w+_\d+$")
+SPARE_TIES = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
 class Failure(Exception):
@@ -35,6 +37,10 @@ def after(stage, first, last="final"):
 # The first rule that matches a cell names its cause. Masters come first, so that a tie cell that
 # repair names after its load is still a tie cell.
 RULES = [
+    ("spare cells", "spare gates and flip-flops (spare_*)",
+     lambda name, master, born: SPARE.match(name) and master not in SPARE_TIES and born == "6_detail_place"),
+    ("spare cells", "ties of the spare inputs (spare_*_tie_*)",
+     lambda name, master, born: SPARE.match(name) and master in SPARE_TIES and born == "6_detail_place"),
     ("antenna diodes", "diodes at partition pins (block_diode_*)",
      lambda name, master, born: master == "sg13g2_antennanp" and re.match(r"block_diode_\d+$", name)),
     ("antenna diodes", "diodes of antenna repair (ANTENNA_*)",
@@ -64,6 +70,8 @@ RULES = [
      and after(born, "4_global_place")),
     ("setup repair", "rebuffering (rebuffer*, from the clock tree on)",
      lambda name, master, born: re.match(r"rebuffer\d+$", name) and after(born, "7_cts")),
+    ("setup repair", "buffers for inverter pairs on memory read data (read_buffer_*)",
+     lambda name, master, born: re.match(r"read_buffer_\d+$", name) and after(born, "7_cts")),
     ("setup repair", "rebuilt logic (remap*)",
      lambda name, master, born: re.match(r"remap\d+$", name) and after(born, "7_cts")),
     ("hold repair", "hold buffers and delay cells (hold*)",
@@ -208,6 +216,13 @@ def counted(instances, levels, path):
     return cells, records, other
 
 
+# Count the spares of a stage: gates and flip-flops, and their ties
+def spare_count(cells):
+    spares = [master for name, master in cells.items() if SPARE.match(name)]
+    ties = sum(1 for master in spares if master in SPARE_TIES)
+    return len(spares) - ties, ties
+
+
 def number(value, sign=False):
     return ("{:+,}" if sign else "{:,}").format(value)
 
@@ -283,14 +298,14 @@ def report_level(say, growth):
     level = growth["level"]
     stages = growth["stages"]
     say("%s" % level)
-    say("  %-16s %8s %8s %10s %7s %6s" % ("stage", "cells", "change", "antenna", "fill", "blocks"))
+    say("  %-16s %8s %8s %10s %8s %7s %6s" % ("stage", "cells", "change", "antenna", "spares", "fill", "blocks"))
     previous = None
     for stage, cells, records, other in stages:
         antenna = sum(1 for master in cells.values() if master == "sg13g2_antennanp")
         change = "" if previous is None else number(records - previous, True)
         blocks = other["macro"] + sum(other["partition"].values())
-        say("  %-16s %8s %8s %10s %7s %6s" % (stage, number(records), change, number(antenna),
-                                              number(other["fill"]), blocks))
+        say("  %-16s %8s %8s %10s %8s %7s %6s" % (stage, number(records), change, number(antenna),
+                                                   number(sum(spare_count(cells))), number(other["fill"]), blocks))
         previous = records
     say("  scan swap: %s flip-flops take their scan twin in place, no cells added" % number(growth["swapped"]))
     say("")
@@ -309,6 +324,10 @@ def report_level(say, growth):
     synthesis = stages[0][2]
     say("  synthesis %s, of which %s reach the final layout, %s net growth: final %s" % (
         number(synthesis), number(growth["survivors"]), number(added - removed, True), number(growth["final_count"])))
+    spares, ties = spare_count(stages[-1][1])
+    say("  final %s placed cells without spares, and %s spares with %s ties (%.2f %% of the cells without them)" % (
+        number(growth["final_count"] - spares - ties), number(spares), number(ties),
+        100.0 * spares / max(1, growth["final_count"] - spares - ties)))
     if synthesis + added - removed != growth["final_count"]:
         growth["failures"].append("%s: the causes add up to %s cells, the final layout has %s" % (
             level, number(synthesis + added - removed), number(growth["final_count"])))
@@ -350,7 +369,7 @@ def main():
     # Print the tables
     say("Placed cells by stage and growth by cause, from %s and %s" % (synth, flow))
     say("Placed cells are the standard cells of a level's own layout, antenna diodes included. Fill cells,")
-    say("memories and partitions are left out.")
+    say("memories and partitions are left out. Spares and their ties are counted among them and apart.")
     say("")
     for growth in results:
         report_level(say, growth)
@@ -382,6 +401,12 @@ def main():
         for cause in CAUSES:
             say("  %-40s %8s" % (cause, number(totals[cause][0] - totals[cause][1], True)))
         say("  %-40s %8s" % ("final", number(total)))
+        spares = [sum(part) for part in zip(spare_count(growth["stages"][-1][1]),
+                                            *[[count * value for value in spare_count(by_level[master]["stages"][-1][1])]
+                                              for master, count in sorted(blocks.items())])]
+        say("  %-40s %8s" % ("final without spares", number(total - sum(spares))))
+        say("  %-40s %8s" % ("spares", number(spares[0])))
+        say("  %-40s %8s" % ("ties of the spares", number(spares[1])))
         if synthesis + sum(added - removed for added, removed in totals.values()) != total:
             failures_chip.append("chip: the causes add up to %s cells, the final layouts have %s" % (
                 number(synthesis + sum(added - removed for added, removed in totals.values())), number(total)))

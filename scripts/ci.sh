@@ -68,6 +68,7 @@ step layout_check_cases make check-layout-cases
 step bist_sequence make bist-sequence-check
 step cell_growth_case make cell-growth-case
 step power_breakdown_case make power-breakdown-case
+step spare_reach_case make spare-reach-case
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then

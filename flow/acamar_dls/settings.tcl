@@ -61,6 +61,18 @@ set scan_enable_fanout 8
 set scan_enable_leaf sg13g2_buf_4
 set scan_enable_trunk sg13g2_buf_8
 
+# Spare cells
+set spare_cluster {
+  sg13g2_inv_1 1 sg13g2_buf_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1 sg13g2_dfrbp_1 1
+}
+set spare_reach 150.0
+set spare_margin 10.0
+set spare_grid 20.0
+set spare_ports {dr_*}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
+
 # Placement
 set place_density 0.55
 set signal_layers Metal1-Metal5

@@ -1,0 +1,107 @@
+# Ring partition sign-off after a metal-only ECO
+include = "signoff/dls_ring.limits.toml"
+design = "designs/dls_ring.json"
+
+[vars]
+eco = "build/eco/flow"
+
+[files]
+synth = "build/synth/dls_ring/synth.v"
+def = "$eco/dls_ring/eco_metal.def"
+gds = "$eco/dls_ring/eco_metal.gds"
+
+# The ECO may change wires only: the cells, fill included, the pins and the outline stay as routed
+[frozen]
+start = "$eco/dls_ring/final.def"
+keep = ["base_layers", "pins", "outline"]
+
+# Corners, on the PDK's standard-cell Liberty that synthesis, layout and the views read
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dls_ring.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dls_ring.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/dls_ring.sdc"]
+
+# Workload power of one partition at the typical corner, its share of the block's plan
+[[goal]]
+figure = "power_mw"
+max = 8.0
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+# The top's memories, which the partition's bench instantiates around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains and their lockup latches are stitched after placement"
+
+# Port budgets of the partition, derived from the top's timing
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["ev_*", "rst_n", "bist_start", "scan_en", "test_mode"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["ev_credit*", "bist_done", "bist_fail*", "dr_*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each partition chain opens with a lockup latch, which holds scan data across clock skew between levels"
