@@ -70,7 +70,7 @@ signoff: synth flow
 	@status=0; \
 	signoff run signoff/dls_ring.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dls_ring || status=1; \
 	signoff run signoff/acamar_dls.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/acamar_dls || status=1; \
-	$(MAKE) -k check-netlists check-layout level-timing cell-growth || status=1; \
+	$(MAKE) -k check-netlists check-layout level-timing cell-growth spare-reach || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
 
@@ -93,3 +93,4 @@ include scripts/handoff_sdc.mk
 include scripts/cell_growth.mk
 include scripts/power_breakdown.mk
 include scripts/power_copies.mk
+include scripts/port_agreement.mk

@@ -1,0 +1,17 @@
+# Port paths in the layout, sign-off and the flat timing
+
+PORT_AGREEMENT_OUT ?= $(BUILD)/checks/port_agreement
+
+port_layout = $(call flow_env,$(1)) SIGNOFF_MODE=func $(call pnr,{log},scripts/port_slacks.tcl) > /dev/null 2>&1
+port_flat = $(layout_env) LAYOUT_MODE=func LAYOUT_SPEF_TOP=$(LAYOUT_SIGNOFF)/$(LAYOUT_TOP)/parasitics/{corner}.spef \
+  LAYOUT_SPEF_BLOCK=$(LAYOUT_SIGNOFF)/$(LAYOUT_BLOCK)/parasitics/{corner}.spef $(call layout_pnr,{log},scripts/port_slacks.tcl) \
+  > /dev/null 2>&1
+
+.PHONY: port-agreement
+
+# Time each end of a port path that sign-off lists in func, in the flow's session of the level and
+# flat across both levels, and compare the slacks with sign-off's at the slow and fast corners
+port-agreement:
+	$(FLOW_PYTHON) scripts/port_agreement.py --signoff $(LAYOUT_SIGNOFF) --out $(PORT_AGREEMENT_OUT) \
+	  --layout-dls_ring '$(call port_layout,dls_ring)' --layout-acamar_dls '$(call port_layout,acamar_dls)' \
+	  --flat '$(port_flat)' | tee $(PORT_AGREEMENT_OUT).rpt
