@@ -72,7 +72,8 @@ eco-proof:
 	@echo "ECO proof: good patch $(ECO_CASE)/good.patch"
 	$(MAKE) --no-print-directory eco-metal ECO_LEVEL=dls_ring ECO_PATCH=$(ECO_CASE)/good.patch ECO_NAME=eco_metal
 	@status=0; \
-	signoff run signoff/dls_ring_eco.toml --only frozen,slack,routing --out $(ECO_SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/dls_ring_eco.toml -D eco=$(ECO_OUT) --only frozen,slack,routing --out $(ECO_SIGNOFF_OUT) \
+	  -j $(THREADS) || status=1; \
 	echo "ECO proof: bad patch $(ECO_CASE)/bad.patch, which must stop the stage"; \
 	if $(MAKE) --no-print-directory eco-metal ECO_LEVEL=dls_ring ECO_PATCH=$(ECO_CASE)/bad.patch \
 	    ECO_NAME=eco_metal_bad > $(ECO_OUT)/dls_ring/eco_metal_bad.txt 2>&1; then \
