@@ -10,7 +10,7 @@ backend_blocks_dls_ring :=
 backend_blocks_acamar_dls := $(FLOW_OUT)/dls_ring/final.gds
 backend_views = $(flow_lef_$(1)) $(foreach corner,slow fast,$(subst _slow.lib,_$(corner).lib,$(flow_lib_$(1))))
 backend_clock_dls_ring :=
-backend_clock_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring_clock_slow.txt
+backend_clock_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring_clock_slow.txt $(FLOW_OUT)/dls_ring/dls_ring_clock_fast.txt
 backend_inputs = flow/backend_common.tcl flow/$(1)/backend.tcl $(call flow_sdc,$(1)) $(call backend_views,$(1)) \
   $(backend_clock_$(1))
 
@@ -64,7 +64,7 @@ $(FLOW_OUT)/dls_ring/dls_ring.lef $(FLOW_OUT)/dls_ring/dls_ring_slow.lib $(FLOW_
 $(FLOW_OUT)/dls_ring/dls_ring_typ.lib: $(FLOW_OUT)/dls_ring/views_typ.sha256
 	$(call flow_run,dls_ring,views_typ,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=typ)
 
-$(FLOW_OUT)/dls_ring/dls_ring_fast.lib: $(FLOW_OUT)/dls_ring/views_fast.sha256
+$(FLOW_OUT)/dls_ring/dls_ring_fast.lib $(FLOW_OUT)/dls_ring/dls_ring_clock_fast.txt &: $(FLOW_OUT)/dls_ring/views_fast.sha256
 	$(call flow_run,dls_ring,views_fast,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=fast)
 
 .PHONY: backend backend-views

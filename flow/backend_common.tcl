@@ -314,7 +314,7 @@ proc clock_sinks_below {net} {
   return $sinks
 }
 
-# Move a clock gate up the tree and restore its registers' latency with a buffer behind it
+# Move a clock gate up the tree and restore its registers' latency with buffers behind it
 # Its output then arrives a stage earlier, for a macro on its branch to tap. The pairs of upstream
 # net and buffer are timed on the placement, and the one that keeps the registers nearest their
 # old mean arrival is kept.
@@ -335,38 +335,68 @@ proc advance_gate {gate corner} {
   set before [mean [lmap pin $sinks { clock_arrival $pin $corner }]]
   set best {}
   set best_error 1e9
+  # Try one restoring buffer, then two in a row, since a lost leaf stage can take longer than the
+  # largest buffer alone
+  set chains [lmap master $::restore_buffers { list $master }]
+  foreach first $::restore_buffers {
+    foreach second $::restore_buffers {
+      lappend chains [list $first $second]
+    }
+  }
   foreach step [lrange [clock_path_up [$input getNet]] 1 end] {
     lassign $step net driver inverted
     if {$inverted || [load_count $net] >= $::max_clock_fanout} {
       continue
     }
-    foreach master $::restore_buffers {
-      set name [restore_buffer $gate $output_net $master]
+    foreach chain $chains {
+      set names [restore_chain $gate $output_net $chain]
       disconnect_pin $input_net $input_pin
       connect_pin [$net getName] $input_pin
       estimate_parasitics -placement
       set after [mean [lmap pin $sinks { clock_arrival $pin $corner }]]
       disconnect_pin [$net getName] $input_pin
       connect_pin $input_net $input_pin
-      remove_buffer_behind $name $output_net
-      puts [format "  gate %s on %s behind %s: registers at %.3f ns" $gate [$net getName] $master $after]
+      remove_chain $names $output_net
+      puts [format "  gate %s on %s behind %s: registers at %.3f ns" $gate [$net getName] $chain $after]
       if {abs($after - $before) < $best_error} {
-        set best [list [$net getName] $master $after]
+        set best [list [$net getName] $chain $after]
         set best_error [expr {abs($after - $before)}]
       }
     }
   }
   estimate_parasitics -placement
   if {$best eq "" || $best_error > $::gate_restore_tolerance} {
-    return [format "gate %s stays: no restoring buffer came within %.3f ns" $gate $::gate_restore_tolerance]
+    return [format "gate %s stays: no restoring buffers came within %.3f ns" $gate $::gate_restore_tolerance]
   }
-  lassign $best net_name master after
-  set name [restore_buffer $gate $output_net $master]
+  lassign $best net_name chain after
+  set names [restore_chain $gate $output_net $chain]
   disconnect_pin $input_net $input_pin
   connect_pin $net_name $input_pin
   estimate_parasitics -placement
   return [format "gate %s moved from %s to %s behind %s (%s): its registers at %.3f ns, were %.3f ns" \
-    $gate $input_net $net_name $name $master $after $before]
+    $gate $input_net $net_name $names $chain $after $before]
+}
+
+# Put a chain of buffers behind a gate, the first beside it driving all that the gate drove
+proc restore_chain {gate output_net masters} {
+  set names {}
+  set driver $gate
+  set net $output_net
+  foreach master $masters {
+    set name [restore_buffer $driver $net $master]
+    lappend names $name
+    set driver $name
+    set net ${name}_net
+  }
+  return $names
+}
+
+# Take a chain of restoring buffers out again, the last first
+proc remove_chain {names output_net} {
+  for {set index [expr {[llength $names] - 1}]} {$index >= 0} {incr index -1} {
+    set net [expr {$index == 0 ? $output_net : "[lindex $names [expr {$index - 1}]]_net"}]
+    remove_buffer_behind [lindex $names $index] $net
+  }
 }
 
 # Put a buffer beside a gate, driving all that its output drove
@@ -480,6 +510,290 @@ proc align_partition_clocks {corner} {
       }
     }
   }
+}
+
+# Clock the registers behind each lane gate at the mean of the level's registers
+# The drain lanes take the partitions' outputs and drive the block's ports, whose budgets count
+# from that mean. The tree builder left their gated branches 0.04 ns late in one build and 0.07 ns
+# early in the next at the fast corner, and hold repair then padded every lane bit on one side or
+# the other. Each gate takes up to three drivers in turn, as the partitions' pins do.
+proc align_lane_gates {pattern corner} {
+  set block [ord::get_db_block]
+  set target [mean [lmap pin [level_register_clock_pins] { clock_arrival $pin $corner }]]
+  foreach gate [get_cells -quiet $pattern] {
+    set name [get_full_name $gate]
+    set sinks [clock_sinks_below [[[$block findInst $name] findITerm GCLK] getNet]]
+    for {set round 0} {$round < 3} {incr round} {
+      set result [retarget_clock [list $name/CLK] $target $corner $sinks]
+      puts [format "lane gate %s (%d registers): target %.3f ns, %s" $name [llength $sinks] $target $result]
+      if {[string match "stays*" $result]} {
+        break
+      }
+    }
+  }
+}
+
+# Move the partitions' clock pins and the lane gates to other taps of the routed tree
+# The tree's estimated wires put the gated drain lanes and the partitions' pins up to 0.08 ns off
+# the level's mean once extracted, though they were aligned on the estimates, and a branch that
+# meets the mean at the slow corner can miss it at the fast one. On the extracted tree each such
+# pin may move to a nearby net of the ungated tree with room for a load, with or without a chain
+# of buffers at the pin, whichever brings its registers nearest the mean at both corners. A driver
+# left without loads goes. Only a gain of more than min_gain is taken.
+proc align_taps {lane_pattern corners reach min_gain} {
+  set block [ord::get_db_block]
+  set target {}
+  foreach corner $corners {
+    dict set target $corner [mean [lmap pin [level_register_clock_pins] { clock_arrival $pin $corner }]]
+  }
+  set groups {}
+  if {[llength $::env(BLOCK_LIBS)] > 0} {
+    set insertion {}
+    foreach corner $corners {
+      set path [regsub {_slow\.lib$} [lindex $::env(BLOCK_LIBS) 0] "_clock_$corner.txt"]
+      set file [open $path]
+      dict set insertion $corner [string trim [read $file]]
+      close $file
+      if {![string is double -strict [dict get $insertion $corner]]} {
+        error "no mean clock insertion of the partition in $path"
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::kit_macros} {
+        set pin [$inst getName]/clk
+        set effective {}
+        foreach corner $corners {
+          dict set effective $corner [expr {[clock_arrival $pin $corner] + [dict get $insertion $corner]}]
+        }
+        lappend groups [list $pin $effective]
+      }
+    }
+  }
+  if {$lane_pattern ne ""} {
+    foreach gate [get_cells -quiet $lane_pattern] {
+      set name [get_full_name $gate]
+      set sinks [clock_sinks_below [[[$block findInst $name] findITerm GCLK] getNet]]
+      set effective {}
+      foreach corner $corners {
+        dict set effective $corner [mean [lmap pin $sinks { clock_arrival $pin $corner }]]
+      }
+      lappend groups [list $name/CLK $effective]
+    }
+  }
+
+  return [retap_groups [lmap group $groups { list {*}$group $target }] $reach $min_gain]
+}
+
+# Move each memory's clock driver to the tap that brings the memory nearest its offset
+# The memory's clock pins share a driver that the tree stage placed on the estimates, and in the
+# partition one bank's branch came out 0.08 ns short of the offset once routed.
+proc align_macro_taps {offset corner reach min_gain} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [kit_macro_instances] {
+    set pins [lmap pin [get_pins -quiet [$inst getName]/*] {
+      expr {[get_property $pin direction] eq "input" && [get_property $pin is_clock] ? [get_full_name $pin] : [continue]}
+    }]
+    set net [get_nets -of_objects [get_pins [lindex $pins 0]]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver_cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_(buf|inv)} [get_property $driver_cell ref_name]]} {
+      puts "memory [$inst getName]: its clock comes straight from [get_full_name $driver], which stays"
+      continue
+    }
+    set input [get_full_name [get_pins -of_objects $driver_cell -filter "direction == input"]]
+    set around [mean [lmap pin [macro_neighbours $inst] { clock_arrival $pin $corner }]]
+    lappend groups [list $input [dict create $corner [mean [lmap pin $pins { clock_arrival $pin $corner }]]] \
+      [dict create $corner [expr {$around - $offset}]]]
+  }
+  return [retap_groups $groups $reach $min_gain]
+}
+
+# Move each group's clock pin to the nearby tap that brings its registers nearest their target
+# A group is a clock pin with the mean arrival of what it clocks and the target, by corner. The
+# taps are the upright nets of the ungated tree with room for a load, taken alone or through a
+# chain of buffers at the pin, and each is timed on the extracted tree.
+proc retap_groups {groups reach min_gain} {
+  set block [ord::get_db_block]
+  # List the clock nets by root and polarity, with their driver's place
+  set taps {}
+  foreach net [$block getNets] {
+    if {![string match clk* [$net getName]] && ![string match clock_* [$net getName]] && \
+      ![string match _* [$net getName]]} {
+      continue
+    }
+    set root [tap_root $net]
+    if {$root eq ""} {
+      continue
+    }
+    regexp {^(.*)/[^/]+$} [lindex [clock_path_up $net] 0 1] -> driver_inst
+    set box [[$block findInst $driver_inst] getBBox]
+    lappend taps [list [$net getName] [$box xCenter] [$box yCenter] $root]
+  }
+
+  set moved 0
+  foreach group $groups {
+    lassign $group pin effective target
+    set corners [dict keys $effective]
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm
+    set current [[[$block findInst $inst_name] findITerm $mterm] getNet]
+    set current_name [$current getName]
+    set box [[$block findInst $inst_name] getBBox]
+    set before_pin {}
+    foreach corner $corners {
+      dict set before_pin $corner [clock_arrival $pin $corner]
+    }
+
+    # Time each nearby source net of the same root and polarity, alone or through a buffer chain
+    set root [tap_root $current]
+    set sources [list $current_name]
+    foreach tap $taps {
+      lassign $tap name x y tap_root
+      set net [$block findNet $name]
+      if {$net eq "NULL" || $name eq $current_name || $tap_root ne $root || \
+        [load_count $net] >= $::max_clock_fanout} {
+        continue
+      }
+      # Skip the nets below the pin's own cell, which would close a loop
+      if {[lsearch -glob [lmap step [clock_path_up $net] { lindex $step 1 }] "$inst_name/*"] >= 0} {
+        continue
+      }
+      if {abs($x - [$box xCenter]) + abs($y - [$box yCenter]) <= [dbu $reach]} {
+        lappend sources $name
+      }
+    }
+    set best {}
+    set best_error [tap_error $effective {} $target]
+    foreach source $sources {
+      foreach chain [concat [list {}] $::tap_chains] {
+        if {$source eq $current_name && [llength $chain] == 0} {
+          continue
+        }
+        disconnect_pin $current_name $pin
+        connect_pin $source $pin
+        set names [expr {[llength $chain] > 0 ? [tap_chain_insert $pin $source $chain] : {}}]
+        set shift {}
+        foreach corner $corners {
+          dict set shift $corner [expr {[clock_arrival $pin $corner] - [dict get $before_pin $corner]}]
+        }
+        if {[llength $names] > 0} {
+          tap_chain_remove $pin $source $names
+        }
+        disconnect_pin $source $pin
+        connect_pin $current_name $pin
+        set error [tap_error $effective $shift $target]
+        if {$error < $best_error - $min_gain} {
+          set best [list $source $chain $shift]
+          set best_error $error
+        }
+      }
+    }
+    set report [join [lmap corner $corners { format "%s %.3f ns (mean %.3f)" $corner \
+      [dict get $effective $corner] [dict get $target $corner] }] ", "]
+    if {$best eq ""} {
+      puts "tap of $pin stays on $current_name: registers at $report"
+      continue
+    }
+
+    # Take the best and remove a driver left without loads
+    lassign $best source chain shift
+    disconnect_pin $current_name $pin
+    connect_pin $source $pin
+    set names [expr {[llength $chain] > 0 ? [tap_chain_insert $pin $source $chain] : {}}]
+    puts [format "tap of %s moved from %s to %s%s: registers at %s, moved by %s" $pin $current_name $source \
+      [expr {[llength $names] > 0 ? " behind $names ($chain)" : ""}] $report \
+      [join [lmap corner $corners { format "%+.3f ns" [dict get $shift $corner] }] " and "]]
+    incr moved
+    if {[load_count $current] == 0} {
+      foreach other [$current getITerms] {
+        set driver_inst [[$other getInst] getName]
+      }
+      delete_instance $driver_inst
+      delete_net $current_name
+      puts "  removed $driver_inst, which drove nothing else"
+    }
+  }
+  return $moved
+}
+
+# Name a clock net's root and its polarity there: the tree, or the clock gate above it
+proc tap_root {net} {
+  set path [clock_path_up $net]
+  if {[llength $path] == 0} {
+    return ""
+  }
+  lassign [lindex $path end] top_net top_driver inverted
+  regexp {^(.*)/[^/]+$} $top_driver -> top_inst
+  set master [[[[ord::get_db_block] findInst $top_inst] getMaster] getName]
+  if {[regexp {^sg13g2_(buf|inv)} $master]} {
+    set source [[[[ord::get_db_block] findInst $top_inst] findITerm A] getNet]
+    if {$source eq "NULL" || [llength [lmap bterm [$source getBTerms] {
+      expr {[$bterm getSigType] eq "CLOCK" || [$bterm getName] eq "clk" ? 1 : [continue]}
+    }]] == 0} {
+      return ""
+    }
+    if {[string match sg13g2_inv* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    return [list tree $inverted]
+  }
+  if {[string match *lgcp* $master]} {
+    return [list $top_inst $inverted]
+  }
+  return ""
+}
+
+# Measure how far a group's registers land from the mean, the worse of the corners by weight
+# Hold, which the fast corner decides, binds these pins: the ports and partition paths that they
+# clock keep over 2 ns of setup at the slow corner, whose error counts a third.
+proc tap_error {effective shift target} {
+  set worst 0.0
+  dict for {corner time} $effective {
+    set moved [expr {[dict exists $shift $corner] ? [dict get $shift $corner] : 0.0}]
+    set weight [expr {[dict exists $::tap_weights $corner] ? [dict get $::tap_weights $corner] : 1.0}]
+    set worst [expr {max($worst, $weight * abs($time + $moved - [dict get $target $corner]))}]
+  }
+  return $worst
+}
+
+# Put a chain of buffers between a clock pin and its net, the buffers at the pin
+set tap_count 0
+proc tap_chain_insert {pin net_name masters} {
+  set block [ord::get_db_block]
+  regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm
+  set box [[[$block findInst $inst_name] findITerm $mterm] getBBox]
+  disconnect_pin $net_name $pin
+  set names {}
+  set input $net_name
+  foreach master $masters {
+    set name clock_tap_[incr ::tap_count]
+    make_instance $name $master
+    make_net ${name}_net
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        connect_pin $input $name/[[$iterm getMTerm] getName]
+      } elseif {[$iterm isOutputSignal]} {
+        connect_pin ${name}_net $name/[[$iterm getMTerm] getName]
+      }
+    }
+    $inst setLocation [$box xCenter] [$box yCenter]
+    $inst setPlacementStatus PLACED
+    lappend names $name
+    set input ${name}_net
+  }
+  connect_pin $input $pin
+  return $names
+}
+
+# Take a chain of buffers out from between a clock pin and its net again
+proc tap_chain_remove {pin net_name names} {
+  disconnect_pin [lindex $names end]_net $pin
+  foreach name $names {
+    delete_instance $name
+    delete_net ${name}_net
+  }
+  connect_pin $net_name $pin
 }
 
 # List the clock pins of the level's own registers, macros and clock gates aside

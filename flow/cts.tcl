@@ -24,6 +24,9 @@ read_constraints
 if {[llength $::env(BLOCK_LIBS)] > 0} {
   align_partition_clocks slow
 }
+if {$lane_gates ne ""} {
+  align_lane_gates $lane_gates slow
+}
 
 # Clock the macros early and the lockup latches apart
 advance_macro_clocks $macro_clock_offset slow

@@ -21,6 +21,12 @@ set pins_before [net_pins]
 # Slew and load are repaired first, with the margins of the tree's stage on the extracted wires,
 # since the sharper edges that it gives macro inputs can take back some of their hold.
 global_route -start_incremental
+# Move clock taps on the extracted tree: partitions and drain lanes to the level's mean, memories
+# to their offset
+if {$lane_gates ne "" || [llength $::env(BLOCK_LIBS)] > 0} {
+  puts "ECO: [align_taps $lane_gates {slow fast} $tap_reach $tap_min_gain] clock taps moved"
+}
+puts "ECO: [align_macro_taps $macro_clock_offset slow $tap_reach $tap_min_gain] memory clock taps moved"
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set misses 0
 foreach corner $corners {

@@ -25,6 +25,8 @@ set restore_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set gate_restore_tolerance 0.05
 set lockup_pattern scan_lockup_*
 set lockup_clock_offset 0.0
+# Gates of the drain lanes, which take the partitions' outputs and drive the ports
+set lane_gates {g_drain*.u_clock_gate.u_cell}
 
 # Repair
 set slew_margin 30
@@ -59,6 +61,10 @@ set macro_metal1_strip 0.1
 # ECO
 set eco_setup_margin 0.03
 set eco_hold_margin 0.03
+set tap_reach 150.0
+set tap_min_gain 0.01
+set tap_weights {slow 0.33 fast 1.0}
+set tap_chains {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 {sg13g2_buf_2 sg13g2_buf_2} {sg13g2_buf_4 sg13g2_buf_4}}
 set pin_driver_reach 20.0
 set pin_buffer sg13g2_buf_2
 

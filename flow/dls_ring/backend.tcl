@@ -27,6 +27,7 @@ set lockup_pattern scan_lockup_*
 # The latches that open the chains take scan_in late in the cycle and close on the falling edge:
 # clock them later to keep their borrow within bounds.
 set lockup_clock_offset -0.15
+set lane_gates ""
 
 # Repair
 set slew_margin 30
@@ -54,6 +55,10 @@ set macro_metal1_strip 0.0
 # ECO
 set eco_setup_margin 0.03
 set eco_hold_margin 0.03
+set tap_reach 150.0
+set tap_min_gain 0.01
+set tap_weights {slow 0.33 fast 1.0}
+set tap_chains {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 {sg13g2_buf_2 sg13g2_buf_2} {sg13g2_buf_4 sg13g2_buf_4}}
 set pin_driver_reach 20.0
 set pin_buffer sg13g2_buf_2
 
