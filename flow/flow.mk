@@ -10,7 +10,7 @@ FLOW_SDC_acamar_dls ?= constraints/acamar_dls.sdc
 FLOW_FAULT ?=
 
 flow_common := flow/common.tcl flow/scan.tcl flow/extract.tcl
-flow_inputs = flow/$(1)/settings.tcl $(flow_common)
+flow_inputs = flow/$(1)/settings.tcl $(flow_common) $(flow_lib_$(1))
 flow_netlist = $(SYNTH_OUT)/$(1)/synth.v
 flow_sdc = $(FLOW_SDC_$(1)) /opt/signoff/sdc.tcl
 flow_lef_dls_ring :=
