@@ -45,8 +45,12 @@ proc read_views {} {
   read_libraries
 }
 
-# Read the constraints, stopping on any warning
+# Read the constraints, stopping on any warning but those a caller allows
 # A name that matches nothing is only a warning to read_sdc, and the constraint is then lost.
+if {![info exists allowed_constraint_warnings]} {
+  set allowed_constraint_warnings {}
+}
+
 proc read_constraints {} {
   set sdc $::env(SDC)
   if {![file exists $sdc]} {
@@ -69,7 +73,12 @@ proc read_constraints {} {
   if {$failed} {
     error $result
   }
-  set warnings [regexp -all -inline -line {^(?:\[WARNING [^\]]*\]|Warning:).*$} $messages]
+  set warnings {}
+  foreach warning [regexp -all -inline -line {^(?:\[WARNING [^\]]*\]|Warning:).*$} $messages] {
+    if {![regexp {\[WARNING (\S+)\]} $warning -> code] || $code ni $::allowed_constraint_warnings} {
+      lappend warnings $warning
+    }
+  }
   if {[llength $warnings] > 0} {
     foreach warning $warnings {
       puts "constraint fault: $warning"

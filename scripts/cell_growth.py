@@ -61,6 +61,8 @@ RULES = [
      lambda name, master, born: re.match(r"clk(buf|load)_?\w*$", name) and after(born, "7_cts")),
     ("clock tree", "offset and restoring drivers (clock_offset_*, clock_restore_*)",
      lambda name, master, born: re.match(r"clock_(offset|restore)_\d+$", name) and after(born, "7_cts")),
+    ("clock tree", "tap buffers of the ECO's clock alignment (clock_tap_*)",
+     lambda name, master, born: re.match(r"clock_tap_\d+$", name) and after(born, "9_eco")),
     ("clock tree", "drivers of bare clock nets (clock_mend*)",
      lambda name, master, born: re.match(r"clock_mend\d*$", name) and after(born, "7_cts")),
     ("slew, load and fanout repair", "rebuffering in placement (rebuffer*, up to detailed placement)",

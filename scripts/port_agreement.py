@@ -48,6 +48,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     failed = False
     rows = []
+    skipped = {}
     for level in ("dls_ring", "acamar_dls"):
         for corner, name in CORNERS.items():
             tsv = os.path.join(args.signoff, level, "timing", "func", name, "sta.tsv")
@@ -85,6 +86,10 @@ def main():
                         if side != key:
                             continue
                         other = slacks.get((side, end), "missing")
+                        # A partition's pin is no end in the flat session, where its path goes on inside
+                        if session == "flat" and other in ("missing", "unread") and "/" in end:
+                            skipped[session] = skipped.get(session, 0) + 1
+                            continue
                         try:
                             differences.append((abs(float(other) - value), float(other) - value, end))
                         except ValueError:
@@ -101,6 +106,9 @@ def main():
                                                 "worst diff", "end"))
     for level, corner, check, session, count, diff, end in rows:
         print("%-10s %-5s %-5s %-7s %5d %+11.4f  %s" % (level, corner, check, session, count, diff, end))
+    for session, count in sorted(skipped.items()):
+        print("%d ends at partition pins left out of the %s session, where the path goes on inside the partition"
+              % (count, session))
     print("port agreement: %s (limit %.3f ns)" % ("FAIL" if failed else "PASS", args.limit))
     return 1 if failed else 0
 

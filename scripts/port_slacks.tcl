@@ -4,9 +4,11 @@
 set session $::env(PORT_SESSION)
 set corner $::env(PORT_CORNER)
 if {$session eq "layout"} {
+  # Allow the note on the partitions' tied scan enable, which func holds at 0 and layout leaves free
+  set allowed_constraint_warnings {STA-3793}
   source flow/backend_common.tcl
   load_corners final 1 extracted
-  set scene [list -scenes $corner]
+  set scene [list -corner $corner]
 } else {
   source scripts/flat_design.tcl
   load_flat func $corner

@@ -59,7 +59,9 @@ set pin_escape_spacing {Metal2 0.22 Metal3 0.22 Via2 0.23}
 set macro_metal1_strip 0.1
 
 # ECO
-set eco_setup_margin 0.03
+# The tree stage's 0.05 ns and the 0.02 ns by which the layout and sign-off may differ on a port
+# path, which counts from a reference register of each one's own choice
+set eco_setup_margin 0.07
 set eco_hold_margin 0.03
 set tap_reach 150.0
 set tap_min_gain 0.01

@@ -53,7 +53,9 @@ set pin_escape_columns 0
 set macro_metal1_strip 0.0
 
 # ECO
-set eco_setup_margin 0.03
+# The tree stage's 0.05 ns and the 0.02 ns by which the layout and sign-off may differ on a port
+# path, which counts from a reference register of each one's own choice
+set eco_setup_margin 0.07
 set eco_hold_margin 0.03
 set tap_reach 150.0
 set tap_min_gain 0.01
