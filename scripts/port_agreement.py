@@ -99,13 +99,17 @@ def main():
                         continue
                     worst = max(differences)
                     check = "setup" if key == "max" else "hold"
-                    rows.append((level, corner, check, session, len(differences), worst[1], worst[2]))
-                    if worst[0] > args.limit:
+                    # Setup binds at the slow corner and hold at the fast one; the layout counts the
+                    # other two from the other corner's reference register, so they are shown only
+                    judged = (corner, check) in (("slow", "setup"), ("fast", "hold"))
+                    rows.append((level, corner, check, session, len(differences), worst[1], worst[2], judged))
+                    if judged and worst[0] > args.limit:
                         failed = True
-    print("%-10s %-5s %-5s %-7s %5s %12s  %s" % ("level", "corner", "check", "session", "ends",
-                                                "worst diff", "end"))
-    for level, corner, check, session, count, diff, end in rows:
-        print("%-10s %-5s %-5s %-7s %5d %+11.4f  %s" % (level, corner, check, session, count, diff, end))
+    print("%-10s %-5s %-5s %-7s %5s %12s %-6s %s" % ("level", "corner", "check", "session", "ends",
+                                                    "worst diff", "judged", "end"))
+    for level, corner, check, session, count, diff, end, judged in rows:
+        print("%-10s %-5s %-5s %-7s %5d %+11.4f %-6s %s" % (level, corner, check, session, count, diff,
+                                                         "yes" if judged else "shown", end))
     for session, count in sorted(skipped.items()):
         print("%d ends at partition pins left out of the %s session, where the path goes on inside the partition"
               % (count, session))

@@ -2,16 +2,16 @@
 
 # Load the level's final layout as the flow times it, or both levels flat
 set session $::env(PORT_SESSION)
-set corner $::env(PORT_CORNER)
+set port_corner $::env(PORT_CORNER)
 if {$session eq "layout"} {
   # Allow the note on the partitions' tied scan enable, which func holds at 0 and layout leaves free
   set allowed_constraint_warnings {STA-3793}
   source flow/backend_common.tcl
   load_corners final 1 extracted
-  set scene [list -corner $corner]
+  set scene [list -corner $port_corner]
 } else {
   source scripts/flat_design.tcl
-  load_flat func $corner
+  load_flat func $port_corner
   set scene {}
 }
 
