@@ -57,7 +57,25 @@ proc read_mode_constraints {sdc mode tree_built} {
   set ::SIGNOFF_MODE $mode
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built $tree_built
-  tee -variable messages [list read_sdc $sdc]
+  set wrapped [expr {$tree_built && [setting LAYOUT_BLOCK ""] ne ""}]
+  if {$wrapped} {
+    set ::top_reference ""
+    foreach command {set_input_delay set_output_delay} {
+      rename ::$command ::flat_sdc_$command
+      interp alias {} ::$command {} ::top_reference_delay $command
+    }
+  }
+  set failed [catch {tee -variable messages [list read_sdc $sdc]} result]
+  if {$wrapped} {
+    foreach command {set_input_delay set_output_delay} {
+      interp alias {} ::$command {}
+      rename ::flat_sdc_$command ::$command
+    }
+    puts "port budgets count from $::top_reference, the top's register nearest the top's mean"
+  }
+  if {$failed} {
+    error $result
+  }
   set warnings [regexp -all -inline -line {^(?:\[WARNING [^\]]*\]|Warning:).*$} $messages]
   foreach warning $warnings {
     puts "constraint fault: $warning"
@@ -66,6 +84,37 @@ proc read_mode_constraints {sdc mode tree_built} {
     error "constraints $sdc: [llength $warnings] warnings while reading in mode $mode"
   }
   puts "constraints: $sdc in mode $mode"
+}
+
+# Set a port delay from the top's own reference register
+# Sign-off of the top counts its port budgets from the top's register nearest the mean of the
+# top's own registers, the partitions being macros there. Flat, the constraints' helper would
+# take the register nearest the mean over both levels, which lies in a partition and shares less
+# of the clock tree with the top's port registers, so the flat session takes the top's register.
+proc top_reference_delay {command args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at >= 0} {
+    if {$::top_reference eq ""} {
+      set found [::clock_arrival::sinks clk]
+      if {[dict size $found] != 1} {
+        error "flat session: clock arrivals at [dict size $found] corners, expected one"
+      }
+      set pins {}
+      dict for {pin time} [lindex $found 1] {
+        if {[llength [split [get_full_name $pin] /]] == 2} {
+          dict set pins [get_full_name $pin] $time
+        }
+      }
+      if {[dict size $pins] == 0} {
+        error "flat session: no register of the top itself"
+      }
+      set mean [::clock_arrival::mean $pins]
+      set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] $pin }]
+      set ::top_reference [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+    }
+    set args [lreplace $args $at [expr {$at + 1}] -reference_pin [get_pins $::top_reference]]
+  }
+  return [::flat_sdc_$command {*}$args]
 }
 
 # Count the drivers whose nets carry no parasitics

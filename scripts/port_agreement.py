@@ -18,7 +18,8 @@ def signoff_ends(path):
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack" or len(fields) < 7 or fields[2] not in ("setup", "hold"):
+            if fields[0] != "slack" or len(fields) < 7 or fields[2] not in ("setup", "hold", "output setup",
+                                                                             "output hold"):
                 continue
             side, end, start = fields[1], fields[5], fields[6]
             if "/" in start and "/" in end:
