@@ -13,19 +13,19 @@ acamar_dls,bench_tick_drain_cycles,8
 acamar_dls,bench_window_cycles,8192
 acamar_dls,bench_window_end_ns,86371.8
 acamar_dls,bench_window_start_ns,27864.5
-acamar_dls,cell_area_um2,241455
+acamar_dls,cell_area_um2,243217
 acamar_dls,core_area_um2,5.18422e+06
 acamar_dls,die_area_um2,5.19924e+06
-acamar_dls,energy_per_event_pj,105.325
+acamar_dls,energy_per_event_pj,123.916
 acamar_dls,excepted_endpoints,16
 acamar_dls,exceptions,8
-acamar_dls,hold_slack_ns,0.080429
+acamar_dls,hold_slack_ns,0.038363
 acamar_dls,period_ns,7.142
-acamar_dls,power_mw,50.8128
+acamar_dls,power_mw,59.782
 acamar_dls,setup_slack_ns,0
 acamar_dls,synth_cells,10593
 acamar_dls,timed_endpoints,17411
-acamar_dls,wire_length_um,1.27789e+06
+acamar_dls,wire_length_um,1.25667e+06
 dls_ring,bench_bank_events_per_cycle,0.977
 dls_ring,bench_bank_same_word_updates_per_cycle,1
 dls_ring,bench_bist_cycles,3471
@@ -40,15 +40,15 @@ dls_ring,bench_tick_drain_cycles,8
 dls_ring,bench_window_cycles,8192
 dls_ring,bench_window_end_ns,86371.8
 dls_ring,bench_window_start_ns,27864.5
-dls_ring,cell_area_um2,285514
+dls_ring,cell_area_um2,291859
 dls_ring,core_area_um2,894555
 dls_ring,die_area_um2,904647
 dls_ring,excepted_endpoints,0
 dls_ring,exceptions,7
-dls_ring,hold_slack_ns,0.013182
+dls_ring,hold_slack_ns,0.035422
 dls_ring,period_ns,7.142
-dls_ring,power_mw,7.12172
+dls_ring,power_mw,9.18205
 dls_ring,setup_slack_ns,0
 dls_ring,synth_cells,12653
 dls_ring,timed_endpoints,21046
-dls_ring,wire_length_um,953280
+dls_ring,wire_length_um,957150
