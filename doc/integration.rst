@@ -12,9 +12,10 @@ Clock and reset
 Drive ``clk`` at 140 MHz in functional use and in BIST, and at 50 MHz in scan test, for the capture
 cycles as well as the shift cycles. The block has no other clock and no asynchronous domain.
 
-The measured figures in this section and in the sections on supply, keep-outs and power come from
-the clean sign-off run of commit dc359ab (``so-dc359ab``), a whole ``make signoff`` from a clean
-checkout of that commit. Both levels passed every check of that run.
+The measured figures in this section and in the sections on supply and power come from the clean
+sign-off run of commit b6f920a (``so-b6f920a``), a whole ``make signoff`` from a clean checkout of
+that commit, where a table names that run. Both levels passed every check of that run. The pins,
+straps, layers and channels are those of release 1.2 (``so-dc359ab``), which release 1.3 keeps.
 
 Clock pin
 ~~~~~~~~~
@@ -24,10 +25,10 @@ top's own clock tree drives the partitions' pins. A position is the centre of th
 measured up the west edge from the south-west corner, as in the Acamar-DLS pin order.
 
 The block's pins are at their release 1.1 positions, because the flow places the top's pins from
-the released positions. The partition's pins were placed anew, and its ``clk`` pin is now at
-393.54 um, where release 1.1 had it at 415.38 um.
+the released positions. The partition's pins are at their release 1.2 positions, and its ``clk``
+pin at 393.54 um, where release 1.1 had it at 415.38 um.
 
-.. list-table:: Clock pins in the final layouts of the clean sign-off run of commit dc359ab
+.. list-table:: Clock pins in the final layouts of releases 1.2 and 1.3
    :header-rows: 1
 
    * - Level
@@ -61,7 +62,7 @@ arrivals are those of the sign-off timer on the run's own extraction, with the c
 derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figures.
 
 .. list-table:: Insertion delay and skew in ns from each level's clk pin, clean sign-off run of
-   commit dc359ab
+   commit b6f920a
    :header-rows: 1
 
    * - Level
@@ -72,50 +73,51 @@ derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figu
      - Skew
    * - ``acamar_dls``
      - slow (1.08 V, 125 C)
-     - 1.944
-     - 2.000
-     - 2.093
-     - 0.150
+     - 2.004
+     - 2.084
+     - 2.211
+     - 0.207
    * - ``acamar_dls``
      - typical (1.20 V, 25 C)
-     - 1.239
-     - 1.284
-     - 1.359
-     - 0.119
+     - 1.248
+     - 1.317
+     - 1.392
+     - 0.144
    * - ``acamar_dls``
      - fast (1.32 V, -40 C)
-     - 0.846
-     - 0.881
-     - 0.957
-     - 0.111
+     - 0.830
+     - 0.889
+     - 0.953
+     - 0.123
    * - ``dls_ring``
      - slow (1.08 V, 125 C)
-     - 1.165
-     - 1.258
-     - 1.506
-     - 0.340
+     - 1.132
+     - 1.223
+     - 1.363
+     - 0.231
    * - ``dls_ring``
      - typical (1.20 V, 25 C)
-     - 0.742
-     - 0.811
-     - 0.951
-     - 0.209
+     - 0.700
+     - 0.785
+     - 0.892
+     - 0.192
    * - ``dls_ring``
      - fast (1.32 V, -40 C)
-     - 0.496
-     - 0.551
-     - 0.643
-     - 0.148
+     - 0.466
+     - 0.535
+     - 0.614
+     - 0.147
 
 Seen from the top's ``clk`` pin, the registers of the four partitions arrive as in the table
 below, which comes from the project's flat timing of both levels on the same run's extraction, at
-the slow and the fast corner. The top's tree drives each partition's ``clk`` pin early by the
-insertion delay of the partition's timing view. The partitions' mean arrival is 0.19 to 0.24 ns
-ahead of the top registers' at the slow corner and 0.06 to 0.07 ns ahead at the fast corner. Each
-figure here is the mean of a pin's early and late arrival.
+the slow and the fast corner. The top's flow moves each partition's ``clk`` pin so that the
+partition's registers meet the mean of the top's own, first on the tree's estimates and again on
+the extracted tree. The partitions' mean arrival lies 0.04 ns ahead to 0.12 ns behind the top
+registers' at the slow corner and 0.01 to 0.05 ns behind at the fast corner (release 1.2: 0.19 to
+0.24 ns and 0.06 to 0.07 ns ahead). Each figure here is the mean of a pin's early and late arrival.
 
 .. list-table:: Insertion delay in ns from the top's clk pin, flat, clean sign-off run of commit
-   dc359ab
+   b6f920a
    :header-rows: 1
 
    * - Corner
@@ -125,24 +127,24 @@ figure here is the mean of a pin's early and late arrival.
      - Max
    * - slow
      - the top's 1,836
-     - 1.945
-     - 2.001
-     - 2.094
+     - 2.005
+     - 2.085
+     - 2.212
    * - slow
      - the partitions', 2,680 in each
-     - 1.674
-     - 1.766 to 1.811
-     - 2.059
+     - 1.951
+     - 2.041 to 2.201
+     - 2.341
    * - fast
      - the top's 1,836
-     - 0.847
-     - 0.881
-     - 0.958
+     - 0.830
+     - 0.889
+     - 0.953
    * - fast
      - the partitions', 2,680 in each
-     - 0.757
-     - 0.813 to 0.822
-     - 0.915
+     - 0.833
+     - 0.901 to 0.943
+     - 1.022
 
 What your clock tree must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,8 +178,11 @@ clock-to-output arcs of every port from the ``clk`` pin with that delay included
 each corner into your timer with propagated clocks, and let your clock tree builder balance the
 block's ``clk`` pin as a sink whose registers lie the view's insertion delay behind it, as the top's
 tree does for its partitions. Set no clock latency of your own on the pin, because the view already
-holds it. The views take their delays from the flow's own extraction at nominal wire RC, not from
-the sign-off run, so they differ somewhat from the figures above.
+holds it. The views take their delays from the flow's extraction of the final layout, which
+extracts as sign-off does (the capacitance times 1.12 at the slow corner and 0.88 at the fast one).
+A tree builder that balances the pin to the view's late insertion puts the block's registers early:
+the top of this block moves each partition's pin afterwards so that its registers meet the top's
+mean, and so should yours.
 
 Reset
 ~~~~~
@@ -274,7 +279,7 @@ coordinates, from its south-west corner. The flow's settings place the first Top
 top 30 um above the core's lower edge and the first TopMetal1 strap of the partition 20 um east of
 the core's west edge, and the final layouts agree.
 
-.. list-table:: Supply straps in the final layouts of the clean sign-off run of commit dc359ab
+.. list-table:: Supply straps in the final layouts of releases 1.2 and 1.3
    :header-rows: 1
 
    * - Level
@@ -332,7 +337,7 @@ partition's own drop together, so the specification's limit of 3% per rail is sh
 each level, and the two drops are added to check the rail. The sum of the two worst figures bounds
 the drop at every cell of a partition.
 
-.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit dc359ab
+.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit b6f920a
    :header-rows: 1
 
    * - Level
@@ -340,16 +345,16 @@ the drop at every cell of a partition.
      - ``VSS``
      - Allowed
    * - ``dls_ring``
-     - 0.153 (1.83 mV)
-     - 0.126 (1.51 mV)
+     - 0.200 (2.40 mV)
+     - 0.195 (2.34 mV)
      - 1.5
    * - ``acamar_dls``, with the partitions' power
-     - 0.335 (4.02 mV)
-     - 0.331 (3.97 mV)
+     - 0.304 (3.64 mV)
+     - 0.388 (4.65 mV)
      - 1.5
    * - both levels added
-     - 0.488 (5.85 mV)
-     - 0.457 (5.48 mV)
+     - 0.504 (6.04 mV)
+     - 0.583 (6.99 mV)
      - 3
 
 Keep-outs and blockages
@@ -359,7 +364,7 @@ Treat the block as a hard macro. Place nothing inside its outline and route noth
 on any layer. Every signal pin is on Metal3 at the west or east edge (see the Acamar-DLS pin order),
 so reach the pins on Metal3 from outside the outline.
 
-.. list-table:: Layers in use, final layouts of the clean sign-off run of commit dc359ab
+.. list-table:: Layers in use, final layouts of releases 1.2 and 1.3
    :header-rows: 1
 
    * - Level
@@ -405,7 +410,7 @@ block's own cells and wires.
 
 The channels of the top hold wires only, apart from the east margin.
 
-.. list-table:: Channels of the top, clean sign-off run of commit dc359ab
+.. list-table:: Channels of the top, releases 1.2 and 1.3
    :header-rows: 1
 
    * - Channel
@@ -438,33 +443,53 @@ netlists with extracted parasitics, in the ``func`` mode at the typical corner (
 spikes back to back, with rows of 16 to 64 synapses and a tick every 1,024 cycles, and 3.446 events
 a cycle are taken. The figures are estimates. The SRAM macros' power comes from their Liberty views,
 which are an abstract model of the macros, and glitch power is left out, because the activity comes
-from a simulation without cell delays. The top counts each of its four partitions with the power
-that the partition's own run measured on ``u_ring_0``. Of the four, ``u_ring_0`` carries the least
-traffic (the top's activity gives its lane 0 ``ev_valid`` a duty of about 0.38, against up to 0.46
-in the others), so the block's figure is somewhat low. No other corner was computed.
+from a simulation without cell delays. The four partition copies carry unequal traffic, so each
+copy was measured once with sign-off's power check (``make power-copies``), and the partition's
+figure and goal are those of ``u_ring_1``, which carries the most. The top counts each of its four
+partitions at that figure, so the block's total is an upper bound. No other corner was computed.
 
 .. list-table:: Power in mW on the testbench workload, typical corner, clean sign-off run of commit
-   dc359ab
+   b6f920a
    :header-rows: 1
 
    * - Part
-     - ``dls_ring``, one instance
-     - ``acamar_dls``, whole block
+     - ``dls_ring`` (``u_ring_1``, the busiest copy)
+     - ``acamar_dls``, whole block, every copy at ``u_ring_1``'s figure
    * - total
-     - 7.12
-     - 50.81
+     - 9.18
+     - 59.78
    * - internal
-     - 4.92
-     - 15.99
+     - 6.37
+     - 16.65
    * - switching
-     - 2.20
-     - 6.34
+     - 2.81
+     - 6.40
    * - leakage
      - 0.004
      - 0.004
    * - in macros, part of the total
-     - 0.50 in the four banks
-     - 36.14, which is 28.49 in the four partitions and 7.65 in the three memories
+     - 0.88 in the four banks
+     - 44.39, which is 36.73 in the four partitions and 7.66 in the three memories
+
+.. list-table:: Power of each partition copy in mW, and the block as the top plus the four
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - ``u_ring_0``
+     - 7.22
+   * - ``u_ring_1``
+     - 9.18
+   * - ``u_ring_2``
+     - 7.90
+   * - ``u_ring_3``
+     - 7.31
+   * - top's own cells and memories
+     - 23.05
+   * - block, the top and the four copies
+     - 54.65
+   * - block with every copy at ``u_ring_1``'s figure (sign-off's figure)
+     - 59.78
 
 At the top, the internal, switching and leakage power cover the top's own cells and its three
 memories, and the total adds the four partitions to them.
@@ -493,7 +518,7 @@ since that is the specification's limit.
 A run takes 3,091 cycles from the acceptance of the start write to the acceptance of the first
 ``STATUS`` read that returns ``bist_done``, which is 22.1 us at 140 MHz. The figure includes the
 latency of that read. It comes from the netlist BIST simulation (``make check-bist-netlist``) of the
-clean sign-off run of commit dc359ab, which ran on the routed netlists (``final.v``) of both levels
+clean sign-off run of commit b6f920a, which ran on the routed netlists (``final.v``) of both levels
 of that run. The run in which every macro passes and the run with a stuck read bit in macro 12 took
 the same 3,091 cycles. With traffic ahead of the start write, the wait for the expansion and the
 drains to finish can add about 300 cycles.

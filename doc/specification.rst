@@ -215,12 +215,14 @@ the slow corner to start with). The offset adds to the read data's slack and pay
 hold, and it costs setup on the paths into the macro, which have about 3 ns to spare.
 
 The clock tree script aims each memory's branch 0.3 ns ahead of the mean arrival at the registers
-that exchange data with it. At the top, the buffers that it can place leave the branches 0.01 to
-0.03 ns short of this aim at the slow corner. In the partition, a bank's branch already starts at
-the output of the bank's clock gate, which the tree reaches too late for the full offset, so the
-banks lead by 0.04 to 0.14 ns less than the aim, and the memory path margins below still hold. The
-ranges below are the design's offsets, from the flow's report of the final layouts of the clean
-sign-off run of release 1.2 (so-dc359ab).
+that exchange data with it. In the partition a bank's memory shares its clock gate with the bank's
+registers, so the gate moves up the tree to the root net and one or two buffers behind it keep the
+registers where they were, and the memory takes its own driver from the gate's output. The ECO
+stage then moves each memory's driver, on the extracted tree, to the tap of the same gate that
+brings it nearest the aim. The offsets end within 0.04 ns of the aim in the partition and up to
+0.053 ns over it at the top, and the memory path margins below hold with them. The ranges below
+are the design's offsets, from the flow's report of the final layouts of the clean sign-off run of
+release 1.3 (so-b6f920a).
 
 .. list-table:: Memory clock offsets
    :header-rows: 1
@@ -231,17 +233,17 @@ sign-off run of release 1.2 (so-dc359ab).
      - Fast corner
    * - ``dls_ring``
      - the four banks
-     - 0.158 to 0.261 ns
-     - 0.050 to 0.093 ns
+     - 0.261 to 0.309 ns
+     - 0.088 to 0.117 ns
    * - ``acamar_dls``
      - key table, synapse memories 0 and 1
-     - 0.274 to 0.290 ns
-     - 0.117 to 0.127 ns
+     - 0.312 to 0.353 ns
+     - 0.131 to 0.153 ns
 
 A memory input whose driver sits behind a late gated branch sees more than the offset. Setup repair
 therefore holds the top's paths into the memories to 0.4 ns, and the memory path check measures
 every memory pin, functional and BIST, in each mode against 5% of the period (0.357 ns) at the slow
-corner and against zero hold at the fast corner. The margins that the offsets leave in so-dc359ab,
+corner and against zero hold at the fast corner. The margins that the offsets leave in so-b6f920a,
 worst over the memories of each level:
 
 .. list-table:: Memory path margins
@@ -254,34 +256,34 @@ worst over the memories of each level:
      - Input hold, fast
    * - ``func``
      - ``acamar_dls``
-     - 0.463 ns
-     - 0.960 ns
-     - 0.135 ns
+     - 0.522 ns
+     - 0.631 ns
+     - 0.133 ns
    * - ``func``
      - ``dls_ring``
-     - 1.013 ns
-     - 1.112 ns
-     - 0.129 ns
+     - 0.825 ns
+     - 1.177 ns
+     - 0.143 ns
    * - ``shift``
      - ``acamar_dls``
-     - 13.321 ns
-     - 13.818 ns
-     - 0.135 ns
+     - 13.380 ns
+     - 13.489 ns
+     - 0.133 ns
    * - ``shift``
      - ``dls_ring``
-     - 13.871 ns
-     - 13.970 ns
-     - 0.129 ns
+     - 13.683 ns
+     - 14.035 ns
+     - 0.143 ns
    * - ``bist``
      - ``acamar_dls``
-     - 4.497 ns
-     - 0.960 ns
-     - 0.135 ns
+     - 4.063 ns
+     - 0.631 ns
+     - 0.196 ns
    * - ``bist``
      - ``dls_ring``
-     - 1.013 ns
-     - 1.112 ns
-     - 0.129 ns
+     - 0.825 ns
+     - 1.177 ns
+     - 0.143 ns
 
 Clocks, resets and modes
 ------------------------
@@ -333,8 +335,18 @@ write them: each event queue entry (15 gates a queue), each lane of the partitio
 register, the partition's drain register, each crossbar buffer place (16 gates) and each of the
 top's four drain lanes. The partition has 71 gates and the top 29. A
 macro's ``CLK`` and ``BIST_CLK`` pins share one gated branch, and a bank's gate is enabled while its
-engine runs, because the Liberty times read data only from ``A_CLK``. The top's tree balances each
-partition's clock pin to the latency that the partition's timing view gives.
+engine runs, because the Liberty times read data only from ``A_CLK``.
+
+The partitions' registers and the top's drain lanes must run in step with the top's own registers,
+because the lanes take the partitions' outputs and drive the block's ``dr_data`` ports, whose
+budgets count from the top's mean clock arrival. The tree builder balances each partition's clock
+pin to the late insertion of its timing view, which put the partitions' registers about 0.24 ns
+ahead of the top's at the slow corner. After the tree is built, each partition pin therefore takes
+up to three buffer stages towards the top's mean less the partition's mean insertion, which the
+partition's slow and fast views record, and each drain lane's gate is driven from the tap that
+brings its registers to the top's mean. Because the tree's estimated wires differ from the routed
+ones by up to 0.1 ns on the top's long trunks, the ECO stage repeats both steps on the extracted
+tree, where the fast corner, which decides hold, counts three times the slow one.
 
 ``rst_n`` asserts asynchronously and is released through ``dls_reset_sync`` (two stages) at the
 top. Each partition registers the synchronized reset once more. ``test_mode`` bypasses both stages,
@@ -346,7 +358,11 @@ both in the same 256 cycles, and no port accepts a transfer before this clear ha
 Ports and budgets
 -----------------
 
-Budgets count from the mean clock arrival at the registers.
+Budgets count from the mean clock arrival at the registers. Sign-off times one corner at a time and
+takes the register nearest that corner's mean. The layout flow times both corners together, so
+it counts port setup from the slow corner's register and port hold from the fast corner's, on
+parasitics extracted as sign-off extracts them: the open extractor with the kit's via resistances,
+and the capacitance times 1.12 at the slow corner and 0.88 at the fast one.
 
 .. list-table::
    :header-rows: 1
@@ -410,7 +426,7 @@ Sign-off therefore reports 0.000 ns of setup slack at every latch, in every mode
 shows on the paths that leave the latches. The latch closes at the falling edge and holds its data
 until the next rising edge, so data launched at one edge cannot run through to the next segment
 before that segment has captured the data of the edge before. This half period is the hold margin
-across the clock skew between the levels. In so-dc359ab (``level-timing`` on its extraction) the
+across the clock skew between the levels. In so-b6f920a (``level-timing`` on its extraction) the
 chains keep these margins in ``shift``:
 
 .. list-table:: Scan chain margins in shift (50 MHz)
@@ -424,33 +440,33 @@ chains keep these margins in ``shift``:
      - Hold behind the latches
      - Worst scan hold
    * - ``dls_ring``, slow
-     - 9.892 ns
-     - 8.424 ns
-     - 1.393 ns
-     - 10.637 ns
-     - 0.424 ns
-     - 0.233 ns
+     - 9.849 ns
+     - 8.425 ns
+     - 1.434 ns
+     - 10.508 ns
+     - 0.562 ns
+     - 0.244 ns
    * - ``dls_ring``, fast
-     - 9.935 ns
-     - 8.338 ns
-     - 1.591 ns
-     - 11.329 ns
-     - 0.127 ns
-     - 0.013 ns
+     - 9.888 ns
+     - 8.355 ns
+     - 1.599 ns
+     - 11.248 ns
+     - 0.197 ns
+     - 0.035 ns
    * - ``acamar_dls``, slow
-     - 10.021 ns
-     - 0.946 ns
-     - 8.816 ns
-     - 14.962 ns
-     - 0.676 ns
-     - 0.335 ns
+     - 10.315 ns
+     - 1.319 ns
+     - 8.372 ns
+     - 15.177 ns
+     - 0.726 ns
+     - 0.217 ns
    * - ``acamar_dls``, fast
-     - 9.908 ns
-     - 0.512 ns
-     - 9.406 ns
-     - 18.065 ns
-     - 0.223 ns
-     - 0.080 ns
+     - 10.055 ns
+     - 0.679 ns
+     - 9.222 ns
+     - 18.159 ns
+     - 0.222 ns
+     - 0.039 ns
 
 The partition's latches borrow most of the half period in ``shift`` because its ``scan_in`` budget
 (8.0 ns input delay) leaves the data late. At the top, the worst setup of a scan path is 0.547 ns
@@ -584,54 +600,55 @@ Sizes and throughput
 --------------------
 
 A level's size is counted in placed cells, the standard cells of its own final layout with the
-antenna diodes included. Fill cells, memories and partitions are not counted. The flow places no
-tap cells, because the kit has none. The planned size is that of the release 1.2 layout (run
-so-dc359ab), at an ``EVENT_QUEUE_DEPTH`` of 15.
+antenna diodes included. Fill cells, memories and partitions are not counted, and the spare cells
+and their ties are counted apart (see Spare cells and metal-only ECOs), so that the size is not
+padded by them. The flow places no tap cells, because the kit has none. The planned size is that of
+the release 1.3 layout (run so-b6f920a), at an ``EVENT_QUEUE_DEPTH`` of 15.
 
-.. list-table:: Planned size (so-dc359ab)
+.. list-table:: Planned size (so-b6f920a)
    :header-rows: 1
 
    * - Level
-     - Placed cells
-     - Antenna diodes among them
+     - Placed cells, spares apart
+     - Spares and their ties
+     - Antenna diodes among the placed cells
      - Flip-flops, lockup latches
      - Macros
    * - ``dls_ring``
-     - 16,017
-     - 3
-     - 2,672, 8
+     - 16,262
+     - 264 and 88
+     - 1
+     - 2,671, 8
      - 4
    * - ``acamar_dls`` own
-     - 15,436
-     - 893
-     - 1,828, 8
+     - 14,865
+     - 304 and 114
+     - 874
+     - 1,826, 8
      - 3
    * - chip (the top's own cells and four partitions)
-     - 79,504
-     - 905
-     - 12,516, 40
+     - 79,913
+     - 1,360 and 466
+     - 878
+     - 12,510, 40
      - 19
 
-Release 1.1 had 82,607 placed cells (15,379 at the top, 16,807 in each partition) at a queue depth
-of 13. In release 1.2, clock gates take the hold multiplexers out of the registers that hold on
-most cycles, and the queue depth went from 13 to 15 so that the partition keeps its 56% starting
-utilization. The partition's synthesis netlist is still 1,039 cells smaller, and the partition ends
-with 790 cells fewer. The top's netlist is 873 cells smaller, but its hold repair adds 917 cells more,
-512 chains of them on the drain lanes' data inputs, whose gated clocks arrive later than the
-partitions' outputs change, so the top ends with 57 cells more.
+Release 1.2 had 79,504 placed cells (15,436 at the top, 16,017 in each partition), and release 1.1
+82,607. The partition's cells without spares rose by 245 over release 1.2: slew, load and fanout repair
+adds 316 more, with the spares among the cells, and setup repair 127 fewer. The top's fell by 571, because its hold repair
+adds 161 cells where release 1.2's added 1,163: the partitions' registers and the drain lanes are
+now clocked in step with the top's (see Clocks, resets and modes).
 
 Before layout, the plan was about 77,000 cells, with about 16,000 in each partition and 13,000 at
 the top. That estimate scaled synthesis by the growth of the first placement, which stopped short
-of the clock tree, timing repair and routing. The clock tree, setup and hold repair and the
-antenna diodes add 1,033 cells to each partition and 2,540 to the top, and the chip ends 2,504
-cells (3.3%) above the estimate.
+of the clock tree, timing repair and routing, and the chip ends 2,913 cells (3.8%) above it.
 
 The growth from the synthesis netlist to the final layout is split by cause below. Each cause
 counts the cells that it inserted and that remain in the final layout, less the synthesis cells
 that it removed. You can count any build in the same way with ``make cell-growth``, which fails if
 a cell fits no cause or the causes do not add up to the final count.
 
-.. list-table:: Growth by cause (so-dc359ab)
+.. list-table:: Growth by cause (so-b6f920a)
    :header-rows: 1
 
    * - Cause
@@ -643,45 +660,53 @@ a cell fits no cause or the causes do not add up to the final count.
      - 10,593
      - 61,205
    * - scan: lockup latches, scan enable tree, scan input buffers
-     - +360
-     - +270
-     - +1,710
+     - +409
+     - +275
+     - +1,911
    * - port buffers
      - +201
-     - +619
-     - +1,423
+     - +624
+     - +1,428
    * - slew, load and fanout repair
-     - +978
-     - +1,251
-     - +5,163
+     - +1,294
+     - +1,701
+     - +6,877
    * - tie cells
      - +792
      - +163
      - +3,331
-   * - clock tree
-     - +593
-     - +401
-     - +2,773
+   * - clock tree, with the ECO's clock tap buffers
+     - +621
+     - +405
+     - +2,889
    * - setup repair
-     - +128
-     - +83
-     - +595
+     - +1
+     - +69
+     - +73
    * - hold repair
-     - +309
-     - +1,163
-     - +2,399
+     - +290
+     - +161
+     - +1,321
    * - antenna diodes
-     - +3
-     - +893
-     - +905
+     - +1
+     - +874
+     - +878
    * - buffers at far memory pins, after routing
      - +0
      - +0
      - +0
+   * - final layout, spares apart
+     - 16,262 (+28.5%)
+     - 14,865 (+40.3%)
+     - 79,913 (+30.6%)
+   * - spare cells and their ties
+     - +352
+     - +418
+     - +1,826
    * - final layout
-     - 16,017 (+26.6%)
-     - 15,436 (+45.7%)
-     - 79,504 (+29.9%)
+     - 16,614
+     - 15,283
+     - 81,739
 
 The scan swap adds no cells, since each flip-flop takes its scan twin in place. In placement, the
 slew, load and fanout repair replaces the synthesis buffers and inverters with its own, and its net
@@ -747,30 +772,33 @@ counts as sequential (flip-flops, latches and clock gates), spares left out.
 
 The count follows from the reach: the flow places the clusters at the memories and the port edge
 first and then as few further clusters as cover the remaining registers, planned 10 um inside the
-reach for the cluster's own spread and later legalization. This gives 1.5% to 2% of the placed
+reach for the cluster's own spread and later legalization. This gives 1.6% to 2.1% of the placed
 cells, ties aside.
 
-.. list-table:: Spares in the layout of the release 1.2 sources (``make flow``)
+.. list-table:: Spares in the release 1.3 layout (so-b6f920a)
    :header-rows: 1
 
    * - Level
      - Clusters
      - Spares, ties
-     - Share of placed cells
-     - Worst register distance
+     - Share of the placed cells without spares
+     - Worst register distance, final layout
      - Utilization after placement
    * - ``dls_ring``
      - 22
      - 264, 88
-     - 1.63% of 16,215
-     - 144.1 um
+     - 1.62% of 16,262
+     - 146.2 um
      - 61.50% (60.45% without spares)
    * - ``acamar_dls``
      - 38
      - 304, 114
-     - 1.98% of 15,323
-     - 142.3 um
-     - 21.52% (21.03% without spares)
+     - 2.05% of 14,865
+     - 142.5 um
+     - 21.54% (21.04% without spares)
+
+The partition's starting utilization, which the specification sets at 56%, is measured before the
+spares as in earlier releases: 56.34%. With the spares' 4,790 um2 it would read 57.39%.
 
 The spares are placed after the scan chains are stitched, at the start of detailed placement
 (flow/spares.tcl), so they are in no chain. Every input is tied low through an ``sg13g2_tielo``

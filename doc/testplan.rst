@@ -751,6 +751,12 @@ banks and march engines keep their registers' hold logic, so a mutant that only 
 often (such as the line 71 mutant above) changes nothing but power. A testbench check on those
 gates' enable duty, or a bound on the workload power, would catch it; the testbench has neither.
 
+From release 1.3 the partition's description names ``u_ring_1``, the copy with the most traffic,
+so its coverage and mutants are counted on that copy. In the clean sign-off run ``so-b6f920a`` the
+partition's coverage is 100% of 310 lines and 121 branches, and its draw leaves the same three
+partition mutants (lines 134 and 106 of ``ring_bank.sv`` and line 106 of ``dls_march.sv``); the
+top's draw leaves line 71 and line 148 of ``dls_march.sv`` and line 106 of ``ring_bank.sv``.
+
 With the reset synchronizer built of kit cells (RTL of commit 3f57330), the partition's draw also
 left ``dls_reset_sync.sv`` line 29 alive: ``test_mode`` stuck at 0 in the partition's own stage, so
 that its bypass is lost. The partition then leaves reset one edge later with ``test_mode`` high,

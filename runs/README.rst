@@ -319,3 +319,80 @@ file.
      - 0
      - 5.199
      - release-1.2.rst
+   * - pw-copies
+     - fef4fae
+     - dls_ring, each copy on release 1.2's layouts
+     - sign-off's power check alone, four runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.905
+     - release-1.3.rst
+   * - so-f5f4d3e
+     - f5f4d3e
+     - both levels, clean run
+     - sign-off, SIGNOFF PASS, every own check passed; lane alignment found not to hold
+     - 0.000 (latches)
+     - 0
+     - +0.037 and +0.033
+     - 1 and 3 tracks
+     - 0
+     - 5.199
+     - release-1.3.rst
+   * - so-758c86d
+     - 758c86d
+     - both levels, clean run
+     - sign-off, SIGNOFF PASS; cell count failed on the clock tap buffers
+     - 0.000 (latches); +0.023 at the bank gates
+     - 0
+     - +0.035 and +0.055
+     - 3 and 13 tracks
+     - 0
+     - 5.199
+     - release-1.3.rst
+   * - so-d473f8d
+     - d473f8d
+     - both levels, clean run
+     - sign-off, SIGNOFF PASS, every own check and both release bars passed
+     - 0.000 (latches); +0.065 past them (partition)
+     - 0
+     - +0.035 and +0.038
+     - 3 and 4 tracks
+     - 0
+     - 5.199
+     - release-1.3.rst
+   * - so-ring-b6f920a
+     - b6f920a
+     - dls_ring, clean run
+     - sign-off, SIGNOFF PASS
+     - 0.000 (latches); +0.065 past them
+     - 0
+     - +0.035
+     - 3 tracks
+     - 0
+     - 0.905
+     - release-1.3.rst
+   * - so-top-b6f920a
+     - b6f920a
+     - acamar_dls, clean run
+     - sign-off, SIGNOFF PASS
+     - 0.000 (latches); +0.238 past them
+     - 0
+     - +0.038
+     - 4 tracks
+     - 0
+     - 5.199
+     - release-1.3.rst
+   * - eco-b6f920a
+     - b6f920a
+     - dls_ring, metal-only ECO on a copy
+     - ECO sign-off of frozen, slack and routing, PASS
+     - 0.000 (latches)
+     - 0
+     - +0.035
+     - -
+     - 0
+     - 0.905
+     - release-1.3.rst
