@@ -91,6 +91,14 @@ What changed from release 1.2
      - scripts/flat_design.tcl
      - flat, the helper took a register in a partition, which shares less clock tree with the
        drain lanes: the ``dr_data`` ports' hold read 0.002 ns flat against 0.139 ns in sign-off
+   * - the hand-off constraints come one file a level, mode and corner
+     - scripts/handoff_sdc.tcl, scripts/handoff_sdc.mk, scripts/handoff_sdc_check.py,
+       scripts/handoff.py, tests/cases/handoff_sdc/
+     - one file for both corners named one reference register, and on this layout its hold read
+       0.013 ns (partition) and 0.007 ns (top) off sign-off at the slow corner, over the check's
+       0.002 ns; each corner's file names the register that sign-off takes at that corner and
+       reproduces sign-off's worst slacks exactly. The bad case named a register of an earlier
+       layout and was written again from this one.
    * - ``make port-agreement``
      - scripts/port_agreement.*, scripts/port_slacks.tcl
      - nothing measured how far the layout, sign-off and the flat timing differ on port paths

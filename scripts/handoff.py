@@ -97,7 +97,9 @@ def main():
     generated = {name: generator for name, _, generator in found}
     for level in LEVELS:
         for mode in MODES:
-            generated[f"{level}_{mode}.sdc"] = f"scripts/handoff_sdc.tcl, the {mode} constraints resolved on the final layout"
+            for corner in ("slow", "fast"):
+                generated[f"{level}_{mode}_{corner}.sdc"] = \
+                    f"scripts/handoff_sdc.tcl, the {mode} constraints resolved on the final layout at the {corner} corner"
     generated["budgets.rst"] = "constraints/budgets.rst, the partition's port budgets"
     for name in ("pinout.rst", "scan_chains.rst", "integration.rst", "bist_sequence.rst"):
         generated[name] = f"doc/{name}"

@@ -13,14 +13,14 @@ HANDOFF_PYTHON ?= python3
 HANDOFF_BLOCK_acamar_dls ?= dls_ring
 HANDOFF_CASE ?= tests/cases/handoff_sdc/acamar_dls_func_link_late.sdc
 
-# $(call handoff_write,LEVEL,MODE) writes one level's constraints for one mode
+# $(call handoff_write,LEVEL,MODE,CORNER) writes one level's constraints for one mode and corner
 define handoff_write
-echo "writing $(HANDOFF)/$(1)_$(2).sdc"; \
-HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_OUT=$(HANDOFF) HANDOFF_FLOW=$(HANDOFF_FLOW) \
+echo "writing $(HANDOFF)/$(1)_$(2)_$(3).sdc"; \
+HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_OUT=$(HANDOFF) HANDOFF_FLOW=$(HANDOFF_FLOW) \
   HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF)/$(1)/parasitics HANDOFF_BLOCK=$(HANDOFF_BLOCK_$(1)) \
   openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
-  > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
-  || { echo "FAIL writing $(1)_$(2).sdc:"; grep -E '^(FAIL|Error|\[ERROR|constraint fault)' $(HANDOFF_LOGS)/$(1)_$(2).log | head -10; exit 1; }; 
+  > $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log 2>&1 \
+  || { echo "FAIL writing $(1)_$(2)_$(3).sdc:"; grep -E '^(FAIL|Error|\[ERROR|constraint fault)' $(HANDOFF_LOGS)/$(1)_$(2)_$(3).log | head -10; exit 1; }; 
 endef
 
 # $(call handoff_check,LEVELS,MODES) reads the files back, one thread a session and HANDOFF_JOBS sessions at once
@@ -29,10 +29,10 @@ handoff_check = $(HANDOFF_PYTHON) scripts/handoff_sdc_check.py --handoff $(HANDO
   $(foreach level,$(1),$(if $(HANDOFF_BLOCK_$(level)),--block $(level)=$(HANDOFF_BLOCK_$(level)))) \
   --jobs $(HANDOFF_JOBS) --threads 1
 
-# Write the constraints of every level and mode, with the partition budgets beside them
+# Write the constraints of every level, mode and corner, with the partition budgets beside them
 handoff-sdc:
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_write,$(level),$(mode))))
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_write,$(level),$(mode),$(corner)))))
 	cp constraints/budgets.rst $(HANDOFF)/budgets.rst
 	@ls $(HANDOFF)/*.sdc $(HANDOFF)/budgets.rst
 

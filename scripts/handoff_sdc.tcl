@@ -1,4 +1,4 @@
-# Stand-alone constraints of one level and mode
+# Stand-alone constraints of one level, mode and corner
 
 source scripts/flat_design.tcl
 set level [setting HANDOFF_LEVEL]
@@ -8,13 +8,17 @@ set flow_folder [setting HANDOFF_FLOW build/flow]
 set parasitics [setting HANDOFF_PARASITICS]
 set block [setting HANDOFF_BLOCK ""]
 set sdc constraints/$level.sdc
-set handoff_file $out_folder/${level}_$mode.sdc
+set corner [setting HANDOFF_CORNER]
+set handoff_file $out_folder/${level}_${mode}_$corner.sdc
 
 # Check every input before reading any
 source flow/$level/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set corners {slow fast}
+# Write one file a corner, as sign-off times one corner a session and takes the register nearest
+# that corner's mean clock arrival for the port budgets; one file for both corners named one
+# register, and hold read up to 0.014 ns off sign-off at the slow corner
+set corners [list $corner]
 need_file $sdc "constraints of $level"
 need_file $flow_folder/$level/final.def "final layout of $level"
 foreach corner $corners {
@@ -28,7 +32,7 @@ if {$block ne ""} {
   need_file $flow_folder/$block/$block.lef "abstract of $block"
 }
 
-# Load the final layout at the slow and fast corners
+# Load the final layout at the corner
 # The cells are timed with the PDK's library, as in sign-off. Another copy gives other pin
 # capacitance ranges and can move the register that is nearest the mean clock arrival.
 define_corners {*}$corners
@@ -225,7 +229,7 @@ foreach call $::handoff::calls {
     }
     lappend text "" "# Budgets in ns from the mean clock arrival" \
       "# The reference pin is the clock pin of the register whose clock arrival lies nearest the mean" \
-      "# at both the slow and the fast corner of the extracted final layout."
+      "# at the $corner corner of the extracted final layout, as sign-off takes it."
   }
   set text [concat $text $comment_lines]
   # Break a long command before its objects

@@ -116,7 +116,7 @@ def number(value):
 
 def main():
     parser = argparse.ArgumentParser(description="Time each hand-off SDC on the final layout and compare it with sign-off.")
-    parser.add_argument("--handoff", required=True, help="folder of LEVEL_MODE.sdc")
+    parser.add_argument("--handoff", required=True, help="folder of LEVEL_MODE_CORNER.sdc")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, one per level")
     parser.add_argument("--flow", required=True, help="folder of the final layouts, one per level")
     parser.add_argument("--levels", default="dls_ring acamar_dls")
@@ -159,14 +159,14 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         for level in levels:
             for mode in modes:
-                handoff = os.path.abspath(replaced.get("%s_%s" % (level, mode),
-                                                       os.path.join(args.handoff, "%s_%s.sdc" % (level, mode))))
-                files[level, mode] = handoff
-                if not os.path.exists(handoff):
-                    report.fail("%s %s: no hand-off constraints %s" % (level, mode, handoff))
-                    continue
-                report.say("timing %s %s under %s" % (level, mode, shown(handoff)))
                 for corner in corners:
+                    handoff = os.path.abspath(replaced.get("%s_%s" % (level, mode), os.path.join(
+                        args.handoff, "%s_%s_%s.sdc" % (level, mode, corner))))
+                    files[level, mode, corner] = handoff
+                    if not os.path.exists(handoff):
+                        report.fail("%s %s %s: no hand-off constraints %s" % (level, mode, corner, handoff))
+                        continue
+                    report.say("timing %s %s %s under %s" % (level, mode, corner, shown(handoff)))
                     key = (level, mode, corner, "handoff")
                     sessions[pool.submit(run_session, args, level, mode, corner, handoff, "handoff")] = key
                     if args.source:
@@ -223,9 +223,8 @@ def main():
     report.say()
     report.say("Worst setup slack in ns past the latches (sg13g2_dl*), which borrow and show 0")
     if args.source:
-        report.say("This is not held to the limit. The source constraints take the register nearest the mean clock")
-        report.say("arrival at each corner on its own, and a hand-off file names one register for both corners, so")
-        report.say("a path from or to a port moves by the difference between the two registers' clock arrivals.")
+        report.say("This is not held to the limit. The source constraints and each corner's hand-off file take the")
+        report.say("register nearest the mean clock arrival at that corner.")
     header = "%-10s %-5s %-6s %14s %14s %11s  %s" % (
         "level", "mode", "corner", "hand-off SDC", "source SDC", "difference", "endpoint under the hand-off SDC")
     report.say(header)
@@ -247,10 +246,10 @@ def main():
     report.say("Reference pins of the port budgets")
     for level in levels:
         for mode in modes:
-            if os.path.exists(files.get((level, mode), "")):
-                pins = reference_pins(files[level, mode])
-                report.say("%-10s %-5s hand-off SDC: %s" % (level, mode, ", ".join(pins) or "none"))
             for corner in corners:
+                if os.path.exists(files.get((level, mode, corner), "")):
+                    pins = reference_pins(files[level, mode, corner])
+                    report.say("%-10s %-5s hand-off SDC at %s: %s" % (level, mode, corner, ", ".join(pins) or "none"))
                 source = results.get((level, mode, corner, "source"))
                 if source:
                     report.say("%-10s %-5s source SDC at %s: %s" % (

@@ -1,7 +1,8 @@
 # acamar_dls constraints, mode func, with a late router input link
 # Copy of the file that scripts/handoff_sdc.tcl generated from constraints/acamar_dls.sdc for mode func
-# on the final layout, as a bad case: the maximum input delay of rtin_valid and rtin_data is 4.9 ns
-# instead of 3.9 ns, so the hand-off check must fail at the slow corner.
+# at the slow corner on the final layout of release 1.3, as a bad case: the maximum input delay of
+# rtin_valid and rtin_data is 4.9 ns instead of 3.9 ns, so the hand-off check must fail at the slow
+# corner. Its reference register is that layout's, so write the case again after a layout change.
 
 # Core clock
 create_clock -name clk -period 7.142 [get_ports clk]
@@ -29,59 +30,59 @@ set_max_fanout 8 [current_design]
 
 # Budgets in ns from the mean clock arrival
 # The reference pin is the clock pin of the register whose clock arrival lies nearest the mean
-# at both the slow and the fast corner of the extracted final layout.
+# at the slow corner of the extracted final layout, as sign-off takes it.
 
 # Router input link
 # Raise the link budget by 1 ns for the bad case
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 4.9 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 4.9 \
     [get_ports {rtin_valid rtin_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports {rtin_valid rtin_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 3.6 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 3.6 \
     [get_ports rtin_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports rtin_ready]
 
 # Return link
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 3.6 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 3.6 \
     [get_ports {rtout_valid rtout_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports {rtout_valid rtout_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 3.9 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 3.9 \
     [get_ports rtout_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports rtout_ready]
 
 # Tick and feedback from the neuron core
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 3.2 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 3.2 \
     [get_ports {tick fb_valid fb_synapse[*] fb_later}]
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports {tick fb_valid fb_synapse[*] fb_later}]
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 2.9 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 2.9 \
     [get_ports fb_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports fb_ready]
 
 # Drain lanes to the neuron core
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 2.9 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 2.9 \
     [get_ports {dr_valid[*] dr_word[*] dr_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports {dr_valid[*] dr_word[*] dr_data[*]}]
 
 # Reset
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 3.9 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 3.9 \
     [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports rst_n]
 
 # Scan
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 3.9 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 3.9 \
     [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -max 3.6 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -max 3.6 \
     [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].buffer_q[1][2]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_expand.u_march_syn0.address_q[0]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports {scan_out[*]}]
 # Leave the setup of scan_in to shift. Each scan_in reaches only the lockup latch that opens
 # chain k of partition 0, which drives only a scan flip-flop's scan data pin, so with scan_en

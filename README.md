@@ -96,7 +96,7 @@ Closed:
   scan chains, design review and protocol models (doc/, model/).
 - RTL of both levels and a twelve-run testbench with a Python reference model (rtl/, tb/).
 - Constraints for `func`, `shift` and `bist` at both levels, with derived partition budgets, and
-  stand-alone hand-off constraints by level and mode that reproduce the sign-off slacks. `shift`
+  stand-alone hand-off constraints by level, mode and corner that reproduce the sign-off slacks. `shift`
   times shift and capture cycles together, with `scan_en` free.
 - Layout flow from synthesis to GDS at both levels, with scan, spare cell clusters, clock trees,
   scripted escapes for the turned memories' pins, an ECO stage that also moves clock taps on the
@@ -158,7 +158,7 @@ named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK i
 | `make synth` | netlists of both levels in build/synth/ |
 | `make flow` | both levels to GDS in build/flow/, with the partition's views |
 | `make signoff` | everything from a clean checkout, the sign-off command at both levels and the own checks (about 25 minutes on 15 cores) |
-| `make handoff` | after `make signoff`: GDS, netlists, DEF, LEF, Liberty at three corners, SPEF, SDC by mode, budgets, pin order, scan chains and BIST notes in build/handoff/, with MANIFEST |
+| `make handoff` | after `make signoff`: GDS, netlists, DEF, LEF, Liberty at three corners, SPEF, SDC by mode and corner, budgets, pin order, scan chains and BIST notes in build/handoff/, with MANIFEST |
 | `make cell-growth` | after `make flow`: placed cells of both levels by stage, and the growth from synthesis by cause |
 | `make power-breakdown` | after `make signoff`: workload power of both levels by group, by unit and by register array |
 | `make power-copies` | after `make signoff`: sign-off's power check of each partition copy, and the block as the top plus the four |
