@@ -326,8 +326,89 @@ ties apart. Level by level and mode by mode, the README gives the worst slacks o
 Hand-off
 --------
 
-``make handoff`` on the build of ``so-b6f920a`` took @HANDOFF@ s and passed its checks of the pin
-order, the scan chains, the BIST sequence and the hand-off constraints. The pins of both levels in
+``make handoff`` on the build of ``so-b6f920a``, at commit 984c6c2 (hand-off constraint scripts and
+documents only after b6f920a; ``make signoff`` reads neither), took 111 s and passed its checks of
+the pin order, the scan chains, the BIST sequence and the hand-off constraints, which reproduce
+sign-off's worst setup and hold of every level, mode and corner exactly. It wrote 37 files. The pins of both levels in
 doc/pinout.rst equal release 1.2's. SHA-256 of the hand-off files:
 
-@SHA@
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``acamar_dls.def``
+     - ``af1c3e58987c47b738f0fa96104f914e4255f96f86218165d8ea9d042c6228a8``
+   * - ``acamar_dls.gds``
+     - ``bbf292b2bdd2a100f1609b466b0f20ad507399fc455a792307258506726d158f``
+   * - ``acamar_dls.lef``
+     - ``4f83e3915ed1060a82384f5ab993a873cad1ce63f5a18621391b3ce3b0425f91``
+   * - ``acamar_dls.v``
+     - ``47e20205c9984f79fd842d379350a373052c9fe3ecc08e8e51bde545495af64c``
+   * - ``acamar_dls_bist_fast.sdc``
+     - ``950564366afe7b8ba443d2db1a706cd4049fc0fc1b136b51e19ea3c2320663fe``
+   * - ``acamar_dls_bist_slow.sdc``
+     - ``538b893d4a97c1d963430c2c8d11ec04c75420d8761fde15e3b2c07eff2c888d``
+   * - ``acamar_dls_fast.lib``
+     - ``a0a9fd85372ad26465c6fb765532de0685b108826286569e3c359a61fecad9fe``
+   * - ``acamar_dls_fast.spef``
+     - ``c8bc7b4c61b1d837c2bf7dff2ae8f4bfb2cf3a93ed8069d30063996f6f0b1df2``
+   * - ``acamar_dls_func_fast.sdc``
+     - ``626d6637c288e75740388995f7eb08d8baa1c25a5e0ed7451c3ecad564b8099c``
+   * - ``acamar_dls_func_slow.sdc``
+     - ``ad83b07746db0f8e80facb1c473758fcf8d6ca0140b33b0fd2846287d9f4e4b8``
+   * - ``acamar_dls_shift_fast.sdc``
+     - ``59fcf0883a46b39ed20fa0714523996621293cb86e2cda5424b8bf9f4ee87733``
+   * - ``acamar_dls_shift_slow.sdc``
+     - ``0facfd88cfac1671544e1d22a746f6d3b8eb36ad360f1d8ba072fd3fcd4848c6``
+   * - ``acamar_dls_slow.lib``
+     - ``90aeac44f2e10f107523702c305395e314583f105b52027f267f23066e9bcf6d``
+   * - ``acamar_dls_slow.spef``
+     - ``e9dc5138117c28ad87a3272e9a56b44dba2e0c250c994dc94c4808b2b53b4850``
+   * - ``acamar_dls_typ.lib``
+     - ``d572dd928ee7d92fed326575041a5d7f0a8da12dee2164d353c4632a6cc6dd7b``
+   * - ``acamar_dls_typ.spef``
+     - ``56192180b01fea33ecbabe569c04ab3957bd19292fde719cb1b1b1d9e3881e1e``
+   * - ``bist_sequence.rst``
+     - ``142ac4d2011a7116df2907b522f989a6cf99edcf4d38ed04d5dde1a3d6c4a8c1``
+   * - ``budgets.rst``
+     - ``4d3e4b61e09842b2acc1253d929570fa9f808a810a39a7981593e0effcc571d6``
+   * - ``dls_ring.def``
+     - ``540bb98f9aefcab6114a4ec2495677847f74941c1c420f0b12643decdc904a96``
+   * - ``dls_ring.gds``
+     - ``fd2b21fc142c87613ed558121aaa11a54a0b6f2cf27e7a39b60a83751c94c9b7``
+   * - ``dls_ring.lef``
+     - ``f297a9b322cceadc6d26d0f1d434dab7bcf208970798b9771bb18c2249130809``
+   * - ``dls_ring.v``
+     - ``fabc40e11f5b0ffb8fcfa3c17b322a54578bc48d2dd695185e2ed3dee9e789e8``
+   * - ``dls_ring_bist_fast.sdc``
+     - ``18db3e8a2e04449b67afbb92f4f2dd5b883a1bcbffcd6164c9a389c034fbf110``
+   * - ``dls_ring_bist_slow.sdc``
+     - ``da82881181dfad59cf6a34f6bc51f6e0fa3ce9ea391772479631d6732f6f972f``
+   * - ``dls_ring_fast.lib``
+     - ``2338eb84dd081097a0c8aac5873bab5d677575cf6963d13ae99c417068319abb``
+   * - ``dls_ring_fast.spef``
+     - ``272d23cafcc72a326cb8ff3eaeb2d745b769ea53c75c0774be10edd6e4c4ac0d``
+   * - ``dls_ring_func_fast.sdc``
+     - ``ea8a3e4452013245991c0ed273cb6ff3ef03a1807ba79c814b3f69771acb80ee``
+   * - ``dls_ring_func_slow.sdc``
+     - ``a40dfd0a15b1a296d37b9967a21d99e0bed3dae95fe35576c06c81a756123c0a``
+   * - ``dls_ring_shift_fast.sdc``
+     - ``acb301bd1516b1f4e417cf89bd9666c86ab1dcaa6c8472e90b9fe10f5af12062``
+   * - ``dls_ring_shift_slow.sdc``
+     - ``e56779b2cbdca5b8f2a4955bd5bd2346af1b1b5ea29fe0e7cef492aa88e5d8de``
+   * - ``dls_ring_slow.lib``
+     - ``52e2e67155d623112a78ca15c7ec09cfed3d8135a9da7e0bcd9832e89d7f1dfd``
+   * - ``dls_ring_slow.spef``
+     - ``b4b93d2796f81d788c06842a4070b17cbb734e81368b3444a238d314ee8dc821``
+   * - ``dls_ring_typ.lib``
+     - ``93356f9c1c960e502bb4c6a5c93e6c16c28a4fe8cb4456c2529bf864c903ce5f``
+   * - ``dls_ring_typ.spef``
+     - ``0f487c1e7220d5a8396910ec757bd92c37469728a38ebc272c2fa5904114ca66``
+   * - ``integration.rst``
+     - ``e43bcce9ceed2d14568e4e1d8f53db9cf9ac65252b438d47ac5c5d828b2e84d3``
+   * - ``pinout.rst``
+     - ``aee7da62dfacdbb813a203d67d626a22bba06a62f6c26c36909bea759451c909``
+   * - ``scan_chains.rst``
+     - ``216aeb2f759b79f1c4f793b137b900307d28734342f32737381b7d35eac91462``
+

@@ -15,16 +15,19 @@ for metal-only ECOs, power judged on the busiest partition copy, and layout timi
 parasitics and port budgets as sign-off does. One `make signoff` from a clean checkout of commit
 b6f920a, with `build/` linked to an empty folder, gave SIGNOFF PASS at `dls_ring` and at
 `acamar_dls`, with the lock compared and the power goals met, and every own check passed. The
-release bars then passed at both levels and `make handoff` wrote the hand-off views. The figures
-below are from that run, `so-b6f920a`, unless a row names another. The partition's figure is now
-that of `u_ring_1`, the copy with the most traffic (9.18 mW; the four copies draw 7.22 to
-9.18 mW), so the block's 59.78 mW, which counts every copy at that figure, is an upper bound; the
-top and the four copies add up to 54.65 mW. Each level carries clusters of spare gates and reset
-flip-flops within 150 um of every register, and a scripted metal-only ECO stage was proved on a
-copy of the routed partition. The partitions and the top's drain lanes are clocked in step with the
-top's registers, which took the top's hold cells from 1,174 to 169. Release 1.3 is described in
-runs/release-1.3.rst. Releases 1.2 (`so-dc359ab`, runs/release-1.2.rst), 1.1 (`so-b86ed2f`,
-runs/release-1.1.rst) and 1.0 (`so-5006dde`, runs/release.rst) are accepted as they stood.
+release bars then passed at both levels, and `make handoff` at commit 984c6c2 wrote the hand-off
+views. The figures below are from that run, `so-b6f920a`, unless a row names another.
+
+The partition's figure is now that of `u_ring_1`, the copy with the most traffic (the four copies
+draw 7.22 to 9.18 mW), so the block's 59.78 mW, which counts every copy at that figure, is an
+upper bound; the top and the four copies add up to 54.65 mW. Each level carries clusters of spare
+gates and reset flip-flops within 150 um of every register, and a scripted metal-only ECO stage
+was proved on a copy of the routed partition. The partitions and the top's drain lanes are clocked
+in step with the top's registers, which took the top's hold cells from 1,174 to 169. One target is
+not met: on the block's output ports the layout and the flat timing read up to 0.208 ns below
+sign-off, not within 20 ps (see Open). Release 1.3 is described in runs/release-1.3.rst. Releases
+1.2 (`so-dc359ab`, runs/release-1.2.rst), 1.1 (`so-b86ed2f`, runs/release-1.1.rst) and 1.0
+(`so-5006dde`, runs/release.rst) are accepted as they stood.
 
 ## Targets and results
 
@@ -169,8 +172,8 @@ named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK i
 | `python3 tb/run_bench.py` | the testbench's twelve runs in Verilator |
 | `make ci` | the CI checks |
 
-To rebuild release 1.3, check out the commit that runs/release-1.3.rst names for the hand-off (the
-layout scripts, RTL and checks of b6f920a, with the hand-off documents of the release), link
+To rebuild release 1.3, check out commit 984c6c2 (the layout scripts, RTL and checks of b6f920a,
+with the hand-off constraint scripts and documents of the release), link
 `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--record` and then `make handoff`.
 The SHA-256 of each hand-off file of the release run is in runs/release-1.3.rst. Release 1.2 is
 rebuilt the same way from commit 83ace54 (runs/release-1.2.rst), release 1.1 from commit b86ed2f
