@@ -7,11 +7,11 @@ import os
 import sys
 
 
-def description(level, top):
+def description(level, top, design=None):
     """Return the design description that names this level, or None."""
     candidates = [f"designs/{level}.json"]
     if level == top:
-        candidates.insert(0, "design.json")
+        candidates.insert(0, design or "design.json")
     for path in candidates:
         if os.path.isfile(path):
             with open(path) as stream:
@@ -25,9 +25,10 @@ def main():
     parser.add_argument("--top", default="acamar_dls")
     parser.add_argument("--files", action="store_true")
     parser.add_argument("--flags", action="store_true")
+    parser.add_argument("--design", help="description of the top in place of design.json")
     arguments = parser.parse_args()
 
-    path, design = description(arguments.level, arguments.top)
+    path, design = description(arguments.level, arguments.top, arguments.design)
     if design is None:
         # Packages first, since later files import them
         files = sorted(glob.glob("rtl/*.sv"), key=lambda name: (not name.endswith("_pkg.sv"), name))

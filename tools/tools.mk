@@ -26,6 +26,10 @@ SLOW_LIBERTY := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.l
 	$(foreach macro,$(MACROS),$(KIT_VIEWS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 SYNTH_LEF := $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
+# Description of the top, if not design.json (the ECO's patched sources)
+SYNTH_DESIGN ?=
+synth_design_option = $(if $(SYNTH_DESIGN),--design $(SYNTH_DESIGN))
+
 # Partitions that stay black boxes in each level's netlist
 SYNTH_BOXES_acamar_dls := dls_ring
 SYNTH_BOXES_dls_ring :=
@@ -44,10 +48,10 @@ check-tools:
 # The stamp is rewritten only when a hash changes, so synthesis follows content, not dates.
 $(BUILD)/synth/%/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@python3 tools/sources.py $* --files > $(@D)/files.txt
+	@python3 tools/sources.py $* $(synth_design_option) --files > $(@D)/files.txt
 	@{ echo "$(SYNTHESIS_VERSION)"; \
 	   echo "boxes: $(SYNTH_BOXES_$*)"; \
-	   sha256sum $$(cat $(@D)/files.txt) $(wildcard design.json designs/$*.json) \
+	   sha256sum $$(cat $(@D)/files.txt) $(or $(SYNTH_DESIGN),$(wildcard design.json)) $(wildcard designs/$*.json) \
 	       constraints/$*.sdc $(SYNTH_SCRIPTS) $(SLOW_LIBERTY) $(SYNTH_LEF); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs of $* changed"; fi
 
@@ -55,7 +59,7 @@ $(BUILD)/synth/%/inputs.sha256: FORCE
 $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 	@echo "synthesis of $* ($(SYNTHESIS_VERSION), $(THREADS) threads)"
 	@rm -rf $(@D)/stages
-	@python3 tools/sources.py $* > $(@D)/sources.txt
+	@python3 tools/sources.py $* $(synth_design_option) > $(@D)/sources.txt
 	$(SYNTHESIS) tools/synth.tcl $* $(@D) $(@D)/sources.txt $(THREADS) $(SYNTH_BOXES_$*) 2>&1 | tee $(@D)/synth.log
 	@sed -n 's/.*\[FLOW-040\] /estimate: /p' $(@D)/synth.log >> $(@D)/summary.txt
 	@cat $(@D)/summary.txt
@@ -88,7 +92,7 @@ EQUIVALENCE_REFERENCE := reference$(if $(filter 1,$(EQUIVALENCE_SCAN)),_scan).v
 
 $(BUILD)/synth/%/$(EQUIVALENCE_REFERENCE): $(BUILD)/synth/%/inputs.sha256
 	@echo "reference of $*"
-	@python3 tools/sources.py $* --flags > $(@D)/sources.f
+	@python3 tools/sources.py $* $(synth_design_option) --flags > $(@D)/sources.f
 	$(SYNTHESIS) ref --top $* $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) \
 	    $(foreach box,$(SYNTH_BOXES_$*),--blackbox $(box)) \
 	    $(foreach port,$(EQUIVALENCE_REMOVE),--remove-port $(port)) \
