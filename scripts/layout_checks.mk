@@ -37,6 +37,24 @@ LAYOUT_IR_SHARE ?= 1.5
 # Faults listed for each memory; the report files hold them all
 LAYOUT_FAULTS_SHOWN ?= 6
 
+# Memory pins that each mode holds constant, as INSTANCE/PORT=held or INSTANCE/PORT=fenced
+# func and shift hold no memory pin, since neither scan_en and test_mode low nor test_mode and rst_n
+# high reach a memory's enables. bist holds the top's run flag at 1, which holds the functional
+# enables of the top's memories at 0 and so fences their address, data and mask pins. The flat
+# session holds no partition's run flag, so the banks stay live. Any other constant pin fails.
+LAYOUT_MACRO_TOP_MEMORIES ?= u_key_table.u_sram.u_macro u_expand.u_sram_0.u_macro u_expand.u_sram_1.u_macro
+LAYOUT_MACRO_CONSTANT_func ?= none
+LAYOUT_MACRO_CONSTANT_shift ?= none
+LAYOUT_MACRO_CONSTANT_bist ?= $(foreach memory,$(LAYOUT_MACRO_TOP_MEMORIES),\
+  $(foreach port,A_MEN A_WEN A_REN,$(memory)/$(port)=held) $(foreach port,A_ADDR A_DIN A_BM,$(memory)/$(port)=fenced))
+
+# Time the top's memories in the top's own session too, where the partitions' views exist
+# That session runs in OpenROAD on the top's routed DEF, as the level timing does. The router warns
+# there that the partitions' views take a constant scan_en, and the constraint reader stops on any
+# warning.
+LAYOUT_MACRO_LEVEL ?= $(if $(and $(LAYOUT_BLOCK),$(filter final,$(LAYOUT_STAGE))),1)
+LAYOUT_MACRO_LEVEL_STA ?= openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
+
 # Files of each level, overridable one by one
 layout_exported = $(or $(filter-out final,$(LAYOUT_STAGE)),$(filter-out spef none,$(LAYOUT_PARASITICS)))
 layout_default_netlist = $(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_FLOW)/$(1)/final.v,$(LAYOUT_OUT)/netlists/$(1).v)
@@ -104,13 +122,37 @@ check-flat-timing:
 	@$(LAYOUT_PYTHON) scripts/layout_summary.py timing --folder $(LAYOUT_OUT)/flat_timing \
 	  --modes "$(LAYOUT_MODES)" --corners "$(LAYOUT_CORNERS)" --report $(LAYOUT_OUT)/flat_timing.rpt
 
-# 2. Paths into and out of the memories, at the slow corner
+# 2. Paths into and out of the memories, setup at the slow corner and hold at the fast one
+# The top's own session reads the top's routed DEF, the partitions as their timing views and the
+# top's parasitics alone. A pin that the flat session leaves live without slack takes its slacks
+# from that session.
+# $(call layout_macro_level_session,FOLDER,MODE,CORNER) times the top's memories in the top alone
+define layout_macro_level_session
+echo "scripts/macro_paths.tcl: mode $(2), corner $(3), $(LAYOUT_TOP) alone"; \
+LAYOUT_TOP=$(LAYOUT_TOP) LAYOUT_BLOCK= LAYOUT_INSTANCES= LAYOUT_MACROS="$(LAYOUT_MACROS)" \
+  LAYOUT_DEF_TOP=$(or $(LAYOUT_DEF_$(LAYOUT_TOP)),$(LAYOUT_FLOW)/$(LAYOUT_TOP)/$(LAYOUT_STAGE).def) LAYOUT_LEFS="$(layout_views)" \
+  LAYOUT_SDC=$(LAYOUT_SDC_$(LAYOUT_TOP)) LAYOUT_PARASITICS=$(LAYOUT_PARASITICS) LAYOUT_CLOCKS=$(LAYOUT_CLOCKS) \
+  LAYOUT_MACRO_MARGIN=$(LAYOUT_MACRO_MARGIN) LAYOUT_SPEF_TOP=$(LAYOUT_SPEF_$(LAYOUT_TOP)_$(3)) \
+  LAYOUT_BLOCK_VIEWS="$(foreach block,$(LAYOUT_BLOCK),$(LAYOUT_FLOW)/$(block)/$(block)_$(3).lib)" \
+  LAYOUT_MACRO_SESSION=level LAYOUT_MODE=$(2) LAYOUT_CORNER=$(3) LAYOUT_FIGURES=$(1)/$(2)_$(3).json \
+  $(LAYOUT_MACRO_LEVEL_STA) -log $(1)/$(2)_$(3).log scripts/macro_paths.tcl > $(1)/$(2)_$(3).out 2>&1 \
+  || { echo "scripts/macro_paths.tcl stopped in mode $(2), corner $(3), $(LAYOUT_TOP) alone:"; \
+       grep -E '^(FAIL|Error|\[ERROR)|constraint fault' $(1)/$(2)_$(3).out | head -20; }; \
+grep -E '^(block view|nets without|memory paths):? ' $(1)/$(2)_$(3).log | sed 's/^/  /' || true;
+endef
+
+layout_macro_level_folder = $(LAYOUT_OUT)/macro_paths/level
+
 check-macro-paths:
 	@rm -rf $(LAYOUT_OUT)/macro_paths && mkdir -p $(LAYOUT_OUT)/macro_paths
 	@echo "memory paths of $(LAYOUT_TOP) at $(LAYOUT_STAGE): parasitics $(LAYOUT_PARASITICS), clocks $(LAYOUT_CLOCKS)"
 	@$(layout_export)
 	@$(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(LAYOUT_MACRO_CORNERS),$(call layout_session,$(LAYOUT_OUT)/macro_paths,scripts/macro_paths.tcl,$(mode),$(corner))))
+	@$(if $(LAYOUT_MACRO_LEVEL),mkdir -p $(layout_macro_level_folder); \
+	  $(foreach mode,$(LAYOUT_MODES),$(foreach corner,$(LAYOUT_MACRO_CORNERS),$(call layout_macro_level_session,$(layout_macro_level_folder),$(mode),$(corner)))),:)
 	@$(LAYOUT_PYTHON) scripts/layout_summary.py macros --folder $(LAYOUT_OUT)/macro_paths \
+	  $(if $(LAYOUT_MACRO_LEVEL),--level-folder $(layout_macro_level_folder) --level $(LAYOUT_TOP)) \
+	  $(foreach mode,$(LAYOUT_MODES),$(if $(LAYOUT_MACRO_CONSTANT_$(mode)),--constant "$(mode)=$(strip $(LAYOUT_MACRO_CONSTANT_$(mode)))")) \
 	  --modes "$(LAYOUT_MODES)" --corners "$(LAYOUT_MACRO_CORNERS)" --shown $(LAYOUT_FAULTS_SHOWN) --report $(LAYOUT_OUT)/macro_paths.rpt
 
 # 3. TopMetal2 spacing of wide lines on the top's GDS
@@ -147,10 +189,11 @@ check-utilization:
 	  --report $(LAYOUT_OUT)/utilization.rpt
 
 # 6. Static drop of each level against its share, from the sign-off reports
+# LAYOUT_REPORT_<level> and LAYOUT_DEF_<level> name another run's report and DEF, such as an ECO's.
 check-ir-share:
 	@mkdir -p $(LAYOUT_OUT)
 	@$(LAYOUT_PYTHON) scripts/ir_share.py --limit $(LAYOUT_IR_SHARE) \
-	  $(foreach level,$(LAYOUT_LEVELS),--level $(level)=$(LAYOUT_SIGNOFF)/$(level)/report.json=$(LAYOUT_FLOW)/$(level)/final.def) \
+	  $(foreach level,$(LAYOUT_LEVELS),--level $(level)=$(or $(LAYOUT_REPORT_$(level)),$(LAYOUT_SIGNOFF)/$(level)/report.json)=$(or $(LAYOUT_DEF_$(level)),$(LAYOUT_FLOW)/$(level)/final.def)) \
 	  --report $(LAYOUT_OUT)/ir_share.rpt
 
 check-layout: check-flat-timing check-macro-paths check-tm2 check-clock-slew check-utilization check-ir-share
@@ -159,13 +202,18 @@ check-layout: check-flat-timing check-macro-paths check-tm2 check-clock-slew che
 # The memory case is a netlist of one memory with a faulty cell on some of its paths and a clock
 # too fast for a read. It serves the flat timing and clock slew checks too, without parasitics.
 # The untimed memory case holds a fenced memory and a free one, and loses the paths into one live
-# pin of each in bist, the second of its two modes.
+# pin of each in bist, the second of its two modes. The fence case holds the same memories, with
+# the run flag held in func instead of bist.
 LAYOUT_CASES := tests/cases/layout_checks
 LAYOUT_CASE_OUT := $(BUILD)/checks/cases
 layout_case_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 layout_case_design = LAYOUT_TOP=layout_case LAYOUT_BLOCK= LAYOUT_INSTANCES= LAYOUT_STAGE=final LAYOUT_PARASITICS=none \
   LAYOUT_CLOCKS=propagated LAYOUT_MODES=func LAYOUT_CORNERS=slow LAYOUT_NETLIST_layout_case=$(LAYOUT_CASES)/layout_case.v \
   LAYOUT_SDC_layout_case=$(LAYOUT_CASES)/case.sdc
+
+# Functional pins of memory_0 that the run flag holds or fences in the bist mode of both cases
+layout_case_fences := memory_0/A_MEN=held memory_0/A_WEN=held memory_0/A_REN=held memory_0/A_ADDR=fenced \
+  memory_0/A_DIN=fenced
 
 # $(call layout_case_run,NAME,TARGET AND SETTINGS) runs a check on its bad input and compares its failures
 define layout_case_run
@@ -191,7 +239,11 @@ check-layout-cases:
 	$(call layout_case_run,macro_paths,check-macro-paths $(layout_case_design) LAYOUT_FAULTS_SHOWN=100) \
 	$(call layout_case_run,macro_untimed,check-macro-paths $(layout_case_design) LAYOUT_TOP=untimed_case \
 	  LAYOUT_MODES="func bist" LAYOUT_NETLIST_untimed_case=$(LAYOUT_CASES)/untimed_case.v \
-	  LAYOUT_SDC_untimed_case=$(LAYOUT_CASES)/untimed_case.sdc) \
+	  LAYOUT_SDC_untimed_case=$(LAYOUT_CASES)/untimed_case.sdc LAYOUT_MACRO_CONSTANT_bist="$(layout_case_fences)") \
+	$(call layout_case_run,macro_fences,check-macro-paths $(layout_case_design) LAYOUT_TOP=untimed_case \
+	  LAYOUT_MODES="func bist" LAYOUT_NETLIST_untimed_case=$(LAYOUT_CASES)/untimed_case.v \
+	  LAYOUT_SDC_untimed_case=$(LAYOUT_CASES)/fence_case.sdc LAYOUT_MACRO_CONSTANT_bist="$(layout_case_fences)" \
+	  LAYOUT_FAULTS_SHOWN=100) \
 	$(call layout_case_run,tm2,check-tm2 LAYOUT_STAGE=final LAYOUT_GDS=$(LAYOUT_CASE_OUT)/tm2_case.gds) \
 	$(call layout_case_run,clock_slew,check-clock-slew $(layout_case_design) LAYOUT_SDC_layout_case=$(LAYOUT_CASES)/clock_slew.sdc) \
 	$(call layout_case_run,utilization,check-utilization LAYOUT_TOP=channel_case LAYOUT_BLOCK=ring_case LAYOUT_LEVELS=channel_case \

@@ -2,6 +2,7 @@
 # Layout check verdicts
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -99,58 +100,220 @@ def timing(args):
 
 # Memory paths
 
+CONSTANT_STATES = ("held", "fenced")
+
+
+def constant_rules(report, modes, texts):
+    rules = {}
+    for text in texts or []:
+        mode, _, words = text.partition("=")
+        entries = []
+        for word in words.split():
+            if word == "none":
+                continue
+            match = re.match(r"^(\S+)/(\w+)=(held|fenced)$", word)
+            if not match:
+                report.fail("mode %s: unparsed constant pin rule '%s'" % (mode, word))
+                continue
+            entries.append({"memory": match.group(1), "port": match.group(2), "state": match.group(3), "hits": 0})
+        rules[mode] = entries
+    for mode in modes:
+        if mode not in rules:
+            report.fail("mode %s: no rule names the memory pins that it holds constant" % mode)
+            rules[mode] = []
+    return rules
+
+
+def expected_state(rules, pin):
+    memory, _, name = pin.rpartition("/")
+    port = re.sub(r"\[\d+\]$", "", name)
+    for rule in rules:
+        if rule["port"] == port and fnmatch.fnmatchcase(memory, rule["memory"]):
+            rule["hits"] += 1
+            return rule["state"]
+    return None
+
+
+def level_pins(item):
+    pins = {}
+    for memory in item["memories"]:
+        for name, role, state, setup, hold in memory["pins"]:
+            pins[name] = (state, setup, hold)
+    return pins
+
+
+def keep_least(worst, key, value, pin, run):
+    if value is not None and (worst.get(key) is None or value < worst[key][0]):
+        worst[key] = (value, pin, run)
+
+
 def macros(args):
     report = Report("memory paths", args.report)
     modes = args.modes.split()
     corners = args.corners.split()
+    rules = constant_rules(report, modes, args.constant)
+    margin = None
     figures = []
     memories = {}
+    runs = []
+    pin_lines = []
     for mode in modes:
         for corner in corners:
             item = load(report, args.folder, mode, corner)
             if item is None:
                 continue
             figures.append(item)
+            margin = item["margin_ns"]
+            level = {}
+            if args.level_folder:
+                level_item = load(report, args.level_folder, mode, corner)
+                if level_item is None:
+                    report.fail("mode %s, corner %s: the session of %s alone stopped" % (mode, corner, args.level))
+                else:
+                    level = level_pins(level_item)
+                    flat_names = {memory["name"] for memory in item["memories"]}
+                    level_names = {memory["name"] for memory in level_item["memories"]}
+                    for name in sorted(level_names - flat_names):
+                        report.fail("mode %s, corner %s: %s is in the session of %s alone, not in the flat one"
+                                    % (mode, corner, name, args.level))
+                    for name in sorted(name for name in flat_names - level_names if "/" not in name):
+                        report.fail("mode %s, corner %s: %s of the top is missing from the session of %s alone"
+                                    % (mode, corner, name, args.level))
+            counts = dict.fromkeys(("live", "flat", "level", "held", "fenced", "untimed"), 0)
+            worst = {}
             for memory in item["memories"]:
-                entry = memories.setdefault(memory["name"], {"master": memory["master"], "faults": [], "runs": {}})
-                entry["runs"][(mode, corner)] = memory
-                for fault in memory["faults"]:
-                    if "slack" in fault:
-                        fault = "%s in %s at %s" % (fault, mode, corner)
-                    if fault not in entry["faults"]:
-                        entry["faults"].append(fault)
-                if mode == modes[0] and corner == corners[0] and memory["untimed"]:
-                    entry["faults"].append("%d functional pins are not timed in %s, as %s" % (
-                        memory["untimed"], mode, " ".join(memory["untimed_pins"][:4])))
+                entry = memories.setdefault(memory["name"], {"master": memory["master"], "faults": [], "worst": {},
+                                                              "counts": memory})
+                faults = entry["faults"]
+                run = "%s, %s" % (mode, corner)
+
+                def fault(text):
+                    if text not in faults:
+                        faults.append(text)
+
+                for text in memory["faults"]:
+                    fault(text)
+                inputs_timed = 0
+                untimed = 0
+                for name, role, state, setup, hold in memory["pins"]:
+                    session = "flat"
+                    other = level.get(name)
+                    if other is not None:
+                        if (state in CONSTANT_STATES) != (other[0] in CONSTANT_STATES):
+                            fault("%s: %s in the flat session but %s in the session of %s alone, in %s at %s"
+                                  % (name, state, other[0], args.level, mode, corner))
+                        elif state in ("untimed", "unchecked") and other[0] == "timed":
+                            state, setup, hold = other
+                            session = "level"
+                    expected = expected_state(rules[mode], name)
+                    if state in CONSTANT_STATES:
+                        counts[state] += 1
+                        pin_lines.append((mode, corner, name, role, state, "flat", None, None))
+                        if expected is None:
+                            fault("%s: %s in %s at %s, which no rule of %s expects" % (name, state, mode, corner, mode))
+                        elif expected != state:
+                            fault("%s: %s in %s at %s, where the rule of %s expects it %s"
+                                  % (name, state, mode, corner, mode, expected))
+                        continue
+                    counts["live"] += 1
+                    if expected is not None:
+                        fault("%s: live in %s at %s, where the rule of %s expects it %s"
+                              % (name, mode, corner, mode, expected))
+                    if state != "timed":
+                        counts["untimed"] += 1
+                        untimed += 1
+                        pin_lines.append((mode, corner, name, role, "untimed", "-", None, None))
+                        sessions = "the flat session" + (" and the session of %s alone" % args.level
+                                                          if other is not None else "")
+                        if state == "unchecked":
+                            fault("%s: no setup slack, and the library gives it no check, in %s at %s"
+                                  % (name, mode, corner))
+                        else:
+                            fault("%s: live but has no setup slack in %s at %s (%s)" % (name, mode, corner, sessions))
+                        continue
+                    counts[session] += 1
+                    pin_lines.append((mode, corner, name, role, "timed", session, setup, hold))
+                    if setup < margin:
+                        fault("%s: setup slack %.4f ns, under %.3f in %s at %s" % (name, setup, margin, mode, corner))
+                    if role == "read_data":
+                        keep_least(worst, "read", setup, name, run)
+                        keep_least(entry["worst"], ("read", corner), setup, name, run)
+                        continue
+                    inputs_timed += 1
+                    keep_least(worst, "input", setup, name, run)
+                    keep_least(entry["worst"], ("input", corner), setup, name, run)
+                    if hold is None:
+                        fault("%s: live but has no hold slack in %s at %s" % (name, mode, corner))
+                        continue
+                    keep_least(worst, "hold", hold, name, run)
+                    keep_least(entry["worst"], ("hold", corner), hold, name, run)
+                    if hold < 0.0:
+                        fault("%s: hold slack %.4f ns in %s at %s" % (name, hold, mode, corner))
+                if inputs_timed == 0 and untimed == 0:
+                    fault("no input is live and timed in %s at %s" % (mode, corner))
+            runs.append((mode, corner, counts, worst))
+    for mode in modes:
+        for rule in rules[mode]:
+            if rule["hits"] == 0 and figures:
+                report.fail("mode %s: the rule %s/%s=%s names no memory pin" % (
+                    mode, rule["memory"], rule["port"], rule["state"]))
     if figures and not memories:
         report.fail("no memory found")
+
+    # Show every mode and corner, with the session that timed each pin
+    report.say("Slacks in ns; live pins are timed in the flat session, or else in the session of %s alone."
+               % (args.level or "the top"))
+    report.say("%-6s %-6s %5s %6s %6s %5s %6s %7s  %-50s %-50s %s" % (
+        "mode", "corner", "live", "flat", "level", "held", "fenced", "untimed", "worst input setup", "worst read setup",
+        "worst input hold"))
+
+    def shown(worst, key):
+        if worst.get(key) is None:
+            return "-"
+        return "%.3f %s" % worst[key][:2]
+
+    for mode, corner, counts, worst in runs:
+        report.say("%-6s %-6s %5d %6d %6d %5d %6d %7d  %-50s %-50s %s" % (
+            mode, corner, counts["live"], counts["flat"], counts["level"], counts["held"], counts["fenced"],
+            counts["untimed"], shown(worst, "input"), shown(worst, "read"), shown(worst, "hold")))
+    if not args.level_folder:
+        report.note("no session of the top alone; a pin that the flat session leaves untimed stays untimed")
+
+    # Show every memory, setup at the first corner and hold at the last
+    report.say()
     report.say("%-45s %-32s %6s %5s %5s  %-24s %-24s %-24s" % (
         "memory", "macro", "inputs", "tied", "read", "worst input setup", "worst read setup", "worst input hold"))
 
-    # Setup is shown at the slowest corner that ran and hold at the fastest
-    def worst(entry, key, corner):
-        values = [(memory[key], modes.index(mode), mode) for (mode, run_corner), memory in entry["runs"].items()
-                  if run_corner == corner and memory.get(key) is not None]
-        if not values:
+    def memory_worst(entry, key, corner):
+        value = entry["worst"].get((key, corner))
+        if value is None:
             return "-"
-        value, _, mode = min(values)
-        return "%.3f ns (%s, %s)" % (value, mode, corner)
+        return "%.3f ns (%s)" % (value[0], value[2])
 
     for name in sorted(memories):
         entry = memories[name]
-        first = next(iter(entry["runs"].values()))
+        first = entry["counts"]
         report.say("%-45s %-32s %6d %5d %5d  %-24s %-24s %-24s" % (
             name, entry["master"], first["inputs"], first["tied"], first["read_pins"],
-            worst(entry, "worst_input_slack_ns", corners[0]), worst(entry, "worst_read_slack_ns", corners[0]),
-            worst(entry, "worst_input_hold_ns", corners[-1])))
+            memory_worst(entry, "input", corners[0]), memory_worst(entry, "read", corners[0]),
+            memory_worst(entry, "hold", corners[-1])))
         for fault in entry["faults"][:args.shown]:
             report.fail("%s: %s" % (name, fault))
         if len(entry["faults"]) > args.shown:
             hidden = len(entry["faults"]) - args.shown
-            report.fail("%s: %d more faults like these (see %s)" % (name, hidden, args.folder), hidden)
+            report.fail("%s: %d more faults like these (see %s)" % (name, hidden, args.report or args.folder), hidden)
+            for fault in entry["faults"][args.shown:]:
+                report.lines.append("  %s: %s" % (name, fault))
     if figures:
-        report.say("setup margin: %.3f ns in %s at %s; hold not negative" % (
-            figures[0]["margin_ns"], ", ".join(modes), ", ".join(corners)))
+        report.say("setup margin: %.3f ns in %s at %s; hold not negative" % (margin, ", ".join(modes), ", ".join(corners)))
+
+    # Write the state and session of each pin
+    with open(os.path.join(args.folder, "pins.tsv"), "w") as handle:
+        handle.write("# generated by scripts/layout_summary.py macros\n")
+        handle.write("mode\tcorner\tpin\trole\tstate\tsession\tsetup_ns\thold_ns\n")
+        for mode, corner, name, role, state, session, setup, hold in pin_lines:
+            handle.write("%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n" % (
+                mode, corner, name, role, state, session, number(setup), number(hold)))
     note_sources(report, figures)
     return report.close()
 
@@ -280,6 +443,10 @@ def main():
             command.add_argument("--sdc", required=True)
         if name == "macros":
             command.add_argument("--shown", type=int, default=6, help="faults listed for each memory")
+            command.add_argument("--level-folder", help="figures of the top's own session")
+            command.add_argument("--level", help="the level of that session")
+            command.add_argument("--constant", action="append",
+                                 help="MODE=RULES, the memory pins that a mode holds or fences, or none")
     command = commands.add_parser("clock-limit")
     command.add_argument("--sdc", required=True)
     command = commands.add_parser("utilization")

@@ -5,7 +5,12 @@ set mode [setting LAYOUT_MODE]
 set corner [setting LAYOUT_CORNER slow]
 set margin [setting LAYOUT_MACRO_MARGIN 0.357]
 set macros [setting LAYOUT_MACROS]
+set session [setting LAYOUT_MACRO_SESSION flat]
+if {$session ni {flat level}} {
+  error "unknown session $session"
+}
 load_flat $mode $corner
+puts "session: $session"
 
 # Sort library cells into kinds
 set kinds {}
@@ -47,12 +52,14 @@ set test_ports [get_ports -quiet {scan_en test_mode}]
 if {[llength $test_ports] == 0} {
   error "no scan_en or test_mode port"
 }
-foreach cell [get_fanout -from $test_ports -flat -only_cells -trace_arcs all] {
-  if {[get_full_name $cell] ne "" && [cell_kind $cell] in {logic buffer inverter unknown}} {
-    dict set test_cells [get_full_name $cell] 1
+if {$session eq "flat"} {
+  foreach cell [get_fanout -from $test_ports -flat -only_cells -trace_arcs all] {
+    if {[get_full_name $cell] ne "" && [cell_kind $cell] in {logic buffer inverter unknown}} {
+      dict set test_cells [get_full_name $cell] 1
+    }
   }
+  puts "test logic: [dict size $test_cells] cells in the fanout of [lmap port $test_ports { get_full_name $port }]"
 }
-puts "test logic: [dict size $test_cells] cells in the fanout of [lmap port $test_ports { get_full_name $port }]"
 
 # Sort a macro's pins
 # The BIST side of a port is timed like its functional side, since the BIST mode fences the
@@ -81,6 +88,7 @@ proc pin_role {pin} {
 # A held pin is itself constant under the mode's case analysis. A fenced pin has every check
 # disabled by a constant, because the case analysis or a tie holds its port's enable off (the
 # functional side in bist). A live pin keeps an enabled check, so its missing slack is a lost path.
+# Which pins a mode may hold or fence is the summary's rule, not this session's.
 proc pin_state {pin} {
   tee -variable text -quiet [list report_constant $pin]
   set lines [lsearch -all -inline -not -exact [split [string trim $text] "\n"] ""]
@@ -215,7 +223,6 @@ puts "memories: [llength $memories]"
 
 set reports {}
 set fault_count 0
-set slack_fault_count 0
 set totals {live 0 timed 0 held 0 fenced 0 tied 0 untimed 0}
 foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $memories] {
   set name [get_full_name $memory]
@@ -228,14 +235,19 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
   set worst_read null
   set worst_read_pin ""
   set untimed_pins {}
-  set live_inputs 0
+  set records {}
   foreach pin [get_pins -of_objects $memory] {
     set role [pin_role $pin]
     if {$role eq "other"} {
       continue
     }
     set pin_name [get_full_name $pin]
-    if {$role in {input bist_input}} {
+
+    # Leave the cells on the paths to the flat session, which sees both levels
+    # Tied pins count as held here.
+    if {$session eq "level"} {
+      dict incr counts [dict get {input inputs bist_input bist_inputs read_data read_pins} $role]
+    } elseif {$role in {input bist_input}} {
       lassign [input_faults $pin $name] pin_faults tied
       if {$tied} {
         dict incr counts tied
@@ -250,73 +262,60 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
       }
       dict incr counts read_pins
     }
-    foreach fault $pin_faults {
-      lappend faults "$pin_name: $fault"
+    if {$session eq "flat"} {
+      foreach fault $pin_faults {
+        lappend faults "$pin_name: $fault"
+      }
     }
 
-    # Sort a pin without setup slack
-    # A pin that the case analysis leaves live must be timed in every mode and corner.
+    # Record the pin's state and slacks
+    # The summary judges slacks, untimed pins and constant pins, since a pin that this session
+    # leaves untimed may be timed in the level's own session.
     set slack [figure [get_property $pin slack_max]]
     if {$slack eq "null"} {
       set state [pin_state $pin]
       if {$state in {held fenced}} {
         dict incr counts $state
-        continue
-      }
-      dict incr counts live
-      dict incr counts untimed
-      lappend untimed_pins $pin_name
-      if {$state eq "unchecked"} {
-        lappend faults "$pin_name: no setup slack, and the library gives it no check"
       } else {
-        lappend faults "$pin_name: live but has no setup slack"
+        dict incr counts live
+        dict incr counts untimed
+        lappend untimed_pins $pin_name
       }
+      lappend records [json_array [list [json_string $pin_name] [json_string $role] [json_string $state] null null]]
       continue
     }
     dict incr counts live
     dict incr counts timed
+    set hold null
     if {$role eq "read_data"} {
       if {$worst_read eq "null" || $slack < $worst_read} {
         set worst_read $slack
         set worst_read_pin $pin_name
       }
     } else {
-      incr live_inputs
       if {$worst_input eq "null" || $slack < $worst_input} {
         set worst_input $slack
         set worst_input_pin $pin_name
       }
-
-      # Measure its hold slack, which binds at the fast corner
       set hold [figure [get_property $pin slack_min]]
-      if {$hold eq "null"} {
-        lappend faults "$pin_name: live but has no hold slack"
-      } else {
-        if {$worst_hold eq "null" || $hold < $worst_hold} {
-          set worst_hold $hold
-          set worst_hold_pin $pin_name
-        }
-        if {$hold < 0.0} {
-          lappend faults "$pin_name: hold slack $hold ns"
-        }
+      if {$hold ne "null" && ($worst_hold eq "null" || $hold < $worst_hold)} {
+        set worst_hold $hold
+        set worst_hold_pin $pin_name
       }
     }
-    if {$slack < $margin} {
-      lappend faults "$pin_name: setup slack $slack ns, under $margin"
-      incr slack_fault_count
-    }
-  }
-  if {$live_inputs == 0 && [dict get $counts untimed] == 0} {
-    lappend faults "no input is live and timed in $mode at $corner"
+    lappend records [json_array [list [json_string $pin_name] [json_string $role] [json_string timed] $slack $hold]]
   }
   incr fault_count [llength $faults]
   foreach key [dict keys $totals] {
     dict incr totals $key [dict get $counts $key]
   }
-  puts [format "%-45s inputs %3d bist %3d tied %3d read %3d live %3d timed %3d constant %3d worst input %s (%s) worst read %s (%s) faults %d" \
+  puts [format "%-45s inputs %3d bist %3d tied %3d read %3d live %3d timed %3d held %3d fenced %3d worst input %s (%s) worst read %s (%s) faults %d" \
     $name [dict get $counts inputs] [dict get $counts bist_inputs] [dict get $counts tied] [dict get $counts read_pins] \
-    [dict get $counts live] [dict get $counts timed] [expr {[dict get $counts held] + [dict get $counts fenced]}] \
+    [dict get $counts live] [dict get $counts timed] [dict get $counts held] [dict get $counts fenced] \
     $worst_input $worst_input_pin $worst_read $worst_read_pin [llength $faults]]
+  foreach pin_name [lrange $untimed_pins 0 9] {
+    puts "  untimed $pin_name"
+  }
   foreach fault [lrange $faults 0 19] {
     puts "  fault $fault"
   }
@@ -324,17 +323,17 @@ foreach memory [lsort -command {apply {{a b} {string compare [get_full_name $a] 
     worst_input_slack_ns $worst_input worst_input_pin [json_string $worst_input_pin] \
     worst_read_slack_ns $worst_read worst_read_pin [json_string $worst_read_pin] \
     worst_input_hold_ns $worst_hold worst_input_hold_pin [json_string $worst_hold_pin] \
-    faults [json_list $faults] untimed_pins [json_list [lrange $untimed_pins 0 9]]]
+    faults [json_list $faults] untimed_pins [json_list $untimed_pins] pins [json_array $records]]
   dict for {key value} $counts {
     lappend entry $key $value
   }
   lappend reports [json_object $entry]
 }
 
-write_figures [setting LAYOUT_FIGURES] [list mode [json_string $mode] corner [json_string $corner] \
+write_figures [setting LAYOUT_FIGURES] [list mode [json_string $mode] corner [json_string $corner] session [json_string $session] \
   margin_ns $margin parasitics [json_string [setting LAYOUT_PARASITICS]] clocks [json_string [setting LAYOUT_CLOCKS]] \
   parasitic_gaps $::parasitic_gap_count memories [json_array $reports] pins [json_object $totals]]
-puts [format "memory paths in %s at %s: live %d, timed %d, constant %d (held %d, fenced %d), tied %d;\
-  %d faults, %d on setup margin, %d live pins without slack" $mode $corner [dict get $totals live] [dict get $totals timed] \
-  [expr {[dict get $totals held] + [dict get $totals fenced]}] [dict get $totals held] [dict get $totals fenced] \
-  [dict get $totals tied] $fault_count $slack_fault_count [dict get $totals untimed]]
+puts [format "memory paths in %s at %s, %s session: live %d, timed %d, constant %d (held %d, fenced %d), tied %d;\
+  %d faults on the paths' cells, %d live pins without slack" $mode $corner $session [dict get $totals live] \
+  [dict get $totals timed] [expr {[dict get $totals held] + [dict get $totals fenced]}] [dict get $totals held] \
+  [dict get $totals fenced] [dict get $totals tied] $fault_count [dict get $totals untimed]]
