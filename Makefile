@@ -62,6 +62,8 @@ include scripts/checks.mk
 endif
 
 # Whole sign-off: every level from a clean checkout to GDS, the sign-off command, then the own checks
+# Release 1.3 is built and signed off first; release 1.4 is its metal-only ECO (scripts/eco.mk),
+# signed off with its own configuration and checked again with the patched top.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 
@@ -71,6 +73,8 @@ signoff: synth flow
 	signoff run signoff/dls_ring.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dls_ring || status=1; \
 	signoff run signoff/acamar_dls.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/acamar_dls || status=1; \
 	$(MAKE) -k check-netlists check-layout level-timing cell-growth spare-reach || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
 
@@ -94,3 +98,4 @@ include scripts/cell_growth.mk
 include scripts/power_breakdown.mk
 include scripts/power_copies.mk
 include scripts/port_agreement.mk
+include scripts/eco.mk

@@ -154,7 +154,9 @@ Key table entry
    * - [31:19]
      - not used; stored and read back
 
-A spike whose entry is not valid, or has length 0, gives no events.
+A spike whose entry is not valid, or has length 0, gives no events. A translated spike (``spike_en``
+high) whose entry is not valid also sets ``STATUS.invalid_key`` (from release 1.4); an entry with the
+valid bit set and length 0 is an empty row and sets nothing.
 
 Synapse word
 ~~~~~~~~~~~~
@@ -198,9 +200,10 @@ Registers
        start, reads 0)
    * - 0x01
      - ``STATUS``
-     - read, write 1 to clear bits 12 and 13
+     - read, write 1 to clear bits 12, 13 and 14
      - [0] ``ready``, [1] ``bist_running``, [2] ``bist_done``, [3] ``bist_pass``, [7:4]
-       timestep mod 16, [11:8] pending ticks, [12] ``tick_overflow``, [13] ``bad_opcode``
+       timestep mod 16, [11:8] pending ticks, [12] ``tick_overflow``, [13] ``bad_opcode``, [14]
+       ``invalid_key``
    * - 0x02
      - ``BIST_FAIL_LO``
      - read
@@ -209,6 +212,26 @@ Registers
      - ``BIST_FAIL_HI``
      - read
      - [2:0] fail bits of macros 16 to 18
+
+Bits 12 to 14 are sticky: an event sets its bit, and a write of ``STATUS`` with a 1 in that bit
+clears it. An event on the edge of the clearing write leaves the bit set. Reset clears them.
+
+``invalid_key`` is set by a spike that is translated while ``spike_en`` is high and whose key table
+entry has the valid bit low, such as a key that was never written, or one written invalid by the
+clear that follows reset or BIST. It is not set by an empty row (valid, length 0), by a spike
+dropped while ``spike_en`` is low, by a key table read or write, or by BIST. Release 1.3 has no
+``invalid_key`` and reads 0 in bit 14.
+
+``invalid_key`` is not in link order. It is set on the edge at which expansion takes the spike's
+entry from the key table stage. Without contention that is the third edge after the spike is
+accepted on the link: a spike accepted at edge a0 is looked up at a1, its entry is in the stage
+from a2, and the bit is set at a3. A ``STATUS`` read returns the register's value in the cycle after
+its own acceptance, so a read accepted at a3 or later sees the bit, and one accepted at a1 or a2
+(directly behind the spike) does not. Behind a row in expansion, or behind earlier spikes that wait
+for the stage, the entry is taken only after the rows ahead of it, and the bit is set later by
+that wait. To read it in link order, send a key table read after the spikes and read ``STATUS``
+once its response has arrived: a key table read passes the key table stage behind every earlier
+spike, so by its response every earlier spike has set the bit or not.
 
 Other addresses read as 0 and ignore writes. With ``spike_en`` low, spikes are accepted and
 dropped. With ``feedback_en`` low, feedback is accepted and dropped. ``bist_done`` and the fail
@@ -346,6 +369,15 @@ Where requests meet
        ``bist_done``
    * - read request behind a write to the same address
      - returns the new data
+   * - spike on an invalid key, then a ``STATUS`` read
+     - not in link order: the read sees ``invalid_key`` set if it is accepted three or more
+       cycles after the spike and the spike's entry has left the key table stage (see Registers);
+       a ``STATUS`` read after the response of a later key table read always sees it
+   * - spike on an invalid key, then a ``STATUS`` write of 1 to bit 14
+     - not in link order: if the spike's entry leaves the key table stage on or after the edge of
+       the write, the bit stays set, so a spike ahead of the clearing write can set it again; send
+       the write after the response of a key table read that follows the spikes to clear only
+       what they set
 
 Latency and throughput
 ----------------------

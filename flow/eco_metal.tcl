@@ -197,6 +197,10 @@ proc eco_clock_leaf {x y root} {
   set best ""
   set best_distance 1e18
   foreach net [$block getNets] {
+    # The spares' tie nets reach spare flip-flops' clock pins and are no leaves
+    if {[string match spare_*_tie_*_net [$net getName]]} {
+      continue
+    }
     set flops 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && \

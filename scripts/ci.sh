@@ -46,6 +46,11 @@ step function_ring verdict "$out/function_ring" signoff/dls_ring.toml \
 step function_top verdict "$out/function_top" signoff/acamar_dls.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top
 
+# Release 1.4's change, applied to a copy of the sources
+step eco_source make eco-source
+step eco_function verdict "$out/eco_function" signoff/acamar_dls_eco.toml \
+    --only lock,design,bench --out build/signoff/ci_eco_function
+
 # Partition flow through global placement
 step place_ring make THREADS="$threads" flow-dls_ring-place
 

@@ -343,6 +343,31 @@ class ChainRules:
     def is_scan_flop(self, master):
         return "SCD" in self.masters.get(master, {})
 
+    def is_plain_flop(self, master):
+        pins = self.masters.get(master, {})
+        return "D" in pins and "CLK" in pins and "SCD" not in pins and master != self.lockup
+
+    def scan_mux(self, connectivity, name, pin):
+        """The flip-flop behind a 2:1 multiplexer that scan_en switches to input A1, or None.
+
+        A register added by a metal-only ECO has no scan input of its own: a spare multiplexer in
+        front of its D takes the scan data while the scan enable, which also drives scan inputs'
+        SCE pins, is high."""
+        instance = connectivity.module.instances[name]
+        if pin != "A1" or not instance.master.startswith("sg13g2_mux2"):
+            return None
+        select = connectivity.bits[name].get("S")
+        if not any(other == "SCE" for _, other in connectivity.loads.get(select, [])):
+            return None
+        output = connectivity.bits[name].get("X")
+        loads = connectivity.loads.get(output, [])
+        if len(loads) != 1:
+            return None
+        flop, flop_pin = loads[0]
+        if flop == "assign" or flop_pin != "D" or not self.is_plain_flop(connectivity.module.instances[flop].master):
+            return None
+        return flop
+
 
 def chain_sinks(rules, connectivity, net, inverted, seen):
     """Scan sinks of a net, through buffers and inverters."""
@@ -363,6 +388,8 @@ def chain_sinks(rules, connectivity, net, inverted, seen):
                 sinks += chain_sinks(rules, connectivity, after, inverted ^ path[2], seen)
         elif pin == "SCD" and rules.is_scan_flop(instance.master):
             sinks.append(("flop", name, pin, inverted))
+        elif rules.scan_mux(connectivity, name, pin):
+            sinks.append(("flop", rules.scan_mux(connectivity, name, pin), "D", inverted))
         elif pin == "D" and instance.master == rules.lockup:
             sinks.append(("lockup", name, pin, inverted))
         elif instance.master in rules.netlist.modules and pin.startswith("scan_in["):

@@ -133,6 +133,8 @@ def main():
     parser.add_argument("--settings", required=True, help="the level's flow settings")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the cells' sizes")
+    parser.add_argument("--eco", action="store_true",
+                        help="after a metal-only ECO: list the spares it wired and check the free ones")
     args = parser.parse_args()
 
     failures = []
@@ -194,6 +196,31 @@ def main():
     # Spares stay out of the scan chains, their outputs open and their inputs tied
     spares = [name for names in clusters.values() for name in names if components[name]["master"] not in TIES]
     ties = [name for names in clusters.values() for name in names if components[name]["master"] in TIES]
+
+    # After an ECO, a spare with a loaded output or an input off the spare ties is used
+    used = []
+    if args.eco:
+        for name in spares:
+            master = components[name]["master"]
+            for pin, direction in cells[master]["pins"].items():
+                net = pin_net.get((name, pin))
+                others = [other for other in nets.get(net, []) if other != (name, pin)]
+                tied = any(inst in components and components[inst]["master"] in TIES and SPARE.match(inst)
+                           for inst, _ in others)
+                if (direction == "output" and others) or (direction == "input" and not tied):
+                    used.append(name)
+                    break
+        by_cluster = {}
+        for name in used:
+            by_cluster.setdefault(int(SPARE.match(name).group(1)), []).append(components[name]["master"])
+        for index, masters_used in sorted(by_cluster.items()):
+            progress("cluster %d: used %s" % (index, ", ".join(sorted(masters_used))))
+        counts = {}
+        for name in used:
+            counts[components[name]["master"]] = counts.get(components[name]["master"], 0) + 1
+        progress("used %d spares: %s" % (len(used), ", ".join("%s %d" % item for item in sorted(counts.items()))))
+        check("spares used", bool(used), "%d spares in %d clusters" % (len(used), len(by_cluster)))
+        spares = [name for name in spares if name not in used]
     scanned = []
     driving = []
     untied = []
@@ -258,6 +285,22 @@ def main():
           "%d registers, worst %.1f um (%s, cluster %s), reach %.1f um%s" % (
               len(registers), worst[0], worst[1], worst[2], reach,
               "; %d farther: %s" % (len(far), ", ".join(far[:4])) if far else ""))
+
+    # Reach of the free spares of each function
+    if args.eco:
+        for master in sorted(mix):
+            places = [centre(components[name], sizes) for name in spares
+                      if components[name]["master"] == master and components[name]["place"]]
+            farthest = (0.0, None)
+            for name in registers:
+                if components[name]["place"] is None:
+                    continue
+                x, y = centre(components[name], sizes)
+                distance = min((math.hypot(x - px, y - py) for px, py in places), default=math.inf)
+                if distance > farthest[0]:
+                    farthest = (distance, name)
+            progress("free %s: %d left, worst register distance %.1f um (%s)" % (
+                master, len(places), farthest[0], farthest[1]))
 
     by_master = {}
     for name in spares + ties:

@@ -43,10 +43,11 @@ sdc = ["constraints/dls_ring.sdc"]
 name = "bist"
 sdc = ["constraints/dls_ring.sdc"]
 
-# Workload power of one partition at the typical corner, its share of the block's plan
+# Workload power of one partition at the typical corner, its share of the block's plan, as in the
+# partition's own configuration: (77.2 - 24.0) / 4 = 13.3 mW
 [[goal]]
 figure = "power_mw"
-max = 8.0
+max = 13.3
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,0 +1,109 @@
+# Release 1.4: STATUS.invalid_key as a metal-only ECO of the release 1.3 top
+#
+# The committed RTL, testbench and model stay those of release 1.3. The change is the patch
+# ECO_SOURCE_PATCH, which these stages apply to a copy; the copy is synthesised again, the new
+# logic is found against the routed top's netlist and mapped onto the spare functions, and the
+# metal-only ECO stage wires it on a copy of the routed top.
+
+include tools/eco.mk
+
+ECO_SOURCE_PATCH := eco/invalid_key.patch
+ECO_DIR := $(BUILD)/eco
+# The ECO's design description names its sources under build/eco/src
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := designs/acamar_dls_eco.json
+ECO_TOP_OUT := $(ECO_DIR)/top
+ECO_GATE := $(ECO_DIR)/gate
+ECO_SCAN_CHAIN ?= -1
+ECO_SIGNOFF := $(BUILD)/signoff/acamar_dls_eco
+ECO_CHECKS := $(BUILD)/checks/eco
+
+eco_liberty = $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_VIEWS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+  $(FLOW_OUT)/dls_ring/dls_ring_slow.lib
+eco_patch_tool = python3 scripts/eco_patch.py $(foreach lib,$(eco_liberty),--liberty $(lib))
+
+# $(call eco_stamp,FILES) rewrites $@ only when the content of FILES changes
+define eco_stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: eco-source eco-synth eco-gate-patch eco-top eco-signoff eco-checks eco
+
+# 1. The patched sources
+$(ECO_DIR)/source.sha256: FORCE
+	$(call eco_stamp,$(ECO_SOURCE_PATCH) $$(find rtl tb model -type f | sort))
+
+$(ECO_SRC)/applied: $(ECO_DIR)/source.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < $(ECO_SOURCE_PATCH)
+	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then echo "the ECO patch does not apply"; exit 1; fi
+	cp $< $@
+
+eco-source: $(ECO_SRC)/applied
+
+# 2. The patched top, synthesised again with the same script and settings
+$(ECO_DIR)/synth/$(TOP)/synth.v: $(ECO_SRC)/applied FORCE
+	$(MAKE) --no-print-directory synth-top BUILD=$(ECO_DIR) SYNTH_DESIGN=$(ECO_DESIGN)
+
+eco-synth: $(ECO_DIR)/synth/$(TOP)/synth.v
+
+# 3. The new logic against the routed top, mapped onto the spare functions, and the patch
+$(ECO_GATE)/inputs.sha256: $(ECO_DIR)/synth/$(TOP)/synth.v $(FLOW_OUT)/$(TOP)/final.v FORCE
+	$(call eco_stamp,$(ECO_DIR)/synth/$(TOP)/synth.v $(FLOW_OUT)/$(TOP)/final.v $(FLOW_OUT)/$(TOP)/final.def \
+	  $(FLOW_OUT)/dls_ring/dls_ring_slow.lib scripts/eco_patch.py tools/eco.mk scripts/eco.mk)
+
+$(ECO_GATE)/acamar_dls.patch: $(ECO_GATE)/inputs.sha256
+	$(eco_patch_tool) cone --base $(FLOW_OUT)/$(TOP)/final.v --new $(ECO_DIR)/synth/$(TOP)/synth.v \
+	  --cone $(ECO_GATE)/cone.v --record $(ECO_GATE)/record.json | tee $(ECO_GATE)/cone.txt
+	$(call eco_map,$(ECO_GATE)/cone.v,$(ECO_GATE)/mapped.v,$(ECO_GATE)/mapped.log)
+	$(eco_patch_tool) patch --record $(ECO_GATE)/record.json --mapped $(ECO_GATE)/mapped.v \
+	  --defin $(FLOW_OUT)/$(TOP)/final.def --scan-chain $(ECO_SCAN_CHAIN) --patch $@.new > $(ECO_GATE)/patch.txt
+	$(eco_patch_tool) check --record $(ECO_GATE)/record.json --patch $@.new | tee $(ECO_GATE)/check.txt
+	mv $@.new $@
+	cat $@
+
+eco-gate-patch: $(ECO_GATE)/acamar_dls.patch
+
+# 4. The metal-only ECO on a copy of the routed top
+$(ECO_TOP_OUT)/inputs.sha256: $(ECO_GATE)/acamar_dls.patch FORCE
+	$(call eco_stamp,$(ECO_GATE)/acamar_dls.patch $(FLOW_OUT)/$(TOP)/final.odb flow/eco_metal.tcl \
+	  flow/backend_common.tcl $(flow_common) flow/$(TOP)/settings.tcl $(FLOW_OUT)/dls_ring/dls_ring.lef \
+	  $(FLOW_OUT)/dls_ring/dls_ring_slow.lib $(FLOW_OUT)/dls_ring/dls_ring_fast.lib $(FLOW_OUT)/dls_ring/final.gds)
+
+$(ECO_TOP_OUT)/$(TOP)/eco_metal.def: $(ECO_TOP_OUT)/inputs.sha256
+	rm -rf $(ECO_TOP_OUT)/$(TOP) && mkdir -p $(ECO_TOP_OUT)/$(TOP)
+	cp $(FLOW_OUT)/$(TOP)/final.odb $(FLOW_OUT)/$(TOP)/final.def $(FLOW_OUT)/$(TOP)/final.gds $(ECO_TOP_OUT)/$(TOP)/
+	$(MAKE) --no-print-directory eco-metal ECO_LEVEL=$(TOP) ECO_OUT=$(ECO_TOP_OUT) \
+	  ECO_PATCH=$(ECO_GATE)/acamar_dls.patch ECO_NAME=eco_metal
+
+eco-top: $(ECO_TOP_OUT)/$(TOP)/eco_metal.def
+
+# 5. Sign-off of the patched top
+eco-signoff: eco-top
+	signoff run signoff/acamar_dls_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF)
+
+# 6. The own checks on the patched top, with the partitions as released
+eco_layout = LAYOUT_OUT=$(ECO_CHECKS) \
+  LAYOUT_NETLIST_$(TOP)=$(ECO_TOP_OUT)/$(TOP)/eco_metal.v LAYOUT_DATABASE_$(TOP)=$(ECO_TOP_OUT)/$(TOP)/eco_metal.odb \
+  LAYOUT_SPEF_$(TOP)_slow=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+  LAYOUT_SPEF_$(TOP)_fast=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+  LAYOUT_GDS=$(ECO_TOP_OUT)/$(TOP)/eco_metal.gds LAYOUT_DEF_$(TOP)=$(ECO_TOP_OUT)/$(TOP)/eco_metal.def \
+  LAYOUT_REPORT_$(TOP)=$(ECO_SIGNOFF)/report.json
+eco_netlists = CHECK_OUT=$(ECO_CHECKS) CHECK_NETLIST_$(TOP)=$(ECO_TOP_OUT)/$(TOP)/eco_metal.v
+
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-netlists $(eco_netlists) || status=1; \
+	$(MAKE) --no-print-directory -k check-layout $(eco_layout) || status=1; \
+	$(MAKE) --no-print-directory eco-spare-reach || status=1; \
+	if [ $$status -ne 0 ]; then echo "make eco-checks: a check failed"; fi; \
+	exit $$status
+
+eco-spare-reach:
+	$(call spare_reach,$(ECO_TOP_OUT)/$(TOP)/eco_metal.def,flow/$(TOP)/settings.tcl) --eco
+
+eco: eco-signoff eco-checks
