@@ -79,16 +79,23 @@ signoff: synth flow
 	exit $$status
 
 # Hand-off views of both levels, from the flow and the sign-off run's extraction
+# Release 1.4's hand-off reads the assembled release folder (scripts/eco.mk), whose top comes from
+# the ECO's database and its sign-off; handoff-views writes the views of a build folder as it is.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS ?= top-views
 
-handoff: top-views
+handoff: eco-release
+	$(MAKE) handoff-views BUILD=$(ECO_RELEASE) HANDOFF_VIEWS= HANDOFF_ECO_LEVEL=$(TOP)
+
+HANDOFF_ECO_LEVEL ?=
+handoff-views: $(HANDOFF_VIEWS)
 	mkdir -p $(HANDOFF)
 	$(MAKE) handoff-docs-check bist-sequence-check
 	cp doc/pinout.rst doc/scan_chains.rst doc/integration.rst doc/bist_sequence.rst $(HANDOFF)/
 	$(MAKE) handoff-sdc check-handoff-sdc
-	python3 scripts/handoff.py --build $(BUILD)
+	python3 scripts/handoff.py --build $(BUILD) $(if $(HANDOFF_ECO_LEVEL),--eco-level $(HANDOFF_ECO_LEVEL))
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff handoff-views
 
 # Hand-off documents and constraints
 include scripts/handoff_docs.mk

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan,
-rows S1 to S5 from a second review, rows D1 to D5 from work on the design, and rows P1 and P2 from
-a review of the clock gating that release 1.2 adds to holding registers.
+rows S1 to S5 from a second review, rows D1 to D5 from work on the design, rows P1 and P2 from
+a review of the clock gating that release 1.2 adds to holding registers, and rows E1 to E16 from a
+review of the release 1.4 ECO plan (ECO plan: STATUS.invalid_key), which was given only the
+specification and that plan.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +181,135 @@ a review of the clock gating that release 1.2 adds to holding registers.
        ``dr_valid`` is low, are undefined before the first drain, and are read only with
        ``dr_valid``. The values are unchanged wherever ``dr_valid`` is high.
      - testbench drain checks, which compare every word taken with ``dr_valid``
+
+Release 1.4 ECO plan
+--------------------
+
+The plan named the change, the new register's clock, reset and scan, the key table read path and
+the timing; the review worked cases through it before the patch was written. Where a row's fix
+names a run, the figure is in runs/eco-1.4.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan ORs ``(address == 0x01) & invalid_key_q`` into the D pin of the return register's
+       bit 14. That register holds every read response: with the bit set, a key table read at
+       address 0x01 would return bit 14 set, and a response held while ``rtout_ready`` is low
+       could change.
+     - serious
+     - The RTL puts the bit into the register block's read data, behind the STATUS read select;
+       the patch is derived from the resynthesised netlist, which gives the return register the
+       next state ``old | (STATUS read load & invalid_key_q)`` and keeps its hold path. Every
+       next state the patch changes is proved equal to the resynthesised netlist's.
+     - the ECO's equivalence with the resynthesised netlist (sign-off equiv); testbench run
+       ``invalid_key``: key table read at 0x01 with the bit set, STATUS response held under
+       ``rtout_ready`` low
+   * - E2
+     - The plan's gate list needs two NAND2 and two inverters where a top cluster holds one of
+       each, and assumes nets for ``!status_write`` and the STATUS read select.
+     - moderate
+     - The derivation names the nets it taps (``_09322_`` for the decoded STATUS write, the
+       STATUS read select) and the patch lists each with its loads and layers; the stage maps
+       each gate to the nearest free spare and reports its distance.
+     - runs/eco-1.4.rst (spares by cluster, wire lengths)
+   * - E3
+     - New loads on ``kt_q[18]``, ``kt_valid_q`` and ``in_q[14]`` slow paths into the memories
+       and the register block's clock gate enable.
+     - moderate
+     - Among equal nets the derivation taps the one with the lightest load that feeds no macro pin
+       and no clock gate, with room under the fanout limit. The memory path check runs on the
+       ECO's layout with the limit of 0.357 ns.
+     - make eco-checks (memory paths, flat timing), before and after in runs/eco-1.4.rst
+   * - E4
+     - The new register's Q drives the next flip-flop's scan input from another clock leaf: hold
+       in shift at the fast corner, where the top's worst scan hold is 0.039 ns.
+     - moderate
+     - The register joins a chain beside a flip-flop on the free-running tree nearest the new
+       logic, takes the nearest free-running leaf with room, and drives the next scan input
+       through a spare buffer.
+     - ECO sign-off slack in shift at the fast corner; flat timing; scan shift simulation
+   * - E5
+     - The ECO's flip-flop is a spare named ``spare_N_dfrbp_0``, not ``u_config.invalid_key_q``.
+     - moderate
+     - The sign-off equivalence matches registers by function; the patch's gate name is
+       recorded against the spare that carries it.
+     - sign-off equiv and rtl of signoff/acamar_dls_eco.toml
+   * - E6
+     - The bit is not in link order, so a testbench model in link order cannot predict it in the
+       existing runs that spike on unwritten keys.
+     - moderate
+     - The testbench predicts bit 14 where the interface determines it and bounds it elsewhere;
+       every existing run is rerun on the patched RTL.
+     - all runs of designs/acamar_dls_eco.json
+   * - E7
+     - The plan said the bit is set three edges after the spike enters the key table; it is set
+       on the edge at which expansion takes the entry. A spike ahead of a clearing write can set
+       the bit after the write.
+     - moderate
+     - The interface states the edge, the cycle counts without contention, the key table read
+       that orders the bit, and both cases in "Where requests meet".
+     - testbench run ``invalid_key`` (timing and barrier checks)
+   * - E8
+     - A signature match can pick a spare's or a wrong net that agrees on random inputs.
+     - moderate
+     - Spare nets and constants are never tapped, and every tapped net, every unchanged register
+       and every new next state is proved with an SMT solver; counterexamples join the samples.
+     - make eco-gate-patch (proof rounds in its log); sign-off equiv
+   * - E9
+     - No test of BIST or the clear after reset with the bit, of key table reads or dropped spikes
+       on invalid entries, of back-to-back invalid spikes, or of an invalid spike behind a long
+       row.
+     - moderate
+     - The new run covers each.
+     - testbench run ``invalid_key``
+   * - E10
+     - Chain 6 gains a multiplexer and a plain flip-flop; a shift simulation does not cover capture.
+     - moderate
+     - The scan shift simulation traces and shifts every chain of the ECO netlist with the new
+       element. The project has no ATPG; at-speed capture stays untimed, as for release 1.3.
+     - make eco-checks (scan shift); open item in the README
+   * - E11
+     - The spare check fails on the ECO's DEF (used spares have loads and sit on scan nets).
+     - minor
+     - ``spare_reach.py --eco`` lists used spares by cluster, checks the free ones as before and
+       gives each function's free reach.
+     - make eco-spare-reach
+   * - E12
+     - The plan's timing claims leave out stages and give no baseline.
+     - minor
+     - Slack before and after from the sign-off runs of both configurations.
+     - runs/eco-1.4.rst
+   * - E13
+     - "The macro read path into ``kt_q`` must not change" fails on a harmless change of a few ps
+       if a leaf near it takes a load.
+     - minor
+     - The aim is the specification's 0.357 ns margin; the figures before and after are given.
+     - make eco-checks (memory paths)
+   * - E14
+     - The specification clocks a spare register that joins a gated group from behind the same
+       gate; the new register is on the free-running clock.
+     - minor
+     - The new register joins no gated group: the RTL writes it on the free-running clock, since
+       the register block's gate does not open for a spike. The patch names the leaf.
+     - ECO plan; sign-off clocks
+   * - E15
+     - Changed masks and metal fill are undecided.
+     - minor
+     - The ECO's global routes stay below Metal4, wires of existing nets are extended, and
+       scripts/eco_masks.py lists the layers that differ; the layout has no metal fill.
+       ``[frozen] layers`` names the untouched ones.
+     - sign-off frozen; runs/release-1.4.rst
+   * - E16
+     - The RTL of release 1.4 exists only as a patch, and software cannot tell release 1.3 from 1.4.
+     - minor
+     - The README states that release 1.4's RTL is rtl/ with eco/invalid_key.patch applied (make
+       eco-source writes it to build/eco/src). Software tells the releases apart by a spike on an
+       unwritten key: release 1.3 reads 0 in bit 14 after it.
+     - README; testbench run ``invalid_key``

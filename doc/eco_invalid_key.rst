@@ -58,15 +58,14 @@ its value itself, as written above.
 When software sees it
 ---------------------
 
-A spike is accepted on the link at edge a0 and waits in the input register. Without contention, it
-enters the key table at a1, its word reaches ``kt_q`` at a2, and ``invalid_key_q`` is set at a3. A
-``STATUS`` read accepted at edge r0 reads the register in the cycle after r0 and returns that value.
-Without contention, a read accepted three or more cycles after the spike (r0 >= a3) sees the bit; a
-read accepted directly behind the spike does not, so the bit is not in link order. With contention
-(the key stage holds a previous row in expansion, or the spike waits at the input), the bit is set
-three edges after the spike enters the key table and its word is taken, that is after the rows
-ahead of it are expanded. This goes into the interface document, with rows in "Where requests
-meet" for a spike on an invalid key meeting a ``STATUS`` read and a ``STATUS`` write.
+The bit is not in link order. The interface (Acamar-DLS interface, Registers and "Where requests
+meet") gives the edge at which a spike sets it, when a ``STATUS`` read or write takes effect, and a
+key table read that orders the bit behind every earlier spike. The plan's first text counted the
+set from the spike's entry into the key table and claimed that a spike waits for the rows ahead of
+it to end; both were wrong (design review E7, and the testbench's first run of the new test), and
+the interface now states the rule that the RTL implements: an entry that is not valid is taken on
+the first edge after it reaches the key table stage, which a valid row ahead of it leaves when its
+expansion starts.
 
 The ECO
 -------
@@ -87,34 +86,40 @@ The ECO
    onto the nearest free spare of its function, reroutes only the nets whose pins change, and
    writes the ECO database, DEF, netlist and GDS. No cell is added, moved or resized.
 
-Expected spares (top clusters hold one of each function; the clusters nearest the key table stage
-and the register block lie 40 to 160 um from ``kt_valid_q``, ``kt_q[18]`` and the ``STATUS``
-registers):
+The review of this plan (Design review, rows E1 to E16) changed the ECO as follows: the read data
+term is derived from the resynthesised netlist and keeps the return register's hold path (E1);
+among equal nets the patch taps the one with the lightest load that feeds no macro pin and no clock
+gate, with room under the fanout limit and with no wire above Metal3 where one exists (E3, E15);
+the new register joins the chain beside the nearest flip-flop on the free-running tree and drives
+the next scan input through a spare buffer (E4); every tapped net, every unchanged register and
+every new next state is proved with an SMT solver (E8).
 
-- next state: about five gates, for example NOR2 (``kt_is_read_q``, ``kt_q[18]``), NAND2 with
-  ``kt_valid_q``, an inverter of ``in_data[14]``, an O21AI with the existing decoded
-  ``!status_write`` net and ``invalid_key_q``, and a NAND2 that joins the two terms,
-- read data bit 14: an A21OI and an inverter that OR ``(address == 0x01) & invalid_key_q`` into the
-  existing net at the D pin of the return register's bit 14 (``u_link_out.data_q[14]``),
-- the register: one ``sg13g2_dfrbp_1``,
-- scan: one ``sg13g2_mux2_1``.
+The patch that the stage derives from the release 1.3 build (runs/eco-1.4.rst gives it whole):
+
+- next state of ``invalid_key_q``: an inverter of ``in_data[14]``, an O21AI with the decoded
+  ``!status_write`` and the register's own output, a NAND2 of ``kt_valid_q`` with the key table
+  stage's read flag inverted, and an O21AI that joins them with ``kt_q[18]``,
+- read data bit 14: an inverter, a NOR2 and a MUX2 on the STATUS read select, in front of the D pin
+  of ``u_link_out.data_q[14]``,
+- the register: one ``sg13g2_dfrbp_1``, and for scan one ``sg13g2_mux2_1`` and one
+  ``sg13g2_buf_1``.
 
 The new register
 ----------------
 
-- Clock: the nearest leaf net of the clock tree with room under the fanout limit of 8 that no
-  clock gate drives (patch reference ``clock``). The tree is not rebuilt; that leaf's skew changes
-  by one load.
-- Reset: the net on the ``RESET_B`` pin of ``u_config.tick_overflow_q`` (the reset of the registers
-  that it joins), so reset clears it with the other sticky bits.
+- Clock: the nearest leaf net of the free-running clock tree with room under the fanout limit of 8,
+  named in the patch. The tree is not rebuilt; that leaf's skew changes by one load. The
+  specification clocks a spare register that joins a gated group from behind the same gate; this
+  register joins none (E14).
+- Reset: the reset net of a register of the register block with room for one more load
+  (``u_config.bad_opcode_q``), so reset clears it with the other sticky bits.
 - Scan: the spare flip-flop has no scan input, so a spare 2:1 multiplexer goes in front of its D:
-  input 0 the functional next state, input 1 the scan data, select the top's ``scan_en`` (the net
-  on a neighbouring scan flip-flop's enable pin). It joins top chain 0, the shortest (1,560
-  flip-flops, the others 1,564 to 1,565), between two consecutive flip-flops of its top segment
-  nearest the new register: the multiplexer's input 1 takes the net that fed the second one's scan
-  input, and that scan input moves to the new register's Q. Chain 0 becomes 1,561 long, and the
-  chains stay within 0.3% of their mean (the limit is 10%). The new element is on the same
-  free-running clock as its neighbours in shift, where every clock gate is open.
+  input 0 the functional next state, input 1 the scan data, select a leaf of the top's scan enable
+  tree with room. It joins the chain whose top segment has a pair of consecutive flip-flops on the
+  free-running tree nearest the new logic (chain 6, 1,564 flip-flops before): the multiplexer's
+  input 1 takes the net that fed the second one's scan input, and that scan input moves to the new
+  register's output through a spare buffer. Chain 6 becomes 1,565 long, and the chains stay within
+  0.3% of their mean (the specification's limit is 10%).
 - Timing of the register's own paths: set from three register outputs through two or three gates;
   clear from the decoded write (the same path that clears bit 12 today) through two gates; both at
   7.142 ns with wires of up to about 200 um from spares of drive 1.

@@ -223,15 +223,27 @@ dropped while ``spike_en`` is low, by a key table read or write, or by BIST. Rel
 ``invalid_key`` and reads 0 in bit 14.
 
 ``invalid_key`` is not in link order. It is set on the edge at which expansion takes the spike's
-entry from the key table stage. Without contention that is the third edge after the spike is
-accepted on the link: a spike accepted at edge a0 is looked up at a1, its entry is in the stage
-from a2, and the bit is set at a3. A ``STATUS`` read returns the register's value in the cycle after
-its own acceptance, so a read accepted at a3 or later sees the bit, and one accepted at a1 or a2
-(directly behind the spike) does not. Behind a row in expansion, or behind earlier spikes that wait
-for the stage, the entry is taken only after the rows ahead of it, and the bit is set later by
-that wait. To read it in link order, send a key table read after the spikes and read ``STATUS``
-once its response has arrived: a key table read passes the key table stage behind every earlier
-spike, so by its response every earlier spike has set the bit or not.
+entry from the key table stage, and an entry that is not valid is taken on the first edge after it
+reaches the stage. An entry reaches the stage once the entry ahead of it has left; a valid row
+leaves the stage when its expansion starts, not when it ends. A packet or a ``STATUS`` access takes
+effect in the cycle in which it leaves the input register: the cycle after its acceptance if
+nothing waits ahead of it there, later if it waits behind an earlier packet (such as a read whose
+response has not left yet, or a spike that waits for the key table stage).
+
+Without contention (the input register, the key table stage and expansion idle), a spike accepted
+at edge a0 is looked up at a1, its entry is in the stage from a2, and the bit is set at a3. A
+``STATUS`` read that leaves the input register in the cycle after a3 or later returns 1; one that
+leaves it earlier returns 0, so a read accepted at a1 or a2, directly behind the spike, returns 0
+and one accepted at a3 returns 1. A packet ahead of the spike in the input register, or an entry
+ahead of it in the stage, sets the bit later by the cycles that the spike waits. A ``STATUS``
+write with bit 14 set clears the bit on the edge after it leaves the input register; if the spike
+sets it on that same edge, it stays set, so without contention a write accepted at a1 or a2 leaves
+it set and one accepted at a3 clears it.
+
+To read the bit in link order, send a key table read after the spikes and read ``STATUS`` once that
+read's response has arrived: a key table read passes the key table stage behind every earlier
+spike, so by its response every earlier spike has set the bit or not. Send a clearing write after
+such a response, too, to clear only what the earlier spikes set.
 
 Other addresses read as 0 and ignore writes. With ``spike_en`` low, spikes are accepted and
 dropped. With ``feedback_en`` low, feedback is accepted and dropped. ``bist_done`` and the fail
@@ -370,14 +382,13 @@ Where requests meet
    * - read request behind a write to the same address
      - returns the new data
    * - spike on an invalid key, then a ``STATUS`` read
-     - not in link order: the read sees ``invalid_key`` set if it is accepted three or more
-       cycles after the spike and the spike's entry has left the key table stage (see Registers);
-       a ``STATUS`` read after the response of a later key table read always sees it
+     - not in link order: the read returns ``invalid_key`` set only if it leaves the input register
+       after the edge at which the spike's entry leaves the key table stage (see Registers); a
+       ``STATUS`` read after the response of a later key table read always returns it set
    * - spike on an invalid key, then a ``STATUS`` write of 1 to bit 14
-     - not in link order: if the spike's entry leaves the key table stage on or after the edge of
-       the write, the bit stays set, so a spike ahead of the clearing write can set it again; send
-       the write after the response of a key table read that follows the spikes to clear only
-       what they set
+     - not in link order: if the spike's entry leaves the key table stage on or after the edge at
+       which the write clears the bit, the bit ends set; a clearing write sent after the response
+       of a later key table read clears only what earlier spikes set
 
 Latency and throughput
 ----------------------

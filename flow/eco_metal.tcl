@@ -257,6 +257,12 @@ proc eco_pin {action net pin} {
   $inst setDoNotTouch [lindex $held 1]
 }
 
+# Record the nets before the edit
+set before_nets {}
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] 1
+}
+
 # Wire the spares with the routes held open for edits
 # A used spare gate is held by dont_touch again once it is wired, as the flow holds spares.
 global_route -start_incremental
@@ -351,22 +357,40 @@ foreach move $moves {
 }
 
 # Reroute only the touched nets
+# ECO_KEEP_WIRES=1 keeps the wires of existing nets other than the spare ties, for the router to
+# extend; the ties lose a pin to each used spare and are always routed again.
+set keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] && $::env(ECO_KEEP_WIRES) eq "1"}]
 set destroyed 0
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
+  if {$keep_wires && [dict exists $before_nets $net_name] && ![string match spare_*_tie_*_net $net_name]} {
+    continue
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
 puts "ECO: [llength $mapped] spares used, [dict size $touched] nets touched, $destroyed wires destroyed"
+
+# ECO_TOP_LAYER bounds the global routes of the touched nets, so that their new wires follow guides
+# below it and the layers above keep their masks. The bound is lifted again before the detailed
+# route, which would otherwise route every net with wires above it anew.
+set route_options {}
+if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
+  set_routing_layers -signal Metal1-$::env(ECO_TOP_LAYER)
+  puts "ECO: global routes up to $::env(ECO_TOP_LAYER)"
+}
 global_route -end_incremental -guide_file $out/$eco_name.guide
+if {[info exists ::env(ECO_TOP_LAYER)] && $::env(ECO_TOP_LAYER) ne ""} {
+  set_routing_layers -signal $::signal_layers
+}
 
 # Route in detail; antennas are cured by metal alone, since no cell may be added
-detailed_route -output_drc $out/${eco_name}_drc.rpt -bridge_antennas -verbose 1
+detailed_route -output_drc $out/${eco_name}_drc.rpt -bridge_antennas -verbose 1 {*}$route_options
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
-  detailed_route -output_drc $out/${eco_name}_drc.rpt -bridge_antennas -verbose 1 -or_seed 1
+  detailed_route -output_drc $out/${eco_name}_drc.rpt -bridge_antennas -verbose 1 -or_seed 1 {*}$route_options
   set violations [detailed_route_num_drvs]
 }
 set antennas [check_antennas -report_file $out/${eco_name}_antenna.rpt]

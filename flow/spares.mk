@@ -43,12 +43,16 @@ ECO_LEVEL ?= dls_ring
 ECO_PATCH ?=
 ECO_NAME ?= eco_metal
 ECO_OUT ?= $(BUILD)/eco/flow
+# Highest layer of the ECO's wires (empty: every signal layer), and whether existing nets keep their wires
+ECO_TOP_LAYER ?=
+ECO_KEEP_WIRES ?= 0
 
 eco-metal: FLOW_OUT := $(ECO_OUT)
 eco-metal:
 	@test -n "$(ECO_PATCH)" && test -f "$(ECO_PATCH)" || { echo "ECO_PATCH names no patch file"; exit 1; }
 	@test -f $(ECO_OUT)/$(ECO_LEVEL)/final.odb || { echo "no final database in $(ECO_OUT)/$(ECO_LEVEL)"; exit 1; }
-	$(call flow_run,$(ECO_LEVEL),$(ECO_NAME),flow/eco_metal.tcl,ECO_PATCH=$(ECO_PATCH) ECO_NAME=$(ECO_NAME)) \
+	$(call flow_run,$(ECO_LEVEL),$(ECO_NAME),flow/eco_metal.tcl,ECO_PATCH=$(ECO_PATCH) ECO_NAME=$(ECO_NAME) \
+	  ECO_TOP_LAYER=$(ECO_TOP_LAYER) ECO_KEEP_WIRES=$(ECO_KEEP_WIRES)) \
 	  || { grep -m1 '^\(Error\|\[ERROR\).*ECO:' $(ECO_OUT)/$(ECO_LEVEL)/$(ECO_NAME).log; exit 1; }
 	klayout -zz -r flow/gds.py -rd def=$(ECO_OUT)/$(ECO_LEVEL)/$(ECO_NAME).def -rd out=$(ECO_OUT)/$(ECO_LEVEL)/$(ECO_NAME)_part.gds \
 	  -rd map=$(flow_platform)/sg13g2.map -rd lefs="$(backend_lefs) $(flow_lef_$(ECO_LEVEL))" \

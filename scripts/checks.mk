@@ -23,6 +23,9 @@ $(CHECK_OUT)/netlists/%.v: $(FLOW_OUT)/%.odb scripts/write_netlist.tcl
 # Cell models come from the standard cells' Liberty, the memories' from the kit
 CHECK_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# Design description whose RTL the reset check also runs (design.json if empty)
+CHECK_DESIGN ?=
+
 # Edits of a bad case, applied to each check's run-time copy of the netlists
 CHECK_EDITS ?=
 
@@ -41,7 +44,7 @@ check_scan = $(CHECK_PYTHON) scripts/scan_shift_sim.py $(call check_arguments,$(
 check_bist = $(CHECK_PYTHON) scripts/bist_netlist_sim.py $(call check_arguments,$(1),$(2)) \
   --liberty $(CHECK_LIBERTY) --fault "$(CHECK_BIST_FAULT)"
 check_reset_x = $(CHECK_PYTHON) scripts/reset_x_sim.py $(call check_arguments,$(1),$(2)) \
-  --simulate "$(CHECK_SIMULATE_X)" $(if $(2),--designs netlist)
+  --simulate "$(CHECK_SIMULATE_X)" $(if $(2),--designs netlist) $(if $(CHECK_DESIGN),--design $(CHECK_DESIGN))
 
 # $(call check_run,NAME) runs one check and keeps its output in $(CHECK_OUT)/NAME.log
 check_run = mkdir -p $(CHECK_OUT) && set -o pipefail && \

@@ -15,6 +15,8 @@ ECO_DESIGN := designs/acamar_dls_eco.json
 ECO_TOP_OUT := $(ECO_DIR)/top
 ECO_GATE := $(ECO_DIR)/gate
 ECO_SCAN_CHAIN ?= -1
+# Highest layer that the ECO's wires may use; the layers above stay as routed
+ECO_WIRE_LAYER ?= Metal3
 ECO_SIGNOFF := $(BUILD)/signoff/acamar_dls_eco
 ECO_CHECKS := $(BUILD)/checks/eco
 
@@ -58,10 +60,12 @@ $(ECO_GATE)/inputs.sha256: $(ECO_DIR)/synth/$(TOP)/synth.v $(FLOW_OUT)/$(TOP)/fi
 
 $(ECO_GATE)/acamar_dls.patch: $(ECO_GATE)/inputs.sha256
 	$(eco_patch_tool) cone --base $(FLOW_OUT)/$(TOP)/final.v --new $(ECO_DIR)/synth/$(TOP)/synth.v \
+	  --defin $(FLOW_OUT)/$(TOP)/final.def --top-layer $(ECO_WIRE_LAYER) \
 	  --cone $(ECO_GATE)/cone.v --record $(ECO_GATE)/record.json | tee $(ECO_GATE)/cone.txt
 	$(call eco_map,$(ECO_GATE)/cone.v,$(ECO_GATE)/mapped.v,$(ECO_GATE)/mapped.log)
 	$(eco_patch_tool) patch --record $(ECO_GATE)/record.json --mapped $(ECO_GATE)/mapped.v \
-	  --defin $(FLOW_OUT)/$(TOP)/final.def --scan-chain $(ECO_SCAN_CHAIN) --patch $@.new > $(ECO_GATE)/patch.txt
+	  --defin $(FLOW_OUT)/$(TOP)/final.def --top-layer $(ECO_WIRE_LAYER) --scan-chain $(ECO_SCAN_CHAIN) \
+	  --patch $@.new > $(ECO_GATE)/patch.txt
 	$(eco_patch_tool) check --record $(ECO_GATE)/record.json --patch $@.new | tee $(ECO_GATE)/check.txt
 	mv $@.new $@
 	cat $@
@@ -78,7 +82,7 @@ $(ECO_TOP_OUT)/$(TOP)/eco_metal.def: $(ECO_TOP_OUT)/inputs.sha256
 	rm -rf $(ECO_TOP_OUT)/$(TOP) && mkdir -p $(ECO_TOP_OUT)/$(TOP)
 	cp $(FLOW_OUT)/$(TOP)/final.odb $(FLOW_OUT)/$(TOP)/final.def $(FLOW_OUT)/$(TOP)/final.gds $(ECO_TOP_OUT)/$(TOP)/
 	$(MAKE) --no-print-directory eco-metal ECO_LEVEL=$(TOP) ECO_OUT=$(ECO_TOP_OUT) \
-	  ECO_PATCH=$(ECO_GATE)/acamar_dls.patch ECO_NAME=eco_metal
+	  ECO_PATCH=$(ECO_GATE)/acamar_dls.patch ECO_NAME=eco_metal ECO_TOP_LAYER=$(ECO_WIRE_LAYER) ECO_KEEP_WIRES=1
 
 eco-top: $(ECO_TOP_OUT)/$(TOP)/eco_metal.def
 
@@ -93,13 +97,14 @@ eco_layout = LAYOUT_OUT=$(ECO_CHECKS) \
   LAYOUT_SPEF_$(TOP)_fast=$(ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
   LAYOUT_GDS=$(ECO_TOP_OUT)/$(TOP)/eco_metal.gds LAYOUT_DEF_$(TOP)=$(ECO_TOP_OUT)/$(TOP)/eco_metal.def \
   LAYOUT_REPORT_$(TOP)=$(ECO_SIGNOFF)/report.json
-eco_netlists = CHECK_OUT=$(ECO_CHECKS) CHECK_NETLIST_$(TOP)=$(ECO_TOP_OUT)/$(TOP)/eco_metal.v
+eco_netlists = CHECK_OUT=$(ECO_CHECKS) CHECK_NETLIST_$(TOP)=$(ECO_TOP_OUT)/$(TOP)/eco_metal.v CHECK_DESIGN=$(ECO_DESIGN)
 
 eco-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -k check-netlists $(eco_netlists) || status=1; \
 	$(MAKE) --no-print-directory -k check-layout $(eco_layout) || status=1; \
 	$(MAKE) --no-print-directory eco-spare-reach || status=1; \
+	$(MAKE) --no-print-directory eco-cases || status=1; \
 	if [ $$status -ne 0 ]; then echo "make eco-checks: a check failed"; fi; \
 	exit $$status
 
@@ -107,3 +112,42 @@ eco-spare-reach:
 	$(call spare_reach,$(ECO_TOP_OUT)/$(TOP)/eco_metal.def,flow/$(TOP)/settings.tcl) --eco
 
 eco: eco-signoff eco-checks
+
+# 7. Release 1.4 as built: the ECO's top with release 1.3's partitions and their sign-off
+# The folder has the layout of a build folder, so that the hand-off reads it as it reads build/.
+# The top's abstract and timing views are written from the ECO's database, each corner in a
+# session of its own, as for release 1.3.
+ECO_RELEASE := $(ECO_DIR)/release
+
+eco-release: eco-top
+	rm -rf $(ECO_RELEASE) && mkdir -p $(ECO_RELEASE)/flow/$(TOP) $(ECO_RELEASE)/signoff
+	for kind in odb def v gds; do cp $(ECO_TOP_OUT)/$(TOP)/eco_metal.$$kind $(ECO_RELEASE)/flow/$(TOP)/final.$$kind; done
+	ln -s $(abspath $(FLOW_OUT))/dls_ring $(ECO_RELEASE)/flow/dls_ring
+	ln -s $(abspath $(BUILD))/signoff/dls_ring $(ECO_RELEASE)/signoff/dls_ring
+	ln -s $(abspath $(ECO_SIGNOFF)) $(ECO_RELEASE)/signoff/$(TOP)
+	$(MAKE) --no-print-directory eco-release-views FLOW_OUT=$(ECO_RELEASE)/flow
+
+eco-release-views:
+	$(foreach corner,slow typ fast,$(call flow_run,$(TOP),views_$(corner),flow/views.tcl,SDC_WITHOUT_DRIVERS=1 \
+	  FLOW_CORNER=$(corner) BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_$(corner).lib) || exit 1;)
+	ls -l $(FLOW_OUT)/$(TOP)/$(TOP).lef $(foreach corner,slow typ fast,$(FLOW_OUT)/$(TOP)/$(TOP)_$(corner).lib)
+
+.PHONY: eco-release eco-release-views eco-spare-reach
+
+# Bad cases of the checks that the ECO changed
+# The scan tracer must lose chain 6 when the ECO's multiplexer no longer takes scan_en, and the
+# spare check in its ECO mode must fail on a layout whose spares are all free.
+eco-cases:
+	@status=0; \
+	$(MAKE) --no-print-directory check-netlist-cases $(eco_netlists) CHECK_CASES=tests/cases/eco_netlist || status=1; \
+	echo "bad case: spare-reach --eco on release 1.3's top, which uses no spare"; \
+	if $(call spare_reach,$(FLOW_OUT)/$(TOP)/final.def,flow/$(TOP)/settings.tcl) --eco > $(ECO_CHECKS)/spare_case.txt 2>&1; then \
+	  echo "FAIL bad case: the check passed"; status=1; \
+	elif grep -q '^FAIL spares used: 0 spares' $(ECO_CHECKS)/spare_case.txt; then \
+	  echo "PASS bad case: $$(grep -m1 '^FAIL spares used' $(ECO_CHECKS)/spare_case.txt)"; \
+	else \
+	  echo "FAIL bad case: the check failed without 'FAIL spares used: 0 spares'"; tail -5 $(ECO_CHECKS)/spare_case.txt; status=1; \
+	fi; \
+	exit $$status
+
+.PHONY: eco-cases

@@ -316,13 +316,16 @@ class Design:
         Each assignment in extra (variable to 0 or 1) adds one sample after the random ones."""
         width = samples + len(extra)
         mask = (1 << width) - 1
+        ones = {}
+        zeros = {}
+        for k, assignment in enumerate(extra):
+            for name, bit in assignment.items():
+                table = ones if bit else zeros
+                table[name] = table.get(name, 0) | (1 << (samples + k))
 
         def draw(name):
-            value = random.Random("%s/%s" % (seed, name)).getrandbits(samples)
-            for k, assignment in enumerate(extra):
-                if assignment.get(name):
-                    value |= 1 << (samples + k)
-            return value
+            value = random.Random("%s/%s" % (seed, name)).getrandbits(width)
+            return (value & ~zeros.get(name, 0)) | ones.get(name, 0)
 
         values = {"1'b0": 0, "1'b1": mask}
         for bit, (variable, inverted) in self.free_variables().items():
@@ -431,6 +434,18 @@ def next_state_net(design, instance):
 
 # Cone
 
+def around(assignments, count=63, flip=0.1, seed=5):
+    """Each counterexample and variants of it with a few of its variables flipped, so that nets
+    that differ only near it are told apart as well."""
+    generator = random.Random(seed)
+    result = []
+    for assignment in assignments:
+        result.append(assignment)
+        for _ in range(count):
+            result.append({name: bit ^ (generator.random() < flip) for name, bit in assignment.items()})
+    return result
+
+
 class Prover:
     """Equalities of nets across both netlists, proved with an SMT solver.
 
@@ -530,18 +545,21 @@ def build_cone(arguments):
 
     # Base nets a patch may tap: no spare's, and among equal nets the one with the lightest load
     # that feeds no macro pin and no clock gate
+    layers = def_layers(arguments.defin)
+
     def tap_cost(net):
         loads = base.loads.get(net, [])
         critical = any(base.masters.get(instance, "") in macros or "lgcp" in base.masters.get(instance, "")
                        for instance, _, _ in loads)
-        return (critical, len(loads), net)
+        full = len(loads) >= arguments.max_fanout
+        return (full, critical, above(layers, net, arguments.top_layer), len(loads), net)
 
     tappable = sorted((net for net in base.driver
                        if not str(base.driver[net][0]).startswith("spare_")), key=tap_cost)
 
     extra = []
     proved_registers = False
-    for round_number in range(1, 40):
+    for round_number in range(1, 60):
         base_values = base.simulate(1, SAMPLES, extra)
         new_values = new.simulate(1, SAMPLES, extra)
         mask = (1 << (SAMPLES + len(extra))) - 1
@@ -553,10 +571,14 @@ def build_cone(arguments):
             by_value.setdefault(value, net)
         matched = {}
         for net, value in new_values.items():
+            choices = []
             if value in by_value:
-                matched[net] = (by_value[value], False)
-            elif (~value & mask) in by_value:
-                matched[net] = (by_value[~value & mask], True)
+                choices.append((tap_cost(by_value[value]), by_value[value], False))
+            if (~value & mask) in by_value:
+                choices.append((tap_cost(by_value[~value & mask]), by_value[~value & mask], True))
+            if choices:
+                _, base_net, inverted = min(choices)
+                matched[net] = (base_net, inverted)
 
         # Registers that the base lacks, and registers whose next state changed
         targets = []
@@ -583,7 +605,7 @@ def build_cone(arguments):
             print("round %d: %d registers proved unchanged, %d changed on rare inputs" % (
                 round_number, answers.count(None), len(found)))
             if found:
-                extra += found
+                extra += around(found)
                 continue
         for port in new.netlist.outputs:
             if any(re.fullmatch(pattern.replace("*", ".*"), port) for pattern in arguments.inserted):
@@ -625,7 +647,7 @@ def build_cone(arguments):
         found = [answer for answer in answers if answer is not None]
         if found:
             print("round %d: %d of %d matched nets differ on rare inputs" % (round_number, len(found), len(unique)))
-            extra += found
+            extra += around(found)
             continue
 
         # The fewest leaves that still determine each next state, proved
@@ -679,13 +701,13 @@ def build_cone(arguments):
         found = [answer for answer in answers if answer is not None]
         if found:
             print("round %d: %d next states need more leaves" % (round_number, len(found)))
-            extra += found
+            extra += around(found)
             continue
         print("round %d: every next state proved as a function of its leaves (%d samples, %d from proofs)" % (
             round_number, SAMPLES + len(extra), len(extra)))
         break
     else:
-        fail("no proof after 39 rounds")
+        fail("no proof after 59 rounds")
 
     # Name the leaves by the base's nets
     def base_leaf(leaf):
@@ -735,7 +757,9 @@ def build_cone(arguments):
         pins = new.registers[instance]
         record["new_registers"][instance] = {
             "clock": clock_source(new, pins["CLK"][0]),
-            "reset": reset_sibling(base, base_values, new_values, pins.get("RESET_B", [None])[0], instance),
+            "reset": reset_sibling(base, base_values, new_values, pins.get("RESET_B", [None])[0], instance,
+                                   lambda net: (len(base.loads.get(net, [])) >= arguments.max_fanout,
+                                                above(layers, net, arguments.top_layer))),
             "master": new.masters[instance],
         }
     with open(arguments.record, "w") as handle:
@@ -768,8 +792,9 @@ def clock_source(design, net):
         net = list(gate[1].values())[0]
 
 
-def reset_sibling(base, base_values, new_values, net, instance):
-    """A base register of the same module whose reset carries the same values."""
+def reset_sibling(base, base_values, new_values, net, instance, cost):
+    """A base register whose reset carries the same values, on a net with room, of the same module
+    if one is."""
     if net is None:
         return None
     value = new_values[net]
@@ -782,8 +807,7 @@ def reset_sibling(base, base_values, new_values, net, instance):
             candidates.append(name)
     if not candidates:
         fail("no base register has the reset of %s" % instance)
-    same = [name for name in candidates if name.startswith(module)]
-    return (same or candidates)[0]
+    return min(candidates, key=lambda name: (cost(base.registers[name]["RESET_B"][0]), not name.startswith(module), name))
 
 
 # Patch
@@ -795,6 +819,7 @@ def write_patch(arguments):
     held = {name: int(value) for name, value in (item.split("=") for item in arguments.hold)}
     base = Design(record["base"], cells, held)
     places = def_places(arguments.defin)
+    layers = def_layers(arguments.defin)
 
     def ref_of_leaf(leaf, register_nets):
         if "register" in leaf:
@@ -862,11 +887,12 @@ def write_patch(arguments):
                     continue
                 x, y = places[after]
                 distance = ((x - centre[0]) ** 2 + (y - centre[1]) ** 2) ** 0.5
-                if best is None or distance < best[0]:
-                    best = (distance, chain, before, after)
+                high = above(layers, pins["SCD"][0], arguments.top_layer) if "SCD" in pins else True
+                if best is None or (high, distance) < (best[4], best[0]):
+                    best = (distance, chain, before, after, high)
         if best is None:
             fail("no scan chain has two flip-flops on the free-running clock")
-        _, chain, before, after = best
+        _, chain, before, after, _ = best
         # The scan enable from the nearest leaf of its tree with room for one more load
         enables = {pins["SCE"][0] for pins in base.registers.values() if "SCE" in pins}
         room = []
@@ -877,17 +903,34 @@ def write_patch(arguments):
                 continue
             x = sum(point[0] for point in points) / len(points)
             y = sum(point[1] for point in points) / len(points)
-            room.append((((x - places[after][0]) ** 2 + (y - places[after][1]) ** 2) ** 0.5, net))
+            room.append((above(layers, net, arguments.top_layer),
+                         ((x - places[after][0]) ** 2 + (y - places[after][1]) ** 2) ** 0.5, net))
         if not room:
             fail("no scan enable net has room for the new multiplexer")
-        enable = min(room)[1]
+        enable = min(room)[2]
+        # The clock from the nearest leaf of the free-running tree with room
+        leaves = []
+        for net in {pins["CLK"][0] for pins in base.registers.values() if "CLK" in pins}:
+            loads = base.loads.get(net, [])
+            points = [places[key[0]] for key in loads if key[0] in places]
+            if len(loads) >= arguments.max_fanout or not points or net.startswith("spare_"):
+                continue
+            if "port" not in clock_source(base, net):
+                continue
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            leaves.append((above(layers, net, arguments.top_layer),
+                           ((x - centre[0]) ** 2 + (y - centre[1]) ** 2) ** 0.5, net))
+        if not leaves:
+            fail("no leaf of the free-running clock tree has room for the new register")
+        leaf = min(leaves)[2]
         reset = entry["reset"]
         lines.append("# %s: scan chain %d between %s and %s, %.1f um from the new logic's centre" % (
             register_name(instance), chain, before, after, best[0] / 1000))
         lines.append("gate %s_scan mux2 A0=new:%s A1=pin:%s/SCD S=net:%s X=new:%s" % (
             names["stem"], names["next"], after, enable, names["d"]))
-        lines.append("gate %s dfrbp D=new:%s CLK=clock RESET_B=pin:%s/RESET_B Q=new:%s" % (
-            names["stem"], names["d"], reset, names["q"]))
+        lines.append("gate %s dfrbp D=new:%s CLK=net:%s RESET_B=pin:%s/RESET_B Q=new:%s" % (
+            names["stem"], names["d"], leaf, reset, names["q"]))
         # A buffer keeps the shift path into the next flip-flop apart from the functional loads
         lines.append("gate %s_shift buf A=new:%s X=new:%s_shift" % (names["stem"], names["q"], names["q"]))
         lines.append("reconnect %s/SCD new:%s_shift" % (after, names["q"]))
@@ -911,13 +954,41 @@ def write_patch(arguments):
                 tapped[pins[pin][0]] = tapped.get(pins[pin][0], 0) + 1
     for net, count in sorted(tapped.items()):
         loads = len(base.loads.get(net, []))
-        lines.append("# net %s: %d loads, %d more" % (net, loads, count))
+        lines.append("# net %s: %d loads, %d more, wires on %s" % (
+            net, loads, count, " ".join(sorted(layers.get(net, ["none"])))))
         if loads + count > arguments.max_fanout:
             fail("the patch loads %s with %d more pins, past the fanout limit of %d" % (net, count, arguments.max_fanout))
     lines.append("# spares: " + ", ".join("%s %d" % item for item in sorted(used.items())))
     with open(arguments.patch, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+
+
+def def_layers(path):
+    """The routing layers of each net's wires."""
+    layers = {}
+    inside = False
+    net = None
+    for line in open(path):
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        match = re.match(r"\s*-\s+(\S+)", line)
+        if match:
+            net = match.group(1).replace("\\", "")
+        for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)", line):
+            layers.setdefault(net, set()).add(match.group(1))
+    return layers
+
+
+def above(layers, net, top):
+    """Whether a net has wires above the top layer that the patch may change."""
+    order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    return any(order.index(layer) > order.index(top) for layer in layers.get(net, ()) if layer in order)
 
 
 def def_places(path):
@@ -1105,6 +1176,7 @@ def main():
     parser.add_argument("--mapped", help="cone mapped onto the spare functions")
     parser.add_argument("--defin", help="routed DEF, for places")
     parser.add_argument("--max-fanout", type=int, default=8, help="the kit's fanout limit")
+    parser.add_argument("--top-layer", default="Metal3", help="highest layer that the patch should change")
     parser.add_argument("--scan-chain", type=int, default=-1, help="chain to join, or -1 for the nearest")
     parser.add_argument("--patch", help="patch to write or check")
     arguments = parser.parse_args()

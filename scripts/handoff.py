@@ -33,15 +33,16 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def views(build):
+def views(build, eco_level=None):
     """List (name, source, generator) of every hand-off view."""
     flow = build / "flow"
     signoff = build / "signoff"
     found = []
     for level in LEVELS:
+        writer = "flow/eco_metal.tcl, the metal-only ECO of" if level == eco_level else "flow/finish.tcl,"
         found.append((f"{level}.gds", flow / level / "final.gds", "flow/gds.py, the merge of the final layout"))
-        found.append((f"{level}.v", flow / level / "final.v", "flow/finish.tcl, the final netlist without fill"))
-        found.append((f"{level}.def", flow / level / "final.def", "flow/finish.tcl, the final layout"))
+        found.append((f"{level}.v", flow / level / "final.v", f"{writer} the final netlist without fill"))
+        found.append((f"{level}.def", flow / level / "final.def", f"{writer} the final layout"))
         found.append((f"{level}.lef", flow / level / f"{level}.lef", "flow/views.tcl, the abstract of the final layout"))
         for corner, name in CORNERS.items():
             found.append((f"{level}_{corner}.lib", flow / level / f"{level}_{corner}.lib",
@@ -76,12 +77,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", type=pathlib.Path, default=pathlib.Path("build"))
     parser.add_argument("--out", type=pathlib.Path, default=None)
+    parser.add_argument("--eco-level", help="level whose layout comes from a metal-only ECO")
     arguments = parser.parse_args()
     out = arguments.out or arguments.build / "handoff"
     out.mkdir(parents=True, exist_ok=True)
 
     # Check that every view is there before copying any
-    found = views(arguments.build)
+    found = views(arguments.build, arguments.eco_level)
     missing = [str(source) for _, source, _ in found if not source.is_file()]
     if missing:
         for path in missing:
