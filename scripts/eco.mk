@@ -99,10 +99,13 @@ eco_layout = LAYOUT_OUT=$(ECO_CHECKS) \
   LAYOUT_REPORT_$(TOP)=$(ECO_SIGNOFF)/report.json
 eco_netlists = CHECK_OUT=$(ECO_CHECKS) CHECK_NETLIST_$(TOP)=$(ECO_TOP_OUT)/$(TOP)/eco_metal.v CHECK_DESIGN=$(ECO_DESIGN)
 
-eco-checks:
+eco-checks: eco-release
 	@status=0; \
 	$(MAKE) --no-print-directory -k check-netlists $(eco_netlists) || status=1; \
 	$(MAKE) --no-print-directory -k check-layout $(eco_layout) || status=1; \
+	$(MAKE) --no-print-directory level-timing LEVEL_TIMING_LEVELS=$(TOP) LEVEL_TIMING_FLOW=$(ECO_RELEASE)/flow \
+	  LEVEL_TIMING_SIGNOFF=$(ECO_RELEASE)/signoff LEVEL_TIMING_OUT=$(ECO_CHECKS)/level_timing || status=1; \
+	$(MAKE) --no-print-directory eco-paths || status=1; \
 	$(MAKE) --no-print-directory eco-spare-reach || status=1; \
 	$(MAKE) --no-print-directory eco-cases || status=1; \
 	if [ $$status -ne 0 ]; then echo "make eco-checks: a check failed"; fi; \
@@ -151,3 +154,23 @@ eco-cases:
 	exit $$status
 
 .PHONY: eco-cases
+
+# Slack of the paths that the ECO touches, on release 1.3's top and on the ECO's, each from its own
+# sign-off extraction, in every mode at both corners
+eco_paths_session = LAYOUT_TOP=$(TOP) LAYOUT_BLOCK= LAYOUT_INSTANCES= LAYOUT_MACROS="$(LAYOUT_MACROS)" \
+  LAYOUT_DEF_TOP=$(2) LAYOUT_LEFS="$(call level_timing_lefs,$(TOP))" \
+  LAYOUT_SPEF_TOP=$(3)/parasitics/$(layout_signoff_corner_$(5)).spef LAYOUT_SDC=constraints/$(TOP).sdc \
+  LAYOUT_PARASITICS=spef LAYOUT_CLOCKS=propagated \
+  LAYOUT_BLOCK_VIEWS="$(call level_timing_block_views,$(TOP),$(5))" LAYOUT_MODE=$(4) LAYOUT_CORNER=$(5) \
+  $(LEVEL_TIMING_STA) -threads 4 -log $(ECO_CHECKS)/paths/$(1)_$(4)_$(5).log scripts/eco_paths.tcl \
+  > /dev/null 2>&1 || { echo "eco paths stopped: $(1) $(4) $(5)"; exit 1; }; \
+  sed -n 's/^eco path: /$(1) $(4) $(5): /p' $(ECO_CHECKS)/paths/$(1)_$(4)_$(5).log;
+
+eco-paths:
+	@mkdir -p $(ECO_CHECKS)/paths
+	@$(foreach mode,func shift bist,$(foreach corner,slow fast,\
+	  $(call eco_paths_session,release-1.3,$(FLOW_OUT)/$(TOP)/final.def,$(BUILD)/signoff/$(TOP),$(mode),$(corner)) \
+	  $(call eco_paths_session,eco,$(ECO_TOP_OUT)/$(TOP)/eco_metal.def,$(ECO_SIGNOFF),$(mode),$(corner)))) \
+	  true | tee $(ECO_CHECKS)/paths.txt
+
+.PHONY: eco-paths

@@ -68,7 +68,7 @@ def check_layout(report, level, item, signoff, checked):
     if layout in checked:
         return
     checked.add(layout)
-    known = [value for key, value in signoff.get("inputs", {}).items() if os.path.basename(key) == "final.def"]
+    known = [value for key, value in signoff.get("inputs", {}).items() if key.endswith(".def")]
     if not os.path.exists(layout):
         report.fail("%s: layout %s is gone" % (level, layout))
     elif not known:
