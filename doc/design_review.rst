@@ -247,7 +247,7 @@ names a run, the figure is in runs/eco-1.4.rst.
      - moderate
      - The testbench predicts bit 14 where the interface determines it and bounds it elsewhere;
        every existing run is rerun on the patched RTL.
-     - all runs of designs/acamar_dls_eco.json
+     - all runs of eco/design.json
    * - E7
      - The plan said the bit is set three edges after the spike enters the key table; it is set
        on the edge at which expansion takes the entry. A spike ahead of a clearing write can set

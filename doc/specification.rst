@@ -885,6 +885,47 @@ clock leaf under the flag's own clock root. The patch names registers only, whic
 from build to build. It then signs the result off (frozen, slack and routing) and runs the stage on
 a patch that asks for an exclusive OR, which must stop it.
 
+Release 1.4: ``STATUS.invalid_key`` as a metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds ``STATUS[14]`` ``invalid_key`` (Acamar-DLS interface, Registers) to the release 1.3
+top by a metal-only ECO; the plan, its review and the reasons are in ECO plan: STATUS.invalid_key.
+The committed RTL, testbench, model and layout scripts stay those of release 1.3, so make still
+builds release 1.3's databases; the change is eco/invalid_key.patch, which ``make eco-source``
+applies to a copy in build/eco/src. Release 1.4's RTL is that copy. The partitions are release
+1.3's, unchanged.
+
+The stages, in scripts/eco.mk:
+
+#. ``eco-synth`` synthesises the patched top again with the same script and settings
+   (eco/design.json).
+#. ``eco-gate-patch`` (scripts/eco_patch.py) simulates the new netlist beside the routed top's in
+   the functional mode on random values of every input, register, latch and macro output, and
+   takes each new net whose values equal a routed net's, or their complement, from the routed
+   netlist. The registers that the routed netlist lacks and those whose next state changed are the
+   targets. Each target's next state is read as a function of the fewest routed nets that decide
+   it, and every tapped net, every unchanged register's next state and every target's function is
+   proved with an SMT solver; a failed proof adds its counterexample and variants of it to the
+   samples, and the search runs again. Among equal nets the patch taps one with room under the
+   fanout limit of 8, no memory, partition or clock gate among its loads, and no wire above
+   Metal3 where one exists. The functions are mapped by synthesis onto the spare functions alone,
+   a new register becomes a spare flip-flop behind a spare multiplexer that puts it into the
+   nearest scan chain beside a flip-flop of the free-running tree, its clock comes from the
+   nearest leaf of that tree with room, its reset from the reset net of a register of its module,
+   and a spare buffer drives the next scan input. The step then simulates the routed netlist with
+   the patch against the new netlist.
+#. ``eco-top`` runs flow/eco_metal.tcl on a copy of the routed top, with the global routes of the
+   touched nets held below Metal4 and the wires of existing nets kept for the router to extend.
+#. ``eco-signoff`` signs the result off with signoff/acamar_dls_eco.toml, whose ``[frozen]``
+   table keeps base layers, pins and outline and the layers TopVia1 to TopMetal2 against the
+   routed top.
+#. ``eco-checks`` runs the own checks on the patched top with release 1.3's partitions, and
+   ``eco-release`` assembles the release's build (build/eco/release), from which ``make
+   handoff`` writes the hand-off.
+
+The spares that the ECO uses, their clusters, the nets it taps and the masks it changes are in
+runs/eco-1.4.rst.
+
 RTL freeze
 ----------
 

@@ -287,6 +287,48 @@ random contents. The other runs start from the simulator's initial values.
      - interactions of all of the above; the clear after power-up from a random start in the
        seed 12 run
 
+Release 1.4 run
+~~~~~~~~~~~~~~~
+
+Release 1.4 adds the run ``invalid_key`` (seed 13) for ``STATUS.invalid_key``. The testbench,
+its model of bit 14 and the reference model's change are in eco/invalid_key.patch with the RTL
+change, so the committed testbench stays release 1.3's. The release 1.4 design description
+(eco/design.json) lists the twelve runs above with ``random`` seed 10 replaced by ``invalid_key``
+seed 13: ``random`` keeps seed 12 from a random start, and no mutant of the plan's tables is
+caught by seed 10 alone. The run was written from the interface, not from the RTL, by an author
+who did not write the RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``invalid_key``
+     - Bit 14 reads 0 after power-up and the first spike on a never-written key sets it three
+       edges after acceptance. No set from valid rows, empty rows (valid, length 0), key table
+       reads of invalid entries on every lane, key table writes, spikes dropped with ``spike_en``
+       low, or a spike on a valid entry written invalid right behind it; a set in mid-traffic.
+       Writes of 0 and of other bits leave it set, clearing bit 14 leaves bit 13 and the reverse.
+       Reads at a0+1 to a0+4 behind a spike, and behind a synapse read; clearing writes at a0+1,
+       a0+2 (the set wins) and a0+3. Eight back-to-back invalid spikes. An invalid spike behind
+       one long row in expansion (set within the bound that the first-write latency gives) and
+       behind two rows (0 until the waiting row starts), and the key table read that orders it.
+       Reads at address 0x01 of the key table and the synapse memories, and of other register
+       addresses, carry no bit 14; STATUS responses held under ``rtout_ready`` low keep their
+       data while the bit changes. BIST leaves it 0 and the first spike after BIST sets it;
+       reset clears it, and the first spike after the clear that follows reset sets it.
+     - design review E1, E6, E7, E9; eight RTL mutations of the bit (never set, set by empty
+       rows, clear wins, clear without the data bit, set with ``spike_en`` low, set by key table
+       reads, not reset, bit 14 on other addresses), each failing the run
+
+The testbench and the reference model predict bit 14 in every run where the interface fixes it:
+each invalid spike sets it between three edges after acceptance and the response of a key table
+read behind it, a clear acts between the edge after its acceptance and the next read's response,
+and a ``STATUS`` read samples between its acceptance and its response. A read is compared only
+where every timing gives one value; bit 14 is otherwise open.
+
 The design review's findings map to runs as follows: R1 ``pipeline``, R2 ``bist_traffic``, R3
 ``reset``, R6 ``ticks``, R7 every run (one monitor per lane), S1 ``bist`` and ``bist_traffic``, S2
 ``ticks``, S3 ``bist_traffic``, S4 ``ticks``, S5 ``bist``.

@@ -11,7 +11,7 @@ ECO_SOURCE_PATCH := eco/invalid_key.patch
 ECO_DIR := $(BUILD)/eco
 # The ECO's design description names its sources under build/eco/src
 ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN := designs/acamar_dls_eco.json
+ECO_DESIGN := eco/design.json
 ECO_TOP_OUT := $(ECO_DIR)/top
 ECO_GATE := $(ECO_DIR)/gate
 ECO_SCAN_CHAIN ?= -1
@@ -174,3 +174,14 @@ eco-paths:
 	  true | tee $(ECO_CHECKS)/paths.txt
 
 .PHONY: eco-paths
+
+# The testbench's runs on the patched sources in Verilator, with each transcript replayed through
+# the patched reference model (the copy's tb/run_bench.py reads its design description from the
+# copy's designs/ and its memory models from the copy's sign-off configuration)
+eco-bench: $(ECO_SRC)/applied
+	mkdir -p $(ECO_SRC)/designs $(ECO_SRC)/signoff
+	cp signoff/acamar_dls.toml $(ECO_SRC)/signoff/
+	sed 's|build/eco/src/||' $(ECO_DESIGN) > $(ECO_SRC)/designs/acamar_dls.json
+	cd $(ECO_SRC) && python3 tb/run_bench.py 2>&1 | tee $(abspath $(ECO_DIR))/bench.log
+
+.PHONY: eco-bench

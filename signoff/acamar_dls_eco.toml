@@ -1,7 +1,7 @@
 # Top-level sign-off of release 1.4: STATUS.invalid_key wired from spares into the release 1.3 top
 # by a metal-only ECO (doc/eco_invalid_key.rst). The partitions are release 1.3's, unchanged.
 include = "signoff/acamar_dls.limits.toml"
-design = "designs/acamar_dls_eco.json"
+design = "eco/design.json"
 patience = 3
 
 [vars]
