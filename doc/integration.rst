@@ -265,6 +265,15 @@ times 4 plus lane), the address, a zero byte and the 16 data bits.
    * - send spike 0x2A
      - ``100000002A``
 
+From release 1.4, a spike on a key whose entry is not valid sets ``STATUS.invalid_key``
+(``STATUS`` bit 14). The bit is not in link order, and a key table read orders it: by the read's
+response, every spike ahead of the read has set the bit or not. To learn whether the spikes of a
+batch found valid entries, send a key table read (``3000000000``) and wait for its response, write
+``STATUS`` with bit 14 set (``2C01004000``), send the batch, send another key table read, and read
+``STATUS`` (``3C01000000``) after that read's response has arrived: the bit is then set if and
+only if a spike of the batch used an invalid entry. Release 1.3 reads 0 in bit 14 in every case,
+so the same sequence after a spike on a never-written key tells the two releases apart.
+
 Supply
 ------
 
@@ -543,6 +552,6 @@ BIST leaves the memories as follows.
 Before you send traffic again, write every synapse word that a row uses and then the key table
 entries, in the same way as after reset (see Configuring the block). ``CONTROL`` keeps the enables
 that the start write carried, here ``spike_en`` and ``feedback_en`` at 1, so write it again only if
-you want other values. If ``STATUS`` shows ``tick_overflow`` or ``bad_opcode``, clear them by writing
-1 to their bits. Ticks that arrive during the run wait as pending ticks and take effect after it, so
+you want other values. If ``STATUS`` shows ``tick_overflow``, ``bad_opcode`` or (from release 1.4)
+``invalid_key``, clear them by writing 1 to their bits. Ticks that arrive during the run wait as pending ticks and take effect after it, so
 the timestep may have moved on when the run ends.

@@ -106,6 +106,7 @@ eco-checks: eco-release
 	$(MAKE) --no-print-directory level-timing LEVEL_TIMING_LEVELS=$(TOP) LEVEL_TIMING_FLOW=$(ECO_RELEASE)/flow \
 	  LEVEL_TIMING_SIGNOFF=$(ECO_RELEASE)/signoff LEVEL_TIMING_OUT=$(ECO_CHECKS)/level_timing || status=1; \
 	$(MAKE) --no-print-directory eco-paths || status=1; \
+	$(MAKE) --no-print-directory eco-masks || status=1; \
 	$(MAKE) --no-print-directory eco-spare-reach || status=1; \
 	$(MAKE) --no-print-directory eco-cases || status=1; \
 	if [ $$status -ne 0 ]; then echo "make eco-checks: a check failed"; fi; \
@@ -185,3 +186,11 @@ eco-bench: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && python3 tb/run_bench.py 2>&1 | tee $(abspath $(ECO_DIR))/bench.log
 
 .PHONY: eco-bench
+
+# The layers whose wires or vias the ECO changed, against the routed top
+eco-masks:
+	@mkdir -p $(ECO_CHECKS)
+	python3 scripts/eco_masks.py --before $(FLOW_OUT)/$(TOP)/final.def --after $(ECO_TOP_OUT)/$(TOP)/eco_metal.def \
+	  --lef $(flow_platform)/lef/sg13g2_tech.lef --report $(ECO_CHECKS)/masks.txt
+
+.PHONY: eco-masks
