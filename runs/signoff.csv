@@ -26,6 +26,33 @@ acamar_dls,setup_slack_ns,0
 acamar_dls,synth_cells,10593
 acamar_dls,timed_endpoints,17411
 acamar_dls,wire_length_um,1.25667e+06
+acamar_dls_eco,bench_bank_events_per_cycle,0.977
+acamar_dls_eco,bench_bank_same_word_updates_per_cycle,1
+acamar_dls_eco,bench_bist_cycles,3471
+acamar_dls_eco,bench_cycles,13722
+acamar_dls_eco,bench_events_per_cycle,3.446
+acamar_dls_eco,bench_first_write_latency_cycles,10
+acamar_dls_eco,bench_first_write_latency_max_cycles,10
+acamar_dls_eco,bench_first_write_latency_min_cycles,10
+acamar_dls_eco,bench_peak_events_per_cycle,4
+acamar_dls_eco,bench_spike_drain_cycles,14
+acamar_dls_eco,bench_tick_drain_cycles,8
+acamar_dls_eco,bench_window_cycles,8192
+acamar_dls_eco,bench_window_end_ns,86371.8
+acamar_dls_eco,bench_window_start_ns,27864.5
+acamar_dls_eco,cell_area_um2,243217
+acamar_dls_eco,core_area_um2,5.18422e+06
+acamar_dls_eco,die_area_um2,5.19924e+06
+acamar_dls_eco,energy_per_event_pj,123.936
+acamar_dls_eco,excepted_endpoints,16
+acamar_dls_eco,exceptions,8
+acamar_dls_eco,hold_slack_ns,0.038284
+acamar_dls_eco,period_ns,7.142
+acamar_dls_eco,power_mw,59.7915
+acamar_dls_eco,setup_slack_ns,0
+acamar_dls_eco,synth_cells,10924
+acamar_dls_eco,timed_endpoints,17416
+acamar_dls_eco,wire_length_um,1.25825e+06
 dls_ring,bench_bank_events_per_cycle,0.977
 dls_ring,bench_bank_same_word_updates_per_cycle,1
 dls_ring,bench_bist_cycles,3471
