@@ -194,3 +194,12 @@ eco-masks:
 	  --lef $(flow_platform)/lef/sg13g2_tech.lef --report $(ECO_CHECKS)/masks.txt
 
 .PHONY: eco-masks
+
+# Picture of the region that the ECO changed, for the README: written again by hand after a clean run
+eco-picture:
+	@mkdir -p $(ECO_CHECKS)
+	$(or $(PYTHON_EXE),python3) scripts/eco_picture.py --before $(FLOW_OUT)/$(TOP)/final.def \
+	  --after $(ECO_TOP_OUT)/$(TOP)/eco_metal.def --log $(ECO_TOP_OUT)/$(TOP)/eco_metal.log \
+	  --lef $(flow_platform)/lef/sg13g2_stdcell.lef --out $(ECO_CHECKS)/eco.svg --png doc/images/eco_invalid_key.png
+
+.PHONY: eco-picture
