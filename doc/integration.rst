@@ -16,6 +16,9 @@ The measured figures in this section and in the sections on supply and power com
 sign-off run of commit b6f920a (``so-b6f920a``), a whole ``make signoff`` from a clean checkout of
 that commit, where a table names that run. Both levels passed every check of that run. The pins,
 straps, layers and channels are those of release 1.2 (``so-dc359ab``), which release 1.3 keeps.
+Release 1.4 (``so-3cd1510``) rebuilt release 1.3's layouts exactly and changed the top by a
+metal-only ECO, which keeps every cell, pin and strap; its sign-off gives the top's hold as 0.038
+ns, its drop as 0.388% and the block's power as 59.79 mW.
 
 Clock pin
 ~~~~~~~~~

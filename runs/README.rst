@@ -396,3 +396,69 @@ file.
      - 0
      - 0.905
      - release-1.3.rst
+   * - eco-1
+     - 3af8665
+     - acamar_dls, metal-only ECO on the routed top (first patch), build b14
+     - ECO sign-off of frozen, slack, routing, electrical and clocks, PASS; one fanout violation in the stage's own report
+     - 0.000 (latches)
+     - 0
+     - +0.038
+     - -
+     - 0
+     - 5.199
+     - eco-1.4.rst
+   * - eco-3
+     - 38181ce
+     - acamar_dls, ECO with taps of room and low wires, kept wires, build b14
+     - ECO sign-off of every check that needs no bench, PASS
+     - 0.000 (latches)
+     - 0
+     - +0.038
+     - -
+     - 0
+     - 5.199
+     - eco-1.4.rst
+   * - eco-4
+     - 3cd1510
+     - acamar_dls_eco, whole sign-off, build b14
+     - sign-off, SIGNOFF PASS (31 checks)
+     - 0.000 (latches)
+     - 0
+     - +0.038
+     - -
+     - 0
+     - 5.199
+     - eco-1.4.rst
+   * - so-ring-3cd1510
+     - 3cd1510
+     - dls_ring, clean run
+     - sign-off, SIGNOFF PASS; release bars PASS
+     - 0.000 (latches); +0.065 past them
+     - 0
+     - +0.035
+     - 3 tracks
+     - 0
+     - 0.905
+     - release-1.4.rst
+   * - so-top-3cd1510
+     - 3cd1510
+     - acamar_dls (release 1.3's layout), clean run
+     - sign-off, SIGNOFF PASS; release bars PASS
+     - 0.000 (latches); +0.238 past them
+     - 0
+     - +0.038
+     - 4 tracks
+     - 0
+     - 5.199
+     - release-1.4.rst
+   * - so-eco-3cd1510
+     - 3cd1510
+     - acamar_dls_eco (release 1.4's top), clean run
+     - ECO and sign-off, SIGNOFF PASS with frozen; release bars PASS
+     - 0.000 (latches); +0.238 past them
+     - 0
+     - +0.038
+     - -
+     - 0
+     - 5.199
+     - release-1.4.rst, eco-1.4.rst

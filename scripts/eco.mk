@@ -169,10 +169,10 @@ eco_paths_session = LAYOUT_TOP=$(TOP) LAYOUT_BLOCK= LAYOUT_INSTANCES= LAYOUT_MAC
 
 eco-paths:
 	@mkdir -p $(ECO_CHECKS)/paths
-	@$(foreach mode,func shift bist,$(foreach corner,slow fast,\
+	@{ $(foreach mode,func shift bist,$(foreach corner,slow fast,\
 	  $(call eco_paths_session,release-1.3,$(FLOW_OUT)/$(TOP)/final.def,$(BUILD)/signoff/$(TOP),$(mode),$(corner)) \
 	  $(call eco_paths_session,eco,$(ECO_TOP_OUT)/$(TOP)/eco_metal.def,$(ECO_SIGNOFF),$(mode),$(corner)))) \
-	  true | tee $(ECO_CHECKS)/paths.txt
+	  true; } | tee $(ECO_CHECKS)/paths.txt
 
 .PHONY: eco-paths
 
