@@ -110,7 +110,9 @@ The release bars then passed on the same build, each configuration into a folder
 Hand-off
 --------
 
-``make handoff`` on the same build (149 s) assembled release 1.4 in build/eco/release (the ECO's
+``make handoff`` on the same build at commit 50bdaa7 (198 s; after 3cd1510 come documents,
+records, the ECO picture's script and how ``make eco-paths`` collects its lines, among them the
+integration notes' figures of release 1.4) assembled release 1.4 in build/eco/release (the ECO's
 top with release 1.3's partitions and their sign-off), wrote the top's abstract and timing views
 from the ECO's database, each corner in a session of its own, checked the pin order and scan chain
 documents against that build (both match), checked the BIST sequence, wrote the hand-off
@@ -227,7 +229,7 @@ runs/release-1.3.rst).
      - ``b115781fe9a46702b1e8bcbf486699152b2f6d96a75b8e183175a763389691ba``
      - no
    * - ``integration.rst``
-     - ``530bf3145ec2fb439eb61354e0d4495b606d660e0e61d3b5f34e3d656ee7d860``
+     - ``a6edea9a7d1183c19430e53b906da1548f47c061565c2daf7a9d75e4a7cec7b2``
      - no
    * - ``pinout.rst``
      - ``28258faf9497e2636b16d8dba0222e27ea229fb21121a9204e3cefa2eba53528``

@@ -25,7 +25,9 @@ a clean checkout of commit 3cd1510, with `build/` linked to an empty folder (2,9
 cores), gave SIGNOFF PASS at
 `dls_ring`, at `acamar_dls` and for the ECO's configuration `acamar_dls_eco` (frozen check
 included), with the lock compared and every own check passing; the release bars then passed for
-all three, and `make handoff` wrote the hand-off with the top's views from the ECO's database. The
+all three, and `make handoff` at commit 50bdaa7 (after 3cd1510: documents, records, the ECO picture's script and
+how `make eco-paths` collects its lines) wrote
+the hand-off with the top's views from the ECO's database. The
 partitions' final DEF, GDS and views, and the top's abstract, are byte-identical to release 1.3's.
 The figures below are from that run, `so-3cd1510`, unless a row names another. Release 1.4 is
 described in runs/release-1.4.rst and the ECO in runs/eco-1.4.rst. Releases 1.3 (`so-b6f920a`,
@@ -220,7 +222,8 @@ named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK i
 | `python3 tb/run_bench.py` | the testbench's twelve runs in Verilator |
 | `make ci` | the CI checks |
 
-To rebuild release 1.4, check out commit 3cd1510, link `build/` to an empty folder, and run `make
+To rebuild release 1.4, check out commit 50bdaa7 (the layout scripts, RTL, patch and checks of
+3cd1510, with the documents of the release and the ECO picture's script), link `build/` to an empty folder, and run `make
 signoff SIGNOFF_ARGS=--record` and then `make handoff`; `make signoff` builds release 1.3's layouts,
 signs them off, and carries the ECO through to its sign-off and checks. The SHA-256 of each hand-off
 file of the release run, and which of them equal release 1.3's, are in runs/release-1.4.rst.
