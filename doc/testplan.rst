@@ -487,6 +487,12 @@ window, so the figure is within about 1% of the rate at which events reach the a
 Results
 -------
 
+Release 1.4: ``make eco-bench`` made the twelve runs of eco/design.json in Verilator on the patched
+sources (build/eco/src) in 17 s together, and every run passed with every transcript agreeing with
+the patched reference model. The sign-off of release 1.4 (``so-3cd1510``) passed its bench (the
+same twelve runs) and its gate simulation of all twelve on the resynthesised and on the ECO netlist
+(24 of 24). The rest of this section is release 1.3's and earlier.
+
 Run ``tb3`` made the twelve runs in Verilator with ``tb/run_bench.py --build build/tb3 --jobs 2``
 on the RTL of commit a49823a, with the memory models of this plan. Run ``tb3-four-state`` made them in
 the four-state simulator from the same file list, from its unknown start, and the two random-start
