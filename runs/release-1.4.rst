@@ -79,6 +79,10 @@ Own checks
    * - paths that the ECO touches, masks
      - -
      - runs/eco-1.4.rst
+   * - port agreement (not part of ``make signoff``; run after it on build/eco/release)
+     - -
+     - FAIL against the 20 ps aim, as in release 1.3: setup at slow up to 0.209 ns below sign-off
+       (``dr_data[13]``), hold at fast 0.098 ns (``dr_word[0]``); no end more than 0.012 ns above
 
 Release bars
 ------------

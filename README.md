@@ -57,7 +57,7 @@ release 1.3 then reads 0 in `STATUS` bit 14 (doc/integration.rst, Configuring th
 | paths that the ECO touches | setup and hold not negative | key table read data into `kt_q` 1.244 -> 1.245 ns setup (slow), 1.629 ns hold (fast); `kt_q` and the stage flags onward 1.251 -> 1.250 ns; return register bit 14 1.421 -> 0.929 ns; into the new register 3.328 ns setup, 0.146 ns hold; from it 4.990 ns, shift hold 0.319 ns | make eco-paths on so-3cd1510 |
 | capture in test mode | timed at the test clock, setup and hold, slow and fast | `shift` leaves `scan_en` free: setup 0.815 ns past the latches (from `scan_in[0]` into `u_ring_0`), hold +0.038 ns (top); `scan_en` timed with no exception | so-3cd1510 |
 | flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | setup +0.238 ns past the latches, hold +0.035 ns, on release 1.3's top and on the ECO's | own check on so-3cd1510's extractions |
-| layout, sign-off and flat timing on port paths | within 20 ps at the slow and fast corners | not met on release 1.3: on setup at slow and hold at fast no end reads more than 0.012 ns better in the layout or flat than in sign-off, but ends at output ports read up to 0.208 ns worse (open, see below); not measured again on release 1.4 | make port-agreement on so-b6f920a |
+| layout, sign-off and flat timing on port paths | within 20 ps at the slow and fast corners | not met: on setup at slow and hold at fast no end reads more than 0.012 ns better in the layout or flat than in sign-off, but ends at output ports read up to 0.209 ns (setup) and 0.098 ns (hold) worse on release 1.4 (0.208 and 0.098 ns on release 1.3; open, see below) | make port-agreement on so-3cd1510's release 1.4 build |
 | partition setup from `rst_n` into the bank clock gates | the flow's setup margin, 0.05 ns | 0.065 ns at slow (`u_bank_2`) | so-3cd1510 |
 | static IR drop, each level's share of 3% | 1.5% a level | partition 0.200%, top 0.388% (0.388% after the ECO) | so-3cd1510 |
 | power on the workload, typical corner | block at most 77.2 mW (15% under release 1.1); partition, the busiest copy, at most 13.3 mW, its share of the block's plan | block 59.79 mW after the ECO (59.78 mW before) with every copy at the busiest copy's 9.18 mW; copies 7.22, 9.18, 7.90 and 7.31 mW (release 1.3's, make power-copies on so-b6f920a) | so-3cd1510, goals |
@@ -167,9 +167,9 @@ Open:
   counts from a register at the mean clock arrival, and the flow's pick and sign-off's differ in
   how much clock tree they share with the port registers, which sets the clock reconvergence credit.
   No end reads more than 0.012 ns better in the layout or flat than in sign-off
-  (runs/release-1.3.rst). Measured on release 1.3; release 1.4's top was not measured again, and
-  its sign-off counts the port budgets from another register near the mean (doc/pinout.rst),
-  because the ECO added a load to one clock leaf.
+  (runs/release-1.3.rst). On release 1.4 (`make port-agreement BUILD=build/eco/release` on
+  so-3cd1510's build) the same: up to 0.209 ns (setup, slow, `dr_data[13]`) and 0.098 ns (hold,
+  fast, `dr_word[0]`) below sign-off, and no end more than 0.012 ns better.
 - Spares after the ECO: clusters 2 and 19 have no free inverter or O21AI left, so the nearest free
   spare of those two functions lies up to 311.5 um (inverter) and 314.1 um (O21AI) from the
   registers beside the key table, over the 150 um reach that the clusters were planned for; every
