@@ -20,19 +20,17 @@ the committed RTL, testbench, model and layout scripts stay release 1.3's, the c
 eco/invalid_key.patch, and `make signoff` builds and signs off release 1.3 at both levels, then
 synthesises the patched copy again, derives the gate-level patch from it against the routed top,
 maps it onto ten spares, routes only the nets it touches, signs the result off with
-signoff/acamar_dls_eco.toml and runs every own check on the patched block. One `make signoff` from
-a clean checkout of commit 3cd1510, with `build/` linked to an empty folder (2,950 s on 15
-cores), gave SIGNOFF PASS at
-`dls_ring`, at `acamar_dls` and for the ECO's configuration `acamar_dls_eco` (frozen check
-included), with the lock compared and every own check passing; the release bars then passed for
-all three, and `make handoff` at commit 50bdaa7 (after 3cd1510: documents, records, the ECO picture's script and
-how `make eco-paths` collects its lines) wrote
-the hand-off with the top's views from the ECO's database. The
-partitions' final DEF, GDS and views, and the top's abstract, are byte-identical to release 1.3's.
-The figures below are from that run, `so-3cd1510`, unless a row names another. Release 1.4 is
-described in runs/release-1.4.rst and the ECO in runs/eco-1.4.rst. Releases 1.3 (`so-b6f920a`,
-runs/release-1.3.rst), 1.2 (`so-dc359ab`), 1.1 (`so-b86ed2f`) and 1.0 (`so-5006dde`) are accepted
-as they stood.
+signoff/acamar_dls_eco.toml and runs every own check on the patched block. One `make signoff` from a
+clean checkout of commit 3cd1510, with `build/` linked to an empty folder (2,950 s on 15 cores),
+gave SIGNOFF PASS at `dls_ring`, at `acamar_dls` and for the ECO's configuration `acamar_dls_eco`
+(frozen check included), with the lock compared and every own check passing; the release bars then
+passed for all three, and `make handoff` at commit 50bdaa7 (after 3cd1510: documents, records, the
+ECO picture's script and how `make eco-paths` collects its lines) wrote the hand-off with the top's
+views from the ECO's database. The partitions' final DEF, GDS and views, and the top's abstract, are
+byte-identical to release 1.3's. The figures below are from that run, `so-3cd1510`, unless a row
+names another. Release 1.4 is described in runs/release-1.4.rst and the ECO in runs/eco-1.4.rst.
+Releases 1.3 (`so-b6f920a`, runs/release-1.3.rst), 1.2 (`so-dc359ab`), 1.1 (`so-b86ed2f`) and 1.0
+(`so-5006dde`) are accepted as they stood.
 
 The RTL of release 1.4 is rtl/ with eco/invalid_key.patch applied (`make eco-source` writes it to
 build/eco/src). Software tells the releases apart by a spike on a key that was never written:
