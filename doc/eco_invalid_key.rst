@@ -133,7 +133,7 @@ the macro's pins: it adds one gate input on the net of ``kt_q[18]``, and one on 
 ``kt_is_read_q``. The path from ``kt_q[18]`` into expansion (its empty-row decision, ``row_take``
 and the key table stage's release) gains that load and its wire. Its slack before and after the
 ECO is reported at the slow corner, as is the slack of the macro read path into ``kt_q``, which
-must not change.
+must keep the specification's 0.357 ns (design review E13).
 
 Timing targets
 --------------
@@ -163,3 +163,12 @@ and the first spike after the reset's clear of the key table ends sets it. It pa
 patched RTL and, by the sign-off's gate simulation, on the resynthesised and the ECO netlists. The
 scan shift simulation passes through every chain of the ECO netlist with the new element, and the
 netlist BIST of all 19 macros passes on it.
+
+Outcome
+-------
+
+The ECO was carried out as planned with the review's fixes (Design review, E1 to E16) and signed
+off in release 1.4 (runs/release-1.4.rst). Its patch, spares, nets, masks and timing before and
+after are in runs/eco-1.4.rst: ten spares in three clusters, the new register in chain 6, the key
+table read path into ``kt_q`` at 1.245 ns setup (1.244 before), and nine masks changed (Metal1 to
+Metal5, Via1 to Via4).
