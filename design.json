@@ -57,7 +57,7 @@
       "+test=reset +seed=7",
       "+test=bist +seed=8",
       "+test=bist_traffic +seed=9",
-      "+test=random +seed=10",
+      "+test=invalid_key +seed=13",
       "+test=reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]

@@ -57,7 +57,7 @@ class Replay:
         elif kind == "@Y":
             self.model.ready = True
         elif kind == "@P":
-            self.packet(line_number, int(words[2], 16))
+            self.packet(line_number, int(words[1]), int(words[2], 16))
         elif kind in ("@K", "@L", "@I"):
             self.tick(line_number, kind[1])
         elif kind == "@F":
@@ -66,7 +66,7 @@ class Replay:
         elif kind == "@W":
             self.drained(line_number, int(words[2]), int(words[3]), *hex_word(words[4]))
         elif kind == "@Q":
-            self.response(line_number, *hex_word(words[2]))
+            self.response(line_number, int(words[1]), *hex_word(words[2]))
         elif kind == "@D":
             self.model.bist_done()
         elif kind == "@U":
@@ -82,15 +82,16 @@ class Replay:
         else:
             self.report(line_number, f"unknown transcript line {' '.join(words)}")
 
-    def packet(self, line_number, word):
+    def packet(self, line_number, edge, word):
         self.counts["packets"] += 1
+        serial = self.model.invalid_key.count
         try:
-            expected = self.model.packet(word)
+            expected = self.model.packet(word, edge)
         except dls_ref.UndefinedSynapse as error:
             self.report(line_number, f"spike uses an undefined synapse: {error}")
             return
         if expected is not None:
-            self.responses.append(expected)
+            self.responses.append((*expected, serial, edge))
 
     def tick(self, line_number, letter):
         outcome = self.model.tick()
@@ -124,12 +125,25 @@ class Replay:
                     neuron = 128 * lane + 32 * (part // 2) + 2 * expected_word + part % 2
                     self.report(line_number, f"tick {tick} neuron {neuron}: drained {got}, expected {want}")
 
-    def response(self, line_number, data, unknown):
+    def response(self, line_number, edge, data, unknown):
         self.counts["responses"] += 1
         if not self.responses:
             self.report(line_number, f"unexpected return packet {data:010x}")
             return
-        expected, mask = self.responses.popleft()
+        expected, mask, serial, accept_edge = self.responses.popleft()
+
+        # The response was visible after edge - 1 at the latest, which bounds when the read sampled
+        # STATUS and when the clears ahead of it acted. A key table read bounds the spikes ahead too.
+        visible_edge = edge - 1
+        target = dls_ref.field(expected, 34, 2)
+        invalid_key = self.model.invalid_key
+        invalid_key.bound(serial, visible_edge, target == dls_ref.TARGET_KEY)
+        if target == dls_ref.TARGET_REG and dls_ref.field(expected, 24, 8) == dls_ref.REG_STATUS:
+            bit = invalid_key.expected(serial, accept_edge, visible_edge)
+            if bit is not None:
+                expected |= dls_ref.INVALID_KEY * bit
+                mask |= dls_ref.INVALID_KEY
+        invalid_key.compact(self.responses[0][2] if self.responses else invalid_key.count)
         if unknown & mask:
             self.report(line_number, f"return packet {data:010x} has unknown bits {unknown & mask:010x} that it must define")
         elif data & mask != expected & mask:

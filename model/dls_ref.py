@@ -6,6 +6,9 @@ LANES = 4
 WORDS = 16
 PENDING_LIMIT = 15
 BIST_PATTERN = 0xAAAA_AAAA_AAAA_AAAA
+INVALID_KEY = 1 << 14
+SET_EDGES = 3
+UNKNOWN_EDGE = -(1 << 62)
 
 OP_NOP = 0x0
 OP_SPIKE = 0x1
@@ -69,6 +72,75 @@ class UndefinedSynapse(Exception):
     pass
 
 
+class InvalidKey:
+    """STATUS.invalid_key, which is not in link order.
+
+    Packets leave the input register in link order, each on or after the edge that accepted it. A
+    translated spike on an invalid entry sets the bit no earlier than three edges after its
+    acceptance and no later than the response of a key table read behind it. A STATUS write
+    clears the bit on the edge after it leaves, so before any later read samples it, and a set on
+    that edge wins. A STATUS read samples the bit between its acceptance and the appearance of
+    its response. A read predicts the bit only where every such timing gives one value.
+
+    Each record is [serial, clear, low, high], with high None while unbounded.
+    """
+
+    def __init__(self):
+        self.count = 0
+        self.records = []
+
+    def spike(self, edge):
+        self.records.append([self.count, False, edge + SET_EDGES, None])
+        self.count += 1
+
+    def clear(self, edge):
+        self.records.append([self.count, True, edge + 1, None])
+        self.count += 1
+
+    def bound(self, serial_limit, edge, key_read):
+        """A response on this edge bounds the clears ahead of its read, and the spikes too for a key table read."""
+        for record in self.records:
+            if record[0] < serial_limit and (record[1] or key_read):
+                record[3] = edge if record[3] is None else min(record[3], edge)
+
+    def expected(self, serial_limit, accept_edge, visible_edge):
+        """Bit of a STATUS read behind the first serial_limit records, or None where it is open."""
+        clears = [record for record in self.records if record[1] and record[0] < serial_limit]
+        last = clears[-1] if clears else None
+        possible = False
+        certain = False
+        for serial, clear, low, high in self.records:
+            if clear or serial >= serial_limit:
+                continue
+            latest = visible_edge if high is None else min(high, visible_edge)
+            known = high is not None and high <= accept_edge
+            if last is None or serial > last[0]:
+                possible = possible or low <= latest
+                certain = certain or known
+            else:
+                clear_latest = visible_edge if last[3] is None else min(last[3], visible_edge)
+                possible = possible or max(low, last[2]) <= latest
+                certain = certain or (known and low >= clear_latest)
+        if certain:
+            return 1
+        return None if possible else 0
+
+    def compact(self, serial_limit):
+        """Drop the records that no read behind the first serial_limit records can tell apart."""
+        clears = [record for record in self.records if record[1] and record[0] < serial_limit]
+        if not clears:
+            return
+        last = clears[-1]
+        kept = []
+        for record in self.records:
+            serial, clear, _, high = record
+            if serial >= serial_limit or serial >= last[0]:
+                kept.append(record)
+            elif not clear and (high is None or high >= last[2]):
+                kept.append(record)
+        self.records = kept
+
+
 class DlsRef:
     """Accumulators, memories and registers in link order.
 
@@ -94,6 +166,7 @@ class DlsRef:
         self.bad_opcode = False
         self.overflow = False
         self.ticks = 0
+        self.invalid_key = InvalidKey()
         self.ready = False
         self.bist_active = False
         self.bist_ticks = 0
@@ -114,28 +187,35 @@ class DlsRef:
         self.bist_active = False
 
     # Router packets
-    def packet(self, word):
-        """Apply one accepted packet; return (expected, mask) for a read, else None."""
+    def packet(self, word, edge=None):
+        """Apply one packet accepted on an edge; return (expected, mask) for a read, else None.
+
+        STATUS.invalid_key is left out of the mask, because its value depends on when the
+        response appears (see InvalidKey.expected). Without the edge, a spike or clear may act on any edge.
+        """
         opcode = field(word, 36, 4)
         if opcode == OP_NOP:
             return None
         if opcode == OP_SPIKE:
-            self.spike(field(word, 0, 8))
+            self.spike(field(word, 0, 8), edge)
             return None
         target = field(word, 34, 2)
         lane = field(word, 32, 2)
         address = field(word, 24, 8)
         if opcode == OP_WRITE:
-            self.write(target, lane, address, field(word, 0, 16))
+            self.write(target, lane, address, field(word, 0, 16), edge)
             return None
         if opcode == OP_READ:
             return self.read(target, lane, address)
         self.bad_opcode = True
         return None
 
-    def spike(self, key):
+    def spike(self, key, edge=None):
         entry = self.key[key]
-        if not self.spike_en or not field(entry, 18, 1):
+        if not self.spike_en:
+            return
+        if not field(entry, 18, 1):
+            self.invalid_key.spike(UNKNOWN_EDGE if edge is None else edge)
             return
         length = field(entry, 8, 10)
         base = field(entry, 0, 8)
@@ -151,7 +231,7 @@ class DlsRef:
             self.acc[slot][neuron] = saturate(self.acc[slot][neuron] + signed16(synapse))
         self.events += length
 
-    def write(self, target, lane, address, data):
+    def write(self, target, lane, address, data, edge=None):
         if target == TARGET_KEY:
             if lane < 2:
                 self.key[address] = self.key[address] & ~(0xFFFF << 16 * lane) | data << 16 * lane
@@ -169,6 +249,8 @@ class DlsRef:
                 self.overflow = False
             if data & 0x2000:
                 self.bad_opcode = False
+            if data & INVALID_KEY:
+                self.invalid_key.clear(UNKNOWN_EDGE if edge is None else edge)
 
     def read(self, target, lane, address):
         header = (OP_READ << 36) | (target << 34) | (lane << 32) | (address << 24)

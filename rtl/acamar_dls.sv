@@ -63,6 +63,7 @@ module acamar_dls
   logic [31:0]  row_entry;
   logic [3:0]   row_stamp;
   logic         row_take;
+  logic         invalid_key;
   logic         key_read_valid;
   logic         key_busy;
   logic         clear_start;
@@ -321,6 +322,10 @@ module acamar_dls
   );
 
   // Registers
+  // A translated spike whose entry is not valid
+  // Its word leaves the key table stage at once, so this is high for one cycle a spike.
+  assign invalid_key = row_valid && !row_entry[18];
+
   dls_config u_config (
     .clk                 (clk),
     .rst_n               (rst_sync_n),
@@ -337,6 +342,7 @@ module acamar_dls
     .pending             (pending),
     .tick_lost           (tick_lost),
     .bad_opcode          (bad_opcode),
+    .invalid_key         (invalid_key),
     .spike_enable        (spike_enable),
     .feedback_enable     (feedback_enable),
     .bist_start          (bist_start),

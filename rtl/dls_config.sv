@@ -17,6 +17,7 @@ module dls_config (
   input  logic [3:0]  pending,
   input  logic        tick_lost,
   input  logic        bad_opcode,
+  input  logic        invalid_key,
 
   output logic        spike_enable,
   output logic        feedback_enable,
@@ -36,9 +37,10 @@ module dls_config (
   logic feedback_enable_q;
   logic tick_overflow_q;
   logic bad_opcode_q;
+  logic invalid_key_q;
   logic unused_data;
 
-  assign unused_data = ^{in_data[15:14], in_data[11:9], in_data[7:2]};
+  assign unused_data = ^{in_data[15], in_data[11:9], in_data[7:2]};
   assign control_write = take_register_write && (in_address == ADDRESS_CONTROL);
   assign status_write = take_register_write && (in_address == ADDRESS_STATUS);
 
@@ -83,6 +85,18 @@ module dls_config (
     end
   end
 
+  // Sticky invalid_key, on the free-running clock
+  // The register block's clock gate does not open for a spike, so this bit keeps its own value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      invalid_key_q <= 1'b0;
+    end else if (invalid_key) begin
+      invalid_key_q <= 1'b1;
+    end else if (status_write && in_data[14]) begin
+      invalid_key_q <= 1'b0;
+    end
+  end
+
   // Start BIST on a write of CONTROL.bist_start
   assign bist_start = control_write && in_data[8];
 
@@ -90,7 +104,7 @@ module dls_config (
   always_comb begin
     case (in_address)
       ADDRESS_CONTROL: register_data = {14'd0, feedback_enable_q, spike_enable_q};
-      ADDRESS_STATUS: register_data = {2'd0, bad_opcode_q, tick_overflow_q, pending, timestep,
+      ADDRESS_STATUS: register_data = {1'b0, invalid_key_q, bad_opcode_q, tick_overflow_q, pending, timestep,
                                        bist_pass, bist_done, bist_running, ready};
       ADDRESS_FAIL_LOW: register_data = bist_fail[15:0];
       ADDRESS_FAIL_HIGH: register_data = {13'd0, bist_fail[18:16]};
