@@ -9,7 +9,16 @@ proc spare_registers {} {
       continue
     }
     set box [$inst getBBox]
-    lappend places [list [microns [$box xCenter]] [microns [$box yCenter]]]
+    set x [microns [$box xCenter]]
+    set y [microns [$box yCenter]]
+    # Global placement can leave a register over a memory's halo; take the free row site that
+    # legalisation will move it to
+    set site [spare_site $x $y 0.0]
+    if {[llength $site] == 3} {
+      lassign $site x row_y
+      set y [expr {$row_y + $::spare_row_height / 2.0}]
+    }
+    lappend places [list $x $y]
   }
   return $places
 }
@@ -331,7 +340,15 @@ proc insert_spares {} {
   }
   set open [expr {[llength $registers] - [array size covered]}]
   if {$open > 0} {
-    error "$open registers lie farther than $planned um from every spare cluster"
+    set far {}
+    set index 0
+    foreach place $registers {
+      if {![info exists covered($index)] && [llength $far] < 5} {
+        lappend far "([format %.1f [lindex $place 0]], [format %.1f [lindex $place 1]])"
+      }
+      incr index
+    }
+    error "$open registers lie farther than $planned um from every spare cluster, such as at [join $far {, }]"
   }
 
   # Count the placed cells before the spares
