@@ -10,6 +10,8 @@ SHELL := /bin/bash
 BUILD := build
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+# Speed grade of the constraints (150 or 140 MHz in func and bist); the layout closes at 150
+export SPEED_GRADE ?= 150
 THREADS ?= 4
 TOP := acamar_dls
 RING := dls_ring

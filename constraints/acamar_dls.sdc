@@ -17,9 +17,25 @@ if {$sdc_mode ni {func shift bist layout}} {
 # Register that holds the BIST run flag of the top
 set bist_flag_register u_bist_ctrl.bist_run_q
 
+# Select the speed grade
+# One layout serves two parts: 150 MHz and 140 MHz in func and bist. The grade comes from the Tcl
+# or environment variable SPEED_GRADE; the layout flow and synthesis take 150.
+if {[info exists SPEED_GRADE]} {
+    set sdc_grade $SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set sdc_grade $::env(SPEED_GRADE)
+} else {
+    error "acamar_dls.sdc: SPEED_GRADE is not set (150 or 140)"
+}
+if {$sdc_grade ni {150 140}} {
+    error "acamar_dls.sdc: unknown speed grade $sdc_grade"
+}
+
 # Core clock
 if {$sdc_mode eq "shift"} {
     set clock_period 20.0
+} elseif {$sdc_grade eq "150"} {
+    set clock_period 6.666
 } else {
     set clock_period 7.142
 }
@@ -46,8 +62,8 @@ switch -- $sdc_mode {
         set_case_analysis 0 [get_ports test_mode]
         # Time scan_en's setup over two functional cycles, and its hold at the first edge.
         # scan_en changes only at the test clock, where shift gives it 20.0 - 8.0 = 12.0 ns. Two
-        # cycles less the 3.9 ns input budget leave 10.4 ns, so a tree that the layout repairs to
-        # this also meets shift, which sign-off times without an exception. Within one functional
+        # cycles at 150 MHz less the 3.9 ns input budget leave 9.4 ns, so a tree that the layout
+        # repairs to this also meets shift, which sign-off times without an exception. Within one functional
         # cycle no tree across the die meets the budget, and with no setup check at all the tree
         # into the partitions grew to 8.1 ns and missed shift by 1.36 ns.
         set_multicycle_path -setup 2 -from [get_ports scan_en]

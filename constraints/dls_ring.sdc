@@ -17,9 +17,25 @@ if {$sdc_mode ni {func shift bist layout}} {
 # Register that holds the partition's BIST run flag
 set bist_flag_register u_bist.bist_run_q
 
+# Select the speed grade
+# One layout serves two parts: 150 MHz and 140 MHz in func and bist. The grade comes from the Tcl
+# or environment variable SPEED_GRADE; the layout flow and synthesis take 150.
+if {[info exists SPEED_GRADE]} {
+    set sdc_grade $SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set sdc_grade $::env(SPEED_GRADE)
+} else {
+    error "dls_ring.sdc: SPEED_GRADE is not set (150 or 140)"
+}
+if {$sdc_grade ni {150 140}} {
+    error "dls_ring.sdc: unknown speed grade $sdc_grade"
+}
+
 # Core clock
 if {$sdc_mode eq "shift"} {
     set clock_period 20.0
+} elseif {$sdc_grade eq "150"} {
+    set clock_period 6.666
 } else {
     set clock_period 7.142
 }

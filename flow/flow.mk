@@ -22,7 +22,7 @@ flow_lib_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring_slow.lib
 flow_die = $(firstword $(wildcard flow/$(1)/die.tcl) $(FLOW_OUT)/$(1)/die.tcl)
 
 flow_env = LEVEL=$(1) FLOW_OUT=$(FLOW_OUT) NETLIST=$(call flow_netlist,$(1)) \
-  SDC=$(FLOW_SDC_$(1)) SIGNOFF_MODE=$(FLOW_MODE) DIE=$(call flow_die,$(1)) \
+  SDC=$(FLOW_SDC_$(1)) SIGNOFF_MODE=$(FLOW_MODE) SPEED_GRADE=$(SPEED_GRADE) DIE=$(call flow_die,$(1)) \
   PARTITION_DIE=$(call flow_die,dls_ring) BLOCK_LEFS="$(flow_lef_$(1))" \
   BLOCK_LIBS="$(flow_lib_$(1))" FLOW_FAULT=$(FLOW_FAULT)
 

@@ -30,14 +30,17 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 [[mode]]
 name = "func"
 sdc = ["constraints/acamar_dls.sdc"]
+vars = { SPEED_GRADE = "140" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/acamar_dls.sdc"]
+vars = { SPEED_GRADE = "140" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/acamar_dls.sdc"]
+vars = { SPEED_GRADE = "140" }
 
 # Workload power of the whole block at the typical corner, partitions included: 15% under release 1.1
 [[goal]]

@@ -29,14 +29,17 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 [[mode]]
 name = "func"
 sdc = ["constraints/dls_ring.sdc"]
+vars = { SPEED_GRADE = "140" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dls_ring.sdc"]
+vars = { SPEED_GRADE = "140" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/dls_ring.sdc"]
+vars = { SPEED_GRADE = "140" }
 
 # Workload power of the busiest partition copy at the typical corner
 # The bench names u_ring_1, which carries the most traffic on the workload. Four copies at this
