@@ -12,6 +12,8 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 # Speed grade of the constraints (150 or 140 MHz in func and bist); the layout closes at 150
 export SPEED_GRADE ?= 150
+# Sign-off run of a level at the grade: LEVEL_150 at 150 MHz, LEVEL at 140 MHz
+grade_run = $(1)$(if $(filter 150,$(SPEED_GRADE)),_150)
 THREADS ?= 4
 TOP := acamar_dls
 RING := dls_ring
@@ -63,41 +65,41 @@ ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
 endif
 
-# Whole sign-off: every level from a clean checkout to GDS, the sign-off command, then the own checks
-# Release 1.3 is built and signed off first; release 1.4 is its metal-only ECO (scripts/eco.mk),
-# signed off with its own configuration and checked again with the patched top.
+# Whole sign-off: every level from a clean checkout to GDS, the sign-off command at both grades,
+# then the own checks at 150 MHz, those that depend on the period again at 140 MHz, and the proof
+# of the metal-only ECO stage on the routed partition
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS := dls_ring_150 acamar_dls_150 dls_ring acamar_dls
 
 # Every step runs even when one before it fails, and the target fails at the end.
 signoff: synth flow
 	@status=0; \
-	signoff run signoff/dls_ring.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/dls_ring || status=1; \
-	signoff run signoff/acamar_dls.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/acamar_dls || status=1; \
-	$(MAKE) -k check-netlists check-layout level-timing cell-growth spare-reach || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config || status=1; \
+	done; \
+	$(MAKE) -k check-netlists check-layout level-timing cell-growth spare-reach SPEED_GRADE=150 || status=1; \
+	$(MAKE) -k check-grade SPEED_GRADE=140 || status=1; \
+	$(MAKE) eco-proof || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
 
-# Hand-off views of both levels, from the flow and the sign-off run's extraction
-# Release 1.4's hand-off reads the assembled release folder (scripts/eco.mk), whose top comes from
-# the ECO's database and its sign-off; handoff-views writes the views of a build folder as it is.
+# Checks that depend on the period, at the grade given, each into a folder of its own
+check-grade:
+	$(MAKE) -k check-flat-timing check-macro-paths level-timing LAYOUT_OUT=$(BUILD)/checks/grade_$(SPEED_GRADE) \
+	  LEVEL_TIMING_OUT=$(BUILD)/checks/grade_$(SPEED_GRADE)/level_timing
+
+# Hand-off views of both levels, from the flow and the sign-off runs' extraction
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS ?= top-views
 
-handoff: eco-release
-	$(MAKE) handoff-views BUILD=$(ECO_RELEASE) HANDOFF_VIEWS= HANDOFF_ECO_LEVEL=$(TOP)
-
-HANDOFF_ECO_LEVEL ?=
-handoff-views: $(HANDOFF_VIEWS)
+handoff: top-views
 	mkdir -p $(HANDOFF)
 	$(MAKE) handoff-docs-check bist-sequence-check
 	cp doc/pinout.rst doc/scan_chains.rst doc/integration.rst doc/bist_sequence.rst $(HANDOFF)/
 	$(MAKE) handoff-sdc check-handoff-sdc
-	python3 scripts/handoff.py --build $(BUILD) $(if $(HANDOFF_ECO_LEVEL),--eco-level $(HANDOFF_ECO_LEVEL))
+	python3 scripts/handoff.py --build $(BUILD)
 
-.PHONY: signoff handoff handoff-views
+.PHONY: signoff check-grade handoff
 
 # Hand-off documents and constraints
 include scripts/handoff_docs.mk
@@ -107,4 +109,3 @@ include scripts/cell_growth.mk
 include scripts/power_breakdown.mk
 include scripts/power_copies.mk
 include scripts/port_agreement.mk
-include scripts/eco.mk

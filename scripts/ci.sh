@@ -40,16 +40,15 @@ verdict() {
 # Locked limits
 step lock signoff lock
 
-# Function at both levels
+# Function at both levels and both grades
 step function_ring verdict "$out/function_ring" signoff/dls_ring.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_ring
 step function_top verdict "$out/function_top" signoff/acamar_dls.toml \
     --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top
-
-# Release 1.4's change, applied to a copy of the sources
-step eco_source make eco-source
-step eco_function verdict "$out/eco_function" signoff/acamar_dls_eco.toml \
-    --only lock,design,bench --out build/signoff/ci_eco_function
+step function_ring_150 verdict "$out/function_ring_150" signoff/dls_ring_150.toml \
+    --only lock,design,bench --out build/signoff/ci_function_ring_150
+step function_top_150 verdict "$out/function_top_150" signoff/acamar_dls_150.toml \
+    --only lock,design,bench --out build/signoff/ci_function_top_150
 
 # Partition flow through global placement
 step place_ring make THREADS="$threads" flow-dls_ring-place
@@ -58,10 +57,10 @@ step place_ring make THREADS="$threads" flow-dls_ring-place
 step equivalence_ring make THREADS="$threads" equivalence-ring-placed
 
 # Constraints and taps before routing
-step early_ring verdict "$out/early_ring" signoff/dls_ring.toml \
+step early_ring verdict "$out/early_ring" signoff/dls_ring_150.toml \
     --early build/flow/dls_ring/6_detail_place.def --out build/signoff/ci_early_ring
 step synth_top make THREADS="$threads" synth-top
-step early_top verdict "$out/early_top" signoff/acamar_dls.toml \
+step early_top verdict "$out/early_top" signoff/acamar_dls_150.toml \
     --early build/synth/acamar_dls/synth.v --out build/signoff/ci_early_top
 
 # Floorplan and scan targets of the placed partition

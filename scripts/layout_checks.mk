@@ -28,7 +28,11 @@ LAYOUT_SDC_acamar_dls ?= constraints/acamar_dls.sdc
 LAYOUT_SDC_dls_ring ?= constraints/dls_ring.sdc
 
 # Limits of the specification
-LAYOUT_MACRO_MARGIN ?= 0.357
+# The memory margin is 5% of the functional period in the grade's limits of the top
+layout_grade_limits = signoff/$(call grade_run,$(LAYOUT_TOP)).limits.toml
+layout_period = $(shell python3 -c 'import sys, tomllib; clocks = tomllib.load(open(sys.argv[1], "rb"))["timing"]["clock"]; \
+  print(next(clock["period_ns"] for clock in clocks if "func" in clock.get("modes", ["func"])))' $(layout_grade_limits) 2> /dev/null)
+LAYOUT_MACRO_MARGIN ?= $(or $(shell python3 -c 'import sys; print("%.3f" % (0.05 * float(sys.argv[1])))' $(layout_period) 2> /dev/null),unread)
 # Memory input setup is held to the margin at the slow corner, and hold is read at the fast one
 LAYOUT_MACRO_CORNERS ?= slow fast
 LAYOUT_CHANNEL_MAX ?= 40
@@ -61,7 +65,7 @@ layout_default_netlist = $(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_FLOW)/$(1
 # The final layout's parasitics are those that the sign-off run extracted, with its min and max RC
 layout_signoff_corner_slow := slow_1p08V_125C
 layout_signoff_corner_fast := fast_1p32V_m40C
-layout_default_spef = $(if $(filter spef,$(LAYOUT_PARASITICS)),$(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_SIGNOFF)/$(1)/parasitics/$(layout_signoff_corner_$(2)).spef,$(LAYOUT_FLOW)/$(1)/$(LAYOUT_STAGE)_$(2).spef),$(LAYOUT_OUT)/parasitics/$(1)_$(2).spef)
+layout_default_spef = $(if $(filter spef,$(LAYOUT_PARASITICS)),$(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_SIGNOFF)/$(call grade_run,$(1))/parasitics/$(layout_signoff_corner_$(2)).spef,$(LAYOUT_FLOW)/$(1)/$(LAYOUT_STAGE)_$(2).spef),$(LAYOUT_OUT)/parasitics/$(1)_$(2).spef)
 $(foreach level,acamar_dls dls_ring,\
   $(eval LAYOUT_DATABASE_$(level) ?= $$(LAYOUT_FLOW)/$(level)/$$(LAYOUT_STAGE).odb)\
   $(eval LAYOUT_NETLIST_$(level) ?= $$(call layout_default_netlist,$(level)))\
@@ -193,7 +197,7 @@ check-utilization:
 check-ir-share:
 	@mkdir -p $(LAYOUT_OUT)
 	@$(LAYOUT_PYTHON) scripts/ir_share.py --limit $(LAYOUT_IR_SHARE) \
-	  $(foreach level,$(LAYOUT_LEVELS),--level $(level)=$(or $(LAYOUT_REPORT_$(level)),$(LAYOUT_SIGNOFF)/$(level)/report.json)=$(or $(LAYOUT_DEF_$(level)),$(LAYOUT_FLOW)/$(level)/final.def)) \
+	  $(foreach level,$(LAYOUT_LEVELS),--level $(level)=$(or $(LAYOUT_REPORT_$(level)),$(LAYOUT_SIGNOFF)/$(call grade_run,$(level))/report.json)=$(or $(LAYOUT_DEF_$(level)),$(LAYOUT_FLOW)/$(level)/final.def)) \
 	  --report $(LAYOUT_OUT)/ir_share.rpt
 
 check-layout: check-flat-timing check-macro-paths check-tm2 check-clock-slew check-utilization check-ir-share

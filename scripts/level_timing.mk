@@ -35,7 +35,7 @@ level_timing_lefs = $(layout_platform)/lef/sg13g2_tech.lef $(layout_platform)/le
   $(foreach macro,$(LAYOUT_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef) \
   $(foreach block,$(LEVEL_TIMING_BLOCKS_$(1)),$(LEVEL_TIMING_FLOW)/$(block)/$(block).lef)
 level_timing_block_views = $(foreach block,$(LEVEL_TIMING_BLOCKS_$(1)),$(LEVEL_TIMING_FLOW)/$(block)/$(block)_$(2).lib)
-level_timing_spef = $(LEVEL_TIMING_SIGNOFF)/$(1)/parasitics/$(layout_signoff_corner_$(2)).spef
+level_timing_spef = $(LEVEL_TIMING_SIGNOFF)/$(call grade_run,$(1))/parasitics/$(layout_signoff_corner_$(2)).spef
 level_timing_figures = $(LEVEL_TIMING_OUT)/$(1)/$(2)_$(3)
 
 # $(call level_timing_session,LEVEL,MODE,CORNER) times one level in one mode and corner
@@ -68,7 +68,7 @@ $(foreach level,$(LEVEL_TIMING_LEVELS),$(foreach mode,$(LEVEL_TIMING_MODES),$(fo
 level_timing_summary = $(LEVEL_TIMING_PYTHON) scripts/level_timing.py --folder $(LEVEL_TIMING_OUT) \
   --levels "$(LEVEL_TIMING_LEVELS)" --modes "$(LEVEL_TIMING_MODES)" --corners "$(LEVEL_TIMING_CORNERS)" \
   --tolerance $(LEVEL_TIMING_TOLERANCE) --loop-modes "$(LEVEL_TIMING_LOOP_MODES)" \
-  $(foreach level,$(LEVEL_TIMING_LEVELS),--signoff $(level)=$(LEVEL_TIMING_SIGNOFF)/$(level)/report.json \
+  $(foreach level,$(LEVEL_TIMING_LEVELS),--signoff $(level)=$(LEVEL_TIMING_SIGNOFF)/$(call grade_run,$(level))/report.json \
     $(if $(LEVEL_TIMING_LOOP_FROM_$(level)),--loop $(level)))
 
 # Time every level, mode and corner, then print the tables
@@ -109,7 +109,7 @@ level-timing-cases:
 	$(call level_timing_case,signoff_mismatch,--folder $(LEVEL_TIMING_OUT) $(level_timing_case_ring) \
 	  --signoff dls_ring=$(LEVEL_TIMING_CASE_OUT)/signoff_mismatch.json) \
 	$(call level_timing_case,no_figures,--folder $(LEVEL_TIMING_CASE_OUT)/none --levels dls_ring --modes func \
-	  --corners slow --tolerance $(LEVEL_TIMING_TOLERANCE) --signoff dls_ring=$(LEVEL_TIMING_SIGNOFF)/dls_ring/report.json) \
+	  --corners slow --tolerance $(LEVEL_TIMING_TOLERANCE) --signoff dls_ring=$(LEVEL_TIMING_SIGNOFF)/$(call grade_run,dls_ring)/report.json) \
 	$(call level_timing_case,functional_missing,--folder $(LEVEL_TIMING_CASE_OUT)/functional_missing \
 	  $(level_timing_case_ring) --signoff dls_ring=$(LEVEL_TIMING_CASE_OUT)/signoff.json) \
 	$(call level_timing_case,functional_unparsable,--folder $(LEVEL_TIMING_CASE_OUT)/functional_unparsable \

@@ -3,8 +3,8 @@
 PORT_AGREEMENT_OUT ?= $(BUILD)/checks/port_agreement
 
 port_layout = $(call flow_env,$(1)) SIGNOFF_MODE=func $(call pnr,{log},scripts/port_slacks.tcl) > /dev/null 2>&1
-port_flat = $(layout_env) LAYOUT_MODE=func LAYOUT_SPEF_TOP=$(LAYOUT_SIGNOFF)/$(LAYOUT_TOP)/parasitics/{corner}.spef \
-  LAYOUT_SPEF_BLOCK=$(LAYOUT_SIGNOFF)/$(LAYOUT_BLOCK)/parasitics/{corner}.spef $(call layout_pnr,{log},scripts/port_slacks.tcl) \
+port_flat = $(layout_env) LAYOUT_MODE=func LAYOUT_SPEF_TOP=$(LAYOUT_SIGNOFF)/$(call grade_run,$(LAYOUT_TOP))/parasitics/{corner}.spef \
+  LAYOUT_SPEF_BLOCK=$(LAYOUT_SIGNOFF)/$(call grade_run,$(LAYOUT_BLOCK))/parasitics/{corner}.spef $(call layout_pnr,{log},scripts/port_slacks.tcl) \
   > /dev/null 2>&1
 
 .PHONY: port-agreement

@@ -48,6 +48,10 @@ vars = { SPEED_GRADE = "150" }
 figure = "power_mw"
 max = 13.3
 
+# The workload at the grade's period, for power
+[power]
+workload = "test=workload +seed=1 +period_ns=6.666"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]

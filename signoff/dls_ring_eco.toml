@@ -1,5 +1,5 @@
-# Ring partition sign-off after a metal-only ECO
-include = "signoff/dls_ring.limits.toml"
+# Ring partition sign-off after a metal-only ECO, at 150 MHz
+include = "signoff/dls_ring_150.limits.toml"
 design = "designs/dls_ring.json"
 
 [vars]
@@ -34,20 +34,27 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 [[mode]]
 name = "func"
 sdc = ["constraints/dls_ring.sdc"]
+vars = { SPEED_GRADE = "150" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dls_ring.sdc"]
+vars = { SPEED_GRADE = "150" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/dls_ring.sdc"]
+vars = { SPEED_GRADE = "150" }
 
 # Workload power of one partition at the typical corner, its share of the block's plan, as in the
 # partition's own configuration: (77.2 - 24.0) / 4 = 13.3 mW
 [[goal]]
 figure = "power_mw"
 max = 13.3
+
+# The workload at the grade's period, for power
+[power]
+workload = "test=workload +seed=1 +period_ns=6.666"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,108 +1,0 @@
-# Top-level sign-off of release 1.4: STATUS.invalid_key wired from spares into the release 1.3 top
-# by a metal-only ECO (doc/eco_invalid_key.rst). The partitions are release 1.3's, unchanged.
-include = "signoff/acamar_dls.limits.toml"
-design = "eco/design.json"
-patience = 3
-
-[vars]
-layout = "build/flow"
-eco = "build/eco"
-
-[files]
-synth = "$eco/synth/acamar_dls/synth.v"
-def = "$eco/top/acamar_dls/eco_metal.def"
-gds = "$eco/top/acamar_dls/eco_metal.gds"
-
-# The ECO changes metal and vias only: every cell, fill included, the pins and the outline stay as
-# routed in release 1.3, and so do the layers named here
-[frozen]
-start = "$layout/acamar_dls/final.def"
-keep = ["base_layers", "pins", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only ECO on spare cells"
-
-# Corners, on the PDK's standard-cell Liberty that synthesis, layout and the views read
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/acamar_dls.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/acamar_dls.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/acamar_dls.sdc"]
-
-# The block's power goals, as for release 1.3
-# Workload power of the whole block at the typical corner, partitions included: 15% under release 1.1
-[[goal]]
-figure = "power_mw"
-max = 77.2
-
-# Energy per event, so that a lower event rate cannot buy the power figure
-[[goal]]
-figure = "energy_per_event_pj"
-value = "power_mw / (bench_events_per_cycle * 0.140)"
-max = 160.0
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
-
-[[macro]]
-name = "dls_ring"
-lef = "$layout/dls_ring/dls_ring.lef"
-gds = "$layout/dls_ring/final.gds"
-lib = { slow = "$layout/dls_ring/dls_ring_slow.lib", typical = "$layout/dls_ring/dls_ring_typ.lib", fast = "$layout/dls_ring/dls_ring_fast.lib" }
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
-stage = "layout"
-reason = "scan chains and their lockup latches are stitched after placement"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "bist"]
-reason = "the board's reset, released through the two-stage synchronizer"
-
-[[allow]]
-what = "unread_input"
-names = ["rtin_data[16]", "rtin_data[17]", "rtin_data[18]", "rtin_data[19]", "rtin_data[20]", "rtin_data[21]", "rtin_data[22]", "rtin_data[23]"]
-reason = "bits 23 to 16 of a router packet carry no field in any format and are ignored"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "each top chain segment opens with a lockup latch, which holds scan data across clock skew between levels"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-modes = ["func", "bist"]
-reason = "scan data, which reaches only the lockup latch of partition 0's chain and is captured by nothing while scan_en is low; its setup is timed in shift"
