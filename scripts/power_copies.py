@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--copies", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--partition", default=None)
+    parser.add_argument("--suffix", default="", help="suffix of the copies' run folders, such as _150")
     args = parser.parse_args()
 
     copies = args.copies.split()
@@ -30,7 +31,7 @@ def main():
 
     # Read each copy's run
     for copy in copies:
-        path = os.path.join(args.signoff, "power_u_ring_%s" % copy, "report.json")
+        path = os.path.join(args.signoff, "power_u_ring_%s%s" % (copy, args.suffix), "report.json")
         try:
             powers[copy], verdict = figure(path, "power_mw")
         except (OSError, ValueError) as error:

@@ -54,7 +54,7 @@ max = 13.3
 
 # The workload at the grade's period, for power
 [power]
-workload = "test=workload +seed=1 +period_ns=6.666"
+workload = "+test=workload +seed=1 +period_ns=6.666"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
