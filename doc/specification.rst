@@ -7,8 +7,8 @@ into events, and adds each event's weight into the accumulator slot that lies th
 ahead of the current timestep. On every timestep tick the current slot is drained to the neuron
 core and cleared. Post-spike feedback from the neuron core moves a synapse's delay by one slot.
 
-The block is built in IHP SG13G2 for 140 MHz at the slow corner (1.08 V, 125 C), with full scan,
-clock gating and memory BIST. Ports, packet formats, registers and ordering rules are given in
+The block is built in IHP SG13G2 for 150 MHz at the slow corner (1.08 V, 125 C), and the same
+layout is also sold as a 140 MHz part, with full scan, clock gating and memory BIST. Ports, packet formats, registers and ordering rules are given in
 the interface specification (doc/interface.rst). Key translation follows the cell header
 translation of a generic ATM switch (A Generic Architecture for ATM Systems, section 10.2.2).
 
@@ -208,8 +208,9 @@ The macros' Liberty views give these figures, which set the margins below.
      - negative to -0.07 ns
      - up to 0.11 ns
 
-A read leaves 7.142 - 5.57 = 1.57 ns for the wire to ``rd_q``, its setup, the setup uncertainty of
-0.21 ns and the 5% late derate on the macro (0.28 ns), so about 1.0 ns of slack before the wire.
+A read leaves 6.666 - 5.57 = 1.10 ns at 150 MHz (1.57 ns at 140 MHz) for the wire to ``rd_q``, its
+setup, the setup uncertainty of 0.21 ns and the 5% late derate on the macro (0.28 ns), so about
+0.5 ns of slack before the wire at 150 MHz.
 The macro's clock branch arrives ahead of the registers around it by a planned offset (0.3 ns at
 the slow corner to start with). The offset adds to the read data's slack and pays part of the input
 hold, and it costs setup on the paths into the macro, which have about 3 ns to spare.
@@ -288,6 +289,26 @@ worst over the memories of each level:
 Clocks, resets and modes
 ------------------------
 
+One layout serves two speed grades, a 150 MHz part and a 140 MHz part. The layout closes at
+150 MHz, and it is signed off at both grades with the same port budgets in ns, uncertainties and
+limits otherwise. The constraints take the grade as ``SPEED_GRADE`` (constraints/README.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` in ``func`` and ``bist``
+     - Memory margin (5% of the period)
+     - Power goal at the typical corner
+   * - 150 MHz
+     - 6.666 ns
+     - 0.333 ns
+     - 77.2 mW, 160 pJ an event
+   * - 140 MHz
+     - 7.142 ns
+     - 0.357 ns
+     - 77.2 mW, 160 pJ an event
+
 .. list-table::
    :header-rows: 1
 
@@ -297,7 +318,7 @@ Clocks, resets and modes
      - ``test_mode``
      - What is timed
    * - ``func``
-     - 7.142 ns
+     - 6.666 or 7.142 ns
      - 0
      - 0
      - all functional paths and ports
@@ -308,7 +329,7 @@ Clocks, resets and modes
      - shift and capture cycles together, and every port at 8.0 ns, with ``rst_n`` held inactive by
        case analysis
    * - ``bist``
-     - 7.142 ns
+     - 6.666 or 7.142 ns
      - 0
      - 0
      - the BIST run flag ``bist_run_q`` held at 1 by case analysis, so the fenced functional paths
@@ -320,8 +341,8 @@ paths, with the clock gates on their functional enables and the resets on the by
 test clock, setup and hold at the slow and the fast corner. ``rst_n`` is held high by case
 analysis, because in test mode it drives every register's asynchronous reset directly and chip
 test keeps it high through shift and capture. The modes do not time capture in test mode at the
-full clock rate (at-speed capture at 140 MHz), nor ``rst_n`` as a timed input in test mode. The
-functional paths are timed at 140 MHz in ``func`` with ``test_mode`` low, which differs from test
+full clock rate (at-speed capture at 150 or 140 MHz), nor ``rst_n`` as a timed input in test mode.
+The functional paths are timed at the grade's rate in ``func`` with ``test_mode`` low, which differs from test
 mode only in the source of the registers' resets.
 
 Setup uncertainty is 0.21 ns and hold uncertainty 0.05 ns in every mode. Derates are 5%, early and
@@ -885,46 +906,16 @@ clock leaf under the flag's own clock root. The patch names registers only, whic
 from build to build. It then signs the result off (frozen, slack and routing) and runs the stage on
 a patch that asks for an exclusive OR, which must stop it.
 
-Release 1.4: ``STATUS.invalid_key`` as a metal-only ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+``STATUS.invalid_key`` in the sources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds ``STATUS[14]`` ``invalid_key`` (Acamar-DLS interface, Registers) to the release 1.3
-top by a metal-only ECO; the plan, its review and the reasons are in ECO plan: STATUS.invalid_key.
-The committed RTL, testbench, model and layout scripts stay those of release 1.3, so make still
-builds release 1.3's databases; the change is eco/invalid_key.patch, which ``make eco-source``
-applies to a copy in build/eco/src. Release 1.4's RTL is that copy. The partitions are release
-1.3's, unchanged.
-
-The stages, in scripts/eco.mk:
-
-#. ``eco-synth`` synthesises the patched top again with the same script and settings
-   (eco/design.json).
-#. ``eco-gate-patch`` (scripts/eco_patch.py) simulates the new netlist beside the routed top's in
-   the functional mode on random values of every input, register, latch and macro output, and
-   takes each new net whose values equal a routed net's, or their complement, from the routed
-   netlist. The registers that the routed netlist lacks and those whose next state changed are the
-   targets. Each target's next state is read as a function of the fewest routed nets that decide
-   it, and every tapped net, every unchanged register's next state and every target's function is
-   proved with an SMT solver; a failed proof adds its counterexample and variants of it to the
-   samples, and the search runs again. Among equal nets the patch taps one with room under the
-   fanout limit of 8, no memory, partition or clock gate among its loads, and no wire above
-   Metal3 where one exists. The functions are mapped by synthesis onto the spare functions alone,
-   a new register becomes a spare flip-flop behind a spare multiplexer that puts it into the
-   nearest scan chain beside a flip-flop of the free-running tree, its clock comes from the
-   nearest leaf of that tree with room, its reset from the reset net of a register of its module,
-   and a spare buffer drives the next scan input. The step then simulates the routed netlist with
-   the patch against the new netlist.
-#. ``eco-top`` runs flow/eco_metal.tcl on a copy of the routed top, with the global routes of the
-   touched nets held below Metal4 and the wires of existing nets kept for the router to extend.
-#. ``eco-signoff`` signs the result off with signoff/acamar_dls_eco.toml, whose ``[frozen]``
-   table keeps base layers, pins and outline and the layers TopVia1 to TopMetal2 against the
-   routed top.
-#. ``eco-checks`` runs the own checks on the patched top with release 1.3's partitions, and
-   ``eco-release`` assembles the release's build (build/eco/release), from which ``make
-   handoff`` writes the hand-off.
-
-The spares that the ECO uses, their clusters, the nets it taps and the masks it changes are in
-runs/eco-1.4.rst.
+Release 1.4 added ``STATUS[14]`` ``invalid_key`` (Acamar-DLS interface, Registers) to the release
+1.3 top by a metal-only ECO on ten spares; the plan, its review and the reasons are in ECO plan:
+STATUS.invalid_key, and runs/eco-1.4.rst records the spares, nets and masks. From release 1.5 the
+change is part of the RTL, the testbench and the reference model, and bit 14 behaves exactly as
+in release 1.4. Release 1.4's ECO stages (the patch applied to a copy of the sources, the gate
+patch computed against the routed top, its sign-off configuration) are rebuilt from release
+1.4's commit. The metal-only stage and its partition proof stay, and run on the current layouts.
 
 RTL freeze
 ----------
