@@ -5,9 +5,11 @@ The plan was reviewed against the requirements before design work, by working co
 through it. Each row gives the failing case, its severity, the fix that the specification now
 carries, and the test or run that covers it. Rows R1 to R10 come from the first review of the plan,
 rows S1 to S5 from a second review, rows D1 to D5 from work on the design, rows P1 and P2 from
-a review of the clock gating that release 1.2 adds to holding registers, and rows E1 to E16 from a
+a review of the clock gating that release 1.2 adds to holding registers, rows E1 to E16 from a
 review of the release 1.4 ECO plan (ECO plan: STATUS.invalid_key), which was given only the
-specification and that plan.
+specification and that plan, and rows C1 to C12 from a review of the 150 MHz closure plan (Timing
+closure at 150 MHz), which was given only the specification, the grade's limits, the plan and the
+trial's path reports.
 
 .. list-table::
    :header-rows: 1
@@ -313,3 +315,107 @@ names a run, the figure is in runs/eco-1.4.rst.
        eco-source writes it to build/eco/src). Software tells the releases apart by a spike on an
        unwritten key: release 1.3 reads 0 in bit 14 after it.
      - README; testbench run ``invalid_key``
+
+150 MHz closure plan
+--------------------
+
+The plan took the trial's worst paths by class, at global route and after routing, and gave each a
+cause and a fix. The review recomputed its figures from the trial's reports. Where a row names
+the release run, its figures are in runs/closure-1.5.rst and runs/release-1.5.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan said the grade uses the layout of the 140 MHz part, but the trial is a new layout.
+       On release 1.4's layout the expected figures fail: ``A_MEN`` 0.046 ns and the ``syn_q``
+       read 0.155 ns under the 0.333 ns margin, ``level_q`` -0.238 ns, ``rst_n`` -0.411 ns.
+     - serious
+     - Release 1.5 is a new layout, closed at 150 MHz and signed off again at 140 MHz with the
+       0.357 ns margin; release 1.4's layout is not a 150 MHz part. The plan says so.
+     - make signoff: four configurations, and the memory path check and flat and level timing
+       at each grade
+   * - C2
+     - The plan held the cells against 82,607, which is release 1.1's count; release 1.4 placed
+       79,913 without spares and 81,739 with them. Hold repair placed 317 cells a partition
+       against 290.
+     - moderate
+     - The plan gives all three references and the trial's count with spares, and the release
+       record counts the growth by cause.
+     - make cell-growth on the release run
+   * - C3
+     - The ``rst_n`` figures mixed a recovery slack into a bank register with the failing clock-gate
+       path, gave the view's arc as 1.8 ns where the report implies 2.58 ns, and the fallback of a
+       synchronizer for each partition helps only beside the pin.
+     - moderate
+     - The plan gives the routed arrival at each partition pin (3.67 to 5.21 ns after the clock
+       source), the worst path through each pin and the march clock gates' slack (0.756 ns), the
+       arc as 2.58 ns from the ideal edge, why the arc is timed at all, and the fallback's
+       placement.
+     - flat timing; level timing of the partition (its clock gates)
+   * - C4
+     - The trial's memory clock offsets lie outside the specification's tables (``u_sram_1``
+       0.199 ns at slow), and the read slack of ``u_sram_1`` is set by one bit's wire, not by the
+       macro.
+     - moderate
+     - The plan names the worst bit and its cause; the specification's offset tables are written
+       again from the release run.
+     - memory path check at both grades; the flow's offset report
+   * - C5
+     - Thin margins rest on one layout: hold 0.030 ns fast, memory input hold 0.058 ns, the
+       accumulate loop 0.167 ns; release 1.3 to 1.5 moved memory hold by 0.085 ns.
+     - moderate
+     - The flow gives the same layout for the same inputs and thread count; the release run uses
+       four threads where the trial used eight, and every figure is read again on it, with the
+       two layouts compared in the release record.
+     - make signoff from a clean checkout; runs/closure-1.5.rst
+   * - C6
+     - The plan had no power figure at 150 MHz; at the minimum of 3.0 events a cycle, 160 pJ an
+       event allows only 72.0 mW.
+     - moderate
+     - The trial's power at 150 MHz (10.09 mW a partition, 23.87 mW for the top's own cells,
+       about 64.2 mW and 124 pJ an event at 3.446 events a cycle) is in the plan; sign-off's
+       goals judge the release.
+     - sign-off power and goals of both grades; make power-copies at both grades
+   * - C7
+     - The flow's final reports cover one mode; sign-off in ``shift`` and ``bist`` at each level
+       was not shown.
+     - moderate
+     - The plan cites sign-off's slack check at each level, which covers ``func``, ``shift`` and
+       ``bist`` at slow and fast (57 and 66 items).
+     - sign-off slack of all four configurations
+   * - C8
+     - "0 ns of borrowing" at the lockup latch misreads its 0.000 ns slack: the latch borrows.
+     - minor
+     - The plan gives the borrowing left (0.927 ns in the partition, 2.014 ns at the top).
+     - level timing (lockup latches)
+   * - C9
+     - ``scan_en`` is missing from the budget table.
+     - minor
+     - Added, with its 8.08 ns over two cycles in the layout mode.
+     - constraints (layout mode multicycle); sign-off in ``shift``
+   * - C10
+     - ``lane_q`` into ``u_bist_ctrl.state_q`` (0.186 ns at global route) is a class the plan left
+       out.
+     - minor
+     - Added: 0.579 ns after routing.
+     - flat timing
+   * - C11
+     - The skid register fallback would put its multiplexers on the ``syn_q`` paths into the
+       crossbar (0.383 ns), and the top's utilization had no source.
+     - minor
+     - The plan says both.
+     - not built
+   * - C12
+     - The BIST compare spends 1.19 ns on one heavily loaded ``syn_q`` bit and small buffers, so
+       it may move between layouts; the ``A_MEN`` path has 18 cells, not 14; release 1.4's
+       expected ``A_MEN`` is 0.046 ns, not 0.042.
+     - minor
+     - Corrected in the plan; the BIST compare is read again on the release run.
+     - flat timing on the release run

@@ -163,10 +163,10 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME +seed=N``. A run passes when its last line is ``BENCH PASS``.
-The plan has twelve runs: one per test with seeds 1 to 10 in the order of the table below, then
-``reset`` with seed 11 and ``random`` with seed 12, both with ``+verilator+rand+reset+2
-+verilator+seed+N`` so that Verilator starts every flip-flop and memory word of the block from
-random contents. The other runs start from the simulator's initial values.
+The top's design description has twelve runs: one per test with seeds 1 to 9 in the order of the
+table below, ``invalid_key`` with seed 13, then ``reset`` with seed 11 and ``random`` with seed 12,
+both with ``+verilator+rand+reset+2 +verilator+seed+N`` so that Verilator starts every flip-flop
+and memory word of the block from random contents. The other runs start from the simulator's initial values.
 
 .. list-table::
    :header-rows: 1
@@ -287,16 +287,17 @@ random contents. The other runs start from the simulator's initial values.
      - interactions of all of the above; the clear after power-up from a random start in the
        seed 12 run
 
-Release 1.4 run
-~~~~~~~~~~~~~~~
+The ``invalid_key`` run
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds the run ``invalid_key`` (seed 13) for ``STATUS.invalid_key``. The testbench,
-its model of bit 14 and the reference model's change are in eco/invalid_key.patch with the RTL
-change, so the committed testbench stays release 1.3's. The release 1.4 design description
-(eco/design.json) lists the twelve runs above with ``random`` seed 10 replaced by ``invalid_key``
-seed 13: ``random`` keeps seed 12 from a random start, and no mutant of the plan's tables is
-caught by seed 10 alone. The run was written from the interface, not from the RTL, by an author
-who did not write the RTL change.
+The run ``invalid_key`` (seed 13) checks ``STATUS.invalid_key``. It came with release 1.4's
+change and has been part of the testbench and the design description since release 1.5, which
+take it in place of ``random`` seed 10: ``random`` keeps seed 12 from a random start, and no mutant
+of the plan's tables is caught by seed 10 alone. The partition's design description keeps
+``random`` seed 10, since the run checks the top's register block.
+The run was written from the interface, not from the RTL, by an author who did not write the RTL
+change. The sign-off configurations of the 150 MHz grade run the workload for power with
+``+period_ns=6.666``; every other run is the same at both grades.
 
 .. list-table::
    :header-rows: 1
