@@ -14,6 +14,7 @@ CORNERS = {
     "fast": "fast_1p32V_m40C",
 }
 MODES = ("func", "shift", "bist")
+GRADES = ("150", "140")
 
 # Comment syntax of each text view; GDS takes no comment and is named in the manifest only
 COMMENTS = {
@@ -98,10 +99,12 @@ def main():
     # List every file of the hand-off with its hash
     generated = {name: generator for name, _, generator in found}
     for level in LEVELS:
-        for mode in MODES:
-            for corner in ("slow", "fast"):
-                generated[f"{level}_{mode}_{corner}.sdc"] = \
-                    f"scripts/handoff_sdc.tcl, the {mode} constraints resolved on the final layout at the {corner} corner"
+        for grade in GRADES:
+            for mode in MODES:
+                for corner in ("slow", "fast"):
+                    generated[f"{level}_{grade}_{mode}_{corner}.sdc"] = (
+                        f"scripts/handoff_sdc.tcl, the {mode} constraints of the {grade} MHz grade resolved on "
+                        f"the final layout at the {corner} corner")
     generated["budgets.rst"] = "constraints/budgets.rst, the partition's port budgets"
     for name in ("pinout.rst", "scan_chains.rst", "integration.rst", "bist_sequence.rst"):
         generated[name] = f"doc/{name}"

@@ -1,7 +1,8 @@
-# Timing of one level, mode and corner under given constraints
+# Timing of one level, grade, mode and corner under given constraints
 
 source scripts/flat_design.tcl
 set level [setting HANDOFF_LEVEL]
+set grade [setting HANDOFF_GRADE]
 set mode [setting HANDOFF_MODE]
 set corner [setting HANDOFF_CORNER]
 set sdc [setting HANDOFF_SDC]
@@ -49,8 +50,10 @@ puts "loaded $flow_folder/$level/final.def at $corner ($cell_corner, memories $m
 read_spef $spef
 
 # Read the constraints, stopping on any warning
-# The mode variable and the built tree matter only to the source constraints, which count the
-# port budgets from this corner's mean clock arrival; the hand-off files name their pin.
+# The grade and mode variables and the built tree matter only to the source constraints, which
+# count the port budgets from this corner's mean clock arrival; the hand-off files name their pin.
+set SPEED_GRADE $grade
+set ::env(SPEED_GRADE) $grade
 set SIGNOFF_MODE $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
@@ -63,7 +66,7 @@ foreach warning $warnings {
 if {[llength $warnings] > 0} {
   error "constraints $sdc: [llength $warnings] warnings while reading"
 }
-puts "constraints: $sdc in mode $mode"
+puts "constraints: $sdc in grade $grade, mode $mode"
 
 # Time as sign-off does
 # Clocks are propagated, on-chip variation takes the SDC's derates, and recovery, removal and
@@ -115,14 +118,18 @@ set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 lassign [worst_past_latches] endpoint startpoint past_latches latches
 puts [format "setup %.6f ns, hold %.6f ns, setup past %d latches %.6f ns from %s to %s" \
   $setup $hold $latches $past_latches $startpoint $endpoint]
+set periods {}
+foreach clock [all_clocks] {
+  lappend periods [get_full_name $clock] [format %.6f [get_property $clock period]]
+}
 set references {}
 if {[info exists ::outside] && [set at [lsearch -exact $::outside -reference_pin]] >= 0} {
   set references [list [get_full_name [lindex $::outside $at+1]]]
 }
-write_figures $figures [list level [json_string $level] mode [json_string $mode] corner [json_string $corner] \
-  sdc [json_string $sdc] setup_ns [format %.6f $setup] hold_ns [format %.6f $hold] \
+write_figures $figures [list level [json_string $level] grade [json_string $grade] mode [json_string $mode] \
+  corner [json_string $corner] sdc [json_string $sdc] setup_ns [format %.6f $setup] hold_ns [format %.6f $hold] \
   setup_past_latches_ns [format %.6f $past_latches] latches_ahead $latches \
   setup_past_latches_endpoint [json_string $endpoint] setup_past_latches_startpoint [json_string $startpoint] \
-  source_reference_pins [json_list $references]]
+  source_reference_pins [json_list $references] clock_periods_ns [json_object $periods]]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
