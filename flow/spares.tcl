@@ -67,6 +67,7 @@ proc spare_row_pieces {} {
     }
   }
   set ::spare_rows $rows
+  set ::spare_taken {}
   set ::spare_row_ys [lsort -real [dict keys $rows]]
   set ::spare_row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
   set ::spare_site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
@@ -96,21 +97,42 @@ proc spare_site {x y width} {
       if {$dy >= $best_distance} {
         break
       }
+      set taken [expr {[dict exists $::spare_taken $row_y] ? [dict get $::spare_taken $row_y] : {}}]
       foreach piece [dict get $::spare_rows $row_y] {
         lassign $piece x0 x1 origin orient
         if {$x1 - $x0 < $width} {
           continue
         }
-        set left [expr {min(max($x - $width / 2.0, $x0), $x1 - $width)}]
-        set sites [expr {ceil(($left - $origin) / $::spare_site_width - 1e-6)}]
-        set left [expr {$origin + $sites * $::spare_site_width}]
-        if {$left + $width > $x1 + 1e-6} {
-          set left [expr {$left - $::spare_site_width}]
+        # Try the place at the point, then beside each spare already in the row
+        set wanted [list [expr {$x - $width / 2.0}]]
+        foreach interval $taken {
+          lappend wanted [lindex $interval 1] [expr {[lindex $interval 0] - $width}]
         }
-        set distance [expr {hypot($left + $width / 2.0 - $x, $dy)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best [list $left $row_y $orient]
+        foreach want $wanted {
+          set left [expr {min(max($want, $x0), $x1 - $width)}]
+          set sites [expr {ceil(($left - $origin) / $::spare_site_width - 1e-6)}]
+          set left [expr {$origin + $sites * $::spare_site_width}]
+          if {$left + $width > $x1 + 1e-6} {
+            set left [expr {$left - $::spare_site_width}]
+          }
+          if {$left < $x0 - 1e-6} {
+            continue
+          }
+          set overlaps 0
+          foreach interval $taken {
+            if {$left < [lindex $interval 1] - 1e-6 && $left + $width > [lindex $interval 0] + 1e-6} {
+              set overlaps 1
+              break
+            }
+          }
+          if {$overlaps} {
+            continue
+          }
+          set distance [expr {hypot($left + $width / 2.0 - $x, $dy)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $left $row_y $orient]
+          }
         }
       }
       incr index $step
@@ -215,7 +237,10 @@ proc spare_port_anchors {patterns} {
   set values [lsort -real [lmap point $points { lindex $point $along }]]
   set first [lindex $values 0]
   set span [expr {[lindex $values end] - $first}]
-  set count [expr {max(1, int(ceil($span / (2.0 * $::spare_reach))))}]
+  # Space them so that they alone reach every register within the edge's depth
+  set planned [expr {$::spare_reach - $::spare_margin}]
+  set half [expr {sqrt(max(1.0, $planned * $planned - $::spare_edge_depth * $::spare_edge_depth))}]
+  set count [expr {max(1, int(ceil($span / (2.0 * $half))))}]
   set inside [expr {2.0 * $::spare_row_height}]
   set anchors {}
   for {set k 0} {$k < $count} {incr k} {
@@ -411,7 +436,10 @@ proc insert_spares {} {
       set inst [$block findInst $name]
       $inst setOrient $orient
       $inst setLocation [dbu $sx] [dbu $sy]
-      $inst setPlacementStatus PLACED
+      # Lock the spares where they are made, so that legalisation moves the logic round them and
+      # each cluster keeps its shape
+      $inst setPlacementStatus LOCKED
+      dict lappend ::spare_taken $sy [list $sx [expr {$sx + $cell_width}]]
       set x [expr {$x + $cell_width}]
       if {$master_name eq $::spare_tie} {
         lappend ties $name

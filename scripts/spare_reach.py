@@ -26,12 +26,12 @@ def need(path):
         raise Failure("missing input: %s" % path)
 
 
-# Read the spare settings of a level: mix, reach and tie fanout
+# Read the spare settings of a level: mix, reach, tie fanout and share of the placed cells
 def read_settings(path):
     need(path)
     text = open(path).read()
     values = {}
-    for name in ("spare_cluster", "spare_reach", "spare_tie_fanout"):
+    for name in ("spare_cluster", "spare_reach", "spare_tie_fanout", "spare_share"):
         match = re.search(r"^set\s+%s\s+(\{[^}]*\}|\S+)" % name, text, re.M)
         if not match:
             raise Failure("%s: no setting %s" % (path, name))
@@ -40,7 +40,10 @@ def read_settings(path):
     if len(words) % 2 or not words:
         raise Failure("%s: spare_cluster is no list of masters and counts" % path)
     mix = {words[k]: int(words[k + 1]) for k in range(0, len(words), 2)}
-    return mix, float(values["spare_reach"][0]), int(values["spare_tie_fanout"][0])
+    share = [float(value) for value in values["spare_share"]]
+    if len(share) != 2 or share[0] > share[1]:
+        raise Failure("%s: spare_share is no least and most percentage" % path)
+    return mix, float(values["spare_reach"][0]), int(values["spare_tie_fanout"][0]), share
 
 
 # Read pin directions and sequential cells from a Liberty file
@@ -145,7 +148,7 @@ def main():
             failures.append(name)
 
     try:
-        mix, reach, tie_fanout = read_settings(args.settings)
+        mix, reach, tie_fanout, share = read_settings(args.settings)
         cells = read_liberty(args.liberty)
         sizes = read_lef_sizes(args.lef)
         components, nets = read_def(args.def_file)
@@ -286,21 +289,32 @@ def main():
               len(registers), worst[0], worst[1], worst[2], reach,
               "; %d farther: %s" % (len(far), ", ".join(far[:4])) if far else ""))
 
-    # Reach of the free spares of each function
-    if args.eco:
-        for master in sorted(mix):
-            places = [centre(components[name], sizes) for name in spares
-                      if components[name]["master"] == master and components[name]["place"]]
-            farthest = (0.0, None)
-            for name in registers:
-                if components[name]["place"] is None:
-                    continue
-                x, y = centre(components[name], sizes)
-                distance = min((math.hypot(x - px, y - py) for px, py in places), default=math.inf)
-                if distance > farthest[0]:
-                    farthest = (distance, name)
-            progress("free %s: %d left, worst register distance %.1f um (%s)" % (
-                master, len(places), farthest[0], farthest[1]))
+    # Every register reaches a spare of each function; after an ECO, a free one
+    for master in sorted(mix):
+        places = [centre(components[name], sizes) for name in spares
+                  if components[name]["master"] == master and components[name]["place"]]
+        farthest = (0.0, None)
+        for name in registers:
+            if components[name]["place"] is None:
+                continue
+            x, y = centre(components[name], sizes)
+            distance = min((math.hypot(x - px, y - py) for px, py in places), default=math.inf)
+            if distance > farthest[0]:
+                farthest = (distance, name)
+        detail = "%d %s, worst register distance %.1f um (%s), reach %.1f um" % (
+            len(places), "left" if args.eco else "placed", farthest[0], farthest[1], reach)
+        if args.eco:
+            progress("free %s: %s" % (master, detail))
+        else:
+            check("function reach %s" % master, places and farthest[0] <= reach, detail)
+
+    # Spares, ties aside, against the level's other placed cells, fill and macros aside
+    others = [name for name, component in components.items()
+              if not SPARE.match(name) and component["master"] in cells
+              and not re.match(r"sg13g2_(fill|decap)_", component["master"])]
+    percent = 100.0 * len(spares) / len(others) if others else math.inf
+    check("spare share", share[0] <= percent <= share[1], "%d spares, %.2f %% of %d placed cells, %.1f %% to %.1f %%" % (
+        len(spares), percent, len(others), share[0], share[1]))
 
     by_master = {}
     for name in spares + ties:

@@ -69,6 +69,10 @@ set spare_cluster {
 set spare_reach 150.0
 set spare_margin 10.0
 set spare_grid 20.0
+# Depth from the port edge that the edge's clusters reach alone: the east margin, which holds the drain lanes
+set spare_edge_depth $east_margin
+# Spares, ties aside, against the placed cells without them, in percent
+set spare_share {1.5 2.0}
 set spare_ports {dr_*}
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
