@@ -22,7 +22,7 @@ spare-reach:
 # See the check fail on its bad case, with each line that expected.txt lists
 spare-reach-case:
 	@mkdir -p $(dir $(SPARE_CASE_OUT))
-	@echo "bad case $(SPARE_CASE): a far register, a missing spare, a spare on a scan net, a driven spare output"
+	@echo "bad case $(SPARE_CASE): a far register and spares, a missing spare, a spare on a scan net, a driven spare output, a share over the bound"
 	@if $(call spare_reach,$(SPARE_CASE)/final.def,$(SPARE_CASE)/settings.tcl) > $(SPARE_CASE_OUT) 2>&1; then \
 	  cat $(SPARE_CASE_OUT); echo "FAIL bad case: the check passed"; exit 1; \
 	fi; \
