@@ -7,7 +7,6 @@ HANDOFF_CASES ?= $(BUILD)/handoff_docs/cases
 .PHONY: handoff-docs handoff-docs-check handoff-docs-cases
 
 # Write the pin order and the scan chains from the final layout, netlists and constraints
-# Release 1.4's documents come from its assembled folder: make handoff-docs BUILD=build/eco/release
 handoff-docs:
 	$(HANDOFF_PYTHON) scripts/pinout.py --build $(BUILD)
 	$(HANDOFF_PYTHON) scripts/scan_chains.py --build $(BUILD)
