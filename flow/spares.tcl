@@ -384,6 +384,35 @@ proc insert_spares {} {
     }
   }
 
+  # Add clusters where they are farthest from the others until the spares reach their planned share
+  # The count grows by about a tenth from here to the final layout, so the plan's share lies above
+  # the final bound.
+  set per_cluster 0
+  foreach {master_name count} $::spare_cluster {
+    incr per_cluster $count
+  }
+  set wanted [expr {int(ceil($::spare_plan_share / 100.0 * $placed / $per_cluster))}]
+  while {[llength $centres] < $wanted} {
+    set best {}
+    set best_distance -1.0
+    foreach key [dict keys $seen] {
+      lassign $key x y
+      set nearest 1e12
+      foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+      }
+      if {$nearest > $best_distance} {
+        set best_distance $nearest
+        set best $key
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lappend centres $best
+    lappend reasons [format "share, %.1f um from the nearest cluster" $best_distance]
+  }
+
   # Make each cluster in three rows about its centre, inputs tied in groups of the tie fanout
   set db [ord::get_db]
   set tie [$db findMaster $::spare_tie]

@@ -73,6 +73,8 @@ set spare_grid 20.0
 set spare_edge_depth $east_margin
 # Spares, ties aside, against the placed cells without them, in percent
 set spare_share {1.5 2.0}
+# Share planned on the cells at placement, which grow by about a tenth to the final layout
+set spare_plan_share 1.75
 set spare_ports {dr_*}
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
