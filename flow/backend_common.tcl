@@ -495,16 +495,21 @@ proc align_partition_clocks {corner} {
   }
   set level_mean [mean [lmap pin [level_register_clock_pins] { clock_arrival $pin $corner }]]
   set target [expr {$level_mean - $insertion}]
+  # Name the partitions first, since a retarget can remove a tree buffer that a walk over every
+  # instance would reach later
+  set partitions {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::kit_macros} {
-      continue
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::kit_macros} {
+      lappend partitions [$inst getName]
     }
-    set pin [$inst getName]/clk
+  }
+  foreach name $partitions {
+    set pin $name/clk
     # Take up to three drivers in turn, since one buffer stage moves the pin about 0.12 ns
     for {set round 0} {$round < 3} {incr round} {
       set result [retarget_clock [list $pin] $target $corner]
       puts [format "partition %s: registers of the level at %.3f ns, its insertion %.3f ns, pin target %.3f ns, %s" \
-        [$inst getName] $level_mean $insertion $target $result]
+        $name $level_mean $insertion $target $result]
       if {[string match "stays*" $result]} {
         break
       }
