@@ -11,6 +11,16 @@ set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_ma
 if {$cts_buffer_distance ne ""} {
   lappend tree_options -distance_between_buffers $cts_buffer_distance
 }
+# Hold the clock gates in place through the stage: the repairs and the placement's improvement
+# weigh no clock net, and at the top they once moved a drain lane's gate 1,200 um away from its
+# 129 registers and out of its spares' reach
+set held_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held_gates [$inst getName]
+  }
+}
 clock_tree_synthesis {*}$tree_options
 buffer_bare_clock_nets $small_clock_buffer
 report_cts -out_file $out/7_cts_tree.rpt
@@ -52,6 +62,9 @@ count_new_cells $before_hold 7_cts_hold_cells
 
 detailed_placement
 improve_placement
+foreach name $held_gates {
+  [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 check_supply_pins
