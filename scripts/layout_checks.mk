@@ -28,8 +28,8 @@ LAYOUT_SDC_acamar_dls ?= constraints/acamar_dls.sdc
 LAYOUT_SDC_dls_ring ?= constraints/dls_ring.sdc
 
 # Limits of the specification
-# The memory margin is 5% of the functional period in the grade's limits of the top
-layout_grade_limits = signoff/$(call grade_run,$(LAYOUT_TOP)).limits.toml
+# The memory margin is 5% of the functional period in the grade's limits of the block
+layout_grade_limits = signoff/$(call grade_run,$(TOP)).limits.toml
 layout_period = $(shell python3 -c 'import sys, tomllib; clocks = tomllib.load(open(sys.argv[1], "rb"))["timing"]["clock"]; \
   print(next(clock["period_ns"] for clock in clocks if "func" in clock.get("modes", ["func"])))' $(layout_grade_limits) 2> /dev/null)
 LAYOUT_MACRO_MARGIN ?= $(or $(shell python3 -c 'import sys; print("%.3f" % (0.05 * float(sys.argv[1])))' $(layout_period) 2> /dev/null),unread)
@@ -233,6 +233,8 @@ else \
 fi;
 endef
 
+# The IR case writes its reports in folders named by level alone, as the 140 MHz runs are named,
+# so it runs at that grade.
 check-layout-cases:
 	@rm -rf $(LAYOUT_CASE_OUT) && mkdir -p $(LAYOUT_CASE_OUT)
 	@$(LAYOUT_KLAYOUT_PYTHON) $(LAYOUT_CASES)/tm2_case.py $(LAYOUT_CASE_OUT)/tm2_case.gds
@@ -254,7 +256,7 @@ check-layout-cases:
 	  LAYOUT_CORNERS= LAYOUT_DATABASE_channel_case=$(LAYOUT_CASES)/channels.def \
 	  LAYOUT_LEFS="$(layout_platform)/lef/sg13g2_tech.lef $(layout_platform)/lef/sg13g2_stdcell.lef $(LAYOUT_CASES)/channels.lef") \
 	$(call layout_case_run,ir_share,check-ir-share LAYOUT_LEVELS="over stale unmeasured within" \
-	  LAYOUT_SIGNOFF=$(LAYOUT_CASE_OUT)/ir/signoff LAYOUT_FLOW=$(LAYOUT_CASE_OUT)/ir/layout) \
+	  LAYOUT_SIGNOFF=$(LAYOUT_CASE_OUT)/ir/signoff LAYOUT_FLOW=$(LAYOUT_CASE_OUT)/ir/layout SPEED_GRADE=140) \
 	exit $$failed
 
 .PHONY: check-flat-timing check-macro-paths check-tm2 check-clock-slew check-utilization check-ir-share check-layout \
