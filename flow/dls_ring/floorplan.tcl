@@ -83,4 +83,9 @@ foreach bus [bus_names] {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# Hold the released pin positions
+# Each pin goes back where release 1.4 put it, so that the top's routes to the partitions keep
+# their ends whatever the netlist now draws the pin placer to.
+source flow/dls_ring/released_pins.tcl
+
 save_stage 1_floorplan
