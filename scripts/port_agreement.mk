@@ -1,6 +1,6 @@
 # Port paths in the layout, sign-off and the flat timing
 
-PORT_AGREEMENT_OUT ?= $(BUILD)/checks/port_agreement
+PORT_AGREEMENT_OUT ?= $(BUILD)/checks/port_agreement_$(SPEED_GRADE)
 
 port_layout = $(call flow_env,$(1)) SIGNOFF_MODE=func $(call pnr,{log},scripts/port_slacks.tcl) > /dev/null 2>&1
 port_flat = $(layout_env) LAYOUT_MODE=func LAYOUT_SPEF_TOP=$(LAYOUT_SIGNOFF)/$(call grade_run,$(LAYOUT_TOP))/parasitics/{corner}.spef \
@@ -13,5 +13,6 @@ port_flat = $(layout_env) LAYOUT_MODE=func LAYOUT_SPEF_TOP=$(LAYOUT_SIGNOFF)/$(c
 # flat across both levels, and compare the slacks with sign-off's at the slow and fast corners
 port-agreement:
 	$(FLOW_PYTHON) scripts/port_agreement.py --signoff $(LAYOUT_SIGNOFF) --out $(PORT_AGREEMENT_OUT) \
+	  $(if $(filter 150,$(SPEED_GRADE)),--suffix _150) \
 	  --layout-dls_ring '$(call port_layout,dls_ring)' --layout-acamar_dls '$(call port_layout,acamar_dls)' \
 	  --flat '$(port_flat)' | tee $(PORT_AGREEMENT_OUT).rpt

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--layout-acamar_dls", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--limit", type=float, default=0.020)
+    parser.add_argument("--suffix", default="", help="suffix of the grade's sign-off run folders, such as _150")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     failed = False
@@ -52,7 +53,7 @@ def main():
     skipped = {}
     for level in ("dls_ring", "acamar_dls"):
         for corner, name in CORNERS.items():
-            tsv = os.path.join(args.signoff, level, "timing", "func", name, "sta.tsv")
+            tsv = os.path.join(args.signoff, level + args.suffix, "timing", "func", name, "sta.tsv")
             if not os.path.exists(tsv):
                 print("FAIL missing input: %s" % tsv)
                 failed = True
