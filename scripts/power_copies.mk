@@ -14,7 +14,7 @@ power-copies:
 	@mkdir -p $(POWER_COPIES_OUT) $(dir $(POWER_COPIES_REPORT))
 	@status=0; \
 	for copy in $(POWER_COPIES); do \
-	  design=$(POWER_COPIES_OUT)/dls_ring_u_ring_$$copy.json; run=power_u_ring_$$copy$(if $(filter 150,$(SPEED_GRADE)),_150); \
+	  design=$(POWER_COPIES_OUT)/dls_ring_u_ring_$$copy.json; run=power_u_ring_$${copy}$(if $(filter 150,$(SPEED_GRADE)),_150); \
 	  config=$(POWER_COPIES_OUT)/$$run.toml; \
 	  sed 's/"instance": "dut\.u_ring_[0-9]*"/"instance": "dut.u_ring_'$$copy'"/' designs/dls_ring.json > $$design; \
 	  grep -q '"instance": "dut.u_ring_'$$copy'"' $$design || { echo "no bench instance in designs/dls_ring.json"; exit 1; }; \
