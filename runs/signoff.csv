@@ -13,19 +13,46 @@ acamar_dls,bench_tick_drain_cycles,8
 acamar_dls,bench_window_cycles,8192
 acamar_dls,bench_window_end_ns,86371.8
 acamar_dls,bench_window_start_ns,27864.5
-acamar_dls,cell_area_um2,243217
+acamar_dls,cell_area_um2,232791
 acamar_dls,core_area_um2,5.18422e+06
 acamar_dls,die_area_um2,5.19924e+06
-acamar_dls,energy_per_event_pj,123.916
+acamar_dls,energy_per_event_pj,121.701
 acamar_dls,excepted_endpoints,16
 acamar_dls,exceptions,8
-acamar_dls,hold_slack_ns,0.038363
+acamar_dls,hold_slack_ns,0.038919
 acamar_dls,period_ns,7.142
-acamar_dls,power_mw,59.782
+acamar_dls,power_mw,58.7133
 acamar_dls,setup_slack_ns,0
-acamar_dls,synth_cells,10593
-acamar_dls,timed_endpoints,17411
-acamar_dls,wire_length_um,1.25667e+06
+acamar_dls,synth_cells,10641
+acamar_dls,timed_endpoints,17420
+acamar_dls,wire_length_um,1.19426e+06
+acamar_dls_150,bench_bank_events_per_cycle,0.977
+acamar_dls_150,bench_bank_same_word_updates_per_cycle,1
+acamar_dls_150,bench_bist_cycles,3471
+acamar_dls_150,bench_cycles,13722
+acamar_dls_150,bench_events_per_cycle,3.446
+acamar_dls_150,bench_first_write_latency_cycles,10
+acamar_dls_150,bench_first_write_latency_max_cycles,10
+acamar_dls_150,bench_first_write_latency_min_cycles,10
+acamar_dls_150,bench_peak_events_per_cycle,4
+acamar_dls_150,bench_spike_drain_cycles,14
+acamar_dls_150,bench_tick_drain_cycles,8
+acamar_dls_150,bench_window_cycles,8192
+acamar_dls_150,bench_window_end_ns,86371.8
+acamar_dls_150,bench_window_start_ns,27864.5
+acamar_dls_150,cell_area_um2,232791
+acamar_dls_150,core_area_um2,5.18422e+06
+acamar_dls_150,die_area_um2,5.19924e+06
+acamar_dls_150,energy_per_event_pj,121.695
+acamar_dls_150,excepted_endpoints,16
+acamar_dls_150,exceptions,8
+acamar_dls_150,hold_slack_ns,0.038919
+acamar_dls_150,period_ns,6.666
+acamar_dls_150,power_mw,62.9043
+acamar_dls_150,setup_slack_ns,0
+acamar_dls_150,synth_cells,10641
+acamar_dls_150,timed_endpoints,17420
+acamar_dls_150,wire_length_um,1.19426e+06
 acamar_dls_eco,bench_bank_events_per_cycle,0.977
 acamar_dls_eco,bench_bank_same_word_updates_per_cycle,1
 acamar_dls_eco,bench_bist_cycles,3471
@@ -67,15 +94,41 @@ dls_ring,bench_tick_drain_cycles,8
 dls_ring,bench_window_cycles,8192
 dls_ring,bench_window_end_ns,86371.8
 dls_ring,bench_window_start_ns,27864.5
-dls_ring,cell_area_um2,291859
+dls_ring,cell_area_um2,293708
 dls_ring,core_area_um2,894555
 dls_ring,die_area_um2,904647
 dls_ring,excepted_endpoints,0
 dls_ring,exceptions,7
-dls_ring,hold_slack_ns,0.035422
+dls_ring,hold_slack_ns,0.038229
 dls_ring,period_ns,7.142
-dls_ring,power_mw,9.18205
+dls_ring,power_mw,9.11756
 dls_ring,setup_slack_ns,0
-dls_ring,synth_cells,12653
+dls_ring,synth_cells,12745
 dls_ring,timed_endpoints,21046
-dls_ring,wire_length_um,957150
+dls_ring,wire_length_um,960954
+dls_ring_150,bench_bank_events_per_cycle,0.977
+dls_ring_150,bench_bank_same_word_updates_per_cycle,1
+dls_ring_150,bench_bist_cycles,3471
+dls_ring_150,bench_cycles,13722
+dls_ring_150,bench_events_per_cycle,3.446
+dls_ring_150,bench_first_write_latency_cycles,10
+dls_ring_150,bench_first_write_latency_max_cycles,10
+dls_ring_150,bench_first_write_latency_min_cycles,10
+dls_ring_150,bench_peak_events_per_cycle,4
+dls_ring_150,bench_spike_drain_cycles,14
+dls_ring_150,bench_tick_drain_cycles,8
+dls_ring_150,bench_window_cycles,8192
+dls_ring_150,bench_window_end_ns,86371.8
+dls_ring_150,bench_window_start_ns,27864.5
+dls_ring_150,cell_area_um2,293708
+dls_ring_150,core_area_um2,894555
+dls_ring_150,die_area_um2,904647
+dls_ring_150,excepted_endpoints,0
+dls_ring_150,exceptions,7
+dls_ring_150,hold_slack_ns,0.038229
+dls_ring_150,period_ns,6.666
+dls_ring_150,power_mw,9.76831
+dls_ring_150,setup_slack_ns,0
+dls_ring_150,synth_cells,12745
+dls_ring_150,timed_endpoints,21046
+dls_ring_150,wire_length_um,960954
