@@ -9,16 +9,16 @@ packet formats and registers are given in the interface specification.
 Clock and reset
 ---------------
 
-Drive ``clk`` at 140 MHz in functional use and in BIST, and at 50 MHz in scan test, for the capture
-cycles as well as the shift cycles. The block has no other clock and no asynchronous domain.
+Drive ``clk`` at 150 MHz (the 150 MHz part) or at 140 MHz (the 140 MHz part) in functional use
+and in BIST, and at 50 MHz in scan test, for the capture cycles as well as the shift cycles. Both
+parts are the same layout, signed off at each rate. The block has no other clock and no
+asynchronous domain.
 
 The measured figures in this section and in the sections on supply and power come from the clean
-sign-off run of commit b6f920a (``so-b6f920a``), a whole ``make signoff`` from a clean checkout of
-that commit, where a table names that run. Both levels passed every check of that run. The pins,
-straps, layers and channels are those of release 1.2 (``so-dc359ab``), which release 1.3 keeps.
-Release 1.4 (``so-3cd1510``) rebuilt release 1.3's layouts exactly and changed the top by a
-metal-only ECO, which keeps every cell, pin and strap; its sign-off gives the top's hold as 0.038
-ns, its drop as 0.388% and the block's power as 59.79 mW.
+sign-off run of commit eb3b0a5 (``so-eb3b0a5``), a whole ``make signoff`` from a clean checkout of
+that commit, where a table names that run. Both levels passed every check of that run at both
+rates. The block's pins are at their release 1.1 positions and the partition's at release 1.4's;
+the straps, layers and channels are those of release 1.2.
 
 Clock pin
 ~~~~~~~~~
@@ -62,7 +62,10 @@ table below gives this insertion delay at the register clock pins, counted from 
 own 1,836 registers and the partition's rows its 2,680. The memories' clock pins are left out,
 because their branch is built to arrive early (see the specification, section Memories). The
 arrivals are those of the sign-off timer on the run's own extraction, with the constraints' 5%
-derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figures.
+derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figures. The table is
+that of release 1.3. On release 1.5's layouts (``so-eb3b0a5``) sign-off gives a mean insertion of
+2.257 ns and a skew of 0.211 ns at the top, and 1.393 ns and 0.252 ns in the partition, at the slow
+corner.
 
 .. list-table:: Insertion delay and skew in ns from each level's clk pin, clean sign-off run of
    commit b6f920a
@@ -112,15 +115,15 @@ derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figu
      - 0.147
 
 Seen from the top's ``clk`` pin, the registers of the four partitions arrive as in the table
-below, which comes from the project's flat timing of both levels on the same run's extraction, at
-the slow and the fast corner. The top's flow moves each partition's ``clk`` pin so that the
-partition's registers meet the mean of the top's own, first on the tree's estimates and again on
-the extracted tree. The partitions' mean arrival lies 0.04 ns ahead to 0.12 ns behind the top
-registers' at the slow corner and 0.01 to 0.05 ns behind at the fast corner (release 1.2: 0.19 to
-0.24 ns and 0.06 to 0.07 ns ahead). Each figure here is the mean of a pin's early and late arrival.
+below, which comes from the project's flat timing of both levels on the extraction of the clean
+sign-off run of commit eb3b0a5, at the slow and the fast corner. The top's flow moves each
+partition's ``clk`` pin so that the partition's registers meet the mean of the top's own, first
+on the tree's estimates and again on the extracted tree. The partitions' mean arrival lies 0.04 to
+0.07 ns ahead of the top registers' at the slow corner and 0.01 ns behind to 0.01 ns ahead at the
+fast corner.
 
 .. list-table:: Insertion delay in ns from the top's clk pin, flat, clean sign-off run of commit
-   b6f920a
+   eb3b0a5
    :header-rows: 1
 
    * - Corner
@@ -129,25 +132,25 @@ registers' at the slow corner and 0.01 to 0.05 ns behind at the fast corner (rel
      - Mean
      - Max
    * - slow
-     - the top's 1,836
-     - 2.005
-     - 2.085
-     - 2.212
+     - the top's 1,837
+     - 2.169
+     - 2.257
+     - 2.379
    * - slow
      - the partitions', 2,680 in each
-     - 1.951
-     - 2.041 to 2.201
-     - 2.341
+     - 2.085
+     - 2.185 to 2.219
+     - 2.372
    * - fast
-     - the top's 1,836
-     - 0.830
-     - 0.889
-     - 0.953
+     - the top's 1,837
+     - 0.931
+     - 0.982
+     - 1.048
    * - fast
      - the partitions', 2,680 in each
-     - 0.833
-     - 0.901 to 0.943
-     - 1.022
+     - 0.924
+     - 0.981 to 0.996
+     - 1.063
 
 What your clock tree must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +163,7 @@ The block was closed with the clock below, and yours must be no worse.
    * - Item
      - Value
    * - period in ``func`` and ``bist``
-     - 7.142 ns (140 MHz)
+     - 6.666 ns (150 MHz part) or 7.142 ns (140 MHz part)
    * - period in ``shift``
      - 20.0 ns (50 MHz)
    * - duty cycle
@@ -349,7 +352,8 @@ partition's own drop together, so the specification's limit of 3% per rail is sh
 each level, and the two drops are added to check the rail. The sum of the two worst figures bounds
 the drop at every cell of a partition.
 
-.. list-table:: Static drop in % of 1.20 V, clean sign-off run of commit b6f920a
+.. list-table:: Static drop in % of 1.20 V at 150 MHz (140 MHz in brackets), clean sign-off run of
+   commit eb3b0a5
    :header-rows: 1
 
    * - Level
@@ -357,16 +361,16 @@ the drop at every cell of a partition.
      - ``VSS``
      - Allowed
    * - ``dls_ring``
-     - 0.200 (2.40 mV)
-     - 0.195 (2.34 mV)
+     - 0.144, 1.73 mV (0.135)
+     - 0.124, 1.49 mV (0.116)
      - 1.5
    * - ``acamar_dls``, with the partitions' power
-     - 0.304 (3.64 mV)
-     - 0.388 (4.65 mV)
+     - 0.352, 4.22 mV (0.328)
+     - 0.339, 4.06 mV (0.316)
      - 1.5
    * - both levels added
-     - 0.504 (6.04 mV)
-     - 0.583 (6.99 mV)
+     - 0.496, 5.95 mV (0.463)
+     - 0.463, 5.55 mV (0.432)
      - 3
 
 Keep-outs and blockages
@@ -451,7 +455,7 @@ Power
 
 The table gives the power of the testbench's workload run (test ``workload``, seed 1) on the final
 netlists with extracted parasitics, in the ``func`` mode at the typical corner (1.20 V, 25 C), with
-``clk`` at 7.142 ns over the 98,006 ns of the run. The run writes the memories and then sends
+``clk`` at 6.666 ns (150 MHz) or 7.142 ns (140 MHz) over the run. The run writes the memories and then sends
 spikes back to back, with rows of 16 to 64 synapses and a tick every 1,024 cycles, and 3.446 events
 a cycle are taken. The figures are estimates. The SRAM macros' power comes from their Liberty views,
 which are an abstract model of the macros, and glitch power is left out, because the activity comes
@@ -460,48 +464,49 @@ copy was measured once with sign-off's power check (``make power-copies``), and 
 figure and goal are those of ``u_ring_1``, which carries the most. The top counts each of its four
 partitions at that figure, so the block's total is an upper bound. No other corner was computed.
 
-.. list-table:: Power in mW on the testbench workload, typical corner, clean sign-off run of commit
-   b6f920a
+.. list-table:: Power in mW on the testbench workload, typical corner, at 150 MHz (140 MHz in
+   brackets), clean sign-off run of commit eb3b0a5
    :header-rows: 1
 
    * - Part
      - ``dls_ring`` (``u_ring_1``, the busiest copy)
      - ``acamar_dls``, whole block, every copy at ``u_ring_1``'s figure
    * - total
-     - 9.18
-     - 59.78
+     - 9.77 (9.12)
+     - 62.90 (58.71)
    * - internal
-     - 6.37
-     - 16.65
+     - 6.95 (6.48)
+     - 17.37 (16.22)
    * - switching
-     - 2.81
-     - 6.40
+     - 2.82 (2.63)
+     - 6.45 (6.02)
    * - leakage
      - 0.004
-     - 0.004
+     - 0.003
    * - in macros, part of the total
-     - 0.88 in the four banks
-     - 44.39, which is 36.73 in the four partitions and 7.66 in the three memories
+     - 0.94 (0.88) in the four banks
+     - 47.26 (44.11), with the four partitions
 
-.. list-table:: Power of each partition copy in mW, and the block as the top plus the four
+.. list-table:: Power of each partition copy in mW, and the block as the top plus the four, at
+   150 MHz (140 MHz in brackets)
    :header-rows: 1
 
    * - Part
      - Power
    * - ``u_ring_0``
-     - 7.22
+     - 7.65 (7.14)
    * - ``u_ring_1``
-     - 9.18
+     - 9.77 (9.12)
    * - ``u_ring_2``
-     - 7.90
+     - 8.38 (7.82)
    * - ``u_ring_3``
-     - 7.31
+     - 7.75 (7.23)
    * - top's own cells and memories
-     - 23.05
+     - 23.83 (22.24)
    * - block, the top and the four copies
-     - 54.65
+     - 57.38 (53.56)
    * - block with every copy at ``u_ring_1``'s figure (sign-off's figure)
-     - 59.78
+     - 62.90 (58.71)
 
 At the top, the internal, switching and leakage power cover the top's own cells and its three
 memories, and the total adds the four partitions to them.
@@ -509,7 +514,7 @@ memories, and the total adds the four partitions to them.
 Chip test: memory BIST
 ----------------------
 
-BIST tests all 19 memory macros at once with March C- at 140 MHz. You run it from the tester through
+BIST tests all 19 memory macros at once with March C- at the part's clock rate. You run it from the tester through
 the router link after a reset, with ``scan_en`` and ``test_mode`` held low. The link must otherwise
 stay quiet until the run has ended, because a spike or memory access sent during the run is held at
 the input and blocks the register reads behind it.
@@ -528,10 +533,10 @@ bit. A run that shows no ``bist_done`` 20,000 cycles after the start write has f
 since that is the specification's limit.
 
 A run takes 3,091 cycles from the acceptance of the start write to the acceptance of the first
-``STATUS`` read that returns ``bist_done``, which is 22.1 us at 140 MHz. The figure includes the
-latency of that read. It comes from the netlist BIST simulation (``make check-bist-netlist``) of the
-clean sign-off run of commit b6f920a, which ran on the routed netlists (``final.v``) of both levels
-of that run. The run in which every macro passes and the run with a stuck read bit in macro 12 took
+``STATUS`` read that returns ``bist_done``, which is 20.6 us at 150 MHz and 22.1 us at 140 MHz.
+The figure includes the latency of that read. It comes from the netlist BIST simulation (``make
+check-bist-netlist``) of the clean sign-off run of commit eb3b0a5, which ran on the routed netlists
+(``final.v``) of both levels of that run. The run in which every macro passes and the run with a stuck read bit in macro 12 took
 the same 3,091 cycles. With traffic ahead of the start write, the wait for the expansion and the
 drains to finish can add about 300 cycles.
 

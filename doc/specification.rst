@@ -623,10 +623,10 @@ Sizes and throughput
 A level's size is counted in placed cells, the standard cells of its own final layout with the
 antenna diodes included. Fill cells, memories and partitions are not counted, and the spare cells
 and their ties are counted apart (see Spare cells and metal-only ECOs), so that the size is not
-padded by them. The flow places no tap cells, because the kit has none. The planned size is that of
-the release 1.3 layout (run so-b6f920a), at an ``EVENT_QUEUE_DEPTH`` of 15.
+padded by them. The flow places no tap cells, because the kit has none. The size below is that of
+the release 1.5 layout (run so-eb3b0a5), closed at 150 MHz at an ``EVENT_QUEUE_DEPTH`` of 15.
 
-.. list-table:: Planned size (so-b6f920a)
+.. list-table:: Size (so-eb3b0a5)
    :header-rows: 1
 
    * - Level
@@ -636,40 +636,40 @@ the release 1.3 layout (run so-b6f920a), at an ``EVENT_QUEUE_DEPTH`` of 15.
      - Flip-flops, lockup latches
      - Macros
    * - ``dls_ring``
-     - 16,262
-     - 264 and 88
+     - 16,248
+     - 276 and 92
      - 1
      - 2,671, 8
      - 4
    * - ``acamar_dls`` own
-     - 14,865
-     - 304 and 114
-     - 874
-     - 1,826, 8
+     - 14,625
+     - 232 and 87
+     - 886
+     - 1,827, 8
      - 3
    * - chip (the top's own cells and four partitions)
-     - 79,913
-     - 1,360 and 466
-     - 878
-     - 12,510, 40
+     - 79,617
+     - 1,336 and 455
+     - 890
+     - 12,511, 40
      - 19
 
-Release 1.2 had 79,504 placed cells (15,436 at the top, 16,017 in each partition), and release 1.1
-82,607. The partition's cells without spares rose by 245 over release 1.2: slew, load and fanout repair
-adds 316 more, with the spares among the cells, and setup repair 127 fewer. The top's fell by 571, because its hold repair
-adds 161 cells where release 1.2's added 1,163: the partitions' registers and the drain lanes are
-now clocked in step with the top's (see Clocks, resets and modes).
+Release 1.4 had 79,913 placed cells without spares (14,865 at the top, 16,262 in each partition),
+release 1.2 79,504 and release 1.1 82,607. At 150 MHz the partition keeps about as many cells
+(16,248 against 16,262): setup repair adds 242 more and the scan enable tree 90 fewer, hold repair
+137 more and slew, load and fanout repair 408 fewer. The top has 240 fewer, mostly from slew, load
+and fanout repair (679 fewer) against 419 more from setup repair.
 
 Before layout, the plan was about 77,000 cells, with about 16,000 in each partition and 13,000 at
 the top. That estimate scaled synthesis by the growth of the first placement, which stopped short
-of the clock tree, timing repair and routing, and the chip ends 2,913 cells (3.8%) above it.
+of the clock tree, timing repair and routing, and the chip ends 2,617 cells (3.4%) above it.
 
 The growth from the synthesis netlist to the final layout is split by cause below. Each cause
 counts the cells that it inserted and that remain in the final layout, less the synthesis cells
 that it removed. You can count any build in the same way with ``make cell-growth``, which fails if
 a cell fits no cause or the causes do not add up to the final count.
 
-.. list-table:: Growth by cause (so-b6f920a)
+.. list-table:: Growth by cause (so-eb3b0a5)
    :header-rows: 1
 
    * - Cause
@@ -677,57 +677,57 @@ a cell fits no cause or the causes do not add up to the final count.
      - ``acamar_dls`` own
      - Chip
    * - synthesis netlist, without memories and partitions
-     - 12,653
-     - 10,593
-     - 61,205
+     - 12,745
+     - 10,641
+     - 61,621
    * - scan: lockup latches, scan enable tree, scan input buffers
-     - +409
-     - +275
-     - +1,911
+     - +319
+     - +154
+     - +1,430
    * - port buffers
      - +201
      - +624
      - +1,428
    * - slew, load and fanout repair
-     - +1,294
-     - +1,701
-     - +6,877
+     - +886
+     - +1,022
+     - +4,566
    * - tie cells
      - +792
      - +163
      - +3,331
-   * - clock tree, with the ECO's clock tap buffers
-     - +621
-     - +405
-     - +2,889
+   * - clock tree, with the ECO stage's clock tap buffers
+     - +634
+     - +482
+     - +3,018
    * - setup repair
-     - +1
-     - +69
-     - +73
+     - +243
+     - +488
+     - +1,460
    * - hold repair
-     - +290
-     - +161
-     - +1,321
+     - +427
+     - +165
+     - +1,873
    * - antenna diodes
      - +1
-     - +874
-     - +878
+     - +886
+     - +890
    * - buffers at far memory pins, after routing
      - +0
      - +0
      - +0
    * - final layout, spares apart
-     - 16,262 (+28.5%)
-     - 14,865 (+40.3%)
-     - 79,913 (+30.6%)
+     - 16,248 (+27.5%)
+     - 14,625 (+37.4%)
+     - 79,617 (+29.2%)
    * - spare cells and their ties
-     - +352
-     - +418
-     - +1,826
+     - +368
+     - +319
+     - +1,791
    * - final layout
-     - 16,614
-     - 15,283
-     - 81,739
+     - 16,616
+     - 14,944
+     - 81,408
 
 The scan swap adds no cells, since each flip-flop takes its scan twin in place. In placement, the
 slew, load and fanout repair replaces the synthesis buffers and inverters with its own, and its net
@@ -787,16 +787,23 @@ there a spare reaches any pin near the register with at most 212 um of routed wi
 with the pin), which a NAND2 of drive 1 drives in 0.42 ns with a 0.40 ns slew at the slow corner.
 A two-gate fix therefore costs under 1 ns, and every spare output stays far inside the kit's
 0.3 pF and 2.5 ns limits. A cluster is also placed in the rows beside the pin edge of each memory
-and along the edge that holds the ``dr_*`` ports, one for every 300 um of that edge's pins, since
-fixes gather where the memory and drain paths are timed. Registers are the cells that timing
-counts as sequential (flip-flops, latches and clock gates), spares left out.
+and along the edge that holds the ``dr_*`` ports, since fixes gather where the memory and drain
+paths are timed. The edge's clusters are spaced so that they alone reach every register within the
+edge's depth (the partition's 100 um east strip, the top's 40 um east margin). Registers are the
+cells that timing counts as sequential (flip-flops, latches and clock gates), spares left out.
+Every register must have a spare of each function within the reach.
 
-The count follows from the reach: the flow places the clusters at the memories and the port edge
-first and then as few further clusters as cover the remaining registers, planned 10 um inside the
-reach for the cluster's own spread and later legalization. This gives 1.6% to 2.1% of the placed
-cells, ties aside.
+The count follows from the reach and a share: the flow places the clusters at the memories and the
+port edge first, then as few further clusters as cover the remaining registers, planned 10 um
+inside the reach for the cluster's own spread and later legalization, and then, where they lie
+farthest from the others, as many more as bring the spares to 1.75% of the cells at placement.
+The cell count grows by about a tenth from placement to the final layout, so the spares end
+between 1.5% and 2% of the placed cells, ties aside, which ``make spare-reach`` checks. A cluster's
+cells are placed on free sites beside one another and locked before legalization, so that the
+logic moves round them and the cluster keeps its shape, and the clock gates are locked through
+the clock tree stage, whose repairs and placement improvement weigh no clock net.
 
-.. list-table:: Spares in the release 1.3 layout (so-b6f920a)
+.. list-table:: Spares in the release 1.5 layout (so-eb3b0a5)
    :header-rows: 1
 
    * - Level
@@ -806,20 +813,20 @@ cells, ties aside.
      - Worst register distance, final layout
      - Utilization after placement
    * - ``dls_ring``
-     - 22
-     - 264, 88
-     - 1.62% of 16,262
-     - 146.2 um
-     - 61.50% (60.45% without spares)
+     - 23
+     - 276, 92
+     - 1.70% of 16,248
+     - 139.9 um
+     - 61.77% (60.68% without spares)
    * - ``acamar_dls``
-     - 38
-     - 304, 114
-     - 2.05% of 14,865
-     - 142.5 um
-     - 21.54% (21.04% without spares)
+     - 29
+     - 232, 87
+     - 1.59% of 14,625
+     - 143.4 um
+     - 21.49% (21.11% without spares)
 
 The partition's starting utilization, which the specification sets at 56%, is measured before the
-spares as in earlier releases: 56.34%. With the spares' 4,790 um2 it would read 57.39%.
+spares as in earlier releases: 56.60%. With the spares' 5,008 um2 it would read 57.69%.
 
 The spares are placed after the scan chains are stitched, at the start of detailed placement
 (flow/spares.tcl), so they are in no chain. Every input is tied low through an ``sg13g2_tielo``
@@ -832,7 +839,8 @@ function and an index (``spare_7_nand2_1``); ties are ``spare_7_tie_0`` on the n
 ``spare_7_tie_0_net``. ``make cell-growth`` counts the spares and their ties apart from the other
 placed cells, and ``make spare-reach`` checks the final DEF of both levels: every cluster complete
 and placed, no spare on a scan net, every spare input on a spare tie with at most 8 pins, no load on
-a spare output, and every register within the reach.
+a spare output, every register within the reach of a cluster's centre and of a spare of each
+function, and the share between 1.5% and 2%.
 
 A spare flip-flop that a fix takes gets its clock from the nearest leaf net of the clock tree that
 still has room under the fanout limit of 8. A register that joins a group behind a clock gate is
