@@ -462,3 +462,58 @@ file.
      - 0
      - 5.199
      - release-1.4.rst, eco-1.4.rst
+   * - trial-150
+     - 6163d3e
+     - dls_ring, 6.666 ns, build b15
+     - global route
+     - -0.056 (``rst_n`` into a march clock gate)
+     - -0.056
+     - -0.482 (ideal clocks)
+     - -
+     - -
+     - 0.905
+     - closure-1.5.rst
+   * - trial-150
+     - 6163d3e
+     - acamar_dls, 6.666 ns, build b15
+     - global route, then routed and signed off (slack, clocks)
+     - -1.086 at global route (the reset release into ``u_ring_1``); routed 0.167 past the latches, flat
+     - -1.743
+     - +0.030 flat, routed
+     - 0 edges short
+     - 0
+     - 5.199
+     - closure-1.5.rst
+   * - so-60c0cb2
+     - 60c0cb2
+     - both levels, both grades, clean run
+     - sign-off, SIGNOFF PASS of all four; own checks pass but the ECO proof (hold -0.018)
+     - 0.000 (latches); +0.167 past them at 150 MHz, flat
+     - 0
+     - +0.030
+     - 0 edges short
+     - 0
+     - 5.199
+     - closure-1.5.rst
+   * - b15-spares
+     - 4fa8a32 to 0ef3e49
+     - both levels, build b15
+     - routed; spare check (share and function reach), tree stage
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - closure-1.5.rst
+   * - so-eb3b0a5
+     - eb3b0a5
+     - both levels, both grades, clean run (release 1.5)
+     - sign-off, SIGNOFF PASS of all four; every own check passes
+     - 0.000 (latches); past them see README
+     - 0
+     - +0.038 (partition), +0.039 (top)
+     - 0 edges short
+     - 0
+     - 5.199
+     - release-1.5.rst, closure-1.5.rst

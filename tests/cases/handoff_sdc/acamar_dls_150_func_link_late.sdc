@@ -35,55 +35,55 @@ set_max_fanout 8 [current_design]
 
 # Router input link
 # Raise the link budget by 1 ns for the bad case
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 4.9 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 4.9 \
     [get_ports {rtin_valid rtin_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {rtin_valid rtin_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 3.6 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 3.6 \
     [get_ports rtin_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports rtin_ready]
 
 # Return link
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 3.6 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 3.6 \
     [get_ports {rtout_valid rtout_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {rtout_valid rtout_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 3.9 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 3.9 \
     [get_ports rtout_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports rtout_ready]
 
 # Tick and feedback from the neuron core
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 3.2 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 3.2 \
     [get_ports {tick fb_valid fb_synapse[*] fb_later}]
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {tick fb_valid fb_synapse[*] fb_later}]
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 2.9 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 2.9 \
     [get_ports fb_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports fb_ready]
 
 # Drain lanes to the neuron core
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 2.9 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 2.9 \
     [get_ports {dr_valid[*] dr_word[*] dr_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {dr_valid[*] dr_word[*] dr_data[*]}]
 
 # Reset
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 3.9 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 3.9 \
     [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports rst_n]
 
 # Scan
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 3.9 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 3.9 \
     [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -max 3.6 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -max 3.6 \
     [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_feedback.synapse_q[7]$_DFFE_PP_/CLK}] -min 0.0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_slot_xbar.g_partition[1].lane_q[0][6]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {scan_out[*]}]
 # Leave the setup of scan_in to shift. Each scan_in reaches only the lockup latch that opens
 # chain k of partition 0, which drives only a scan flip-flop's scan data pin, so with scan_en
