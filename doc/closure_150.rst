@@ -181,8 +181,10 @@ outlines stay frozen.
 Rebuilds
 --------
 
-The flow gives the same layout for the same inputs and thread count, so the release's clean
-rebuild, which runs four threads, is not the trial's layout. Every figure here is therefore read
-again on the clean rebuild, which must pass every check at both grades. Where the trial's margin
-is thin (hold 0.030 ns at the fast corner, memory input hold 0.058 ns, the accumulate loop
-0.167 ns, the BIST compare 0.273 ns), the release record compares the two layouts.
+The flow gives the same layout for the same inputs whatever the thread count: the release's first
+clean rebuild, with four threads, gave the trial's final DEF of both levels byte for byte, though
+the trial ran eight. The spare cells and the partition's released pins then changed both layouts,
+so every figure here was read again on the release run (runs/closure-1.5.rst, The release layout),
+which passed every check at both grades. There the thin margins of the trial grew: flat hold at the
+fast corner 0.036 ns, memory input hold 0.137 ns, the accumulate loop 0.799 ns, and the top's worst
+functional path is the reset release into ``u_ring_1`` at 0.336 ns.
