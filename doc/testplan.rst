@@ -488,6 +488,12 @@ window, so the figure is within about 1% of the rate at which events reach the a
 Results
 -------
 
+Release 1.5: the sign-off of ``so-eb3b0a5`` passed the twelve runs on the RTL (the bench's 15
+items), their gate simulation on the synthesis and final netlists of both levels (24 of 24), at
+both grades; coverage was 100% of lines and branches at both levels, and the mutants were caught
+at 90% and 100% (partition) and 96.7% and 95% (top). The power runs of the 150 MHz configurations
+ran the workload at 6.666 ns; the events per cycle come from the bench's run, which counts cycles.
+
 Release 1.4: ``make eco-bench`` made the twelve runs of eco/design.json in Verilator on the patched
 sources (build/eco/src) in 17 s together, and every run passed with every transcript agreeing with
 the patched reference model. The sign-off of release 1.4 (``so-3cd1510``) passed its bench (the
