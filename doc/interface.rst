@@ -19,7 +19,7 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - core clock, 140 MHz
+     - core clock, 150 MHz, or 140 MHz in the 140 MHz part
    * - ``rst_n``
      - in
      - 1
@@ -328,7 +328,7 @@ BIST
 ----
 
 Writing 1 to ``CONTROL.bist_start`` starts a BIST run, which tests all 19 macros with March C- at
-140 MHz. From the acceptance of that write until ``bist_done``, spikes and accesses to the three
+the core clock. From the acceptance of that write until ``bist_done``, spikes and accesses to the three
 memories (targets 0 to 2) are held at the input in link order, feedback is held (``fb_ready``
 low) and ticks wait as pending. Register accesses go on, so you can poll ``STATUS``. A packet that
 is held blocks the packets behind it, so send nothing but register accesses until ``bist_done``.
