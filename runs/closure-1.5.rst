@@ -16,8 +16,9 @@ Trial
 
 The RTL was release 1.4's (STATUS.invalid_key taken into rtl/, tb/ and model/), with release 1.3's
 floorplan and flow scripts, and the constraints at 6.666 ns in ``func``, ``bist`` and the layout
-mode. Synthesis estimated the partition 0.177 ns and the top 0.068 ns short of nothing (ideal
-clocks), the top's latest path being ``rst_n`` into ``u_ring_0/rst_n``.
+mode. Synthesis gave a worst slack of 0.177 ns in the partition and 0.068 ns at the top with ideal
+clocks, and its estimate of the layout put the top 0.08 ns short, on ``rst_n`` into
+``u_ring_0/rst_n``.
 
 The first placement stopped at the spare planner::
 
