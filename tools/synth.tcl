@@ -6,7 +6,7 @@ set boxes [lrange $argv 4 end]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow_1p08V_125C
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach macro $::env(SYNTH_MACROS) {
     read_liberty $kit/sg13g2_sram/lib/${macro}_${corner}.lib
 }
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -51,7 +51,7 @@ read_rtl -top $level {*}$options {*}$files
 
 # Time the functional mode, which covers the BIST paths too
 set SIGNOFF_MODE func
-read_sdc -read_dir /opt/signoff constraints/$level.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build, keeping the inner stages for the equivalence check
 synthesize -stages $output/stages

@@ -22,8 +22,13 @@ pnr = $(ROUTER) -log $(1) $(2)
 # Kit views at the slow corner, macros last
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-SLOW_LIBERTY := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach macro,$(MACROS),$(KIT_VIEWS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# Acamar-DLS-2K's synapse memories are 512 words deep
+MACROS_acamar_dls_2k := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+synth_macros = $(or $(MACROS_$(1)),$(MACROS))
+synth_liberty = $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,$(call synth_macros,$(1)),$(KIT_VIEWS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# Constraints of each level; the derivative's top takes the base top's
+synth_sdc = $(if $(filter acamar_dls_2k,$(1)),constraints/acamar_dls.sdc,constraints/$(1).sdc)
 SYNTH_LEF := $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_VIEWS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # Description of the top, if not design.json (the ECO's patched sources)
@@ -32,6 +37,7 @@ synth_design_option = $(if $(SYNTH_DESIGN),--design $(SYNTH_DESIGN))
 
 # Partitions that stay black boxes in each level's netlist
 SYNTH_BOXES_acamar_dls := dls_ring
+SYNTH_BOXES_acamar_dls_2k := dls_ring
 SYNTH_BOXES_dls_ring :=
 
 # Scripts whose content each synthesis depends on
@@ -52,7 +58,7 @@ $(BUILD)/synth/%/inputs.sha256: FORCE
 	@{ echo "$(SYNTHESIS_VERSION)"; \
 	   echo "boxes: $(SYNTH_BOXES_$*)"; \
 	   sha256sum $$(cat $(@D)/files.txt) $(or $(SYNTH_DESIGN),$(wildcard design.json)) $(wildcard designs/$*.json) \
-	       constraints/$*.sdc $(SYNTH_SCRIPTS) $(SLOW_LIBERTY) $(SYNTH_LEF); } > $@.new
+	       $(call synth_sdc,$*) $(SYNTH_SCRIPTS) $(call synth_liberty,$*) $(SYNTH_LEF); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs of $* changed"; fi
 
 # Synthesize one level
@@ -60,7 +66,8 @@ $(BUILD)/synth/%/synth.v: $(BUILD)/synth/%/inputs.sha256
 	@echo "synthesis of $* ($(SYNTHESIS_VERSION), $(THREADS) threads)"
 	@rm -rf $(@D)/stages
 	@python3 tools/sources.py $* $(synth_design_option) > $(@D)/sources.txt
-	$(SYNTHESIS) tools/synth.tcl $* $(@D) $(@D)/sources.txt $(THREADS) $(SYNTH_BOXES_$*) 2>&1 | tee $(@D)/synth.log
+	SYNTH_MACROS="$(call synth_macros,$*)" SYNTH_SDC=$(call synth_sdc,$*) \
+	  $(SYNTHESIS) tools/synth.tcl $* $(@D) $(@D)/sources.txt $(THREADS) $(SYNTH_BOXES_$*) 2>&1 | tee $(@D)/synth.log
 	@sed -n 's/.*\[FLOW-040\] /estimate: /p' $(@D)/synth.log >> $(@D)/summary.txt
 	@cat $(@D)/summary.txt
 
@@ -93,7 +100,7 @@ EQUIVALENCE_REFERENCE := reference$(if $(filter 1,$(EQUIVALENCE_SCAN)),_scan).v
 $(BUILD)/synth/%/$(EQUIVALENCE_REFERENCE): $(BUILD)/synth/%/inputs.sha256
 	@echo "reference of $*"
 	@python3 tools/sources.py $* $(synth_design_option) --flags > $(@D)/sources.f
-	$(SYNTHESIS) ref --top $* $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) \
+	$(SYNTHESIS) ref --top $* $(foreach lib,$(call synth_liberty,$*),--lib $(lib)) \
 	    $(foreach box,$(SYNTH_BOXES_$*),--blackbox $(box)) \
 	    $(foreach port,$(EQUIVALENCE_REMOVE),--remove-port $(port)) \
 	    --threads $(THREADS) --findings $@.found -o $@ -f $(@D)/sources.f 2>&1 | tee $@.log
@@ -111,14 +118,14 @@ $(BUILD)/synth/%/eqcheck.sha256: $(BUILD)/synth/%/synth.v $(BUILD)/synth/%/$(EQU
 	   echo "reset $(EQUIVALENCE_RESET) for $(EQUIVALENCE_RESET_CYCLES) lockups $(EQUIVALENCE_LOCKUPS)"; \
 	   echo "cancelling $(EQUIVALENCE_ALLOW_CANCELLING)"; \
 	   sha256sum $(call equivalence_netlist,$*) $(@D)/$(EQUIVALENCE_REFERENCE) $(@D)/$(EQUIVALENCE_REFERENCE).boxes \
-	       $(@D)/inputs.sha256 tools/eqcheck_job.py $(SLOW_LIBERTY); } > $@.new
+	       $(@D)/inputs.sha256 tools/eqcheck_job.py $(call synth_liberty,$*)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth/%/eqcheck.pass: $(BUILD)/synth/%/eqcheck.sha256
 	@rm -f $@
 	python3 tools/eqcheck_job.py --folder $(@D)/eqcheck --top $* \
 	    --reference $(@D)/$(EQUIVALENCE_REFERENCE) --netlist $(call equivalence_netlist,$*) --stages $(@D)/stages \
-	    $(foreach lib,$(SLOW_LIBERTY),--lib $(lib)) --clock clk \
+	    $(foreach lib,$(call synth_liberty,$*),--lib $(lib)) --clock clk \
 	    $(foreach port,$(EQUIVALENCE_REMOVE),--remove-output $(port)) \
 	    $(foreach pair,$(EQUIVALENCE_CONSTANTS),--constant $(pair)) \
 	    $(foreach pair,$(EQUIVALENCE_RESET),--reset $(pair)) $(if $(EQUIVALENCE_RESET),--reset-cycles $(EQUIVALENCE_RESET_CYCLES)) \
