@@ -9,7 +9,9 @@ a review of the clock gating that release 1.2 adds to holding registers, rows E1
 review of the release 1.4 ECO plan (ECO plan: STATUS.invalid_key), which was given only the
 specification and that plan, and rows C1 to C12 from a review of the 150 MHz closure plan (Timing
 closure at 150 MHz), which was given only the specification, the grade's limits, the plan and the
-trial's path reports.
+trial's path reports, and rows K1 to K9 from a review of the Acamar-DLS-2K plan (specification,
+Acamar-DLS-2K), which was given only the specification, the interface and the derivative's limits
+at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +421,77 @@ the release run, its figures are in runs/closure-1.5.rst and runs/release-1.5.rs
      - minor
      - Corrected in the plan; the BIST compare is read again on the release run.
      - flat timing on the release run
+   * - K1
+     - The plan's read anchor left out 0.137 ns of clock reconvergence credit, which shrinks as the
+       memory's branch leaves the tree higher up; at the aim of 1.05 ns the read kept about
+       0.31 ns, under 0.333 ns. Loading two registers straight from each read data pin adds load
+       and delay to the read.
+     - moderate
+     - The anchor names the credit; the aim is 1.25 ns, calibrated in the trial against the memory
+       path check. ``syn_q`` stays the only load of each read data pin, and the held word register
+       loads from ``syn_q``.
+     - memory path check of the derivative at both grades; trial offsets
+   * - K2
+     - The 512x64's read (up to 7.07 ns derated) outlasts the 150 MHz period, and the plan checked
+       no minimum period or pulse width of the macro.
+     - moderate
+     - The plan states what the view gives: a 0.4 ns minimum pulse width on ``A_CLK`` and no
+       minimum period, both judged by sign-off's pulse width and period checks. No view gives a
+       cycle time to check beyond that (open, see the README).
+     - sign-off timing of the derivative (pulse width, period)
+   * - K3
+     - The plan said the partitions' engines "wait", but released partitions end their march and
+       clear on their own; if the top did not wait for the synapse engines, held traffic would
+       resume about 2,000 cycles into their march, and stuck-at faults, all found by cycle 2,558,
+       would not show it. The BIST total is about 5,395 cycles, not 5,651.
+     - serious (plan); the RTL already waits for all seven engines
+     - The plan says that the controller ends only when all seven engines have reported and
+       corrects the total. The test injects a fault that only the late March C- elements find.
+     - testbench run ``bist_upper`` on the derivative; netlist BIST cycle count
+   * - K4
+     - The 149 um column is narrower than the 161 um column that overflowed, and the plan's first
+       fallback spread cells into a full-width strip beside partitions 1 and 2 that does not
+       exist: the stack fills the strip there.
+     - serious
+     - Two arrangements are tried to global route before the layout is trusted (the base order,
+       and synapse memory 0, key table, synapse memory 1, with the key table's 221 um column at
+       the die's middle); the density-cap fallback is dropped.
+     - floorplan trial of the derivative (runs/closure-2k.rst)
+   * - K5
+     - With two read words queued, a configuration write might land between a feedback read of a
+       word and its write-back while the crossbar stalls, and be lost.
+     - moderate
+     - The plan states the interlock: the feedback unit is busy from its read's grant until its
+       write-back's grant, and a configuration write waits while it is busy, wherever the word
+       waits. An RTL assertion holds it.
+     - RTL assertion; testbench run with the crossbar stalled and a write to the same word
+   * - K6
+     - The queue's multiplexer select drives about 140 multiplexers along 1,609 um of pin edge;
+       its buffer tree alone could take the 0.32 ns left on the paths into the crossbar, and the
+       plan did not say which clock moves for the offset.
+     - moderate
+     - Eight registered copies of the select, each placed with its 16 bits; the offset moves the
+       memory's branch and the read word registers keep theirs.
+     - sign-off timing of the derivative (paths into the crossbar)
+   * - K7
+     - ``fb_synapse[10]`` is a new pin while the limits speak of the same ports, and the interface
+       still describes only the base block; a derivative with ``fb_synapse[10]`` tied low sends
+       the feedback of synapse 1,500 to synapse 476.
+     - minor
+     - The interface gives each field that differs by product. The limits' "same ports" means the
+       base top's port budgets, which cover ``fb_synapse[10]`` through ``fb_*``.
+     - interface; sign-off ports check of the derivative
+   * - K8
+     - Software cannot tell the products apart, and bits that were free in the base block gain a
+       meaning in the derivative (a base entry tagged in bit 19 moves its row by 256 words).
+     - minor
+     - Register 0x04 ``PRODUCT`` reads 1 on the derivative and 0 on the base block, as every unused
+       address already does; the interface says which bits change meaning.
+     - testbench reads of 0x04 in both products; base netlist equal to release 1.5's
+   * - K9
+     - Figures: the 256x64 read range, which clock is late (``syn_q``'s runs ahead of the mean),
+       the strip's width, the power figures' units, the BIST total and the cell estimate (synthesis
+       cells without the held word's control, not placed cells).
+     - minor
+     - Corrected in the plan.
+     - make cell-growth and the netlist BIST cycle count on the derivative

@@ -957,3 +957,242 @@ Changes after the freeze:
      - without the hold multiplexers that the gating removed, the partition started placement at
        52.07% utilization at a depth of 13, under the specification's 56%
      - runs/release-1.2.rst
+
+Acamar-DLS-2K
+-------------
+
+Acamar-DLS-2K is a derivative that doubles a node's synapse capacity in the same footprint: the
+block with two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` synapse memories in place of the two 256x64 ones
+(2,048 synapses), in the base block's outline (1,564.80 x 3,322.62 um), at both speed grades, with
+the four ``dls_ring`` partitions reused exactly as released (their GDS, LEF and Liberty are the
+base block's). The base block stays a product, built, signed off and handed off from the same
+commit.
+
+Both products come from one set of sources. The define ``ACAMAR_DLS_2K`` selects the derivative:
+the top module is then ``acamar_dls_2k``, ``SYNAPSE_ADDRESS_WIDTH`` in ``dls_pkg`` is 9 instead of
+8, and the expansion engine gets the second read word register described below. Without the
+define the sources elaborate to the base block as released; its synthesized netlists must stay
+equal to release 1.5's. Instance names inside the top are the same in both products, so one set of
+constraints (constraints/acamar_dls.sdc) serves both. Sign-off configurations, layouts and
+hand-off files of the derivative are named ``acamar_dls_2k``.
+
+Function
+~~~~~~~~
+
+.. list-table:: What differs in Acamar-DLS-2K
+   :header-rows: 1
+
+   * - Item
+     - Acamar-DLS
+     - Acamar-DLS-2K
+   * - synapse memories
+     - 2 x 256 words of 64 bits (1,024 synapses)
+     - 2 x 512 words of 64 bits (2,048 synapses)
+   * - row base in the key table entry
+     - bits [7:0]; bit [19] stored and read back, no function
+     - bits [7:0] and bit [19] as base bit 8 (words 0 to 511)
+   * - synapse i of a row
+     - word (base + i/4) mod 256
+     - word (base + i/4) mod 512
+   * - word address of a write or read to targets 1 and 2
+     - bits [31:24]; bit [16] ignored, and 0 in the return packet
+     - bits [31:24] and bit [16] as address bit 8; the return packet carries bit [16] as received
+   * - bit [16] for targets 0 and 3
+     - ignored, 0 in the return packet
+     - ignored, 0 in the return packet
+   * - ``fb_synapse``
+     - 10 bits, synapses 0 to 1,023
+     - 11 bits, synapses 0 to 2,047; ``fb_synapse[10]`` is a new pin on the east edge beside the
+       other feedback pins
+   * - BIST of each synapse memory
+     - March C- over 256 words
+     - March C- over 512 words
+   * - register 0x04 ``PRODUCT``
+     - reads 0, as every unused address
+     - bit [0] reads 1
+
+The global synapse number stays s = 4 * address + 2 * memory + half. A row keeps its length field
+(up to 1,023 synapses, 256 words), so a row covers at most half of a 512-word memory and never
+meets itself when it wraps at word 511. The key table (256 words of 32 bits), the packet format and
+its opcodes, the registers, the 10-cycle spike-to-write latency, the one-cycle accumulate loop, the
+rates (3 events a cycle on the workload, 4 at peak), ``STATUS`` with ``invalid_key``, full scan and
+BIST of all 19 macros by configuration packets stay as in the base block. Bits [23:17] of a router
+packet stay unused in both products.
+
+Read path and the held read word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 512x64 macro takes 6.31 to 6.73 ns from its clock to read data at the slow corner in its
+Liberty view, against 5.04 to 5.46 ns for the 256x64 over the same tables (the base's 5.15 ns is the
+lightest load at the fastest clock edge; both tables grow by the same 1.27 ns), and 2.32 to
+2.48 ns at the fast corner. Its input setup and hold, its pins' places along the pin edge and its
+0.4 ns minimum pulse width on ``A_CLK`` are those of the 256x64; neither view gives a minimum
+period. In release 1.5 at 150 MHz (so-eb3b0a5, slow corner) the read into ``syn_q[24]`` kept
+0.730 ns: 6.666 ns, plus the memory's clock 0.002 ns ahead of ``syn_q``'s, plus 0.137 ns of clock
+reconvergence credit, less 5.521 ns of clock to data with the 5% late derate, 0.341 ns of setup
+and 0.210 ns of uncertainty. With the 512x64 at the same table point the clock to data is about
+6.85 ns derated, and the same path reads about 0.730 - 1.33 = -0.60 ns.
+
+An earlier memory clock buys read slack from the paths into the memory, and in the base block
+those paths close a loop through ``syn_q``. The port is granted in a cycle only if the word that
+waits on the memory's output is taken on the same edge, which depends on the crossbar's accept of
+``syn_q``'s word. So ``syn_q[87]`` -> crossbar accept -> capture -> port grant -> ``A_WEN`` took
+4.6 ns and kept 0.963 ns, and ``syn_mask_q[3]`` -> ... -> ``A_MEN`` kept 0.769 ns. The read and
+the ``A_WEN`` path together keep 0.730 + 0.963 = 1.693 ns whatever the memory's clock offset; with
+the 512x64 that becomes about 0.36 ns, below the 0.666 ns that two margins of 5% need at 150 MHz
+(at 140 MHz the two paths gain 2 x 0.476 ns and would keep 1.31 ns against 0.714 ns). The
+derivative therefore cannot keep 5% of the period on the read at 150 MHz in one cycle with the base
+block's port control, and its pipeline changes as follows; the change is on only with the define.
+
+* ``syn_q`` stays the landing register: the only load of each read data pin, loaded straight from
+  the two memories on its gated clock. Behind it a held word register ``syn_hold_q`` (128 bits,
+  with its kind, mask and stamp) takes ``syn_q``'s word when that word is not taken and a new read
+  word lands. The two form a queue of two words in read order: the crossbar, the feedback unit and
+  the return link see ``syn_hold_q`` while it holds a word and ``syn_q`` otherwise, through a
+  multiplexer after the registers. The multiplexer's select is registered in eight copies, one for
+  each 16 bits of the word and its control, placed with the bits that it selects, so that no select
+  crosses the 1,609 um of pin edge.
+* The port is granted only when the word that waits on the memory's output, if any, will have a
+  place at the next edge without this cycle's accept: ``!read_pending_q || !syn_hold_valid_q``.
+  The capture itself still uses the accept, since it only drives the gated clocks' enables. The
+  memories' ``MEN``, ``WEN``, ``REN``, address, data and mask then come from registers through the
+  port's selection logic only, and the path from the crossbar's accept to the memory pins is gone.
+* With the crossbar taking a word every cycle, ``syn_hold_q`` stays empty and the port issues a
+  read every cycle, so the rates stay. When the crossbar stalls, ``syn_q`` and ``syn_hold_q`` fill
+  and the memory's output holds the third word, as in the base block.
+* Latency is unchanged: the read word lands in ``syn_q`` at E5 and the crossbar's output register
+  takes it at E6. The multiplexer adds about 0.2 ns to the paths from the two registers to the
+  crossbar, whose worst (``syn_q[56]`` -> ``level_q[2]``) kept 0.522 ns at 150 MHz in release 1.5;
+  those paths need slack of zero or more, not 5%.
+* In ``bist`` the two synapse memories' engines compare ``syn_q``, as in the base block, and
+  ``syn_hold_q`` stays empty.
+* A configuration write still waits while a feedback update is between its read and its write:
+  the feedback unit is busy from the grant of its read (state ``WAIT``) until the grant of its
+  write-back (state ``WRITE``), wherever its word waits, so no write to the word can fall between
+  them however long the crossbar stalls.
+
+Assertions in the RTL hold that a word never lands while both registers are full and unread, that
+the order of words is kept, and that no configuration write is granted between a feedback read and
+its write-back. The testbench stalls the crossbar with a full partition buffer while feedback and
+configuration writes to the same word wait.
+
+Memory clock plan
+~~~~~~~~~~~~~~~~~
+
+Each macro's clock offset is derived from its own paths at 150 MHz, slow corner, with the
+specification's 0.333 ns margin on both sides. The offset is made by moving the memory's branch
+ahead; the read word registers keep their place in the tree.
+
+.. list-table:: Memory clock offsets of Acamar-DLS-2K
+   :header-rows: 1
+
+   * - Macro
+     - Read needs
+     - Inputs allow
+     - Aim
+   * - synapse memories 0 and 1
+     - read slack = offset - 0.735 ns + reconvergence credit; the credit falls from 0.137 ns as the
+       memory's branch leaves the tree higher up (about 0.06 ns), so at least 1.01 ns ahead of
+       ``syn_q``
+     - the worst input in release 1.5 outside the accept loop was ``A_ADDR`` from the return
+       link's ``valid_q``, 4.03 ns of logic, which kept 2.418 ns with the memory's clock 0.55 ns
+       ahead of that register: about 2.0 ns more offset still keeps 0.333 ns
+     - 1.25 ns ahead of the mean of the memory's neighbours, calibrated in the trial against the
+       memory path check
+   * - key table
+     - 0.833 ns kept in release 1.5 at 0.3 ns
+     - 2.688 ns kept in release 1.5
+     - 0.30 ns, as in the base block
+
+The tree stage holds each synapse memory's branch at its aim at the slow corner, with the memory's
+clock gate moved up the tree as in the partition. The memory path check measures every pin of
+each macro in each mode against the margin, the BIST pins and engines in ``bist`` included, which
+share the functional pins' gated branch and so its offset; the BIST address, enables and data come
+straight from the engines' registers. The offset also widens input hold (the memory samples
+earlier) and narrows read hold (about 0.55 ns at the fast corner against 2.32 ns of clock to read
+data). The clock gate of each memory branch sees its enable 1.25 ns earlier; that enable comes from
+the request registers. The layout's offset report gives the offsets reached against these aims.
+
+BIST
+~~~~
+
+The two synapse memories' engines march 512 words (5,120 cycles of March C-). The BIST controller
+ends the run only when all seven engines (three at the top, four partitions) have reported, so the
+partitions, whose march and clear end after about 2,820 cycles, and the key table's engine wait for
+the synapse memories; held traffic, feedback and ticks stay held until ``bist_done``. The key table
+is cleared after the last engine, so BIST takes about 19 + 5,120 + 256 = 5,395 cycles, 36.0 us at
+150 MHz, under the limit of 20,000; the netlist BIST simulation of the routed derivative gives the
+figure for the BIST sequence for chip test. The engine's address counter takes its width from the
+macro. A stuck-at fault in the upper half is found by cycle 2,558; the test also injects a fault
+that only the late March C- elements find (a cell that cannot fall from 1 to 0, read in the third
+element, after the partitions have reported), so that a ``bist_done`` that comes before the
+synapse engines end shows.
+
+Product identification
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software tells the products apart by register 0x04 ``PRODUCT`` (read only): bit [0] reads 1 on
+Acamar-DLS-2K. The base block reads 0 at 0x04, as at every unused register address, so its netlist
+does not change. On the derivative bit [19] of a key table entry is row base bit 8 and no longer a
+free bit, and bit [16] of a write to targets 1 and 2 selects the upper half: a base image loaded on
+a derivative with those bits set moves its rows by 256 words.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the partitions, the spine channel and the block's pins stay where they are; only
+``fb_synapse[10]`` is new, in the east edge's middle channel two tracks below ``tick``, beside the
+other feedback pins. A turned 512x64 macro is as tall as a turned 256x64 (784.48 um) but 191.34 um
+deep instead of 118.78 um, so the logic column east of a synapse memory narrows from about 221 um
+to about 149 um, narrower than the 161 um column of the 300 um strip that overflowed
+(runs/top-strip-width.rst). The stack (1,609 um of synapse memories and 417 um of key table) is
+centred on the die's height, so it fills the strip beside the whole of partitions 1 and 2; the
+strip is 360 um wide only beside partitions 0 and 3.
+
+The data flow sets the rest. Each synapse memory's read data leaves along its whole pin edge and
+goes straight into ``syn_q``, which sits in the column beside the bits that feed it; the port's
+selection logic and the address sit at the middle of each memory's edge, where its address and
+control pins are; the crossbar and the spine's drivers sit at the die's middle between partitions
+1 and 2, from where the spine runs up and down to the four partitions on Metal2 and Metal4 (Metal3
+and Metal5 run across), beside the 30 um spine channel, which holds wires only. Two arrangements
+are tried to global route with a first derivative netlist before the layout is trusted, and the
+one without overflow and with the shorter spine is taken:
+
+* A, the base block's order: key table on top of synapse memories 0 and 1. The crossbar lies in
+  the 149 um column beside synapse memory 0 or 1.
+* B: synapse memory 0, the key table, synapse memory 1. The key table's 221 um column lies at the
+  die's middle beside the crossbar and the spine's turn, and the two synapse memories' columns
+  carry the spine's runs; the link pins stay where they are and their wires run 600 to 800 um to
+  the key table on Metal2 and Metal4.
+
+Spares, scan, power and size
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Cells: the held word register with its kind, mask and stamp (about 140 flip-flops), its
+  multiplexers, the eight select copies, one clock gate, the wider addresses and the ``PRODUCT``
+  register add about 350 cells at synthesis, about 480 placed with the top's growth from synthesis
+  to layout, to the top's 14,625 placed cells of release 1.5 (about 3%); the limit is 26,000. The
+  derivative's growth by cause is measured against the base top.
+* Spares: the same mix at 1.5% to 2% of the derivative top's placed cells, planned at 1.75%, every
+  register within 150 um of a spare of each function; the narrower column is 149 um wide, so its
+  clusters sit along its middle.
+* Scan: 8 top chains through the same partitions, balanced within 10% of their mean with the new
+  registers, which are ordinary scan flip-flops.
+* Power: the 512x64's clock pin energy is 0.5537 pJ an access against 0.5268 pJ in the typical
+  views, 5% more on each synapse memory access, and ``syn_hold_q`` loads only when the crossbar
+  stalls. The top's own 23.83 mW at 150 MHz (release 1.5) should rise by well under 1 mW; the block
+  is expected at about 63 to 64 mW and 122 to 124 pJ an event against 77.2 mW and 160 pJ.
+* Partition budgets and the top's port budgets are the base block's, in ns, at both grades; the
+  lock's "same ports" means those budgets, which the ``fb_*`` pattern gives ``fb_synapse[10]`` too.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench takes the product from a define and keeps every run and check of release 1.5 for the
+base block. The derivative's runs add rows in the upper half, rows that wrap at word 511, rows that
+cross from word 255 to 256, feedback on synapses 1,024 to 2,047, configuration reads and writes at
+words 256 to 511 (with bit 16 mirrored), the ``PRODUCT`` register, a crossbar stalled with a full
+partition buffer while feedback and a configuration write to the same word wait, and BIST with
+faults injected in the upper half of each synapse memory, one of them found only by the late March
+C- elements. The reference model describes both products. doc/testplan.rst lists the testbench's
+changes against release 1.5 by purpose.
