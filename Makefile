@@ -16,30 +16,36 @@ export SPEED_GRADE ?= 150
 grade_run = $(1)$(if $(filter 150,$(SPEED_GRADE)),_150)
 THREADS ?= 4
 TOP := acamar_dls
+# Acamar-DLS-2K, the derivative with 512-word synapse memories, from the same sources
+TOP_2K := acamar_dls_2k
 RING := dls_ring
 
 # Tool commands
 include tools/tools.mk
 
 # Synthesis
-synth: synth-ring synth-top
+synth: synth-ring synth-top synth-top-2k
 
 synth-ring: $(BUILD)/synth/$(RING)/synth.v
 
 synth-top: $(BUILD)/synth/$(TOP)/synth.v
 
+synth-top-2k: $(BUILD)/synth/$(TOP_2K)/synth.v
+
 # Equivalence of each level's netlist to its RTL
-equivalence: equivalence-ring equivalence-top
+equivalence: equivalence-ring equivalence-top equivalence-top-2k
 
 equivalence-ring: $(call equivalence_pass,$(RING))
 
 equivalence-top: $(call equivalence_pass,$(TOP))
 
+equivalence-top-2k: $(call equivalence_pass,$(TOP_2K))
+
 # Remove synthesis results
 clean-synth:
 	rm -rf $(BUILD)/synth
 
-.PHONY: synth synth-ring synth-top equivalence equivalence-ring equivalence-top clean-synth
+.PHONY: synth synth-ring synth-top synth-top-2k equivalence equivalence-ring equivalence-top equivalence-top-2k clean-synth
 
 # Later stages
 ifneq ($(wildcard flow/flow.mk),)

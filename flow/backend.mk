@@ -8,9 +8,11 @@ backend_libraries := $(flow_kit_views)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 # Partition layouts and views that each level's back end reads
 backend_blocks_dls_ring :=
 backend_blocks_acamar_dls := $(FLOW_OUT)/dls_ring/final.gds
+backend_blocks_acamar_dls_2k := $(backend_blocks_acamar_dls)
 backend_views = $(flow_lef_$(1)) $(foreach corner,slow fast,$(subst _slow.lib,_$(corner).lib,$(flow_lib_$(1))))
 backend_clock_dls_ring :=
 backend_clock_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring_clock_slow.txt $(FLOW_OUT)/dls_ring/dls_ring_clock_fast.txt
+backend_clock_acamar_dls_2k := $(backend_clock_acamar_dls)
 backend_inputs = flow/backend_common.tcl flow/$(1)/backend.tcl $(call flow_sdc,$(1)) $(call backend_views,$(1)) \
   $(backend_clock_$(1))
 
@@ -49,7 +51,7 @@ $(FLOW_OUT)/$(1)/final.png: $(FLOW_OUT)/$(1)/final_picture.sha256
 backend-$(1): $(FLOW_OUT)/$(1)/final.gds $(FLOW_OUT)/$(1)/final.png
 endef
 
-$(foreach level,dls_ring acamar_dls,$(eval $(call backend_level,$(level))))
+$(foreach level,dls_ring acamar_dls acamar_dls_2k,$(eval $(call backend_level,$(level))))
 
 # Partition abstract and timing views from the final layout, each corner in a session of its own
 # These take the place of the views from placement, with which the top could start early.
@@ -69,35 +71,40 @@ $(FLOW_OUT)/dls_ring/dls_ring_fast.lib $(FLOW_OUT)/dls_ring/dls_ring_clock_fast.
 
 .PHONY: backend backend-views
 backend-views: $(foreach corner,slow typ fast,$(FLOW_OUT)/dls_ring/dls_ring_$(corner).lib)
-backend: backend-dls_ring backend-views backend-acamar_dls
+backend: backend-dls_ring backend-views backend-acamar_dls backend-acamar_dls_2k
 
-# The top's own abstract and timing views, for the node chip, written the same way
-top_views_inputs := $(FLOW_OUT)/acamar_dls/final.odb flow/views.tcl $(call flow_inputs,acamar_dls) \
-  $(call flow_sdc,acamar_dls) $(foreach corner,slow typ fast,$(FLOW_OUT)/dls_ring/dls_ring_$(corner).lib) $(flow_kit)
+# Each top's own abstract and timing views, for the node chip, written the same way
+top_views_inputs = $(FLOW_OUT)/$(1)/final.odb flow/views.tcl $(call flow_inputs,$(1)) \
+  $(call flow_sdc,$(1)) $(foreach corner,slow typ fast,$(FLOW_OUT)/dls_ring/dls_ring_$(corner).lib) $(flow_kit)
 
-$(FLOW_OUT)/acamar_dls/views_%.sha256: $(top_views_inputs) FORCE
-	$(flow_stamp)
+define top_views
+$(FLOW_OUT)/$(1)/views_%.sha256: $(call top_views_inputs,$(1)) FORCE
+	$$(flow_stamp)
 
-$(FLOW_OUT)/acamar_dls/acamar_dls.lef $(FLOW_OUT)/acamar_dls/acamar_dls_slow.lib &: $(FLOW_OUT)/acamar_dls/views_slow.sha256
-	$(call flow_run,acamar_dls,views_slow,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=slow BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_slow.lib)
+$(FLOW_OUT)/$(1)/$(1).lef $(FLOW_OUT)/$(1)/$(1)_slow.lib &: $(FLOW_OUT)/$(1)/views_slow.sha256
+	$$(call flow_run,$(1),views_slow,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=slow BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_slow.lib)
 
-$(FLOW_OUT)/acamar_dls/acamar_dls_typ.lib: $(FLOW_OUT)/acamar_dls/views_typ.sha256
-	$(call flow_run,acamar_dls,views_typ,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=typ BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_typ.lib)
+$(FLOW_OUT)/$(1)/$(1)_typ.lib: $(FLOW_OUT)/$(1)/views_typ.sha256
+	$$(call flow_run,$(1),views_typ,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=typ BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_typ.lib)
 
-$(FLOW_OUT)/acamar_dls/acamar_dls_fast.lib: $(FLOW_OUT)/acamar_dls/views_fast.sha256
-	$(call flow_run,acamar_dls,views_fast,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=fast BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_fast.lib)
+$(FLOW_OUT)/$(1)/$(1)_fast.lib: $(FLOW_OUT)/$(1)/views_fast.sha256
+	$$(call flow_run,$(1),views_fast,flow/views.tcl,SDC_WITHOUT_DRIVERS=1 FLOW_CORNER=fast BLOCK_LIBS=$(FLOW_OUT)/dls_ring/dls_ring_fast.lib)
+endef
+
+$(foreach top,acamar_dls acamar_dls_2k,$(eval $(call top_views,$(top))))
 
 .PHONY: top-views
-top-views: $(foreach corner,slow typ fast,$(FLOW_OUT)/acamar_dls/acamar_dls_$(corner).lib)
+top-views: $(foreach top,acamar_dls acamar_dls_2k,$(foreach corner,slow typ fast,$(FLOW_OUT)/$(top)/$(top)_$(corner).lib))
 
 # The README's pictures of both final levels, written again by hand after a clean run
 doc_picture_width_dls_ring := 400
 doc_picture_width_acamar_dls := 360
+doc_picture_width_acamar_dls_2k := 360
 
 .PHONY: doc-pictures
 doc-pictures:
-	for level in dls_ring acamar_dls; do \
-	  LEVEL=$$level FLOW_OUT=$(FLOW_OUT) BLOCK_LEFS="$$([ $$level = acamar_dls ] && echo $(flow_lef_acamar_dls))" \
-	    PICTURE=doc/images/$${level}_final.png PICTURE_WIDTH=$$([ $$level = acamar_dls ] && echo $(doc_picture_width_acamar_dls) || echo $(doc_picture_width_dls_ring)) \
+	for level in dls_ring acamar_dls acamar_dls_2k; do \
+	  LEVEL=$$level FLOW_OUT=$(FLOW_OUT) BLOCK_LEFS="$$([ $$level != dls_ring ] && echo $(flow_lef_acamar_dls))" \
+	    PICTURE=doc/images/$${level}_final.png PICTURE_WIDTH=$$([ $$level != dls_ring ] && echo $(doc_picture_width_acamar_dls) || echo $(doc_picture_width_dls_ring)) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS) flow/final_picture.tcl || exit 1; \
 	done

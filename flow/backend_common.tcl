@@ -111,6 +111,19 @@ proc macro_neighbours {inst} {
   return [dict keys $clock_pins]
 }
 
+# The clock offset that a macro aims at: its own entry in macro_clock_offsets, a list of instance
+# patterns and offsets where a level sets one, or else the level's offset
+proc macro_offset {inst offset} {
+  if {[info exists ::macro_clock_offsets]} {
+    foreach {pattern own} $::macro_clock_offsets {
+      if {[string match $pattern [$inst getName]]} {
+        return $own
+      }
+    }
+  }
+  return $offset
+}
+
 # Find the kit's macros
 proc kit_macro_instances {} {
   set found {}
@@ -459,7 +472,7 @@ proc advance_macro_clocks {offset corner} {
       }
     }
     set around [mean [lmap pin [macro_neighbours $inst] { clock_arrival $pin $corner }]]
-    set target [expr {$around - $offset}]
+    set target [expr {$around - [macro_offset $inst $offset]}]
     set leaf [$block findNet [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]]
     set root [lindex [clock_path_up $leaf] end 1]
     regexp {^(.*)/[^/]+$} $root -> gate
@@ -609,7 +622,7 @@ proc align_macro_taps {offset corner reach min_gain} {
     set input [get_full_name [get_pins -of_objects $driver_cell -filter "direction == input"]]
     set around [mean [lmap pin [macro_neighbours $inst] { clock_arrival $pin $corner }]]
     lappend groups [list $input [dict create $corner [mean [lmap pin $pins { clock_arrival $pin $corner }]]] \
-      [dict create $corner [expr {$around - $offset}]]]
+      [dict create $corner [expr {$around - [macro_offset $inst $offset]}]]]
   }
   return [retap_groups $groups $reach $min_gain]
 }
@@ -1481,11 +1494,12 @@ proc net_pins {} {
 # Write each macro's clock offset at both corners
 proc report_offsets {stage} {
   set file [open $::out/${stage}_offsets.rpt w]
-  puts $file [format "%-32s %-6s %10s %10s %10s %6s" macro corner offset_ns macro_ns around_ns count]
+  puts $file [format "%-32s %-6s %10s %10s %10s %10s %6s" macro corner offset_ns aim_ns macro_ns around_ns count]
   foreach corner $::corners {
     dict for {name figures} [macro_offsets $corner] {
       lassign $figures offset own around count
-      puts $file [format "%-32s %-6s %10.3f %10.3f %10.3f %6d" $name $corner $offset $own $around $count]
+      set aim [expr {$corner eq "slow" ? [format %10.3f [macro_offset [[ord::get_db_block] findInst $name] $::macro_clock_offset]] : [format %10s -]}]
+      puts $file [format "%-32s %-6s %10.3f %s %10.3f %10.3f %6d" $name $corner $offset $aim $own $around $count]
     }
   }
   close $file

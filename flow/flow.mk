@@ -7,16 +7,20 @@ FLOW_PYTHON ?= python3
 FLOW_MODE ?= layout
 FLOW_SDC_dls_ring ?= constraints/dls_ring.sdc
 FLOW_SDC_acamar_dls ?= constraints/acamar_dls.sdc
+# Acamar-DLS-2K's top has the base top's instance names and ports, and takes its constraints
+FLOW_SDC_acamar_dls_2k ?= constraints/acamar_dls.sdc
 FLOW_FAULT ?=
 
 flow_common := flow/common.tcl flow/scan.tcl flow/extract.tcl
-flow_inputs = flow/$(1)/settings.tcl $(flow_common) $(flow_lib_$(1))
+flow_inputs = flow/$(1)/settings.tcl $(flow_inputs_$(1)) $(flow_common) $(flow_lib_$(1))
 flow_netlist = $(SYNTH_OUT)/$(1)/synth.v
 flow_sdc = $(FLOW_SDC_$(1)) /opt/signoff/sdc.tcl
 flow_lef_dls_ring :=
 flow_lef_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring.lef
 flow_lib_dls_ring :=
 flow_lib_acamar_dls := $(FLOW_OUT)/dls_ring/dls_ring_slow.lib
+flow_lef_acamar_dls_2k := $(flow_lef_acamar_dls)
+flow_lib_acamar_dls_2k := $(flow_lib_acamar_dls)
 
 # A frozen outline in flow/ wins over the one derived from the netlist
 flow_die = $(firstword $(wildcard flow/$(1)/die.tcl) $(FLOW_OUT)/$(1)/die.tcl)
@@ -143,11 +147,16 @@ endef
 # The top's chains pass through the placed partition
 flow_check_inputs_dls_ring :=
 flow_check_inputs_acamar_dls := $(FLOW_OUT)/dls_ring/6_detail_place.odb flow/dls_ring/settings.tcl
+flow_check_inputs_acamar_dls_2k := $(flow_check_inputs_acamar_dls)
 
-$(foreach level,dls_ring acamar_dls,$(eval $(call flow_level,$(level))))
+# Acamar-DLS-2K's top settings and scripts read the base top's
+flow_inputs_acamar_dls_2k := flow/acamar_dls/settings.tcl flow/acamar_dls/floorplan.tcl flow/acamar_dls/power.tcl \
+  flow/acamar_dls/die.tcl flow/acamar_dls/released_pins.tcl flow/acamar_dls/backend.tcl
+
+$(foreach level,dls_ring acamar_dls acamar_dls_2k,$(eval $(call flow_level,$(level))))
 
 .PHONY: flow flow-outline flow-views
-flow: backend-dls_ring flow-views backend-acamar_dls
+flow: backend-dls_ring flow-views backend-acamar_dls backend-acamar_dls_2k
 flow-views: backend-views
 flow-outline: $(FLOW_OUT)/dls_ring/die.tcl $(FLOW_OUT)/acamar_dls/die.tcl
 

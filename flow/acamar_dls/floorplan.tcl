@@ -148,6 +148,6 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 # Hold the released pin positions
 # Each of the block's pins goes back where release 1.1 put it, so that the chip sees the released
 # pin order whatever the netlist now draws the pin placer to.
-source flow/acamar_dls/released_pins.tcl
+source flow/$level/released_pins.tcl
 
 save_stage 1_floorplan
