@@ -76,8 +76,7 @@ endif
 # of the metal-only ECO stage on the routed partition
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
-# The top counts the partitions at the power of the partition's newest sign-off run, so each
-# grade's partition run comes right before the top's.
+# Each grade's top counts the partitions at that grade's partition run, which must come first.
 SIGNOFF_CONFIGS := dls_ring_150 acamar_dls_150 dls_ring acamar_dls
 
 # Every step runs even when one before it fails, and the target fails at the end.

@@ -38,8 +38,8 @@ acamar_dls_150,bench_peak_events_per_cycle,4
 acamar_dls_150,bench_spike_drain_cycles,14
 acamar_dls_150,bench_tick_drain_cycles,8
 acamar_dls_150,bench_window_cycles,8192
-acamar_dls_150,bench_window_end_ns,86371.8
-acamar_dls_150,bench_window_start_ns,27864.5
+acamar_dls_150,bench_window_end_ns,80615.3
+acamar_dls_150,bench_window_start_ns,26007.4
 acamar_dls_150,cell_area_um2,232791
 acamar_dls_150,core_area_um2,5.18422e+06
 acamar_dls_150,die_area_um2,5.19924e+06
@@ -118,8 +118,8 @@ dls_ring_150,bench_peak_events_per_cycle,4
 dls_ring_150,bench_spike_drain_cycles,14
 dls_ring_150,bench_tick_drain_cycles,8
 dls_ring_150,bench_window_cycles,8192
-dls_ring_150,bench_window_end_ns,86371.8
-dls_ring_150,bench_window_start_ns,27864.5
+dls_ring_150,bench_window_end_ns,80615.3
+dls_ring_150,bench_window_start_ns,26007.4
 dls_ring_150,cell_area_um2,293708
 dls_ring_150,core_area_um2,894555
 dls_ring_150,die_area_um2,904647

@@ -19,6 +19,9 @@ RING = "dls_ring"
 CORNER = "slow_1p08V_125C"
 DOCUMENT = "doc/pinout.rst"
 
+# Speed grades of the one layout, in MHz, with the suffix of each grade's sign-off runs
+GRADES = [("150", "_150"), ("140", "")]
+
 # Interface of each port, by name pattern
 # A lane bus is cut into one lane per partition, in bit order.
 INTERFACES = {
@@ -93,6 +96,32 @@ def ns(value):
     while text.endswith("0") and not text.endswith(".0"):
         text = text[:-1]
     return text
+
+
+# Speed grades
+
+def either(values):
+    """One value where the grades agree, else each grade's in the order of GRADES."""
+    return " or ".join(dict.fromkeys(values))
+
+
+def grade_note(differs):
+    first, second = (grade for grade, _ in GRADES)
+    text = "The layout serves two speed grades, with the core clock at %s or %s MHz in the ``func`` and ``bist`` " \
+           "modes, and each grade has its own sign-off run. Where the two runs' constraints differ, a cell " \
+           "gives the %s MHz part's value first and the %s MHz part's after \"or\"." % (first, second, first, second)
+    if differs == {"period"}:
+        text += " The constraints differ only in the clock period, so every budget holds for both parts."
+    return text
+
+
+def resolved(signoff, level, suffix, mode):
+    return os.path.join(signoff, level + suffix, "timing", mode, CORNER, "effective.sdc")
+
+
+def run_names():
+    names = ["%s%s" % (level, suffix) for level in (TOP, RING) for _, suffix in GRADES]
+    return "%s and %s" % (", ".join(names[:-1]), names[-1])
 
 
 # Resolved constraints
@@ -282,7 +311,6 @@ class Pin:
         self.lane = None
         self.budget = None
         self.clock = None
-        self.minimum = None
 
 
 class Layout:
@@ -380,15 +408,16 @@ def assign_interfaces(layout, level, lanes):
         pin.interface = name
 
 
-def assign_budgets(layout, constraints, level):
+def grade_budgets(layout, constraints, level, found):
+    """Append each pin's budget, clock and period at one grade to found; return the common minimum delay."""
     clocks = constraints.clock_ports()
     periods = {name: period for name, (period, _) in constraints.clocks.items()}
     minimums = Counter()
-    timed = []
+    smallest_of = {}
+    budgets = {}
     for pin in layout.pins.values():
         if pin.name in clocks:
-            pin.budget = "clock"
-            pin.clock = "%s, %s ns" % (clocks[pin.name], ns(periods[clocks[pin.name]]))
+            budgets[pin.name] = ["clock", clocks[pin.name], periods[clocks[pin.name]]]
             continue
         kind = "input" if pin.direction == "in" else "output"
         largest = constraints.delays.get((pin.name, kind, "max"))
@@ -398,28 +427,46 @@ def assign_budgets(layout, constraints, level):
         if largest is None:
             if held is None and untimed is None:
                 fail("%s: port %s has no %s delay in %s" % (level, pin.name, kind, constraints.path))
-            pin.budget = "none"
-            pin.clock = ""
+            budget, clock = "none", ""
         else:
             value, clock = next(iter(largest))
-            pin.budget = "%s %s" % (kind, ns(value))
-            pin.clock = clock
-            pin.minimum = next(iter(smallest))[0] if smallest else None
-            minimums[pin.minimum] += 1
-            timed.append(pin)
+            budget = "%s %s" % (kind, ns(value))
+            smallest_of[pin.name] = next(iter(smallest))[0] if smallest else None
+            minimums[smallest_of[pin.name]] += 1
         if held is not None:
-            pin.budget += ", held at %s" % held
+            budget += ", held at %s" % held
         if untimed == "setup":
-            pin.budget += ", setup not timed"
+            budget += ", setup not timed"
         elif untimed == "hold":
-            pin.budget += ", hold not timed"
+            budget += ", hold not timed"
         elif untimed == "both":
-            pin.budget += ", not timed"
+            budget += ", not timed"
+        budgets[pin.name] = [budget, clock, None]
     common = minimums.most_common(1)[0][0] if minimums else None
-    for pin in timed:
-        if pin.minimum != common:
-            pin.budget += ", min %s" % ("none" if pin.minimum is None else ns(pin.minimum))
+    for name, minimum in smallest_of.items():
+        if minimum != common:
+            budgets[name][0] += ", min %s" % ("none" if minimum is None else ns(minimum))
+    for name, entry in budgets.items():
+        found[name].append(entry)
     return common
+
+
+def assign_budgets(layout, grades, level):
+    """Give every pin its budget and clock at all grades; return the common minimums and what differs."""
+    found = {name: [] for name in layout.pins}
+    minimums = [grade_budgets(layout, constraints, level, found) for constraints in grades]
+    differs = set()
+    for pin in layout.pins.values():
+        budgets, clocks, periods = zip(*found[pin.name])
+        pin.budget = either(budgets)
+        pin.clock = either(clocks)
+        if pin.budget == "clock":
+            pin.clock += ", %s ns" % either(ns(period) for period in periods)
+        if len(set(budgets)) > 1 or len(set(clocks)) > 1:
+            differs.add("budget")
+        if len(set(periods)) > 1:
+            differs.add("period")
+    return minimums, differs
 
 
 # Rows of the tables
@@ -633,18 +680,22 @@ def unbudgeted(top, ring):
     return text + ", and the constraints leave out %s." % ", ".join(left)
 
 
-def reference(constraints):
-    if len(constraints.references) != 1:
-        fail("%s names %d reference pins" % (constraints.path, len(constraints.references)))
-    return next(iter(constraints.references)).rsplit("/", 1)[0]
+def reference(grades):
+    pins = []
+    for constraints in grades:
+        if len(constraints.references) != 1:
+            fail("%s names %d reference pins" % (constraints.path, len(constraints.references)))
+        pins.append("``%s``" % next(iter(constraints.references)).rsplit("/", 1)[0])
+    return either(pins)
 
 
-def render(top, ring, top_runs, ring_runs, top_sdc, ring_sdc, minimums, lanes, build="build"):
+def render(top, ring, top_runs, ring_runs, top_sdc, ring_sdc, minimums, differs, lanes, build="build",
+           signoff="build/signoff"):
     lines = [
         ".. Generated by scripts/pinout.py from %s/flow/acamar_dls/final.def, %s/flow/dls_ring/final.def" % (build, build),
-        "   and the sign-off run's resolved func constraints at the slow corner,",
-        "   %s/signoff/acamar_dls/timing/func/%s/effective.sdc and" % (build, CORNER),
-        "   %s/signoff/dls_ring/timing/func/%s/effective.sdc." % (build, CORNER),
+        "   and the resolved func constraints at the slow corner of both speed grades' sign-off runs,",
+        "   %s/RUN/timing/func/%s/effective.sdc for the runs" % (signoff, CORNER),
+        "   %s." % run_names(),
         "   Do not edit it by hand. 'make handoff-docs BUILD=%s' (scripts/handoff_docs.mk) writes it again." % build,
         "",
     ]
@@ -679,18 +730,20 @@ def render(top, ring, top_runs, ring_runs, top_sdc, ring_sdc, minimums, lanes, b
         "varies, a row of up to %s bits lists each position, and a longer row is listed bit by bit in the "
         "last section." % (" or ".join(layers), " or ".join(um(depth) for depth in depths),
                            count_words(INLINE_BITS)))
-    if minimums[0] == minimums[1]:
-        minimum = "%s ns" % ns(minimums[0])
+    top_minimum, ring_minimum = (either(ns(value) for value in level) for level in minimums)
+    if top_minimum == ring_minimum:
+        minimum = "%s ns" % top_minimum
     else:
-        minimum = "%s ns at the top and %s ns in the partition" % (ns(minimums[0]), ns(minimums[1]))
+        minimum = "%s ns at the top and %s ns in the partition" % (top_minimum, ring_minimum)
     lines += paragraph(
-        "A budget is the largest input or output delay that the sign-off run applied in the ``func`` mode at "
-        "the slow corner (1.08 V, 125 C), as its resolved constraints give it, and is the share of the clock "
+        "A budget is the largest input or output delay that the sign-off runs applied in the ``func`` mode at "
+        "the slow corner (1.08 V, 125 C), as their resolved constraints give it, and is the share of the clock "
         "period left to the outside of the block. The delays count from the clock's arrival at a reference "
-        "pin that the constraints name, the clock pin of ``%s`` at the top and of ``%s`` in the partition. "
+        "pin that the constraints name, the clock pin of %s at the top and of %s in the partition. "
         "Every minimum delay is %s unless a row gives another. \"Held at\" marks a port that the mode holds "
         "by case analysis, and \"setup not timed\" a port whose setup the mode leaves to ``shift``. %s" % (
             reference(top_sdc), reference(ring_sdc), minimum, unbudgeted(top, ring)))
+    lines += paragraph(grade_note(differs))
 
     # Top level
     notes = {}
@@ -753,20 +806,22 @@ def generate(args):
     top.lane_blocks = {int(match.group(1)): name for name, match in numbers.items() if match}
     if sorted(top.lane_blocks) != list(range(lanes)):
         fail("the partitions %s are not numbered 0 to %d" % (" ".join(sorted(top.blocks)), lanes - 1))
-    sdc = os.path.join(args.build, "signoff", "%s", "timing", "func", CORNER, "effective.sdc")
-    top_sdc = Constraints(args.top_sdc or sdc % TOP)
-    ring_sdc = Constraints(args.ring_sdc or sdc % RING)
+    build = str(args.build).rstrip("/")
+    signoff = (args.signoff or os.path.join(build, "signoff")).rstrip("/")
+    top_sdc = [Constraints(resolved(signoff, TOP, suffix, "func")) for _, suffix in GRADES]
+    ring_sdc = [Constraints(resolved(signoff, RING, suffix, "func")) for _, suffix in GRADES]
     assign_interfaces(top, TOP, lanes)
     assign_interfaces(ring, RING, lanes)
-    top_minimum = assign_budgets(top, top_sdc, TOP)
-    ring_minimum = assign_budgets(ring, ring_sdc, RING)
-    for constraints, layout in ((top_sdc, top), (ring_sdc, ring)):
+    top_minimums, top_differs = assign_budgets(top, top_sdc, TOP)
+    ring_minimums, ring_differs = assign_budgets(ring, ring_sdc, RING)
+    for constraints, layout in [(grade, top) for grade in top_sdc] + [(grade, ring) for grade in ring_sdc]:
         stray = sorted({port for port, _, _ in constraints.delays} - set(layout.pins))
         if stray:
             fail("%s gives budgets to ports not in the DEF: %s" % (constraints.path, " ".join(stray[:5])))
-    print("%d top pins and %d partition pins with budgets" % (len(top.pins), len(ring.pins)), flush=True)
-    return render(top, ring, build_runs(top), build_runs(ring), top_sdc, ring_sdc, (top_minimum, ring_minimum), lanes,
-                  str(args.build).rstrip("/"))
+    print("%d top pins and %d partition pins with budgets at %s MHz" % (
+        len(top.pins), len(ring.pins), " and ".join(grade for grade, _ in GRADES)), flush=True)
+    return render(top, ring, build_runs(top), build_runs(ring), top_sdc, ring_sdc, (top_minimums, ring_minimums),
+                  top_differs | ring_differs, lanes, build, signoff)
 
 
 def main():
@@ -774,8 +829,7 @@ def main():
     parser.add_argument("--build", default="build", help="build folder")
     parser.add_argument("--top-def", help="default BUILD/flow/acamar_dls/final.def")
     parser.add_argument("--ring-def", help="default BUILD/flow/dls_ring/final.def")
-    parser.add_argument("--top-sdc", help="resolved func constraints of the top at the slow corner")
-    parser.add_argument("--ring-sdc", help="resolved func constraints of the partition at the slow corner")
+    parser.add_argument("--signoff", help="folder of both grades' sign-off runs; default BUILD/signoff")
     parser.add_argument("--top-settings", default="flow/acamar_dls/settings.tcl")
     parser.add_argument("--out", default=DOCUMENT)
     parser.add_argument("--check", action="store_true", help="compare with the committed document and write nothing")

@@ -65,11 +65,14 @@ model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
+# Count the partition copies at the power of this grade's partition run. Without the report, the
+# newest partition run under build/signoff counts, whatever its grade.
 [[macro]]
 name = "dls_ring"
 lef = "$layout/dls_ring/dls_ring.lef"
 gds = "$layout/dls_ring/final.gds"
 lib = { slow = "$layout/dls_ring/dls_ring_slow.lib", typical = "$layout/dls_ring/dls_ring_typ.lib", fast = "$layout/dls_ring/dls_ring_fast.lib" }
+report = "build/signoff/dls_ring/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,6 +1,6 @@
 # Acamar-DLS-2K top-level sign-off, 150 MHz speed grade (the layout of the 140 MHz sign-off)
 include = "signoff/acamar_dls_2k_150.limits.toml"
-design = "designs/acamar_dls_2k.json"
+design = "designs/acamar_dls_2k_150.json"
 patience = 3
 
 [vars]
@@ -42,10 +42,6 @@ name = "bist"
 sdc = ["constraints/acamar_dls.sdc"]
 vars = { SPEED_GRADE = "150" }
 
-# The workload at the grade's period, for power
-[power]
-workload = "+test=workload +seed=1 +period_ns=6.666"
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
@@ -58,11 +54,14 @@ model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
+# Count the partition copies at the power of this grade's partition run. Without the report, the
+# newest partition run under build/signoff counts, whatever its grade.
 [[macro]]
 name = "dls_ring"
 lef = "$layout/dls_ring/dls_ring.lef"
 gds = "$layout/dls_ring/final.gds"
 lib = { slow = "$layout/dls_ring/dls_ring_slow.lib", typical = "$layout/dls_ring/dls_ring_typ.lib", fast = "$layout/dls_ring/dls_ring_fast.lib" }
+report = "build/signoff/dls_ring_150/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

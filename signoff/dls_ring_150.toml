@@ -1,6 +1,6 @@
 # Ring partition sign-off, 150 MHz speed grade (the layout of the 140 MHz sign-off)
 include = "signoff/dls_ring_150.limits.toml"
-design = "designs/dls_ring.json"
+design = "designs/dls_ring_150.json"
 
 [vars]
 layout = "build/flow"
@@ -47,10 +47,6 @@ vars = { SPEED_GRADE = "150" }
 [[goal]]
 figure = "power_mw"
 max = 13.3
-
-# The workload at the grade's period, for power
-[power]
-workload = "+test=workload +seed=1 +period_ns=6.666"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

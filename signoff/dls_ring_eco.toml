@@ -1,6 +1,6 @@
 # Ring partition sign-off after a metal-only ECO, at 150 MHz
 include = "signoff/dls_ring_150.limits.toml"
-design = "designs/dls_ring.json"
+design = "designs/dls_ring_150.json"
 
 [vars]
 eco = "build/eco/flow"
@@ -51,10 +51,6 @@ vars = { SPEED_GRADE = "150" }
 [[goal]]
 figure = "power_mw"
 max = 13.3
-
-# The workload at the grade's period, for power
-[power]
-workload = "+test=workload +seed=1 +period_ns=6.666"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
