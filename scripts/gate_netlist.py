@@ -25,16 +25,28 @@ def fail(message):
 
 # Flow settings
 
-def read_settings(path):
-    values = {}
+def settings_text(path):
+    """The text of a settings file, with each file that it sources put in its place."""
+    lines = []
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+            match = re.match(r"\s*source\s+(\S+)\s*$", line)
             if match:
-                name, value = match.groups()
-                if value.startswith("{") and value.endswith("}"):
-                    value = value[1:-1]
-                values[name] = value
+                lines.append(settings_text(match.group(1)))
+            else:
+                lines.append(line)
+    return "".join(lines)
+
+
+def read_settings(path):
+    values = {}
+    for line in settings_text(path).splitlines():
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+        if match:
+            name, value = match.groups()
+            if value.startswith("{") and value.endswith("}"):
+                value = value[1:-1]
+            values[name] = value
     return values
 
 

@@ -27,12 +27,28 @@ def need(path):
 
 
 # Read the spare settings of a level: mix, reach, tie fanout and share of the placed cells
+def settings_text(path):
+    """The text of a settings file, with each file that it sources put in its place."""
+    lines = []
+    need(path)
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*source\s+(\S+)\s*$", line)
+            if match:
+                lines.append(settings_text(match.group(1)))
+            else:
+                lines.append(line)
+    return "".join(lines)
+
+
 def read_settings(path):
     need(path)
-    text = open(path).read()
+    text = settings_text(path)
     values = {}
     for name in ("spare_cluster", "spare_reach", "spare_tie_fanout", "spare_share"):
-        match = re.search(r"^set\s+%s\s+(\{[^}]*\}|\S+)" % name, text, re.M)
+        # The last setting wins, as in Tcl, where a level's settings source another's first
+        matches = list(re.finditer(r"^set\s+%s\s+(\{[^}]*\}|\S+)" % name, text, re.M))
+        match = matches[-1] if matches else None
         if not match:
             raise Failure("%s: no setting %s" % (path, name))
         values[name] = match.group(1).strip("{}").split()
