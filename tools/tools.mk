@@ -118,7 +118,7 @@ $(BUILD)/synth/%/eqcheck.sha256: $(BUILD)/synth/%/synth.v $(BUILD)/synth/%/$(EQU
 	   echo "reset $(EQUIVALENCE_RESET) for $(EQUIVALENCE_RESET_CYCLES) lockups $(EQUIVALENCE_LOCKUPS)"; \
 	   echo "cancelling $(EQUIVALENCE_ALLOW_CANCELLING)"; \
 	   sha256sum $(call equivalence_netlist,$*) $(@D)/$(EQUIVALENCE_REFERENCE) $(@D)/$(EQUIVALENCE_REFERENCE).boxes \
-	       $(@D)/inputs.sha256 tools/eqcheck_job.py $(call synth_liberty,$*)); } > $@.new
+	       $(@D)/inputs.sha256 tools/eqcheck_job.py $(call synth_liberty,$*); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth/%/eqcheck.pass: $(BUILD)/synth/%/eqcheck.sha256
