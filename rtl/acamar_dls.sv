@@ -1,5 +1,9 @@
 // Acamar-DLS top level
+`ifdef ACAMAR_DLS_2K
+module acamar_dls_2k
+`else
 module acamar_dls
+`endif
   import dls_pkg::*;
 (
   input  logic         clk,
@@ -16,7 +20,7 @@ module acamar_dls
   input  logic         tick,
 
   input  logic         fb_valid,
-  input  logic [9:0]   fb_synapse,
+  input  logic [SYNAPSE_ADDRESS_WIDTH+1:0] fb_synapse,
   input  logic         fb_later,
   output logic         fb_ready,
 
@@ -39,7 +43,7 @@ module acamar_dls
   logic         in_valid;
   logic [1:0]   in_target;
   logic [1:0]   in_lane;
-  logic [7:0]   in_address;
+  logic [SYNAPSE_ADDRESS_WIDTH-1:0] in_address;
   logic [15:0]  in_data;
   logic [3:0]   in_stamp;
   logic         in_is_spike;
@@ -76,7 +80,7 @@ module acamar_dls
   logic         feedback_busy;
   logic         feedback_memory;
   logic         feedback_half;
-  logic [7:0]   feedback_address;
+  logic [SYNAPSE_ADDRESS_WIDTH-1:0] feedback_address;
   logic [3:0]   feedback_delay;
   logic         feedback_read_grant;
   logic         feedback_write_grant;
@@ -190,7 +194,7 @@ module acamar_dls
     .in_valid       (in_valid),
     .in_is_spike    (in_is_spike),
     .in_lane        (in_lane),
-    .in_address     (in_address),
+    .in_address     (in_address[7:0]),
     .in_data        (in_data),
     .in_stamp       (in_stamp),
     .take_spike     (take_spike),
@@ -331,7 +335,7 @@ module acamar_dls
     .rst_n               (rst_sync_n),
     .scan_en             (scan_en),
     .take_register_write (take_register_write),
-    .in_address          (in_address),
+    .in_address          (in_address[7:0]),
     .in_data             (in_data),
     .ready               (ready),
     .bist_running        (bist_running),

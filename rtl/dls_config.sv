@@ -29,6 +29,9 @@ module dls_config (
   localparam logic [7:0] ADDRESS_STATUS = 8'h01;
   localparam logic [7:0] ADDRESS_FAIL_LOW = 8'h02;
   localparam logic [7:0] ADDRESS_FAIL_HIGH = 8'h03;
+`ifdef ACAMAR_DLS_2K
+  localparam logic [7:0] ADDRESS_PRODUCT = 8'h04;
+`endif
 
   logic config_clk;
   logic control_write;
@@ -108,6 +111,9 @@ module dls_config (
                                        bist_pass, bist_done, bist_running, ready};
       ADDRESS_FAIL_LOW: register_data = bist_fail[15:0];
       ADDRESS_FAIL_HIGH: register_data = {13'd0, bist_fail[18:16]};
+`ifdef ACAMAR_DLS_2K
+      ADDRESS_PRODUCT: register_data = 16'd1;
+`endif
       default: register_data = 16'd0;
     endcase
   end

@@ -1,10 +1,12 @@
 // Feedback queue and delay update
-module dls_feedback (
+module dls_feedback
+  import dls_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         fb_valid,
-  input  logic [9:0]   fb_synapse,
+  input  logic [SYNAPSE_ADDRESS_WIDTH+1:0] fb_synapse,
   input  logic         fb_later,
   output logic         fb_ready,
 
@@ -17,7 +19,7 @@ module dls_feedback (
   output logic         busy,
   output logic         memory,
   output logic         half,
-  output logic [7:0]   address,
+  output logic [SYNAPSE_ADDRESS_WIDTH-1:0] address,
   output logic [3:0]   delay,
   input  logic         read_grant,
   input  logic         write_grant,
@@ -39,7 +41,7 @@ module dls_feedback (
   localparam logic [3:0] AGE_LIMIT = 4'd15;
 
   logic [1:0]  count_q;
-  logic [10:0] entry_q [2];
+  logic [SYNAPSE_ADDRESS_WIDTH+2:0] entry_q [2];
   logic        ready_q;
   logic        push;
   logic        pop;
@@ -47,7 +49,7 @@ module dls_feedback (
   logic [1:0]  count_next;
 
   state_t      state_q;
-  logic [9:0]  synapse_q;
+  logic [SYNAPSE_ADDRESS_WIDTH+1:0] synapse_q;
   logic        later_q;
   logic [3:0]  delay_q;
   logic [3:0]  age_q;
@@ -136,7 +138,7 @@ module dls_feedback (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      synapse_q <= entry_q[0][10:1];
+      synapse_q <= entry_q[0][SYNAPSE_ADDRESS_WIDTH+2:1];
       later_q <= entry_q[0][0];
     end
     if ((state_q == WAIT) && word_valid) begin
@@ -162,7 +164,7 @@ module dls_feedback (
   assign busy = (state_q == WAIT) || (state_q == WRITE);
   assign memory = synapse_q[1];
   assign half = synapse_q[0];
-  assign address = synapse_q[9:2];
+  assign address = synapse_q[SYNAPSE_ADDRESS_WIDTH+1:2];
   assign delay = delay_q;
   assign idle = state_q == IDLE;
   assign empty = count_q == 2'd0;

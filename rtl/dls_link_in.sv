@@ -1,5 +1,7 @@
 // Router input link
-module dls_link_in (
+module dls_link_in
+  import dls_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
 
@@ -22,7 +24,7 @@ module dls_link_in (
   output logic        in_valid,
   output logic [1:0]  in_target,
   output logic [1:0]  in_lane,
-  output logic [7:0]  in_address,
+  output logic [SYNAPSE_ADDRESS_WIDTH-1:0] in_address,
   output logic [15:0] in_data,
   output logic [3:0]  in_stamp,
   output logic        in_is_spike,
@@ -48,7 +50,7 @@ module dls_link_in (
   logic [3:0]  in_opcode_q;
   logic [1:0]  in_target_q;
   logic [1:0]  in_lane_q;
-  logic [7:0]  in_address_q;
+  logic [SYNAPSE_ADDRESS_WIDTH-1:0] in_address_q;
   logic [15:0] in_data_q;
   logic [3:0]  in_stamp_q;
 
@@ -56,7 +58,7 @@ module dls_link_in (
   logic [3:0]  skid_opcode_q;
   logic [1:0]  skid_target_q;
   logic [1:0]  skid_lane_q;
-  logic [7:0]  skid_address_q;
+  logic [SYNAPSE_ADDRESS_WIDTH-1:0] skid_address_q;
   logic [15:0] skid_data_q;
   logic [3:0]  skid_stamp_q;
 
@@ -80,11 +82,25 @@ module dls_link_in (
   logic        in_bist_start;
   logic        skid_bist_start;
   logic        link_bist_start;
-  logic [7:0]  unused_bits;
+  logic [SYNAPSE_ADDRESS_WIDTH-1:0] link_address;
 
   // Take the packet fields that a format names
   assign accept = rtin_valid && ready_q;
+
+`ifdef ACAMAR_DLS_2K
+  // Take bit 16 as address bit 8 of the synapse memories only
+  // Held at 0 for the key table and the registers, so that their decode and return packets
+  // ignore it.
+  logic [6:0]  unused_bits;
+
+  assign link_address = {rtin_data[16] && (rtin_data[35] != rtin_data[34]), rtin_data[31:24]};
+  assign unused_bits = rtin_data[23:17];
+`else
+  logic [7:0]  unused_bits;
+
+  assign link_address = rtin_data[31:24];
   assign unused_bits = rtin_data[23:16];
+`endif
 
   // Decode the input register
   assign is_nop = in_opcode_q == OPCODE_NOP;
@@ -145,7 +161,7 @@ module dls_link_in (
       in_opcode_q <= rtin_data[39:36];
       in_target_q <= rtin_data[35:34];
       in_lane_q <= rtin_data[33:32];
-      in_address_q <= rtin_data[31:24];
+      in_address_q <= link_address;
       in_data_q <= rtin_data[15:0];
       in_stamp_q <= arrival;
     end
@@ -158,7 +174,7 @@ module dls_link_in (
       skid_opcode_q <= rtin_data[39:36];
       skid_target_q <= rtin_data[35:34];
       skid_lane_q <= rtin_data[33:32];
-      skid_address_q <= rtin_data[31:24];
+      skid_address_q <= link_address;
       skid_data_q <= rtin_data[15:0];
       skid_stamp_q <= arrival;
     end
@@ -168,9 +184,9 @@ module dls_link_in (
   // A BIST start write blocks too, so that a tick after it in link order can never start its
   // markers before the write has raised the BIST hold.
   assign in_bist_start = (in_opcode_q == OPCODE_WRITE) && (in_target_q == 2'd3)
-                      && (in_address_q == 8'd0) && in_data_q[8];
+                      && (in_address_q[7:0] == 8'd0) && in_data_q[8];
   assign skid_bist_start = (skid_opcode_q == OPCODE_WRITE) && (skid_target_q == 2'd3)
-                        && (skid_address_q == 8'd0) && skid_data_q[8];
+                        && (skid_address_q[7:0] == 8'd0) && skid_data_q[8];
   assign link_bist_start = (rtin_data[39:36] == OPCODE_WRITE) && (rtin_data[35:34] == 2'd3)
                         && (rtin_data[31:24] == 8'd0) && rtin_data[8];
   assign tick_blocked = (in_valid_q && (is_spike || in_bist_start) && (in_stamp_q == timestep))

@@ -1,5 +1,7 @@
 // Return link
-module dls_link_out (
+module dls_link_out
+  import dls_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -10,7 +12,7 @@ module dls_link_out (
   input  logic         read_launch,
   input  logic [1:0]   in_target,
   input  logic [1:0]   in_lane,
-  input  logic [7:0]   in_address,
+  input  logic [SYNAPSE_ADDRESS_WIDTH-1:0] in_address,
 
   input  logic         register_valid,
   input  logic [15:0]  register_data,
@@ -29,12 +31,12 @@ module dls_link_out (
   logic [39:0] data_q;
   logic [1:0]  target_q;
   logic [1:0]  lane_q;
-  logic [7:0]  address_q;
+  logic [SYNAPSE_ADDRESS_WIDTH-1:0] address_q;
   logic        respond;
   logic [15:0] key_lane;
   logic [15:0] synapse_lane;
   logic [15:0] response_data;
-  logic [11:0] response_tag;
+  logic [SYNAPSE_ADDRESS_WIDTH+3:0] response_tag;
 
   // Keep one read in flight, from launch until the router takes its response
   always_ff @(posedge clk or negedge rst_n) begin
@@ -78,7 +80,12 @@ module dls_link_out (
       data_q <= 40'd0;
     end else if (respond) begin
       valid_q <= 1'b1;
+`ifdef ACAMAR_DLS_2K
+      // Return address bit 8 in bit 16, as the request carried it
+      data_q <= {OPCODE_READ, response_tag[12:9], response_tag[7:0], 7'd0, response_tag[8], response_data};
+`else
       data_q <= {OPCODE_READ, response_tag, 8'd0, response_data};
+`endif
     end else if (rtout_ready) begin
       valid_q <= 1'b0;
     end

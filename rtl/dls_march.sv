@@ -1,22 +1,23 @@
 // March C- engine for one macro
 module dls_march #(
-  parameter int WIDTH    = 32,
-  parameter bit TWO_PORT = 1'b0
+  parameter int WIDTH         = 32,
+  parameter bit TWO_PORT      = 1'b0,
+  parameter int ADDRESS_WIDTH = 8
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             start,
-  input  logic [WIDTH-1:0] capture_data,
-  output logic             bist_enable,
-  output logic             bist_memory_enable,
-  output logic             bist_write_enable,
-  output logic             bist_read_enable,
-  output logic [7:0]       bist_address,
-  output logic [WIDTH-1:0] bist_write_data,
-  output logic             busy,
-  output logic             done,
-  output logic             fail
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     start,
+  input  logic [WIDTH-1:0]         capture_data,
+  output logic                     bist_enable,
+  output logic                     bist_memory_enable,
+  output logic                     bist_write_enable,
+  output logic                     bist_read_enable,
+  output logic [ADDRESS_WIDTH-1:0] bist_address,
+  output logic [WIDTH-1:0]         bist_write_data,
+  output logic                     busy,
+  output logic                     done,
+  output logic                     fail
 );
 
   typedef enum logic [2:0] {
@@ -31,13 +32,16 @@ module dls_march #(
   } phase_t;
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
+  localparam logic [ADDRESS_WIDTH-1:0] FIRST_ADDRESS = '0;
+  localparam logic [ADDRESS_WIDTH-1:0] LAST_ADDRESS = '1;
+  localparam logic [ADDRESS_WIDTH-1:0] ADDRESS_STEP = 1;
 
   phase_t     phase_q;
   phase_t     phase_next;
   logic [2:0] element_q;
   logic [2:0] element_next;
-  logic [7:0] address_q;
-  logic [7:0] address_next;
+  logic [ADDRESS_WIDTH-1:0] address_q;
+  logic [ADDRESS_WIDTH-1:0] address_next;
   logic       second_q;
   logic       second_next;
   logic       enable_q;
@@ -78,7 +82,7 @@ module dls_march #(
   assign element_two_ops = (element_q != 3'd0) && (element_q != LAST_ELEMENT);
   assign element_down = (element_q == 3'd3) || (element_q == 3'd4);
   assign next_down = (element_q == 3'd2) || (element_q == 3'd3);
-  assign last_address = element_down ? (address_q == 8'd0) : (address_q == 8'd255);
+  assign last_address = element_down ? (address_q == FIRST_ADDRESS) : (address_q == LAST_ADDRESS);
 
   // Step through the elements
   always_comb begin
@@ -106,7 +110,7 @@ module dls_march #(
       SETTLE: begin
         phase_next = RUN;
         element_next = 3'd0;
-        address_next = 8'd0;
+        address_next = FIRST_ADDRESS;
         second_next = 1'b0;
         write_next = 1'b1;
         pattern_next = 1'b0;
@@ -118,14 +122,14 @@ module dls_march #(
           pattern_next = !pattern_q;
         end else if (!last_address) begin
           second_next = 1'b0;
-          address_next = element_down ? address_q - 8'd1 : address_q + 8'd1;
+          address_next = element_down ? address_q - ADDRESS_STEP : address_q + ADDRESS_STEP;
           read_next = element_two_ops || (element_q == LAST_ELEMENT);
           write_next = (element_q == 3'd0);
           pattern_next = element_two_ops ? !pattern_q : pattern_q;
         end else if (element_q != LAST_ELEMENT) begin
           second_next = 1'b0;
           element_next = element_q + 3'd1;
-          address_next = next_down ? 8'd255 : 8'd0;
+          address_next = next_down ? LAST_ADDRESS : FIRST_ADDRESS;
           read_next = 1'b1;
         end else begin
           phase_next = LEAVE;
@@ -149,7 +153,7 @@ module dls_march #(
     if (!rst_n) begin
       phase_q <= IDLE;
       element_q <= 3'd0;
-      address_q <= 8'd0;
+      address_q <= FIRST_ADDRESS;
       second_q <= 1'b0;
       enable_q <= 1'b0;
       memory_enable_q <= 1'b0;

@@ -23,6 +23,13 @@ package dls_pkg;
   // Macros
   localparam int SRAM_ADDRESS_WIDTH = 8;
 
+  // Synapse memory depth
+`ifdef ACAMAR_DLS_2K
+  localparam int SYNAPSE_ADDRESS_WIDTH = 9;
+`else
+  localparam int SYNAPSE_ADDRESS_WIDTH = 8;
+`endif
+
   // Bank queue entry
   typedef struct packed {
     logic                          marker;
