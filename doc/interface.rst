@@ -6,6 +6,11 @@ This document gives what you see at the ports and registers of ``acamar_dls`` an
 takes place on a rising edge of ``clk`` at which both signals are high. A valid, once raised, stays
 high with its data unchanged until the transfer. Every output of the block comes from a register.
 
+The same interface serves Acamar-DLS-2K (top ``acamar_dls_2k``), the derivative whose two synapse
+memories hold 512 words each instead of 256. It uses the same partition. Where the products
+differ, the text and the tables name the product that each item applies to. An item that names no
+product applies to both.
+
 Top-level ports
 ---------------
 
@@ -47,7 +52,11 @@ Top-level ports
    * - ``fb_valid``, ``fb_synapse``, ``fb_later``
      - in
      - 1, 10, 1
-     - post-spike feedback for one synapse
+     - post-spike feedback for one synapse, on Acamar-DLS
+   * - ``fb_valid``, ``fb_synapse``, ``fb_later``
+     - in
+     - 1, 11, 1
+     - post-spike feedback for one synapse, on Acamar-DLS-2K, where ``fb_synapse[10]`` is a new pin
    * - ``fb_ready``
      - out
      - 1
@@ -115,6 +124,16 @@ bits, and the 16-bit data in bits [15:0]. Read responses leave in request order,
 read. While ``rtout_ready`` is low, a response waits, and later packets wait behind it at the
 input.
 
+On Acamar-DLS-2K, bit [16] of a write or read to target 1 or 2 is bit 8 of the word address, so
+those targets take addresses 0 to 511, and the return packet of such a read carries bit [16] as it
+was received. Acamar-DLS ignores bit [16] of every packet. Targets 0 and 3 ignore it on both
+products, and every return packet other than a synapse read on Acamar-DLS-2K has bit [16] at 0.
+For example, a read of lane 0 of word 300 of synapse memory 1 on Acamar-DLS-2K is ``382C010000``,
+and its return packet is ``382C01`` followed by the data. Acamar-DLS reads word 44 for the same
+packet and returns ``382C00`` followed by the data. A configuration stream written for Acamar-DLS
+must have bit [16] at 0 in its synapse writes and reads before you send it to Acamar-DLS-2K, or
+they reach the upper half.
+
 .. list-table:: Targets
    :header-rows: 1
 
@@ -125,10 +144,10 @@ input.
      - key table (256 words of 32 bits)
      - lane 0 is bits [15:0], lane 1 is bits [31:16]; lanes 2 and 3 are not written and read as 0
    * - 1
-     - synapse memory 0 (256 words of 64 bits)
+     - synapse memory 0 (256 words of 64 bits on Acamar-DLS, 512 words on Acamar-DLS-2K)
      - lane k is bits [16k+15:16k]
    * - 2
-     - synapse memory 1 (256 words of 64 bits)
+     - synapse memory 1 (256 words of 64 bits on Acamar-DLS, 512 words on Acamar-DLS-2K)
      - lane k is bits [16k+15:16k]
    * - 3
      - registers (16 bits)
@@ -146,17 +165,25 @@ Key table entry
    * - Bits
      - Field
    * - [7:0]
-     - row base, the synapse word address at which the row starts
+     - row base, the synapse word address at which the row starts (its bits [7:0] on
+       Acamar-DLS-2K)
    * - [17:8]
      - row length in synapses, 0 to 1,023
    * - [18]
      - valid
-   * - [31:19]
+   * - [19]
+     - Acamar-DLS: not used, stored and read back
+   * - [19]
+     - Acamar-DLS-2K: row base bit 8, so a row can start at any of the 512 words
+   * - [31:20]
      - not used; stored and read back
 
 A spike whose entry is not valid, or has length 0, gives no events. A translated spike (``spike_en``
 high) whose entry is not valid also sets ``STATUS.invalid_key`` (from release 1.4); an entry with the
 valid bit set and length 0 is an empty row and sets nothing.
+
+A key table image written for Acamar-DLS that has bit 19 set in an entry moves that row by 256 words
+on Acamar-DLS-2K. Clear bit 19 in such an image before you load it into Acamar-DLS-2K.
 
 Synapse word
 ~~~~~~~~~~~~
@@ -178,10 +205,31 @@ each half:
    * - [31:29]
      - not used; stored and read back
 
-Synapse number i of a row (0 to length-1) lies at word address (base + i/4) mod 256, in memory
-(i/2) mod 2 and half i mod 2. The row is expanded in order of i, four synapses a cycle at most. A
-synapse is also named by its global number s = 4 * address + 2 * memory + half (0 to 1,023), which
-is what ``fb_synapse`` carries.
+Synapse number i of a row (0 to length-1) lies at word address (base + i/4) mod W, in memory
+(i/2) mod 2 and half i mod 2, where W is the number of words of a synapse memory. The row is
+expanded in order of i, four synapses a cycle at most. A synapse is also named by its global number
+s = 4 * address + 2 * memory + half, which is what ``fb_synapse`` carries.
+
+.. list-table:: Synapse numbering by product
+   :header-rows: 1
+
+   * - Item
+     - Acamar-DLS
+     - Acamar-DLS-2K
+   * - words W of each synapse memory
+     - 256
+     - 512
+   * - word address of synapse i
+     - (base + i/4) mod 256, so a row wraps from word 255 to word 0
+     - (base + i/4) mod 512, so a row wraps from word 511 to word 0
+   * - global number s
+     - 0 to 1,023
+     - 0 to 2,047
+
+A row is at most 256 words long, so on Acamar-DLS-2K it covers at most half of a memory and never
+reaches its own start when it wraps. On Acamar-DLS-2K a row of 8 synapses from base 255 takes words
+255 and 256, and a row of 12 from base 510 takes words 510, 511 and 0. Synapse 1,500 is half 0 of
+memory 0 at word 375.
 
 Registers
 ~~~~~~~~~
@@ -212,6 +260,10 @@ Registers
      - ``BIST_FAIL_HI``
      - read
      - [2:0] fail bits of macros 16 to 18
+   * - 0x04
+     - ``PRODUCT``
+     - read
+     - Acamar-DLS-2K: [0] reads 1. Acamar-DLS has no register here, and 0x04 reads 0.
 
 Bits 12 to 14 are sticky: an event sets its bit, and a write of ``STATUS`` with a 1 in that bit
 clears it. An event on the edge of the clearing write leaves the bit set. Reset clears them.
@@ -244,6 +296,8 @@ To read the bit in link order, send a key table read after the spikes and read `
 read's response has arrived: a key table read passes the key table stage behind every earlier
 spike, so by its response every earlier spike has set the bit or not. Send a clearing write after
 such a response, too, to clear only what the earlier spikes set.
+
+You tell the products apart by reading ``PRODUCT``.
 
 Other addresses read as 0 and ignore writes. With ``spike_en`` low, spikes are accepted and
 dropped. With ``feedback_en`` low, feedback is accepted and dropped. ``bist_done`` and the fail
@@ -309,6 +363,9 @@ word sees the delay either before or after the update, never a mix; the order be
 spikes is otherwise free. No configuration write to the same word falls between the read and the
 write of a feedback update. ``fb_ready`` is low during reset, the clear after it, and BIST.
 
+On Acamar-DLS-2K the neuron core must drive ``fb_synapse[10]``. With the pin tied low, the feedback
+of synapse 1,500 goes to synapse 476.
+
 Reset
 -----
 
@@ -343,6 +400,12 @@ passing run, and must be written again. Held traffic then
 resumes in order and the pending ticks take effect. A run takes fewer than 20,000 cycles from the
 start write to ``bist_done``. A write of ``bist_start`` while a run is in progress starts nothing,
 but the other bits of that ``CONTROL`` write take effect.
+
+On Acamar-DLS-2K the engines of the two synapse memories march 512 words each (5,120 cycles). The
+run ends only when all seven engines have reported, so the partitions and the key table's engine
+wait for them, and the key table clear follows. A run then takes about 19 + 5,120 + 256 = 5,395
+cycles, 36.0 us at 150 MHz. Traffic, feedback and ticks stay held until ``bist_done``, as on
+Acamar-DLS.
 
 Where requests meet
 -------------------

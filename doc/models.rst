@@ -19,6 +19,8 @@ Running the models
 on two threads with a limit of 300 s. It fails on any error, on a run that is not seen to finish
 with no error, and on a run over the limit. The checkers, their logs and the generated sources go
 to ``build/model/``. The figures are from one ``make model`` run, which took 3 min 30 s in all.
+``make model`` first runs ``make model-ref``, the reference model's worked cases of both products
+(section Acamar-DLS-2K), which take under a second.
 
 .. list-table::
    :header-rows: 1
@@ -474,3 +476,90 @@ catch.
    bank. Never two in one cycle, and every credit comes home (rules 8 and 9, pipeline fault 6).
 #. Send ticks on consecutive edges while a drain is running. The pending count rises and each tick
    drains in order (rule 3).
+
+Acamar-DLS-2K
+-------------
+
+The derivative changes the size of the synapse memories and the addresses that reach them, and the
+two Murphi models hold neither. Their rules of order, credits and the feedback interlock are the
+same in both products, so their results stand for Acamar-DLS-2K too. They do not hold the
+derivative's held read word (``syn_hold_q``), its port grant rule or the queue of two read words
+that it makes, so no state search covers them. They are left to the RTL's assertions and to a
+testbench run with the crossbar stalled (Acamar-DLS specification, section Read path and the held
+read word).
+
+The reference model in Python (``model/dls_ref.py``) describes both products. ``DlsRef()`` is
+Acamar-DLS as before, and ``DlsRef("acamar_dls_2k")`` is the derivative. The transcript check
+takes the product as ``--product acamar_dls_2k`` and replays Acamar-DLS without it.
+
+.. list-table:: What the reference model holds for each product
+   :header-rows: 1
+
+   * - Item
+     - Acamar-DLS
+     - Acamar-DLS-2K
+   * - words of each synapse memory
+     - 256
+     - 512
+   * - row base
+     - key table entry bits [7:0], bit [19] stored only
+     - bits [7:0] and bit [19] as bit 8
+   * - word of synapse i of a row
+     - (base + i/4) mod 256
+     - (base + i/4) mod 512
+   * - word address of targets 1 and 2
+     - packet bits [31:24], bit [16] ignored and 0 in the return packet
+     - bits [31:24] and bit [16] as bit 8, which the return packet carries
+   * - bit [16] for targets 0 and 3
+     - ignored, 0 in the return packet
+     - ignored, 0 in the return packet
+   * - feedback synapses
+     - 0 to 1,023
+     - 0 to 2,047
+   * - register 0x04 ``PRODUCT``
+     - reads 0, as every unused address
+     - reads 1
+   * - words that BIST leaves at 0xAAAA
+     - 256 in each synapse memory
+     - 512 in each synapse memory
+
+The model is untimed, so it does not count BIST cycles. Where the products agree it is the same
+model, and every result of Acamar-DLS is unchanged.
+
+``make model-ref`` runs ``model/dls_ref_cases.py``, which drives the model through its packet,
+tick and feedback calls and compares each result with a value worked out by hand from the
+Acamar-DLS interface. It fails when any case differs. Each case also runs on Acamar-DLS, where the
+same packets must give the base block's result.
+
+.. list-table:: Worked cases of the reference model
+   :header-rows: 1
+
+   * - Case
+     - Acamar-DLS-2K
+     - Acamar-DLS
+   * - row of 4 from base 300 (entry bits [7:0] 0x2C and bit [19]), words 44 and 300 written
+       with different weights
+     - word 300 is expanded
+     - word 44 is expanded with the weights written last, because the writes to word 300 also
+       reached word 44
+   * - row of 12 from base 510, word 256 written with other weights
+     - synapses 8 to 11 come from word 0, after words 510 and 511
+     - base 254, synapses 8 to 11 from word 0
+   * - row of 8 from base 255, words 0 and 256 written with different weights
+     - synapses 4 to 7 come from word 256
+     - synapses 4 to 7 come from word 0
+   * - feedback later on synapse 1,500, delay 3 at words 375 and 119
+     - delay 4 at word 375, word 119 keeps 3
+     - the synapse is 476 (word 119), which reads 4 at both addresses
+   * - read of lane 0 of word 300 of synapse memory 1, a key table read and a ``PRODUCT`` read with
+       bit [16] set
+     - ``382C01...`` with word 300's data, ``302C00...``, ``3C0400...`` with 1
+     - ``382C00...`` with word 44's data, ``302C00...``, ``3C0400...`` with 0
+   * - BIST start, then a read of the last word of each synapse memory
+     - 0xAAAA at word 511
+     - 0xAAAA at word 255
+
+Each case was seen to fail on a copy of the model with one change: bit [19] ignored, the row
+wrapped at 256, bit [16] left out of the address, ``PRODUCT`` reading 0, or the memories kept at
+256 words. The copy that takes bit [19] on the base block as well passed, because the base block's
+wrap at 256 makes that bit no different there.

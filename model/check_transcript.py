@@ -28,10 +28,10 @@ def hex_word(text):
 
 
 class Replay:
-    def __init__(self, name, limit):
+    def __init__(self, name, limit, product):
         self.name = name
         self.limit = limit
-        self.model = dls_ref.DlsRef()
+        self.model = dls_ref.DlsRef(product)
         self.drains = [collections.deque() for _ in range(dls_ref.LANES)]
         self.responses = collections.deque()
         self.mismatches = 0
@@ -158,8 +158,8 @@ class Replay:
             self.report(line_number, f"{len(self.responses)} read responses missing at the end")
 
 
-def check(path, limit):
-    replay = Replay(path.name, limit)
+def check(path, limit, product):
+    replay = Replay(path.name, limit, product)
     seen = 0
     with path.open(errors="replace") as log:
         for line_number, text in enumerate(log, 1):
@@ -187,8 +187,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("logs", nargs="+", type=pathlib.Path, help="testbench run logs")
     parser.add_argument("--limit", type=int, default=20, help="mismatches printed per log")
+    parser.add_argument("--product", choices=sorted(dls_ref.SYNAPSE_WORDS), default=dls_ref.BASE,
+                        help="product whose transcripts these are (default %(default)s)")
     arguments = parser.parse_args()
-    results = [check(path, arguments.limit) for path in arguments.logs]
+    print(f"replaying through the reference model of {arguments.product}")
+    results = [check(path, arguments.limit, arguments.product) for path in arguments.logs]
     if all(results):
         print("transcripts agree with the reference model")
         return 0

@@ -24,6 +24,13 @@ REG_CONTROL = 0x00
 REG_STATUS = 0x01
 REG_FAIL_LO = 0x02
 REG_FAIL_HI = 0x03
+REG_PRODUCT = 0x04
+
+# Products and their synapse memory words
+BASE = "acamar_dls"
+DERIVATIVE = "acamar_dls_2k"
+SYNAPSE_WORDS = {BASE: 256, DERIVATIVE: 512}
+KEY_WORDS = 256
 
 
 def saturate(value):
@@ -51,9 +58,14 @@ def bit_offset(neuron):
     return 32 * field(neuron, 5, 2) + 16 * (neuron & 1)
 
 
-def synapse_place(index, base):
+def synapse_place(index, base, words=256):
     """Word address, memory and half of synapse `index` of a row."""
-    return (base + index // 4) % 256, (index // 2) % 2, index % 2
+    return (base + index // 4) % words, (index // 2) % 2, index % 2
+
+
+def address_bits(address):
+    """Address bits of a packet: [7:0] in bits [31:24], bit 8 in bit [16]."""
+    return (address & 0xFF) << 24 | (address >> 8 & 1) << 16
 
 
 def spike_packet(key):
@@ -61,11 +73,11 @@ def spike_packet(key):
 
 
 def write_packet(target, lane, address, data):
-    return (OP_WRITE << 36) | (target << 34) | (lane << 32) | (address << 24) | (data & 0xFFFF)
+    return (OP_WRITE << 36) | (target << 34) | (lane << 32) | address_bits(address) | (data & 0xFFFF)
 
 
 def read_packet(target, lane, address):
-    return (OP_READ << 36) | (target << 34) | (lane << 32) | (address << 24)
+    return (OP_READ << 36) | (target << 34) | (lane << 32) | address_bits(address)
 
 
 class UndefinedSynapse(Exception):
@@ -150,7 +162,11 @@ class DlsRef:
     packets ahead of it, whatever the timing of the hardware.
     """
 
-    def __init__(self):
+    def __init__(self, product=BASE):
+        if product not in SYNAPSE_WORDS:
+            raise ValueError(f"unknown product {product}")
+        self.product = product
+        self.words = SYNAPSE_WORDS[product]
         self.fuzzy = set()
         self.fault_bits = 0
         self.reset()
@@ -158,9 +174,9 @@ class DlsRef:
     # Reset and BIST
     def reset(self):
         self.acc = [[0] * NEURONS for _ in range(SLOTS)]
-        self.key = [0] * 256
-        self.syn = [[0] * 256 for _ in range(2)]
-        self.known = [[0] * 256 for _ in range(2)]
+        self.key = [0] * KEY_WORDS
+        self.syn = [[0] * self.words for _ in range(2)]
+        self.known = [[0] * self.words for _ in range(2)]
         self.spike_en = True
         self.fb_en = True
         self.bad_opcode = False
@@ -176,9 +192,9 @@ class DlsRef:
     def bist_start(self):
         """A passing run leaves 0xAAAA in every synapse lane; a failing one leaves them undefined."""
         self.acc = [[0] * NEURONS for _ in range(SLOTS)]
-        self.key = [0] * 256
-        self.syn = [[BIST_PATTERN] * 256 for _ in range(2)]
-        self.known = [[0 if self.fault_bits else 0xF] * 256 for _ in range(2)]
+        self.key = [0] * KEY_WORDS
+        self.syn = [[BIST_PATTERN] * self.words for _ in range(2)]
+        self.known = [[0 if self.fault_bits else 0xF] * self.words for _ in range(2)]
         self.bist_active = True
         self.bist_ticks = 0
         self.fail = self.fault_bits
@@ -202,6 +218,10 @@ class DlsRef:
         target = field(word, 34, 2)
         lane = field(word, 32, 2)
         address = field(word, 24, 8)
+
+        # Take bit 16 as synapse address bit 8 only on the derivative
+        if self.words > 256 and target in (TARGET_SYN0, TARGET_SYN1):
+            address |= field(word, 16, 1) << 8
         if opcode == OP_WRITE:
             self.write(target, lane, address, field(word, 0, 16), edge)
             return None
@@ -219,8 +239,10 @@ class DlsRef:
             return
         length = field(entry, 8, 10)
         base = field(entry, 0, 8)
+        if self.words > 256:
+            base |= field(entry, 19, 1) << 8
         for index in range(length):
-            address, memory, half = synapse_place(index, base)
+            address, memory, half = synapse_place(index, base, self.words)
             if field(self.known[memory][address], 2 * half, 2) != 3:
                 raise UndefinedSynapse(f"key {key} synapse {index} is not defined")
             synapse = field(self.syn[memory][address], 32 * half, 32)
@@ -253,7 +275,7 @@ class DlsRef:
                 self.invalid_key.clear(UNKNOWN_EDGE if edge is None else edge)
 
     def read(self, target, lane, address):
-        header = (OP_READ << 36) | (target << 34) | (lane << 32) | (address << 24)
+        header = (OP_READ << 36) | (target << 34) | (lane << 32) | address_bits(address)
         data = 0
         mask = 0xFFFF
         if target == TARGET_KEY:
@@ -274,6 +296,8 @@ class DlsRef:
         elif address == REG_FAIL_HI:
             data = self.fail >> 16 & 0x7
             mask = 0 if self.bist_active else 0x0007
+        elif address == REG_PRODUCT:
+            data = int(self.product == DERIVATIVE)
         return header | data, (0xFFFFFF << 16) | mask
 
     # Ticks

@@ -8,6 +8,7 @@ MODEL_RUMUR := rumur
 MODEL_RUMUR_FLAGS = --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off --colour off
 MODEL_CC := cc
 MODEL_CFLAGS := -std=c11 -O2 -mcx16 -pthread
+MODEL_PYTHON ?= python3
 
 # Checked runs: source and constant settings
 MODEL_RUNS := messages_traffic messages_bist messages_config pipeline
@@ -52,12 +53,17 @@ pipeline_fault_9 := pipeline 9 none forwarding.registers.hold.the.word
 pipeline_fault_10 := pipeline 10 none events.reach.the.accumulator.out.of.order
 pipeline_fault_11 := pipeline 11 none events.reach.the.accumulator.out.of.order
 
-.PHONY: model model-faults $(addprefix model-,$(MODEL_RUNS) $(MODEL_FAULTS))
+.PHONY: model model-ref model-faults $(addprefix model-,$(MODEL_RUNS) $(MODEL_FAULTS))
 
 # Run one checker at a time, because each takes every thread it is given
 .NOTPARALLEL: model model-faults
 
-model: $(addprefix model-,$(MODEL_RUNS))
+model: model-ref $(addprefix model-,$(MODEL_RUNS))
+
+# Check the reference model's worked cases of both products
+model-ref:
+	@echo "model: reference: worked cases of acamar_dls and acamar_dls_2k"
+	@$(MODEL_PYTHON) $(MODEL_DIR)/dls_ref_cases.py
 
 model-faults: $(addprefix model-,$(MODEL_FAULTS))
 
