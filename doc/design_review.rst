@@ -453,9 +453,11 @@ the release run, its figures are in runs/closure-1.5.rst and runs/release-1.5.rs
        fallback spread cells into a full-width strip beside partitions 1 and 2 that does not
        exist: the stack fills the strip there.
      - serious
-     - Two arrangements are tried to global route before the layout is trusted (the base order,
+     - Two arrangements were tried to global route and to the routed layout (the base order,
        and synapse memory 0, key table, synapse memory 1, with the key table's 221 um column at
-       the die's middle); the density-cap fallback is dropped.
+       the die's middle); the density-cap fallback is dropped. Both routed with no edge short of
+       tracks with the derivative's RTL, and the base order was kept because only there did both
+       synapse memories' input and read margins close (runs/closure-2k.rst).
      - floorplan trial of the derivative (runs/closure-2k.rst)
    * - K5
      - With two read words queued, a configuration write might land between a feedback read of a

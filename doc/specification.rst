@@ -1097,8 +1097,8 @@ ahead; the read word registers keep their place in the tree.
      - the worst input in release 1.5 outside the accept loop was ``A_ADDR`` from the return
        link's ``valid_q``, 4.03 ns of logic, which kept 2.418 ns with the memory's clock 0.55 ns
        ahead of that register: about 2.0 ns more offset still keeps 0.333 ns
-     - 1.25 ns ahead of the mean of the memory's neighbours, calibrated in the trial against the
-       memory path check
+     - 1.2 ns ahead of the mean of the memory's neighbours: in the routed trial with 1.05 ns the
+       reads kept 0.276 and 0.316 ns and the inputs 1.180 and 0.741 ns
    * - key table
      - 0.833 ns kept in release 1.5 at 0.3 ns
      - 2.688 ns kept in release 1.5
@@ -1110,7 +1110,7 @@ each macro in each mode against the margin, the BIST pins and engines in ``bist`
 share the functional pins' gated branch and so its offset; the BIST address, enables and data come
 straight from the engines' registers. The offset also widens input hold (the memory samples
 earlier) and narrows read hold (about 0.55 ns at the fast corner against 2.32 ns of clock to read
-data). The clock gate of each memory branch sees its enable 1.25 ns earlier; that enable comes from
+data). The clock gate of each memory branch sees its enable 1.2 ns earlier; that enable comes from
 the request registers. The layout's offset report gives the offsets reached against these aims.
 
 BIST
@@ -1155,15 +1155,20 @@ selection logic and the address sit at the middle of each memory's edge, where i
 control pins are; the crossbar and the spine's drivers sit at the die's middle between partitions
 1 and 2, from where the spine runs up and down to the four partitions on Metal2 and Metal4 (Metal3
 and Metal5 run across), beside the 30 um spine channel, which holds wires only. Two arrangements
-are tried to global route with a first derivative netlist before the layout is trusted, and the
-one without overflow and with the shorter spine is taken:
+were tried to global route and to the routed layout (runs/closure-2k.rst):
 
-* A, the base block's order: key table on top of synapse memories 0 and 1. The crossbar lies in
-  the 149 um column beside synapse memory 0 or 1.
-* B: synapse memory 0, the key table, synapse memory 1. The key table's 221 um column lies at the
-  die's middle beside the crossbar and the spine's turn, and the two synapse memories' columns
-  carry the spine's runs; the link pins stay where they are and their wires run 600 to 800 um to
-  the key table on Metal2 and Metal4.
+* A, the base block's order: key table on top of synapse memories 0 and 1, whose control pins lie
+  784 um apart, with the port logic between them.
+* B: synapse memory 0, the key table, synapse memory 1, with the key table's 221 um column at the
+  die's middle beside the crossbar.
+
+With a first netlist (the base block's with the deeper memories) B left the placement's global
+route with no edge short of tracks and A with 1,413. With the derivative's RTL both routed with no
+edge short of tracks (A 1 track over on one edge, B 3), but in B the two memories' control pins
+lie 1,240 um apart and the port logic could not sit near both: synapse memory 1's ``MEN`` took
+3.96 ns from the feedback unit, and its input and read margins together came to 0.568 ns, below
+the 0.666 ns that two margins of 5% need. In A they came to 1.057 and 1.456 ns. The derivative
+therefore keeps the base block's order, A.
 
 Spares, scan, power and size
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

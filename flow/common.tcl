@@ -86,6 +86,11 @@ proc read_constraints {} {
     error "constraints $sdc: [llength $warnings] warnings while reading"
   }
   puts "constraints $sdc read in mode $::env(SIGNOFF_MODE) without warnings"
+  # A level may bound the slew that repair works to, below the cells' own limit
+  if {[info exists ::repair_max_transition]} {
+    set_max_transition $::repair_max_transition [current_design]
+    puts "repair bounds slews at $::repair_max_transition ns"
+  }
   if {[dict size $references] > 0} {
     puts "port budgets count from [dict get $references max] for setup and [dict get $references min] for hold"
   }

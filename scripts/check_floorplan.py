@@ -2,7 +2,6 @@
 # Floorplan and scan check
 
 import argparse
-import fnmatch
 import os
 import re
 import sys
@@ -393,21 +392,12 @@ def check_pins(report, settings, placed, masters, top):
 def check_top_pins(report, settings, placed, masters, partitions, boxes, memories):
     signal = {n: p for n, p in placed.pins.items() if p["use"] not in ("POWER", "GROUND") and p["y"] is not None}
     count = len(boxes)
-    # The link pins lie beside the key table, or beside the memory that a level names instead
-    beside = settings.get("link_pins_beside")
-    if beside:
-        key = [n for n in memories if fnmatch.fnmatchcase(n, beside)]
-        what = key[0] if key else beside
-    else:
-        key = [n for n in memories if placed.components[n]["master"] == settings["key_table_master"]]
-        what = "the key table"
+    key = [n for n in memories if placed.components[n]["master"] == settings["key_table_master"]]
     if key:
         box = placed.box(key[0], masters)
         link = [n for n in signal if matches(n, listed(settings, "pins_west_link"))]
         outside = [n for n in link if not box[1] - 0.01 <= signal[n]["y"] <= box[3] + 0.01]
-        report.check("link pins beside %s" % what, not outside, "%d of %d outside" % (len(outside), len(link)))
-    elif beside:
-        report.check("link pins beside %s" % beside, False, "no such memory")
+        report.check("link pins beside the key table", not outside, "%d of %d outside" % (len(outside), len(link)))
     if count >= 2:
         low = boxes[count // 2 - 1][3]
         high = boxes[count // 2][1]

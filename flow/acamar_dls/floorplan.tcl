@@ -39,10 +39,6 @@ if {[llength $key_table] != 1 || [llength $synapses] != 2} {
   error "expected one key table and two synapse memories"
 }
 set memories [concat $key_table $synapses]
-# A level may stack them in another order, from the top down, by index into that list
-if {[info exists memory_stack_order]} {
-  set memories [lmap index $memory_stack_order { lindex $memories $index }]
-}
 set stack 0.0
 foreach inst $memories {
   set stack [expr {$stack + [microns [[$inst getMaster] getWidth]] + 2 * $macro_halo}]
