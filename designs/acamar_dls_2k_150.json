@@ -55,14 +55,14 @@
       "+test=pipeline +seed=2",
       "+test=config +seed=3",
       "+test=feedback +seed=4",
-      "+test=saturation +seed=5",
       "+test=ticks +seed=6",
-      "+test=reset +seed=7",
       "+test=bist +seed=8",
       "+test=bist_traffic +seed=9",
       "+test=invalid_key +seed=13",
       "+test=reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=upper_half +seed=14",
+      "+test=bist_upper +seed=15"
     ],
     "defines": [
       "ACAMAR_DLS_2K"

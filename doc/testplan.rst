@@ -3,6 +3,8 @@ Acamar-DLS test plan
 
 The top-level testbench (``tb/acamar_dls_tb.sv``, top ``acamar_dls_tb``) checks ``acamar_dls``
 through its ports, against the rules of the interface specification (Acamar-DLS interface).
+Built with the define ``ACAMAR_DLS_2K``, it checks ``acamar_dls_2k`` instead (section
+Acamar-DLS-2K).
 It was written from that document, not from the RTL. Only the latency to the first accumulator
 write and the accumulate loop are measured inside the block, at the bank macros' write ports
 (section Bank write probe). The testbench instantiates the block once as ``dut``,
@@ -136,6 +138,12 @@ bits to instance paths as the RTL names them:
      - ``u_expand_u_sram_0``, ``u_expand_u_sram_1``
    * - 3 + 4p + b
      - ``u_ring_p_u_bank_b``
+
+``fault_kind`` selects the kind of fault. ``FAULT_STUCK``, the default, is the stuck cell above.
+``FAULT_NO_FALL`` is a transition fault: bit ``fault_bit`` of word ``fault_address`` cannot fall
+from 1 to 0, so once it holds 1 every write keeps it at 1, and reads return what the cell holds.
+Only the 512x64 model takes this kind, and the other models would take it as a stuck cell, so
+the testbench sets it only in the synapse memories of Acamar-DLS-2K.
 
 This table and the bank write probe are the two places where the testbench follows the RTL's
 instance names. A renamed instance leaves its macro without the fault, and the ``bist`` run then
@@ -333,6 +341,269 @@ where every timing gives one value; bit 14 is otherwise open.
 The design review's findings map to runs as follows: R1 ``pipeline``, R2 ``bist_traffic``, R3
 ``reset``, R6 ``ticks``, R7 every run (one monitor per lane), S1 ``bist`` and ``bist_traffic``, S2
 ``ticks``, S3 ``bist_traffic``, S4 ``ticks``, S5 ``bist``.
+
+Acamar-DLS-2K
+-------------
+
+The define ``ACAMAR_DLS_2K``, which the derivative's design description passes to the testbench,
+selects the product. The testbench then instantiates ``acamar_dls_2k`` as ``dut``, with an 11-bit
+``fb_synapse``, and its own model of the block follows the derivative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Acamar-DLS
+     - Acamar-DLS-2K
+   * - synapse memories in the model
+     - 256 words each
+     - 512 words each
+   * - row base of a key table entry
+     - bits [7:0]
+     - bits [7:0], with bit [19] as base bit 8
+   * - synapse i of a row
+     - word (base + i/4) mod 256
+     - word (base + i/4) mod 512
+   * - address of a write or read to targets 1 and 2
+     - bits [31:24]
+     - bits [31:24], with bit [16] as address bit 8, which the response must carry as sent
+   * - bit [16] for targets 0 and 3
+     - ignored, 0 in the response
+     - ignored, 0 in the response
+   * - feedback synapses
+     - 0 to 1,023
+     - 0 to 2,047
+   * - register 0x04 ``PRODUCT``
+     - reads 0
+     - reads 1 in bit [0]
+   * - BIST pattern after a passing run
+     - 256 words of both synapse memories
+     - 512 words of both synapse memories
+
+The testbench drives bit 19 of every row it writes with ``set_row`` from the row base, and bit 16 of
+every synapse access from the word address. Where a format leaves bits unnamed, the driver still
+fills them at random, but on the derivative it keeps bit 16 of synapse accesses. Random
+configuration, rows, synapse accesses, feedback and stuck cells in the synapse memories use the
+product's address range. Rows of the random tests stay below word 240 (496 on the derivative) and
+their feedback goes to the words above, and the workload keeps its feedback in the top 32 words
+in the same way. On the base block every draw keeps its value and order, so the base runs
+make the same stimulus as in release 1.5 (section Results of the derivative's testbench).
+
+The derivative's design description has twelve runs. It keeps ``workload``, ``pipeline``,
+``config``, ``feedback``, ``ticks``, ``bist``, ``bist_traffic`` and ``invalid_key`` with their
+seeds, and ``reset`` with seed 11 and ``random`` with seed 12 from random starts, and adds the two
+runs below. It leaves out ``saturation`` and ``reset`` with seed 7: the partitions are the base
+block's, and the random-start ``reset`` run makes the same steps. On the derivative the base runs
+reach the upper half through their random traffic, ``config`` writes and reads all 512 words, and
+``bist`` reads all 512 words after its first run and puts the stuck cells of the synapse
+memories anywhere in their 512 words. Both new runs fail at once on the base block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``upper_half``
+     - ``PRODUCT`` read on every lane with bit 16 set and clear, and again after a write to it.
+       Every lane of words 0 to 511 of both synapse memories written and read back in random order
+       under random ``rtout_ready``. Words w and w + 256 written and read back to back. Key table
+       and ``CONTROL`` writes and reads with bit 16 set, whose responses must carry 0 there. Then
+       rows in the upper half, rows that wrap at word 511 (one of 1,023 synapses from word 511),
+       rows that cross from word 255 to 256, pairs of rows whose bases differ only in bit 8, and a
+       1,023-synapse row from the upper half, spiked twice each in random order with ticks. Then
+       bursts of feedback to 32 words of the upper half, words 256 and 511 among them, on delays
+       0, 1, 14 and 15, next to lower-half rows and writes, read back with the words 256 lower,
+       and spikes through the moved delays. Last, twelve rounds of a row of 384 to 479 events to
+       one bank, with a write to a word of the upper half right behind its spike and feedback to
+       that word from the spike until the row has drained (section Stalled crossbar).
+     - K7, K8; the derivative's address decode, ``fb_synapse[10]``, bit 16 in both directions,
+       the held read word under a stalled crossbar, K5
+   * - ``bist_upper``
+     - Rows over both halves in flight, then a passing BIST run with ticks and a held feedback.
+       Then a stuck cell at a random word of the upper half of each synapse memory in turn, and
+       then in each a cell that cannot fall, at an even bit of one of words 256 to 287. Each run
+       must fail with exactly that memory's bit. A run without a fault must pass again and leave
+       0xAAAA in every lane read. Every run checks the ``bist_done`` bound below, and the block
+       must work after the fault runs.
+     - K3; BIST of 512 words, the fail bits of macros 1 and 2
+
+Every BIST run of ``bist_upper`` sends ticks and presents a feedback during the run, so the BIST
+fence checks of every run (section How the testbench checks) also see that they wait for
+``bist_done``. The run also records the acceptance edge of the last ``STATUS`` poll that still
+shows ``bist_running``, a lower bound of ``bist_done``, and requires it to be at least 5,120 cycles
+after the start write, the synapse memories' march of 10 operations a word (``+bist_floor=N`` sets
+another bound). A controller that ended when the partitions and the key table's engine have
+reported, after about 2,820 cycles, fails it.
+
+The cell that cannot fall holds 0 when its run starts: the testbench writes 0xAAAA into its lane
+first, and the cell is at an even bit, which holds 0 in that pattern. A passing run leaves 0xAAAA
+(Acamar-DLS interface, BIST), the march's last write, which is a w0, so the march writes 0xAAAA
+as its 0 and 0x5555 as its 1. The cell therefore rises in the second element and fails to fall in
+the third, and the descending read of the fourth element finds it. At words 256 to 287 that read comes 3,008 to 3,070 cycles into the march, after
+the partitions have reported. The specification says that the fault is read in the third element,
+which is this read when the elements are counted from zero. A cell at an odd bit would be found
+by the read of the third element counted from one, 2,048 to 2,558 cycles into the march, before the
+partitions report, so the test keeps to even bits. The testbench cannot see when the engine finds
+the fault, only that the fail bit is set at ``bist_done``.
+
+Stalled crossbar
+~~~~~~~~~~~~~~~~
+
+Each round of ``upper_half`` writes a row of 384 to 479 synapses in words 384 to 503, all to one
+bank of one partition. The bank takes one event a cycle, so its queue fills, then the partition's
+crossbar buffer, and the crossbar stalls with row words in the read word registers for most of the
+row. A write to a word of 256 to 383 follows the spike on the link, so it waits until the row has
+been read. Feedback to one synapse of that word runs from the spike until about 1.25 times the row
+length plus 64 cycles later, one update at a time, alternately later and earlier from a delay of 5
+to 10. So whenever the write becomes due, an update of its word is likely between its read and its
+write-back, waiting behind the row's last words. The rounds cycle through four lanes:
+
+* the weight lane of the same synapse, or either lane of the other synapse of the word: the model
+  predicts the word exactly, with the written lane and the delay moved by every feedback once;
+* the delay lane of the same synapse: the lane must read as written, with the delay then moved by
+  the updates that came after the write, for some split of the updates in their order. A write
+  under an update, which the update's write-back would undo, leaves the old neuron bits, which the
+  test makes differ from the written ones.
+
+The testbench cannot see from the ports whether a write ever waited on an update. The rounds vary
+the row length by 8 events each, so that the end of the row's read falls at other phases of the
+updates.
+
+Results of the derivative's testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``tb4-base`` is ``signoff run signoff/acamar_dls.toml --only lock,design,bench -j 4`` with this
+testbench on the RTL of release 1.5 (commit 863c8b4), and run ``tb4-2k`` is ``signoff run
+signoff/acamar_dls_2k.toml --only lock,design,bench -j 4`` with it on the RTL of commit 17fc1d5.
+Both passed every item. The seconds are Verilator's own wall time of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``tb4-base``
+     - Cycles
+     - Seconds
+     - ``tb4-2k``
+     - Cycles
+     - Seconds
+   * - ``workload``, seed 1
+     - pass
+     - 13,722
+     - 0.29
+     - pass
+     - 15,763
+     - 0.32
+   * - ``pipeline``, seed 2
+     - pass
+     - 45,454
+     - 0.90
+     - pass
+     - 45,423
+     - 0.98
+   * - ``config``, seed 3
+     - pass
+     - 26,225
+     - 0.62
+     - pass
+     - 37,318
+     - 0.67
+   * - ``feedback``, seed 4
+     - pass
+     - 20,920
+     - 0.66
+     - pass
+     - 20,920
+     - 0.47
+   * - ``saturation``, seed 5
+     - pass
+     - 11,746
+     - 0.20
+     - not listed
+     -
+     -
+   * - ``ticks``, seed 6
+     - pass
+     - 10,877
+     - 0.43
+     - pass
+     - 13,182
+     - 0.26
+   * - ``reset``, seed 7
+     - pass
+     - 45,285
+     - 1.28
+     - not listed
+     -
+     -
+   * - ``bist``, seed 8
+     - pass
+     - 102,567
+     - 2.48
+     - pass
+     - 168,207
+     - 3.68
+   * - ``bist_traffic``, seed 9
+     - pass
+     - 29,488
+     - 0.73
+     - pass
+     - 45,581
+     - 0.96
+   * - ``invalid_key``, seed 13
+     - pass
+     - 16,727
+     - 0.46
+     - pass
+     - 23,302
+     - 0.47
+   * - ``reset``, seed 11, random start
+     - pass
+     - 44,694
+     - 0.88
+     - pass
+     - 58,673
+     - 1.08
+   * - ``random``, seed 12, random start
+     - pass
+     - 41,078
+     - 1.14
+     - pass
+     - 45,384
+     - 1.08
+   * - ``upper_half``, seed 14
+     - not listed
+     -
+     -
+     - pass
+     - 63,929
+     - 1.06
+   * - ``bist_upper``, seed 15
+     - not listed
+     -
+     -
+     - pass
+     - 40,346
+     - 0.85
+
+The runs took 10.1 s together on the base block and 11.9 s on the derivative, against the limit of
+40 s. The whole bench step, with its build, took 37 s and 41 s. Run ``tb4-base-150``, the same on
+signoff/acamar_dls_150.toml, passed as ``tb4-base`` did. On the base block every transcript and
+figure of the twelve runs is the same as with the testbench of release 1.5 (``bist_cycles`` 3,471,
+``events_per_cycle`` 3.446), and the same again on the sources of commit 17fc1d5 built without
+the define. The derivative's figures are ``events_per_cycle`` 3.454 and ``bist_cycles`` 5,769
+(the first run of ``bist``, started behind filled accumulators). In ``bist_upper`` each run from
+an idle block took 5,390 cycles from the start write to the first response that showed
+``bist_done``, with ``bist_running`` last seen at 5,385 cycles; the specification expects about
+5,395. The twelve transcripts of ``tb4-2k`` agree with the reference model of commit 5bd41b9 run
+with ``--product acamar_dls_2k``.
+
+The ``bist_done`` bound was seen to fail with ``+bist_floor=5400``: ``bist_upper`` then fails in
+its five runs from an idle block (5,385 cycles, below 5,400). The check of the delay lane in the
+stalled-crossbar rounds was seen to fail on a copy of the testbench that flips bit 0 of the lane
+that it reads back, as a lost write would change it.
 
 Probes of the pipeline
 ----------------------
@@ -921,8 +1192,12 @@ the testbench judged them.
 Not covered
 -----------
 
-* Faults other than one stuck cell a run. The memory models give no coupling, transition or
-  address-decoder faults, and no fault in two macros at once.
+* Faults other than one stuck cell or one cell that cannot fall a run. The memory models give no
+  coupling, rising transition or address-decoder faults, and no fault in two macros at once. Only
+  the 512x64 model takes the falling transition fault.
+* On Acamar-DLS-2K, the moment at which an engine finds a fault, and whether the configuration
+  write of the stalled-crossbar rounds really met a waiting feedback update. The RTL's assertions
+  cover the interlock.
 * Credits counted exactly. ``ev_credit`` is inside the block, so a bank that loses a few credits
   but keeps enough to cover its credit loop still reaches the rate that ``pipeline`` requires. A
   spike after reset also comes too late to meet the first credits, because its row needs its
