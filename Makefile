@@ -15,10 +15,20 @@ export SPEED_GRADE ?= 150
 # Sign-off run of a level at the grade: LEVEL_150 at 150 MHz, LEVEL at 140 MHz
 grade_run = $(1)$(if $(filter 150,$(SPEED_GRADE)),_150)
 THREADS ?= 4
+# Top level of synth-top, equivalence-top and the own checks (TOP=acamar_dls_2k for the derivative)
 TOP := acamar_dls
+BASE_TOP := acamar_dls
 # Acamar-DLS-2K, the derivative with 512-word synapse memories, from the same sources
 TOP_2K := acamar_dls_2k
 RING := dls_ring
+
+# Own checks of each top
+# The base top's results stay in $(BUILD)/checks, and another top's go to a folder of its own
+# below it. Both tops hold the same released partition, so its own checks run with the base top
+# only, unless CHECK_PARTITION=1 asks for them again.
+TOP_CHECKS = $(BUILD)/checks$(if $(filter-out $(BASE_TOP),$(TOP)),/$(TOP))
+CHECK_PARTITION ?= $(if $(filter $(BASE_TOP),$(TOP)),1)
+CHECK_TOPS := $(BASE_TOP) $(TOP_2K)
 
 # Tool commands
 include tools/tools.mk
@@ -72,12 +82,12 @@ include scripts/checks.mk
 endif
 
 # Whole sign-off: every level from a clean checkout to GDS, the sign-off command at both grades,
-# then the own checks at 150 MHz, those that depend on the period again at 140 MHz, and the proof
-# of the metal-only ECO stage on the routed partition
+# then the own checks of both tops at 150 MHz, those that depend on the period again at 140 MHz,
+# and the proof of the metal-only ECO stage on the routed partition
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
-# Each grade's top counts the partitions at that grade's partition run, which must come first.
-SIGNOFF_CONFIGS := dls_ring_150 acamar_dls_150 dls_ring acamar_dls
+# Each grade's tops count the partitions at that grade's partition run, which must come first.
+SIGNOFF_CONFIGS := dls_ring_150 acamar_dls_150 acamar_dls_2k_150 dls_ring acamar_dls acamar_dls_2k
 
 # Every step runs even when one before it fails, and the target fails at the end.
 signoff: synth flow
@@ -85,16 +95,20 @@ signoff: synth flow
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
-	$(MAKE) -k check-netlists check-layout level-timing cell-growth spare-reach SPEED_GRADE=150 || status=1; \
-	$(MAKE) -k check-grade SPEED_GRADE=140 || status=1; \
+	for top in $(CHECK_TOPS); do \
+	  $(MAKE) -k check-netlists check-layout level-timing cell-growth spare-reach SPEED_GRADE=150 TOP=$$top || status=1; \
+	done; \
+	for top in $(CHECK_TOPS); do \
+	  $(MAKE) -k check-grade SPEED_GRADE=140 TOP=$$top || status=1; \
+	done; \
 	$(MAKE) eco-proof || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
 
-# Checks that depend on the period, at the grade given, each into a folder of its own
+# Checks of the top that depend on the period, at the grade given, each into a folder of its own
 check-grade:
-	$(MAKE) -k check-flat-timing check-macro-paths level-timing LAYOUT_OUT=$(BUILD)/checks/grade_$(SPEED_GRADE) \
-	  LEVEL_TIMING_OUT=$(BUILD)/checks/grade_$(SPEED_GRADE)/level_timing
+	$(MAKE) -k check-flat-timing check-macro-paths level-timing LAYOUT_OUT=$(TOP_CHECKS)/grade_$(SPEED_GRADE) \
+	  LEVEL_TIMING_OUT=$(TOP_CHECKS)/grade_$(SPEED_GRADE)/level_timing
 
 # Hand-off views of both levels, from the flow and the sign-off runs' extraction
 HANDOFF := $(BUILD)/handoff

@@ -10,10 +10,10 @@ spare_reach = $(FLOW_PYTHON) scripts/spare_reach.py --def $(1) --settings $(2) -
 
 .PHONY: spare-reach spare-reach-case eco-metal eco-proof
 
-# Check the spares of both final levels
+# Check the spares of the final top, and of the partition where CHECK_PARTITION asks for it
 spare-reach:
 	@status=0; \
-	for level in dls_ring acamar_dls; do \
+	for level in $(if $(CHECK_PARTITION),dls_ring) $(TOP); do \
 	  echo "spare reach of $$level"; \
 	  $(call spare_reach,$(FLOW_OUT)/$$level/final.def,flow/$$level/settings.tcl) || status=1; \
 	done; \

@@ -49,7 +49,7 @@ module bist_tb;
   longint       cycle = 0;
   logic [207:0] steps [MAX_STEPS];
 
-  acamar_dls dut (
+  %(top)s dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .rtin_valid  (rtin_valid),
@@ -60,7 +60,7 @@ module bist_tb;
     .rtout_ready (1'b1),
     .tick        (1'b0),
     .fb_valid    (1'b0),
-    .fb_synapse  (10'd0),
+    .fb_synapse  (%(synapse_bits)d'd0),
     .fb_later    (1'b0),
     .fb_ready    (fb_ready),
     .dr_valid    (dr_valid),
@@ -199,7 +199,17 @@ module bist_tb;
   end
 
 endmodule
-""" % {"max_steps": MAX_STEPS, "write": STEP_WRITE, "poll": STEP_POLL, "read": STEP_READ}
+"""
+
+
+def testbench_text(netlist):
+    """The testbench for the netlist's top module, with its fb_synapse width."""
+    top = netlist.modules[netlist.top()]
+    if "fb_synapse" not in top.widths:
+        gate.fail("%s has no fb_synapse bus" % top.name)
+    high, low = top.widths["fb_synapse"]
+    return TESTBENCH % {"max_steps": MAX_STEPS, "write": STEP_WRITE, "poll": STEP_POLL, "read": STEP_READ,
+                        "top": top.name, "synapse_bits": abs(high - low) + 1}
 
 
 def cycle_limit(path):
@@ -249,12 +259,15 @@ def instance_master(netlist, path):
             return None
 
 
-def check_table(data, netlist):
-    """Find each macro of the table at its path in the flat netlist."""
+def check_table(data, netlist, swaps):
+    """Find each macro of the table at its path in the flat netlist.
+
+    swaps maps a cell of the table to the one that a derivative holds in its place."""
     problems = []
     for macro in data["macro"]:
         master = instance_master(netlist, macro["path"])
-        if master != macro["cell"]:
+        cell = swaps.get(macro["cell"], macro["cell"])
+        if master != cell:
             problems.append("table: bit %d names %s, which the netlist has as %s" % (
                 macro["bit"], macro["path"], master or "no instance"))
     print("table: %d of %d macro paths found in the netlist" % (len(data["macro"]) - len(problems), len(data["macro"])),
@@ -333,6 +346,8 @@ def main():
     parser.add_argument("--sequence", default=sequence.SOURCE, help="BIST sequence source")
     parser.add_argument("--fault", default="stuck macro:12 A_DOUT[5] 0",
                         help="edit of the fault run, which must fail exactly its macro")
+    parser.add_argument("--table-cell", action="append", default=[], metavar="CELL=HELD",
+                        help="the netlist holds HELD where the table names CELL, as a derivative does")
     parser.add_argument("--period-ns", default="7.142")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run")
@@ -365,14 +380,22 @@ def main():
         gate.write_cell_models(args.liberty, cells)
         masters = gate.library_pins([cells, CLOCK_GATE] + gate.kit_memory_models(args.macros))
         print("cell models from %s: %d cells; cycle limit %d" % (args.liberty, len(masters), args.limit), flush=True)
+        edits = gate.read_edits(args.edits)
+        swaps = {}
+        for pair in args.table_cell:
+            cell, _, held = pair.partition("=")
+            if not cell or not held:
+                gate.fail("table cell %s is not CELL=HELD" % pair)
+            swaps[cell] = held
+
+        # Testbench of the netlist's top
+        netlist = gate.Netlist([args.top_netlist, args.ring_netlist])
         testbench = os.path.join(args.out, "bist_tb.sv")
         with open(testbench, "w") as handle:
-            handle.write(TESTBENCH)
-        edits = gate.read_edits(args.edits)
+            handle.write(testbench_text(netlist))
 
         # Macro of the fault, by its path in the netlist and its bit in the table
-        netlist = gate.Netlist([args.top_netlist, args.ring_netlist])
-        problems += check_table(data, netlist)
+        problems += check_table(data, netlist, swaps)
         target = re.search(r"\bmacro:(\d+)\b", args.fault)
         if not target:
             gate.fail("the fault %s names no macro" % args.fault)

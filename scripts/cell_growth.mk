@@ -3,8 +3,11 @@
 CELL_GROWTH_PYTHON ?= python3
 CELL_GROWTH_SYNTH ?= $(or $(SYNTH_OUT),$(BUILD)/synth)
 CELL_GROWTH_FLOW ?= $(or $(FLOW_OUT),$(BUILD)/flow)
-CELL_GROWTH_LEVELS ?= dls_ring acamar_dls
-CELL_GROWTH_REPORT ?= $(BUILD)/checks/cell_growth.txt
+# The partition is counted with the base top only, unless CHECK_PARTITION asks for it again. A
+# derivative top is compared with the base top, read from the same build.
+CELL_GROWTH_LEVELS ?= $(strip $(if $(CHECK_PARTITION),dls_ring) $(TOP))
+CELL_GROWTH_AGAINST ?= $(if $(filter-out $(BASE_TOP),$(TOP)),$(TOP)=$(BASE_TOP))
+CELL_GROWTH_REPORT ?= $(or $(TOP_CHECKS),$(BUILD)/checks)/cell_growth.txt
 CELL_GROWTH_CASE := tests/cases/cell_growth
 CELL_GROWTH_CASE_OUT ?= $(BUILD)/checks/cell_growth_case.txt
 
@@ -13,7 +16,8 @@ CELL_GROWTH_CASE_OUT ?= $(BUILD)/checks/cell_growth_case.txt
 # Count each level's cells at every stage and split the growth by cause
 cell-growth:
 	$(CELL_GROWTH_PYTHON) scripts/cell_growth.py --synth $(CELL_GROWTH_SYNTH) --flow $(CELL_GROWTH_FLOW) \
-	  --levels "$(CELL_GROWTH_LEVELS)" --report $(CELL_GROWTH_REPORT)
+	  --levels "$(CELL_GROWTH_LEVELS)" --report $(CELL_GROWTH_REPORT)$(foreach pair,$(CELL_GROWTH_AGAINST), \
+	  --against $(pair))
 
 # See the count fail on a small build whose final layout holds a cell of no known kind
 # expected.txt lists the lines that the failing count must print.

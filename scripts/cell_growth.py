@@ -336,6 +336,37 @@ def report_level(say, growth):
     say("")
 
 
+def report_against(say, growth, base):
+    """Print a level's placed cells and growth by cause beside those of the level that it derives from."""
+    level = growth["level"]
+    other = base["level"]
+    width = max(len(level), len(other), 10)
+    say("%s against %s" % (level, other))
+    say("  %-16s %*s %*s %10s" % ("stage", width, level, width, other, "difference"))
+    for (stage, _, records, _), (_, _, base_records, _) in zip(growth["stages"], base["stages"]):
+        say("  %-16s %*s %*s %10s" % (stage, width, number(records), width, number(base_records),
+                                      number(records - base_records, True)))
+    say("")
+    say("  %-40s %*s %*s %10s" % ("net growth by cause", width, level, width, other, "difference"))
+    totals = cause_totals(growth)
+    base_totals = cause_totals(base)
+    for cause in CAUSES + ["all causes"]:
+        if cause == "all causes":
+            net = sum(added - removed for added, removed in totals.values())
+            base_net = sum(added - removed for added, removed in base_totals.values())
+        else:
+            net = totals[cause][0] - totals[cause][1]
+            base_net = base_totals[cause][0] - base_totals[cause][1]
+        say("  %-40s %*s %*s %10s" % (cause, width, number(net, True), width, number(base_net, True),
+                                      number(net - base_net, True)))
+    spares = sum(spare_count(growth["stages"][-1][1]))
+    base_spares = sum(spare_count(base["stages"][-1][1]))
+    say("  %-40s %*s %*s %10s" % ("final without spares", width, number(growth["final_count"] - spares), width,
+                                  number(base["final_count"] - base_spares),
+                                  number(growth["final_count"] - spares - base["final_count"] + base_spares, True)))
+    say("")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the cells of each level from synthesis to the final layout")
     parser.add_argument("--build", default="build")
@@ -343,11 +374,14 @@ def main():
     parser.add_argument("--flow", help="layout folder, BUILD/flow by default")
     parser.add_argument("--levels", default=" ".join(LEVELS))
     parser.add_argument("--report", help="write the tables to this file too")
+    parser.add_argument("--against", action="append", default=[], metavar="LEVEL=BASE",
+                        help="compare a derivative level with the level that it derives from, from the same folders")
     args = parser.parse_args()
     synth = args.synth or os.path.join(args.build, "synth")
     flow = args.flow or os.path.join(args.build, "flow")
     levels = args.levels.split()
-    masters = set(levels) | set(LEVELS)
+    pairs = [pair.partition("=")[::2] for pair in args.against]
+    masters = set(levels) | set(LEVELS) | {base for _, base in pairs}
 
     lines = []
 
@@ -357,10 +391,17 @@ def main():
 
     # Read every level
     results = []
+    bases = {}
     try:
+        for level, base in pairs:
+            if level not in levels or not base:
+                raise Failure("--against %s=%s names no level that is counted and a base" % (level, base))
         for level in levels:
             progress("level %s" % level)
             results.append(level_growth(level, synth, flow, masters))
+        for base in sorted({base for _, base in pairs}):
+            progress("base level %s" % base)
+            bases[base] = level_growth(base, synth, flow, masters)
     except Failure as error:
         print("FAIL %s" % error)
         return 1
@@ -414,7 +455,12 @@ def main():
                 number(synthesis + sum(added - removed for added, removed in totals.values())), number(total)))
         say("")
 
+    # Compare each derivative with its base
+    for level, base in pairs:
+        report_against(say, by_level[level], bases[base])
+
     failures = [failure for growth in results for failure in growth["failures"]] + failures_chip
+    failures += ["%s (base of %s)" % (failure, level) for level, base in pairs for failure in bases[base]["failures"]]
     for failure in failures:
         say("FAIL " + failure)
     say("cell growth: %s (%d failures)" % ("FAIL" if failures else "PASS", len(failures)))

@@ -4,7 +4,8 @@ include tools/checks.mk
 
 BUILD ?= build
 FLOW_OUT ?= $(BUILD)/flow
-CHECK_OUT ?= $(BUILD)/checks
+CHECK_OUT ?= $(or $(TOP_CHECKS),$(BUILD)/checks)
+TOP ?= acamar_dls
 CHECK_PYTHON ?= python3
 
 # Netlists of one layout stage
@@ -13,8 +14,9 @@ CHECK_PYTHON ?= python3
 CHECK_STAGE ?= final
 check_netlist = $(if $(filter final,$(CHECK_STAGE)),$(FLOW_OUT)/$(1)/final.v,$(CHECK_OUT)/netlists/$(1)/$(CHECK_STAGE).v)
 CHECK_NETLIST_acamar_dls ?= $(call check_netlist,acamar_dls)
+CHECK_NETLIST_acamar_dls_2k ?= $(call check_netlist,acamar_dls_2k)
 CHECK_NETLIST_dls_ring ?= $(call check_netlist,dls_ring)
-check_netlists = $(CHECK_NETLIST_acamar_dls) $(CHECK_NETLIST_dls_ring)
+check_netlists = $(CHECK_NETLIST_$(TOP)) $(CHECK_NETLIST_dls_ring)
 
 $(CHECK_OUT)/netlists/%.v: $(FLOW_OUT)/%.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
@@ -23,28 +25,42 @@ $(CHECK_OUT)/netlists/%.v: $(FLOW_OUT)/%.odb scripts/write_netlist.tcl
 # Cell models come from the standard cells' Liberty, the memories' from the kit
 CHECK_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-# Design description whose RTL the reset check also runs (design.json if empty)
-CHECK_DESIGN ?=
+# Settings of the top, with its memories, and its design description, whose RTL the reset check
+# also runs and whose defines choose the product in the testbenches (design.json if empty)
+CHECK_SETTINGS ?= flow/$(TOP)/settings.tcl
+CHECK_DESIGN_acamar_dls_2k := designs/acamar_dls_2k.json
+CHECK_DESIGN ?= $(CHECK_DESIGN_$(TOP))
 
 # Edits of a bad case, applied to each check's run-time copy of the netlists
 CHECK_EDITS ?=
 
 # Fault of the second BIST run, which must show its macro's fail bit alone
-CHECK_BIST_FAULT ?= stuck macro:12 A_DOUT[5] 0
+# The derivative's fault sits on synapse memory 1, the 512-word macro that it adds.
+CHECK_BIST_FAULT_acamar_dls := stuck macro:12 A_DOUT[5] 0
+CHECK_BIST_FAULT_acamar_dls_2k := stuck macro:2 A_DOUT[37] 0
+CHECK_BIST_FAULT ?= $(CHECK_BIST_FAULT_$(TOP))
+# Limit on the BIST cycles, and the memories that the derivative holds where the BIST table names the base's
+CHECK_BIST_LIMITS ?= signoff/$(TOP).limits.toml
+CHECK_BIST_CELLS_acamar_dls_2k := RM_IHPSG13_1P_256x64_c2_bm_bist=RM_IHPSG13_1P_512x64_c2_bm_bist
+CHECK_BIST_CELLS ?= $(CHECK_BIST_CELLS_$(TOP))
 
 # Verilator builds are named by their content, so the checks and the bad cases share them
 CHECK_BUILDS ?= $(CHECK_OUT)/verilator
 
 # $(call check_arguments,OUT,EDITS)
-check_arguments = --top-netlist $(CHECK_NETLIST_acamar_dls) --ring-netlist $(CHECK_NETLIST_dls_ring) \
+check_arguments = --top-netlist $(CHECK_NETLIST_$(TOP)) --ring-netlist $(CHECK_NETLIST_dls_ring) \
+  --top-settings $(CHECK_SETTINGS) $(if $(CHECK_DESIGN),--design $(CHECK_DESIGN)) \
   --out $(1) --builds $(CHECK_BUILDS) --jobs $(CHECK_THREADS) $(if $(2),--edits $(2))
 
 # Command of each check: $(call check_scan,OUT,EDITS) and the like
-check_scan = $(CHECK_PYTHON) scripts/scan_shift_sim.py $(call check_arguments,$(1),$(2)) --liberty $(CHECK_LIBERTY)
+# The scan check shifts the partition alone only where CHECK_PARTITION asks for it.
+check_scan = $(CHECK_PYTHON) scripts/scan_shift_sim.py $(call check_arguments,$(1),$(2)) --liberty $(CHECK_LIBERTY) \
+  $(if $(CHECK_PARTITION),,--designs top)
 check_bist = $(CHECK_PYTHON) scripts/bist_netlist_sim.py $(call check_arguments,$(1),$(2)) \
-  --liberty $(CHECK_LIBERTY) --fault "$(CHECK_BIST_FAULT)"
+  --liberty $(CHECK_LIBERTY) --fault "$(CHECK_BIST_FAULT)" --limits $(CHECK_BIST_LIMITS) \
+  $(foreach pair,$(CHECK_BIST_CELLS),--table-cell $(pair))
 check_reset_x = $(CHECK_PYTHON) scripts/reset_x_sim.py $(call check_arguments,$(1),$(2)) \
-  --simulate "$(CHECK_SIMULATE_X)" $(if $(2),--designs netlist) $(if $(CHECK_DESIGN),--design $(CHECK_DESIGN))
+  --simulate "$(CHECK_SIMULATE_X)" $(if $(2),--designs netlist)
 
 # $(call check_run,NAME) runs one check and keeps its output in $(CHECK_OUT)/NAME.log
 check_run = mkdir -p $(CHECK_OUT) && set -o pipefail && \

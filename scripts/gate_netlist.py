@@ -2,6 +2,7 @@
 
 import fcntl
 import hashlib
+import json
 import os
 import re
 import shutil
@@ -789,6 +790,12 @@ def kit_memory_models(macros):
     return paths
 
 
+def design_defines(path):
+    """Defines of a design description, such as the one that selects a derivative product."""
+    with open(path) as handle:
+        return list(json.load(handle).get("defines", []))
+
+
 def verilate(sources, top, defines, builds, name, jobs, log):
     """Build a testbench binary in Verilator, unless one of the same sources is there.
 
@@ -832,6 +839,8 @@ def common_arguments(parser):
     parser.add_argument("--ring-netlist", required=True, help="netlist of the partition")
     parser.add_argument("--top-settings", default="flow/acamar_dls/settings.tcl")
     parser.add_argument("--ring-settings", default="flow/dls_ring/settings.tcl")
+    parser.add_argument("--design", default="design.json",
+                        help="design description, whose defines choose the product in the testbenches")
     parser.add_argument("--edits", help="edits of a bad case, applied to the run-time copy")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--builds", help="folder of the Verilator builds, shared between checks; default OUT/../verilator")

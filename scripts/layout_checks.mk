@@ -8,7 +8,7 @@
 # them, extract extracts a routed stage here. Clocks are ideal only where LAYOUT_CLOCKS says so.
 LAYOUT_STAGE ?= final
 LAYOUT_FLOW ?= $(or $(FLOW_OUT),$(BUILD)/flow)
-LAYOUT_OUT ?= $(BUILD)/checks/$(LAYOUT_STAGE)
+LAYOUT_OUT ?= $(or $(TOP_CHECKS),$(BUILD)/checks)/$(LAYOUT_STAGE)
 LAYOUT_PARASITICS ?= spef
 LAYOUT_CLOCKS ?= propagated
 LAYOUT_THREADS ?= 2
@@ -19,12 +19,21 @@ LAYOUT_CORNERS ?= slow fast
 LAYOUT_SIGNOFF ?= $(BUILD)/signoff
 
 # Levels
-LAYOUT_TOP ?= acamar_dls
+# The flat design holds the block and the top. Utilization and IR drop judge the block with the
+# base top only, unless CHECK_PARTITION asks for it with the derivative too.
+TOP ?= acamar_dls
+LAYOUT_TOP ?= $(TOP)
 LAYOUT_BLOCK ?= dls_ring
 LAYOUT_INSTANCES ?= u_ring_0 u_ring_1 u_ring_2 u_ring_3
-LAYOUT_LEVELS = $(LAYOUT_BLOCK) $(LAYOUT_TOP)
-LAYOUT_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+LAYOUT_LEVELS = $(strip $(if $(CHECK_PARTITION),$(LAYOUT_BLOCK)) $(LAYOUT_TOP))
+layout_flat_levels = $(LAYOUT_BLOCK) $(LAYOUT_TOP)
+LAYOUT_MACROS_acamar_dls := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+LAYOUT_MACROS_acamar_dls_2k := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+LAYOUT_MACROS ?= $(LAYOUT_MACROS_$(TOP))
 LAYOUT_SDC_acamar_dls ?= constraints/acamar_dls.sdc
+LAYOUT_SDC_acamar_dls_2k ?= constraints/acamar_dls.sdc
 LAYOUT_SDC_dls_ring ?= constraints/dls_ring.sdc
 
 # Limits of the specification
@@ -66,7 +75,7 @@ layout_default_netlist = $(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_FLOW)/$(1
 layout_signoff_corner_slow := slow_1p08V_125C
 layout_signoff_corner_fast := fast_1p32V_m40C
 layout_default_spef = $(if $(filter spef,$(LAYOUT_PARASITICS)),$(if $(filter final,$(LAYOUT_STAGE)),$(LAYOUT_SIGNOFF)/$(call grade_run,$(1))/parasitics/$(layout_signoff_corner_$(2)).spef,$(LAYOUT_FLOW)/$(1)/$(LAYOUT_STAGE)_$(2).spef),$(LAYOUT_OUT)/parasitics/$(1)_$(2).spef)
-$(foreach level,acamar_dls dls_ring,\
+$(foreach level,acamar_dls acamar_dls_2k dls_ring,\
   $(eval LAYOUT_DATABASE_$(level) ?= $$(LAYOUT_FLOW)/$(level)/$$(LAYOUT_STAGE).odb)\
   $(eval LAYOUT_NETLIST_$(level) ?= $$(call layout_default_netlist,$(level)))\
   $(foreach corner,slow fast,$(eval LAYOUT_SPEF_$(level)_$(corner) ?= $$(call layout_default_spef,$(level),$(corner)))))
@@ -115,7 +124,7 @@ elif [ ! -s $(call layout_export_done,$(1)) ] || [ $(LAYOUT_DATABASE_$(1)) -nt $
     || { echo "writing $(1) failed:"; tail -5 $(LAYOUT_OUT)/export_$(1).log; }; \
 fi; 
 endef
-layout_export = $(if $(layout_exported),$(foreach level,$(LAYOUT_LEVELS),$(call layout_export_level,$(level))),:;)
+layout_export = $(if $(layout_exported),$(foreach level,$(layout_flat_levels),$(call layout_export_level,$(level))),:;)
 
 # 1. Flat timing of every mode and corner
 check-flat-timing:

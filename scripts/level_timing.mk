@@ -2,17 +2,19 @@
 
 # Inputs and output
 # Each level is read from its routed DEF with the parasitics that the sign-off run extracted from
-# it. The top holds the partitions by their timing views, as sign-off does.
-LEVEL_TIMING_OUT ?= $(BUILD)/checks/level_timing
+# it. The top holds the partitions by their timing views, as sign-off does. The partition is timed
+# with the base top only, unless CHECK_PARTITION asks for it with the derivative too.
+LEVEL_TIMING_OUT ?= $(or $(TOP_CHECKS),$(BUILD)/checks)/level_timing
 LEVEL_TIMING_FLOW ?= $(or $(FLOW_OUT),$(BUILD)/flow)
 LEVEL_TIMING_SIGNOFF ?= $(BUILD)/signoff
-LEVEL_TIMING_LEVELS ?= dls_ring acamar_dls
+LEVEL_TIMING_LEVELS ?= $(strip $(if $(CHECK_PARTITION),dls_ring) $(TOP))
 LEVEL_TIMING_MODES ?= func shift bist
 LEVEL_TIMING_CORNERS ?= slow fast
 LEVEL_TIMING_THREADS ?= 4
 LEVEL_TIMING_PYTHON ?= python3
 LEVEL_TIMING_STA ?= openroad -no_init -no_splash -exit
 LEVEL_TIMING_BLOCKS_acamar_dls ?= dls_ring
+LEVEL_TIMING_BLOCKS_acamar_dls_2k ?= dls_ring
 LEVEL_TIMING_BLOCKS_dls_ring ?=
 
 # Largest difference from sign-off's worst slacks, in ns
@@ -44,7 +46,7 @@ echo "level timing of $(1): mode $(2), corner $(3)"; \
 mkdir -p $(LEVEL_TIMING_OUT)/$(1); rm -f $(call level_timing_figures,$(1),$(2),$(3)).json; \
 LAYOUT_TOP=$(1) LAYOUT_BLOCK= LAYOUT_INSTANCES= LAYOUT_MACROS="$(LAYOUT_MACROS)" \
   LAYOUT_DEF_TOP=$(LEVEL_TIMING_FLOW)/$(1)/final.def LAYOUT_LEFS="$(call level_timing_lefs,$(1))" \
-  LAYOUT_SPEF_TOP=$(call level_timing_spef,$(1),$(3)) LAYOUT_SDC=constraints/$(1).sdc \
+  LAYOUT_SPEF_TOP=$(call level_timing_spef,$(1),$(3)) LAYOUT_SDC=$(LAYOUT_SDC_$(1)) \
   LAYOUT_PARASITICS=spef LAYOUT_CLOCKS=propagated \
   LAYOUT_BLOCK_VIEWS="$(call level_timing_block_views,$(1),$(3))" \
   LAYOUT_MODE=$(2) LAYOUT_CORNER=$(3) LAYOUT_CORNER_NAME=$(layout_signoff_corner_$(3)) \

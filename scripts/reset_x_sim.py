@@ -62,7 +62,7 @@ def run(name, sources, args):
     os.makedirs(folder, exist_ok=True)
     files = os.path.join(folder, "files.f")
     with open(files, "w") as handle:
-        handle.write("+define+FUNCTIONAL\n")
+        handle.write("".join("+define+%s\n" % define for define in ["FUNCTIONAL"] + args.defines))
         handle.write("".join(os.path.abspath(path) + "\n" for path in sources))
     command = shlex.split(args.simulate.format(files=files, top="reset_x_tb", seed=args.seed))
     command += ["+cycles=%d" % args.cycles]
@@ -91,7 +91,6 @@ def main():
     gate.common_arguments(parser)
     parser.add_argument("--simulate", required=True,
                         help="simulator command with {files}, {top} and {seed} in place of its inputs")
-    parser.add_argument("--design", default="design.json", help="design file that lists the RTL")
     parser.add_argument("--designs", default="netlist,rtl", help="netlist (flat top), rtl")
     parser.add_argument("--cycles", type=int, default=600)
     parser.add_argument("--delay", default="0.05", help="ns on each register output")
@@ -102,6 +101,7 @@ def main():
     started = time.time()
     results = []
     try:
+        args.defines = gate.design_defines(args.design)
         top_settings = gate.read_settings(args.top_settings)
         ring_settings = gate.read_settings(args.ring_settings)
         macros = sorted(set(top_settings["kit_macros"].split() + ring_settings["kit_macros"].split()))
@@ -125,7 +125,7 @@ def main():
                 results.append(("RTL", run("rtl", rtl_sources(args.design) + memories + cells + [HARNESS], args)))
             else:
                 gate.fail("design %s not understood" % word)
-    except (gate.NetlistError, subprocess.TimeoutExpired, OSError, KeyError) as error:
+    except (gate.NetlistError, subprocess.TimeoutExpired, OSError, KeyError, ValueError) as error:
         print("FAIL reset check could not run: %s" % error)
         print("RESET X FAIL (%.0f s)" % (time.time() - started))
         return 1

@@ -79,7 +79,7 @@ def run_design(name, netlists, chains, args, masters, top_settings, ring_setting
 
     # Build and run
     sources = [cells, CLOCK_GATE] + gate.kit_memory_models(args.macros) + [copy, HARNESS]
-    defines = ["PARTITION"] if top == top_settings["partition_master"] else []
+    defines = ["PARTITION"] if top == top_settings["partition_master"] else args.defines
     binary = gate.verilate(sources, "netlist_tb", defines, args.builds, name, args.jobs,
                            os.path.join(folder, "build.log"))
     observed_file = os.path.join(folder, "observed.hex")
@@ -144,6 +144,7 @@ def main():
     started = time.time()
     args.builds = args.builds or os.path.join(os.path.dirname(os.path.abspath(args.out)), "verilator")
     try:
+        args.defines = gate.design_defines(args.design)
         top_settings = gate.read_settings(args.top_settings)
         ring_settings = gate.read_settings(args.ring_settings)
         lockup = ring_settings["scan_lockup"]
@@ -174,7 +175,7 @@ def main():
         failed = 0
         for name, paths in designs:
             failed += run_design(name, paths, chains, args, masters, top_settings, ring_settings, lockup, cells)
-    except (gate.NetlistError, subprocess.TimeoutExpired, OSError, KeyError) as error:
+    except (gate.NetlistError, subprocess.TimeoutExpired, OSError, KeyError, ValueError) as error:
         print("FAIL scan shift check could not run: %s" % error)
         print("SCAN SHIFT FAIL (%.0f s)" % (time.time() - started))
         return 1

@@ -45,7 +45,11 @@ module netlist_tb;
   wire  [15:0] dr_word;
   wire  [511:0] dr_data;
 
+`ifdef ACAMAR_DLS_2K
+  acamar_dls_2k dut (
+`else
   acamar_dls dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .rtin_valid  (rtin_valid),
@@ -56,7 +60,7 @@ module netlist_tb;
     .rtout_ready (1'b1),
     .tick        (1'b0),
     .fb_valid    (1'b0),
-    .fb_synapse  (10'd0),
+    .fb_synapse  ('0),
     .fb_later    (1'b0),
     .fb_ready    (fb_ready),
     .dr_valid    (dr_valid),

@@ -4,6 +4,11 @@
 module reset_x_tb;
 
   localparam int RESET_CYCLES = 8;
+`ifdef ACAMAR_DLS_2K
+  localparam int SYNAPSE_BITS = 11;
+`else
+  localparam int SYNAPSE_BITS = 10;
+`endif
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -14,7 +19,7 @@ module reset_x_tb;
   wire  [39:0]  rtout_data;
   logic         tick = 1'b0;
   logic         fb_valid = 1'b0;
-  logic [9:0]   fb_synapse = '0;
+  logic [SYNAPSE_BITS-1:0] fb_synapse = '0;
   logic         fb_later = 1'b0;
   wire          fb_ready;
   wire  [3:0]   dr_valid;
@@ -31,7 +36,11 @@ module reset_x_tb;
   int           responses = 0;
   bit           watching = 1'b0;
 
+`ifdef ACAMAR_DLS_2K
+  acamar_dls_2k dut (
+`else
   acamar_dls dut (
+`endif
     .clk         (clk),
     .rst_n       (rst_n),
     .rtin_valid  (rtin_valid),
@@ -195,7 +204,7 @@ module reset_x_tb;
     send(40'h100000002A);
     send(40'h3C01000000);
     fb_valid = 1'b1;
-    fb_synapse = 10'd64;
+    fb_synapse = SYNAPSE_BITS'(64);
     fb_later = 1'b1;
     while (fb_ready !== 1'b1) begin
       next_cycle();

@@ -199,7 +199,7 @@ named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK i
 |---|---|
 | `make synth` | netlists of both levels in build/synth/ |
 | `make flow` | both levels to GDS in build/flow/, with the partition's views, closed at 150 MHz |
-| `make signoff` | everything from a clean checkout: both levels, their sign-off at 150 MHz and at 140 MHz (four configurations), the own checks at 150 MHz, those that depend on the period again at 140 MHz (`make check-grade SPEED_GRADE=140`), and the proof of the metal-only ECO stage |
+| `make signoff` | everything from a clean checkout: the partition and both tops, their sign-off at 150 MHz and at 140 MHz (six configurations), the own checks of both tops at 150 MHz, those that depend on the period again at 140 MHz (`make check-grade SPEED_GRADE=140`), and the proof of the metal-only ECO stage |
 | `make handoff` | after `make signoff`: GDS, netlists, DEF, LEF, Liberty at three corners, SPEF, SDC by speed grade, mode and corner (LEVEL_GRADE_MODE_CORNER.sdc), budgets, pin order, scan chains and BIST notes in build/handoff/, with MANIFEST |
 | `make cell-growth` | after `make flow`: placed cells of both levels by stage, and the growth from synthesis by cause |
 | `make power-breakdown` | after `make signoff`: workload power of both levels by group, by unit and by register array |
@@ -211,6 +211,13 @@ named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK i
 | `make model` | the protocol models (needs rumur) |
 | `python3 tb/run_bench.py` | the testbench's twelve runs in Verilator |
 | `make ci` | the CI checks |
+
+The own checks take the top that `TOP` names, Acamar-DLS by default. `TOP=acamar_dls_2k` runs them
+on Acamar-DLS-2K (for example `make check-netlists TOP=acamar_dls_2k`), with their results in
+build/checks/acamar_dls_2k/ instead of build/checks/. The partition is the same in both tops, so
+its own checks (the partition's scan shift, its utilization, IR share, level timing, cell growth and
+spares) run with the base top only, unless you add `CHECK_PARTITION=1`. The derivative's cell
+growth is compared with the base top's, read from the same build.
 
 
 ## Rebuilding earlier releases
