@@ -50,6 +50,12 @@ step function_ring_150 verdict "$out/function_ring_150" signoff/dls_ring_150.tom
 step function_top_150 verdict "$out/function_top_150" signoff/acamar_dls_150.toml \
     --only lock,design,bench --out build/signoff/ci_function_top_150
 
+# Function of Acamar-DLS-2K's top at both grades
+step function_top_2k verdict "$out/function_top_2k" signoff/acamar_dls_2k.toml \
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_top_2k
+step function_top_2k_150 verdict "$out/function_top_2k_150" signoff/acamar_dls_2k_150.toml \
+    --only lock,design,bench --out build/signoff/ci_function_top_2k_150
+
 # Partition flow through global placement
 step place_ring make THREADS="$threads" flow-dls_ring-place
 
@@ -62,6 +68,9 @@ step early_ring verdict "$out/early_ring" signoff/dls_ring_150.toml \
 step synth_top make THREADS="$threads" synth-top
 step early_top verdict "$out/early_top" signoff/acamar_dls_150.toml \
     --early build/synth/acamar_dls/synth.v --out build/signoff/ci_early_top
+step synth_top_2k make THREADS="$threads" synth-top-2k
+step early_top_2k verdict "$out/early_top_2k" signoff/acamar_dls_2k_150.toml \
+    --early build/synth/acamar_dls_2k/synth.v --out build/signoff/ci_early_top_2k
 
 # Floorplan and scan targets of the placed partition
 step floorplan_ring make THREADS="$threads" check-floorplan-ring
