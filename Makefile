@@ -110,13 +110,17 @@ check-grade:
 	$(MAKE) -k check-flat-timing check-macro-paths level-timing LAYOUT_OUT=$(TOP_CHECKS)/grade_$(SPEED_GRADE) \
 	  LEVEL_TIMING_OUT=$(TOP_CHECKS)/grade_$(SPEED_GRADE)/level_timing
 
-# Hand-off views of both levels, from the flow and the sign-off runs' extraction
+# Hand-off of both products, from the flow and the sign-off runs' extraction
+# Each top has its own folder and the partition one that both products share. The folder is
+# written anew, so that no file of an earlier layout stays beside the current ones.
 HANDOFF := $(BUILD)/handoff
 
 handoff: top-views
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/acamar_dls $(HANDOFF)/acamar_dls_2k $(HANDOFF)/dls_ring
 	$(MAKE) handoff-docs-check bist-sequence-check
-	cp doc/pinout.rst doc/scan_chains.rst doc/integration.rst doc/bist_sequence.rst $(HANDOFF)/
+	cp doc/pinout.rst doc/scan_chains.rst doc/integration.rst doc/bist_sequence.rst $(HANDOFF)/acamar_dls/
+	cp doc/pinout_2k.rst doc/scan_chains_2k.rst doc/bist_sequence_2k.rst $(HANDOFF)/acamar_dls_2k/
 	$(MAKE) handoff-sdc check-handoff-sdc
 	python3 scripts/handoff.py --build $(BUILD)
 

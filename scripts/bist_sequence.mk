@@ -2,15 +2,20 @@
 
 BIST_SEQUENCE_PYTHON ?= python3
 BIST_SEQUENCE_BAD := tests/cases/bist_sequence_bad
+BIST_SEQUENCE_2K := --source tests/cases/bist_sequence_2k.toml --document doc/bist_sequence_2k.rst
+# Log of the derivative's netlist BIST simulation, whose cycle count its notes give
+BIST_SEQUENCE_CYCLES_2K ?= $(BUILD)/checks/acamar_dls_2k/bist.log
 
 .PHONY: bist-sequence-doc bist-sequence-check
 
-# Write the tables from the source
+# Write the tables from the source, and the derivative's notes with its netlist BIST cycle count
 bist-sequence-doc:
 	$(BIST_SEQUENCE_PYTHON) scripts/bist_sequence.py
+	$(BIST_SEQUENCE_PYTHON) scripts/bist_sequence.py $(BIST_SEQUENCE_2K) --cycles $(BIST_SEQUENCE_CYCLES_2K)
 
 # Compare the committed tables with the source, then see the check fail on the bad copy
-# The bad copy's expected.txt lists the lines that the failing check must print.
+# The bad copy's expected.txt lists the lines that the failing check must print. The derivative's
+# notes are compared the same way, and must differ from a log that gives another cycle count.
 bist-sequence-check:
 	$(BIST_SEQUENCE_PYTHON) scripts/bist_sequence.py --check
 	@out=$$(mktemp); \
@@ -30,3 +35,16 @@ bist-sequence-check:
 	done < $(BIST_SEQUENCE_BAD)/expected.txt; \
 	rm -f $$out; \
 	exit $$failed
+	$(BIST_SEQUENCE_PYTHON) scripts/bist_sequence.py $(BIST_SEQUENCE_2K) --cycles $(BIST_SEQUENCE_CYCLES_2K) --check
+	@out=$$(mktemp); \
+	echo "bad case $(BIST_SEQUENCE_BAD)/bist_2k_cycles.log as the derivative's netlist BIST log"; \
+	if $(BIST_SEQUENCE_PYTHON) scripts/bist_sequence.py $(BIST_SEQUENCE_2K) --check \
+	    --cycles $(BIST_SEQUENCE_BAD)/bist_2k_cycles.log > $$out 2>&1; then \
+	  echo "FAIL bad case: the check passed"; rm -f $$out; exit 1; \
+	fi; \
+	pattern='^\+A run takes 2,000 cycles'; \
+	if grep -E -q -e "$$pattern" $$out; then \
+	  echo "PASS bad case: '$$(grep -E -m1 -e "$$pattern" $$out)'"; rm -f $$out; \
+	else \
+	  echo "FAIL bad case: no line matches '$$pattern'"; tail -5 $$out; rm -f $$out; exit 1; \
+	fi

@@ -6,16 +6,22 @@ HANDOFF_CASES ?= $(BUILD)/handoff_docs/cases
 
 .PHONY: handoff-docs handoff-docs-check handoff-docs-cases
 
-# Write the pin order and the scan chains from the final layout, netlists and constraints
-handoff-docs:
-	$(HANDOFF_PYTHON) scripts/pinout.py --build $(BUILD)
-	$(HANDOFF_PYTHON) scripts/scan_chains.py --build $(BUILD)
+HANDOFF_PRODUCTS ?= acamar_dls acamar_dls_2k
 
-# Compare both committed documents with what the build gives now
+# Write the pin order and the scan chains of each product from the final layout, netlists and constraints
+handoff-docs:
+	for top in $(HANDOFF_PRODUCTS); do \
+	  $(HANDOFF_PYTHON) scripts/pinout.py --build $(BUILD) --top $$top || exit 1; \
+	  $(HANDOFF_PYTHON) scripts/scan_chains.py --build $(BUILD) --top $$top || exit 1; \
+	done
+
+# Compare the committed documents with what the build gives now
 handoff-docs-check:
 	@status=0; \
-	$(HANDOFF_PYTHON) scripts/pinout.py --build $(BUILD) --check || status=1; \
-	$(HANDOFF_PYTHON) scripts/scan_chains.py --build $(BUILD) --check || status=1; \
+	for top in $(HANDOFF_PRODUCTS); do \
+	  $(HANDOFF_PYTHON) scripts/pinout.py --build $(BUILD) --top $$top --check || status=1; \
+	  $(HANDOFF_PYTHON) scripts/scan_chains.py --build $(BUILD) --top $$top --check || status=1; \
+	done; \
 	exit $$status
 
 # $(call handoff_case,NAME,COMMAND,PATTERN) passes when COMMAND fails and prints a line matching PATTERN
@@ -31,7 +37,7 @@ handoff_case = if $(2) > $(HANDOFF_CASES)/$(1).txt 2>&1; then \
 # The trimmed copy of the top DEF must match on its own, so that the moved pin alone makes the
 # difference.
 handoff-docs-cases:
-	@rm -rf $(HANDOFF_CASES)/pinout $(HANDOFF_CASES)/scan_chains
+	@rm -rf $(HANDOFF_CASES)/pinout $(HANDOFF_CASES)/pinout_2k $(HANDOFF_CASES)/scan_chains
 	@mkdir -p $(HANDOFF_CASES)
 	@failed=0; \
 	echo "bad case pinout: tests/cases/pinout/moved_pin.def in a trimmed copy of the top DEF"; \
@@ -45,6 +51,11 @@ handoff-docs-cases:
 	fi; \
 	$(call handoff_case,pinout_moved,$(HANDOFF_PYTHON) scripts/pinout.py --build $(BUILD) --check \
 	  --top-def $(HANDOFF_CASES)/pinout/moved.def,^\+``tick`` .* 1655\.64); \
+	echo "bad case pinout_2k: the same moved pin in the derivative's top DEF"; \
+	$(HANDOFF_PYTHON) tests/cases/pinout/make_case.py --def $(BUILD)/flow/acamar_dls_2k/final.def \
+	  --pins tests/cases/pinout/moved_pin.def --out $(HANDOFF_CASES)/pinout_2k || failed=1; \
+	$(call handoff_case,pinout_2k_moved,$(HANDOFF_PYTHON) scripts/pinout.py --build $(BUILD) --top acamar_dls_2k \
+	  --check --top-def $(HANDOFF_CASES)/pinout_2k/moved.def,^\+``tick`` .* 1655\.64); \
 	echo "bad case scan_chains: tests/cases/scan_chains/swap.txt in a copy of the top netlist"; \
 	$(HANDOFF_PYTHON) tests/cases/scan_chains/make_case.py --top-netlist $(BUILD)/flow/acamar_dls/final.v \
 	  --ring-netlist $(BUILD)/flow/dls_ring/final.v --swaps tests/cases/scan_chains/swap.txt \

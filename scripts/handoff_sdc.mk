@@ -2,7 +2,7 @@
 
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_LOGS ?= $(BUILD)/checks/handoff_sdc
-HANDOFF_LEVELS ?= dls_ring acamar_dls
+HANDOFF_LEVELS ?= dls_ring acamar_dls acamar_dls_2k
 HANDOFF_GRADES ?= 150 140
 HANDOFF_MODES ?= func shift bist
 HANDOFF_CORNERS ?= slow fast
@@ -12,6 +12,9 @@ HANDOFF_THREADS ?= 4
 HANDOFF_JOBS ?= 4
 HANDOFF_PYTHON ?= python3
 HANDOFF_BLOCK_acamar_dls ?= dls_ring
+HANDOFF_BLOCK_acamar_dls_2k ?= dls_ring
+# Acamar-DLS-2K has the base top's instance names and ports, and takes its constraints
+HANDOFF_SOURCE_acamar_dls_2k ?= constraints/acamar_dls.sdc
 HANDOFF_CASE ?= tests/cases/handoff_sdc/acamar_dls_150_func_link_late.sdc
 HANDOFF_CASE_GRADE ?= 150
 
@@ -20,12 +23,13 @@ handoff_run_150 = $(1)_150
 handoff_run_140 = $(1)
 
 # $(call handoff_write,LEVEL,GRADE,MODE,CORNER) writes one level's constraints for one grade, mode and corner
-# SPEED_GRADE is given on every session, because make exports its own default grade.
+# into the level's own folder. SPEED_GRADE is given on every session, because make exports its own
+# default grade.
 define handoff_write
-echo "writing $(HANDOFF)/$(1)_$(2)_$(3)_$(4).sdc"; \
-HANDOFF_LEVEL=$(1) HANDOFF_GRADE=$(2) SPEED_GRADE=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_OUT=$(HANDOFF) \
+echo "writing $(HANDOFF)/$(1)/$(1)_$(2)_$(3)_$(4).sdc"; \
+HANDOFF_LEVEL=$(1) HANDOFF_GRADE=$(2) SPEED_GRADE=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_OUT=$(HANDOFF)/$(1) \
   HANDOFF_FLOW=$(HANDOFF_FLOW) HANDOFF_PARASITICS=$(HANDOFF_SIGNOFF)/$(call handoff_run_$(2),$(1))/parasitics \
-  HANDOFF_BLOCK=$(HANDOFF_BLOCK_$(1)) \
+  HANDOFF_BLOCK=$(HANDOFF_BLOCK_$(1)) $(if $(HANDOFF_SOURCE_$(1)),HANDOFF_SOURCE=$(HANDOFF_SOURCE_$(1))) \
   openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
   > $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_$(4).log 2>&1 \
   || { echo "FAIL writing $(1)_$(2)_$(3)_$(4).sdc:"; grep -E '^(FAIL|Error|\[ERROR|constraint fault)' $(HANDOFF_LOGS)/$(1)_$(2)_$(3)_$(4).log | head -10; exit 1; }; 
@@ -35,16 +39,18 @@ endef
 handoff_check = $(HANDOFF_PYTHON) scripts/handoff_sdc_check.py --handoff $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) \
   --flow $(HANDOFF_FLOW) --levels "$(1)" --grades "$(2)" --modes "$(3)" --corners "$(HANDOFF_CORNERS)" \
   $(foreach level,$(1),$(if $(HANDOFF_BLOCK_$(level)),--block $(level)=$(HANDOFF_BLOCK_$(level)))) \
+  $(foreach level,$(1),$(if $(HANDOFF_SOURCE_$(level)),--source-sdc $(level)=$(HANDOFF_SOURCE_$(level)))) \
   --jobs $(HANDOFF_JOBS) --threads 1
 
-# Write the constraints of every level, grade, mode and corner, with the partition budgets beside them
-# Files of the naming without a grade are removed first, because a receiver could take them for current.
+# Write the constraints of every level, grade, mode and corner, with the partition budgets beside the
+# partition's. Constraints files at the top of the hand-off folder, of the earlier layout, are
+# removed first, because a receiver could take them for current.
 handoff-sdc:
 	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
-	@rm -f $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(mode)_$(corner).sdc)))
+	@rm -f $(HANDOFF)/*.sdc $(HANDOFF)/budgets.rst
 	@$(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_write,$(level),$(grade),$(mode),$(corner))))))
-	cp constraints/budgets.rst $(HANDOFF)/budgets.rst
-	@ls $(HANDOFF)/*.sdc $(HANDOFF)/budgets.rst
+	mkdir -p $(HANDOFF)/dls_ring && cp constraints/budgets.rst $(HANDOFF)/dls_ring/budgets.rst
+	@ls $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/*.sdc) $(HANDOFF)/dls_ring/budgets.rst
 
 # Read each file back on the extraction of its grade's sign-off run and compare the worst slacks
 check-handoff-sdc:
@@ -69,8 +75,8 @@ check-handoff-sdc-case:
 	else \
 	  echo "FAIL case: the check failed, but not on the raised link delay alone"; exit 1; \
 	fi
-	@echo "case $(HANDOFF)/dls_ring_140_func_slow.sdc read as grade 150"
-	@if $(call handoff_check,dls_ring,150,func) --sdc dls_ring_150_func=$(HANDOFF)/dls_ring_140_func_slow.sdc \
+	@echo "case $(HANDOFF)/dls_ring/dls_ring_140_func_slow.sdc read as grade 150"
+	@if $(call handoff_check,dls_ring,150,func) --sdc dls_ring_150_func=$(HANDOFF)/dls_ring/dls_ring_140_func_slow.sdc \
 	    --out $(HANDOFF_LOGS)/case_grade > $(HANDOFF_LOGS)/case_grade.txt 2>&1; then \
 	  cat $(HANDOFF_LOGS)/case_grade.txt; echo "FAIL case: the check passed on the 140 MHz file"; exit 1; \
 	fi; \

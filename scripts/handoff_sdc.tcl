@@ -8,7 +8,7 @@ set out_folder [setting HANDOFF_OUT]
 set flow_folder [setting HANDOFF_FLOW build/flow]
 set parasitics [setting HANDOFF_PARASITICS]
 set block [setting HANDOFF_BLOCK ""]
-set sdc constraints/$level.sdc
+set sdc [setting HANDOFF_SOURCE constraints/$level.sdc]
 set corner [setting HANDOFF_CORNER]
 set handoff_file $out_folder/${level}_${grade}_${mode}_$corner.sdc
 

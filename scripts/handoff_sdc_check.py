@@ -143,7 +143,7 @@ def clock_text(periods):
 
 def main():
     parser = argparse.ArgumentParser(description="Time each hand-off SDC on the final layout and compare it with sign-off.")
-    parser.add_argument("--handoff", required=True, help="folder of LEVEL_GRADE_MODE_CORNER.sdc")
+    parser.add_argument("--handoff", required=True, help="folder of LEVEL/LEVEL_GRADE_MODE_CORNER.sdc")
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, one per level and grade")
     parser.add_argument("--flow", required=True, help="folder of the final layouts, one per level")
     parser.add_argument("--levels", default="dls_ring acamar_dls")
@@ -153,6 +153,8 @@ def main():
     parser.add_argument("--block", action="append", default=[], help="LEVEL=BLOCK, a hardened block in LEVEL")
     parser.add_argument("--sdc", action="append", default=[], help="LEVEL_GRADE_MODE=FILE, read in place of the hand-off file")
     parser.add_argument("--source", action="store_true", help="also time the source constraints in the same sessions")
+    parser.add_argument("--source-sdc", action="append", default=[],
+                        help="LEVEL=FILE, source constraints of a level other than constraints/LEVEL.sdc")
     parser.add_argument("--limit", type=float, default=0.002, help="largest difference in ns")
     parser.add_argument("--out", required=True, help="folder of the session logs and figures")
     parser.add_argument("--jobs", type=int, default=4)
@@ -165,6 +167,7 @@ def main():
     args.signoff = os.path.abspath(args.signoff)
     args.out = os.path.abspath(args.out)
     args.blocks = dict(item.split("=", 1) for item in args.block)
+    args.sources = dict(item.split("=", 1) for item in args.source_sdc)
     replaced = dict(item.split("=", 1) for item in args.sdc)
     levels, grades = args.levels.split(), args.grades.split()
     modes, corners = args.modes.split(), args.corners.split()
@@ -193,7 +196,7 @@ def main():
             level, grade, mode, corner = case
             named = " ".join(case)
             handoff = os.path.abspath(replaced.get("%s_%s_%s" % (level, grade, mode), os.path.join(
-                args.handoff, "%s.sdc" % "_".join(case))))
+                args.handoff, level, "%s.sdc" % "_".join(case))))
             files[case] = handoff
             if not os.path.exists(handoff):
                 report.fail("%s: no hand-off constraints %s" % (named, handoff))
@@ -201,7 +204,8 @@ def main():
             report.say("timing %s under %s" % (named, shown(handoff)))
             sessions[pool.submit(run_session, args, *case, handoff, "handoff")] = case + ("handoff",)
             if args.source:
-                sessions[pool.submit(run_session, args, *case, "constraints/%s.sdc" % level, "source")] = \
+                source = args.sources.get(level, "constraints/%s.sdc" % level)
+                sessions[pool.submit(run_session, args, *case, source, "source")] = \
                     case + ("source",)
         results = {}
         for future in concurrent.futures.as_completed(sessions):
@@ -219,7 +223,7 @@ def main():
     report.say()
     report.say("Worst slack in ns, sign-off run of the grade against the hand-off SDC on the same extraction "
                "(limit %.3f ns)" % args.limit)
-    header = "%-10s %-5s %-5s %-6s %14s %14s %14s %14s %11s" % (
+    header = "%-13s %-5s %-5s %-6s %14s %14s %14s %14s %11s" % (
         "level", "grade", "mode", "corner", "setup sign-off", "setup hand-off", "hold sign-off", "hold hand-off",
         "difference")
     report.say(header)
@@ -239,7 +243,7 @@ def main():
         difference = None
         if None not in (setup_signoff, hold_signoff, setup, hold):
             difference = max(abs(setup - setup_signoff), abs(hold - hold_signoff))
-        report.say("%-10s %-5s %-5s %-6s %14s %14s %14s %14s %11s" % (
+        report.say("%-13s %-5s %-5s %-6s %14s %14s %14s %14s %11s" % (
             level, grade, mode, corner, number(setup_signoff), number(setup), number(hold_signoff), number(hold),
             number(difference)))
         if difference is None:
@@ -264,7 +268,7 @@ def main():
         expected = signoff_periods(report, args, *case)
         handoff = results.get(case + ("handoff",))
         periods = handoff["clock_periods_ns"] if handoff else None
-        report.say("%-10s %-5s %-5s %-6s sign-off %s, hand-off %s" % (*case, clock_text(expected),
+        report.say("%-13s %-5s %-5s %-6s sign-off %s, hand-off %s" % (*case, clock_text(expected),
                                                                        clock_text(periods)))
         if expected is None or periods is None:
             report.fail("%s: no comparison of the clock periods, a figure is missing" % named)
@@ -277,7 +281,7 @@ def main():
     if args.source:
         report.say("This is not held to the limit. The source constraints and each corner's hand-off file take the")
         report.say("register nearest the mean clock arrival at that corner.")
-    header = "%-10s %-5s %-5s %-6s %14s %14s %11s  %s" % (
+    header = "%-13s %-5s %-5s %-6s %14s %14s %11s  %s" % (
         "level", "grade", "mode", "corner", "hand-off SDC", "source SDC", "difference",
         "endpoint under the hand-off SDC")
     report.say(header)
@@ -288,7 +292,7 @@ def main():
         past = handoff["setup_past_latches_ns"] if handoff else None
         past_source = source["setup_past_latches_ns"] if source else None
         difference = None if None in (past, past_source) else past - past_source
-        report.say("%-10s %-5s %-5s %-6s %14s %14s %11s  %s" % (
+        report.say("%-13s %-5s %-5s %-6s %14s %14s %11s  %s" % (
             *case, number(past), number(past_source) if args.source else "not timed",
             number(difference) if args.source else "", handoff["setup_past_latches_endpoint"] if handoff else ""))
 
@@ -299,11 +303,11 @@ def main():
         level, grade, mode, corner = case
         if os.path.exists(files.get(case, "")):
             pins = reference_pins(files[case])
-            report.say("%-10s %-5s %-5s hand-off SDC at %s: %s" % (
+            report.say("%-13s %-5s %-5s hand-off SDC at %s: %s" % (
                 level, grade, mode, corner, ", ".join(pins) or "none"))
         source = results.get(case + ("source",))
         if source:
-            report.say("%-10s %-5s %-5s source SDC at %s: %s" % (
+            report.say("%-13s %-5s %-5s source SDC at %s: %s" % (
                 level, grade, mode, corner, ", ".join(source["source_reference_pins"]) or "none"))
     return report.close()
 
