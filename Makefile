@@ -118,7 +118,7 @@ HANDOFF := $(BUILD)/handoff
 handoff: top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/acamar_dls $(HANDOFF)/acamar_dls_2k $(HANDOFF)/dls_ring
-	$(MAKE) handoff-docs-check bist-sequence-check
+	$(MAKE) handoff-docs-check bist-sequence-check bist-sequence-check-2k
 	cp doc/pinout.rst doc/scan_chains.rst doc/integration.rst doc/bist_sequence.rst $(HANDOFF)/acamar_dls/
 	cp doc/pinout_2k.rst doc/scan_chains_2k.rst doc/bist_sequence_2k.rst $(HANDOFF)/acamar_dls_2k/
 	$(MAKE) handoff-sdc check-handoff-sdc

@@ -6,7 +6,7 @@ BIST_SEQUENCE_2K := --source tests/cases/bist_sequence_2k.toml --document doc/bi
 # Log of the derivative's netlist BIST simulation, whose cycle count its notes give
 BIST_SEQUENCE_CYCLES_2K ?= $(BUILD)/checks/acamar_dls_2k/bist.log
 
-.PHONY: bist-sequence-doc bist-sequence-check
+.PHONY: bist-sequence-doc bist-sequence-check bist-sequence-check-2k
 
 # Write the tables from the source, and the derivative's notes with its netlist BIST cycle count
 bist-sequence-doc:
@@ -15,7 +15,8 @@ bist-sequence-doc:
 
 # Compare the committed tables with the source, then see the check fail on the bad copy
 # The bad copy's expected.txt lists the lines that the failing check must print. The derivative's
-# notes are compared the same way, and must differ from a log that gives another cycle count.
+# notes must differ from a log that gives another cycle count; they are compared with its own
+# netlist BIST run by bist-sequence-check-2k, once the routed netlists have been simulated.
 bist-sequence-check:
 	$(BIST_SEQUENCE_PYTHON) scripts/bist_sequence.py --check
 	@out=$$(mktemp); \
@@ -35,7 +36,6 @@ bist-sequence-check:
 	done < $(BIST_SEQUENCE_BAD)/expected.txt; \
 	rm -f $$out; \
 	exit $$failed
-	$(BIST_SEQUENCE_PYTHON) scripts/bist_sequence.py $(BIST_SEQUENCE_2K) --cycles $(BIST_SEQUENCE_CYCLES_2K) --check
 	@out=$$(mktemp); \
 	echo "bad case $(BIST_SEQUENCE_BAD)/bist_2k_cycles.log as the derivative's netlist BIST log"; \
 	if $(BIST_SEQUENCE_PYTHON) scripts/bist_sequence.py $(BIST_SEQUENCE_2K) --check \
@@ -48,3 +48,7 @@ bist-sequence-check:
 	else \
 	  echo "FAIL bad case: no line matches '$$pattern'"; tail -5 $$out; rm -f $$out; exit 1; \
 	fi
+
+# Compare the derivative's notes with its source and with the cycle count of its netlist BIST run
+bist-sequence-check-2k:
+	$(BIST_SEQUENCE_PYTHON) scripts/bist_sequence.py $(BIST_SEQUENCE_2K) --cycles $(BIST_SEQUENCE_CYCLES_2K) --check
