@@ -67,8 +67,8 @@ RULES = [
      lambda name, master, born: re.match(r"clock_mend\d*$", name) and after(born, "7_cts")),
     ("slew, load and fanout repair", "rebuffering in placement (rebuffer*, up to detailed placement)",
      lambda name, master, born: re.match(r"rebuffer\d+$", name) and after(born, "4_global_place", "6_detail_place")),
-    ("slew, load and fanout repair", "repair buffers (fanout*, load_slew*, max_cap*, max_length*)",
-     lambda name, master, born: re.match(r"(fanout|load_slew|max_cap|max_length)\d+$", name)
+    ("slew, load and fanout repair", "repair buffers (fanout*, load_slew*, max_cap*, max_length*, wire*)",
+     lambda name, master, born: re.match(r"(fanout|load_slew|max_cap|max_length|wire)\d+$", name)
      and after(born, "4_global_place")),
     ("setup repair", "rebuffering (rebuffer*, from the clock tree on)",
      lambda name, master, born: re.match(r"rebuffer\d+$", name) and after(born, "7_cts")),
