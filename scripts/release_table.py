@@ -33,7 +33,9 @@ def main():
         if line.startswith("#") or not line.strip():
             continue
         digest, name = line.split()[:2]
-        same = "yes" if before.get(name) == digest else "no" if name in before else "new"
+        # An earlier hand-off without product folders names each file alone
+        key = name if name in before else name.rsplit("/", 1)[-1]
+        same = "yes" if before.get(key) == digest else "no" if key in before else "new"
         rows.append((name, digest, same))
     print(".. list-table::\n   :header-rows: 1\n")
     print("   * - File\n     - SHA-256\n     - Equal to release %s's" % arguments.release)
