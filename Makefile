@@ -120,7 +120,7 @@ handoff: top-views
 	mkdir -p $(HANDOFF)/acamar_dls $(HANDOFF)/acamar_dls_2k $(HANDOFF)/dls_ring
 	$(MAKE) handoff-docs-check bist-sequence-check bist-sequence-check-2k
 	cp doc/pinout.rst doc/scan_chains.rst doc/integration.rst doc/bist_sequence.rst $(HANDOFF)/acamar_dls/
-	cp doc/pinout_2k.rst doc/scan_chains_2k.rst doc/bist_sequence_2k.rst $(HANDOFF)/acamar_dls_2k/
+	cp doc/pinout_2k.rst doc/scan_chains_2k.rst doc/integration.rst doc/bist_sequence_2k.rst $(HANDOFF)/acamar_dls_2k/
 	$(MAKE) handoff-sdc check-handoff-sdc
 	python3 scripts/handoff.py --build $(BUILD)
 

@@ -563,3 +563,38 @@ that the start write carried, here ``spike_en`` and ``feedback_en`` at 1, so wri
 you want other values. If ``STATUS`` shows ``tick_overflow``, ``bad_opcode`` or (from release 1.4)
 ``invalid_key``, clear them by writing 1 to their bits. Ticks that arrive during the run wait as pending ticks and take effect after it, so
 the timestep may have moved on when the run ends.
+
+Acamar-DLS-2K
+-------------
+
+Acamar-DLS-2K (cell ``acamar_dls_2k``) integrates as Acamar-DLS does: the same outline, the same
+partitions, the same clock, reset, supply straps, keep-outs and port budgets in ns at both rates,
+and every pin of Acamar-DLS at the same place. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Acamar-DLS-2K
+   * - feedback pins
+     - ``fb_synapse`` is 11 bits; ``fb_synapse[10]`` is a new pin on the east edge, Metal3, at
+       1,661.94 um, two tracks below ``tick`` in the channel between partitions 1 and 2. Drive it
+       from the neuron core: tied low, the feedback of synapse 1,500 reaches synapse 476
+   * - configuration
+     - synapse memories of 512 words; packet bit [16] is word address bit 8 of targets 1 and 2 and
+       comes back in the return packet; key table entry bit [19] is row base bit 8; register 0x04
+       ``PRODUCT`` reads 1 (Acamar-DLS interface, where each field names its product)
+   * - memory BIST
+     - 5,389 cycles from the acceptance of the start write to the acceptance of the first
+       ``STATUS`` read that returns ``bist_done``: 35.9 us at 150 MHz and 38.5 us at 140 MHz, from
+       the netlist BIST simulation of the clean sign-off run of commit b0d46f2 (``so-b0d46f2``);
+       the packets and fail bits are in the Acamar-DLS-2K memory BIST notes
+   * - power on the workload, typical corner
+     - 65.27 mW at 150 MHz, 126.0 pJ an event, against 62.90 mW and 121.7 pJ for Acamar-DLS
+       (``so-b0d46f2``)
+   * - hand-off
+     - its own folder with views, constraints by grade, mode and corner, pin order and scan chain
+       documents; the partition's folder is the one Acamar-DLS uses
+
+The synapse memories' clock branches run about 1.2 ns ahead of the registers around them at the
+slow corner (0.3 ns in Acamar-DLS), inside the block; the clock at the ``clk`` pin is unchanged.

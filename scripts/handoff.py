@@ -21,7 +21,8 @@ DOCUMENTS = {
     "dls_ring": {"budgets.rst": "constraints/budgets.rst, the partition's port budgets"},
     "acamar_dls": {name: f"doc/{name}" for name in
                    ("pinout.rst", "scan_chains.rst", "integration.rst", "bist_sequence.rst")},
-    "acamar_dls_2k": {name: f"doc/{name}" for name in ("pinout_2k.rst", "scan_chains_2k.rst", "bist_sequence_2k.rst")},
+    "acamar_dls_2k": {name: f"doc/{name}" for name in
+                      ("pinout_2k.rst", "scan_chains_2k.rst", "integration.rst", "bist_sequence_2k.rst")},
 }
 CORNERS = {
     "slow": "slow_1p08V_125C",
