@@ -1190,6 +1190,53 @@ Spares, scan, power and size
 * Partition budgets and the top's port budgets are the base block's, in ns, at both grades; the
   lock's "same ports" means those budgets, which the ``fb_*`` pattern gives ``fb_synapse[10]`` too.
 
+Acamar-DLS-2K as built
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are from the clean sign-off run of commit b0d46f2 (``so-b0d46f2``), whose
+layouts of the partition and the base top are byte for byte release 1.5's.
+
+.. list-table:: Acamar-DLS-2K's top against the base top (so-b0d46f2)
+   :header-rows: 1
+
+   * - Figure
+     - ``acamar_dls_2k``
+     - ``acamar_dls``
+   * - synthesis cells, without memories and partitions
+     - 9,833
+     - 10,641
+   * - placed cells without spares (spares and ties apart)
+     - 14,712 (232 and 87)
+     - 14,625 (232 and 87)
+   * - growth by cause from synthesis: scan, port buffers, slew/load/fanout repair, ties, clock
+       tree, setup repair, hold repair, antenna diodes
+     - +221, +619, +1,457, +163, +540, +940, +51, +888
+     - +154, +624, +1,022, +163, +482, +488, +165, +886
+   * - chip, the top's own cells and four partitions, without spares
+     - 79,704
+     - 79,617
+   * - memory clock offsets at slow (aim), and at fast
+     - synapse memories 1.222 and 1.232 ns (1.2), 0.548 and 0.559 ns; key table 0.313 ns (0.3),
+       0.151 ns
+     - 0.273 to 0.305 ns (0.3)
+   * - spares
+     - 29 clusters, 1.58% of the placed cells, every register within 139.6 um of a cluster and
+       144.9 um of each function
+     - 29 clusters, 1.59%, 143.4 and 147.0 um
+   * - scan chains
+     - 8 top chains of 1,579 to 1,584 flip-flops through the partitions
+     - 8, within 0.25% of their mean
+   * - netlist BIST of all 19 macros
+     - 5,389 cycles
+     - 3,091 cycles
+
+The derivative synthesizes to 808 fewer cells than the base top: without the crossbar's accept on
+the memory port's enables, synthesis builds the port and the crossbar with fewer buffers and
+inverters, while it has 156 more flip-flops (the held word, its select copies and the wider
+addresses). Layout then adds 895 more
+than at the base top, mostly setup repair (+452) and slew, load and fanout repair (+435) on the
+longer wires that the 149 um column and the 0.75 ns slew bound bring.
+
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
