@@ -517,3 +517,58 @@ file.
      - 0
      - 5.199
      - release-1.5.rst, closure-1.5.rst
+   * - trial-2k-a
+     - 863c8b4 (first netlist)
+     - acamar_dls_2k, base order, base netlist with 512x64 memories, trial build
+     - global route; clock tree and repair
+     - -1.054 at global route; -0.105 after repair
+     - -
+     - -
+     - 1,413 edges short at the placement stage, 0 with the routing stage's adjustments
+     - -
+     - 5.199
+     - closure-2k.rst
+   * - trial-2k-b
+     - 863c8b4 (first netlist)
+     - acamar_dls_2k, key table between the synapse memories, base netlist with 512x64 memories
+     - global route; clock tree and repair
+     - -0.873 at global route; 0.000 after repair
+     - -
+     - -
+     - 0 edges short
+     - -
+     - 5.199
+     - closure-2k.rst
+   * - b15-2k-b
+     - 17fc1d5
+     - acamar_dls_2k, key table between the synapse memories, build b15
+     - routed; sign-off slack at 150 MHz; memory margins
+     - 0.000 (latches); synapse memory 1's input 0.344 and read 0.224 (under 0.333)
+     - 0
+     - +0.039
+     - 0 edges short (1,256 at the placement stage)
+     - 0
+     - 5.199
+     - closure-2k.rst
+   * - trial-2k-a2
+     - 5bd41b9
+     - acamar_dls_2k, base order, aim 1.05 ns, trial build
+     - routed; sign-off slack at 150 MHz; memory margins
+     - 0.000 (latches); 0.032 functional; reads 0.276 and 0.316
+     - 0
+     - +0.035
+     - 0 edges short (785 at the placement stage)
+     - 0
+     - 5.199
+     - closure-2k.rst
+   * - b15-2k-a
+     - dd9ca6e
+     - acamar_dls_2k, base order, aim 1.2 ns, slews bounded at 0.75 ns, build b15
+     - sign-off of acamar_dls_2k_150 (all but the record, which needs --record), own checks
+     - 0.000 (latches); 0.102 functional; memory input 0.474, read 0.410
+     - 0
+     - +0.035
+     - 0 edges short
+     - 0
+     - 5.199
+     - closure-2k.rst
