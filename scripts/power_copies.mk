@@ -3,30 +3,36 @@
 POWER_COPIES ?= 0 1 2 3
 POWER_COPIES_THREADS ?= 2
 POWER_COPIES_OUT ?= $(BUILD)/power_copies
-POWER_COPIES_REPORT ?= $(BUILD)/checks/power_copies_$(SPEED_GRADE).txt
+# The top whose workload drives the copies: Acamar-DLS, or Acamar-DLS-2K with TOP=acamar_dls_2k
+power_copies_2k = $(filter acamar_dls_2k,$(TOP))
+power_copies_suffix = $(if $(power_copies_2k),_2k)$(if $(filter 150,$(SPEED_GRADE)),_150)
+POWER_COPIES_REPORT ?= $(BUILD)/checks/power_copies$(if $(power_copies_2k),_2k)_$(SPEED_GRADE).txt
 
 .PHONY: power-copies
 
 # Run sign-off's power check on the partition once for each copy in the top's testbench, at the grade
 # Each run names its copy in a variant of the grade's partition design description and writes into a
-# folder of its own. The partition's own configuration names the busiest copy.
+# folder of its own. The partition's own configuration names the busiest copy. With Acamar-DLS-2K the
+# variant's bench is the derivative's (its top's sources, its define, its synapse memory model).
 power-copies:
 	@mkdir -p $(POWER_COPIES_OUT) $(dir $(POWER_COPIES_REPORT))
 	@status=0; \
 	for copy in $(POWER_COPIES); do \
-	  run=power_u_ring_$${copy}$(if $(filter 150,$(SPEED_GRADE)),_150); \
+	  run=power_u_ring_$${copy}$(power_copies_suffix); \
 	  design=$(POWER_COPIES_OUT)/$$run.json; config=$(POWER_COPIES_OUT)/$$run.toml; \
 	  sed 's/"instance": "dut\.u_ring_[0-9]*"/"instance": "dut.u_ring_'$$copy'"/' designs/$(call grade_run,dls_ring).json > $$design; \
 	  grep -q '"instance": "dut.u_ring_'$$copy'"' $$design || { echo "no bench instance in designs/$(call grade_run,dls_ring).json"; exit 1; }; \
-	  sed 's|^design = .*|design = "'$$design'"|' signoff/$(call grade_run,dls_ring).toml > $$config; \
+	  $(if $(power_copies_2k),python3 scripts/partition_bench.py --design $$design --top designs/$(call grade_run,$(TOP)).json || exit 1;) \
+	  sed -e 's|^design = .*|design = "'$$design'"|' $(if $(power_copies_2k),-e 's|RM_IHPSG13_1P_256x64_c2_bm_bist|RM_IHPSG13_1P_512x64_c2_bm_bist|g') \
+	    signoff/$(call grade_run,dls_ring).toml > $$config; \
 	  echo "power of u_ring_$$copy"; \
 	  signoff run $$config --only power -j $(POWER_COPIES_THREADS) --out $(BUILD)/signoff/$$run \
 	    > $(POWER_COPIES_OUT)/$$run.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	python3 scripts/power_copies.py --signoff $(BUILD)/signoff --copies "$(POWER_COPIES)" \
-	  --top $(BUILD)/signoff/$(call grade_run,acamar_dls)/report.json \
-	  --partition $(BUILD)/signoff/$(call grade_run,dls_ring)/report.json $(if $(filter 150,$(SPEED_GRADE)),--suffix _150) > $(POWER_COPIES_REPORT) || status=1; \
+	  --top $(BUILD)/signoff/$(call grade_run,$(TOP))/report.json \
+	  --partition $(BUILD)/signoff/$(call grade_run,dls_ring)/report.json $(if $(power_copies_suffix),--suffix $(power_copies_suffix)) > $(POWER_COPIES_REPORT) || status=1; \
 	cat $(POWER_COPIES_REPORT); \
 	exit $$status
 
