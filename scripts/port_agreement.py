@@ -41,8 +41,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top", default="acamar_dls", help="the top level, acamar_dls or acamar_dls_2k")
     parser.add_argument("--layout-dls_ring", required=True)
-    parser.add_argument("--layout-acamar_dls", required=True)
+    parser.add_argument("--layout-top", "--layout-acamar_dls", dest="layout_top", required=True)
     parser.add_argument("--flat", required=True)
     parser.add_argument("--limit", type=float, default=0.020)
     parser.add_argument("--suffix", default="", help="suffix of the grade's sign-off run folders, such as _150")
@@ -51,7 +52,7 @@ def main():
     failed = False
     rows = []
     skipped = {}
-    for level in ("dls_ring", "acamar_dls"):
+    for level in ("dls_ring", args.top):
         for corner, name in CORNERS.items():
             tsv = os.path.join(args.signoff, level + args.suffix, "timing", "func", name, "sta.tsv")
             if not os.path.exists(tsv):
@@ -67,8 +68,8 @@ def main():
             with open(listing, "w") as handle:
                 for side, end in sorted(ends):
                     handle.write("%s\t%s\n" % (side, end))
-            sessions = [("layout", getattr(args, "layout_" + level))]
-            if level == "acamar_dls":
+            sessions = [("layout", args.layout_top if level == args.top else getattr(args, "layout_" + level))]
+            if level == args.top:
                 sessions.append(("flat", args.flat))
             for session, command in sessions:
                 result = os.path.join(args.out, "%s_%s_%s.tsv" % (level, corner, session))

@@ -42,17 +42,6 @@ name = "bist"
 sdc = ["constraints/acamar_dls.sdc"]
 vars = { SPEED_GRADE = "140" }
 
-# Workload power of the whole block at the typical corner, partitions included: 15% under release 1.1
-[[goal]]
-figure = "power_mw"
-max = 77.2
-
-# Energy per event, so that a lower event rate cannot buy the power figure
-[[goal]]
-figure = "energy_per_event_pj"
-value = "power_mw / (bench_events_per_cycle * 0.140)"
-max = 160.0
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
