@@ -1066,6 +1066,28 @@ Four survive in the partition's draw. The copies named below are those of run ``
   macro sees clock edges with its enables low. Only the clock power changes. A copy with the
   enable tied high in all 16 banks passes the twelve runs.
 
+Release 1.6 changed ``dls_march.sv`` (the engine's address width), so both partition draws are
+new; the lines of ``dls_march.sv`` below are four higher than in the lists above. In the sign-off
+runs of release 1.6 (``so-ed595d9``; the incremental build gave the same draws) the partition's
+draw leaves four survivors, 26 of 30 caught (86.7%, bar 85%): the pattern bit of the settle phase
+(line 110, bank 3's engine), bit 3 of the last clear write's compare (``ring_bank.sv`` line 134,
+bank 0) and ``!bist_run`` stuck at 1 (``ring_bank.sv`` line 106, bank 2), all three above, and one
+new one:
+
+* ``dls_march.sv`` line 85, in bank 3's engine: bit 0 of the address inverted in the compare with
+  the first address, which ends a descending March C- element. The descending elements then stop
+  at word 1 and leave word 0 out. The ascending elements still read word 0 for both values, so a
+  stuck cell there is still found, and the memory models of the banks set only stuck cells. The
+  bank is cleared after the march and its engine ends four cycles early, while the top waits for
+  the synapse memories' engines, so nothing reaches the ports. A fault that only a descending
+  element finds, such as the cell that cannot fall from 1 to 0 that the 512-word model now
+  offers, put into word 0 of a bank would catch it; the bank models do not have that fault kind
+  yet, so the mutant stays a known survivor.
+
+The top's draws, of Acamar-DLS and of Acamar-DLS-2K, leave only the mutants of the top level's list
+above (96.7% and 95%, and 96.7% and 90% on the derivative, whose control draw also leaves
+``second_q``'s lost reset, line 152).
+
 The clock gates that release 1.2 adds to holding registers leave the list unchanged. In the clean
 sign-off run of the release RTL the partition's draw again leaves the three partition mutants above
 that its draw reaches (lines 134 and 106 of ``ring_bank.sv`` and line 106 of ``dls_march.sv``),
