@@ -38,12 +38,12 @@ earlier releases).
 |---|---|---|---|
 | sign-off at 150 MHz | SIGNOFF PASS of signoff/acamar_dls_2k_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | b15 |
 | sign-off at 140 MHz, same layout | SIGNOFF PASS of signoff/acamar_dls_2k.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | b15 |
-| release bars | nothing open | pending: run after b15 | release-ed595d9 |
+| release bars | nothing open | pending: run after so-ed595d9 | - |
 | function | the derivative's runs pass on the RTL and in gate simulation of both products; coverage and mutant rates of the test plan | the twelve runs of designs/acamar_dls_2k.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both grades; `upper_half` (upper-half rows, wraps at 511 and across 255/256, feedback on synapses 1,024 to 2,047, configuration at words 256 to 511, `PRODUCT`, a stalled crossbar with feedback and a write to the same word) and `bist_upper` (faults in both synapse memories' upper halves, one found only by the late March C- elements); coverage 100% of lines and 99.7% of branches, mutants 96.7% and 90% | b15 |
 | setup, every mode, slow and fast, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches see the table below | b15 |
 | hold, every mode and corner, both grades | slack not negative | +0.035 ns (fast corner) | b15 |
-| flat timing, the derivative top and its four partitions, 3 modes, slow and fast | slack not negative | 150 MHz: setup +0.102 ns past the latches, hold +0.037 ns; 140 MHz: setup (pending) ns, hold (pending) ns | own check on b15's extractions |
-| memory paths | no test logic; 0.333 ns at 150 MHz and 0.357 ns at 140 MHz at slow in every mode; every live pin timed | no test logic; 150 MHz: input setup at least 0.474 ns (`u_sram_1/A_MEN`), read data 0.410 ns (`u_sram_1`); 140 MHz: (pending); input hold at least 0.143 ns (fast); no live pin without slack | own memory path check at each grade |
+| flat timing, the derivative top and its four partitions, 3 modes, slow and fast | slack not negative | 150 MHz: setup +0.102 ns past the latches, hold +0.037 ns; 140 MHz: setup +0.578 ns, hold +0.037 ns | own check on b15's extractions |
+| memory paths | no test logic; 0.333 ns at 150 MHz and 0.357 ns at 140 MHz at slow in every mode; every live pin timed | no test logic; 150 MHz: input setup at least 0.474 ns (`u_sram_1/A_MEN`), read data 0.410 ns (`u_sram_1`); 140 MHz: input setup 0.950 ns, read data 0.886 ns; input hold at least 0.143 ns (fast); no live pin without slack | own memory path check at each grade |
 | memory clock offsets | reached against the plan's aims (1.2 ns for the synapse memories, 0.3 ns for the key table, slow) | synapse memories 1.222 and 1.232 ns, key table 0.313 ns (fast corner 0.548, 0.559 and 0.151 ns) | flow's report on b15 |
 | BIST, all 19 macros | under 20,000 cycles at 150 MHz, pass and fail per macro | 5,389 cycles (35.9 us at 150 MHz) on the routed netlists, every macro passing, and a stuck read bit of synapse memory 1 showing its own fail bit alone; the BIST sequence for chip test gives the figure | own netlist BIST check |
 | power on the workload, typical corner | block at most 77.2 mW and 160 pJ an event at each grade, every partition copy measured, the busiest at most 13.3 mW | 150 MHz: block 65.27 mW (sign-off, every copy at the base workload's busiest 9.77 mW), 126.0 pJ an event; on the derivative's own workload the copies draw 7.23, 7.86, 7.57 and 7.20 mW and the top's own cells and memories 26.20 mW; 140 MHz: block 60.92 mW, 126.0 pJ an event | b15, goals; make power-copies TOP=acamar_dls_2k |
@@ -71,6 +71,12 @@ partition's rows are the base block's.
 | 150 MHz | acamar_dls_2k | shift | fast | 1.399 ns | 10.662 ns, `u_timestep.arrival_q[3]$_DFFE_PP0P_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
 | 150 MHz | acamar_dls_2k | bist | slow | 0.102 ns | 0.102 ns, `u_slot_xbar.g_partition[0].lane_q[1][19]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
 | 150 MHz | acamar_dls_2k | bist | fast | 1.754 ns | 1.754 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 140 MHz | acamar_dls_2k | func | slow | 0.578 ns | 0.578 ns, `u_slot_xbar.g_partition[0].lane_q[1][19]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
+| 140 MHz | acamar_dls_2k | func | fast | 2.230 ns | 2.230 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 140 MHz | acamar_dls_2k | shift | slow | 0.744 ns | 9.151 ns, `u_feedback.entry_q[1][1]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
+| 140 MHz | acamar_dls_2k | shift | fast | 1.399 ns | 10.662 ns, `u_timestep.arrival_q[3]$_DFFE_PP0P_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 140 MHz | acamar_dls_2k | bist | slow | 0.578 ns | 0.578 ns, `u_slot_xbar.g_partition[0].lane_q[1][19]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
+| 140 MHz | acamar_dls_2k | bist | fast | 2.230 ns | 2.230 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
 
 ## Acamar-DLS: targets and results
 
@@ -83,7 +89,7 @@ layout figures are release 1.5's, measured again in b15 unless a row names anoth
 | sign-off at 150 MHz, partition | SIGNOFF PASS of signoff/dls_ring_150.toml | SIGNOFF PASS, 29 checks | b15 |
 | sign-off at 150 MHz, top | SIGNOFF PASS of signoff/acamar_dls_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | b15 |
 | sign-off at 140 MHz, same layouts | SIGNOFF PASS of signoff/dls_ring.toml and signoff/acamar_dls.toml | SIGNOFF PASS, 29 and 30 checks, lock compared | b15 |
-| release bars | nothing open | pending: run after b15 | release-ed595d9 |
+| release bars | nothing open | pending: run after so-ed595d9 | - |
 | function | every run passes on the RTL and in gate simulation | the twelve runs of design.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both levels and both grades; with the product define off, the testbench gives release 1.5's transcripts | b15 |
 | cell library | one library for layout and sign-off | the PDK's standard-cell Liberty at slow, typical and fast, in synthesis, layout, views, sign-off and every own check | b15 |
 | setup, every mode, slow and fast, each level, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches and on functional paths, see the table below | b15 |
