@@ -53,6 +53,60 @@ acamar_dls_150,setup_slack_ns,0
 acamar_dls_150,synth_cells,10641
 acamar_dls_150,timed_endpoints,17420
 acamar_dls_150,wire_length_um,1.19426e+06
+acamar_dls_2k,bench_bank_events_per_cycle,0.977
+acamar_dls_2k,bench_bank_same_word_updates_per_cycle,1
+acamar_dls_2k,bench_bist_cycles,5769
+acamar_dls_2k,bench_cycles,15763
+acamar_dls_2k,bench_events_per_cycle,3.454
+acamar_dls_2k,bench_first_write_latency_cycles,10
+acamar_dls_2k,bench_first_write_latency_max_cycles,10
+acamar_dls_2k,bench_first_write_latency_min_cycles,10
+acamar_dls_2k,bench_peak_events_per_cycle,4
+acamar_dls_2k,bench_spike_drain_cycles,14
+acamar_dls_2k,bench_tick_drain_cycles,8
+acamar_dls_2k,bench_window_cycles,8192
+acamar_dls_2k,bench_window_end_ns,100999
+acamar_dls_2k,bench_window_start_ns,42491.3
+acamar_dls_2k,cell_area_um2,247261
+acamar_dls_2k,core_area_um2,5.18422e+06
+acamar_dls_2k,die_area_um2,5.19924e+06
+acamar_dls_2k,energy_per_event_pj,125.992
+acamar_dls_2k,excepted_endpoints,16
+acamar_dls_2k,exceptions,8
+acamar_dls_2k,hold_slack_ns,0.035073
+acamar_dls_2k,period_ns,7.142
+acamar_dls_2k,power_mw,60.9245
+acamar_dls_2k,setup_slack_ns,0
+acamar_dls_2k,synth_cells,9833
+acamar_dls_2k,timed_endpoints,18548
+acamar_dls_2k,wire_length_um,1.34309e+06
+acamar_dls_2k_150,bench_bank_events_per_cycle,0.977
+acamar_dls_2k_150,bench_bank_same_word_updates_per_cycle,1
+acamar_dls_2k_150,bench_bist_cycles,5769
+acamar_dls_2k_150,bench_cycles,15763
+acamar_dls_2k_150,bench_events_per_cycle,3.454
+acamar_dls_2k_150,bench_first_write_latency_cycles,10
+acamar_dls_2k_150,bench_first_write_latency_max_cycles,10
+acamar_dls_2k_150,bench_first_write_latency_min_cycles,10
+acamar_dls_2k_150,bench_peak_events_per_cycle,4
+acamar_dls_2k_150,bench_spike_drain_cycles,14
+acamar_dls_2k_150,bench_tick_drain_cycles,8
+acamar_dls_2k_150,bench_window_cycles,8192
+acamar_dls_2k_150,bench_window_end_ns,94267.2
+acamar_dls_2k_150,bench_window_start_ns,39659.4
+acamar_dls_2k_150,cell_area_um2,247261
+acamar_dls_2k_150,core_area_um2,5.18422e+06
+acamar_dls_2k_150,die_area_um2,5.19924e+06
+acamar_dls_2k_150,energy_per_event_pj,125.986
+acamar_dls_2k_150,excepted_endpoints,16
+acamar_dls_2k_150,exceptions,8
+acamar_dls_2k_150,hold_slack_ns,0.035073
+acamar_dls_2k_150,period_ns,6.666
+acamar_dls_2k_150,power_mw,65.2734
+acamar_dls_2k_150,setup_slack_ns,0
+acamar_dls_2k_150,synth_cells,9833
+acamar_dls_2k_150,timed_endpoints,18548
+acamar_dls_2k_150,wire_length_um,1.34309e+06
 acamar_dls_eco,bench_bank_events_per_cycle,0.977
 acamar_dls_eco,bench_bank_same_word_updates_per_cycle,1
 acamar_dls_eco,bench_bist_cycles,3471
