@@ -587,11 +587,11 @@ and every pin of Acamar-DLS at the same place. What differs for the chip:
    * - memory BIST
      - 5,389 cycles from the acceptance of the start write to the acceptance of the first
        ``STATUS`` read that returns ``bist_done``: 35.9 us at 150 MHz and 38.5 us at 140 MHz, from
-       the netlist BIST simulation of the clean sign-off run of commit b0d46f2 (``so-b0d46f2``);
+       the netlist BIST simulation of the clean sign-off run of commit ed595d9 (``so-ed595d9``);
        the packets and fail bits are in the Acamar-DLS-2K memory BIST notes
    * - power on the workload, typical corner
      - 65.27 mW at 150 MHz, 126.0 pJ an event, against 62.90 mW and 121.7 pJ for Acamar-DLS
-       (``so-b0d46f2``)
+       (``so-ed595d9``)
    * - hand-off
      - its own folder with views, constraints by grade, mode and corner, pin order and scan chain
        documents; the partition's folder is the one Acamar-DLS uses

@@ -1193,10 +1193,10 @@ Spares, scan, power and size
 Acamar-DLS-2K as built
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from the clean sign-off run of commit b0d46f2 (``so-b0d46f2``), whose
+The figures below are from the clean sign-off run of commit ed595d9 (``so-ed595d9``), whose
 layouts of the partition and the base top are byte for byte release 1.5's.
 
-.. list-table:: Acamar-DLS-2K's top against the base top (so-b0d46f2)
+.. list-table:: Acamar-DLS-2K's top against the base top (so-ed595d9)
    :header-rows: 1
 
    * - Figure
