@@ -572,3 +572,26 @@ file.
      - 0
      - 5.199
      - closure-2k.rst
+   * - so-b0d46f2
+     - b0d46f2
+     - all three levels, six configurations, clean run
+     - stopped in its third configuration: the incremental build had shown the derivative's 140 MHz
+       configuration repeating its limits' power goals (goals check stopped on the energy formula)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release-1.6.rst
+   * - so-ed595d9
+     - ed595d9
+     - all three levels, both products, both grades, clean run (release 1.6)
+     - sign-off, SIGNOFF PASS of all six; every own check of both tops passes; release bars pass
+     - 0.000 (latches); past them see README (derivative 0.102 at 150 MHz)
+     - 0
+     - +0.038 (partition), +0.039 (base top), +0.035 (derivative top)
+     - 0 edges short
+     - 0
+     - 5.199
+     - release-1.6.rst, closure-2k.rst
