@@ -15,23 +15,23 @@ with one more, `fb_synapse[10]`. The define `ACAMAR_DLS_2K` selects the derivati
 
 <img src="doc/images/acamar_dls_final.png" alt="Routed top level of Acamar-DLS" width="180"> <img src="doc/images/acamar_dls_2k_final.png" alt="Routed top level of Acamar-DLS-2K" width="180"> <img src="doc/images/dls_ring_final.png" alt="Routed partition" width="300">
 
-**Release 1.6.** Acamar-DLS-2K beside the base block, both built, signed off and handed off from
-one commit. The derivative was planned in the specification (Acamar-DLS-2K), reviewed
+**Release 1.6.** Acamar-DLS-2K beside the base block, both built, signed off and handed off from one
+commit. The derivative was planned in the specification (Acamar-DLS-2K), reviewed
 (doc/design_review.rst, rows K1 to K9), and closed at 150 MHz after trials of two floorplans
-(runs/closure-2k.rst): the 512-word memory's read is 1.27 ns slower, so its port is now granted
-from registers behind a held read word, and the synapse memories' clocks run 1.2 ns ahead. The base
-block is unchanged: its synthesized netlists and its final DEF and GDS at both levels are byte for
-byte release 1.5's, and the partition is the same in both products. One `make signoff` from a clean checkout of commit ed595d9, with
-`build/` linked to an empty folder (`so-ed595d9`, 5,108 s on 15 cores), gave SIGNOFF PASS for all
-six configurations, the base block's `dls_ring_150`, `acamar_dls_150`, `dls_ring` and `acamar_dls`
-and the derivative's `acamar_dls_2k_150` and `acamar_dls_2k`, with the lock compared, and every own
-check passed for both tops at 150 MHz and, where it depends on the period, at 140 MHz, and the
-metal-only ECO proof passed. The release bars then passed for all six, and `make handoff` wrote
-both products' hand-off. The figures below are from that run unless a row names another. Release 1.6 is
-described in runs/release-1.6.rst. Releases 1.5
-(`so-eb3b0a5`), 1.4 (`so-3cd1510`), 1.3 (`so-b6f920a`), 1.2 (`so-dc359ab`), 1.1 (`so-b86ed2f`) and
-1.0 (`so-5006dde`) are accepted as they stood, and are rebuilt from their commits (see Rebuilding
-earlier releases).
+(runs/closure-2k.rst): the 512-word memory's read is 1.27 ns slower, so its port is now granted from
+registers behind a held read word, and the synapse memories' clocks run 1.2 ns ahead. The base block
+is unchanged: its synthesized netlists and its final DEF and GDS at both levels are byte for byte
+release 1.5's, and the partition is the same in both products. One `make signoff` from a clean
+checkout of commit ed595d9, with `build/` linked to an empty folder (`so-ed595d9`, 5,108 s on 15
+cores), gave SIGNOFF PASS for all six configurations, the base block's `dls_ring_150`,
+`acamar_dls_150`, `dls_ring` and `acamar_dls` and the derivative's `acamar_dls_2k_150` and
+`acamar_dls_2k`, with the lock compared, and every own check passed for both tops at 150 MHz and,
+where it depends on the period, at 140 MHz, and the metal-only ECO proof passed. The release bars
+then passed for all six, and `make handoff` wrote both products' hand-off. The figures below are
+from that run unless a row names another. Release 1.6 is described in runs/release-1.6.rst. Releases
+1.5 (`so-eb3b0a5`), 1.4 (`so-3cd1510`), 1.3 (`so-b6f920a`), 1.2 (`so-dc359ab`), 1.1 (`so-b86ed2f`)
+and 1.0 (`so-5006dde`) are accepted as they stood, and are rebuilt from their commits (see
+Rebuilding earlier releases).
 
 ## Acamar-DLS-2K: targets and results
 
