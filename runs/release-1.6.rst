@@ -171,8 +171,9 @@ repeated.
 Hand-off
 --------
 
-``make handoff`` on the same build (commit ed595d9, with runs/signoff.csv as recorded; 599 s)
-wrote both tops' abstract and timing views, each corner in a session of its own, checked both
+``make handoff`` on the same build at commit a2ff3ef (544 s; after ed595d9 come runs/signoff.csv
+as the run recorded it, documents and records; a first hand-off at ed595d9 gave the same files but
+integration notes that named the stopped run b0d46f2 for their figures) wrote both tops' abstract and timing views, each corner in a session of its own, checked both
 products' pin order and scan chain documents against that build (all match), checked both BIST
 sequences (the derivative's against its netlist BIST run, 5,389 cycles), wrote the hand-off
 constraints by product, level, grade, mode and corner and read them back against the sign-off run
@@ -260,7 +261,7 @@ the 150 MHz constraints and the derivative's section. The 25 files of ``acamar_d
      - ``a7f34337a160c234991b8885675d5229784e6eeca8a0118ea2559bd8442c8da7``
      - yes
    * - ``acamar_dls/integration.rst``
-     - ``f8ad77a1eaf58ef9704dc54498e1ed87e195de6f1189d63ecd84a56a2baca8c9``
+     - ``1a48f1a23c50424db21ced74ca9989c03041e7a285b161bed98309dd581072b2``
      - no
    * - ``acamar_dls/pinout.rst``
      - ``319a36069f5f07787018b90e1a80332a10b5eb7b9c2fad24fa82ee29dea58208``
@@ -338,7 +339,7 @@ the 150 MHz constraints and the derivative's section. The 25 files of ``acamar_d
      - ``bc6234225f93e1b0df98dc51a1fcc4ddb07c7cd8abaacce791e178c0a313ff20``
      - new
    * - ``acamar_dls_2k/integration.rst``
-     - ``f8ad77a1eaf58ef9704dc54498e1ed87e195de6f1189d63ecd84a56a2baca8c9``
+     - ``1a48f1a23c50424db21ced74ca9989c03041e7a285b161bed98309dd581072b2``
      - no
    * - ``acamar_dls_2k/pinout_2k.rst``
      - ``2e800c96c8e5016b56543eed8bee5c6eca4ee64fd41c858b0dc680cd6df8bc23``
