@@ -320,7 +320,8 @@ from commit 83ace54 (runs/release-1.2.rst), release 1.1 from commit b86ed2f
 | constraints/ | SDC by level, mode and speed grade, partition budgets |
 | flow/ | layout scripts, one per stage |
 | tools/ | tool command lines, synthesis script, tool versions |
-| signoff/ | sign-off configurations of both levels at both grades, the locked limits' copies, the ECO proof's configuration |
+| designs/ | design descriptions of the partition and the derivative, and of each 150 MHz configuration (design.json is the base top's at 140 MHz) |
+| signoff/ | sign-off configurations of the partition and both tops at both grades, the locked limits' copies, the ECO proof's configuration |
 | doc/ | specification, interface, integration notes, pin order, scan chains, design review, test plan, models |
 | runs/ | run table and run records |
 | scripts/ | own checks, hand-off writers and CI |
