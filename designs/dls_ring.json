@@ -60,7 +60,8 @@
       "+test=bist_traffic +seed=9",
       "+test=random +seed=10",
       "+test=reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=bist_descending +seed=16"
     ]
   },
   "spec": "doc/specification.rst",

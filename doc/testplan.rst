@@ -142,8 +142,9 @@ bits to instance paths as the RTL names them:
 ``fault_kind`` selects the kind of fault. ``FAULT_STUCK``, the default, is the stuck cell above.
 ``FAULT_NO_FALL`` is a transition fault: bit ``fault_bit`` of word ``fault_address`` cannot fall
 from 1 to 0, so once it holds 1 every write keeps it at 1, and reads return what the cell holds.
-Only the 512x64 model takes this kind, and the other models would take it as a stuck cell, so
-the testbench sets it only in the synapse memories of Acamar-DLS-2K.
+The 512x64 model and the 2P model of the banks take this kind, on every write of either port,
+functional or BIST. The 1P 256-word models would take it as a stuck cell, so the testbench sets it
+only in the synapse memories of Acamar-DLS-2K and in the banks.
 
 This table and the bank write probe are the two places where the testbench follows the RTL's
 instance names. A renamed instance leaves its macro without the fault, and the ``bist`` run then
@@ -337,6 +338,79 @@ each invalid spike sets it between three edges after acceptance and the response
 read behind it, a clear acts between the edge after its acceptance and the next read's response,
 and a ``STATUS`` read samples between its acceptance and its response. A read is compared only
 where every timing gives one value; bit 14 is otherwise open.
+
+The ``bist_descending`` run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's design descriptions, at both grades, add ``bist_descending`` with seed 16 after
+their twelve runs. It checks that every bank engine takes both descending March C- elements down to
+word 0. The top's descriptions do not list it.
+
+A single-cell fault that is present when the march starts cannot show this. The ascending elements
+read every word for both values (r0 in the second element, r1 in the third, r0 in the sixth), so
+they find every stuck cell. A cell that cannot fall already fails in the first three elements,
+which write each bit 1 and then 0, and a read of the second, third or sixth element finds the wrong
+value even without the descending elements. The run therefore arms the fault during the march. It expects the
+bank's fail bit from the start write on, as every fault run does, but points the models at the cell
+only 1,280 cycles after the start write, where the fourth element, the first descending one,
+begins. Word 0 takes its last ascending write (the w0 of the third element) 777 cycles after the
+start write on an idle block and its first descending write 1,799 cycles after it, so the arming
+has about 500 cycles of margin on either side. At that point the cell holds the third element's
+pattern, and only the descending elements write it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - What it does and checks
+     - Covers
+   * - ``bist_descending``
+     - Spikes through every bank, then a passing BIST run. Then, for each of the 16 banks in random
+       order, two BIST runs with a cell in word 0 that cannot fall, armed 1,280 cycles after the
+       start write. The first is at a random odd bit, which holds 1 after the third element, so the
+       w1 of the fourth element cannot clear it and the r1 of the fifth finds it. The second is at
+       a random even bit, which holds 0, rises in the fourth element, cannot fall in the fifth and
+       is found by the r0 of the sixth. Each run must end with exactly that bank's fail bit. A run
+       without a fault must then pass, 16 synapse words must read 0xAAAA, every slot must drain
+       zero and spikes through every bank must drain right.
+     - the descending elements of all 16 bank engines reaching word 0; the cell that cannot fall
+       in the 2P model
+
+The clear after a failing march writes zero through the functional port, which cannot clear the
+cell either, so the run drains no slot until the last passing run has written word 0 again. It
+takes 108,904 cycles, about 100,000 of them in the 32 fault runs, each of which takes 3,091 cycles
+from the start write to the ``STATUS`` response that shows ``bist_done``. In run ``tb5-ring`` it
+took 5.2 s of the 24.6 s of the thirteen runs, against the description's limit of 40 s, on a host
+under other load (``bist`` took 5.2 s there, against 2.48 s in run ``tb4-base``).
+
+Run ``tb5-ring`` is ``tb/run_bench.py --design designs/dls_ring.json`` on the RTL of commit
+c85ab80, and run ``tb5-mutants`` the same run on two copies of that RTL with the survivor of the
+partition's draw (section Known survivors) put in by hand, not kept in the repository. Run
+``tb5-armed-at-start`` builds the second copy with a testbench that arms the cell when the march
+starts. Both copies pass the partition's twelve earlier runs with the testbench of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Twelve earlier runs
+     - ``bist_descending``
+   * - unchanged (``tb5-ring``)
+     - pass
+     - pass, with every transcript agreeing with the reference model
+   * - ``dls_march.sv`` line 85 in ``u_ring_1.u_bist.u_march_3`` only, as the sign-off draws it
+     - pass
+     - fails on both runs of macro 10 (odd bit 7 and even bit 14): fail bits 00000, expected
+       00400, and ``bist_pass`` set
+   * - ``dls_march.sv`` line 85 in every engine
+     - pass
+     - fails on each of its fault runs until the limit of 25 errors stops it, after 8 runs in 4
+       banks
+   * - line 85 in ``u_march_3`` only, cell armed at the start of the march (``tb5-armed-at-start``)
+     - not run
+     - passes: the third and sixth elements find both cells without word 0 of the descending
+       elements
 
 The design review's findings map to runs as follows: R1 ``pipeline``, R2 ``bist_traffic``, R3
 ``reset``, R6 ``ticks``, R7 every run (one monitor per lane), S1 ``bist`` and ``bist_traffic``, S2
@@ -1072,17 +1146,18 @@ runs of release 1.6 (``so-ed595d9``; the incremental build gave the same draws) 
 draw leaves four survivors, 26 of 30 caught (86.7%, bar 85%): the pattern bit of the settle phase
 (line 110, bank 3's engine), bit 3 of the last clear write's compare (``ring_bank.sv`` line 134,
 bank 0) and ``!bist_run`` stuck at 1 (``ring_bank.sv`` line 106, bank 2), all three above, and one
-new one:
+new one, which the ``bist_descending`` run now catches:
 
 * ``dls_march.sv`` line 85, in bank 3's engine: bit 0 of the address inverted in the compare with
   the first address, which ends a descending March C- element. The descending elements then stop
-  at word 1 and leave word 0 out. The ascending elements still read word 0 for both values, so a
-  stuck cell there is still found, and the memory models of the banks set only stuck cells. The
-  bank is cleared after the march and its engine ends four cycles early, while the top waits for
-  the synapse memories' engines, so nothing reaches the ports. A fault that only a descending
-  element finds, such as the cell that cannot fall from 1 to 0 that the 512-word model now
-  offers, put into word 0 of a bank would catch it; the bank models do not have that fault kind
-  yet, so the mutant stays a known survivor.
+  at word 1 and leave word 0 out. The ascending elements still read word 0 for both values, so
+  every stuck cell and every cell that cannot fall that is there from the start is still found.
+  The bank is cleared after the march and its engine ends four cycles early, while the top waits
+  for the synapse memories' engines, so nothing else reaches the ports. The ``bist_descending``
+  run arms a cell that cannot fall in word 0 after the ascending elements have passed it, and
+  bank 3 of ``u_ring_1`` (macro 10) then ends its run with no fail bit where one is expected
+  (section The ``bist_descending`` run). The partition's draw has not been run again with the new
+  run.
 
 The top's draws, of Acamar-DLS and of Acamar-DLS-2K, leave only the mutants of the top level's list
 above (96.7% and 95%, and 96.7% and 90% on the derivative, whose control draw also leaves
@@ -1215,8 +1290,10 @@ Not covered
 -----------
 
 * Faults other than one stuck cell or one cell that cannot fall a run. The memory models give no
-  coupling, rising transition or address-decoder faults, and no fault in two macros at once. Only
-  the 512x64 model takes the falling transition fault.
+  coupling, rising transition or address-decoder faults, and no fault in two macros at once. The
+  512x64 and 2P models take the falling transition fault, the 1P 256-word models do not. Only
+  ``bist_descending`` arms a fault during a march, and it depends on the march's schedule from
+  the start write, which it takes from an idle block.
 * On Acamar-DLS-2K, the moment at which an engine finds a fault, and whether the configuration
   write of the stalled-crossbar rounds really met a waiting feedback update. The RTL's assertions
   cover the interlock.
