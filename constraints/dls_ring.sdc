@@ -2,15 +2,16 @@
 
 # Select the mode
 # layout is the functional mode with scan_en left free, so that the layout flow also repairs the
-# shift paths. shift times shift and capture cycles together at the test clock.
+# shift paths. shift times shift and capture cycles together at the test clock. capture times
+# the at-speed capture cycle of scan test, launch on capture, and sign-off does not run it.
 if {[info exists SIGNOFF_MODE]} {
     set sdc_mode $SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set sdc_mode $::env(SIGNOFF_MODE)
 } else {
-    error "dls_ring.sdc: SIGNOFF_MODE is not set (func, shift, bist or layout)"
+    error "dls_ring.sdc: SIGNOFF_MODE is not set (func, shift, bist, layout or capture)"
 }
-if {$sdc_mode ni {func shift bist layout}} {
+if {$sdc_mode ni {func shift bist layout capture}} {
     error "dls_ring.sdc: unknown mode $sdc_mode"
 }
 
@@ -34,6 +35,13 @@ if {$sdc_grade ni {150 140}} {
 # Core clock
 if {$sdc_mode eq "shift"} {
     set clock_period 20.0
+} elseif {$sdc_mode eq "capture" && [info exists ::env(CAPTURE_PERIOD)] && $::env(CAPTURE_PERIOD) ne ""} {
+    # Time capture at the period in CAPTURE_PERIOD where it is set, such as a slower capture clock
+    # of the test program.
+    set clock_period $::env(CAPTURE_PERIOD)
+    if {![string is double -strict $clock_period] || $clock_period <= 0} {
+        error "dls_ring.sdc: CAPTURE_PERIOD $clock_period is not a period in ns"
+    }
 } elseif {$sdc_grade eq "150"} {
     set clock_period 6.666
 } else {
@@ -90,6 +98,17 @@ switch -- $sdc_mode {
         # Hold the reset inactive. In test mode it reaches every register's asynchronous reset
         # directly, and chip test keeps it high through shift and capture.
         set_case_analysis 1 [get_ports rst_n]
+    }
+    capture {
+        # Hold scan shift off, as between the launch and capture pulses.
+        set_case_analysis 0 [get_ports scan_en]
+        # Hold test mode on, so that resets bypass the synchronizer.
+        set_case_analysis 1 [get_ports test_mode]
+        # Hold the reset inactive, as chip test keeps it high through shift and capture.
+        set_case_analysis 1 [get_ports rst_n]
+        # Keep every other port at its functional budget, since each faces a register of the top
+        # that launches and captures at speed in the same cycle. No BIST run flag is held, because
+        # scan loads any state into it.
     }
 }
 

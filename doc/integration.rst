@@ -58,17 +58,23 @@ Insertion delay and skew
 
 The clock reaches the registers of a level some time after it enters the level's ``clk`` pin. The
 table below gives this insertion delay at the register clock pins, counted from each level's own
-``clk`` pin, and the skew, which is the latest arrival less the earliest. The top's rows count its
-own 1,836 registers and the partition's rows its 2,680. The memories' clock pins are left out,
-because their branch is built to arrive early (see the specification, section Memories). The
-arrivals are those of the sign-off timer on the run's own extraction, with the constraints' 5%
-derates and ``sg13g2_buf_4`` driving ``clk``. The three modes give the same figures. The table is
-that of release 1.3. On release 1.5's layouts (``so-eb3b0a5``) sign-off gives a mean insertion of
-2.257 ns and a skew of 0.211 ns at the top, and 1.393 ns and 0.252 ns in the partition, at the slow
-corner.
+``clk`` pin, and the skew, which is the latest arrival less the earliest. The rows of Acamar-DLS's
+top count its own 1,837 registers, those of Acamar-DLS-2K's top its 1,993 and the partition's rows
+its 2,680. The memories' clock pins are left out, because their branch is built to arrive early
+(see the specification, section Memories). The arrivals are those of the sign-off timer on the
+run's own extraction, with the constraints' 5% derates and ``sg13g2_buf_4`` driving ``clk``.
 
-.. list-table:: Insertion delay and skew in ns from each level's clk pin, clean sign-off run of
-   commit b6f920a
+The figures come from the clean sign-off run of commit ed595d9 (``so-ed595d9``), the release 1.6
+run. Each is read from the register arrivals (the ``sink`` lines) of the timing report
+``timing/func/CORNER/sta.tsv`` of the level's configuration in that run, and the slow corner's mean
+and skew are the ``clock_latency_ns`` and ``clock_skew_ns`` of the configuration's ``report.json``.
+The 150 MHz configurations (``dls_ring_150``, ``acamar_dls_150`` and ``acamar_dls_2k_150``) and
+the 140 MHz ones (``dls_ring``, ``acamar_dls`` and ``acamar_dls_2k``) give the same figures, because
+both grades time the same layout, and so do the three modes. Acamar-DLS's layouts are byte for
+byte release 1.5's, so its rows are also those of ``so-eb3b0a5``.
+
+.. list-table:: Insertion delay and skew in ns from each level's clk pin, both grades, clean
+   sign-off run of commit ed595d9
    :header-rows: 1
 
    * - Level
@@ -79,40 +85,58 @@ corner.
      - Skew
    * - ``acamar_dls``
      - slow (1.08 V, 125 C)
-     - 2.004
-     - 2.084
-     - 2.211
-     - 0.207
+     - 2.168
+     - 2.257
+     - 2.378
+     - 0.211
    * - ``acamar_dls``
      - typical (1.20 V, 25 C)
-     - 1.248
-     - 1.317
-     - 1.392
-     - 0.144
+     - 1.382
+     - 1.446
+     - 1.531
+     - 0.149
    * - ``acamar_dls``
      - fast (1.32 V, -40 C)
-     - 0.830
-     - 0.889
-     - 0.953
-     - 0.123
+     - 0.932
+     - 0.982
+     - 1.048
+     - 0.116
+   * - ``acamar_dls_2k``
+     - slow (1.08 V, 125 C)
+     - 2.270
+     - 2.348
+     - 2.595
+     - 0.326
+   * - ``acamar_dls_2k``
+     - typical (1.20 V, 25 C)
+     - 1.440
+     - 1.507
+     - 1.654
+     - 0.214
+   * - ``acamar_dls_2k``
+     - fast (1.32 V, -40 C)
+     - 0.972
+     - 1.025
+     - 1.112
+     - 0.140
    * - ``dls_ring``
      - slow (1.08 V, 125 C)
-     - 1.132
-     - 1.223
-     - 1.363
-     - 0.231
+     - 1.293
+     - 1.393
+     - 1.545
+     - 0.252
    * - ``dls_ring``
      - typical (1.20 V, 25 C)
-     - 0.700
-     - 0.785
-     - 0.892
-     - 0.192
+     - 0.808
+     - 0.886
+     - 0.983
+     - 0.175
    * - ``dls_ring``
      - fast (1.32 V, -40 C)
-     - 0.466
-     - 0.535
-     - 0.614
-     - 0.147
+     - 0.546
+     - 0.603
+     - 0.671
+     - 0.124
 
 Seen from the top's ``clk`` pin, the registers of the four partitions arrive as in the table
 below, which comes from the project's flat timing of both levels on the extraction of the clean

@@ -211,12 +211,32 @@ check-ir-share:
 
 check-layout: check-flat-timing check-macro-paths check-tm2 check-clock-slew check-utilization check-ir-share
 
+# 7. At-speed capture of scan test, flat, in the constraints' mode capture
+# Setup and hold are judged at the slow and the fast corner. Every negative slack must be one that
+# CAPTURE_PATHS lists with its class and the test program's action. CAPTURE_PERIOD times capture
+# at another period in ns, such as a slower capture clock.
+CAPTURE_CORNERS ?= slow fast
+CAPTURE_PATHS ?= constraints/capture_paths.toml
+CAPTURE_PERIOD ?=
+
+check-capture-timing: export CAPTURE_PERIOD := $(CAPTURE_PERIOD)
+check-capture-timing:
+	@rm -rf $(LAYOUT_OUT)/capture_timing && mkdir -p $(LAYOUT_OUT)/capture_timing
+	@echo "capture timing of $(LAYOUT_TOP) at $(LAYOUT_STAGE): parasitics $(LAYOUT_PARASITICS), clocks $(LAYOUT_CLOCKS)," \
+	  "period $(or $(CAPTURE_PERIOD),of grade $(SPEED_GRADE))"
+	@$(layout_export)
+	@$(foreach corner,$(CAPTURE_CORNERS),$(call layout_session,$(LAYOUT_OUT)/capture_timing,scripts/capture_timing.tcl,capture,$(corner)))
+	@$(LAYOUT_PYTHON) scripts/layout_summary.py capture --folder $(LAYOUT_OUT)/capture_timing \
+	  --corners "$(CAPTURE_CORNERS)" --paths $(CAPTURE_PATHS) --report $(LAYOUT_OUT)/capture_timing.rpt
+
 # Bad inputs, each of which its check must fail with the lines listed for it
 # The memory case is a netlist of one memory with a faulty cell on some of its paths and a clock
 # too fast for a read. It serves the flat timing and clock slew checks too, without parasitics.
 # The untimed memory case holds a fenced memory and a free one, and loses the paths into one live
 # pin of each in bist, the second of its two modes. The fence case holds the same memories, with
-# the run flag held in func instead of bist.
+# the run flag held in func instead of bist. The capture case lists the memory case's read paths
+# into register data pins, but not the one into a scan data pin nor the hold paths, and holds a
+# path list entry with an unknown action.
 LAYOUT_CASES := tests/cases/layout_checks
 LAYOUT_CASE_OUT := $(BUILD)/checks/cases
 layout_case_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -250,6 +270,7 @@ check-layout-cases:
 	@$(LAYOUT_PYTHON) $(LAYOUT_CASES)/ir_case.py $(LAYOUT_CASE_OUT)/ir
 	@failed=0; \
 	$(call layout_case_run,flat_timing,check-flat-timing $(layout_case_design)) \
+	$(call layout_case_run,capture_timing,check-capture-timing $(layout_case_design) CAPTURE_PATHS=$(LAYOUT_CASES)/capture_paths.toml) \
 	$(call layout_case_run,flat_timing_missing,check-flat-timing LAYOUT_FLOW=$(LAYOUT_CASE_OUT)/no_layout LAYOUT_SIGNOFF=$(LAYOUT_CASE_OUT)/no_layout LAYOUT_MODES=func LAYOUT_CORNERS=slow) \
 	$(call layout_case_run,macro_paths,check-macro-paths $(layout_case_design) LAYOUT_FAULTS_SHOWN=100) \
 	$(call layout_case_run,macro_untimed,check-macro-paths $(layout_case_design) LAYOUT_TOP=untimed_case \
@@ -269,7 +290,7 @@ check-layout-cases:
 	exit $$failed
 
 .PHONY: check-flat-timing check-macro-paths check-tm2 check-clock-slew check-utilization check-ir-share check-layout \
-  check-layout-cases
+  check-capture-timing check-layout-cases
 
 # Timing of each level alone
 ifneq ($(wildcard scripts/level_timing.mk),)

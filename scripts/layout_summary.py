@@ -7,6 +7,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 
 class Report:
@@ -94,6 +95,128 @@ def timing(args):
                 elif wns < 0:
                     report.fail("mode %s, corner %s: %s slack %.3f ns, TNS %.3f ns over %d endpoints" % (
                         mode, corner, side, wns, item["%s_tns_ns" % side], item["%s_failing_endpoints" % side]))
+    note_sources(report, figures)
+    return report.close()
+
+
+# Capture in scan test
+
+CAPTURE_ACTIONS = ("mask", "slower clock")
+CAPTURE_SIDES = ("setup", "hold")
+
+
+def capture_listing(report, path):
+    try:
+        with open(path, "rb") as handle:
+            entries = tomllib.load(handle).get("path", [])
+    except (OSError, ValueError) as error:
+        report.fail("listed paths %s unreadable: %s" % (path, error))
+        return []
+    listed = []
+    for number, entry in enumerate(entries, 1):
+        where = "%s, path %d" % (path, number)
+        missing = [key for key in ("side", "endpoint", "class", "action", "reason") if not entry.get(key)]
+        if missing:
+            report.fail("%s: no %s" % (where, ", ".join(missing)))
+            continue
+        if entry["side"] not in CAPTURE_SIDES:
+            report.fail("%s: side %s is neither setup nor hold" % (where, entry["side"]))
+            continue
+        if entry["action"] not in CAPTURE_ACTIONS:
+            report.fail("%s: action %s is neither %s" % (where, entry["action"], " nor ".join(CAPTURE_ACTIONS)))
+            continue
+        if entry["action"] == "slower clock" and not isinstance(entry.get("period_ns"), (int, float)):
+            report.fail("%s: a slower clock needs its period_ns" % where)
+            continue
+        entry.setdefault("startpoint", "*")
+        entry.setdefault("corner", "*")
+        entry["hits"] = 0
+        listed.append(entry)
+    return listed
+
+
+def pin_level(name):
+    parts = name.split("/")
+    if len(parts) == 1:
+        return "port"
+    return "top" if len(parts) == 2 else parts[0]
+
+
+def pin_kind(name, latch):
+    if "/" not in name:
+        return "port"
+    if latch:
+        return "latch"
+    pin = name.rsplit("/", 1)[1]
+    kinds = {"D": "register data", "SCD": "scan data", "SCE": "scan enable", "RESET_B": "reset", "GATE": "clock gate enable"}
+    if pin in kinds:
+        return kinds[pin]
+    if re.match(r"^[AB]_", pin):
+        return "memory pin"
+    return "pin " + pin
+
+
+def name_match(name, pattern):
+    # Only * and ? are wildcards, since bus and generate names hold brackets
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.fullmatch(expression, name) is not None
+
+
+def capture_class(item):
+    start, end = item["startpoint"], item["endpoint"]
+    return "%s to %s, %s" % (pin_level(start), pin_level(end), pin_kind(end, item.get("endpoint_latch")))
+
+
+def capture(args):
+    report = Report("capture timing", args.report)
+    listed = capture_listing(report, args.paths)
+    report.say("Mode capture: test_mode 1, scan_en 0, rst_n 1, launch on capture. Slacks in ns.")
+    report.say("%-6s %7s %9s %9s %10s %6s %9s %10s %6s  %s" % (
+        "corner", "period", "setup WNS", "past latch", "setup TNS", "fails", "hold WNS", "hold TNS", "fails",
+        "worst setup | hold endpoint"))
+    figures = []
+    failures = []
+    for corner in args.corners.split():
+        item = load(report, args.folder, "capture", corner)
+        if item is None:
+            continue
+        figures.append(item)
+        report.say("%-6s %7.3f %9s %9s %10s %6s %9s %10s %6s  %s | %s" % (
+            corner, item["period_ns"], number(item["setup_wns_ns"]), number(item["setup_worst_register_slack_ns"]),
+            number(item["setup_tns_ns"]), item["setup_failing_endpoints"], number(item["hold_wns_ns"]),
+            number(item["hold_tns_ns"]), item["hold_failing_endpoints"], item["setup_worst_endpoint"] or "-",
+            item["hold_worst_endpoint"] or "-"))
+        for side in CAPTURE_SIDES:
+            wns = item["%s_wns_ns" % side]
+            paths = item["%s_failing" % side]
+            if wns is None:
+                report.fail("corner %s: no %s path is timed" % (corner, side))
+            elif wns < 0 and not paths:
+                report.fail("corner %s: %s slack %.3f ns with no failing endpoint listed by the session"
+                            % (corner, side, wns))
+            for path in paths:
+                failures.append((corner, side, path))
+    for corner, side, path in failures:
+        text = "corner %s, %s slack %.3f ns at %s from %s (%s)" % (
+            corner, side, path["slack_ns"], path["endpoint"], path["startpoint"], capture_class(path))
+        match = None
+        for entry in listed:
+            if entry["side"] == side and name_match(corner, entry["corner"]) \
+                    and name_match(path["endpoint"], entry["endpoint"]) \
+                    and name_match(path["startpoint"], entry["startpoint"]):
+                match = entry
+                break
+        if match is None:
+            report.fail("%s, not listed in %s" % (text, args.paths))
+            continue
+        match["hits"] += 1
+        action = match["action"]
+        if action == "slower clock":
+            action = "capture at %.3f ns" % match["period_ns"]
+        report.say("LISTED %s: %s, %s" % (text, match["class"], action))
+    for entry in listed:
+        if not entry["hits"]:
+            report.note("listed %s path to %s failed nowhere" % (entry["side"], entry["endpoint"]))
     note_sources(report, figures)
     return report.close()
 
@@ -447,6 +570,11 @@ def main():
             command.add_argument("--level", help="the level of that session")
             command.add_argument("--constant", action="append",
                                  help="MODE=RULES, the memory pins that a mode holds or fences, or none")
+    command = commands.add_parser("capture")
+    command.add_argument("--folder", required=True)
+    command.add_argument("--corners", required=True)
+    command.add_argument("--paths", required=True, help="paths that may fail, with class and action")
+    command.add_argument("--report")
     command = commands.add_parser("clock-limit")
     command.add_argument("--sdc", required=True)
     command = commands.add_parser("utilization")
@@ -458,7 +586,7 @@ def main():
     command.add_argument("--report")
     args = parser.parse_args()
     action = {"timing": timing, "macros": macros, "clock-limit": clock_limit, "clock-slew": clock_slew,
-              "utilization": utilization}[args.command]
+              "utilization": utilization, "capture": capture}[args.command]
     return action(args)
 
 
