@@ -134,3 +134,6 @@ include scripts/cell_growth.mk
 include scripts/power_breakdown.mk
 include scripts/power_copies.mk
 include scripts/port_agreement.mk
+
+# Production scan patterns
+include scripts/atpg.mk

@@ -77,6 +77,10 @@ step floorplan_ring make THREADS="$threads" check-floorplan-ring
 step floorplan_bad_case make flow-check-case
 step layout_check_cases make check-layout-cases
 
+# Translation of the library cells for the pattern generator, against their Liberty functions
+step atpg_cells make atpg-cells
+step atpg_cells_case make atpg-cells-case
+
 # BIST sequence of the chip-test notes against its source and the RTL
 step bist_sequence make bist-sequence-check
 step cell_growth_case make cell-growth-case
