@@ -301,6 +301,17 @@ def classify(builder):
             return "UU:spare"
         return None
 
+    # Value that tie cells alone give a macro input, or X
+    def macro_tie(instance, pin):
+        net = instance.pins.get(pin)
+        if isinstance(net, tuple):
+            return int(net[1]) if net[1] in ("0", "1") else X
+        driver = builder.net_driver.get(net) if net is not None else None
+        if driver is None or driver[0] == "port":
+            return X
+        node = builder.stem.get(driver)
+        return X if node is None else ties[node]
+
     faults = []
     for index, pin, node in all_sites:
         instance = builder.instances[index]
@@ -334,6 +345,8 @@ def classify(builder):
                 kind = "DI:reset"
             elif (node, value) in reset_pulse:
                 kind = "DR:reset"
+            elif not is_cell and not is_output and macro_tie(instance, pin) == value:
+                kind = "TI:tie"
             elif not is_cell:
                 kind = "AU:memory_shadow"
             elif node >= 0 and ties[node] == value:
