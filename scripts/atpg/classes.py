@@ -199,6 +199,16 @@ def reset_analysis(builder):
                     heapq.heappush(heap, after)
         return [(n, faulty[n]) for n in changed]
 
+    # Cells whose reset value the reset test's unload shows
+    # The next load shifts once before its first strobe, so a cell's reset value is seen in the
+    # cell after it. A cell ahead of a lockup latch or at the end of its chain is not seen, since
+    # the latch holds the value from before the reset pulse.
+    seen_after_reset = set()
+    for elements in builder.chains:
+        for place, (kind, path, _) in enumerate(elements[:-1]):
+            if kind == "flop" and elements[place + 1][0] == "flop":
+                seen_after_reset.add(builder.index_of[path])
+
     detected_shift = set()
     detected_pulse = set()
     for node in cone:
@@ -208,6 +218,8 @@ def reset_analysis(builder):
                     detected_shift.add((node, stuck))
                     break
             for target, value in effect(node, stuck, good_pulse):
+                if targets[target][0] not in seen_after_reset:
+                    continue
                 if value != X and tree_value(targets[target][1], value) == 0 and tree_value(
                         targets[target][1], good_pulse[target]) == 1:
                     detected_pulse.add((node, stuck))
@@ -493,7 +505,8 @@ def write(builder, faults, summary, args, rules, elapsed):
                  "%d %s" % (number, kind) for kind, number in sorted(summary["kinds"].items()))),
              "nodes: %d" % summary["nodes"],
              "chains: %s" % " ".join(str(sum(1 for kind, _, _ in e if kind == "flop")) for e in builder.chains),
-             "chain cells: %d, %d of them reset by rst_n" % (len(builder.cells_out), summary["reset_zero"]),
+             "chain cells: %d, %d of them reset by rst_n, %d unloaded through a lockup latch behind a clock gate"
+             % (len(builder.cells_out), summary["reset_zero"], builder.latched_unloads),
              "inputs: %d pi, %d hold; outputs: %d po" % (len(builder.pis), len(builder.holds), len(builder.pos)),
              "faults: %d uncollapsed, %d collapsed" % (summary["faults"], summary["collapsed"]),
              "",

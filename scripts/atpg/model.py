@@ -41,7 +41,9 @@ DI:reset       a site whose stuck value holds the RESET_B of some chain cell low
                (simulated with test_mode 1, scan_en 1, rst_n 1, other inputs and every state unknown).
 DR:reset       a site whose stuck value keeps the RESET_B of some chain cell high during the reset
                test (simulated with test_mode 1, scan_en 1, rst_n 0, every chain cell at 1, other
-               inputs unknown), so that cell still reads 1 on the unload.
+               inputs unknown), so that cell still reads 1 on the unload. Only a cell followed by
+               another cell of its segment counts, since the next load shifts once before its
+               first strobe and a lockup latch holds its value from before the pulse.
 TI:tie         the site carries the stuck value whatever the inputs, from tie cells alone.
 BL:tie         every structural path from the site is blocked by a controlling value from tie cells.
 PD:clock_gate_sce  stuck-at-0 on a clock gate's SCE, or on a scan_en tree site that reaches only clock
@@ -386,8 +388,9 @@ class Builder:
 
         # Scan cells: their value after the capture edge
         self.cells_out = []
+        self.latched_unloads = 0
         for k, elements in enumerate(self.chains):
-            for kind, path, _ in elements:
+            for place, (kind, path, _) in enumerate(elements):
                 if kind != "flop":
                     continue
                 index = self.index_of[path]
@@ -403,6 +406,21 @@ class Builder:
                     enable = enables[0] if len(enables) == 1 else model.add("AND", enables)
                     pins = dict(self.cell_pins[index], **{library.ENABLE: enable})
                     after = self.instantiate(cell, cell.roots["gated"], pins, {}, path)
+
+                # Unload through a lockup latch behind a clock gate
+                # A latch whose gate is off at the capture edge stays closed, so the next shift
+                # takes the value that it held from the last load shift, the cell's loaded value.
+                following = elements[place + 1] if place + 1 < len(elements) else None
+                if following is not None and following[0] == "lockup":
+                    latch_gates, _ = self.clock_gates_of.get(self.index_of[following[1]], (None, None))
+                    if latch_gates is None:
+                        fail("no clock reaches lockup latch %s" % following[1])
+                    if latch_gates:
+                        enables = [self.cell_roots[g]["enable"] for g in latch_gates]
+                        enable = enables[0] if len(enables) == 1 else model.add("AND", enables)
+                        after = model.add("MUX", [enable, self.state_node[index], after],
+                                          name="%s/unload" % path)
+                        self.latched_unloads += 1
                 self.cells_out.append((k, self.chain_of[path][1], self.state_node[index], after, path, index))
 
         # Outputs
