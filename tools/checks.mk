@@ -11,3 +11,6 @@ CHECK_SIMULATE_X = $(SIMULATOR) sim --threads $(CHECK_THREADS) -nospecify -f {fi
 # $(call check_write_netlist,LOG) writes the netlist of a saved stage in the router (ODB and NETLIST
 # in the environment)
 check_write_netlist = $(PLACE_AND_ROUTE) -no_init -no_splash -exit -threads $(CHECK_THREADS) -log $(1) scripts/write_netlist.tcl
+
+# Four-state run of the scan pattern harness on the flat netlists (same placeholders)
+ATPG_SIMULATE = $(SIMULATOR) sim --threads $(ATPG_THREADS) -nospecify -f {files} --top {top} --seed {seed}
