@@ -83,25 +83,31 @@ endif
 
 # Whole sign-off: every level from a clean checkout to GDS, the sign-off command at both grades,
 # then the own checks of both tops at 150 MHz, those that depend on the period again at 140 MHz,
-# and the proof of the metal-only ECO stage on the routed partition
+# the proof of the metal-only ECO stage on the routed partition, and both products' scan patterns
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 # Each grade's tops count the partitions at that grade's partition run, which must come first.
 SIGNOFF_CONFIGS := dls_ring_150 acamar_dls_150 acamar_dls_2k_150 dls_ring acamar_dls acamar_dls_2k
 
 # Every step runs even when one before it fails, and the target fails at the end.
+# The scan patterns need only the final netlists, so they are made beside the sign-off runs.
 signoff: synth flow
 	@status=0; \
+	mkdir -p $(BUILD)/atpg; \
+	$(MAKE) atpg > $(BUILD)/atpg/make.log 2>&1 & atpg=$$!; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$$config || status=1; \
 	done; \
 	for top in $(CHECK_TOPS); do \
-	  $(MAKE) -k check-netlists check-layout level-timing cell-growth spare-reach SPEED_GRADE=150 TOP=$$top || status=1; \
+	  $(MAKE) -k check-netlists check-layout check-capture-timing level-timing cell-growth spare-reach SPEED_GRADE=150 \
+	    TOP=$$top || status=1; \
 	done; \
 	for top in $(CHECK_TOPS); do \
 	  $(MAKE) -k check-grade SPEED_GRADE=140 TOP=$$top || status=1; \
 	done; \
 	$(MAKE) eco-proof || status=1; \
+	if ! wait $$atpg; then status=1; echo "make atpg failed, see $(BUILD)/atpg/make.log"; fi; \
+	tail -n 40 $(BUILD)/atpg/make.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed"; fi; \
 	exit $$status
 
@@ -119,8 +125,10 @@ handoff: top-views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/acamar_dls $(HANDOFF)/acamar_dls_2k $(HANDOFF)/dls_ring
 	$(MAKE) handoff-docs-check bist-sequence-check bist-sequence-check-2k
-	cp doc/pinout.rst doc/scan_chains.rst doc/integration.rst doc/bist_sequence.rst $(HANDOFF)/acamar_dls/
-	cp doc/pinout_2k.rst doc/scan_chains_2k.rst doc/integration.rst doc/bist_sequence_2k.rst $(HANDOFF)/acamar_dls_2k/
+	cp doc/pinout.rst doc/scan_chains.rst doc/integration.rst doc/bist_sequence.rst doc/test_patterns.rst \
+	  $(HANDOFF)/acamar_dls/
+	cp doc/pinout_2k.rst doc/scan_chains_2k.rst doc/integration.rst doc/bist_sequence_2k.rst doc/test_patterns.rst \
+	  $(HANDOFF)/acamar_dls_2k/
 	$(MAKE) handoff-sdc check-handoff-sdc
 	python3 scripts/handoff.py --build $(BUILD)
 

@@ -20,9 +20,17 @@ PRODUCTS = {
 DOCUMENTS = {
     "dls_ring": {"budgets.rst": "constraints/budgets.rst, the partition's port budgets"},
     "acamar_dls": {name: f"doc/{name}" for name in
-                   ("pinout.rst", "scan_chains.rst", "integration.rst", "bist_sequence.rst")},
+                   ("pinout.rst", "scan_chains.rst", "integration.rst", "bist_sequence.rst", "test_patterns.rst")},
     "acamar_dls_2k": {name: f"doc/{name}" for name in
-                      ("pinout_2k.rst", "scan_chains_2k.rst", "integration.rst", "bist_sequence_2k.rst")},
+                      ("pinout_2k.rst", "scan_chains_2k.rst", "integration.rst", "bist_sequence_2k.rst",
+                       "test_patterns.rst")},
+}
+
+# Production scan patterns of each top, from the pattern generator's folder
+PATTERNS = {
+    "stuck_at.stil": ("patterns.stil", "scripts/atpg/generate.py, the stuck-at patterns in STIL"),
+    "fault_classes.txt": ("fault_classes.txt", "scripts/atpg/generate.py, the class of every stuck-at fault"),
+    "atpg_report.txt": ("report.txt", "scripts/atpg/generate.py, the fault classes and coverage"),
 }
 CORNERS = {
     "slow": "slow_1p08V_125C",
@@ -68,6 +76,11 @@ def views(build, eco_level=None):
         for corner, name in CORNERS.items():
             found.append((f"{level}/{level}_{corner}.spef", signoff / level / "parasitics" / f"{name}.spef",
                           f"the sign-off run's extraction at {name}"))
+    for level in LEVELS:
+        if level == "dls_ring":
+            continue
+        for suffix, (name, generator) in PATTERNS.items():
+            found.append((f"{level}/{level}_{suffix}", build / "atpg" / level / name, generator))
     return found
 
 

@@ -319,7 +319,9 @@ def render(data):
         "at the top and each partition's own reset stage, and reaches every register's asynchronous reset "
         "directly, so a low ``rst_n`` clears the chains. The constraints therefore hold ``rst_n`` high by case "
         "analysis in ``shift`` and do not time its release in test mode. Set ``rst_n`` high before the first "
-        "shift clock and keep it high through every shift and capture cycle. ``scan_en`` %s, so that every "
+        "shift clock and keep it high through every shift and capture cycle. The production patterns pull it "
+        "low once, with the clock stopped, to test the resets (see the test pattern notes). ``scan_en`` %s, so "
+        "that every "
         "flip-flop takes its scan input and every gated branch of the clock runs while you shift." % (
             1000.0 / period, ns(period), data["enables"]))
     lines += paragraph(
@@ -335,8 +337,10 @@ def render(data):
     lines += paragraph(
         "Drop ``scan_en`` for the capture cycles and keep ``test_mode`` and ``rst_n`` high. The ``shift`` mode "
         "leaves ``scan_en`` free, so it times the capture cycles in test mode at the same %g MHz test clock, "
-        "setup and hold at the slow and the fast corner. Capture at the full clock rate in test mode is not "
-        "timed. The ``func`` mode times the functional paths at the full clock rate with ``test_mode`` low. "
+        "setup and hold at the slow and the fast corner. The constraints' ``capture`` mode, which sign-off does "
+        "not run, times the capture cycle at the full clock rate in test mode, and the project's own check "
+        "times it flat across both levels. The ``func`` mode times the functional paths at the full clock rate "
+        "with ``test_mode`` low. "
         "For functional use and for memory BIST, which runs through the router link, hold ``scan_en`` and "
         "``test_mode`` low." % (1000.0 / period))
     while lines and lines[-1] == "":
