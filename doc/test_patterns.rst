@@ -1,0 +1,215 @@
+Production test patterns
+========================
+
+Acamar-DLS and Acamar-DLS-2K each come with a set of stuck-at scan patterns for chip test, generated
+on the final routed netlist of the product, flat across the top and its four partitions. The
+patterns load every scan chain, apply one capture clock and unload the chains, as a block-level
+test: the block's functional inputs are driven and its outputs strobed in the capture cycle. The
+hand-off gives them for each product in ``acamar_dls_stuck_at.stil`` and
+``acamar_dls_2k_stuck_at.stil`` (STIL, IEEE 1450-1999), with the class of every fault in
+``*_fault_classes.txt`` and the totals in ``*_atpg_report.txt``. The chains themselves are described
+in the scan chain notes of each product.
+
+Test procedure
+--------------
+
+The patterns keep to the ``shift`` constraints of the scan chain notes. Every tester cycle is 20 ns
+(50 MHz) and opens with the rising edge of ``clk``.
+
+.. list-table:: Waveforms of one tester cycle
+   :header-rows: 1
+
+   * - Signal
+     - Waveform
+   * - ``clk``, pulse
+     - rises at 0 ns, falls at 10 ns
+   * - ``clk``, stopped
+     - low for the whole cycle
+   * - every other input
+     - applied at 2 ns, held until the next cycle applies a value
+   * - every output
+     - strobed at 16 ns, where the cycle compares it
+
+An input applied in a cycle is therefore taken by the rising edge that opens the next cycle, and a
+strobe sees the state after the edge of its own cycle.
+
+.. list-table:: Test inputs through the pattern set
+   :header-rows: 1
+
+   * - Input
+     - Shift
+     - Capture cycle
+     - Reset test
+   * - ``test_mode``
+     - 1
+     - 1
+     - 1
+   * - ``rst_n``
+     - 1
+     - 1
+     - 0 for one cycle, with the clock stopped
+   * - ``scan_en``
+     - 1
+     - 0
+     - 1
+   * - functional inputs
+     - held from the last capture cycle
+     - driven by the pattern
+     - held
+
+``rst_n`` reaches every register's asynchronous reset in test mode, so the patterns keep it high at
+every clock edge. Only the reset test pulls it low, in a cycle with the clock stopped, and raises it
+two cycles before the next edge.
+
+Pattern sequence
+----------------
+
+Two procedures carry every pattern:
+
+``load_unload``
+   One cycle for each character of the scan data, each with a clock pulse and ``scan_en`` high. The
+   cycle applies one character to every ``scan_in`` and strobes every ``scan_out``, and the
+   functional outputs are not compared. The first edge of a ``load_unload`` is the capture edge of
+   the pattern before it, since ``scan_en`` is still low then.
+
+``capture``
+   One cycle. Its edge is the last shift of the load. It then drops ``scan_en``, applies the
+   functional inputs of the pattern and strobes every output, which gives the response before the
+   capture edge.
+
+The file begins with ``test_setup`` (three cycles with the clock stopped, ``test_mode`` and
+``rst_n`` high, ``scan_en`` high and every other input low), then holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Content
+   * - 0, chain test
+     - a ``load_unload`` with 0011 repeated in every chain, unloaded by the next one
+   * - 1, reset test
+     - a ``load_unload`` of ones in every chain, then ``rst_n`` low for one cycle and high for two,
+       with the clock stopped
+   * - 2 and on
+     - a ``load_unload`` that unloads the pattern before and loads this one, then ``capture``
+   * - end
+     - a ``load_unload`` that unloads the last pattern
+
+A ``load_unload`` shifts one cycle more than the longest chain has flip-flops (1,566 cycles for
+Acamar-DLS, 1,585 for Acamar-DLS-2K). Some lockup latches between chain segments take their clock
+behind a clock gate, so after a capture cycle in which that gate was off they stay closed through
+the first shift cycle, and the extra character keeps that cycle's data out of the chain. For the
+same reason the value that such a latch passes on for the cell ahead of it is the cell's loaded
+value when the gate was off at the capture edge, and the expected data of the patterns say so.
+
+Scan data
+~~~~~~~~~
+
+Every ``Call "load_unload"`` gives one load string for each ``scan_in[k]`` and one unload string for
+each ``scan_out[k]``, each with one character a shift cycle. Chain cells are counted from
+``scan_in``, as ``ScanCells`` lists them, so position 0 is the flip-flop next to ``scan_in``.
+
+* Load character i is applied in the (i+1)-th cycle and ends in the cell at position S-1-i, where S
+  is the number of shift cycles. The leading characters of a chain shorter than S-1 fall out of the
+  chain and are padding.
+* Unload character j (for j below the chain's length l) is the value of the cell at position l-1-j
+  after the capture edge, and the characters from l on are X.
+* Load characters are 0 and 1, unload and output characters L, H and X. X is not compared.
+
+The reset test unloads one shift later than a capture would, since its last load shift comes with
+the first edge of the next ``load_unload``. Each cell then shows the reset value of the cell before
+it, and a cell behind a lockup latch shows 1, the value that the closed latch held through the
+pulse.
+
+Masked responses
+~~~~~~~~~~~~~~~~
+
+The SRAMs are black boxes to the generator, and the registers outside the chains (the reset
+synchronizer stages and the spare flip-flops) are not loaded. Every expected value that depends on
+one of them is X. Most masked bits are the memory read registers, which capture the SRAM outputs.
+
+Pattern sets
+------------
+
+.. list-table:: Pattern sets of both products, from ``make atpg``
+   :header-rows: 1
+
+   * - Figure
+     - Acamar-DLS
+     - Acamar-DLS-2K
+   * - chains, longest chain
+     - 8, 1,565 flip-flops
+     - 8, 1,584 flip-flops
+   * - shift cycles a ``load_unload``
+     - 1,566
+     - 1,585
+   * - patterns, besides the chain test and the reset test
+     - 1,051
+     - 1,044
+   * - tester cycles, whole file
+     - 1,651,621
+     - 1,660,545
+   * - test time at 50 MHz
+     - 33.0 ms
+     - 33.2 ms
+   * - masked unload bits
+     - 651,968 of 13,174,083 (4.9%)
+     - 643,104 of 13,249,682 (4.9%)
+   * - generator run time, threads
+     - 156 s, 4 threads
+     - 194 s, 4 threads
+
+Coverage
+--------
+
+The fault model is a single stuck-at 0 and 1 on every pin of every cell of the final netlist,
+macros included, flat across the top and its four partitions. Faults are collapsed by equivalence
+through inverters, buffers, simple gates at their controlling value and nets with one load. Fault
+coverage is the detected faults over all faults. Test coverage leaves out the unused, tied and
+proved-redundant faults. Detected faults are those seen at a capture (DT), by the chain test (DI)
+and by the reset test (DR).
+
+.. list-table:: Stuck-at coverage, uncollapsed (collapsed)
+   :header-rows: 1
+
+   * - Figure
+     - Acamar-DLS
+     - Acamar-DLS-2K
+   * - faults
+     - 572,834 (407,357)
+     - 572,726 (405,541)
+   * - fault coverage
+     - 89.549% (89.604%)
+     - 89.600% (89.689%)
+   * - test coverage
+     - 95.578% (96.444%)
+     - 95.511% (96.418%)
+   * - test coverage of each partition copy
+     - 95.698% (96.647% to 96.651%)
+     - 95.698% (96.649% to 96.651%)
+   * - test coverage with the functional ports neither driven nor observed
+     - 94.937% (95.948%)
+     - 
+   * - ATPG untestable, memory shadow
+     - 21,065
+     - 21,413
+   * - possibly detected (an SRAM output captured)
+     - 2,030
+     - 2,051
+
+The last coverage row is what chip test gets where the block's functional ports are not reached
+through wrapper cells. Most untestable faults sit in the memory shadow: the SRAMs' own pins, the
+hold and repair buffers ahead of their inputs, and the logic that only feeds them, which the
+specification keeps free of test logic. The memory BIST tests the arrays and their BIST ports (see
+the BIST sequence notes).
+
+At-speed capture
+----------------
+
+The constraints' ``capture`` mode times the capture cycle at 150 MHz in test mode (launch on
+capture, ``scan_en`` low, ``test_mode`` and ``rst_n`` high), flat across both levels on the sign-off
+extraction. No path fails in either product (setup at the slow corner 0.522 ns for Acamar-DLS and
+0.102 ns for Acamar-DLS-2K past the lockup latches, hold at the fast corner 0.036 and 0.037 ns), so
+the test program needs no mask and no slower capture clock for it. The patterns above are stuck-at
+patterns with one capture pulse. Transition-fault patterns were not generated, so transition
+coverage is not measured.
