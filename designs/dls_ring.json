@@ -57,11 +57,10 @@
       "+test=ticks +seed=6",
       "+test=reset +seed=7",
       "+test=bist +seed=8",
-      "+test=bist_traffic +seed=9",
+      "+test=bist_traffic +seed=9 +descending",
       "+test=random +seed=10",
       "+test=reset +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=bist_descending +seed=16"
+      "+test=random +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -339,12 +339,13 @@ read behind it, a clear acts between the edge after its acceptance and the next 
 and a ``STATUS`` read samples between its acceptance and its response. A read is compared only
 where every timing gives one value; bit 14 is otherwise open.
 
-The ``bist_descending`` run
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The ``bist_descending`` test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition's design descriptions, at both grades, add ``bist_descending`` with seed 16 after
-their twelve runs. It checks that every bank engine takes both descending March C- elements down to
-word 0. The top's descriptions do not list it.
+The partition's ``bist_traffic`` run (seed 9), at both grades, takes the plusarg ``+descending`` and
+runs the ``bist_descending`` test after its own, since a design description holds at most twelve
+runs. The test checks that every bank engine takes both descending March C- elements down to word
+0. The top's descriptions do not use it.
 
 A single-cell fault that is present when the march starts cannot show this. The ascending elements
 read every word for both values (r0 in the second element, r1 in the third, r0 in the sixth), so
@@ -365,7 +366,7 @@ pattern, and only the descending elements write it again.
    * - Run
      - What it does and checks
      - Covers
-   * - ``bist_descending``
+   * - ``bist_descending``, after ``bist_traffic`` with ``+descending``
      - Spikes through every bank, then a passing BIST run. Then, for each of the 16 banks in random
        order, two BIST runs with a cell in word 0 that cannot fall, armed 1,280 cycles after the
        start write. The first is at a random odd bit, which holds 1 after the third element, so the
@@ -378,17 +379,23 @@ pattern, and only the descending elements write it again.
        in the 2P model
 
 The clear after a failing march writes zero through the functional port, which cannot clear the
-cell either, so the run drains no slot until the last passing run has written word 0 again. It
-takes 108,904 cycles, about 100,000 of them in the 32 fault runs, each of which takes 3,091 cycles
-from the start write to the ``STATUS`` response that shows ``bist_done``. In run ``tb5-ring`` it
-took 5.2 s of the 24.6 s of the thirteen runs, against the description's limit of 40 s, on a host
-under other load (``bist`` took 5.2 s there, against 2.48 s in run ``tb4-base``).
+cell either, so the test drains no slot until the last passing run has written word 0 again. Alone
+(``+test=bist_descending``, seed 16) it takes 108,904 cycles, about 100,000 of them in the 32 fault
+runs, each of which takes 3,091 cycles from the start write to the ``STATUS`` response that shows
+``bist_done``. The partition's ``bist_traffic`` run with it takes 138,039 cycles and 5.8 s of the
+22.8 s of the twelve runs in run ``tb6-ring``, against the description's limit of 40 s.
 
 Run ``tb5-ring`` is ``tb/run_bench.py --design designs/dls_ring.json`` on the RTL of commit
-c85ab80, and run ``tb5-mutants`` the same run on two copies of that RTL with the survivor of the
-partition's draw (section Known survivors) put in by hand, not kept in the repository. Run
-``tb5-armed-at-start`` builds the second copy with a testbench that arms the cell when the march
-starts. Both copies pass the partition's twelve earlier runs with the testbench of that commit.
+c85ab80 with the test as a thirteenth run, and run ``tb5-mutants`` the same run on two copies of
+that RTL with the survivor of the partition's draw (section Known survivors) put in by hand, not
+kept in the repository. Run ``tb5-armed-at-start`` builds the second copy with a testbench that
+arms the cell when the march starts. Both copies pass the partition's twelve earlier runs with the
+testbench of that commit. The sign-off's design check allows at most twelve runs, so the test then
+moved behind ``bist_traffic`` (``+descending``); run ``tb6-ring`` made the twelve runs of that
+description on the RTL of commit aa711f9, all passing with every transcript agreeing with the
+reference model, and run ``tb6-mutant`` the same on the copy with line 85 in ``u_march_3`` only,
+where ``bist_traffic`` fails (``cell that cannot fall in word 0 of macro 10, bit 17: fail bits
+00000, expected 00400``) and the other eleven pass.
 
 .. list-table::
    :header-rows: 1
@@ -1146,7 +1153,7 @@ runs of release 1.6 (``so-ed595d9``; the incremental build gave the same draws) 
 draw leaves four survivors, 26 of 30 caught (86.7%, bar 85%): the pattern bit of the settle phase
 (line 110, bank 3's engine), bit 3 of the last clear write's compare (``ring_bank.sv`` line 134,
 bank 0) and ``!bist_run`` stuck at 1 (``ring_bank.sv`` line 106, bank 2), all three above, and one
-new one, which the ``bist_descending`` run now catches:
+new one, which the ``bist_descending`` test now catches:
 
 * ``dls_march.sv`` line 85, in bank 3's engine: bit 0 of the address inverted in the compare with
   the first address, which ends a descending March C- element. The descending elements then stop
@@ -1154,10 +1161,10 @@ new one, which the ``bist_descending`` run now catches:
   every stuck cell and every cell that cannot fall that is there from the start is still found.
   The bank is cleared after the march and its engine ends four cycles early, while the top waits
   for the synapse memories' engines, so nothing else reaches the ports. The ``bist_descending``
-  run arms a cell that cannot fall in word 0 after the ascending elements have passed it, and
+  test arms a cell that cannot fall in word 0 after the ascending elements have passed it, and
   bank 3 of ``u_ring_1`` (macro 10) then ends its run with no fail bit where one is expected
-  (section The ``bist_descending`` run). The partition's draw has not been run again with the new
-  run.
+  (section The ``bist_descending`` test). The partition's draw of the release 1.7 sign-off run is
+  given in the README.
 
 The top's draws, of Acamar-DLS and of Acamar-DLS-2K, leave only the mutants of the top level's list
 above (96.7% and 95%, and 96.7% and 90% on the derivative, whose control draw also leaves
