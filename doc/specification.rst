@@ -340,8 +340,10 @@ lockup latches, ``scan_in`` and ``scan_out``) and every capture cycle in test mo
 paths, with the clock gates on their functional enables and the resets on the bypass) at the 50 MHz
 test clock, setup and hold at the slow and the fast corner. ``rst_n`` is held high by case
 analysis, because in test mode it drives every register's asynchronous reset directly and chip
-test keeps it high through shift and capture. The modes do not time capture in test mode at the
-full clock rate (at-speed capture at 150 or 140 MHz), nor ``rst_n`` as a timed input in test mode.
+test keeps it high through shift and capture. A fifth mode, ``capture``, times the capture cycle in
+test mode at the full clock rate (launch on capture at the grade's period, ``scan_en`` low,
+``test_mode`` and ``rst_n`` high). Sign-off does not run it, and the project's own check times it
+flat across both levels. No mode times ``rst_n`` as an input in test mode.
 The functional paths are timed at the grade's rate in ``func`` with ``test_mode`` low, which differs from test
 mode only in the source of the registers' resets.
 

@@ -595,3 +595,25 @@ file.
      - 0
      - 5.199
      - release-1.6.rst, closure-2k.rst
+   * - cap-b15
+     - e3b94ab
+     - both tops flat with their partitions, ``capture`` mode at 150 MHz, on so-ed595d9's layouts
+     - own check on the sign-off extraction
+     - 0.000 (latches); past them +0.522 (base), +0.102 (derivative)
+     - 0
+     - +0.036 (base), +0.037 (derivative)
+     - -
+     - -
+     - 5.199
+     - capture-timing.rst
+   * - atpg-b15
+     - aa711f9
+     - both products flat, stuck-at patterns on so-ed595d9's final netlists
+     - patterns validated on the netlists, 0 mismatches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5.199
+     - atpg.rst

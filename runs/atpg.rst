@@ -121,3 +121,83 @@ Final figures
    * - test coverage
      - 95.578% (96.444%)
      - 95.511% (96.418%)
+
+The partition copies carry the same classes in both products: 95.698% test coverage in each of
+``u_ring_0`` to ``u_ring_3`` (96.647% to 96.651% collapsed). With the functional ports neither
+driven nor observed, which is what chip test gets without wrapper cells, Acamar-DLS reaches 94.937%
+(95.948% collapsed) with 1,096 patterns.
+
+Validation
+----------
+
+``make atpg`` applied each hand-off file to the final netlists with the kit's memory models in the
+four-state simulator. Acamar-DLS: the chain test, the reset test and patterns 2 to 17 through every
+chain (29,777 tester cycles, 225,253 strobed bits), then all 1,053 loads by parallel load
+(12,522,115 cell bits and 612,733 output bits compared, 651,968 and 1,749 masked), with 0
+mismatches. Acamar-DLS-2K: 30,138 cycles serially and 1,046 loads in parallel, 0 mismatches. Faults
+drawn with seed 1 and forced into a copy of the netlist, one at a time, all agreed with their class
+in both products: 20 detected at capture failed (at their first detecting pattern or earlier), 5
+untestable ones passed every pattern, 3 chain-test faults failed the chain test and 3 reset-test
+faults failed the reset test. The same file with one expected bit flipped failed, serially and in
+the parallel load, at the flipped cell.
+
+.. code-block:: text
+
+   serial: 19 load_unload calls, 29777 cycles, 225253 output bits compared, 17134738 masked, 0 mismatches (0 on scan outputs)
+   parallel: 1053 patterns, 12522115 cell bits compared, 651968 masked, 612733 output bits compared, 1749 masked, 0 mismatches
+   AGREE fault 87866 u_expand.u_sram_1.u_macro/A_DOUT[12] s-a-0 AU:memory_shadow: passes up to pattern 1052
+   AGREE fault 565745 u_slot_xbar.g_partition[1].credit_q[0][0]$_DFF_PP0_/RESET_B s-a-1 DR:reset: detected at pattern 1
+   ATPG VALIDATION PASS (1046 s)
+
+The drawn untestable faults were all in the memory shadow, so the draw did not test the
+generator's proofs of redundancy or of the test-mode constants against the simulation.
+
+What keeps coverage below 98%
+-----------------------------
+
+The target of 95% test coverage is met by both products on uncollapsed and on collapsed faults.
+Below 98%, the largest causes in Acamar-DLS (uncollapsed), and what would recover each as a proposal
+for a later release, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class and cause
+     - Faults
+     - Where
+     - What would recover it
+   * - AU, memory shadow
+     - 21,065
+     - the SRAMs' functional pins (4,043) and BIST pins (3,918), repair and hold buffers ahead of
+       their inputs (6,916), the tie cells at their inputs (3,331), their outputs (1,344) and other
+       logic that only feeds them (1,513)
+     - a generator that models the SRAMs as write-through memories over two capture cycles, which
+       observes the inputs through a read of the word just written; credit from a fault simulation
+       of the memory BIST for the BIST ports and the engines' drivers. Test points are not an
+       option: the specification keeps the memory paths free of test logic.
+   * - PD, response unknown
+     - 2,030
+     - the read registers that capture an SRAM output (``rd_q`` in the banks, ``syn_q``,
+       ``kt_q``) and their scan enables stuck at 1
+     - the same two-cycle memory model, which makes the read data known
+   * - RE, proved redundant
+     - 1,617
+     - left out of test coverage
+     - none needed
+   * - PD, clock gate test enable stuck at 0
+     - 313
+     - every clock gate's ``SCE``, which capture holds low
+     - a fault simulation of the chain test on the netlist, which finds those whose functional
+       enable falls while shifting
+   * - AU, test-mode constants and lockup timing
+     - 197 and 90
+     - the reset synchronizer stages behind the test-mode bypass, and lockup latch enables stuck
+       at 1
+     - none: they cannot show in test mode
+   * - AB, aborted
+     - 40
+     - cones of 0.2 to 2 million clause literals
+     - a higher effort limit
+
+Not done: transition faults (the generator has no transition model, so transition coverage is not
+measured), and a fault simulation of the chain test for the clock gates' test enables.

@@ -15,23 +15,44 @@ with one more, `fb_synapse[10]`. The define `ACAMAR_DLS_2K` selects the derivati
 
 <img src="doc/images/acamar_dls_final.png" alt="Routed top level of Acamar-DLS" width="180"> <img src="doc/images/acamar_dls_2k_final.png" alt="Routed top level of Acamar-DLS-2K" width="180"> <img src="doc/images/dls_ring_final.png" alt="Routed partition" width="300">
 
-**Release 1.6.** Acamar-DLS-2K beside the base block, both built, signed off and handed off from one
-commit. The derivative was planned in the specification (Acamar-DLS-2K), reviewed
-(doc/design_review.rst, rows K1 to K9), and closed at 150 MHz after trials of two floorplans
-(runs/closure-2k.rst): the 512-word memory's read is 1.27 ns slower, so its port is now granted from
-registers behind a held read word, and the synapse memories' clocks run 1.2 ns ahead. The base block
-is unchanged: its synthesized netlists and its final DEF and GDS at both levels are byte for byte
-release 1.5's, and the partition is the same in both products. One `make signoff` from a clean
-checkout of commit ed595d9, with `build/` linked to an empty folder (`so-ed595d9`, 5,108 s on 15
-cores), gave SIGNOFF PASS for all six configurations, the base block's `dls_ring_150`,
-`acamar_dls_150`, `dls_ring` and `acamar_dls` and the derivative's `acamar_dls_2k_150` and
-`acamar_dls_2k`, with the lock compared, and every own check passed for both tops at 150 MHz and,
-where it depends on the period, at 140 MHz, and the metal-only ECO proof passed. The release bars
-then passed for all six, and `make handoff` wrote both products' hand-off. The figures below are
-from that run unless a row names another. Release 1.6 is described in runs/release-1.6.rst. Releases
-1.5 (`so-eb3b0a5`), 1.4 (`so-3cd1510`), 1.3 (`so-b6f920a`), 1.2 (`so-dc359ab`), 1.1 (`so-b86ed2f`)
-and 1.0 (`so-5006dde`) are accepted as they stood, and are rebuilt from their commits (see
-Rebuilding earlier releases).
+**Release 1.7.** Production test patterns for both products: stuck-at patterns generated on the
+released layouts, flat across the top and its four partitions, validated by applying the STIL file
+itself to the final netlists through the scan chains, and the capture cycle timed at 150 MHz in
+test mode. The design does not change: the RTL and the netlists, DEF and GDS of every level of both
+products are byte for byte release 1.6's. One `make signoff` from a clean checkout of commit
+aa711f9, with `build/` linked to an empty folder (`so-aa711f9`), ran the sign-off of all six
+configurations with the lock compared, every own check of both tops, and `make atpg` for both
+products; the release bars and `make handoff` followed. The figures below are from that run unless
+a row names another; runs/release-1.7.rst describes it, and runs/atpg.rst the pattern generation.
+
+Release 1.6 (`so-ed595d9`) brought Acamar-DLS-2K beside the base block, planned in the
+specification (Acamar-DLS-2K), reviewed (doc/design_review.rst, rows K1 to K9) and closed at 150 MHz
+after trials of two floorplans (runs/closure-2k.rst). Releases 1.5 (`so-eb3b0a5`), 1.4
+(`so-3cd1510`), 1.3 (`so-b6f920a`), 1.2 (`so-dc359ab`), 1.1 (`so-b86ed2f`) and 1.0 (`so-5006dde`)
+are accepted as they stood, and are rebuilt from their commits (see Rebuilding earlier releases).
+
+## Production test of both products: targets and results
+
+The patterns, the test procedure and the figures for chip test are in doc/test_patterns.rst.
+Coverage counts every pin of every cell of the final netlist, two faults each; collapsed figures are
+in parentheses.
+
+| Target | Specification | Acamar-DLS | Acamar-DLS-2K | Run |
+|---|---|---|---|---|
+| stuck-at test coverage | at least 95% for each product | 95.578% (96.444%) | 95.511% (96.418%) | so-aa711f9, make atpg |
+| stuck-at fault coverage | reported | 89.549% (89.604%) | 89.600% (89.689%) | so-aa711f9 |
+| each partition copy | subtotal | 95.698% in each of `u_ring_0` to `u_ring_3` (96.647% to 96.651%) | 95.698% (96.649% to 96.651%) | so-aa711f9 |
+| functional ports neither driven nor observed | reported | 94.937% (95.948%) | 94.869% (95.912%) | so-aa711f9 |
+| patterns | reported, with the chain test first | chain test, reset test and 1,051 patterns | chain test, reset test and 1,044 patterns | so-aa711f9 |
+| test time at 50 MHz | reported | 33.0 ms (1,651,621 tester cycles, 1,566 a load) | 33.2 ms (1,660,545, 1,585 a load) | so-aa711f9 |
+| masked unload bits | counted | 651,968 (4.9%) | 643,104 (4.9%) | so-aa711f9 |
+| generator | run time and threads | 156 s, 4 threads | 194 s, 4 threads | so-aa711f9 |
+| validation on the final netlists | chain test and at least 16 patterns serially, every pattern by parallel load, 0 mismatches | chain test, reset test and 16 patterns through the chains (225,253 bits), all 1,053 by parallel load (12,522,115 cell and 612,733 output bits), 0 mismatches | 30,138 cycles serially (228,925 bits), all 1,046 by parallel load, 0 mismatches | so-aa711f9 |
+| fault injection | 20 detected faults fail the patterns, 5 untestable ones pass | 20 of 20 detected, 5 of 5 untestable, 3 chain-test and 3 reset-test faults agree (seed 1) | the same | so-aa711f9 |
+| bad pattern file | the validation fails on one flipped expected bit | fails, serially and in the parallel load, at the flipped cell | | so-aa711f9 |
+| cell translation | every cell against its Liberty function, in CI, with a bad case | 60 cells exhaustively; the AND-OR-invert cell given the AND-OR cell's translation fails | | make atpg-cells |
+| at-speed capture, 150 MHz, test mode | slack not negative, or each failing path named | setup 0.522 ns past the latches (slow), hold 0.036 ns (fast), no failing path | setup 0.102 ns, hold 0.037 ns, no failing path | so-aa711f9, make check-capture-timing |
+| transition faults | at speed if the generator supports them | not measured: the generator has no transition fault model | not measured | |
 
 ## Acamar-DLS-2K: targets and results
 
@@ -97,7 +118,7 @@ layout figures are release 1.5's, measured again in so-ed595d9 unless a row name
 | hold, every mode and corner, both grades | slack not negative | partition +0.038 ns, top +0.039 ns (fast corner) | so-ed595d9 |
 | flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | 150 MHz: setup +0.522 ns past the latches, hold +0.036 ns; 140 MHz: setup +0.998 ns, hold +0.036 ns | own check on so-ed595d9's extractions |
 | memory paths | no test logic; at least 5% of the period at slow in every mode (0.333 ns at 150 MHz, 0.357 ns at 140 MHz); every live pin timed | no test logic; 150 MHz: input setup at least 0.769 ns (`u_sram_1/A_MEN`), read data 0.728 ns (`u_sram_0`), at slow; 140 MHz: 1.245 and 1.204 ns; input hold at least 0.137 ns (fast), BIST pins included; no live pin without slack; 353 constant pins in `bist`, as its rule expects, none in `func` and `shift` | own memory path check at each grade |
-| capture in test mode | timed at the test clock, setup and hold, slow and fast | `shift` leaves `scan_en` free: setup 0.760 ns past the latches at the top, hold +0.039 ns; `scan_en` timed with no exception | so-ed595d9 |
+| capture in test mode | timed at the test clock, setup and hold, slow and fast | `shift` leaves `scan_en` free: setup 0.760 ns past the latches at the top, hold +0.039 ns; `scan_en` timed with no exception; at 150 MHz in the `capture` mode, flat: setup 0.522 ns past the latches, hold 0.036 ns | so-ed595d9; make check-capture-timing |
 | layout, sign-off and flat timing on port paths | within 20 ps at the slow and fast corners | not met at 150 MHz: setup at slow up to 0.190 ns below sign-off at the top (`rtout_data[8]`) and 0.148 ns in the partition (`ev_credit[2]`), hold at fast up to 0.106 ns (`dr_data[89]`) (open, see below) | make port-agreement on so-eb3b0a5's build (the same layout and constraints) |
 | static IR drop, each level's share of 3% | 1.5% a level | 150 MHz: partition 0.144%, top 0.352%; 140 MHz: partition 0.135%, top 0.328% | so-ed595d9 |
 | power on the workload, typical corner, 150 MHz | block at most 77.2 mW, busiest partition copy at most 13.3 mW | block 62.90 mW with every copy at the busiest copy's 9.77 mW; copies 7.65, 9.77, 8.38 and 7.75 mW (the top's own cells and memories 23.83 mW, the block as the top and the four 57.38 mW) | so-ed595d9, goals; copies from make power-copies on so-eb3b0a5's build (the same layout and workload transcripts) |
@@ -164,6 +185,19 @@ grades.
 
 Closed:
 
+- Production test patterns of both products: a capture model of each product's final netlists with
+  every cell translated from its Liberty function (checked in CI, with a bad case), stuck-at
+  patterns with the chain test and a reset test, the classes of every fault, a STIL file that the
+  gate-level simulation applies through the chains and by parallel load with 0 mismatches, drawn
+  faults that fail or pass as their class says, and the hand-off of the patterns and the test
+  procedure (doc/test_patterns.rst, runs/atpg.rst).
+- At-speed capture: the constraints' `capture` mode times the capture cycle at 150 MHz in test
+  mode, flat across both levels on the sign-off extraction; no path of either product fails
+  (runs/capture-timing.rst).
+- Closed from release 1.6's list: the partition's surviving mutant in the descending March C-
+  element now fails the new run `bist_descending`, with a cell that cannot fall in word 0 of each
+  bank (doc/testplan.rst); the integration notes' table of insertion and skew from each level's own
+  clock pin gives the release run's figures.
 - Acamar-DLS-2K: its plan in the specification, reviewed (doc/design_review.rst, K1 to K9), its
   function in the same sources under `ACAMAR_DLS_2K` (512-word synapse memories, row base bit 8,
   address bit 8 of the synapse targets, an 11-bit `fb_synapse`, `PRODUCT` at 0x04, and the held
@@ -230,17 +264,31 @@ Open:
 - Acamar-DLS-2K's held read word is not in the protocol models (doc/models.rst), and the testbench
   cannot see at the ports whether a configuration write actually waited on a feedback update in
   its stalled-crossbar rounds; RTL assertions hold the interlock (doc/testplan.rst).
-- Test: the project has no ATPG, so the stuck-at coverage of the capture cycles is not measured;
-  at-speed capture in test mode (150 or 140 MHz) is not timed, and `rst_n` is held high by case
-  analysis in `shift` rather than timed (doc/scan_chains.rst says why chip test must hold it high).
+- Stuck-at test coverage is below 98% (95.578% for Acamar-DLS, 95.511% for Acamar-DLS-2K). The
+  largest causes are the memory shadow (21,065 faults of Acamar-DLS: the SRAMs' own pins, their
+  BIST ports, the hold and repair buffers ahead of their inputs and the logic that only feeds them),
+  the registers that capture an SRAM output (2,030 possibly detected) and the clock gates' test
+  enable stuck at 0 (313, which only the chain test can see). runs/atpg.rst proposes what would
+  recover each, with no change to the design: a generator that models the SRAMs over two capture
+  cycles, credit for the faults that the memory BIST exercises, and a fault simulation of the chain
+  test.
+- Transition faults are not modelled, so transition coverage is not measured; the at-speed
+  capture is timed, not tested.
+- The reset test cannot show the reset value of a cell ahead of a lockup latch or at the end of a
+  chain, since the latch holds its value from before the pulse; those cells' reset faults are left
+  to the capture patterns or stay undetected.
+- `rst_n` is held high by case analysis in `shift` rather than timed (doc/scan_chains.rst says why
+  chip test must hold it high at every clock edge).
 - The placed partition's proof in CI lets logic that cancels before a clear pass, a weaker claim
   (tools/README.rst).
 - The partition's memory clock branches end 0.315 to 0.407 ns ahead of their registers at slow, up
   to 0.107 ns over the tree's 0.3 ns aim (the base top's 0.273 to 0.305 ns); the memory path
   margins hold at both grades.
-- Known surviving mutants are listed with reasons in doc/testplan.rst. The partition's draw is new
-  in this release (its sources changed with the engine's address width) and leaves four survivors
-  (86.7% against the bar of 85%), which get no better test in this release.
+- Known surviving mutants are listed with reasons in doc/testplan.rst. The partition's run
+  `bist_descending` kills the survivor in the descending element only through a fault that is armed
+  once the first descending element has begun, since every cell fault that is present from the
+  start is found by the ascending elements; a change of more than about 500 cycles in the march's
+  start would let it survive again. The other survivors keep their written reasons.
 - The metal-only ECO stage repairs no hold. Its test patch carries its own delay gates on the
   shadow register's data, and the reroute moves neighbouring wires: on the first 150 MHz layout it
   took an untouched scan path's hold from 0.030 to 0.008 ns (0.038 ns after the ECO on the
@@ -248,8 +296,7 @@ Open:
 - Release 1.4's derivation of a gate-level patch from changed RTL (scripts/eco_patch.py and its
   stages) went out of the tree with the patch it served; a functional ECO of either top would start
   from those scripts at commit 50bdaa7.
-- The integration notes' table of insertion and skew from each level's own clock pin is release
-  1.3's, with release 1.5's sign-off figures beside it.
+
 ## Using it
 
 The test command, which CI runs:
@@ -259,15 +306,19 @@ make ci
 ```
 
 It needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools
-named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. Make
+named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. The
+pattern generator also needs g++ and Python's venv module: `make atpg` installs the pinned packages
+of scripts/atpg/requirements.txt (numpy and python-sat) from PyPI into build/atpg/venv. Make
 `build/` a link to a folder with room, or let make create it.
 
 | Target | Result |
 |---|---|
 | `make synth` | netlists of the partition and both tops in build/synth/ |
 | `make flow` | the partition and both tops to GDS in build/flow/, with the partition's views, closed at 150 MHz |
-| `make signoff` | everything from a clean checkout: the partition and both tops, their sign-off at 150 MHz and at 140 MHz (six configurations), the own checks of both tops at 150 MHz, those that depend on the period again at 140 MHz (`make check-grade SPEED_GRADE=140`), and the proof of the metal-only ECO stage |
-| `make handoff` | after `make signoff`: both products in build/handoff/, a folder for each top (`acamar_dls/`, `acamar_dls_2k/`) and one for the shared partition (`dls_ring/`): GDS, netlists, DEF, LEF, Liberty at three corners, SPEF, SDC by speed grade, mode and corner (LEVEL_GRADE_MODE_CORNER.sdc), budgets, pin order, scan chains, integration and BIST notes, with MANIFEST |
+| `make signoff` | everything from a clean checkout: the partition and both tops, their sign-off at 150 MHz and at 140 MHz (six configurations), the own checks of both tops at 150 MHz (with the at-speed capture timing), those that depend on the period again at 140 MHz (`make check-grade SPEED_GRADE=140`), the proof of the metal-only ECO stage, and `make atpg` |
+| `make atpg` | after `make flow`: both products' stuck-at patterns in build/atpg/TOP/ (model, patterns.stil, fault_classes.txt, report.txt, summary.json), their coverage without ports, their validation on the final netlists, and the validation's bad case |
+| `make check-capture-timing` | after `make signoff`: the capture cycle in test mode at the grade's period, flat across both levels, for the top that `TOP` names |
+| `make handoff` | after `make signoff`: both products in build/handoff/, a folder for each top (`acamar_dls/`, `acamar_dls_2k/`) and one for the shared partition (`dls_ring/`): GDS, netlists, DEF, LEF, Liberty at three corners, SPEF, SDC by speed grade, mode and corner (LEVEL_GRADE_MODE_CORNER.sdc), budgets, pin order, scan chains, integration and BIST notes, each top's stuck-at patterns (TOP_stuck_at.stil), fault classes and coverage report with the test pattern notes, with MANIFEST |
 | `make cell-growth` | after `make flow`: placed cells of both levels by stage, and the growth from synthesis by cause |
 | `make power-breakdown` | after `make signoff`: workload power of both levels by group, by unit and by register array |
 | `make power-copies` | after `make signoff`: sign-off's power check of each partition copy on the workload of the top that `TOP` names, and the block as the top plus the four, at the grade that `SPEED_GRADE` names (150 by default) |
@@ -276,7 +327,7 @@ named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK i
 | `make eco-metal` | a metal-only ECO of a routed level by a gate-level patch (specification, Spare cells and metal-only ECOs) |
 | `make port-agreement` | after `make signoff`: port paths in the layout's and the flat session against the sign-off of the grade, for the top that `TOP` names |
 | `make model` | the protocol models (needs rumur) |
-| `python3 tb/run_bench.py` | the testbench's twelve runs in Verilator |
+| `python3 tb/run_bench.py` | the testbench's runs in Verilator (twelve at the top, thirteen for the partition with `--design designs/dls_ring.json`) |
 | `make ci` | the CI checks |
 
 The own checks take the top that `TOP` names, Acamar-DLS by default. `TOP=acamar_dls_2k` runs them
@@ -288,6 +339,11 @@ growth is compared with the base top's, read from the same build.
 
 
 ## Rebuilding earlier releases
+
+To rebuild release 1.6, check out commit c85ab80 (the sources and scripts of ed595d9 with the
+release's records), link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--record`
+and then `make handoff`. The SHA-256 of each hand-off file of the release run is in
+runs/release-1.6.rst; release 1.7 reproduces every netlist, layout, view and constraint file of it.
 
 To rebuild release 1.5, check out commit 72c5794 (the layout scripts, RTL and checks of eb3b0a5,
 with the hand-off scripts of 7790707 and the release's records), link `build/` to an empty folder,
@@ -322,7 +378,7 @@ from commit 83ace54 (runs/release-1.2.rst), release 1.1 from commit b86ed2f
 | tools/ | tool command lines, synthesis script, tool versions |
 | designs/ | design descriptions of the partition and the derivative, and of each 150 MHz configuration (design.json is the base top's at 140 MHz) |
 | signoff/ | sign-off configurations of the partition and both tops at both grades, the locked limits' copies, the ECO proof's configuration |
-| doc/ | specification, interface, integration notes, pin order, scan chains, design review, test plan, models |
+| doc/ | specification, interface, integration notes, pin order, scan chains, test patterns, design review, test plan, models |
 | runs/ | run table and run records |
-| scripts/ | own checks, hand-off writers and CI |
-| tests/ | cases for the own checks, and the BIST sequence |
+| scripts/ | own checks, hand-off writers, the pattern generator and its validation (scripts/atpg/, atpg_validate.py), and CI |
+| tests/ | cases for the own checks and the pattern generator, the netlist simulation harnesses, and the BIST sequence |
