@@ -20,7 +20,7 @@ released layouts, flat across the top and its four partitions, validated by appl
 itself to the final netlists through the scan chains, and the capture cycle timed at 150 MHz in
 test mode. The design does not change: the RTL and the netlists, DEF and GDS of every level of both
 products are byte for byte release 1.6's. One `make signoff` from a clean checkout of commit
-aa711f9, with `build/` linked to an empty folder (`so-aa711f9`), ran the sign-off of all six
+014bb48, with `build/` linked to an empty folder (`so-014bb48`), ran the sign-off of all six
 configurations with the lock compared, every own check of both tops, and `make atpg` for both
 products; the release bars and `make handoff` followed. The figures below are from that run unless
 a row names another; runs/release-1.7.rst describes it, and runs/atpg.rst the pattern generation.
@@ -39,19 +39,19 @@ in parentheses.
 
 | Target | Specification | Acamar-DLS | Acamar-DLS-2K | Run |
 |---|---|---|---|---|
-| stuck-at test coverage | at least 95% for each product | 95.578% (96.444%) | 95.511% (96.418%) | so-aa711f9, make atpg |
-| stuck-at fault coverage | reported | 89.549% (89.604%) | 89.600% (89.689%) | so-aa711f9 |
-| each partition copy | subtotal | 95.698% in each of `u_ring_0` to `u_ring_3` (96.647% to 96.651%) | 95.698% (96.649% to 96.651%) | so-aa711f9 |
-| functional ports neither driven nor observed | reported | 94.937% (95.948%) | 94.869% (95.912%) | so-aa711f9 |
-| patterns | reported, with the chain test first | chain test, reset test and 1,051 patterns | chain test, reset test and 1,044 patterns | so-aa711f9 |
-| test time at 50 MHz | reported | 33.0 ms (1,651,621 tester cycles, 1,566 a load) | 33.2 ms (1,660,545, 1,585 a load) | so-aa711f9 |
-| masked unload bits | counted | 651,968 (4.9%) | 643,104 (4.9%) | so-aa711f9 |
-| generator | run time and threads | 156 s, 4 threads | 194 s, 4 threads | so-aa711f9 |
-| validation on the final netlists | chain test and at least 16 patterns serially, every pattern by parallel load, 0 mismatches | chain test, reset test and 16 patterns through the chains (225,253 bits), all 1,053 by parallel load (12,522,115 cell and 612,733 output bits), 0 mismatches | 30,138 cycles serially (228,925 bits), all 1,046 by parallel load, 0 mismatches | so-aa711f9 |
-| fault injection | 20 detected faults fail the patterns, 5 untestable ones pass | 20 of 20 detected, 5 of 5 untestable, 3 chain-test and 3 reset-test faults agree (seed 1) | the same | so-aa711f9 |
-| bad pattern file | the validation fails on one flipped expected bit | fails, serially and in the parallel load, at the flipped cell | | so-aa711f9 |
+| stuck-at test coverage | at least 95% for each product | 95.578% (96.444%) | 95.511% (96.418%) | so-014bb48, make atpg |
+| stuck-at fault coverage | reported | 89.549% (89.604%) | 89.600% (89.689%) | so-014bb48 |
+| each partition copy | subtotal | 95.698% in each of `u_ring_0` to `u_ring_3` (96.647% to 96.651%) | 95.698% (96.649% to 96.651%) | so-014bb48 |
+| functional ports neither driven nor observed | reported | 94.937% (95.948%) | 94.856% (95.905%) | so-014bb48 |
+| patterns | reported, with the chain test first | chain test, reset test and 1,051 patterns | chain test, reset test and 1,044 patterns | so-014bb48 |
+| test time at 50 MHz | reported | 33.0 ms (1,651,621 tester cycles, 1,566 a load) | 33.2 ms (1,660,545, 1,585 a load) | so-014bb48 |
+| masked unload bits | counted | 651,968 (4.9%) | 643,104 (4.9%) | so-014bb48 |
+| generator | run time and threads | 156 s, 4 threads | 194 s, 4 threads | so-014bb48 |
+| validation on the final netlists | chain test and at least 16 patterns serially, every pattern by parallel load, 0 mismatches | chain test, reset test and 16 patterns through the chains (225,253 bits), all 1,053 by parallel load (12,522,115 cell and 612,733 output bits), 0 mismatches | 30,138 cycles serially (228,925 bits), all 1,046 by parallel load, 0 mismatches | so-014bb48 |
+| fault injection | 20 detected faults fail the patterns, 5 untestable ones pass | 20 of 20 detected, 5 of 5 untestable, 3 chain-test and 3 reset-test faults agree (seed 1) | the same | so-014bb48 |
+| bad pattern file | the validation fails on one flipped expected bit | fails, serially and in the parallel load, at the flipped cell | | so-014bb48 |
 | cell translation | every cell against its Liberty function, in CI, with a bad case | 60 cells exhaustively; the AND-OR-invert cell given the AND-OR cell's translation fails | | make atpg-cells |
-| at-speed capture, 150 MHz, test mode | slack not negative, or each failing path named | setup 0.522 ns past the latches (slow), hold 0.036 ns (fast), no failing path | setup 0.102 ns, hold 0.037 ns, no failing path | so-aa711f9, make check-capture-timing |
+| at-speed capture, 150 MHz, test mode | slack not negative, or each failing path named | setup 0.522 ns past the latches (slow), hold 0.036 ns (fast), no failing path | setup 0.102 ns, hold 0.037 ns, no failing path | so-014bb48, make check-capture-timing |
 | transition faults | at speed if the generator supports them | not measured: the generator has no transition fault model | not measured | |
 
 ## Acamar-DLS-2K: targets and results
