@@ -131,7 +131,8 @@ one of them is X. Most masked bits are the memory read registers, which capture 
 Pattern sets
 ------------
 
-.. list-table:: Pattern sets of both products, from ``make atpg``
+.. list-table:: Pattern sets of both products, from ``make atpg`` in the release 1.7 run
+   (``so-014bb48``)
    :header-rows: 1
 
    * - Figure
@@ -156,8 +157,8 @@ Pattern sets
      - 651,968 of 13,174,083 (4.9%)
      - 643,104 of 13,249,682 (4.9%)
    * - generator run time, threads
-     - 156 s, 4 threads
-     - 194 s, 4 threads
+     - 172 s, 4 threads
+     - 201 s, 4 threads
 
 Coverage
 --------
@@ -189,7 +190,7 @@ and by the reset test (DR).
      - 95.698% (96.649% to 96.651%)
    * - test coverage with the functional ports neither driven nor observed
      - 94.937% (95.948%)
-     - 
+     - 94.856% (95.905%)
    * - ATPG untestable, memory shadow
      - 21,065
      - 21,413

@@ -1163,8 +1163,9 @@ new one, which the ``bist_descending`` test now catches:
   for the synapse memories' engines, so nothing else reaches the ports. The ``bist_descending``
   test arms a cell that cannot fall in word 0 after the ascending elements have passed it, and
   bank 3 of ``u_ring_1`` (macro 10) then ends its run with no fail bit where one is expected
-  (section The ``bist_descending`` test). The partition's draw of the release 1.7 sign-off run is
-  given in the README.
+  (section The ``bist_descending`` test). In the release 1.7 sign-off run (``so-014bb48``) the
+  partition's draw, the same as release 1.6's, catches 27 of 30 (90.0%) at both grades, leaving the
+  three survivors above.
 
 The top's draws, of Acamar-DLS and of Acamar-DLS-2K, leave only the mutants of the top level's list
 above (96.7% and 95%, and 96.7% and 90% on the derivative, whose control draw also leaves

@@ -46,6 +46,50 @@ Attempts
 
 Acamar-DLS-2K took the same steps and ends at 1,044 patterns and 95.511% / 96.418%.
 
+.. list-table:: Acamar-DLS by class, uncollapsed, at steps 1, 2 and 4
+   :header-rows: 1
+
+   * - Class
+     - Step 1
+     - Step 2
+     - Step 4
+   * - DT
+     - 386,216
+     - 386,216
+     - 386,234
+   * - DI
+     - 124,417
+     - 124,417
+     - 124,417
+   * - DR
+     - 2,322
+     - 2,322
+     - 2,314
+   * - PD
+     - 2,361
+     - 2,361
+     - 2,343
+   * - AU
+     - 24,675
+     - 24,675
+     - 21,352
+   * - AB
+     - 24
+     - 40
+     - 40
+   * - RE
+     - 1,633
+     - 1,617
+     - 1,617
+   * - TI
+     - 18,486
+     - 18,486
+     - 21,817
+   * - UU
+     - 12,700
+     - 12,700
+     - 12,700
+
 Step 1 met the 95% target on collapsed faults but not on uncollapsed ones (94.989%). Step 3 is a
 correction of the fault list, not of the design: such a pin can never carry the stuck value, like
 any other pin that a tie cell drives, and it now joins its tie cell's output in the collapsed list.
