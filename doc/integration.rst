@@ -64,8 +64,9 @@ its 2,680. The memories' clock pins are left out, because their branch is built 
 (see the specification, section Memories). The arrivals are those of the sign-off timer on the
 run's own extraction, with the constraints' 5% derates and ``sg13g2_buf_4`` driving ``clk``.
 
-The figures come from the clean sign-off run of commit ed595d9 (``so-ed595d9``), the release 1.6
-run. Each is read from the register arrivals (the ``sink`` lines) of the timing report
+The figures come from the clean sign-off run of release 1.7, commit 014bb48 (``so-014bb48``), whose
+register arrivals are those of the release 1.6 run (``so-ed595d9``) line for line. Each is read
+from the register arrivals (the ``sink`` lines) of the timing report
 ``timing/func/CORNER/sta.tsv`` of the level's configuration in that run, and the slow corner's mean
 and skew are the ``clock_latency_ns`` and ``clock_skew_ns`` of the configuration's ``report.json``.
 The 150 MHz configurations (``dls_ring_150``, ``acamar_dls_150`` and ``acamar_dls_2k_150``) and
@@ -74,7 +75,7 @@ both grades time the same layout, and so do the three modes. Acamar-DLS's layout
 byte release 1.5's, so its rows are also those of ``so-eb3b0a5``.
 
 .. list-table:: Insertion delay and skew in ns from each level's clk pin, both grades, clean
-   sign-off run of commit ed595d9
+   sign-off run of commit 014bb48
    :header-rows: 1
 
    * - Level
