@@ -617,3 +617,14 @@ file.
      - -
      - 5.199
      - atpg.rst
+   * - so-014bb48
+     - 014bb48
+     - all three levels, both products, both grades, clean run (release 1.7)
+     - sign-off, SIGNOFF PASS of all six; every own check and make atpg pass; release bars pass
+     - 0.000 (latches); past them +0.522 (base), +0.102 (derivative) at 150 MHz
+     - 0
+     - +0.038 (partition), +0.039 (base top), +0.035 (derivative top)
+     - 0 edges short
+     - 0
+     - 5.199
+     - release-1.7.rst, atpg.rst

@@ -20,9 +20,11 @@ released layouts, flat across the top and its four partitions, validated by appl
 itself to the final netlists through the scan chains, and the capture cycle timed at 150 MHz in
 test mode. The design does not change: the RTL and the netlists, DEF and GDS of every level of both
 products are byte for byte release 1.6's. One `make signoff` from a clean checkout of commit
-014bb48, with `build/` linked to an empty folder (`so-014bb48`), ran the sign-off of all six
-configurations with the lock compared, every own check of both tops, and `make atpg` for both
-products; the release bars and `make handoff` followed. The figures below are from that run unless
+014bb48, with `build/` linked to an empty folder (`so-014bb48`, 4,862 s on 15 cores), gave SIGNOFF
+PASS for all six configurations with the lock compared, and every own check of both tops and
+`make atpg` for both products passed. The release bars then passed for all six, and `make handoff`
+wrote 83 files, in which every layout, netlist, view and constraint file equals release 1.6's (the
+SPEF files apart from their date line). The figures below are from that run unless
 a row names another; runs/release-1.7.rst describes it, and runs/atpg.rst the pattern generation.
 
 Release 1.6 (`so-ed595d9`) brought Acamar-DLS-2K beside the base block, planned in the
@@ -273,7 +275,12 @@ Open:
   cycles, credit for the faults that the memory BIST exercises, and a fault simulation of the chain
   test.
 - Transition faults are not modelled, so transition coverage is not measured; the at-speed
-  capture is timed, not tested.
+  capture is timed, not tested. The `capture` mode is timed at 150 MHz only (the 140 MHz part has
+  0.476 ns more period), and the partition's `capture` mode is timed only within the flat top.
+- The validation's drawn untestable faults all lie in the memory shadow, so the generator's proofs
+  of redundancy and of the test-mode constants were not checked against the simulation; the
+  parallel load reads each cell where the next shift takes it, so a stuck Q is seen only through
+  the serial run or the cells it feeds.
 - The reset test cannot show the reset value of a cell ahead of a lockup latch or at the end of a
   chain, since the latch holds its value from before the pulse; those cells' reset faults are left
   to the capture patterns or stay undetected.
