@@ -45,6 +45,7 @@ proc load_corners {name {tree_built 1} {wires ""}} {
     placement { estimate_parasitics -placement }
     global { estimate_parasitics -global_routing }
     extracted { extract_corners }
+    coupled { extract_corners coupled }
   }
   if {$wires ne "" && $tree_built} {
     read_constraints

@@ -133,7 +133,9 @@ proc set_kit_via_resistances {} {
 # same wires, and hold 0.026 ns better, so the open extractor writes the parasitics.
 set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
-proc extract_corners {} {
+# With coupled, each coupling capacitance counts twice on the late side and not at all on the
+# early side, the bound that the crosstalk check judges setup and hold by.
+proc extract_corners {{coupling grounded}} {
   set nominal $::out/extracted_[pid].spef
   set ::env(EXTRACT_DEF) $::out/extracted_[pid].def
   set ::env(EXTRACT_SPEF) $nominal
@@ -160,13 +162,16 @@ proc extract_corners {} {
     set file [open $copy w]
     puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
     close $file
-    if {[llength $corners] == 1} {
-      read_spef $copy
+    set where [expr {[llength $corners] == 1 ? {} : [list -corner $corner]}]
+    if {$coupling eq "coupled"} {
+      set_operating_conditions -analysis_type on_chip_variation
+      read_spef {*}$where -max -keep_capacitive_coupling -coupling_reduction_factor 2 $copy
+      read_spef {*}$where -min -keep_capacitive_coupling -coupling_reduction_factor 0 $copy
     } else {
-      read_spef -corner $corner $copy
+      read_spef {*}$where $copy
     }
     file delete $copy
-    puts "parasitics at $corner: capacitance times $scale"
+    puts "parasitics at $corner: capacitance times $scale, coupling $coupling"
   }
   file delete $nominal $::env(EXTRACT_DEF)
 }

@@ -1,7 +1,12 @@
 # ECO on the routed design
 
 source flow/backend_common.tcl
-load_corners 8_route 1 extracted
+
+# Repair on the extracted wires with the coupling bound of the crosstalk check
+# Sign-off counts each coupling capacitance once, as if to ground. Long weak nets beside switching
+# neighbours then pass sign-off and fail with crosstalk, so the repair counts coupling twice on
+# the late side and not at all on the early side.
+load_corners 8_route 1 coupled
 set block [ord::get_db_block]
 timing_summary 9_eco_before
 
@@ -10,58 +15,77 @@ set marked [marker_nets $out/8_route_drc.rpt]
 set antennas [antenna_nets $out/8_route_antenna.rpt]
 puts "ECO: [llength $marked] nets at router markers, [llength $antennas] antenna nets"
 
-# Note each instance's master and place and each net's pins
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [net_pins]
-
-# Mend the misses with the routes held open for edits
-# Slew and load are repaired first, with the margins of the tree's stage on the extracted wires,
-# since the sharper edges that it gives macro inputs can take back some of their hold.
-global_route -start_incremental
-# Move clock taps on the extracted tree: partitions and drain lanes to the level's mean, memories
-# to their offset
-if {$lane_gates ne "" || [llength $::env(BLOCK_LIBS)] > 0} {
-  puts "ECO: [align_taps $lane_gates {slow fast} $tap_reach $tap_min_gain] clock taps moved"
-}
-puts "ECO: [align_macro_taps $macro_clock_offset slow $tap_reach $tap_min_gain] memory clock taps moved"
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set misses 0
-foreach corner $corners {
-  set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0.0} {
-    incr misses
+# Count the misses that the repair mends
+proc eco_misses {} {
+  set misses 0
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0.0} {
+      incr misses
+    }
+    if {[sta::worst_slack_scene $scene min] < $::eco_hold_margin * 1e-9} {
+      incr misses
+    }
   }
-  if {[sta::worst_slack_scene $scene min] < $eco_hold_margin * 1e-9} {
-    incr misses
-  }
-}
-incr misses [setup_short_of $eco_setup_margin]
-incr misses [sta::max_slew_violation_count]
-incr misses [sta::max_capacitance_violation_count]
-incr misses [sta::max_fanout_violation_count]
-puts "ECO: $misses timing misses"
-if {$misses > 0} {
-  repair_setup $eco_setup_margin $macro_setup_margin -skip_pin_swap
-  repair_hold $eco_hold_margin $macro_hold_margin
-}
-set buffered [buffer_far_macro_pins $marked $pin_driver_reach $pin_buffer]
-puts "ECO: $buffered macro pins buffered"
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne \
-    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    incr changed
-  }
+  incr misses [setup_short_of $::eco_setup_margin]
+  incr misses [sta::max_slew_violation_count]
+  incr misses [sta::max_capacitance_violation_count]
+  incr misses [sta::max_fanout_violation_count]
+  return $misses
 }
 
-if {$changed == 0 && [llength $marked] == 0 && [llength $antennas] == 0} {
-  global_route -end_incremental
-  puts "ECO: nothing to mend"
-} else {
+# Repair and route again in rounds
+# Repair estimates the wires that it changes without their neighbours, so each round extracts the
+# new routes with the coupling bound, and the next one mends what that shows.
+set eco_rounds 6
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # Note each instance's master and place and each net's pins
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set pins_before [net_pins]
+
+  # Mend the misses with the routes held open for edits
+  # Slew and load are repaired first, with the margins of the tree's stage on the extracted wires,
+  # since the sharper edges that it gives macro inputs can take back some of their hold.
+  global_route -start_incremental
+  if {$round == 1} {
+    # Move clock taps on the extracted tree: partitions and drain lanes to the level's mean,
+    # memories to their offset
+    if {$lane_gates ne "" || [llength $::env(BLOCK_LIBS)] > 0} {
+      puts "ECO: [align_taps $lane_gates {slow fast} $tap_reach $tap_min_gain] clock taps moved"
+    }
+    puts "ECO: [align_macro_taps $macro_clock_offset slow $tap_reach $tap_min_gain] memory clock taps moved"
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set misses [eco_misses]
+  puts "ECO round $round: $misses timing misses"
+  if {$misses > 0} {
+    repair_setup $eco_setup_margin $macro_setup_margin -skip_pin_swap
+    repair_hold $eco_hold_margin $macro_hold_margin
+  }
+  if {$round == 1} {
+    set buffered [buffer_far_macro_pins $marked $pin_driver_reach $pin_buffer]
+    puts "ECO: $buffered macro pins buffered"
+  } else {
+    set marked {}
+    set antennas {}
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      incr changed
+    }
+  }
+
+  if {$changed == 0 && [llength $marked] == 0 && [llength $antennas] == 0} {
+    global_route -end_incremental
+    puts "ECO round $round: nothing to mend"
+    break
+  }
   detailed_placement
   check_placement -verbose
 
@@ -101,17 +125,22 @@ if {$changed == 0 && [llength $marked] == 0 && [llength $antennas] == 0} {
       incr destroyed
     }
   }
-  puts "ECO: $added cells added, [dict size $touched] nets touched, $destroyed wires destroyed"
+  puts "ECO round $round: $added cells added, [dict size $touched] nets touched, $destroyed wires destroyed"
   if {$pin_escape_columns > 0} {
     escape_macro_pins $pin_escape_gap $pin_escape_columns $pin_escape_spacing 1
   }
   global_route -end_incremental -guide_file $out/9_eco.guide
 
-  lassign [route_rounds 9_eco] violations antennas
-  puts "ECO: $violations router violations, $antennas antenna violations"
+  lassign [route_rounds 9_eco] violations antenna_count
+  puts "ECO round $round: $violations router violations, $antenna_count antenna violations"
   global_connect
   check_supply_pins
+
+  # Extract the new routes with the coupling bound for the next round
+  extract_corners coupled
+  read_constraints
 }
+
 save_stage 9_eco
 
 # Report the figures on extracted wires
@@ -120,3 +149,8 @@ read_constraints
 report_offsets 9_eco
 timing_summary 9_eco
 worst_paths 10
+
+# Report the figures with the coupling bound
+extract_corners coupled
+read_constraints
+timing_summary 9_eco_coupled
