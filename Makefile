@@ -76,6 +76,11 @@ ifneq ($(wildcard scripts/layout_checks.mk),)
 include scripts/layout_checks.mk
 endif
 
+# Crosstalk delay, crosstalk noise and electromigration of each level
+ifneq ($(wildcard scripts/crosstalk.mk),)
+include scripts/crosstalk.mk
+endif
+
 # Own netlist simulations: scan shift, BIST, unknowns after reset
 ifneq ($(wildcard scripts/checks.mk),)
 include scripts/checks.mk
@@ -83,9 +88,12 @@ endif
 
 # Whole sign-off: every level from a clean checkout to GDS, the sign-off command at both grades,
 # then the own checks of both tops at 150 MHz, those that depend on the period again at 140 MHz,
-# the proof of the metal-only ECO stage on the routed partition, and both products' scan patterns
+# crosstalk at both grades, the proof of the metal-only ECO stage on the routed partition, and both
+# products' scan patterns
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
+# Sessions of the crosstalk checks that run at once, each on XTALK_THREADS
+CHECK_JOBS ?= 4
 # Each grade's tops count the partitions at that grade's partition run, which must come first.
 SIGNOFF_CONFIGS := dls_ring_150 acamar_dls_150 acamar_dls_2k_150 dls_ring acamar_dls acamar_dls_2k
 
@@ -104,6 +112,11 @@ signoff: synth flow
 	done; \
 	for top in $(CHECK_TOPS); do \
 	  $(MAKE) -k check-grade SPEED_GRADE=140 TOP=$$top || status=1; \
+	done; \
+	for grade in 150 140; do \
+	  for top in $(CHECK_TOPS); do \
+	    $(MAKE) -k -j $(CHECK_JOBS) check-crosstalk SPEED_GRADE=$$grade TOP=$$top || status=1; \
+	  done; \
 	done; \
 	$(MAKE) eco-proof || status=1; \
 	if ! wait $$atpg; then status=1; echo "make atpg failed, see $(BUILD)/atpg/make.log"; fi; \

@@ -76,6 +76,7 @@ step early_top_2k verdict "$out/early_top_2k" signoff/acamar_dls_2k_150.toml \
 step floorplan_ring make THREADS="$threads" check-floorplan-ring
 step floorplan_bad_case make flow-check-case
 step layout_check_cases make check-layout-cases
+step crosstalk_cases make check-crosstalk-cases
 
 # Translation of the library cells for the pattern generator, against their Liberty functions
 step atpg_cells make atpg-cells

@@ -148,6 +148,29 @@ proc parasitic_gaps {} {
   return $gaps
 }
 
+# Read one SPEF file, grounding or keeping its coupling capacitances
+# LAYOUT_COUPLING grounded counts each coupling capacitance once, as sign-off does. coupled keeps
+# them and scales them by LAYOUT_COUPLING_LATE on the late side (setup data and launch clock, hold
+# capture clock) and by LAYOUT_COUPLING_EARLY on the early side. The reader scales coupling only
+# when it keeps it; grounded at read, a factor other than 0 counts as 1.
+proc read_parasitics {file args} {
+  switch -- [setting LAYOUT_COUPLING grounded] {
+    grounded {
+      read_spef {*}$args $file
+    }
+    coupled {
+      set late [setting LAYOUT_COUPLING_LATE]
+      set early [setting LAYOUT_COUPLING_EARLY]
+      read_spef {*}$args -max -keep_capacitive_coupling -coupling_reduction_factor $late $file
+      read_spef {*}$args -min -keep_capacitive_coupling -coupling_reduction_factor $early $file
+      set ::coupling_note "coupling x$late late, x$early early"
+    }
+    default {
+      error "unknown coupling setting [setting LAYOUT_COUPLING]"
+    }
+  }
+}
+
 # Link the levels, read their parasitics and the top's constraints for one mode and corner
 # Each block instance takes the block level's netlist and its SPEF under the instance's path.
 # LAYOUT_DEF_TOP reads a level alone from its routed DEF and the LEFs in LAYOUT_LEFS instead of its
@@ -178,7 +201,10 @@ proc load_flat {mode corner} {
   if {$parasitics ne "none"} {
     lappend inputs "parasitics of $top at $corner" [setting LAYOUT_SPEF_TOP]
     if {$block ne ""} {
-      lappend inputs "parasitics of $block at $corner" [setting LAYOUT_SPEF_BLOCK]
+      foreach instance $instances {
+        lappend inputs "parasitics of $block at $corner" \
+          [string map [list %INSTANCE% $instance] [setting LAYOUT_SPEF_BLOCK]]
+      }
     }
   }
   set missing 0
@@ -229,12 +255,12 @@ proc load_flat {mode corner} {
     spef - placement - global_route - extract {
       set top_spef [setting LAYOUT_SPEF_TOP]
       need_file $top_spef "parasitics of $top at $corner"
-      read_spef $top_spef
+      read_parasitics $top_spef
       if {$block ne ""} {
-        set block_spef [setting LAYOUT_SPEF_BLOCK]
-        need_file $block_spef "parasitics of $block at $corner"
         foreach instance $instances {
-          read_spef -path $instance $block_spef
+          set block_spef [string map [list %INSTANCE% $instance] [setting LAYOUT_SPEF_BLOCK]]
+          need_file $block_spef "parasitics of $block at $corner"
+          read_parasitics $block_spef -path $instance
         }
       }
       set source [dict get {
@@ -243,6 +269,9 @@ proc load_flat {mode corner} {
         global_route "ESTIMATED from global routes, not extracted"
         extract "extracted here from the stage's wires with the platform's rules, one RC corner"
       } $parasitics]
+      if {[info exists ::coupling_note]} {
+        append source ", $::coupling_note"
+      }
       puts "parasitics: $source"
     }
     none {
