@@ -146,6 +146,20 @@ The 512x64 model and the 2P model of the banks take this kind, on every write of
 functional or BIST. The 1P 256-word models would take it as a stuck cell, so the testbench sets it
 only in the synapse memories of Acamar-DLS-2K and in the banks.
 
+``FAULT_COUPLING`` is a coupling fault between two cells of one macro. Every write that raises bit
+``fault_aggressor_bit`` of word ``fault_aggressor`` (the aggressor) from 0 to 1 sets bit
+``fault_bit`` of word ``fault_address`` (the victim) to 1. A write that leaves the aggressor bit
+at 1, or raises it from an unknown value, does nothing, and the victim otherwise holds what was
+written to it. The 2P model and both synapse models (256x64 and 512x64) take this kind, on every
+write of either port, functional or BIST. The key table's model would take it as a stuck cell, so
+the testbench sets it only in the banks.
+
+With the aggressor above the victim and the same bit in both, March C- finds the coupling fault
+only in a descending element, whatever the march's timing. An ascending element writes the victim
+before it raises the aggressor, so the 1 that the coupling sets is the value that the victim
+already holds. A descending element raises the aggressor while the victim still holds the
+previous element's complement, and then reads the victim.
+
 This table and the bank write probe are the two places where the testbench follows the RTL's
 instance names. A renamed instance leaves its macro without the fault, and the ``bist`` run then
 fails on a BIST that passes where a fail bit is expected. With ``+no_faults`` the testbench sets no fault and expects
@@ -351,13 +365,26 @@ A single-cell fault that is present when the march starts cannot show this. The 
 read every word for both values (r0 in the second element, r1 in the third, r0 in the sixth), so
 they find every stuck cell. A cell that cannot fall already fails in the first three elements,
 which write each bit 1 and then 0, and a read of the second, third or sixth element finds the wrong
-value even without the descending elements. The run therefore arms the fault during the march. It expects the
-bank's fail bit from the start write on, as every fault run does, but points the models at the cell
-only 1,280 cycles after the start write, where the fourth element, the first descending one,
-begins. Word 0 takes its last ascending write (the w0 of the third element) 777 cycles after the
-start write on an idle block and its first descending write 1,799 cycles after it, so the arming
-has about 500 cycles of margin on either side. At that point the cell holds the third element's
-pattern, and only the descending elements write it again.
+value even without the descending elements.
+
+A coupling fault from a word above into word 0 can (section Memory models). The victim is a random
+odd bit of word 0, and the aggressor the same bit of a random word from 1 to 255. The w0 of the
+first, third and fifth elements writes 1 to an odd bit. In the first and third elements, which
+ascend, word 0 already holds that 1 when the aggressor rises. The fifth element descends, so the
+aggressor rises while word 0 still holds the 0 of the fourth element's w1, and the r1 of the fifth
+element then reads 1 in word 0. An engine that stops its descending elements at word 1, or that
+ascends, leaves word 0 at the 1 that the r0 of the sixth element expects, and its march passes.
+The fault is there from the start write, so the result does not depend on the march's schedule.
+
+A second check arms a cell that cannot fall during the march, at a random even bit of word 0. It
+expects the bank's fail bit from the start write on, as every fault run does, but points the
+models at the cell only 1,280 cycles after the start write, where the fourth element, the first
+descending one, begins. Word 0 takes its last ascending write (the w0 of the third element) 777
+cycles after the start write on an idle block and its first descending write 1,799 cycles after it,
+so the arming has about 500 cycles of margin on either side. At that point the cell holds 0, the
+w1 of the fourth element raises it, the w0 of the fifth cannot clear it and the r0 of the sixth
+finds it. An odd bit would be found by the r1 of the fifth element, which the coupling fault
+already reaches, so the test leaves it out to keep the run short.
 
 .. list-table::
    :header-rows: 1
@@ -368,22 +395,22 @@ pattern, and only the descending elements write it again.
      - Covers
    * - ``bist_descending``, after ``bist_traffic`` with ``+descending``
      - Spikes through every bank, then a passing BIST run. Then, for each of the 16 banks in random
-       order, two BIST runs with a cell in word 0 that cannot fall, armed 1,280 cycles after the
-       start write. The first is at a random odd bit, which holds 1 after the third element, so the
-       w1 of the fourth element cannot clear it and the r1 of the fifth finds it. The second is at
-       a random even bit, which holds 0, rises in the fourth element, cannot fall in the fifth and
-       is found by the r0 of the sixth. Each run must end with exactly that bank's fail bit. A run
-       without a fault must then pass, 16 synapse words must read 0xAAAA, every slot must drain
-       zero and spikes through every bank must drain right.
-     - the descending elements of all 16 bank engines reaching word 0; the cell that cannot fall
-       in the 2P model
+       order, a BIST run with a coupling fault from a random odd bit of a random word from 1 to 255
+       into the same bit of word 0, set before the start write. Then, in the same order, a BIST run
+       with a cell in word 0 that cannot fall, at a random even bit, armed 1,280 cycles after the
+       start write. Each run must end with exactly that bank's fail bit. A run without a fault must
+       then pass, 16 synapse words must read 0xAAAA, every slot must drain zero and spikes through
+       every bank must drain right.
+     - the descending elements of all 16 bank engines reaching word 0, independently of the
+       march's schedule; the coupling fault and the cell that cannot fall in the 2P model
 
-The clear after a failing march writes zero through the functional port, which cannot clear the
-cell either, so the test drains no slot until the last passing run has written word 0 again. Alone
-(``+test=bist_descending``, seed 16) it takes 108,904 cycles, about 100,000 of them in the 32 fault
+The clear after a failing march writes zero through the functional port. That raises no
+aggressor bit, so a coupling run leaves the bank clear, but it cannot clear the cell that cannot
+fall either, so the test drains no slot until the last passing run has written word 0 again. Alone
+(``+test=bist_descending``, seed 16) it takes 108,681 cycles, about 100,000 of them in the 32 fault
 runs, each of which takes 3,091 cycles from the start write to the ``STATUS`` response that shows
-``bist_done``. The partition's ``bist_traffic`` run with it takes 138,039 cycles and 5.8 s of the
-22.8 s of the twelve runs in run ``tb6-ring``, against the description's limit of 40 s.
+``bist_done``. The partition's ``bist_traffic`` run with it takes 137,816 cycles and 6.6 s of the
+26.5 s of the twelve runs in run ``tb7-ring``, against the description's limit of 40 s.
 
 Run ``tb5-ring`` is ``tb/run_bench.py --design designs/dls_ring.json`` on the RTL of commit
 c85ab80 with the test as a thirteenth run, and run ``tb5-mutants`` the same run on two copies of
@@ -396,6 +423,19 @@ description on the RTL of commit aa711f9, all passing with every transcript agre
 reference model, and run ``tb6-mutant`` the same on the copy with line 85 in ``u_march_3`` only,
 where ``bist_traffic`` fails (``cell that cannot fall in word 0 of macro 10, bit 17: fail bits
 00000, expected 00400``) and the other eleven pass.
+
+The coupling runs took the place of the odd-bit runs of the cell that cannot fall. Run ``tb7-ring``
+made the twelve runs of the partition's 150 MHz description on the RTL of commit cc29797 with the
+testbench that has them, all passing with every transcript agreeing with the reference model, and
+run ``tb7-fourstate`` made its ``bist_traffic`` run in the four-state simulator, which passes with
+the same transcript result. Runs ``tb7-skip0`` and ``tb7-ascending`` make ``bist_descending``
+alone (seed 16) on two copies of that RTL, not kept in the repository: one with line 85 in every
+engine, and one whose ``element_down`` and ``next_down`` are tied to 0, so that all six elements
+ascend. The second shows that the ascending elements alone never find the coupling fault. A
+directed testbench of the three models (run ``tb7-coupling-check``, not kept in the repository)
+sets the victim on every rise of the aggressor bit, and not on a write of 1 over 1, a fall, a
+masked write, a rise of another bit or a rise in another word, and it fails with the fault kind
+set to a stuck cell.
 
 .. list-table::
    :header-rows: 1
@@ -418,6 +458,17 @@ where ``bist_traffic`` fails (``cell that cannot fall in word 0 of macro 10, bit
      - not run
      - passes: the third and sixth elements find both cells without word 0 of the descending
        elements
+   * - unchanged (``tb7-ring``), with the coupling runs
+     - pass
+     - pass, with every transcript agreeing with the reference model
+   * - ``dls_march.sv`` line 85 in every engine (``tb7-skip0``)
+     - not run
+     - fails on each coupling run (``coupling fault from word 228 into word 0 of macro 16, bit 7:
+       fail bits 00000, expected 10000``) until the limit of 25 errors stops it, after 6 runs
+   * - every element ascending (``tb7-ascending``)
+     - not run
+     - fails on each coupling run in the same way (``coupling fault from word 176 into word 0 of
+       macro 14, bit 7: fail bits 00000, expected 04000``), after 6 runs
 
 The design review's findings map to runs as follows: R1 ``pipeline``, R2 ``bist_traffic``, R3
 ``reset``, R6 ``ticks``, R7 every run (one monitor per lane), S1 ``bist`` and ``bist_traffic``, S2
@@ -1161,11 +1212,16 @@ new one, which the ``bist_descending`` test now catches:
   every stuck cell and every cell that cannot fall that is there from the start is still found.
   The bank is cleared after the march and its engine ends four cycles early, while the top waits
   for the synapse memories' engines, so nothing else reaches the ports. The ``bist_descending``
-  test arms a cell that cannot fall in word 0 after the ascending elements have passed it, and
-  bank 3 of ``u_ring_1`` (macro 10) then ends its run with no fail bit where one is expected
-  (section The ``bist_descending`` test). In the release 1.7 sign-off run (``so-014bb48``) the
+  test puts a coupling fault from a word above into word 0 from the start write, and arms a cell
+  that cannot fall in word 0 after the ascending elements have passed it. Bank 3 of each partition
+  (macros 6, 10, 14 and 18) then ends both runs with no fail bit where one is expected (section
+  The ``bist_descending`` test). In the release 1.7 sign-off run (``so-014bb48``) the
   partition's draw, the same as release 1.6's, catches 27 of 30 (90.0%) at both grades, leaving the
-  three survivors above.
+  three survivors above. With the coupling runs the 150 MHz draw is again the same and catches 27
+  of 30 (90.0%, run ``mut_ring150``, against ``mut_ring150_before`` on the testbench without them),
+  with 20 of 20 in control logic. The mutant's ``bist_traffic`` run now first fails on the coupling
+  fault (``coupling fault from word 138 into word 0 of macro 6, bit 27: fail bits 00000, expected
+  00040``), so its catch no longer depends on the march's schedule.
 
 The top's draws, of Acamar-DLS and of Acamar-DLS-2K, leave only the mutants of the top level's list
 above (96.7% and 95%, and 96.7% and 90% on the derivative, whose control draw also leaves
@@ -1297,11 +1353,13 @@ the testbench judged them.
 Not covered
 -----------
 
-* Faults other than one stuck cell or one cell that cannot fall a run. The memory models give no
-  coupling, rising transition or address-decoder faults, and no fault in two macros at once. The
-  512x64 and 2P models take the falling transition fault, the 1P 256-word models do not. Only
-  ``bist_descending`` arms a fault during a march, and it depends on the march's schedule from
-  the start write, which it takes from an idle block.
+* Faults other than one stuck cell, one cell that cannot fall or one coupling fault a run. The
+  memory models give no rising transition, address-decoder or other coupling faults (a victim set
+  to 0, inverted, or coupled to a state), and no fault in two macros at once. The 512x64 and 2P
+  models take the falling transition fault, the 1P 256-word models do not. The testbench sets the
+  coupling fault only in the banks, with the victim in word 0. Only ``bist_descending`` arms a
+  fault during a march, and its cell that cannot fall depends on the march's schedule from the
+  start write, which it takes from an idle block.
 * On Acamar-DLS-2K, the moment at which an engine finds a fault, and whether the configuration
   write of the stalled-crossbar rounds really met a waiting feedback update. The RTL's assertions
   cover the interlock.

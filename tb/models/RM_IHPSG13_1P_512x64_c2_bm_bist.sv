@@ -30,6 +30,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   int unsigned      serial_seen = 0;
   bit               armed = 1'b0;
   bit               no_fall = 1'b0;
+  bit               coupling = 1'b0;
   string            place;
 
   // Collapse every run of other characters to one underscore
@@ -88,9 +89,14 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     serial_seen = acamar_dls_tb_pkg::fault_serial;
     armed = contains(place, acamar_dls_tb_pkg::fault_place);
     no_fall = acamar_dls_tb_pkg::fault_kind == acamar_dls_tb_pkg::FAULT_NO_FALL;
+    coupling = acamar_dls_tb_pkg::fault_kind == acamar_dls_tb_pkg::FAULT_COUPLING;
     if (armed && no_fall)
       $display("[%m] bit %0d of word %0d cannot fall from 1 to 0", acamar_dls_tb_pkg::fault_bit,
                acamar_dls_tb_pkg::fault_address);
+    else if (armed && coupling)
+      $display("[%m] bit %0d of word %0d set by a rise of bit %0d of word %0d", acamar_dls_tb_pkg::fault_bit,
+               acamar_dls_tb_pkg::fault_address, acamar_dls_tb_pkg::fault_aggressor_bit,
+               acamar_dls_tb_pkg::fault_aggressor);
     else if (armed)
       $display("[%m] stuck bit %0d of word %0d at %0d", acamar_dls_tb_pkg::fault_bit,
                acamar_dls_tb_pkg::fault_address, acamar_dls_tb_pkg::fault_value);
@@ -100,7 +106,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   function automatic logic [WIDTH-1:0] fault(input logic [8:0] address, input logic [WIDTH-1:0] word);
     logic [WIDTH-1:0] result;
     result = word;
-    if (armed && !no_fall && int'(address) == acamar_dls_tb_pkg::fault_address)
+    if (armed && !no_fall && !coupling && int'(address) == acamar_dls_tb_pkg::fault_address)
       result[acamar_dls_tb_pkg::fault_bit % WIDTH] = acamar_dls_tb_pkg::fault_value;
     return result;
   endfunction
@@ -115,6 +121,15 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     if (armed && no_fall && int'(address) == acamar_dls_tb_pkg::fault_address && old_word[position] === 1'b1)
       result[position] = 1'b1;
     return result;
+  endfunction
+
+  // Find a write that raises the aggressor bit from 0 to 1
+  function automatic bit couples(input logic [8:0] address, input logic [WIDTH-1:0] old_word,
+                                 input logic [WIDTH-1:0] new_word);
+    int position;
+    position = acamar_dls_tb_pkg::fault_aggressor_bit % WIDTH;
+    return armed && coupling && int'(address) == acamar_dls_tb_pkg::fault_aggressor &&
+           old_word[position] === 1'b0 && new_word[position] === 1'b1;
   endfunction
 
   // Keep operations a cycle away from a BIST_EN change
@@ -138,6 +153,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     logic [8:0]       address;
     logic [WIDTH-1:0] data;
     logic [WIDTH-1:0] mask;
+    logic [WIDTH-1:0] previous;
     bist = A_BIST_EN;
     enable = bist ? A_BIST_MEN : A_MEN;
     write = bist ? A_BIST_WEN : A_WEN;
@@ -160,7 +176,10 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
     // Write, read or write-through
     if (enable === 1'b1 && write === 1'b1) begin
-      memory[address] = settle(address, memory[address], (memory[address] & ~mask) | (data & mask));
+      previous = memory[address];
+      memory[address] = settle(address, previous, (previous & ~mask) | (data & mask));
+      if (couples(address, previous, memory[address]))
+        memory[acamar_dls_tb_pkg::fault_address][acamar_dls_tb_pkg::fault_bit % WIDTH] = 1'b1;
       if (read === 1'b1) A_DOUT <= fault(address, memory[address]);
     end else if (enable === 1'b1 && read === 1'b1) begin
       A_DOUT <= fault(address, memory[address]);

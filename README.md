@@ -200,6 +200,10 @@ Closed:
   element now fails the new run `bist_descending`, with a cell that cannot fall in word 0 of each
   bank (doc/testplan.rst); the integration notes' table of insertion and skew from each level's own
   clock pin gives the release run's figures.
+- The partition's mutant in the descending March C- element fails `bist_descending` on a coupling
+  fault from a word above into word 0 of each bank, which the memory models now take and which is
+  there from the start of the march, so the catch no longer depends on the march's schedule
+  (doc/testplan.rst).
 - Acamar-DLS-2K: its plan in the specification, reviewed (doc/design_review.rst, K1 to K9), its
   function in the same sources under `ACAMAR_DLS_2K` (512-word synapse memories, row base bit 8,
   address bit 8 of the synapse targets, an 11-bit `fb_synapse`, `PRODUCT` at 0x04, and the held
@@ -291,11 +295,7 @@ Open:
 - The partition's memory clock branches end 0.315 to 0.407 ns ahead of their registers at slow, up
   to 0.107 ns over the tree's 0.3 ns aim (the base top's 0.273 to 0.305 ns); the memory path
   margins hold at both grades.
-- Known surviving mutants are listed with reasons in doc/testplan.rst. The partition's run
-  `bist_descending` kills the survivor in the descending element only through a fault that is armed
-  once the first descending element has begun, since every cell fault that is present from the
-  start is found by the ascending elements; a change of more than about 500 cycles in the march's
-  start would let it survive again. The other survivors keep their written reasons.
+- Known surviving mutants are listed with their reasons in doc/testplan.rst.
 - The metal-only ECO stage repairs no hold. Its test patch carries its own delay gates on the
   shadow register's data, and the reroute moves neighbouring wires: on the first 150 MHz layout it
   took an untouched scan path's hold from 0.030 to 0.008 ns (0.038 ns after the ECO on the
