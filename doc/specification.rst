@@ -518,6 +518,11 @@ word). A 2P bank is written on port B and read on port A. All 19 engines run at 
      - about 3,100; 3,091 measured in the netlist BIST simulation of the placed design,
        under the limit of 20,000
 
+The controller registers the four partitions' done and fail outputs as they arrive, since those
+wires cross the die, and counts an engine as finished from the registered copy, which adds one
+cycle to the run. With the coupling of their neighbours counted (doc/crosstalk.rst), the completion
+logic behind the unregistered outputs missed the 150 MHz period by up to 0.44 ns.
+
 BIST starts only once the link holds back spike packets and memory accesses, feedback and ticks are
 held, expansion is idle and every credit has returned. Because the tick marker holds a credit until
 its drain is written, credits at home also mean that no drain is running. Each engine keeps ``MEN``

@@ -44,6 +44,8 @@ module dls_bist_ctrl (
   logic [6:0]  armed_q;
   logic        done_q;
   logic [18:0] fail_q;
+  logic [3:0]  ring_done_q;
+  logic [15:0] ring_fail_q;
   logic [6:0]  engine_done;
   logic        fenced;
   logic        finished;
@@ -60,9 +62,22 @@ module dls_bist_ctrl (
   // Wait for the ticks ahead of the start write, an idle pipeline and every credit
   assign fenced = (timestep == stamp_q) && pipeline_idle && crossbar_home && !clear_busy;
 
+  // Register the partitions' results where they arrive
+  // Their done and fail outputs cross the die to this controller, and with the coupling of the
+  // neighbouring wires counted they missed the clock through the completion logic behind them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_done_q <= 4'd0;
+      ring_fail_q <= 16'd0;
+    end else begin
+      ring_done_q <= ring_done;
+      ring_fail_q <= ring_fail;
+    end
+  end
+
   // Count an engine as finished once its done has been low in this run
   // The done outputs hold the previous run's result for a few cycles after the start pulse.
-  assign engine_done = {ring_done, march_done};
+  assign engine_done = {ring_done_q, march_done};
   assign finished = &(armed_q & engine_done);
   assign clear_start = (state_q == RUN) && finished;
 
@@ -99,7 +114,7 @@ module dls_bist_ctrl (
           if (finished) begin
             state_q <= CLEAR;
             bist_run_q <= 1'b0;
-            fail_q <= {ring_fail, march_fail};
+            fail_q <= {ring_fail_q, march_fail};
           end
         end
         default: begin
