@@ -1252,6 +1252,24 @@ proc hold_uncertainty {} {
 # take their read data, for the repair alone. Input paths met the flow's margin and missed the
 # memory margin where a macro's early branch met a late gated branch of the logic. A read data
 # register placed 600 um from its memory pin behind a small buffer kept only the flow's margin.
+# Scale the wire capacitance that repair estimates
+# Estimated wires have no neighbours. Where coupling_share is set, setup repair counts that share
+# of the capacitance twice and hold repair none of it, as the crosstalk bound does. Only the ECO
+# stage sets it: counted from the tree stage on, it cost the derivative its setup with coupling
+# counted once (-0.12 ns).
+set coupling_share 0.0
+
+proc scale_estimates {factor} {
+  set file [open $::platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach line [split $text "\n"] {
+    if {[regexp {^(set_layer_rc -layer \S+|set_wire_rc -\S+) -resistance (\S+) -capacitance (\S+)} $line -> command ohms farads]} {
+      {*}$command -resistance $ohms -capacitance [expr {$farads * $factor}]
+    }
+  }
+}
+
 proc repair_setup {margin macro_margin args} {
   mend_read_inverters
   set base [clock_uncertainty setup]
@@ -1266,7 +1284,9 @@ proc repair_setup {margin macro_margin args} {
   }
   puts [format "setup repair to %.3f ns, %.3f ns into and out of the macros" $margin \
     [expr {max($margin, $macro_margin)}]]
+  scale_estimates [expr {1.0 + $::coupling_share}]
   repair_timing -setup -setup_margin $margin {*}$args
+  scale_estimates 1.0
   set_clock_uncertainty -setup $base $macro_pins
   mend_read_inverters
 }
@@ -1431,7 +1451,9 @@ proc repair_hold {margin macro_margin} {
   set ports [port_hold_margin [expr {-$::port_hold_margin}]]
   puts [format "hold repair to %.3f ns, %.3f ns from %d input ports, %.3f ns into the macros" $margin \
     [expr {$margin + $::port_hold_margin}] [llength $ports] [expr {$margin + $macro_margin}]]
+  scale_estimates [expr {1.0 - $::coupling_share}]
   repair_timing -hold -hold_margin $::hold_aim
+  scale_estimates 1.0
   port_hold_margin 0.0
   set_clock_uncertainty -hold $base [all_clocks]
   set_clock_uncertainty -hold $base $macro_pins

@@ -8,7 +8,29 @@ source flow/backend_common.tcl
 # the late side and not at all on the early side.
 load_corners 8_route 1 coupled
 set block [ord::get_db_block]
+
+# Lengthen the partitions' late arcs by their own coupling
+# A partition's timing view comes from its wires with coupling counted once, so paths across its
+# edge miss the coupling inside it. Read flat with the bound, a partition's output stage on the
+# release 1.7 layout lost 0.29 ns of a 2.5 ns clock-to-output arc, so the repair takes the views'
+# late delays and checks block_late_derate times longer.
+proc derate_blocks {} {
+  if {![info exists ::block_late_derate]} {
+    return
+  }
+  foreach view $::env(BLOCK_LIBS) {
+    set master [regsub {_(slow|typ|fast)\.lib$} [file tail $view] ""]
+    set cells [get_cells -quiet -filter "ref_name == $master" *]
+    set_timing_derate -late -cell_delay $::block_late_derate $cells
+    set_timing_derate -late -cell_check $::block_late_derate $cells
+    puts "ECO: late arcs of [llength $cells] $master instances times $::block_late_derate"
+  }
+}
+derate_blocks
 timing_summary 9_eco_before
+
+# Count the coupling share of the wires that repair changes: a third of the extracted capacitance
+set coupling_share 0.33
 
 # Read the router's and antenna markers of the route
 set marked [marker_nets $out/8_route_drc.rpt]
@@ -139,12 +161,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Extract the new routes with the coupling bound for the next round
   extract_corners coupled
   read_constraints
+  derate_blocks
 }
 
 save_stage 9_eco
 
-# Report the figures on extracted wires
+# Report the figures on extracted wires, without the partitions' margin
 extract_corners
+unset_timing_derate
 read_constraints
 report_offsets 9_eco
 timing_summary 9_eco

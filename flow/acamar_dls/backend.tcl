@@ -63,6 +63,8 @@ set macro_metal1_strip 0.1
 # path, which counts from a reference register of each one's own choice
 set eco_setup_margin 0.07
 set eco_hold_margin 0.03
+# Coupling inside the partitions on paths across their edges, which their views leave out
+set block_late_derate 1.15
 set tap_reach 150.0
 set tap_min_gain 0.01
 set tap_weights {slow 0.33 fast 1.0}
