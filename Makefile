@@ -80,6 +80,12 @@ endif
 ifneq ($(wildcard scripts/crosstalk.mk),)
 include scripts/crosstalk.mk
 endif
+ifneq ($(wildcard scripts/noise.mk),)
+include scripts/noise.mk
+endif
+ifneq ($(wildcard scripts/electromigration.mk),)
+include scripts/electromigration.mk
+endif
 
 # Own netlist simulations: scan shift, BIST, unknowns after reset
 ifneq ($(wildcard scripts/checks.mk),)
@@ -88,8 +94,8 @@ endif
 
 # Whole sign-off: every level from a clean checkout to GDS, the sign-off command at both grades,
 # then the own checks of both tops at 150 MHz, those that depend on the period again at 140 MHz,
-# crosstalk at both grades, the proof of the metal-only ECO stage on the routed partition, and both
-# products' scan patterns
+# crosstalk delay, crosstalk noise and electromigration at both grades with their bad cases, the
+# proof of the metal-only ECO stage on the routed partition, and both products' scan patterns
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 # Sessions of the crosstalk checks that run at once, each on XTALK_THREADS
@@ -116,8 +122,11 @@ signoff: synth flow
 	for grade in 150 140; do \
 	  for top in $(CHECK_TOPS); do \
 	    $(MAKE) -k -j $(CHECK_JOBS) check-crosstalk SPEED_GRADE=$$grade TOP=$$top || status=1; \
+	    $(MAKE) -k -j $(CHECK_JOBS) check-noise SPEED_GRADE=$$grade TOP=$$top NOISE_THREADS=2 || status=1; \
+	    $(MAKE) -k check-em SPEED_GRADE=$$grade TOP=$$top || status=1; \
 	  done; \
 	done; \
+	$(MAKE) check-crosstalk-cases check-noise-case check-em-case || status=1; \
 	$(MAKE) eco-proof || status=1; \
 	if ! wait $$atpg; then status=1; echo "make atpg failed, see $(BUILD)/atpg/make.log"; fi; \
 	tail -n 40 $(BUILD)/atpg/make.log; \

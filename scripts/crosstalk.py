@@ -240,15 +240,19 @@ def summary(arguments):
                 verdict = "PASS" if final["failing_endpoints"] == 0 and final["wns_ns"] >= 0 else "FAIL"
                 if verdict == "FAIL":
                     status = 1
-                row = [design, mode, corner, bound["check"], grounded["wns_ns"] if grounded else None,
-                       bound["wns_ns"], bound["failing_endpoints"],
-                       refined["wns_ns"] if refined else None, refined["failing_endpoints"] if refined else None,
+                # Show the worst slack past the latches, since a borrowing latch shows 0
+                past = "worst_register_slack_ns"
+                row = [design, mode, corner, bound["check"], grounded[past] if grounded else None,
+                       bound[past], bound["failing_endpoints"],
+                       refined[past] if refined else None, refined["failing_endpoints"] if refined else None,
                        method, verdict]
                 rows.append(row)
                 figures[f"{design}:{mode}:{corner}"] = {
-                    "check": bound["check"], "grounded_wns_ns": row[4], "bound_wns_ns": bound["wns_ns"],
-                    "bound_tns_ns": bound["tns_ns"], "bound_failing": bound["failing_endpoints"],
-                    "refined_wns_ns": row[7], "refined_tns_ns": refined["tns_ns"] if refined else None,
+                    "check": bound["check"], "grounded_slack_ns": row[4], "bound_slack_ns": row[5],
+                    "bound_wns_ns": bound["wns_ns"], "bound_tns_ns": bound["tns_ns"],
+                    "bound_failing": bound["failing_endpoints"], "refined_slack_ns": row[7],
+                    "refined_wns_ns": refined["wns_ns"] if refined else None,
+                    "refined_tns_ns": refined["tns_ns"] if refined else None,
                     "refined_failing": row[8], "method": method, "verdict": verdict,
                     "worst_endpoint": final["worst_endpoint"]}
                 for name, values in (("bound", bound), ("refined", refined)):
@@ -281,6 +285,8 @@ def summary(arguments):
 
     header = ("design", "mode", "corner", "check", "grounded", "bound", "failing", "windows", "failing",
               "judged", "verdict")
+    print("Slacks in ns past the latches: coupling counted once (grounded, functional mode only), the bound,"
+          " and the bound with the windows where it fails")
     table = [header] + [tuple("-" if value is None else str(value) for value in row) for row in rows]
     widths = [max(len(row[index]) for row in table) for index in range(len(header))]
     text = ["  ".join(value.ljust(width) for value, width in zip(row, widths)) for row in table]

@@ -75,7 +75,8 @@ def views(build, eco_level=None):
                           f"flow/views.tcl, the timing view at {name} on extracted wires"))
         for corner, name in CORNERS.items():
             found.append((f"{level}/{level}_{corner}.spef", signoff / level / "parasitics" / f"{name}.spef",
-                          f"the sign-off run's extraction at {name}"))
+                          f"the sign-off run's extraction at {name}, with every coupling capacitance "
+                          "kept between its two nets"))
     for level in LEVELS:
         if level == "dls_ring":
             continue
