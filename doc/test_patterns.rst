@@ -170,6 +170,34 @@ coverage is the detected faults over all faults. Test coverage leaves out the un
 proved-redundant faults. Detected faults are those seen at a capture (DT), by the chain test (DI)
 and by the reset test (DR).
 
+Each line of ``*_fault_classes.txt`` gives the fault's number, its site (instance path and pin), the
+stuck value, the class and the first detecting pattern (``-`` if none). An untestable fault carries
+its cause after a colon:
+
+.. list-table:: Causes of untestable faults
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+   * - ``RE``
+     - proved redundant: no pattern of the capture model can show the fault
+   * - ``TI:tie``
+     - the site carries the stuck value from tie cells alone
+   * - ``AU:memory_shadow``
+     - seen only through an SRAM, which the generator treats as a black box
+   * - ``AU:test_mode_constant``
+     - seen only if ``test_mode``, ``scan_en`` or ``rst_n`` left their test values in capture
+   * - ``AU:lockup_timing_only``
+     - holds a lockup latch open without changing any unload, so it only takes away the latch's
+       hold margin while shifting
+
+A clock site that holds a lockup latch open is detected when an unload shows it. This happens in the
+reset test, where the open latch passes the reset value of the cell ahead of it, and at a capture
+with the latch's clock gate off, where it passes the captured value in place of the loaded one.
+The release 1.7 files still class every such fault as lockup timing (90 in Acamar-DLS, 92 in
+Acamar-DLS-2K). The record "Stuck-at ATPG of both products", section "Draws of every untestable
+cause", gives the classes that the generator gives them now.
+
 .. list-table:: Stuck-at coverage, uncollapsed (collapsed)
    :header-rows: 1
 
@@ -203,6 +231,67 @@ through wrapper cells. Most untestable faults sit in the memory shadow: the SRAM
 hold and repair buffers ahead of their inputs, and the logic that only feeds them, which the
 specification keeps free of test logic. The memory BIST tests the arrays and their BIST ports (see
 the BIST sequence notes).
+
+Validation
+----------
+
+``make atpg`` applies each pattern file to the final netlists in the simulator, with the kit's
+memory models, before hand-off. The chain test, the reset test and patterns 2 to 17 run cycle by
+cycle through the chains. Every pattern then runs by parallel load, where each scan cell takes its
+load bit directly and is read where the next shift takes its value. Every strobed bit must match.
+
+Faults drawn from ``*_fault_classes.txt`` with seed 1 are then forced into a copy of the netlists,
+one at a time, and each must give the result of its class. The draws are made in the order of the
+table, a fault is drawn once, and the validation fails if a drawn class has no fault in the file.
+
+.. list-table:: Fault draws of the validation
+   :header-rows: 1
+
+   * - Draw
+     - Faults
+     - Patterns applied
+     - Required result
+   * - DT
+     - 20
+     - every pattern, parallel load
+     - fails
+   * - AU, any cause
+     - 5
+     - every pattern, parallel load
+     - passes
+   * - DI
+     - 3
+     - chain test, cycle by cycle
+     - fails
+   * - DR
+     - 3
+     - every pattern, parallel load
+     - fails
+   * - RE
+     - 2
+     - every pattern, parallel load
+     - passes
+   * - TI
+     - 2
+     - every pattern, parallel load
+     - passes
+   * - ``AU:test_mode_constant``
+     - 2
+     - every pattern, parallel load
+     - passes
+   * - ``AU:lockup_timing_only``
+     - 2
+     - every pattern, parallel load, and the chain test cycle by cycle
+     - passes
+   * - ``AU:memory_shadow``
+     - 1
+     - every pattern, parallel load
+     - passes
+
+The simulation delays every register output by 0.05 ns, so a lockup latch held open shifts
+correctly there, and the chain test of a lockup timing fault checks the logic of the shift alone.
+Finally the same file with one expected unload bit flipped must fail, serially and in the parallel
+load, at the flipped cell.
 
 At-speed capture
 ----------------

@@ -7,7 +7,8 @@ classes that follow from structure, ``scripts/atpg/generate.py`` generates and f
 patterns and writes the STIL file, and ``scripts/atpg_validate.py`` applies that file to the
 netlists in the four-state simulator. ``make atpg`` runs all three for both products. Every run
 below used seed 1 and 4 threads, on the release 1.6 layouts (the same final netlists in the
-incremental build ``b15`` and in the release runs).
+incremental build ``b15`` and in the release runs). Step 5 ran in the build ``atpgdraw`` on the
+final netlists of ``b15``.
 
 Attempts
 --------
@@ -43,21 +44,31 @@ Attempts
      - 1,051
      - 95.578% / 96.444%
      - 156 s
+   * - 5
+     - a lockup latch held open by a stuck clock site is detected where an unload shows it, found by
+       the draw of each untestable cause below
+     - 1,042
+     - 95.590% / 96.454%
+     - 217 s
 
-Acamar-DLS-2K took the same steps and ends at 1,044 patterns and 95.511% / 96.418%.
+Acamar-DLS-2K took the same steps and ends at 1,013 patterns and 95.524% / 96.428% (1,044 patterns
+and 95.511% / 96.418% at step 4).
 
-.. list-table:: Acamar-DLS by class, uncollapsed, at steps 1, 2 and 4
+.. list-table:: Acamar-DLS by class, uncollapsed, at steps 1, 2, 4 and 5
    :header-rows: 1
 
    * - Class
      - Step 1
      - Step 2
      - Step 4
+     - Step 5
    * - DT
      - 386,216
      - 386,216
      - 386,234
+     - 386,281
    * - DI
+     - 124,417
      - 124,417
      - 124,417
      - 124,417
@@ -65,27 +76,34 @@ Acamar-DLS-2K took the same steps and ends at 1,044 patterns and 95.511% / 96.41
      - 2,322
      - 2,322
      - 2,314
+     - 2,334
    * - PD
      - 2,361
      - 2,361
+     - 2,343
      - 2,343
    * - AU
      - 24,675
      - 24,675
      - 21,352
+     - 21,285
    * - AB
      - 24
+     - 40
      - 40
      - 40
    * - RE
      - 1,633
      - 1,617
      - 1,617
+     - 1,617
    * - TI
      - 18,486
      - 18,486
      - 21,817
+     - 21,817
    * - UU
+     - 12,700
      - 12,700
      - 12,700
      - 12,700
@@ -122,6 +140,9 @@ cell bits) but not the serial application. The causes, and what changed:
 
 Final figures
 -------------
+
+These are the figures of step 4, whose files release 1.7 handed off. Step 5 moved the lockup faults
+that an unload shows out of AU (see the draws of every untestable cause below).
 
 .. list-table:: Fault classes, uncollapsed (collapsed)
    :header-rows: 1
@@ -196,6 +217,137 @@ the parallel load, at the flipped cell.
 The drawn untestable faults were all in the memory shadow, so the draw did not test the
 generator's proofs of redundancy or of the test-mode constants against the simulation.
 
+Draws of every untestable cause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The validation now draws, after the four draws above, 2 proved-redundant faults (RE), 2 tied faults
+(TI), 2 test-mode constants, 2 lockup timing faults and 1 memory shadow fault, each from its own
+cause in the class file and none drawn twice. The lockup timing faults also run on the chain test,
+cycle by cycle. The first run on the step 4 files of Acamar-DLS disagreed on both lockup faults:
+
+.. code-block:: text
+
+   DISAGREE fault 391989 u_ring_2/clock_offset_248/A s-a-1 AU:lockup_timing_only: detected at pattern 1
+   DISAGREE fault 406323 u_ring_2/scan_lockup_1/GATE s-a-1 AU:lockup_timing_only: detected at pattern 14
+   AGREE fault 391989 u_ring_2/clock_offset_248/A s-a-1 AU:lockup_timing_only: passes up to pattern 1 (chain test)
+   ATPG VALIDATION FAIL: 2 faults disagree with their class (1258 s)
+
+The model took a lockup latch held open to change only timing, which is true of the shift but not
+of the unloads. An open latch passes the reset value of the cell ahead of it to the cell behind it
+in the reset test, where the unload expects the 1 that the closed latch held (the first fault, whose
+latch ``scan_lockup_4`` follows a cell reset to 0). After a capture with the latch's clock gate off,
+an open latch passes the captured value of the cell ahead in place of its loaded value (the second
+fault). The model now gives each clock site that reaches only gated lockup latches a node between
+the gate's enable and the unload of the cell ahead, and a site that holds open a latch behind a
+cell reset to 0 is DR. The generator decides the others like any other fault, and one that it
+proves to change no unload keeps the class of lockup timing. It detected all of them. Lockup timing
+is left to the latches at the start of each chain in ``u_ring_0``, which have no cell ahead, and to
+the top's latch on the ungated clock.
+
+.. list-table:: Stuck-at-1 faults that hold a lockup latch open, uncollapsed
+   :header-rows: 1
+
+   * - Class
+     - Acamar-DLS, step 4
+     - Acamar-DLS, step 5
+     - Acamar-DLS-2K, step 4
+     - Acamar-DLS-2K, step 5
+   * - DT
+     - 0
+     - 47
+     - 0
+     - 51
+   * - DR
+     - 0
+     - 20
+     - 0
+     - 20
+   * - AU, lockup timing
+     - 90
+     - 23
+     - 92
+     - 21
+
+The same validation on a class file that lists those two faults alone, with their step 5
+classes, agreed on both: ``scan_lockup_1/GATE`` (DT) failed at pattern 15, its first detecting
+pattern, and ``clock_offset_248/A`` (DR) failed the reset test (248 s).
+
+Both products then passed with every drawn fault in agreement (run ``atpgdraw``, seed 1, 4
+threads, ``make atpg-validate`` for each product):
+
+.. list-table:: Faults drawn for each untestable cause, simulated against the step 5 patterns
+   :header-rows: 1
+
+   * - Cause
+     - Acamar-DLS
+     - Acamar-DLS-2K
+   * - RE
+     - ``u_ring_2/_17816_/B`` s-a-0, ``_15105_/A2`` s-a-1
+     - ``u_ring_3/_19278_/B`` s-a-0, ``u_ring_0/_16330_/B`` s-a-0
+   * - TI
+     - ``u_ring_2/u_bank_2.u_memory.u_macro_4023/L_LO`` s-a-0, ``rebuffer872/A`` s-a-1
+     - ``u_ring_2/u_bank_2.u_memory.u_macro/A_BM[21]`` s-a-0, ``rebuffer902/A`` s-a-1
+   * - AU, test-mode constant
+     - ``u_ring_2/rebuffer3423/X`` s-a-0, ``u_ring_0/rebuffer982/X`` s-a-1
+     - ``u_ring_2/_12920_/C`` s-a-1, ``u_ring_0/hold5650/A`` s-a-1
+   * - AU, lockup timing
+     - ``u_ring_0/clock_offset_278/X`` s-a-1, ``u_ring_0/scan_lockup_0/GATE`` s-a-1
+     - ``u_ring_0/scan_lockup_1/GATE`` s-a-1, ``u_ring_0/scan_lockup_2/GATE`` s-a-1
+   * - AU, memory shadow
+     - ``u_ring_3/rebuffer3353/Y`` s-a-1, and 5 in the AU draw
+     - ``u_ring_3/load_slew5416/X`` s-a-1, and 5 in the AU draw
+
+Every one of them passed all patterns by parallel load (up to pattern 1043 and 1014), and the
+lockup timing faults passed the chain test as well. The draws of DT, AU, DI and DR kept their
+counts and their seed, but their pools changed with step 5, so some of the faults differ from the
+first run. All 31 of each product agreed. The bad case on the step 5 file of Acamar-DLS flipped the
+expected unload of ``u_expand.syn_q[90]`` after pattern 2, and the validation failed at that cell,
+serially and in the parallel load (195 s).
+
+.. list-table:: Validation runs of step 5
+   :header-rows: 1
+
+   * - Figure
+     - Acamar-DLS
+     - Acamar-DLS-2K
+   * - serial, cycles and bits compared
+     - 29,777 cycles, 225,413 bits, 0 mismatches
+     - 30,138 cycles, 228,925 bits, 0 mismatches
+   * - parallel load, cell and output bits compared
+     - 12,415,148 and 607,486, 0 mismatches
+     - 12,232,333 and 590,579, 0 mismatches
+   * - faults injected, disagreeing
+     - 40, 0
+     - 40, 0
+   * - fault simulation time
+     - 1,055 s
+     - 947 s
+   * - validation time
+     - 1,260 s
+     - 1,165 s
+
+.. code-block:: text
+
+   faults (seed 1): DT 20 injected, 0 disagree, AU 5 injected, 0 disagree, DR 3 injected, 0 disagree, RE 2 injected, 0 disagree, TI 2 injected, 0 disagree, AU:test_mode_constant 2 injected, 0 disagree, AU:lockup_timing_only 2 injected, 0 disagree, AU:memory_shadow 1 injected, 0 disagree, DI 3 injected, 0 disagree (1055.2 s)
+   ATPG VALIDATION PASS (1260 s)
+
+With the functional ports neither driven nor observed, step 5 gives 94.949% (95.958% collapsed)
+with 1,093 patterns for Acamar-DLS and 94.870% (95.915%) with 1,002 patterns for Acamar-DLS-2K.
+
+One DT fault of Acamar-DLS, ``_09804_/Y`` s-a-1 on a two-input NOR, failed at pattern 3, while the
+class file gives pattern 2 as its first detecting pattern. The capture model's values of pattern 2
+hold that output at 1, so pattern 2 cannot detect it. The cause lies in the equivalence collapsing,
+which joins an input of an OR or NOR cell stuck at 1 with the output stuck at 0 for an OR and at 1
+for a NOR, the opposite of the value that follows. That output fault is therefore never targeted
+and takes the class of the input fault: 2,658 faults in Acamar-DLS (2,430 of them DT, 10 AU, 5 RE
+and 213 UU) and 2,972 in Acamar-DLS-2K (2,731 DT, 24 AU, 4 RE and 213 UU). The correction (an OR
+output stuck at 1, a NOR output stuck at 0) changes those classes and every coverage figure above.
+Those DT faults bounded the overstatement of test coverage at 0.45 point for Acamar-DLS and 0.51
+point for Acamar-DLS-2K. The drawn fault was detected, one pattern later. The collapsing table now
+joins an OR input stuck at 1 with the output stuck at 1 and a NOR input stuck at 1 with the output
+stuck at 0, and the release 1.8 run generates and validates the patterns of both products with it
+(runs/release-1.8.rst).
+
 What keeps coverage below 98%
 -----------------------------
 
@@ -234,9 +386,10 @@ for a later release, are:
      - a fault simulation of the chain test on the netlist, which finds those whose functional
        enable falls while shifting
    * - AU, test-mode constants and lockup timing
-     - 197 and 90
+     - 197 and 90 (23 at step 5)
      - the reset synchronizer stages behind the test-mode bypass, and lockup latch enables stuck
-       at 1
+       at 1 (at step 5 only the latches without a cell ahead and the top's latch on the ungated
+       clock)
      - none: they cannot show in test mode
    * - AB, aborted
      - 40
@@ -244,4 +397,6 @@ for a later release, are:
      - a higher effort limit
 
 Not done: transition faults (the generator has no transition model, so transition coverage is not
-measured), and a fault simulation of the chain test for the clock gates' test enables.
+measured), a fault simulation of the chain test for the clock gates' test enables, and a timing
+check of the lockup timing faults (the simulation
+delays every register output by 0.05 ns, so it checks only the logic of the shift).

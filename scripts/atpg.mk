@@ -32,8 +32,10 @@ ATPG_CELLS_FAILURE := FAIL sg13g2_a21oi_1 (comb): Y 0 for {'A1': 0, 'A2': 0, 'B1
 
 # Validation: ATPG patterns applied serially after the chain and reset tests (every pattern also
 # by parallel load), and the faults drawn from each class with the seed of the draw
+# The draws after DR take each untestable cause on its own, so that every kind of proof of the
+# generator meets the simulation. A fault is drawn once.
 ATPG_SERIAL_PATTERNS ?= 16
-ATPG_FAULT_COUNTS ?= DT=20,AU=5,DI=3,DR=3
+ATPG_FAULT_COUNTS ?= DT=20,AU=5,DI=3,DR=3,RE=2,TI=2,AU:test_mode_constant=2,AU:lockup_timing_only=2,AU:memory_shadow=1
 ATPG_FAULT_SEED ?= 1
 
 .PHONY: atpg atpg-model atpg-generate atpg-no-ports atpg-validate atpg-validate-case atpg-cells atpg-cells-case \

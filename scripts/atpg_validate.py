@@ -18,6 +18,10 @@ from stil_patterns import StilError, Expander, read_stil  # noqa: E402
 
 HARNESS = "tests/netlist/atpg_tb.sv"
 FAULT_SELECT = "atpg_tb.fault_select"
+# Result of a drawn fault by its class: the detected classes fail the patterns, the untestable pass
+EXPECTED = {"DT": "FAILS", "DI": "FAILS", "DR": "FAILS", "AU": "PASSES", "RE": "PASSES", "TI": "PASSES",
+            "UU": "PASSES"}
+CHAIN_TEST_CLASSES = ("DI", "AU:lockup_timing_only")
 REPORT_LIMIT = 40
 SCAN_OUTPUTS = "0"
 
@@ -635,13 +639,21 @@ def read_fault_classes(path):
 def draw_faults(faults, counts, seed):
     generator = random.Random(seed)
     drawn = []
+    taken = set()
     for label, count in counts:
-        pool = [f for f in faults if f["class"] == label or f["class"].startswith(label + ":")]
+        if label.split(":")[0] not in EXPECTED:
+            fail("faults of class %s have no expected result" % label)
+        # Skip the faults of an earlier draw: a cause's own draw comes after the draw of its class
+        pool = [f for f in faults if (f["class"] == label or f["class"].startswith(label + ":"))
+                and f["id"] not in taken]
+        if not pool:
+            fail("no fault of class %s in %d faults to draw from" % (label, len(faults)))
         if len(pool) < count:
             print("faults of class %s: %d in the file, all taken" % (label, len(pool)), flush=True)
         picked = generator.sample(pool, min(count, len(pool)))
         for fault in picked:
             fault["label"] = label
+            taken.add(fault["id"])
         drawn += picked
         print("faults of class %s: %d drawn of %d" % (label, len(picked), len(pool)), flush=True)
     return drawn
@@ -784,8 +796,10 @@ def run_faults(args, netlist, masters, cells, sources_of, defines, times, parall
     sources = sources_of(copy)
 
     # Chain test faults on the serial chain test, every other on the parallel patterns
-    groups = [("parallel", parallel_path, [f for f in drawn if f["label"] != "DI"]),
-              ("serial", serial_path, [f for f in drawn if f["label"] == "DI"])]
+    # A lockup latch enable stuck open keeps the shift right in logic but takes away its hold margin,
+    # so those faults run on the chain test as well.
+    groups = [("parallel", parallel_path, [f for f in drawn if not f["class"].startswith("DI")]),
+              ("serial", serial_path, [f for f in drawn if f["class"].startswith(CHAIN_TEST_CLASSES)])]
     disagreements = []
     outcomes = []
     total = 0.0
@@ -811,12 +825,14 @@ def run_faults(args, netlist, masters, cells, sources_of, defines, times, parall
             if fault["number"] not in results:
                 fail("no result for fault %s" % fault["id"])
             verdict, pattern = results[fault["number"]]
-            want = "PASSES" if fault["label"] == "AU" else "FAILS"
+            want = EXPECTED[fault["class"].split(":")[0]]
             agree = verdict == want
             note = ""
             if fault["label"] == "DT" and verdict == "FAILS" and fault["first"] != "-" and str(pattern) != fault["first"]:
                 note = " (first detecting pattern in the file: %s)" % fault["first"]
             outcome = "detected at pattern %d" % pattern if verdict == "FAILS" else "passes up to pattern %d" % pattern
+            if mode == "serial" and not fault["class"].startswith("DI"):
+                note += " (chain test)"
             text = "fault %s %s s-a-%s %s: %s%s" % (fault["id"], fault["site"], fault["value"], fault["class"],
                                                  outcome, note)
             print(("%s " % ("AGREE" if agree else "DISAGREE")) + text, flush=True)
@@ -901,7 +917,8 @@ def main():
     parser.add_argument("--serial-patterns", type=int, default=16,
                         help="ATPG patterns applied serially after the chain and reset tests (-1: all)")
     parser.add_argument("--fault-classes", help="fault_classes.txt of the generator")
-    parser.add_argument("--fault-counts", default="DT=20,AU=5,DI=3,DR=3")
+    parser.add_argument("--fault-counts", default="DT=20,AU=5,DI=3,DR=3,RE=2,TI=2,AU:test_mode_constant=2,"
+                        "AU:lockup_timing_only=2,AU:memory_shadow=1")
     parser.add_argument("--fault-seed", type=int, default=1)
     parser.add_argument("--write-flipped", help="write a copy of the pattern file with one expected bit flipped, then stop")
     parser.add_argument("--delay", default="0.05", help="ns on each register output")
@@ -1042,11 +1059,13 @@ def main():
     if outcomes:
         by_label = {}
         for fault, verdict, _, agree in outcomes:
-            entry = by_label.setdefault(fault["label"], [0, 0])
-            entry[0] += 1
-            entry[1] += 0 if agree else 1
+            entry = by_label.setdefault(fault["label"], [set(), set()])
+            entry[0].add(fault["id"])
+            if not agree:
+                entry[1].add(fault["id"])
         print("faults (seed %d): %s (%.1f s)" % (args.fault_seed, ", ".join(
-            "%s %d injected, %d disagree" % (label, n, bad) for label, (n, bad) in by_label.items()), fault_seconds))
+            "%s %d injected, %d disagree" % (label, len(injected), len(bad))
+            for label, (injected, bad) in by_label.items()), fault_seconds))
     failures = []
     if serial["mismatched_bits"]:
         failures.append("%d serial mismatches" % serial["mismatched_bits"])

@@ -17,12 +17,13 @@ def sites(builder):
     for index, instance in enumerate(builder.instances):
         cell = builder.cell_of(index)
         if isinstance(cell, library.Cell):
+            lockup = builder.lockup_nodes
             for pin in cell.inputs:
-                result.append((index, pin, builder.pin_node.get((index, pin), -1)))
+                result.append((index, pin, builder.pin_node.get((index, pin), lockup.get((index, pin), -1))))
             for pin in cell.clocks:
-                result.append((index, pin, -1))
+                result.append((index, pin, lockup.get((index, pin), -1)))
             for pin in cell.outputs:
-                result.append((index, pin, builder.stem.get((index, pin), -1)))
+                result.append((index, pin, builder.stem.get((index, pin), lockup.get((index, pin), -1))))
             continue
         for pin, (kind, bounds) in builder.masters[instance.master].items():
             names = [pin] if bounds is None else ["%s[%d]" % (pin, b) for b in gate.range_bits(bounds)]
@@ -296,11 +297,29 @@ def classify(builder):
           "stuck-at-1 seen" % (len(marked), len(enable_tree), len(reset_cone), len(reset_shift), len(reset_pulse)),
           flush=True)
 
+    # Lockup latches whose cell ahead resets to 0: held open, the latch passes that 0 to the cell
+    # behind it in the reset test, where the unload expects the 1 of a closed latch
+    open_seen = set()
+    for elements in builder.chains:
+        for place, (kind, path, _) in enumerate(elements[1:-1], 1):
+            ahead, behind = elements[place - 1], elements[place + 1]
+            if kind == "lockup" and ahead[0] == "flop" and behind[0] == "flop" and \
+                    resets[builder.index_of[ahead[1]]] == 0:
+                open_seen.add(builder.index_of[path])
+    open_sites = {}
+    for latch in chain_lockups:
+        for site in builder.lockup_sites(latch):
+            open_sites.setdefault(site, set()).add(latch)
+
     def clock_class(index, pin, value):
         below = builder.clock_sites[(index, pin)]
         kinds = {kind for kind, _ in below}
         if "chain" in kinds or any(kind == "lockup" and value ^ parity == 0 for kind, parity in below):
             return "DI:clock"
+        if open_sites.get((index, pin), set()) & open_seen:
+            return "DR:reset"
+        if (index, pin) in builder.lockup_nodes:
+            return "--:lockup_open"
         if "lockup" in kinds:
             return "AU:lockup_timing_only"
         if "flop" in kinds:
@@ -402,7 +421,7 @@ def classify(builder):
         if ra != rb:
             parent[max(ra, rb)] = min(ra, rb)
 
-    simple = {"BUF": (None, 0), "NOT": (None, 1), "AND": (0, 0), "NAND": (0, 1), "OR": (1, 1), "NOR": (1, 0)}
+    simple = {"BUF": (None, 0), "NOT": (None, 1), "AND": (0, 0), "NAND": (0, 1), "OR": (1, 0), "NOR": (1, 1)}
     for index, instance in enumerate(builder.instances):
         cell = builder.cell_of(index)
         if not isinstance(cell, library.Cell) or cell.kind != "comb" or len(cell.outputs) != 1:

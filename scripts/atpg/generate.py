@@ -21,6 +21,11 @@ FREE_UNKNOWN = 1
 FREE_HOLDS = 2
 
 
+def open_class(name):
+    """Pre-class of a fault that the generator decides: -- alone or with the cause that it checks."""
+    return name.split(":")[0] == "--"
+
+
 def log(message):
     print(message, flush=True)
 
@@ -153,8 +158,8 @@ class Generator:
                 rep = by_id[rep][4]
                 seen += 1
             self.rep[f[0]] = rep
-        self.targets = [f for f in faults if f[0] == f[4] and f[5] == "--" and f[3] >= 0]
-        self.nodeless = [f for f in faults if f[0] == f[4] and f[5] == "--" and f[3] < 0]
+        self.targets = [f for f in faults if f[0] == f[4] and open_class(f[5]) and f[3] >= 0]
+        self.nodeless = [f for f in faults if f[0] == f[4] and open_class(f[5]) and f[3] < 0]
         self.engine.faults([f[3] for f in self.targets], [f[2] for f in self.targets])
         self.target_class = {}
         self.patterns = []
@@ -252,7 +257,7 @@ class Generator:
                 return number
         return None
 
-    def classify_untestable(self, node, value):
+    def classify_untestable(self, node, value, pre_class):
         free, _, _ = self.solve(node, value, FREE_UNKNOWN, False)
         if free is None:
             return "AB:proof_effort"
@@ -263,6 +268,9 @@ class Generator:
             return "AB:proof_effort"
         if held:
             return "AU:test_mode_constant"
+        # A lockup latch held open without any effect on the unload still loses its hold margin
+        if pre_class == "--:lockup_open":
+            return "AU:lockup_timing_only"
         return "RE"
 
     def flush(self, slots, targeted):
@@ -307,7 +315,7 @@ class Generator:
                 self.engine.set_detected([index], 1)
                 continue
             if not result:
-                self.target_class[index] = self.classify_untestable(fault[3], fault[2])
+                self.target_class[index] = self.classify_untestable(fault[3], fault[2], fault[5])
                 self.engine.set_detected([index], 1)
                 continue
             columns, values = cube
@@ -387,14 +395,14 @@ def classify(generator):
     classes = []
     for fault in generator.faults:
         own = fault[5]
-        if own == "--":
+        if open_class(own):
             rep = generator.rep[fault[0]]
             if rep in result:
                 name, first = result[rep]
             else:
                 name = generator.faults_by_id[rep][5]
                 first = implied.get(name.split(":")[0])
-                if name == "--":
+                if open_class(name):
                     raise RuntimeError("fault %d has representative %d, which has no class" % (fault[0], rep))
         else:
             name, first = own, implied.get(own.split(":")[0])

@@ -24,7 +24,9 @@ Pre-classes and collapsing of this fault list
 
 Sites are the pins of every cell instance, two faults each. An input pin's fault is on its own pin
 node (a buffer of the net's driver), an output pin's fault on the cell's output node. Clock pins,
-the pins of clock buffers and clock gate outputs, and macro inputs have no node (-1).
+the pins of clock buffers and clock gate outputs, and macro inputs have no node (-1), except the
+clock sites that reach only lockup latches behind a clock gate: each has a node between the gate's
+enable and the unload of the cell ahead of the latch.
 
 UU:spare       every pin of an instance named spare_* (spare cells and their tie cells).
 UU:antenna     the pin of an antenna diode, which no logic reads.
@@ -43,14 +45,22 @@ DR:reset       a site whose stuck value keeps the RESET_B of some chain cell hig
                test (simulated with test_mode 1, scan_en 1, rst_n 0, every chain cell at 1, other
                inputs unknown), so that cell still reads 1 on the unload. Only a cell followed by
                another cell of its segment counts, since the next load shifts once before its
-               first strobe and a lockup latch holds its value from before the pulse.
+               first strobe and a lockup latch holds its value from before the pulse. Also a
+               clock site that holds a lockup latch open when the cell ahead of the latch resets to
+               0: the open latch passes that 0 to the cell behind it, where the unload expects 1.
 TI:tie         the site carries the stuck value whatever the inputs, from tie cells alone.
 BL:tie         every structural path from the site is blocked by a controlling value from tie cells.
 PD:clock_gate_sce  stuck-at-0 on a clock gate's SCE, or on a scan_en tree site that reaches only clock
                gates. Capture holds scan_en at 0, so only the chain test can see it, and only while the
                gate's functional enable is low.
-AU:lockup_timing_only  stuck-at-1 on a lockup latch's GATE (or on a clock site that reaches only lockup
-               GATEs with that value). The latch then stays transparent, which only shifts timing.
+--:lockup_open stuck-at-1 on a lockup latch's GATE, or on a clock site that reaches only lockup GATEs
+               with that value, where the site has a node. The latch then stays open, and the unload
+               of the cell ahead takes its captured value even when the latch's clock gate is off.
+               The generator decides it, and a proof that it changes no unload gives
+               AU:lockup_timing_only.
+AU:lockup_timing_only  the same stuck value where the site has no node: the latches are not gated, or
+               no cell comes ahead of them in the chain. The latch then stays open, which only
+               shifts timing.
 AU:memory_shadow  macro pins, and sites whose only structural paths to an observed point pass through
                macro inputs (the macros are black boxes).
 AU:test_mode_constant  the site carries the stuck value, or every path from it is blocked, once test_mode
@@ -389,6 +399,7 @@ class Builder:
         # Scan cells: their value after the capture edge
         self.cells_out = []
         self.latched_unloads = 0
+        self.lockup_nodes = {}
         for k, elements in enumerate(self.chains):
             for place, (kind, path, _) in enumerate(elements):
                 if kind != "flop":
@@ -418,6 +429,7 @@ class Builder:
                     if latch_gates:
                         enables = [self.cell_roots[g]["enable"] for g in latch_gates]
                         enable = enables[0] if len(enables) == 1 else model.add("AND", enables)
+                        enable = self.lockup_enable(self.index_of[following[1]], enable)
                         after = model.add("MUX", [enable, self.state_node[index], after],
                                           name="%s/unload" % path)
                         self.latched_unloads += 1
@@ -429,6 +441,41 @@ class Builder:
             if direction == "output":
                 node = self.driver_node(port)
                 self.pos.append((node, port, "test" if port.startswith(TEST_PORTS) else "func"))
+
+    def lockup_sites(self, latch):
+        """Clock sites from a lockup latch's GATE up to the last one that reaches lockup GATEs alone."""
+        cell = self.cell_of(latch)
+        site = (latch, cell.clocks[0])
+        path = []
+        while [kind for kind, _ in self.clock_sites.get(site, ())] == ["lockup"]:
+            path.append(site)
+            index, pin = site
+            if index != latch and pin == self.cell_of(index).outputs[0]:
+                through = self.pass_through(index)
+                if not through:
+                    break
+                site = (index, through[0])
+                continue
+            net = self.instances[index].pins.get(pin)
+            driver = self.net_driver.get(net) if isinstance(net, str) else None
+            if driver is None or driver[0] == "port":
+                break
+            site = driver
+        return path
+
+    def lockup_enable(self, latch, enable):
+        """Node of the latch's clock enable through one node for each of its lockup-only clock sites.
+
+        A stuck value that holds the latch open at any of these sites sets the returned node to 1, so
+        the unload takes the captured value even when the latch's clock gate is off."""
+        node, above = enable, 0
+        for index, pin in reversed(self.lockup_sites(latch)):
+            _, parity = next(iter(self.clock_sites[(index, pin)]))
+            if (index, pin) not in self.lockup_nodes:
+                self.lockup_nodes[(index, pin)] = self.model.add(
+                    "NOT" if parity != above else "BUF", [node], name="%s/%s" % (self.instances[index].path, pin))
+            node, above = self.lockup_nodes[(index, pin)], parity
+        return node
 
     def instantiate(self, cell, root, pins, gates, path):
         if isinstance(root, str):
@@ -497,7 +544,7 @@ class Builder:
         self.model.types = [types[n] for n in order]
         self.model.fanins = [[new[f] for f in fanins[n]] for n in order]
         self.model.names = {new[n]: text for n, text in self.model.names.items()}
-        for table in (self.pin_node, self.stem):
+        for table in (self.pin_node, self.stem, self.lockup_nodes):
             for key in table:
                 table[key] = new[table[key]]
         self.state_node = {k: new[v] for k, v in self.state_node.items()}
