@@ -519,8 +519,9 @@ word). A 2P bank is written on port B and read on port A. All 19 engines run at 
        under the limit of 20,000
 
 The controller registers the four partitions' done and fail outputs as they arrive, since those
-wires cross the die, and counts an engine as finished from the registered copy, which adds one
-cycle to the run. With the coupling of their neighbours counted (doc/crosstalk.rst), the completion
+wires cross the die, and counts an engine as finished from the registered copy. That delays the end
+of the run by a cycle only if a partition's engine finishes last, and the top's engines finish
+later, so the run takes as many cycles as before. With the coupling of their neighbours counted (doc/crosstalk.rst), the completion
 logic behind the unregistered outputs missed the 150 MHz period by up to 0.44 ns.
 
 BIST starts only once the link holds back spike packets and memory accesses, feedback and ticks are
