@@ -291,62 +291,51 @@ register inside samples in that mode. Any other receiver without required times 
 Results
 -------
 
-.. list-table:: Worst glitch over margin by class, layouts of build ``b15``, ``make check-noise`` at both grades; data as worst ratio (nets over the margin / harmless by window / failures)
+.. list-table:: Worst glitch over margin by class, release 1.8 layouts (run so-c4aa16d),
+   ``make check-noise``, the same at both grades; data as worst ratio (nets over the margin /
+   harmless by window / failures)
    :header-rows: 1
 
    * - Level
-     - Grade
      - Clock
      - Reset
      - Enable
      - Memory control
      - Data
    * - ``dls_ring``
-     - 150
-     - 0.117
-     - 0.804
-     - 0.499
-     - 0.388
-     - 1.195 (2 / 1 / 1)
-   * - ``dls_ring``
-     - 140
-     - 0.117
-     - 0.804
-     - 0.499
-     - 0.388
-     - 1.195 (2 / 2 / 0)
+     - 0.115
+     - 0.730
+     - 0.370
+     - 0.506
+     - 1.074 (1 / 0 / 1)
    * - ``acamar_dls``
-     - 150 and 140
-     - 0.103
-     - 0.667
-     - 0.693
-     - 0.577
-     - 1.078 (4 / 4 / 0)
+     - 0.079
+     - 0.660
+     - 0.677
+     - 0.769
+     - 1.083 (2 / 2 / 0)
    * - ``acamar_dls_2k``
-     - 150 and 140
-     - 0.265
-     - 0.666
-     - 0.935
-     - 0.970
-     - 1.197 (20 / 18 / 2)
+     - 0.273
+     - 0.572
+     - 0.958
+     - 0.677
+     - 1.206 (15 / 15 / 0)
 
-No clock, reset, enable or memory control net is over its margin. The closest are the
-derivative's memory control net ``net1319`` (0.970, ``shift``, fast corner) and its clock gate
-enable ``net5287`` (0.935, into ``GATE`` of ``u_expand.u_clock_gate_0`` and ``_1``). Three data
-nets fail the window test:
+No clock, reset, enable or memory control net is over its margin. The closest is the derivative's
+clock gate enable ``net4113`` (0.958, ``func``, fast corner). One data net fails the window test,
+in the partition at both grades: ``u_bank_2.p2_weight_q[10]``, a register output held by an
+``sdfrbpq_1`` (4.75 kOhm) with 65 loads and 65.5 of its 105.5 fF coupled, reaches 503 mV against
+468 mV at the slow corner (1.074). It is shown harmless in ``func`` and ``shift``, but in ``bist``
+the run flag fences the accumulate path that it feeds, its receivers have no required times, and
+the rule above cannot show the glitch harmless. It is listed as open.
 
-* ``_10335_`` in the partition at 150 MHz (1.195, 676 mV against 566 mV at the fast corner),
-  driven by an ``o21ai_1`` into ``u_bank_3.p1_half_q``. Of its 17 aggressors, 12 can switch while
-  the register samples it in ``func`` at the slow corner, the largest ``net2101`` (30.6 fF) from
-  2.412 to 5.913 ns against a span of 1.059 to 6.603 ns. The weak driver takes about 2.6 ns to
-  let the glitch decay, which carries the end past the span. At 140 MHz the span is long enough.
-* ``net6220`` in the derivative's top at both grades (1.127), an ``inv_16`` into
-  ``u_feedback.entry_q[0][5]`` and ``[1][5]``. Its neighbour ``net6005`` (88.6 fF) can fall from
-  0.891 ns, 26 ps before the receivers' hold bound of 0.917 ns, in every mode.
-* ``net5457`` in the derivative's top at both grades (1.031 in ``bist`` at the fast corner), which
-  reaches ``A_MEN`` and ``A_WEN`` of ``u_expand.u_sram_1`` through an inverter. The run flag holds
-  it in ``bist``, so neither the memory pins nor the inverter have required times, and the check
-  cannot show the glitch harmless.
+On release 1.7's layouts (build b15, before the ECO stage repaired against the coupling bound)
+three data nets failed: ``_10335_`` in the partition at 150 MHz (1.195, an ``o21ai_1`` whose slow
+decay carried the glitch past its register's span), and in the derivative's top ``net6220``
+(1.127, a neighbour falling 26 ps before the receivers' hold bound) and ``net5457`` (1.031, into
+``A_MEN`` and ``A_WEN`` of ``u_expand.u_sram_1`` through an inverter, untimed in ``bist``). The
+worst memory control net was then at 0.970 of its assumed margin. The repaired layouts no longer
+have them.
 
 The sessions take 12 to 18 s each and the judgement about 17 s a level. ``make check-noise``
 took 210 s for the partition and the base top and 108 s for the derivative's top, with two

@@ -272,6 +272,61 @@ registers. Every output comes from a register, and no input reaches an output wi
 
 Each input expects a driver no weaker than ``sg13g2_buf_4``, and each output drives up to 20 fF.
 
+Parasitics and crosstalk
+------------------------
+
+The hand-off SPEF files of each level (``LEVEL_slow.spef``, ``_typ``, ``_fast``) are the sign-off
+run's extraction. Every coupling capacitance stands between its two nets, written in both nets'
+sections, and each net's total is its ground capacitance plus its coupling capacitance. Coupling
+is about a third of the capacitance (31% in the partition, 35% at the tops). The capacitance unit of
+each file carries its corner's factor (1.12 at slow, 0.88 at fast).
+
+Read the files with ``-keep_capacitive_coupling``. For the timing that sign-off signed, count each
+coupling capacitance once (``-coupling_reduction_factor 1``). To bound crosstalk as the block was
+judged, read each file twice with on-chip variation, with factor 2 for the late side
+(``read_spef -max``) and 0 for the early side (``read_spef -min``): setup then sees every aggressor
+switching against the data and the launch clock and with the capture clock, and hold the reverse,
+beyond the common clock path. Without ``-keep_capacitive_coupling`` the reader grounds coupling at
+its full value whatever factor is given, except 0, which drops it.
+
+.. list-table:: Worst slack in ns with the coupling bound, past the latches, every mode, clean run
+   so-c4aa16d; in brackets the failing endpoints after grounding quiet aggressors and those whose
+   switching windows lie apart
+   :header-rows: 1
+
+   * - Design
+     - Setup, slow, 150 MHz
+     - Setup, slow, 140 MHz
+     - Hold, fast
+   * - ``dls_ring``
+     - +0.093
+     - +0.569
+     - +0.039
+   * - ``acamar_dls``, partitions as views
+     - +0.113
+     - +0.589
+     - +0.042
+   * - ``acamar_dls`` flat
+     - +0.091
+     - +0.567
+     - +0.034
+   * - ``acamar_dls_2k``, partitions as views
+     - -0.335 (78)
+     - +0.102
+     - +0.036
+   * - ``acamar_dls_2k`` flat
+     - -0.336 (78)
+     - +0.101
+     - +0.038
+
+Acamar-DLS keeps at least 0.09 ns of setup and 0.034 ns of hold with every coupling capacitance
+counted against it. Acamar-DLS-2K keeps 0.10 ns at 140 MHz and misses the bound at 150 MHz on the
+paths from the held read word's valid register to the crossbar's level, lane and place registers
+(runs/crosstalk.rst). doc/crosstalk.rst describes the method and doc/crosstalk_noise.rst the noise
+check: no clock, reset, enable or memory control net of either product is over its noise margin.
+For your own analysis, keep the block's port wires away from parallel runs of your own that switch
+with the ports, since the ports' budgets above leave the block's margins and no more.
+
 Configuring the block
 ---------------------
 
@@ -397,6 +452,36 @@ the drop at every cell of a partition.
      - 0.496, 5.95 mV (0.463)
      - 0.463, 5.55 mV (0.432)
      - 3
+
+Every rail, strap and via of ``VDD`` and ``VSS`` is within the DC current density limits of the
+kit's technology LEF, at the workload and at an activity bound with every pin switching once a
+cycle, clocks twice and every memory reading and writing each cycle, at the fast corner (about 17
+times the workload's power). The Metal1 rails next to the via stacks carry the most. Feed each
+TopMetal2 strap at both ends, as the check did: fed from one end only, a strap carries twice the
+current at that end.
+
+.. list-table:: Worst current over limit at 150 MHz (140 MHz in brackets), clean run so-c4aa16d
+   :header-rows: 1
+
+   * - Level
+     - Workload
+     - Activity bound
+     - Where, at the bound
+   * - ``dls_ring``
+     - 0.125 (0.116)
+     - 0.451 (0.421)
+     - Metal1 rail of ``VDD`` beside a via stack
+   * - ``acamar_dls``
+     - 0.211 (0.197)
+     - 0.566 (0.528)
+     - Metal1 rail of ``VDD`` in the top strip
+   * - ``acamar_dls_2k``
+     - 0.253
+     - 0.871
+     - Metal1 rail of ``VSS`` in the top strip
+
+The kit gives no limit for signal electromigration. doc/electromigration.rst reports the RMS
+current of the clock nets (at most 0.69 mA, on minimum-width Metal1) as a screen only.
 
 Keep-outs and blockages
 -----------------------

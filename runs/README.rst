@@ -628,3 +628,47 @@ file.
      - 0
      - 5.199
      - release-1.7.rst, atpg.rst
+   * - xt-b15
+     - 5f40e74
+     - every level alone and flat, crosstalk bound, on so-014bb48's layouts, 150 MHz
+     - own check on the sign-off extraction
+     - -0.403 (partition), -0.646 (base flat), -1.365 (derivative flat), with coupling twice
+     - -29.4 (base flat), -194.6 (derivative flat)
+     - +0.021 (base flat), +0.018 (derivative)
+     - -
+     - -
+     - 5.199
+     - crosstalk.rst
+   * - rel18a
+     - 5f40e74
+     - all levels, ECO stage against the coupling bound (attempt A), clean build
+     - sign-off (record only failed), crosstalk check
+     - +0.093 (partition), -0.097 (base flat), -0.375 (derivative flat), with windows
+     - -
+     - +0.034 to +0.042 with the bound
+     - 0 edges short
+     - 0
+     - 5.199
+     - crosstalk.rst
+   * - trial4
+     - 5f40e74 and an uncommitted flow change
+     - all levels, coupling share in every setup repair (attempt B)
+     - flow and crosstalk check on its own extraction
+     - -0.218 (base flat), -0.501 (derivative flat), with windows; derivative -0.121 with coupling once
+     - -
+     - +0.034 to +0.049 with the bound
+     - -
+     - 0
+     - 5.199
+     - crosstalk.rst
+   * - trial5
+     - the content of 3017ccc
+     - all levels, attempt C (ECO share, partition arcs, registered BIST results)
+     - flow and crosstalk check on its own extraction
+     - +0.093 (partition), +0.091 (base flat), -0.336 (derivative flat), with windows
+     - -9.07 (derivative flat)
+     - +0.034 to +0.039 with the bound
+     - -
+     - 0
+     - 5.199
+     - crosstalk.rst

@@ -348,6 +348,43 @@ joins an OR input stuck at 1 with the output stuck at 1 and a NOR input stuck at
 stuck at 0, and the release 1.8 run generates and validates the patterns of both products with it
 (runs/release-1.8.rst).
 
+Release 1.8
+-----------
+
+The release run so-c4aa16d generated the patterns on release 1.8's netlists (the ECO stage's
+repair against the coupling bound and the BIST controller's new registers) with the corrected
+equivalence table and the new model of gated lockup latches, and validated them with every draw
+above:
+
+.. list-table:: Patterns of release 1.8 (run so-c4aa16d, seed 1, 4 threads)
+   :header-rows: 1
+
+   * - Figure
+     - Acamar-DLS
+     - Acamar-DLS-2K
+   * - patterns
+     - 1,107
+     - 1,042
+   * - test coverage (collapsed)
+     - 95.381% (96.454%)
+     - 95.330% (96.416%)
+   * - fault coverage (collapsed)
+     - 89.356% (89.602%)
+     - 89.517% (89.695%)
+   * - functional ports neither driven nor observed
+     - 94.662% (95.959%)
+     - 94.677% (95.898%)
+   * - test time at 50 MHz
+     - 34.8 ms (1,741,593 cycles)
+     - 33.2 ms (1,660,508 cycles)
+   * - validation
+     - 0 mismatches serially and by parallel load; 40 drawn faults, none disagreeing
+     - the same
+
+Test coverage fell by about 0.2 point against release 1.7: the equivalence table no longer joins
+an OR or NOR output fault with a wrong input fault, and the repair's added buffers and hold cells
+put more faults in the memory shadow (22,225 in Acamar-DLS, 21,065 before).
+
 What keeps coverage below 98%
 -----------------------------
 

@@ -15,23 +15,49 @@ with one more, `fb_synapse[10]`. The define `ACAMAR_DLS_2K` selects the derivati
 
 <img src="doc/images/acamar_dls_final.png" alt="Routed top level of Acamar-DLS" width="180"> <img src="doc/images/acamar_dls_2k_final.png" alt="Routed top level of Acamar-DLS-2K" width="180"> <img src="doc/images/dls_ring_final.png" alt="Routed partition" width="300">
 
-**Release 1.7.** Production test patterns for both products: stuck-at patterns generated on the
-released layouts, flat across the top and its four partitions, validated by applying the STIL file
-itself to the final netlists through the scan chains, and the capture cycle timed at 150 MHz in
-test mode. The design does not change: the RTL and the netlists, DEF and GDS of every level of both
-products are byte for byte release 1.6's. One `make signoff` from a clean checkout of commit
-014bb48, with `build/` linked to an empty folder (`so-014bb48`, 4,862 s on 15 cores), gave SIGNOFF
-PASS for all six configurations with the lock compared, and every own check of both tops and
-`make atpg` for both products passed. The release bars then passed for all six, and `make handoff`
-wrote 83 files, in which every layout, netlist, view and constraint file equals release 1.6's (the
-SPEF files apart from their date line). The figures below are from that run unless
-a row names another; runs/release-1.7.rst describes it, and runs/atpg.rst the pattern generation.
+**Release 1.8.** Crosstalk and electromigration of both products. Every level is timed with the
+coupling capacitance of the sign-off extraction counted twice against setup and not at all for
+hold, alone and flat, in every mode at both grades; every net's glitch is bounded against the DC
+noise margins of the inputs it reaches; and the supply grids' current density is held to the kit's
+limits (doc/crosstalk.rst, doc/crosstalk_noise.rst, doc/electromigration.rst). Release 1.7's
+layouts missed the crosstalk bound at every level at 150 MHz (partition -0.403 ns, Acamar-DLS
+-0.646 ns flat, Acamar-DLS-2K -1.365 ns). The flow's ECO stage now repairs against the bound, and
+the BIST controller registers the partitions' results where they arrive (runs/crosstalk.rst), so
+every layout changed. Acamar-DLS now meets the bound everywhere, and Acamar-DLS-2K meets it at
+140 MHz and misses it at 150 MHz by 0.336 ns on the held read word's paths into the crossbar (open).
+One `make signoff` from a clean checkout of commit c4aa16d, with `build/` linked to an empty folder
+(`so-c4aa16d`), gave SIGNOFF PASS for all six configurations with the lock compared; its own
+checks, crosstalk, noise and electromigration results are below, and runs/release-1.8.rst
+describes the run, the release bars and the hand-off. The figures below are from that run unless a
+row names another.
 
+Release 1.7 (`so-014bb48`) added the production test patterns of both products.
 Release 1.6 (`so-ed595d9`) brought Acamar-DLS-2K beside the base block, planned in the
 specification (Acamar-DLS-2K), reviewed (doc/design_review.rst, rows K1 to K9) and closed at 150 MHz
 after trials of two floorplans (runs/closure-2k.rst). Releases 1.5 (`so-eb3b0a5`), 1.4
 (`so-3cd1510`), 1.3 (`so-b6f920a`), 1.2 (`so-dc359ab`), 1.1 (`so-b86ed2f`) and 1.0 (`so-5006dde`)
 are accepted as they stood, and are rebuilt from their commits (see Rebuilding earlier releases).
+
+## Crosstalk, noise and electromigration: targets and results
+
+Slacks are the worst past the latches over `func`, `shift` and `bist`, with every coupling
+capacitance counted twice against setup (slow corner) and not at all for hold (fast corner); where
+that bound fails, the figure in brackets grounds quiet aggressors and those whose switching windows
+lie apart, with its failing endpoints. Noise is the worst glitch over the margin of the inputs a
+net reaches; electromigration the worst current over its limit on any supply segment.
+
+| Target | Specification | Acamar-DLS | Acamar-DLS-2K | Run |
+|---|---|---|---|---|
+| crosstalk setup, partition, 150 MHz (140 MHz) | no negative slack | +0.093 ns (+0.569 ns) | the same partition | so-c4aa16d, make check-crosstalk |
+| crosstalk setup, top with partitions as views, 150 MHz (140 MHz) | no negative slack | +0.113 ns (+0.589 ns) | not met at 150 MHz: -0.374 ns at 91 endpoints (-0.335 ns at 78 with windows); 140 MHz +0.102 ns | so-c4aa16d |
+| crosstalk setup, flat, 150 MHz (140 MHz) | no negative slack | +0.091 ns (+0.567 ns) | not met at 150 MHz: -0.375 ns at 92 endpoints (-0.336 ns at 78 with windows); 140 MHz +0.101 ns | so-c4aa16d |
+| crosstalk hold, every level and flat, both grades | no negative slack | +0.034 ns (flat), partition +0.039 ns, top +0.042 ns | +0.036 ns (top), +0.038 ns (flat) | so-c4aa16d |
+| coupled and grounded totals of every net | agree | every net of every level's SPEF at both corners | the same | so-c4aa16d, make crosstalk-spef |
+| noise on clock, reset, enable and memory control nets | none over its margin | none; worst 0.115 clock, 0.730 reset, 0.677 enable, 0.769 memory control (of the margin) | none; worst 0.273, 0.572, 0.958 and 0.677 | so-c4aa16d, make check-noise |
+| noise on other nets | none over its margin, or shown harmless by its window | top: 2 nets over, both harmless; partition: 1 net over and not shown harmless, `u_bank_2.p2_weight_q[10]` at 1.074 in `bist` (open) | 15 nets over, all harmless | so-c4aa16d |
+| supply electromigration, workload | every segment within its limit | partition 0.125, top 0.211 | top 0.253 | so-c4aa16d, make check-em |
+| supply electromigration, activity bound (about 17 times the workload's power) | every segment within its limit | partition 0.451, top 0.566 | top 0.871 | so-c4aa16d |
+| signal electromigration | RMS current reported, no kit limit | clock nets at most 0.662 mA RMS (partition), 0.646 mA (top) | 0.685 mA | so-c4aa16d |
 
 ## Production test of both products: targets and results
 
@@ -187,6 +213,16 @@ grades.
 
 Closed:
 
+- Crosstalk delay, noise and electromigration of both products: the checks run for every level and
+  flat in `make signoff` at both grades, each with a bad case (doc/crosstalk.rst,
+  doc/crosstalk_noise.rst, doc/electromigration.rst); the flow's ECO stage repairs against the
+  coupling bound, and the BIST controller registers the partitions' results (runs/crosstalk.rst).
+  The hand-off SPEF files keep every coupling capacitance, and the integration notes say how to
+  count it.
+- The pattern validation draws a fault of every untestable cause (proved redundant, tied,
+  test-mode constant, lockup timing, memory shadow) and simulates it; the lockup timing class was
+  wrong for latches behind gated clocks and is mended, and the OR/NOR equivalence table is
+  corrected (runs/atpg.rst).
 - Production test patterns of both products: a capture model of each product's final netlists with
   every cell translated from its Liberty function (checked in CI, with a bad case), stuck-at
   patterns with the chain test and a reset test, the classes of every fault, a STIL file that the
@@ -250,6 +286,18 @@ Closed:
 
 Open:
 
+- Acamar-DLS-2K at 150 MHz misses the crosstalk bound: -0.375 ns flat at 92 endpoints, -0.336 ns
+  at 78 with the switching windows, on the paths from the held read word's valid register through
+  the expansion's event count to the crossbar's level, lane and place registers (37 stages). Three
+  attempts missed it (runs/crosstalk.rst); the fix proposed is a register between the event count
+  and the crossbar's accept, in the RTL. At 140 MHz it keeps +0.101 ns.
+- One data net of the partition, `u_bank_2.p2_weight_q[10]` (a register output with 65 loads, 62%
+  of its capacitance coupled), reaches 1.074 of its noise margin and is shown harmless in `func`
+  and `shift` but not in `bist`, where its receivers have no required time; the check cannot show
+  the fenced accumulate path harmless, so it stays a failure at both grades.
+- The memories' noise margins are assumed (30% of the supply), since the kit has no transistor
+  netlist of them; coupling across a partition's edge is in neither level's extraction; a factor of
+  2 does not bound every waveform (doc/crosstalk.rst).
 - Port paths at the block's outputs: the layout and the flat timing read them below sign-off by
   more than the 20 ps asked for. Each counts from a register at the mean clock arrival, and the
   flow's pick and sign-off's differ in how much clock tree they share with the port registers,
@@ -270,21 +318,20 @@ Open:
 - Acamar-DLS-2K's held read word is not in the protocol models (doc/models.rst), and the testbench
   cannot see at the ports whether a configuration write actually waited on a feedback update in
   its stalled-crossbar rounds; RTL assertions hold the interlock (doc/testplan.rst).
-- Stuck-at test coverage is below 98% (95.578% for Acamar-DLS, 95.511% for Acamar-DLS-2K). The
-  largest causes are the memory shadow (21,065 faults of Acamar-DLS: the SRAMs' own pins, their
-  BIST ports, the hold and repair buffers ahead of their inputs and the logic that only feeds them),
-  the registers that capture an SRAM output (2,030 possibly detected) and the clock gates' test
-  enable stuck at 0 (313, which only the chain test can see). runs/atpg.rst proposes what would
+- Stuck-at test coverage is below 98% (95.381% for Acamar-DLS, 95.330% for Acamar-DLS-2K in
+  so-c4aa16d). The largest causes are the memory shadow (22,225 faults of Acamar-DLS: the SRAMs' own
+  pins, their BIST ports, the hold and repair buffers ahead of their inputs and the logic that only
+  feeds them), the registers that capture an SRAM output (2,053 possibly detected) and the clock
+  gates' test enable stuck at 0 (313, which only the chain test can see). runs/atpg.rst proposes what would
   recover each, with no change to the design: a generator that models the SRAMs over two capture
   cycles, credit for the faults that the memory BIST exercises, and a fault simulation of the chain
   test.
 - Transition faults are not modelled, so transition coverage is not measured; the at-speed
   capture is timed, not tested. The `capture` mode is timed at 150 MHz only (the 140 MHz part has
   0.476 ns more period), and the partition's `capture` mode is timed only within the flat top.
-- The validation's drawn untestable faults all lie in the memory shadow, so the generator's proofs
-  of redundancy and of the test-mode constants were not checked against the simulation; the
-  parallel load reads each cell where the next shift takes it, so a stuck Q is seen only through
-  the serial run or the cells it feeds.
+- The parallel load reads each cell where the next shift takes it, so a stuck Q is seen only through
+  the serial run or the cells it feeds; the lockup timing faults are checked for their logic, not
+  their hold margin.
 - The reset test cannot show the reset value of a cell ahead of a lockup latch or at the end of a
   chain, since the latch holds its value from before the pulse; those cells' reset faults are left
   to the capture patterns or stay undetected.
