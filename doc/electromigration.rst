@@ -167,37 +167,35 @@ Workload and bound
 
 The workload is the sign-off run's own: the activity of the testbench's workload test, at the
 typical corner (1.20 V, 25 C), with the grade's period. At the top, each partition copy draws the
-power of its own run where one exists (Acamar-DLS-2K at 150 MHz), and otherwise the power of the
-partition's run at the grade, which is what sign-off counts for each copy. Where both count the
+power of its own run where the build holds one (``make power-copies``), and otherwise the power of
+the partition's run at the grade, which is what sign-off counts for each copy; the release run
+holds none. Where both count the
 same copies' power, the sessions' power is within 0.6% of sign-off's:
 
-.. list-table:: Workload power
+.. list-table:: Workload power, release run so-c4aa16d
    :header-rows: 1
 
    * - Level and grade
      - Check (mW)
      - Sign-off run (mW)
    * - ``dls_ring``, 150 MHz
-     - 9.729
-     - 9.768
+     - 9.753
+     - 9.793
    * - ``dls_ring``, 140 MHz
-     - 9.081
-     - 9.118
-   * - ``dls_ring`` copies in Acamar-DLS-2K, 150 MHz
-     - 7.202, 7.827, 7.537, 7.168
-     - 7.232, 7.862, 7.571, 7.200
+     - 9.104
+     - 9.141
    * - ``acamar_dls``, 150 MHz
-     - 62.565
-     - 62.904
+     - 63.137
+     - 63.485
    * - ``acamar_dls``, 140 MHz
-     - 58.396
-     - 58.713
+     - 58.931
+     - 59.255
    * - ``acamar_dls_2k``, 150 MHz
-     - 55.759
-     - 65.273, with each copy at 9.768
+     - 66.178
+     - 66.484
    * - ``acamar_dls_2k``, 140 MHz
-     - 60.640
-     - 60.924
+     - 61.769
+     - 62.054
 
 The bound sets every pin of the clock network, gated or not, to two transitions a cycle, every
 other pin to one transition a cycle with a duty of 0.5, and the ``MEN``, ``WEN`` and ``REN`` pins of
@@ -220,23 +218,25 @@ the partition and 17 times at the top.
      - 150 MHz (mW)
      - 140 MHz (mW)
    * - ``dls_ring``
-     - 223.6
-     - 208.7
+     - 223.8
+     - 208.8
    * - ``acamar_dls``
-     - 1,069.0
-     - 997.8
+     - 1,073.0
+     - 1,001.4
    * - ``acamar_dls_2k``
-     - 1,086.5
-     - 1,014.1
+     - 1,100.0
+     - 1,026.7
 
 Results
 -------
 
-The figures come from run ``em-b15``: ``make check-em`` at both grades for both products, and
-``make check-em-case``, on the final layouts and sign-off runs of build ``b15``, whose GDS files
-equal release 1.7's. Every supply segment of every level is within its limit at the workload and at
-the bound. Each table gives the worst ratio of current to limit on each layer, over both nets, and
-for the partition over the four copies' feed points. Locations are in um in the level's own frame.
+The figures come from the release run so-c4aa16d: ``make check-em`` at both grades for both
+products, and ``make check-em-case``, in ``make signoff``, on the release 1.8 layouts. Every supply
+segment of every level is within its limit at the workload and at the bound. Each table gives the
+worst ratio of current to limit on each layer, over both nets, and for the partition over the four
+copies' feed points. Locations are in um in the level's own frame. In Acamar-DLS-2K the partition's
+copies sit at the same feed points and draw the partition run's power, so its figures equal those
+of the first table.
 
 .. list-table:: Partition in Acamar-DLS (ratio of current to limit)
    :header-rows: 1
@@ -248,35 +248,35 @@ for the partition over the four copies' feed points. Locations are in um in the 
      - Bound, 140
      - Worst segment at the bound, 150 MHz
    * - Metal1
-     - 0.132
-     - 0.465
-     - 0.123
-     - 0.434
-     - VDD, 0.440 um, (1099.62, 113.40), fed as u_ring_0, 0.205 mA
+     - 0.125
+     - 0.451
+     - 0.116
+     - 0.421
+     - VDD, 0.440 um wire, (1100.79, 113.40), fed as u_ring_0, 0.198 mA
    * - Via1
      - 0.045
-     - 0.286
+     - 0.265
      - 0.042
-     - 0.267
-     - VSS, 2 cuts, (1060.84, 109.62), fed as u_ring_0, 0.229 mA
+     - 0.247
+     - VSS, 2 cuts, (1060.70, 510.30), fed as u_ring_0, 0.212 mA
    * - Via2
      - 0.045
-     - 0.286
+     - 0.265
      - 0.042
-     - 0.267
-     - VSS, 2 cuts, (1060.96, 109.62), fed as u_ring_0, 0.229 mA
+     - 0.247
+     - VSS, 2 cuts, (1060.96, 510.30), fed as u_ring_0, 0.212 mA
    * - Via3
      - 0.045
-     - 0.286
+     - 0.265
      - 0.042
-     - 0.267
-     - VSS, 2 cuts, (1060.96, 109.62), fed as u_ring_0, 0.229 mA
+     - 0.247
+     - VSS, 2 cuts, (1060.96, 510.30), fed as u_ring_0, 0.212 mA
    * - Via4
      - 0.045
-     - 0.286
+     - 0.265
      - 0.042
-     - 0.267
-     - VSS, 2 cuts, (1060.75, 109.62), fed as u_ring_0, 0.229 mA
+     - 0.247
+     - VSS, 2 cuts, (1060.75, 510.30), fed as u_ring_0, 0.212 mA
    * - Metal4
      - 0.001
      - 0.062
@@ -288,23 +288,19 @@ for the partition over the four copies' feed points. Locations are in um in the 
      - 0.074
      - 0.001
      - 0.069
-     - VDD, 3.000 um, (1016.99, 522.32), fed as u_ring_1, 0.445 mA
+     - VDD, 3.000 um wire, (1016.99, 522.32), fed as u_ring_1, 0.445 mA
    * - TopVia1
      - 0.013
-     - 0.082
-     - 0.012
      - 0.076
-     - VSS, 2 cuts, (1060.75, 107.31), fed as u_ring_0, 0.229 mA
+     - 0.012
+     - 0.071
+     - VSS, 2 cuts, (1060.75, 512.65), fed as u_ring_0, 0.212 mA
    * - TopMetal1
      - 0.001
      - 0.013
      - 0.001
      - 0.012
-     - VSS, 6.000 um, (900.96, 720.00), fed as u_ring_0, 1.184 mA
-
-In Acamar-DLS-2K the copies sit at the same feed points. At 150 MHz, with each copy at its own
-workload, the partition's worst ratio is 0.129 (Metal1 of ``VSS``, fed as ``u_ring_1``). Its bound
-and its figures at 140 MHz equal those above.
+     - VSS, 6.000 um wire, (900.96, 720.00), fed as u_ring_0, 1.184 mA
 
 .. list-table:: Acamar-DLS top
    :header-rows: 1
@@ -316,71 +312,71 @@ and its figures at 140 MHz equal those above.
      - Bound, 140
      - Worst segment at the bound, 150 MHz
    * - Metal1
-     - 0.182
-     - 0.581
-     - 0.170
-     - 0.542
-     - VSS, 0.440 um rail east of stack, (264.29, 1115.10), 0.256 mA
+     - 0.211
+     - 0.566
+     - 0.197
+     - 0.528
+     - VDD, 0.440 um wire, (195.73, 1580.04), 0.249 mA
    * - Via1
-     - 0.102
-     - 0.304
-     - 0.095
-     - 0.284
-     - VSS, 2 cuts, (182.42, 1236.06), 0.243 mA
+     - 0.085
+     - 0.325
+     - 0.079
+     - 0.303
+     - VDD, 2 cuts, (196.13, 1580.04), 0.260 mA
    * - Via2
-     - 0.102
-     - 0.304
-     - 0.095
-     - 0.284
-     - VSS, 2 cuts, (182.44, 1236.06), 0.243 mA
+     - 0.085
+     - 0.325
+     - 0.079
+     - 0.303
+     - VDD, 2 cuts, (196.44, 1580.04), 0.260 mA
    * - Via3
-     - 0.102
-     - 0.304
-     - 0.095
-     - 0.284
-     - VSS, 2 cuts, (182.44, 1236.06), 0.243 mA
+     - 0.085
+     - 0.325
+     - 0.079
+     - 0.303
+     - VDD, 2 cuts, (196.44, 1580.04), 0.260 mA
    * - Via4
-     - 0.102
-     - 0.304
-     - 0.095
-     - 0.284
-     - VSS, 2 cuts, (182.23, 1236.06), 0.243 mA
+     - 0.085
+     - 0.325
+     - 0.079
+     - 0.303
+     - VDD, 2 cuts, (196.23, 1580.04), 0.260 mA
    * - Metal4
+     - 0.015
+     - 0.089
      - 0.014
-     - 0.088
-     - 0.013
-     - 0.082
-     - VDD, 2.810 um pin, (53.08, 1857.51), 0.495 mA
+     - 0.083
+     - VDD, 2.810 um pin, (53.08, 1857.51), 0.498 mA
    * - Metal5
      - 0.003
      - 0.017
-     - 0.002
+     - 0.003
      - 0.016
-     - VDD, 2.600 um via metal, (37.52, 1857.51), 0.087 mA
+     - VDD, 2.600 um via, (37.52, 1857.51), 0.087 mA
    * - TopVia1
-     - 0.029
+     - 0.024
+     - 0.093
+     - 0.023
      - 0.087
-     - 0.027
-     - 0.081
-     - VSS, 2 cuts, (182.23, 1235.90), 0.243 mA
+     - VDD, 2 cuts, (196.23, 1579.95), 0.260 mA
    * - TopMetal1
+     - 0.013
+     - 0.213
      - 0.012
-     - 0.212
-     - 0.012
-     - 0.198
-     - VDD, 6.000 um pin, (1491.20, 2076.59), 19.110 mA
+     - 0.199
+     - VDD, 6.000 um pin, (1491.20, 2076.59), 19.160 mA
    * - TopVia2
      - 0.006
-     - 0.109
+     - 0.110
      - 0.006
      - 0.102
-     - VDD, 2 cuts, (1491.20, 1679.57), 2.188 mA
+     - VDD, 2 cuts, (1491.20, 1679.57), 2.193 mA
    * - TopMetal2
      - 0.009
      - 0.155
      - 0.009
      - 0.145
-     - VDD, 10.000 um, (1498.10, 1683.78), 24.780 mA
+     - VDD, 10.000 um wire, (1498.10, 1683.78), 24.840 mA
 
 .. list-table:: Acamar-DLS-2K top
    :header-rows: 1
@@ -392,75 +388,76 @@ and its figures at 140 MHz equal those above.
      - Bound, 140
      - Worst segment at the bound, 150 MHz
    * - Metal1
-     - 0.206
-     - 0.700
-     - 0.192
-     - 0.654
-     - VDD, 0.440 um, (275.66, 1504.44), 0.308 mA
+     - 0.253
+     - 0.871
+     - 0.236
+     - 0.813
+     - VSS, 0.440 um wire, (261.57, 2113.02), 0.383 mA
    * - Via1
-     - 0.133
-     - 0.541
-     - 0.124
-     - 0.505
-     - VSS, 2 cuts, (261.54, 1500.66), 0.433 mA
+     - 0.168
+     - 0.510
+     - 0.157
+     - 0.476
+     - VSS, 2 cuts, (262.14, 1712.34), 0.408 mA
    * - Via2
-     - 0.133
-     - 0.541
-     - 0.124
-     - 0.505
-     - VSS, 2 cuts, (262.44, 1500.66), 0.433 mA
+     - 0.168
+     - 0.510
+     - 0.157
+     - 0.476
+     - VSS, 2 cuts, (262.44, 1712.34), 0.408 mA
    * - Via3
-     - 0.133
-     - 0.541
-     - 0.124
-     - 0.505
-     - VSS, 2 cuts, (262.44, 1500.66), 0.433 mA
+     - 0.168
+     - 0.510
+     - 0.157
+     - 0.476
+     - VSS, 2 cuts, (262.44, 1712.34), 0.408 mA
    * - Via4
-     - 0.133
-     - 0.541
-     - 0.124
-     - 0.505
-     - VSS, 2 cuts, (262.23, 1500.66), 0.433 mA
+     - 0.168
+     - 0.510
+     - 0.157
+     - 0.476
+     - VSS, 2 cuts, (262.23, 1712.34), 0.408 mA
    * - Metal4
+     - 0.017
+     - 0.147
      - 0.016
-     - 0.144
-     - 0.016
-     - 0.134
-     - VDD, 2.810 um pin, (109.78, 1857.51), 0.807 mA
+     - 0.137
+     - VDD, 2.810 um pin, (109.78, 1857.51), 0.828 mA
    * - Metal5
      - 0.003
-     - 0.027
+     - 0.028
      - 0.003
-     - 0.025
-     - VDD, 2.600 um via metal, (115.12, 1858.70), 0.140 mA
+     - 0.026
+     - VDD, 2.600 um via, (115.12, 1858.70), 0.144 mA
    * - TopVia1
-     - 0.038
-     - 0.155
-     - 0.035
-     - 0.144
-     - VSS, 2 cuts, (262.02, 1500.66), 0.433 mA
+     - 0.048
+     - 0.146
+     - 0.045
+     - 0.136
+     - VSS, 2 cuts, (262.02, 1712.34), 0.408 mA
    * - TopMetal1
-     - 0.010
-     - 0.213
+     - 0.013
+     - 0.216
      - 0.012
-     - 0.199
-     - VDD, 6.000 um pin, (1491.20, 2076.59), 19.190 mA
+     - 0.202
+     - VDD, 6.000 um pin, (1491.20, 2076.59), 19.470 mA
    * - TopVia2
-     - 0.005
-     - 0.110
+     - 0.007
+     - 0.111
      - 0.006
-     - 0.103
-     - VDD, 2 cuts, (1491.20, 1679.57), 2.196 mA
+     - 0.104
+     - VDD, 2 cuts, (1491.20, 1679.57), 2.227 mA
    * - TopMetal2
-     - 0.008
-     - 0.155
-     - 0.008
-     - 0.145
-     - VDD, 10.000 um, (1498.10, 1683.78), 24.880 mA
+     - 0.009
+     - 0.158
+     - 0.009
+     - 0.148
+     - VDD, 10.000 um wire, (1557.58, 1683.78), 25.300 mA
 
 The tightest place of every level is the Metal1 rail at a two-cut via stack, and the stack itself.
-At the bound a rail segment beside a via stack in the strip of Acamar-DLS-2K reaches 0.70 of its
-limit, and the cuts of a stack 0.54 of theirs.
+At the bound a rail segment beside a via stack in the strip of Acamar-DLS-2K reaches 0.87 of its
+limit at 150 MHz (0.81 at 140 MHz). On release 1.7's layouts (run em-b15, build b15) the same place
+reached 0.70; the repair's added cells in the strip draw more current from its rails.
 
 Signal nets
 -----------
@@ -487,7 +484,7 @@ clock rule ``CTS_NDR_0`` keeps the layers' least widths and widens only the spac
 0.16 um on Metal1 for every net listed. As a screen only, the RMS density is compared with that
 layer's DC limit.
 
-.. list-table:: Highest RMS currents at the workload, 150 MHz
+.. list-table:: Highest RMS currents at the workload, 150 MHz, on release 1.7's layouts (run em-b15)
    :header-rows: 1
 
    * - Level
@@ -547,7 +544,7 @@ layer's DC limit.
      - 0.301
      - 1.88
 
-.. list-table:: Clock nets at the workload
+.. list-table:: Clock nets at the workload, on release 1.7's layouts (run em-b15)
    :header-rows: 1
 
    * - Level
@@ -571,9 +568,12 @@ layer's DC limit.
      - 3.50 / 3.38
      - 41 / 39
 
-The clock nets over 1 in the screen are the partition's clock input and clock buffer outputs, with
+On the release 1.8 layouts (so-c4aa16d) the highest clock RMS current is 0.662 mA in the partition,
+0.646 mA at the base top and 0.685 mA at the derivative's top, with screens of 4.14, 4.03 and 4.28;
+each level's report lists its nets. On release 1.7's layouts the clock nets over 1 in the screen
+were the partition's clock input and clock buffer outputs, with
 driver slews of 0.025 to 0.14 ns into 0.05 to 0.30 pF. In Acamar-DLS-2K one data net (``net2183``)
-reaches 1.88 too. The DC limit bounds the average current in one direction, which these nets do not
+reached 1.88 too. The DC limit bounds the average current in one direction, which these nets do not
 carry, so the screen is no verdict.
 
 Checking the check
@@ -581,16 +581,16 @@ Checking the check
 
 ``check-em-case`` copies the partition's DEF with every followpin rail of both nets drawn 0.1 um
 wide and runs ``check-em`` on it, fed as ``u_ring_0``. The rails still hold the workload, and the
-bound fails on Metal1:
+bound fails on Metal1 (release run so-c4aa16d):
 
 ::
 
     bad case: 371 Metal1 rails of build/flow/dls_ring/final.def narrowed to 0.100 um in build/checks/em_case/dls_ring_narrow.def
-    workload VDD  Metal1      0.5478    0.0548    0.1000 0.100 um rail east of stack (460.73, 597.24) u_ring_0 0 of 71349
-    workload VSS  Metal1      0.5814    0.0581    0.1000 0.100 um wire      (582.78, 570.78) u_ring_0 0 of 69401
-    bound    VDD  Metal1      2.0480    0.2048    0.1000 0.100 um wire      (1099.62, 113.40) u_ring_0 813 of 71349 FAIL
-    bound    VSS  Metal1      2.0460    0.2046    0.1000 0.100 um wire      (1060.49, 139.86) u_ring_0 821 of 69401 FAIL
-    FAIL: 1634 supply segments over their limit, counted over every session (32 s)
+    workload VDD  Metal1      0.5487    0.0549    0.1000 0.100 um rail east of stack (460.51, 597.24) u_ring_0 0 of 71374
+    workload VSS  Metal1      0.5390    0.0539    0.1000 0.100 um rail west of stack (820.96, 570.78) u_ring_0 0 of 69086
+    bound    VDD  Metal1      1.8280    0.1828    0.1000 0.100 um wire      (59.86, 385.56) u_ring_0 781 of 71374 FAIL
+    bound    VSS  Metal1      1.8880    0.1888    0.1000 0.100 um wire      (1059.78, 464.94) u_ring_0 758 of 69086 FAIL
+    FAIL: 1539 supply segments over their limit, counted over every session (33 s)
     PASS bad case: the check fails on Metal1 with 0.1 um rails
 
 Not covered

@@ -476,8 +476,8 @@ current at that end.
      - 0.566 (0.528)
      - Metal1 rail of ``VDD`` in the top strip
    * - ``acamar_dls_2k``
-     - 0.253
-     - 0.871
+     - 0.253 (0.236)
+     - 0.871 (0.813)
      - Metal1 rail of ``VSS`` in the top strip
 
 The kit gives no limit for signal electromigration. doc/electromigration.rst reports the RMS
