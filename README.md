@@ -26,9 +26,11 @@ the BIST controller registers the partitions' results where they arrive (runs/cr
 every layout changed. Acamar-DLS now meets the bound everywhere, and Acamar-DLS-2K meets it at
 140 MHz and misses it at 150 MHz by 0.336 ns on the held read word's paths into the crossbar (open).
 One `make signoff` from a clean checkout of commit c4aa16d, with `build/` linked to an empty folder
-(`so-c4aa16d`), gave SIGNOFF PASS for all six configurations with the lock compared; its own
-checks, crosstalk, noise and electromigration results are below, and runs/release-1.8.rst
-describes the run, the release bars and the hand-off. The figures below are from that run unless a
+(`so-c4aa16d`, 5,569 s), gave SIGNOFF PASS for all six configurations with the lock compared, and
+`make atpg` passed for both products. It exited 1 on four own checks, all listed as open: crosstalk
+of Acamar-DLS-2K at 150 MHz, one data net of the partition in the noise check, and the derivative's
+memory read margin and spare share at 150 MHz. runs/release-1.8.rst describes the run, the release
+bars and the hand-off. The figures below are from that run unless a
 row names another.
 
 Release 1.7 (`so-014bb48`) added the production test patterns of both products.
@@ -291,6 +293,14 @@ Open:
   the expansion's event count to the crossbar's level, lane and place registers (37 stages). Three
   attempts missed it (runs/crosstalk.rst); the fix proposed is a register between the event count
   and the crossbar's accept, in the RTL. At 140 MHz it keeps +0.101 ns.
+- Acamar-DLS-2K at 150 MHz misses two own checks that release 1.7 met, both from the repair: the
+  read data of synapse memory 0 keeps 0.315 ns at slow against the 0.333 ns margin (its clock
+  offset reached 1.157 ns against the aim of 1.2 ns, since the ECO stage now moves the memory clock
+  taps on the extraction with the coupling bound), and the 240 spares are 1.38% of 17,392 placed
+  cells against 1.5% (the plan allows for a growth of a tenth after placement, and the repair grew
+  the top by about a quarter). Proposed: align the memory taps on the extraction that sign-off
+  reads, and plan the derivative's spares at about 2.2% of the placed cells. Both hold at 140 MHz
+  and in Acamar-DLS.
 - One data net of the partition, `u_bank_2.p2_weight_q[10]` (a register output with 65 loads, 62%
   of its capacitance coupled), reaches 1.074 of its noise margin and is shown harmless in `func`
   and `shift` but not in `bist`, where its receivers have no required time; the check cannot show
