@@ -101,7 +101,9 @@ Every own check of release 1.7 passed for Acamar-DLS at both grades and for Acam
   placement for a growth of about a tenth, and the derivative's top grew by about a quarter with the
   repair.
 
-Both are listed as open, with the fixes proposed in the README.
+Both are listed as open, with the fixes proposed in the README. The metal-only ECO proof passed
+on the new partition (frozen 3 of 3, slack with hold 0.038 ns after the ECO, routing), and the
+patch that needs an exclusive OR stops the stage.
 
 Patterns
 --------
@@ -110,3 +112,41 @@ Patterns
 test coverage 95.381% (96.454% collapsed); Acamar-DLS-2K 1,042 patterns, 95.330% (96.416%); the STIL
 files applied serially and by parallel load with 0 mismatches, and 40 drawn faults of every class
 and cause in each product, none disagreeing.
+
+Report excerpts
+---------------
+
+From the release run's log (``make signoff``), in the order they ran:
+
+.. code-block:: text
+
+   SIGNOFF PASS dls_ring_150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS acamar_dls_150: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS acamar_dls_2k_150: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS dls_ring: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS acamar_dls: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS acamar_dls_2k: 30 passed; not applicable: frozen, rebuilt, faults, record
+   design              mode   corner  check  grounded  bound    failing  windows  failing  judged   verdict
+   acamar_dls_2k       func   slow    setup  0.1852    -0.3742  91       -0.3354  78       windows  FAIL   
+   acamar_dls_2k       shift  slow    setup  -         0.6433   0        -        -        bound    PASS   
+   acamar_dls_2k       bist   slow    setup  -         -0.3742  90       -0.3354  77       windows  FAIL   
+   flat_acamar_dls_2k  func   slow    setup  0.1843    -0.3748  92       -0.3361  78       windows  FAIL   
+   flat_acamar_dls_2k  shift  slow    setup  -         2.6822   0        -        -        bound    PASS   
+   flat_acamar_dls_2k  bist   slow    setup  -         -0.3748  91       -0.3361  77       windows  FAIL   
+   memory paths: FAIL (106 failures)
+   FAIL spare share: 240 spares, 1.38 % of 17392 placed cells, 1.5 % to 2.0 %
+   crosstalk timing: PASS
+   FAIL noise dls_ring 150: data net u_bank_2.p2_weight_q[10] at 1.074 of its margin (func slow fall), failing in bist slow fall 1.074: a receiver without required times or clock edge
+   PASS: every supply segment within its limit (110 s)
+   crosstalk timing: FAIL
+   PASS: every supply segment within its limit (106 s)
+   crosstalk timing: PASS
+   PASS: every supply segment within its limit (106 s)
+   crosstalk timing: PASS
+   PASS: every supply segment within its limit (127 s)
+   PASS case timing: failed as expected
+   PASS case spef: failed as expected
+   PASS case noise_case: failed as expected
+   PASS bad case: the check fails on Metal1 with 0.1 um rails
+   ATPG PASS
+
