@@ -15,10 +15,10 @@ parts are the same layout, signed off at each rate. The block has no other clock
 asynchronous domain.
 
 The measured figures in this section and in the sections on supply and power come from the clean
-sign-off run of commit eb3b0a5 (``so-eb3b0a5``), a whole ``make signoff`` from a clean checkout of
-that commit, where a table names that run. Both levels passed every check of that run at both
-rates. The block's pins are at their release 1.1 positions and the partition's at release 1.4's;
-the straps, layers and channels are those of release 1.2.
+sign-off run of commit c4aa16d (``so-c4aa16d``), a whole ``make signoff`` from a clean checkout of
+that commit, where a table names that run. Both levels passed every sign-off check of that run at
+both rates. The block's pins are at their release 1.1 positions and the partition's at release
+1.4's; the straps, layers and channels are those of release 1.2.
 
 Clock pin
 ~~~~~~~~~
@@ -59,23 +59,21 @@ Insertion delay and skew
 The clock reaches the registers of a level some time after it enters the level's ``clk`` pin. The
 table below gives this insertion delay at the register clock pins, counted from each level's own
 ``clk`` pin, and the skew, which is the latest arrival less the earliest. The rows of Acamar-DLS's
-top count its own 1,837 registers, those of Acamar-DLS-2K's top its 1,993 and the partition's rows
+top count its own 1,857 registers, those of Acamar-DLS-2K's top its 2,013 and the partition's rows
 its 2,680. The memories' clock pins are left out, because their branch is built to arrive early
 (see the specification, section Memories). The arrivals are those of the sign-off timer on the
 run's own extraction, with the constraints' 5% derates and ``sg13g2_buf_4`` driving ``clk``.
 
-The figures come from the clean sign-off run of release 1.7, commit 014bb48 (``so-014bb48``), whose
-register arrivals are those of the release 1.6 run (``so-ed595d9``) line for line. Each is read
-from the register arrivals (the ``sink`` lines) of the timing report
+The figures come from the clean sign-off run of release 1.8, commit c4aa16d (``so-c4aa16d``). Each
+is read from the register arrivals (the ``sink`` lines) of the timing report
 ``timing/func/CORNER/sta.tsv`` of the level's configuration in that run, and the slow corner's mean
 and skew are the ``clock_latency_ns`` and ``clock_skew_ns`` of the configuration's ``report.json``.
 The 150 MHz configurations (``dls_ring_150``, ``acamar_dls_150`` and ``acamar_dls_2k_150``) and
 the 140 MHz ones (``dls_ring``, ``acamar_dls`` and ``acamar_dls_2k``) give the same figures, because
-both grades time the same layout, and so do the three modes. Acamar-DLS's layouts are byte for
-byte release 1.5's, so its rows are also those of ``so-eb3b0a5``.
+both grades time the same layout, and so do the three modes.
 
 .. list-table:: Insertion delay and skew in ns from each level's clk pin, both grades, clean
-   sign-off run of commit 014bb48
+   sign-off run of commit c4aa16d
    :header-rows: 1
 
    * - Level
@@ -86,69 +84,69 @@ byte release 1.5's, so its rows are also those of ``so-eb3b0a5``.
      - Skew
    * - ``acamar_dls``
      - slow (1.08 V, 125 C)
-     - 2.168
-     - 2.257
-     - 2.378
-     - 0.211
+     - 2.309
+     - 2.367
+     - 2.426
+     - 0.118
    * - ``acamar_dls``
      - typical (1.20 V, 25 C)
-     - 1.382
-     - 1.446
+     - 1.469
+     - 1.503
+     - 1.577
+     - 0.108
+   * - ``acamar_dls``
+     - fast (1.32 V, -40 C)
+     - 0.995
+     - 1.020
+     - 1.104
+     - 0.110
+   * - ``acamar_dls_2k``
+     - slow (1.08 V, 125 C)
+     - 2.199
+     - 2.268
+     - 2.404
+     - 0.205
+   * - ``acamar_dls_2k``
+     - typical (1.20 V, 25 C)
+     - 1.406
+     - 1.445
      - 1.531
-     - 0.149
-   * - ``acamar_dls``
-     - fast (1.32 V, -40 C)
-     - 0.932
-     - 0.982
-     - 1.048
-     - 0.116
-   * - ``acamar_dls_2k``
-     - slow (1.08 V, 125 C)
-     - 2.270
-     - 2.348
-     - 2.595
-     - 0.326
-   * - ``acamar_dls_2k``
-     - typical (1.20 V, 25 C)
-     - 1.440
-     - 1.507
-     - 1.654
-     - 0.214
+     - 0.125
    * - ``acamar_dls_2k``
      - fast (1.32 V, -40 C)
-     - 0.972
-     - 1.025
-     - 1.112
-     - 0.140
-   * - ``dls_ring``
-     - slow (1.08 V, 125 C)
-     - 1.293
-     - 1.393
-     - 1.545
-     - 0.252
-   * - ``dls_ring``
-     - typical (1.20 V, 25 C)
-     - 0.808
-     - 0.886
+     - 0.954
      - 0.983
-     - 0.175
+     - 1.040
+     - 0.086
+   * - ``dls_ring``
+     - slow (1.08 V, 125 C)
+     - 1.296
+     - 1.374
+     - 1.512
+     - 0.216
+   * - ``dls_ring``
+     - typical (1.20 V, 25 C)
+     - 0.803
+     - 0.865
+     - 0.957
+     - 0.154
    * - ``dls_ring``
      - fast (1.32 V, -40 C)
-     - 0.546
-     - 0.603
-     - 0.671
-     - 0.124
+     - 0.537
+     - 0.580
+     - 0.653
+     - 0.115
 
 Seen from the top's ``clk`` pin, the registers of the four partitions arrive as in the table
 below, which comes from the project's flat timing of both levels on the extraction of the clean
-sign-off run of commit eb3b0a5, at the slow and the fast corner. The top's flow moves each
+sign-off run of commit c4aa16d, at the slow and the fast corner. The top's flow moves each
 partition's ``clk`` pin so that the partition's registers meet the mean of the top's own, first
-on the tree's estimates and again on the extracted tree. The partitions' mean arrival lies 0.04 to
-0.07 ns ahead of the top registers' at the slow corner and 0.01 ns behind to 0.01 ns ahead at the
-fast corner.
+on the tree's estimates and again on the extracted tree. The partitions' mean arrival lies 0.087 to
+0.144 ns behind the top registers' at the slow corner and 0.012 to 0.040 ns behind at the fast
+corner.
 
 .. list-table:: Insertion delay in ns from the top's clk pin, flat, clean sign-off run of commit
-   eb3b0a5
+   c4aa16d
    :header-rows: 1
 
    * - Corner
@@ -157,25 +155,25 @@ fast corner.
      - Mean
      - Max
    * - slow
-     - the top's 1,837
-     - 2.169
-     - 2.257
-     - 2.379
+     - the top's 1,857
+     - 2.309
+     - 2.367
+     - 2.427
    * - slow
      - the partitions', 2,680 in each
-     - 2.085
-     - 2.185 to 2.219
-     - 2.372
+     - 2.376
+     - 2.454 to 2.511
+     - 2.650
    * - fast
-     - the top's 1,837
-     - 0.931
-     - 0.982
-     - 1.048
+     - the top's 1,857
+     - 0.995
+     - 1.020
+     - 1.104
    * - fast
      - the partitions', 2,680 in each
-     - 0.924
-     - 0.981 to 0.996
-     - 1.063
+     - 0.990
+     - 1.032 to 1.060
+     - 1.133
 
 What your clock tree must provide
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,7 +431,7 @@ each level, and the two drops are added to check the rail. The sum of the two wo
 the drop at every cell of a partition.
 
 .. list-table:: Static drop in % of 1.20 V at 150 MHz (140 MHz in brackets), clean sign-off run of
-   commit eb3b0a5
+   commit c4aa16d
    :header-rows: 1
 
    * - Level
@@ -442,15 +440,15 @@ the drop at every cell of a partition.
      - Allowed
    * - ``dls_ring``
      - 0.144, 1.73 mV (0.135)
-     - 0.124, 1.49 mV (0.116)
+     - 0.132, 1.59 mV (0.123)
      - 1.5
    * - ``acamar_dls``, with the partitions' power
-     - 0.352, 4.22 mV (0.328)
-     - 0.339, 4.06 mV (0.316)
+     - 0.272, 3.26 mV (0.254)
+     - 0.289, 3.47 mV (0.270)
      - 1.5
    * - both levels added
-     - 0.496, 5.95 mV (0.463)
-     - 0.463, 5.55 mV (0.432)
+     - 0.416, 4.99 mV (0.388)
+     - 0.422, 5.06 mV (0.394)
      - 3
 
 Every rail, strap and via of ``VDD`` and ``VSS`` is within the DC current density limits of the
@@ -575,48 +573,48 @@ figure and goal are those of ``u_ring_1``, which carries the most. The top count
 partitions at that figure, so the block's total is an upper bound. No other corner was computed.
 
 .. list-table:: Power in mW on the testbench workload, typical corner, at 150 MHz (140 MHz in
-   brackets), clean sign-off run of commit eb3b0a5
+   brackets), clean sign-off run of commit c4aa16d
    :header-rows: 1
 
    * - Part
      - ``dls_ring`` (``u_ring_1``, the busiest copy)
      - ``acamar_dls``, whole block, every copy at ``u_ring_1``'s figure
    * - total
-     - 9.77 (9.12)
-     - 62.90 (58.71)
+     - 9.79 (9.14)
+     - 63.48 (59.26)
    * - internal
-     - 6.95 (6.48)
-     - 17.37 (16.22)
+     - 6.96 (6.49)
+     - 17.73 (16.55)
    * - switching
-     - 2.82 (2.63)
-     - 6.45 (6.02)
+     - 2.83 (2.64)
+     - 6.57 (6.14)
    * - leakage
      - 0.004
-     - 0.003
+     - 0.004
    * - in macros, part of the total
      - 0.94 (0.88) in the four banks
-     - 47.26 (44.11), with the four partitions
+     - 47.36 (44.21), with the four partitions
 
 .. list-table:: Power of each partition copy in mW, and the block as the top plus the four, at
-   150 MHz (140 MHz in brackets)
+   150 MHz (140 MHz in brackets), from ``make power-copies`` on the build of ``so-c4aa16d``
    :header-rows: 1
 
    * - Part
      - Power
    * - ``u_ring_0``
-     - 7.65 (7.14)
+     - 7.66 (7.15)
    * - ``u_ring_1``
-     - 9.77 (9.12)
+     - 9.79 (9.14)
    * - ``u_ring_2``
-     - 8.38 (7.82)
+     - 8.40 (7.84)
    * - ``u_ring_3``
-     - 7.75 (7.23)
+     - 7.77 (7.25)
    * - top's own cells and memories
-     - 23.83 (22.24)
+     - 24.31 (22.69)
    * - block, the top and the four copies
-     - 57.38 (53.56)
+     - 57.94 (54.08)
    * - block with every copy at ``u_ring_1``'s figure (sign-off's figure)
-     - 62.90 (58.71)
+     - 63.48 (59.26)
 
 At the top, the internal, switching and leakage power cover the top's own cells and its three
 memories, and the total adds the four partitions to them.
@@ -645,7 +643,7 @@ since that is the specification's limit.
 A run takes 3,091 cycles from the acceptance of the start write to the acceptance of the first
 ``STATUS`` read that returns ``bist_done``, which is 20.6 us at 150 MHz and 22.1 us at 140 MHz.
 The figure includes the latency of that read. It comes from the netlist BIST simulation (``make
-check-bist-netlist``) of the clean sign-off run of commit eb3b0a5, which ran on the routed netlists
+check-bist-netlist``) of the clean sign-off run of commit c4aa16d, which ran on the routed netlists
 (``final.v``) of both levels of that run. The run in which every macro passes and the run with a stuck read bit in macro 12 took
 the same 3,091 cycles. With traffic ahead of the start write, the wait for the expansion and the
 drains to finish can add about 300 cycles.
@@ -697,11 +695,11 @@ and every pin of Acamar-DLS at the same place. What differs for the chip:
    * - memory BIST
      - 5,389 cycles from the acceptance of the start write to the acceptance of the first
        ``STATUS`` read that returns ``bist_done``: 35.9 us at 150 MHz and 38.5 us at 140 MHz, from
-       the netlist BIST simulation of the clean sign-off run of commit ed595d9 (``so-ed595d9``);
+       the netlist BIST simulation of the clean sign-off run of commit c4aa16d (``so-c4aa16d``);
        the packets and fail bits are in the Acamar-DLS-2K memory BIST notes
    * - power on the workload, typical corner
-     - 65.27 mW at 150 MHz, 126.0 pJ an event, against 62.90 mW and 121.7 pJ for Acamar-DLS
-       (``so-ed595d9``)
+     - 66.48 mW at 150 MHz, 128.3 pJ an event, against 63.48 mW and 122.8 pJ for Acamar-DLS
+       (``so-c4aa16d``)
    * - hand-off
      - its own folder with views, constraints by grade, mode and corner, pin order and scan chain
        documents; the partition's folder is the one Acamar-DLS uses

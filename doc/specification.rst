@@ -220,10 +220,10 @@ that exchange data with it. In the partition a bank's memory shares its clock ga
 registers, so the gate moves up the tree to the root net and one or two buffers behind it keep the
 registers where they were, and the memory takes its own driver from the gate's output. The ECO
 stage then moves each memory's driver, on the extracted tree, to the tap of the same gate that
-brings it nearest the aim. The offsets end within 0.04 ns of the aim in the partition and up to
-0.053 ns over it at the top, and the memory path margins below hold with them. The ranges below
-are the design's offsets, from the flow's report of the final layouts of the clean sign-off run of
-release 1.3 (so-b6f920a).
+brings it nearest the aim. The offsets end up to 0.058 ns over the aim in the partition and
+between 0.063 ns under and 0.009 ns over it at the top, and the memory path margins below hold with
+them. The ranges below are the design's offsets, from the flow's report of the final layouts of the
+clean sign-off run of release 1.8 (so-c4aa16d).
 
 .. list-table:: Memory clock offsets
    :header-rows: 1
@@ -234,18 +234,18 @@ release 1.3 (so-b6f920a).
      - Fast corner
    * - ``dls_ring``
      - the four banks
-     - 0.261 to 0.309 ns
-     - 0.088 to 0.117 ns
+     - 0.305 to 0.358 ns
+     - 0.124 to 0.160 ns
    * - ``acamar_dls``
      - key table, synapse memories 0 and 1
-     - 0.312 to 0.353 ns
-     - 0.131 to 0.153 ns
+     - 0.237 to 0.309 ns
+     - 0.129 to 0.140 ns
 
 A memory input whose driver sits behind a late gated branch sees more than the offset. Setup repair
 therefore holds the top's paths into the memories to 0.4 ns, and the memory path check measures
 every memory pin, functional and BIST, in each mode against 5% of the period (0.357 ns) at the slow
-corner and against zero hold at the fast corner. The margins that the offsets leave in so-b6f920a,
-worst over the memories of each level:
+corner and against zero hold at the fast corner. The margins that the offsets leave in so-c4aa16d
+at 140 MHz, worst over the memories of each level:
 
 .. list-table:: Memory path margins
    :header-rows: 1
@@ -257,34 +257,34 @@ worst over the memories of each level:
      - Input hold, fast
    * - ``func``
      - ``acamar_dls``
-     - 0.522 ns
-     - 0.631 ns
-     - 0.133 ns
+     - 1.560 ns
+     - 1.001 ns
+     - 0.122 ns
    * - ``func``
      - ``dls_ring``
-     - 0.825 ns
-     - 1.177 ns
-     - 0.143 ns
+     - 1.351 ns
+     - 1.278 ns
+     - 0.160 ns
    * - ``shift``
      - ``acamar_dls``
-     - 13.380 ns
-     - 13.489 ns
-     - 0.133 ns
+     - 14.418 ns
+     - 13.859 ns
+     - 0.122 ns
    * - ``shift``
      - ``dls_ring``
-     - 13.683 ns
-     - 14.035 ns
-     - 0.143 ns
+     - 14.209 ns
+     - 14.136 ns
+     - 0.160 ns
    * - ``bist``
      - ``acamar_dls``
-     - 4.063 ns
-     - 0.631 ns
-     - 0.196 ns
+     - 4.421 ns
+     - 1.001 ns
+     - 0.164 ns
    * - ``bist``
      - ``dls_ring``
-     - 0.825 ns
-     - 1.177 ns
-     - 0.143 ns
+     - 1.351 ns
+     - 1.278 ns
+     - 0.160 ns
 
 Clocks, resets and modes
 ------------------------
@@ -449,7 +449,7 @@ Sign-off therefore reports 0.000 ns of setup slack at every latch, in every mode
 shows on the paths that leave the latches. The latch closes at the falling edge and holds its data
 until the next rising edge, so data launched at one edge cannot run through to the next segment
 before that segment has captured the data of the edge before. This half period is the hold margin
-across the clock skew between the levels. In so-b6f920a (``level-timing`` on its extraction) the
+across the clock skew between the levels. In so-c4aa16d (``level-timing`` on its extraction) the
 chains keep these margins in ``shift``:
 
 .. list-table:: Scan chain margins in shift (50 MHz)
@@ -463,37 +463,37 @@ chains keep these margins in ``shift``:
      - Hold behind the latches
      - Worst scan hold
    * - ``dls_ring``, slow
-     - 9.849 ns
-     - 8.425 ns
-     - 1.434 ns
-     - 10.508 ns
-     - 0.562 ns
+     - 9.813 ns
+     - 8.410 ns
+     - 1.377 ns
+     - 10.467 ns
+     - 0.566 ns
      - 0.244 ns
    * - ``dls_ring``, fast
-     - 9.888 ns
-     - 8.355 ns
-     - 1.599 ns
-     - 11.248 ns
-     - 0.197 ns
-     - 0.035 ns
+     - 9.879 ns
+     - 8.306 ns
+     - 1.607 ns
+     - 11.281 ns
+     - 0.204 ns
+     - 0.045 ns
    * - ``acamar_dls``, slow
-     - 10.315 ns
-     - 1.319 ns
-     - 8.372 ns
-     - 15.177 ns
-     - 0.726 ns
-     - 0.217 ns
+     - 10.420 ns
+     - 1.632 ns
+     - 8.057 ns
+     - 15.699 ns
+     - 0.606 ns
+     - 0.282 ns
    * - ``acamar_dls``, fast
-     - 10.055 ns
-     - 0.679 ns
-     - 9.222 ns
-     - 18.159 ns
-     - 0.222 ns
-     - 0.039 ns
+     - 10.090 ns
+     - 0.761 ns
+     - 9.135 ns
+     - 18.315 ns
+     - 0.193 ns
+     - 0.047 ns
 
 The partition's latches borrow most of the half period in ``shift`` because its ``scan_in`` budget
-(8.0 ns input delay) leaves the data late. At the top, the worst setup of a scan path is 0.547 ns
-(slow), from ``scan_in[3]`` into partition 0, where the partition's timing view checks
+(8.0 ns input delay) leaves the data late. At the top, the worst setup of a scan path is 0.836 ns
+(slow), from ``scan_in[7]`` into partition 0, where the partition's timing view checks
 ``scan_in`` against the falling edge for its entry latch.
 
 Each macro has its own ``dls_march`` engine at its own level, running March C- (10 operations a
@@ -632,9 +632,9 @@ A level's size is counted in placed cells, the standard cells of its own final l
 antenna diodes included. Fill cells, memories and partitions are not counted, and the spare cells
 and their ties are counted apart (see Spare cells and metal-only ECOs), so that the size is not
 padded by them. The flow places no tap cells, because the kit has none. The size below is that of
-the release 1.5 layout (run so-eb3b0a5), closed at 150 MHz at an ``EVENT_QUEUE_DEPTH`` of 15.
+the release 1.8 layout (run so-c4aa16d), closed at 150 MHz at an ``EVENT_QUEUE_DEPTH`` of 15.
 
-.. list-table:: Size (so-eb3b0a5)
+.. list-table:: Size (so-c4aa16d)
    :header-rows: 1
 
    * - Level
@@ -644,40 +644,41 @@ the release 1.5 layout (run so-eb3b0a5), closed at 150 MHz at an ``EVENT_QUEUE_D
      - Flip-flops, lockup latches
      - Macros
    * - ``dls_ring``
-     - 16,248
+     - 16,180
      - 276 and 92
      - 1
      - 2,671, 8
      - 4
    * - ``acamar_dls`` own
-     - 14,625
+     - 15,040
      - 232 and 87
-     - 886
-     - 1,827, 8
+     - 893
+     - 1,847, 8
      - 3
    * - chip (the top's own cells and four partitions)
-     - 79,617
+     - 79,760
      - 1,336 and 455
-     - 890
-     - 12,511, 40
+     - 897
+     - 12,531, 40
      - 19
 
-Release 1.4 had 79,913 placed cells without spares (14,865 at the top, 16,262 in each partition),
-release 1.2 79,504 and release 1.1 82,607. At 150 MHz the partition keeps about as many cells
-(16,248 against 16,262): setup repair adds 242 more and the scan enable tree 90 fewer, hold repair
-137 more and slew, load and fanout repair 408 fewer. The top has 240 fewer, mostly from slew, load
-and fanout repair (679 fewer) against 419 more from setup repair.
+Release 1.5 had 79,617 placed cells without spares (14,625 at the top, 16,248 in each partition),
+release 1.4 79,913 (14,865 at the top, 16,262 in each partition), release 1.2 79,504 and release
+1.1 82,607. At 150 MHz release 1.5's partition kept about as many cells as release 1.4's (16,248
+against 16,262): setup repair added 242 more and the scan enable tree 90 fewer, hold repair 137 more
+and slew, load and fanout repair 408 fewer. Its top had 240 fewer, mostly from slew, load and fanout
+repair (679 fewer) against 419 more from setup repair.
 
 Before layout, the plan was about 77,000 cells, with about 16,000 in each partition and 13,000 at
 the top. That estimate scaled synthesis by the growth of the first placement, which stopped short
-of the clock tree, timing repair and routing, and the chip ends 2,617 cells (3.4%) above it.
+of the clock tree, timing repair and routing, and the chip ends 2,760 cells (3.6%) above it.
 
 The growth from the synthesis netlist to the final layout is split by cause below. Each cause
 counts the cells that it inserted and that remain in the final layout, less the synthesis cells
 that it removed. You can count any build in the same way with ``make cell-growth``, which fails if
 a cell fits no cause or the causes do not add up to the final count.
 
-.. list-table:: Growth by cause (so-eb3b0a5)
+.. list-table:: Growth by cause (so-c4aa16d)
    :header-rows: 1
 
    * - Cause
@@ -686,65 +687,65 @@ a cell fits no cause or the causes do not add up to the final count.
      - Chip
    * - synthesis netlist, without memories and partitions
      - 12,745
-     - 10,641
-     - 61,621
+     - 10,649
+     - 61,629
    * - scan: lockup latches, scan enable tree, scan input buffers
-     - +319
-     - +154
-     - +1,430
+     - +316
+     - +199
+     - +1,463
    * - port buffers
      - +201
-     - +624
-     - +1,428
+     - +618
+     - +1,422
    * - slew, load and fanout repair
-     - +886
-     - +1,022
-     - +4,566
+     - +897
+     - +1,220
+     - +4,808
    * - tie cells
      - +792
      - +163
      - +3,331
    * - clock tree, with the ECO stage's clock tap buffers
-     - +634
-     - +482
-     - +3,018
+     - +632
+     - +445
+     - +2,973
    * - setup repair
-     - +243
+     - +256
      - +488
-     - +1,460
+     - +1,512
    * - hold repair
-     - +427
-     - +165
-     - +1,873
+     - +340
+     - +365
+     - +1,725
    * - antenna diodes
      - +1
-     - +886
-     - +890
+     - +893
+     - +897
    * - buffers at far memory pins, after routing
      - +0
      - +0
      - +0
    * - final layout, spares apart
-     - 16,248 (+27.5%)
-     - 14,625 (+37.4%)
-     - 79,617 (+29.2%)
+     - 16,180 (+27.0%)
+     - 15,040 (+41.2%)
+     - 79,760 (+29.4%)
    * - spare cells and their ties
      - +368
      - +319
      - +1,791
    * - final layout
-     - 16,616
-     - 14,944
-     - 81,408
+     - 16,548
+     - 15,359
+     - 81,551
 
 The scan swap adds no cells, since each flip-flop takes its scan twin in place. In placement, the
 slew, load and fanout repair replaces the synthesis buffers and inverters with its own, and its net
-is well below the 2,200 cells that it leaves in a partition and the 2,060 at the top. Setup repair
+is well below the 2,263 cells that it leaves in a partition and the 1,892 at the top. Setup repair
 rebuilds some logic in the same way. Synthesis drives every constant from one tie cell of each
 kind, and detailed placement gives each tied pin a tie cell of its own. Nearly all of these pins
 are memory inputs that the design holds constant, such as bit masks, BIST inputs and delay
-selects. At the top, 862 of the antenna diodes guard the partitions' pins and the gates that the
-partitions drive, and 31 come from antenna repair.
+selects. At the top, 886 of the antenna diodes guard the partitions' pins and the gates that the
+partitions drive, and 7 come from antenna repair.
 
 Expansion issues at most 4 events a cycle. Each partition takes 2 a cycle and each bank performs
 one read-modify-write a cycle. With uniformly random targets, the four events of one cycle spread
@@ -811,7 +812,7 @@ cells are placed on free sites beside one another and locked before legalization
 logic moves round them and the cluster keeps its shape, and the clock gates are locked through
 the clock tree stage, whose repairs and placement improvement weigh no clock net.
 
-.. list-table:: Spares in the release 1.5 layout (so-eb3b0a5)
+.. list-table:: Spares in the release 1.8 layout (so-c4aa16d)
    :header-rows: 1
 
    * - Level
@@ -823,15 +824,15 @@ the clock tree stage, whose repairs and placement improvement weigh no clock net
    * - ``dls_ring``
      - 23
      - 276, 92
-     - 1.70% of 16,248
-     - 139.9 um
+     - 1.71% of 16,180
+     - 139.8 um
      - 61.77% (60.68% without spares)
    * - ``acamar_dls``
      - 29
      - 232, 87
-     - 1.59% of 14,625
-     - 143.4 um
-     - 21.49% (21.11% without spares)
+     - 1.54% of 15,040
+     - 141.4 um
+     - 21.66% (21.28% without spares)
 
 The partition's starting utilization, which the specification sets at 56%, is measured before the
 spares as in earlier releases: 56.60%. With the spares' 5,008 um2 it would read 57.69%.
@@ -1201,49 +1202,49 @@ Spares, scan, power and size
 Acamar-DLS-2K as built
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures below are from the clean sign-off run of commit ed595d9 (``so-ed595d9``), whose
-layouts of the partition and the base top are byte for byte release 1.5's.
+The figures below are from the clean sign-off run of commit c4aa16d (``so-c4aa16d``).
 
-.. list-table:: Acamar-DLS-2K's top against the base top (so-ed595d9)
+.. list-table:: Acamar-DLS-2K's top against the base top (so-c4aa16d)
    :header-rows: 1
 
    * - Figure
      - ``acamar_dls_2k``
      - ``acamar_dls``
    * - synthesis cells, without memories and partitions
-     - 9,833
-     - 10,641
+     - 9,857
+     - 10,649
    * - placed cells without spares (spares and ties apart)
-     - 14,712 (232 and 87)
-     - 14,625 (232 and 87)
+     - 17,392 (240 and 90)
+     - 15,040 (232 and 87)
    * - growth by cause from synthesis: scan, port buffers, slew/load/fanout repair, ties, clock
        tree, setup repair, hold repair, antenna diodes
-     - +221, +619, +1,457, +163, +540, +940, +51, +888
-     - +154, +624, +1,022, +163, +482, +488, +165, +886
+     - +185, +620, +2,198, +165, +442, +2,978, +58, +889
+     - +199, +618, +1,220, +163, +445, +488, +365, +893
    * - chip, the top's own cells and four partitions, without spares
-     - 79,704
-     - 79,617
+     - 82,112
+     - 79,760
    * - memory clock offsets at slow (aim), and at fast
-     - synapse memories 1.222 and 1.232 ns (1.2), 0.548 and 0.559 ns; key table 0.313 ns (0.3),
-       0.151 ns
-     - 0.273 to 0.305 ns (0.3)
+     - synapse memories 1.157 and 1.191 ns (1.2), 0.543 and 0.547 ns; key table 0.316 ns (0.3),
+       0.131 ns
+     - 0.237 to 0.309 ns (0.3)
    * - spares
-     - 29 clusters, 1.58% of the placed cells, every register within 139.6 um of a cluster and
-       144.9 um of each function
-     - 29 clusters, 1.59%, 143.4 and 147.0 um
+     - 30 clusters, 1.38% of the placed cells, every register within 142.8 um of a cluster and
+       143.6 um of each function
+     - 29 clusters, 1.54%, 141.4 and 142.1 um
    * - scan chains
-     - 8 top chains of 1,579 to 1,584 flip-flops through the partitions
-     - 8, within 0.25% of their mean
+     - 8 top chains of 1,582 to 1,587 flip-flops through the partitions
+     - 8, within 0.38% of their mean
    * - netlist BIST of all 19 macros
      - 5,389 cycles
      - 3,091 cycles
 
-The derivative synthesizes to 808 fewer cells than the base top: without the crossbar's accept on
+The derivative synthesizes to 792 fewer cells than the base top: without the crossbar's accept on
 the memory port's enables, synthesis builds the port and the crossbar with fewer buffers and
 inverters, while it has 156 more flip-flops (the held word, its select copies and the wider
-addresses). Layout then adds 895 more
-than at the base top, mostly setup repair (+452) and slew, load and fanout repair (+435) on the
-longer wires that the 149 um column and the 0.75 ns slew bound bring.
+addresses). Layout then adds 3,144 more
+than at the base top, mostly setup repair (+2,490) and slew, load and fanout repair (+978) on the
+longer wires that the 149 um column and the 0.75 ns slew bound bring. The ECO stage alone adds
+2,751 cells to the derivative's top, against 287 at the base top.
 
 Verification of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -95,8 +95,8 @@ The file begins with ``test_setup`` (three cycles with the clock stopped, ``test
    * - end
      - a ``load_unload`` that unloads the last pattern
 
-A ``load_unload`` shifts one cycle more than the longest chain has flip-flops (1,566 cycles for
-Acamar-DLS, 1,585 for Acamar-DLS-2K). Some lockup latches between chain segments take their clock
+A ``load_unload`` shifts one cycle more than the longest chain has flip-flops (1,568 cycles for
+Acamar-DLS, 1,588 for Acamar-DLS-2K). Some lockup latches between chain segments take their clock
 behind a clock gate, so after a capture cycle in which that gate was off they stay closed through
 the first shift cycle, and the extra character keeps that cycle's data out of the chain. For the
 same reason the value that such a latch passes on for the cell ahead of it is the cell's loaded
@@ -131,34 +131,34 @@ one of them is X. Most masked bits are the memory read registers, which capture 
 Pattern sets
 ------------
 
-.. list-table:: Pattern sets of both products, from ``make atpg`` in the release 1.7 run
-   (``so-014bb48``)
+.. list-table:: Pattern sets of both products, from ``make atpg`` in the release 1.8 run
+   (``so-c4aa16d``)
    :header-rows: 1
 
    * - Figure
      - Acamar-DLS
      - Acamar-DLS-2K
    * - chains, longest chain
-     - 8, 1,565 flip-flops
-     - 8, 1,584 flip-flops
+     - 8, 1,567 flip-flops
+     - 8, 1,587 flip-flops
    * - shift cycles a ``load_unload``
-     - 1,566
-     - 1,585
+     - 1,568
+     - 1,588
    * - patterns, besides the chain test and the reset test
-     - 1,051
-     - 1,044
+     - 1,107
+     - 1,042
    * - tester cycles, whole file
-     - 1,651,621
-     - 1,660,545
+     - 1,741,593
+     - 1,660,508
    * - test time at 50 MHz
-     - 33.0 ms
+     - 34.8 ms
      - 33.2 ms
    * - masked unload bits
-     - 651,968 of 13,174,083 (4.9%)
-     - 643,104 of 13,249,682 (4.9%)
+     - 686,880 of 13,896,879 (4.9%)
+     - 639,776 of 13,245,228 (4.8%)
    * - generator run time, threads
-     - 172 s, 4 threads
-     - 201 s, 4 threads
+     - 140 s, 4 threads
+     - 167 s, 4 threads
 
 Coverage
 --------
@@ -194,9 +194,10 @@ its cause after a colon:
 A clock site that holds a lockup latch open is detected when an unload shows it. This happens in the
 reset test, where the open latch passes the reset value of the cell ahead of it, and at a capture
 with the latch's clock gate off, where it passes the captured value in place of the loaded one.
-The release 1.7 files still class every such fault as lockup timing (90 in Acamar-DLS, 92 in
-Acamar-DLS-2K). The record "Stuck-at ATPG of both products", section "Draws of every untestable
-cause", gives the classes that the generator gives them now.
+The release 1.8 files class 47 of the 92 such faults of Acamar-DLS as detected at a capture, 24 as
+detected by the reset test and 21 as lockup timing, and 47, 20 and 21 of the 88 of Acamar-DLS-2K.
+The record "Stuck-at ATPG of both products", section "Draws of every untestable cause", describes
+how the generator decides them.
 
 .. list-table:: Stuck-at coverage, uncollapsed (collapsed)
    :header-rows: 1
@@ -205,26 +206,26 @@ cause", gives the classes that the generator gives them now.
      - Acamar-DLS
      - Acamar-DLS-2K
    * - faults
-     - 572,834 (407,357)
-     - 572,726 (405,541)
+     - 573,700 (408,042)
+     - 582,432 (406,730)
    * - fault coverage
-     - 89.549% (89.604%)
-     - 89.600% (89.689%)
+     - 89.356% (89.602%)
+     - 89.517% (89.695%)
    * - test coverage
-     - 95.578% (96.444%)
-     - 95.511% (96.418%)
+     - 95.381% (96.454%)
+     - 95.330% (96.416%)
    * - test coverage of each partition copy
-     - 95.698% (96.647% to 96.651%)
-     - 95.698% (96.649% to 96.651%)
+     - 95.491% to 95.509% (96.639% to 96.654%)
+     - 95.491% to 95.509% (96.638% to 96.653%)
    * - test coverage with the functional ports neither driven nor observed
-     - 94.937% (95.948%)
-     - 94.856% (95.905%)
+     - 94.662% (95.959%)
+     - 94.677% (95.898%)
    * - ATPG untestable, memory shadow
-     - 21,065
-     - 21,413
+     - 22,225
+     - 22,935
    * - possibly detected (an SRAM output captured)
-     - 2,030
-     - 2,051
+     - 2,053
+     - 2,028
 
 The last coverage row is what chip test gets where the block's functional ports are not reached
 through wrapper cells. Most untestable faults sit in the memory shadow: the SRAMs' own pins, the
@@ -298,8 +299,8 @@ At-speed capture
 
 The constraints' ``capture`` mode times the capture cycle at 150 MHz in test mode (launch on
 capture, ``scan_en`` low, ``test_mode`` and ``rst_n`` high), flat across both levels on the sign-off
-extraction. No path fails in either product (setup at the slow corner 0.522 ns for Acamar-DLS and
-0.102 ns for Acamar-DLS-2K past the lockup latches, hold at the fast corner 0.036 and 0.037 ns), so
+extraction. No path fails in either product (setup at the slow corner 0.440 ns for Acamar-DLS and
+0.184 ns for Acamar-DLS-2K past the lockup latches, hold at the fast corner 0.036 and 0.044 ns), so
 the test program needs no mask and no slower capture clock for it. The patterns above are stuck-at
 patterns with one capture pulse. Transition-fault patterns were not generated, so transition
 coverage is not measured.

@@ -69,46 +69,46 @@ in parentheses.
 
 | Target | Specification | Acamar-DLS | Acamar-DLS-2K | Run |
 |---|---|---|---|---|
-| stuck-at test coverage | at least 95% for each product | 95.578% (96.444%) | 95.511% (96.418%) | so-014bb48, make atpg |
-| stuck-at fault coverage | reported | 89.549% (89.604%) | 89.600% (89.689%) | so-014bb48 |
-| each partition copy | subtotal | 95.698% in each of `u_ring_0` to `u_ring_3` (96.647% to 96.651%) | 95.698% (96.649% to 96.651%) | so-014bb48 |
-| functional ports neither driven nor observed | reported | 94.937% (95.948%) | 94.856% (95.905%) | so-014bb48 |
-| patterns | reported, with the chain test first | chain test, reset test and 1,051 patterns | chain test, reset test and 1,044 patterns | so-014bb48 |
-| test time at 50 MHz | reported | 33.0 ms (1,651,621 tester cycles, 1,566 a load) | 33.2 ms (1,660,545, 1,585 a load) | so-014bb48 |
-| masked unload bits | counted | 651,968 (4.9%) | 643,104 (4.9%) | so-014bb48 |
-| generator | run time and threads | 172 s, 4 threads | 201 s, 4 threads | so-014bb48 |
-| validation on the final netlists | chain test and at least 16 patterns serially, every pattern by parallel load, 0 mismatches | chain test, reset test and 16 patterns through the chains (225,253 bits), all 1,053 by parallel load (12,522,115 cell and 612,733 output bits), 0 mismatches | 30,138 cycles serially (228,925 bits), all 1,046 by parallel load, 0 mismatches | so-014bb48 |
-| fault injection | 20 detected faults fail the patterns, 5 untestable ones pass | 20 of 20 detected, 5 of 5 untestable, 3 chain-test and 3 reset-test faults agree (seed 1) | the same | so-014bb48 |
-| bad pattern file | the validation fails on one flipped expected bit | fails, serially and in the parallel load, at the flipped cell | | so-014bb48 |
+| stuck-at test coverage | at least 95% for each product | 95.381% (96.454%) | 95.330% (96.416%) | so-c4aa16d, make atpg |
+| stuck-at fault coverage | reported | 89.356% (89.602%) | 89.517% (89.695%) | so-c4aa16d |
+| each partition copy | subtotal | 95.491% to 95.509% in `u_ring_0` to `u_ring_3` (96.639% to 96.654%) | 95.491% to 95.509% (96.638% to 96.653%) | so-c4aa16d |
+| functional ports neither driven nor observed | reported | 94.662% (95.959%) | 94.677% (95.898%) | so-c4aa16d |
+| patterns | reported, with the chain test first | chain test, reset test and 1,107 patterns | chain test, reset test and 1,042 patterns | so-c4aa16d |
+| test time at 50 MHz | reported | 34.8 ms (1,741,593 tester cycles, 1,568 a load) | 33.2 ms (1,660,508, 1,588 a load) | so-c4aa16d |
+| masked unload bits | counted | 686,880 (4.9%) | 639,776 (4.8%) | so-c4aa16d |
+| generator | run time and threads | 140 s, 4 threads | 167 s, 4 threads | so-c4aa16d |
+| validation on the final netlists | chain test and at least 16 patterns serially, every pattern by parallel load, 0 mismatches | chain test, reset test and 16 patterns through the chains (225,421 bits), all 1,109 by parallel load (13,209,999 cell and 645,381 output bits), 0 mismatches | 30,195 cycles serially (228,485 bits), all 1,044 by parallel load, 0 mismatches | so-c4aa16d |
+| fault injection | 20 detected faults fail the patterns, 5 untestable ones pass | 20 of 20 detected, 5 of 5 untestable, 3 chain-test and 3 reset-test faults agree, and the 9 drawn for each untestable cause (seed 1) | the same | so-c4aa16d |
+| bad pattern file | the validation fails on one flipped expected bit | fails, serially and in the parallel load, at the flipped cell | | so-c4aa16d |
 | cell translation | every cell against its Liberty function, in CI, with a bad case | 60 cells exhaustively; the AND-OR-invert cell given the AND-OR cell's translation fails | | make atpg-cells |
-| at-speed capture, 150 MHz, test mode | slack not negative, or each failing path named | setup 0.522 ns past the latches (slow), hold 0.036 ns (fast), no failing path | setup 0.102 ns, hold 0.037 ns, no failing path | so-014bb48, make check-capture-timing |
+| at-speed capture, 150 MHz, test mode | slack not negative, or each failing path named | setup 0.440 ns past the latches (slow), hold 0.036 ns (fast), no failing path | setup 0.184 ns, hold 0.044 ns, no failing path | so-c4aa16d, make check-capture-timing |
 | transition faults | at speed if the generator supports them | not measured: the generator has no transition fault model | not measured | |
 
 ## Acamar-DLS-2K: targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sign-off at 150 MHz | SIGNOFF PASS of signoff/acamar_dls_2k_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-014bb48 |
-| sign-off at 140 MHz, same layout | SIGNOFF PASS of signoff/acamar_dls_2k.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-014bb48 |
+| sign-off at 150 MHz | SIGNOFF PASS of signoff/acamar_dls_2k_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
+| sign-off at 140 MHz, same layout | SIGNOFF PASS of signoff/acamar_dls_2k.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
 | release bars | nothing open | SIGNOFF PASS with the release bars for `acamar_dls_2k_150` (31 checks) and `acamar_dls_2k` (31) | release-014bb48 |
-| function | the derivative's runs pass on the RTL and in gate simulation of both products; coverage and mutant rates of the test plan | the twelve runs of designs/acamar_dls_2k.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both grades; `upper_half` (upper-half rows, wraps at 511 and across 255/256, feedback on synapses 1,024 to 2,047, configuration at words 256 to 511, `PRODUCT`, a stalled crossbar with feedback and a write to the same word) and `bist_upper` (faults in both synapse memories' upper halves, one found only by the late March C- elements); coverage 100% of lines and 99.7% of branches, mutants 96.7% and 90% | so-014bb48 |
-| setup, every mode, slow and fast, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches see the table below | so-014bb48 |
-| hold, every mode and corner, both grades | slack not negative | +0.035 ns (fast corner) | so-014bb48 |
-| flat timing, the derivative top and its four partitions, 3 modes, slow and fast | slack not negative | 150 MHz: setup +0.102 ns past the latches, hold +0.037 ns; 140 MHz: setup +0.578 ns, hold +0.037 ns | own check on so-014bb48's extractions |
-| memory paths | no test logic; 0.333 ns at 150 MHz and 0.357 ns at 140 MHz at slow in every mode; every live pin timed | no test logic; 150 MHz: input setup at least 0.474 ns (`u_sram_1/A_MEN`), read data 0.410 ns (`u_sram_1`); 140 MHz: input setup 0.950 ns, read data 0.886 ns; input hold at least 0.143 ns (fast); no live pin without slack | own memory path check at each grade |
-| memory clock offsets | reached against the plan's aims (1.2 ns for the synapse memories, 0.3 ns for the key table, slow) | synapse memories 1.222 and 1.232 ns, key table 0.313 ns (fast corner 0.548, 0.559 and 0.151 ns) | flow's report on so-014bb48 |
+| function | the derivative's runs pass on the RTL and in gate simulation of both products; coverage and mutant rates of the test plan | the twelve runs of designs/acamar_dls_2k.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both grades; `upper_half` (upper-half rows, wraps at 511 and across 255/256, feedback on synapses 1,024 to 2,047, configuration at words 256 to 511, `PRODUCT`, a stalled crossbar with feedback and a write to the same word) and `bist_upper` (faults in both synapse memories' upper halves, one found only by the late March C- elements); coverage 100% of lines and 99.7% of branches, mutants 96.7% and 85% | so-c4aa16d |
+| setup, every mode, slow and fast, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches see the table below | so-c4aa16d |
+| hold, every mode and corner, both grades | slack not negative | +0.042 ns (fast corner) | so-c4aa16d |
+| flat timing, the derivative top and its four partitions, 3 modes, slow and fast | slack not negative | 150 MHz: setup +0.184 ns past the latches, hold +0.044 ns; 140 MHz: setup +0.660 ns, hold +0.044 ns | own check on so-c4aa16d's extractions |
+| memory paths | no test logic; 0.333 ns at 150 MHz and 0.357 ns at 140 MHz at slow in every mode; every live pin timed | not met at 150 MHz: read data 0.315 ns (`u_sram_0`, 53 read data pins under 0.333 ns in `func` and `bist`), input setup at least 0.710 ns (`u_sram_1/A_MEN`); 140 MHz: input setup 1.186 ns, read data 0.791 ns; input hold at least 0.160 ns (fast); no live pin without slack | own memory path check at each grade on so-c4aa16d |
+| memory clock offsets | reached against the plan's aims (1.2 ns for the synapse memories, 0.3 ns for the key table, slow) | synapse memories 1.157 and 1.191 ns, key table 0.316 ns (fast corner 0.543, 0.547 and 0.131 ns) | flow's report on so-c4aa16d |
 | BIST, all 19 macros | under 20,000 cycles at 150 MHz, pass and fail per macro | 5,389 cycles (35.9 us at 150 MHz) on the routed netlists, every macro passing, and a stuck read bit of synapse memory 1 showing its own fail bit alone; the BIST sequence for chip test gives the figure | own netlist BIST check |
-| power on the workload, typical corner | block at most 77.2 mW and 160 pJ an event at each grade, every partition copy measured, the busiest at most 13.3 mW | 150 MHz: block 65.27 mW (sign-off, every copy at the base workload's busiest 9.77 mW), 126.0 pJ an event; on the derivative's own workload the copies draw 7.23, 7.86, 7.57 and 7.20 mW and the top's own cells and memories 26.20 mW; 140 MHz: block 60.92 mW, 126.0 pJ an event, copies 6.75, 7.34, 7.07 and 6.72 mW, the top's own 24.45 mW | so-014bb48, goals; make power-copies TOP=acamar_dls_2k |
-| die area | 5,199,236 um2, the base block's outline | 5,199,236 um2 | so-014bb48 |
+| power on the workload, typical corner | block at most 77.2 mW and 160 pJ an event at each grade, every partition copy measured, the busiest at most 13.3 mW | 150 MHz: block 66.48 mW (sign-off, every copy at the base workload's busiest 9.79 mW), 128.3 pJ an event; on the derivative's own workload the copies draw 7.25, 7.88, 7.59 and 7.22 mW and the top's own cells and memories 27.31 mW; 140 MHz: block 62.05 mW, 128.3 pJ an event, copies 6.77, 7.36, 7.09 and 6.74 mW, the top's own 25.49 mW | so-c4aa16d, goals; make power-copies TOP=acamar_dls_2k on so-c4aa16d's build |
+| die area | 5,199,236 um2, the base block's outline | 5,199,236 um2 | so-c4aa16d |
 | pins | the base block's at their released positions, plus `fb_synapse[10]` | every base pin from flow/acamar_dls/released_pins.tcl; `fb_synapse[10]` on the east edge, Metal3, at 1,661.94 um beside the feedback pins | doc/pinout_2k.rst |
 | channels between partitions | at most 40 um | 30.24 um | own utilization check |
-| static IR drop | at most 1.5% a level | 150 MHz: 0.465%; 140 MHz: 0.434% | so-014bb48 |
-| scan | 8 top chains within 10% of their mean, shift simulation through every chain | 8 chains of 1,579 to 1,584 flip-flops through the partitions, each shifts in simulation | own checks |
+| static IR drop | at most 1.5% a level | 150 MHz: 0.951%; 140 MHz: 0.888% | so-c4aa16d |
+| scan | 8 top chains within 10% of their mean, shift simulation through every chain | 8 chains of 1,582 to 1,587 flip-flops through the partitions, each shifts in simulation | own checks |
 | unknowns after reset, clock slew, TopMetal2 spacing | none, within limits, 5 um | pass | own checks |
-| spare cells | 1.5% to 2% of the placed cells, every function within 150 um of every register | 232 spares and 87 ties, 1.58% of 14,712; every register within 139.6 um of a cluster and 144.9 um of each function | make spare-reach TOP=acamar_dls_2k |
-| global route, DRC, LVS, antennas | no edge short of tracks; clean | the routing stage's global route 1 track over on 1 edge, none short; detailed route, DRC, LVS and antennas clean | so-014bb48 |
-| placed cells | the top's, with its growth by cause against the base top | 14,712 without spares (the base top 14,625), growth by cause in the specification (Acamar-DLS-2K as built); chip 79,704 | make cell-growth TOP=acamar_dls_2k |
-| port agreement | layout and flat timing within 20 ps of sign-off on port paths | not met: setup at slow up to 0.239 ns below sign-off (`dr_data[45]`), hold at fast up to 0.110 ns (`dr_data[190]`) (open, see below) | make port-agreement TOP=acamar_dls_2k on the incremental build of the same layout |
+| spare cells | 1.5% to 2% of the placed cells, every function within 150 um of every register | not met: 240 spares and 90 ties, 1.38% of 17,392; every register within 142.8 um of a cluster and 143.6 um of each function | so-c4aa16d, make spare-reach TOP=acamar_dls_2k |
+| global route, DRC, LVS, antennas | no edge short of tracks; clean | the routing stage's global route 1 track over on 1 edge, none short; detailed route, DRC, LVS and antennas clean | so-c4aa16d |
+| placed cells | the top's, with its growth by cause against the base top | 17,392 without spares (the base top 15,040), growth by cause in the specification (Acamar-DLS-2K as built); chip 82,112 | so-c4aa16d, make cell-growth TOP=acamar_dls_2k |
+| port agreement | layout and flat timing within 20 ps of sign-off on port paths | not met: setup at slow up to 0.168 ns below sign-off (`scan_out[4]`), hold at fast up to 0.078 ns (`dr_data[87]`) (open, see below) | make port-agreement TOP=acamar_dls_2k on so-c4aa16d's build |
 
 Worst slacks of Acamar-DLS-2K's top by grade, mode and corner, from the level timing on the
 sign-off runs' extraction (`make level-timing TOP=acamar_dls_2k`, and `make check-grade
@@ -117,62 +117,62 @@ partition's rows are the base block's.
 
 | Grade | Level | Mode | Corner | Setup past the latches | Functional setup, endpoint | Hold, all | Functional hold, endpoint |
 |---|---|---|---|---|---|---|---|
-| 150 MHz | acamar_dls_2k | func | slow | 0.102 ns | 0.102 ns, `u_slot_xbar.g_partition[0].lane_q[1][19]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
-| 150 MHz | acamar_dls_2k | func | fast | 1.754 ns | 1.754 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
-| 150 MHz | acamar_dls_2k | shift | slow | 0.744 ns | 9.151 ns, `u_feedback.entry_q[1][1]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
-| 150 MHz | acamar_dls_2k | shift | fast | 1.399 ns | 10.662 ns, `u_timestep.arrival_q[3]$_DFFE_PP0P_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
-| 150 MHz | acamar_dls_2k | bist | slow | 0.102 ns | 0.102 ns, `u_slot_xbar.g_partition[0].lane_q[1][19]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
-| 150 MHz | acamar_dls_2k | bist | fast | 1.754 ns | 1.754 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
-| 140 MHz | acamar_dls_2k | func | slow | 0.578 ns | 0.578 ns, `u_slot_xbar.g_partition[0].lane_q[1][19]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
-| 140 MHz | acamar_dls_2k | func | fast | 2.230 ns | 2.230 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
-| 140 MHz | acamar_dls_2k | shift | slow | 0.744 ns | 9.151 ns, `u_feedback.entry_q[1][1]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
-| 140 MHz | acamar_dls_2k | shift | fast | 1.399 ns | 10.662 ns, `u_timestep.arrival_q[3]$_DFFE_PP0P_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
-| 140 MHz | acamar_dls_2k | bist | slow | 0.578 ns | 0.578 ns, `u_slot_xbar.g_partition[0].lane_q[1][19]$_DFFE_PP_/D` | 0.191 ns | 0.191 ns, `g_drain[0].dr_data_q[89]$_DFF_P_/D` |
-| 140 MHz | acamar_dls_2k | bist | fast | 2.230 ns | 2.230 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.035 ns | 0.035 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 150 MHz | acamar_dls_2k | func | slow | 0.185 ns | 0.185 ns, `u_slot_xbar.g_partition[0].level_q[1]$_DFFE_PP0P_/D` | 0.206 ns | 0.206 ns, `dr_word_q[10]$_DFF_PP0_/D` |
+| 150 MHz | acamar_dls_2k | func | fast | 1.765 ns | 1.765 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.042 ns | 0.042 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 150 MHz | acamar_dls_2k | shift | slow | 0.673 ns | 9.261 ns, `u_feedback.entry_q[0][1]$_DFFE_PP_/D` | 0.206 ns | 0.206 ns, `dr_word_q[10]$_DFF_PP0_/D` |
+| 150 MHz | acamar_dls_2k | shift | fast | 1.379 ns | 10.685 ns, `u_feedback.entry_q[0][11]$_DFFE_PP_/D` | 0.042 ns | 0.042 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 150 MHz | acamar_dls_2k | bist | slow | 0.185 ns | 0.185 ns, `u_slot_xbar.g_partition[0].level_q[1]$_DFFE_PP0P_/D` | 0.206 ns | 0.206 ns, `dr_word_q[10]$_DFF_PP0_/D` |
+| 150 MHz | acamar_dls_2k | bist | fast | 1.765 ns | 1.765 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.042 ns | 0.042 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 140 MHz | acamar_dls_2k | func | slow | 0.661 ns | 0.661 ns, `u_slot_xbar.g_partition[0].level_q[1]$_DFFE_PP0P_/D` | 0.206 ns | 0.206 ns, `dr_word_q[10]$_DFF_PP0_/D` |
+| 140 MHz | acamar_dls_2k | func | fast | 2.241 ns | 2.241 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.042 ns | 0.042 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 140 MHz | acamar_dls_2k | shift | slow | 0.673 ns | 9.261 ns, `u_feedback.entry_q[0][1]$_DFFE_PP_/D` | 0.206 ns | 0.206 ns, `dr_word_q[10]$_DFF_PP0_/D` |
+| 140 MHz | acamar_dls_2k | shift | fast | 1.379 ns | 10.685 ns, `u_feedback.entry_q[0][11]$_DFFE_PP_/D` | 0.042 ns | 0.042 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 140 MHz | acamar_dls_2k | bist | slow | 0.661 ns | 0.661 ns, `u_slot_xbar.g_partition[0].level_q[1]$_DFFE_PP0P_/D` | 0.206 ns | 0.206 ns, `dr_word_q[10]$_DFF_PP0_/D` |
+| 140 MHz | acamar_dls_2k | bist | fast | 2.241 ns | 2.241 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.042 ns | 0.042 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
 
 ## Acamar-DLS: targets and results
 
-The base block is release 1.5 rebuilt from the same commit: its synthesized netlists and final DEF
-and GDS of both levels are byte for byte release 1.5's (SHA-256 in runs/release-1.5.rst), so its
-layout figures are release 1.5's, measured again in so-014bb48 unless a row names another run.
+The base block's layouts are release 1.8's: the ECO stage changed the final DEF and GDS of both
+levels, so its layout figures are release 1.8's, measured in so-c4aa16d unless a row names another
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sign-off at 150 MHz, partition | SIGNOFF PASS of signoff/dls_ring_150.toml | SIGNOFF PASS, 29 checks | so-014bb48 |
-| sign-off at 150 MHz, top | SIGNOFF PASS of signoff/acamar_dls_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-014bb48 |
-| sign-off at 140 MHz, same layouts | SIGNOFF PASS of signoff/dls_ring.toml and signoff/acamar_dls.toml | SIGNOFF PASS, 29 and 30 checks, lock compared | so-014bb48 |
+| sign-off at 150 MHz, partition | SIGNOFF PASS of signoff/dls_ring_150.toml | SIGNOFF PASS, 29 checks | so-c4aa16d |
+| sign-off at 150 MHz, top | SIGNOFF PASS of signoff/acamar_dls_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
+| sign-off at 140 MHz, same layouts | SIGNOFF PASS of signoff/dls_ring.toml and signoff/acamar_dls.toml | SIGNOFF PASS, 29 and 30 checks, lock compared | so-c4aa16d |
 | release bars | nothing open | SIGNOFF PASS with the release bars for `dls_ring_150` (30 checks), `acamar_dls_150` (31), `dls_ring` (30) and `acamar_dls` (31) | release-014bb48 |
-| function | every run passes on the RTL and in gate simulation | the twelve runs of design.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both levels and both grades; with the product define off, the testbench gives release 1.5's transcripts | so-014bb48 |
-| cell library | one library for layout and sign-off | the PDK's standard-cell Liberty at slow, typical and fast, in synthesis, layout, views, sign-off and every own check | so-014bb48 |
-| setup, every mode, slow and fast, each level, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches and on functional paths, see the table below | so-014bb48 |
-| hold, every mode and corner, both grades | slack not negative | partition +0.038 ns, top +0.039 ns (fast corner) | so-014bb48 |
-| flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | 150 MHz: setup +0.522 ns past the latches, hold +0.036 ns; 140 MHz: setup +0.998 ns, hold +0.036 ns | own check on so-014bb48's extractions |
-| memory paths | no test logic; at least 5% of the period at slow in every mode (0.333 ns at 150 MHz, 0.357 ns at 140 MHz); every live pin timed | no test logic; 150 MHz: input setup at least 0.769 ns (`u_sram_1/A_MEN`), read data 0.728 ns (`u_sram_0`), at slow; 140 MHz: 1.245 and 1.204 ns; input hold at least 0.137 ns (fast), BIST pins included; no live pin without slack; 353 constant pins in `bist`, as its rule expects, none in `func` and `shift` | own memory path check at each grade |
-| capture in test mode | timed at the test clock, setup and hold, slow and fast | `shift` leaves `scan_en` free: setup 0.760 ns past the latches at the top, hold +0.039 ns; `scan_en` timed with no exception; at 150 MHz in the `capture` mode, flat: setup 0.522 ns past the latches, hold 0.036 ns | so-014bb48; make check-capture-timing |
-| layout, sign-off and flat timing on port paths | within 20 ps at the slow and fast corners | not met at 150 MHz: setup at slow up to 0.190 ns below sign-off at the top (`rtout_data[8]`) and 0.148 ns in the partition (`ev_credit[2]`), hold at fast up to 0.106 ns (`dr_data[89]`) (open, see below) | make port-agreement on so-eb3b0a5's build (the same layout and constraints) |
-| static IR drop, each level's share of 3% | 1.5% a level | 150 MHz: partition 0.144%, top 0.352%; 140 MHz: partition 0.135%, top 0.328% | so-014bb48 |
-| power on the workload, typical corner, 150 MHz | block at most 77.2 mW, busiest partition copy at most 13.3 mW | block 62.90 mW with every copy at the busiest copy's 9.77 mW; copies 7.65, 9.77, 8.38 and 7.75 mW (the top's own cells and memories 23.83 mW, the block as the top and the four 57.38 mW) | so-014bb48, goals; copies from make power-copies on so-eb3b0a5's build (the same layout and workload transcripts) |
-| energy per event at 150 MHz | at most 160 pJ | 121.7 pJ (62.90 mW at 3.446 events a cycle and 150 MHz) | so-014bb48, goals |
-| power and energy at 140 MHz | 77.2 mW, 160 pJ an event, 13.3 mW a partition copy | block 58.71 mW, 121.7 pJ an event, busiest copy 9.12 mW; copies 7.14, 9.12, 7.82 and 7.23 mW | so-014bb48, goals; copies from make power-copies SPEED_GRADE=140 on so-eb3b0a5's build |
+| function | every run passes on the RTL and in gate simulation | the twelve runs of design.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both levels and both grades; with the product define off, the testbench gives release 1.5's transcripts | so-c4aa16d |
+| cell library | one library for layout and sign-off | the PDK's standard-cell Liberty at slow, typical and fast, in synthesis, layout, views, sign-off and every own check | so-c4aa16d |
+| setup, every mode, slow and fast, each level, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches and on functional paths, see the table below | so-c4aa16d |
+| hold, every mode and corner, both grades | slack not negative | partition +0.044 ns, top +0.047 ns (fast corner) | so-c4aa16d |
+| flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | 150 MHz: setup +0.440 ns past the latches, hold +0.036 ns; 140 MHz: setup +0.916 ns, hold +0.036 ns | own check on so-c4aa16d's extractions |
+| memory paths | no test logic; at least 5% of the period at slow in every mode (0.333 ns at 150 MHz, 0.357 ns at 140 MHz); every live pin timed | no test logic; 150 MHz: input setup at least 0.875 ns (`u_bank_2/B_DIN[0]`), read data 0.525 ns (`u_sram_0`), at slow; 140 MHz: 1.351 and 1.001 ns; input hold at least 0.122 ns (fast), BIST pins included; no live pin without slack; 353 constant pins in `bist`, as its rule expects, none in `func` and `shift` | own memory path check at each grade |
+| capture in test mode | timed at the test clock, setup and hold, slow and fast | `shift` leaves `scan_en` free: setup 0.836 ns past the latches at the top, hold +0.047 ns; `scan_en` timed with no exception; at 150 MHz in the `capture` mode, flat: setup 0.440 ns past the latches, hold 0.036 ns | so-c4aa16d; make check-capture-timing |
+| layout, sign-off and flat timing on port paths | within 20 ps at the slow and fast corners | not met at 150 MHz: setup at slow up to 0.247 ns below sign-off at the top (`dr_data[429]`) and 0.140 ns in the partition (`scan_out[4]`), hold at fast up to 0.122 ns (`dr_data[455]`) (open, see below) | make port-agreement on so-c4aa16d's build |
+| static IR drop, each level's share of 3% | 1.5% a level | 150 MHz: partition 0.144%, top 0.289%; 140 MHz: partition 0.135%, top 0.270% | so-c4aa16d |
+| power on the workload, typical corner, 150 MHz | block at most 77.2 mW, busiest partition copy at most 13.3 mW | block 63.48 mW with every copy at the busiest copy's 9.79 mW; copies 7.66, 9.79, 8.40 and 7.77 mW (the top's own cells and memories 24.31 mW, the block as the top and the four 57.94 mW) | so-c4aa16d, goals; copies from make power-copies on so-c4aa16d's build |
+| energy per event at 150 MHz | at most 160 pJ | 122.8 pJ (63.48 mW at 3.446 events a cycle and 150 MHz) | so-c4aa16d, goals |
+| power and energy at 140 MHz | 77.2 mW, 160 pJ an event, 13.3 mW a partition copy | block 59.26 mW, 122.8 pJ an event, busiest copy 9.14 mW; copies 7.15, 9.14, 7.84 and 7.25 mW | so-c4aa16d, goals; copies from make power-copies SPEED_GRADE=140 on so-c4aa16d's build |
 | sustained events per cycle | at least 3.0 | 3.446 | testbench workload |
 | peak events per cycle | 4 | 4 in one cycle | testbench pipeline |
 | spike packet to first accumulator write, no contention | at most 10 cycles | 10 cycles, each of 16 probes | testbench pipeline |
-| accumulate loop | one cycle | 1.000 updates a cycle on one word; loop setup at 150 MHz +0.799 ns (selects) and +1.210 ns (read data) at slow | testbench pipeline; level timing |
+| accumulate loop | one cycle | 1.000 updates a cycle on one word; loop setup at 150 MHz +0.441 ns (selects) and +1.056 ns (read data) at slow | testbench pipeline; level timing |
 | BIST, all 19 macros | under 20,000 cycles at 150 MHz | 3,091 cycles (20.6 us at 150 MHz) on the routed netlists, pass and fail per macro | own netlist BIST check |
-| memory clock offsets | 0.3 ns ahead at slow (the tree's aim) | top 0.273 to 0.305 ns, partition 0.315 to 0.407 ns | flow's report on so-014bb48 |
-| spare cells | 1.5% to 2% of each level's placed cells, every spare function within 150 um of every register, outside scan | partition 276 spares and 92 ties (1.70% of 16,248), top 232 and 87 (1.59% of 14,625); every register within 139.9 um (partition) and 143.4 um (top) of a cluster, and within 147.0 um of a spare of each function; none on a scan net | make spare-reach on b15 |
-| metal-only ECO | base layers, pins and outline kept, timing holds, stops on a patch that no spare serves | test patch on the partition at 150 MHz: frozen 3 of 3, slack (hold 0.038 ns after the ECO) and routing pass; the patch with an exclusive OR stops the stage | make eco-proof in b15 |
-| scan chains | 8 a level, within 10% of the average | 8 a level, 0.26% (partition) and 0.25% (top) off the mean; every chain shifts in simulation | own checks |
+| memory clock offsets | 0.3 ns ahead at slow (the tree's aim) | top 0.237 to 0.309 ns, partition 0.305 to 0.358 ns | flow's report on so-c4aa16d |
+| spare cells | 1.5% to 2% of each level's placed cells, every spare function within 150 um of every register, outside scan | partition 276 spares and 92 ties (1.71% of 16,180), top 232 and 87 (1.54% of 15,040); every register within 139.8 um (partition) and 141.4 um (top) of a cluster, and within 145.0 um of a spare of each function; none on a scan net | so-c4aa16d, make spare-reach |
+| metal-only ECO | base layers, pins and outline kept, timing holds, stops on a patch that no spare serves | test patch on the partition at 150 MHz: frozen 3 of 3, slack (hold 0.038 ns after the ECO) and routing pass; the patch with an exclusive OR stops the stage | so-c4aa16d, make eco-proof |
+| scan chains | 8 a level, within 10% of the average | 8 a level, 0.26% (partition) and 0.38% (top) off the mean; every chain shifts in simulation | own checks |
 | channels between partitions | at most 40 um | 30.24 um (east margin 40.32 um is no channel between partitions) | own utilization check |
-| clock tree, partition | none set | insertion 1.393 ns, skew 0.252 ns, slew 71 ps (insertion and skew at slow, slew at typical) | so-014bb48 |
-| clock tree, top | none set | insertion 2.257 ns, skew 0.211 ns, slew 83 ps | so-014bb48 |
-| global-route overflow | no edge short of tracks, clean detailed route | 0 at both levels after the extra iterations (the last report: 1 track on 1 edge in the partition and 2 tracks on 2 edges at the top, none short of tracks); detailed routing and antennas clean | so-014bb48 build logs |
-| die area, frozen outline | 5,199,236 um2 top, 904,648 um2 partition | 5,199,236 um2 and 904,647 um2 | so-014bb48 |
+| clock tree, partition | none set | insertion 1.374 ns, skew 0.216 ns, slew 69 ps (insertion and skew at slow, slew at typical) | so-c4aa16d |
+| clock tree, top | none set | insertion 2.367 ns, skew 0.118 ns, slew 71 ps | so-c4aa16d |
+| global-route overflow | no edge short of tracks, clean detailed route | 0 at both levels after the extra iterations (the last report: 1 track on 1 edge in the partition, none short of tracks, and 12 tracks on 12 edges at the top, 1 of them short of tracks); detailed routing and antennas clean | so-c4aa16d build logs |
+| die area, frozen outline | 5,199,236 um2 top, 904,648 um2 partition | 5,199,236 um2 and 904,647 um2 | so-c4aa16d |
 | released pin positions | the block's pins as in release 1.1, the partition's as in release 1.4 | both, placed from flow/acamar_dls/released_pins.tcl and flow/dls_ring/released_pins.tcl | doc/pinout.rst |
-| placed cells | against the planned 82,607 (release 1.1), with the growth by cause | 79,617 without spares (top 14,625 and 4 x 16,248), and 1,336 spares with 455 ties apart; release 1.4 had 79,913; growth by cause in the specification (Sizes and throughput) | so-014bb48, make cell-growth |
+| placed cells | against the planned 82,607 (release 1.1), with the growth by cause | 79,760 without spares (top 15,040 and 4 x 16,180), and 1,336 spares with 455 ties apart; release 1.4 had 79,913; growth by cause in the specification (Sizes and throughput) | so-c4aa16d, make cell-growth |
 | partition starting utilization | 56% | 56.60% (57.69% with the spares' area); 61.77% with spares after placement | floorplan check |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | so-014bb48 |
-| mutants | 85% of 30, 70% of 20 in control | partition 90.0% and 100% (27 of 30: the descending-element survivor of release 1.6's draw now fails `bist_traffic`; three survivors listed in doc/testplan.rst), top 96.7% and 95% | so-014bb48 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | so-c4aa16d |
+| mutants | 85% of 30, 70% of 20 in control | partition 90.0% and 100% (27 of 30: the descending-element survivor of release 1.6's draw now fails `bist_traffic`; three survivors listed in doc/testplan.rst), top 96.7% and 95% | so-c4aa16d |
 | event queue depth | 8 to 24, 16 planned | 15, unchanged | floorplan check |
 | repeatable layout | same result from one commit | the final DEF and GDS of both levels equal release 1.5's byte for byte, in the incremental build and the clean run, after every flow script that both products share had changed | runs/release-1.6.rst |
 
@@ -186,30 +186,30 @@ grades.
 
 | Grade | Level | Mode | Corner | Setup past the latches | Functional setup, endpoint | Hold, all | Functional hold, endpoint |
 |---|---|---|---|---|---|---|---|
-| 150 MHz | dls_ring | func | slow | 0.309 ns | 0.309 ns, `u_bank_3.u_clock_gate.u_cell/GATE` | 0.253 ns | 0.263 ns, `u_input.g_lane[0].ev_data_q[13]$_DFF_P_/D` |
-| 150 MHz | dls_ring | func | fast | 1.640 ns | 2.160 ns, `u_bank_3.u_clock_gate.u_cell/GATE` | 0.038 ns | 0.046 ns, `u_input.g_lane[0].ev_data_q[21]$_DFF_P_/D` |
-| 150 MHz | dls_ring | shift | slow | 4.636 ns | 9.559 ns, `u_bist.bist_run_q$_DFFE_PP0P_/D` | 0.253 ns | 0.263 ns, `u_input.g_lane[0].ev_data_q[13]$_DFF_P_/D` |
-| 150 MHz | dls_ring | shift | fast | 8.809 ns | 10.973 ns, `u_bist.bist_run_q$_DFFE_PP0P_/D` | 0.038 ns | 0.046 ns, `u_input.g_lane[0].ev_data_q[21]$_DFF_P_/D` |
-| 150 MHz | dls_ring | bist | slow | 0.402 ns | 0.402 ns, `u_bist.u_march_0.u_clock_gate.u_cell/GATE` | 0.253 ns | 0.263 ns, `u_input.g_lane[0].ev_data_q[13]$_DFF_P_/D` |
-| 150 MHz | dls_ring | bist | fast | 1.640 ns | 2.196 ns, `u_bist.u_march_0.u_clock_gate.u_cell/GATE` | 0.038 ns | 0.046 ns, `u_input.g_lane[0].ev_data_q[21]$_DFF_P_/D` |
-| 150 MHz | acamar_dls | func | slow | 0.522 ns | 0.522 ns, `u_slot_xbar.g_partition[2].level_q[2]$_DFFE_PP0P_/D` | 0.173 ns | 0.173 ns, `u_reset_sync.g_stage[0].u_cell/RESET_B` |
-| 150 MHz | acamar_dls | func | fast | 1.758 ns | 1.758 ns, `u_link_in.in_stamp_q[1]$_DFFE_PP_/D` | 0.039 ns | 0.039 ns, `u_link_in.skid_data_q[15]$_DFFE_PP_/D` |
-| 150 MHz | acamar_dls | shift | slow | 0.760 ns | 9.471 ns, `u_feedback.entry_q[0][6]$_DFFE_PP_/D` | 0.203 ns | 0.203 ns, `u_link_in.skid_data_q[12]$_DFFE_PP_/D` |
-| 150 MHz | acamar_dls | shift | fast | 1.386 ns | 10.809 ns, `u_timestep.arrival_q[3]$_DFFE_PP0P_/D` | 0.039 ns | 0.039 ns, `u_link_in.skid_data_q[15]$_DFFE_PP_/D` |
-| 150 MHz | acamar_dls | bist | slow | 0.522 ns | 0.522 ns, `u_slot_xbar.g_partition[2].level_q[2]$_DFFE_PP0P_/D` | 0.173 ns | 0.173 ns, `u_reset_sync.g_stage[0].u_cell/RESET_B` |
-| 150 MHz | acamar_dls | bist | fast | 1.758 ns | 1.758 ns, `u_link_in.in_stamp_q[1]$_DFFE_PP_/D` | 0.039 ns | 0.039 ns, `u_link_in.skid_data_q[15]$_DFFE_PP_/D` |
-| 140 MHz | dls_ring | func | slow | 0.785 ns | 0.785 ns, `u_bank_3.u_clock_gate.u_cell/GATE` | 0.253 ns | 0.263 ns, `u_input.g_lane[0].ev_data_q[13]$_DFF_P_/D` |
-| 140 MHz | dls_ring | func | fast | 2.116 ns | 2.636 ns, `u_bank_3.u_clock_gate.u_cell/GATE` | 0.038 ns | 0.046 ns, `u_input.g_lane[0].ev_data_q[21]$_DFF_P_/D` |
-| 140 MHz | dls_ring | shift | slow | 4.636 ns | 9.559 ns, `u_bist.bist_run_q$_DFFE_PP0P_/D` | 0.253 ns | 0.263 ns, `u_input.g_lane[0].ev_data_q[13]$_DFF_P_/D` |
-| 140 MHz | dls_ring | shift | fast | 8.809 ns | 10.973 ns, `u_bist.bist_run_q$_DFFE_PP0P_/D` | 0.038 ns | 0.046 ns, `u_input.g_lane[0].ev_data_q[21]$_DFF_P_/D` |
-| 140 MHz | dls_ring | bist | slow | 0.878 ns | 0.878 ns, `u_bist.u_march_0.u_clock_gate.u_cell/GATE` | 0.253 ns | 0.263 ns, `u_input.g_lane[0].ev_data_q[13]$_DFF_P_/D` |
-| 140 MHz | dls_ring | bist | fast | 2.116 ns | 2.672 ns, `u_bist.u_march_0.u_clock_gate.u_cell/GATE` | 0.038 ns | 0.046 ns, `u_input.g_lane[0].ev_data_q[21]$_DFF_P_/D` |
-| 140 MHz | acamar_dls | func | slow | 0.998 ns | 0.998 ns, `u_slot_xbar.g_partition[2].level_q[2]$_DFFE_PP0P_/D` | 0.173 ns | 0.173 ns, `u_reset_sync.g_stage[0].u_cell/RESET_B` |
-| 140 MHz | acamar_dls | func | fast | 2.234 ns | 2.234 ns, `u_link_in.in_stamp_q[1]$_DFFE_PP_/D` | 0.039 ns | 0.039 ns, `u_link_in.skid_data_q[15]$_DFFE_PP_/D` |
-| 140 MHz | acamar_dls | shift | slow | 0.760 ns | 9.471 ns, `u_feedback.entry_q[0][6]$_DFFE_PP_/D` | 0.203 ns | 0.203 ns, `u_link_in.skid_data_q[12]$_DFFE_PP_/D` |
-| 140 MHz | acamar_dls | shift | fast | 1.386 ns | 10.809 ns, `u_timestep.arrival_q[3]$_DFFE_PP0P_/D` | 0.039 ns | 0.039 ns, `u_link_in.skid_data_q[15]$_DFFE_PP_/D` |
-| 140 MHz | acamar_dls | bist | slow | 0.998 ns | 0.998 ns, `u_slot_xbar.g_partition[2].level_q[2]$_DFFE_PP0P_/D` | 0.173 ns | 0.173 ns, `u_reset_sync.g_stage[0].u_cell/RESET_B` |
-| 140 MHz | acamar_dls | bist | fast | 2.234 ns | 2.234 ns, `u_link_in.in_stamp_q[1]$_DFFE_PP_/D` | 0.039 ns | 0.039 ns, `u_link_in.skid_data_q[15]$_DFFE_PP_/D` |
+| 150 MHz | dls_ring | func | slow | 0.441 ns | 0.441 ns, `u_bank_0.fwd1_q[13]$_DFFE_PP_/D` | 0.202 ns | 0.202 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 150 MHz | dls_ring | func | fast | 1.612 ns | 2.267 ns, `u_bank_1.u_clock_gate.u_cell/GATE` | 0.044 ns | 0.044 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 150 MHz | dls_ring | shift | slow | 4.554 ns | 9.643 ns, `u_bist.bist_run_q$_DFFE_PP0P_/D` | 0.202 ns | 0.202 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 150 MHz | dls_ring | shift | fast | 8.801 ns | 11.018 ns, `u_bist.bist_run_q$_DFFE_PP0P_/D` | 0.044 ns | 0.044 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 150 MHz | dls_ring | bist | slow | 0.807 ns | 0.807 ns, `u_bank_0.rd_q[31]$_DFF_P_/D` | 0.202 ns | 0.202 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 150 MHz | dls_ring | bist | fast | 1.612 ns | 2.382 ns, `u_drain.stage1_word_q[1]$_DFF_PP0_/RESET_B` | 0.044 ns | 0.044 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 150 MHz | acamar_dls | func | slow | 0.470 ns | 0.470 ns, `u_feedback.entry_q[0][1]$_DFFE_PP_/D` | 0.253 ns | 0.253 ns, `u_reset_sync.g_stage[1].u_cell/D` |
+| 150 MHz | acamar_dls | func | fast | 1.716 ns | 1.716 ns, `u_link_in.in_data_q[4]$_DFFE_PP_/D` | 0.047 ns | 0.047 ns, `u_reset_sync.g_stage[0].u_cell/RESET_B` |
+| 150 MHz | acamar_dls | shift | slow | 0.836 ns | 9.004 ns, `u_feedback.entry_q[0][1]$_DFFE_PP_/D` | 0.253 ns | 0.253 ns, `u_reset_sync.g_stage[1].u_cell/D` |
+| 150 MHz | acamar_dls | shift | fast | 1.383 ns | 10.588 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.047 ns | 0.047 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 150 MHz | acamar_dls | bist | slow | 0.470 ns | 0.470 ns, `u_feedback.entry_q[0][1]$_DFFE_PP_/D` | 0.253 ns | 0.253 ns, `u_reset_sync.g_stage[1].u_cell/D` |
+| 150 MHz | acamar_dls | bist | fast | 1.716 ns | 1.716 ns, `u_link_in.in_data_q[4]$_DFFE_PP_/D` | 0.047 ns | 0.047 ns, `u_reset_sync.g_stage[0].u_cell/RESET_B` |
+| 140 MHz | dls_ring | func | slow | 0.916 ns | 0.916 ns, `u_bank_0.fwd1_q[13]$_DFFE_PP_/D` | 0.202 ns | 0.202 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 140 MHz | dls_ring | func | fast | 2.088 ns | 2.743 ns, `u_bank_1.u_clock_gate.u_cell/GATE` | 0.044 ns | 0.044 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 140 MHz | dls_ring | shift | slow | 4.554 ns | 9.643 ns, `u_bist.bist_run_q$_DFFE_PP0P_/D` | 0.202 ns | 0.202 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 140 MHz | dls_ring | shift | fast | 8.801 ns | 11.018 ns, `u_bist.bist_run_q$_DFFE_PP0P_/D` | 0.044 ns | 0.044 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 140 MHz | dls_ring | bist | slow | 1.283 ns | 1.283 ns, `u_bank_0.rd_q[31]$_DFF_P_/D` | 0.202 ns | 0.202 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 140 MHz | dls_ring | bist | fast | 2.088 ns | 2.858 ns, `u_drain.stage1_word_q[1]$_DFF_PP0_/RESET_B` | 0.044 ns | 0.044 ns, `u_input.ev_tick_q$_DFF_PP0_/D` |
+| 140 MHz | acamar_dls | func | slow | 0.946 ns | 0.946 ns, `u_feedback.entry_q[0][1]$_DFFE_PP_/D` | 0.253 ns | 0.253 ns, `u_reset_sync.g_stage[1].u_cell/D` |
+| 140 MHz | acamar_dls | func | fast | 2.192 ns | 2.192 ns, `u_link_in.in_data_q[4]$_DFFE_PP_/D` | 0.047 ns | 0.047 ns, `u_reset_sync.g_stage[0].u_cell/RESET_B` |
+| 140 MHz | acamar_dls | shift | slow | 0.836 ns | 9.004 ns, `u_feedback.entry_q[0][1]$_DFFE_PP_/D` | 0.253 ns | 0.253 ns, `u_reset_sync.g_stage[1].u_cell/D` |
+| 140 MHz | acamar_dls | shift | fast | 1.383 ns | 10.588 ns, `u_feedback.ready_q$_DFF_PP0_/D` | 0.047 ns | 0.047 ns, `u_link_in.skid_data_q[6]$_DFFE_PP_/D` |
+| 140 MHz | acamar_dls | bist | slow | 0.946 ns | 0.946 ns, `u_feedback.entry_q[0][1]$_DFFE_PP_/D` | 0.253 ns | 0.253 ns, `u_reset_sync.g_stage[1].u_cell/D` |
+| 140 MHz | acamar_dls | bist | fast | 2.192 ns | 2.192 ns, `u_link_in.in_data_q[4]$_DFFE_PP_/D` | 0.047 ns | 0.047 ns, `u_reset_sync.g_stage[0].u_cell/RESET_B` |
 
 ## Status
 
