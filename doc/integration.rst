@@ -141,9 +141,10 @@ Seen from the top's ``clk`` pin, the registers of the four partitions arrive as 
 below, which comes from the project's flat timing of both levels on the extraction of the clean
 sign-off run of commit c4aa16d, at the slow and the fast corner. The top's flow moves each
 partition's ``clk`` pin so that the partition's registers meet the mean of the top's own, first
-on the tree's estimates and again on the extracted tree. The partitions' mean arrival lies 0.087 to
-0.144 ns behind the top registers' at the slow corner and 0.012 to 0.040 ns behind at the fast
-corner.
+on the tree's estimates and again on the extracted tree. Since release 1.8 the ECO stage does the
+second move on the extraction with the coupling bound, and on sign-off's extraction the partitions'
+mean arrival lies 0.087 to 0.144 ns behind the top registers' at the slow corner and 0.012 to
+0.040 ns behind at the fast corner.
 
 .. list-table:: Insertion delay in ns from the top's clk pin, flat, clean sign-off run of commit
    c4aa16d

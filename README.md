@@ -108,7 +108,7 @@ in parentheses.
 | spare cells | 1.5% to 2% of the placed cells, every function within 150 um of every register | not met: 240 spares and 90 ties, 1.38% of 17,392; every register within 142.8 um of a cluster and 143.6 um of each function | so-c4aa16d, make spare-reach TOP=acamar_dls_2k |
 | global route, DRC, LVS, antennas | no edge short of tracks; clean | the routing stage's global route 1 track over on 1 edge, none short; detailed route, DRC, LVS and antennas clean | so-c4aa16d |
 | placed cells | the top's, with its growth by cause against the base top | 17,392 without spares (the base top 15,040), growth by cause in the specification (Acamar-DLS-2K as built); chip 82,112 | so-c4aa16d, make cell-growth TOP=acamar_dls_2k |
-| port agreement | layout and flat timing within 20 ps of sign-off on port paths | not met: setup at slow up to 0.168 ns below sign-off (`scan_out[4]`), hold at fast up to 0.078 ns (`dr_data[87]`) (open, see below) | make port-agreement TOP=acamar_dls_2k on so-c4aa16d's build |
+| port agreement | layout and flat timing within 20 ps of sign-off on port paths | not met: setup at slow up to 0.168 ns below sign-off (`scan_out[4]`), hold at fast up to 0.078 ns (`dr_data[87]`) (open, see below) | make port-agreement TOP=acamar_dls_2k on copies of so-c4aa16d's layouts and extraction |
 
 Worst slacks of Acamar-DLS-2K's top by grade, mode and corner, from the level timing on the
 sign-off runs' extraction (`make level-timing TOP=acamar_dls_2k`, and `make check-grade
@@ -142,14 +142,14 @@ run.
 | sign-off at 150 MHz, top | SIGNOFF PASS of signoff/acamar_dls_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
 | sign-off at 140 MHz, same layouts | SIGNOFF PASS of signoff/dls_ring.toml and signoff/acamar_dls.toml | SIGNOFF PASS, 29 and 30 checks, lock compared | so-c4aa16d |
 | release bars | nothing open | SIGNOFF PASS with the release bars for `dls_ring_150` (30 checks), `acamar_dls_150` (31), `dls_ring` (30) and `acamar_dls` (31) | release-014bb48 |
-| function | every run passes on the RTL and in gate simulation | the twelve runs of design.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both levels and both grades; with the product define off, the testbench gives release 1.5's transcripts | so-c4aa16d |
+| function | every run passes on the RTL and in gate simulation | the twelve runs of design.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both levels and both grades, each transcript agreeing with the reference model | so-c4aa16d |
 | cell library | one library for layout and sign-off | the PDK's standard-cell Liberty at slow, typical and fast, in synthesis, layout, views, sign-off and every own check | so-c4aa16d |
 | setup, every mode, slow and fast, each level, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches and on functional paths, see the table below | so-c4aa16d |
 | hold, every mode and corner, both grades | slack not negative | partition +0.044 ns, top +0.047 ns (fast corner) | so-c4aa16d |
 | flat timing, top and four partitions, 3 modes, slow and fast | slack not negative | 150 MHz: setup +0.440 ns past the latches, hold +0.036 ns; 140 MHz: setup +0.916 ns, hold +0.036 ns | own check on so-c4aa16d's extractions |
 | memory paths | no test logic; at least 5% of the period at slow in every mode (0.333 ns at 150 MHz, 0.357 ns at 140 MHz); every live pin timed | no test logic; 150 MHz: input setup at least 0.875 ns (`u_bank_2/B_DIN[0]`), read data 0.525 ns (`u_sram_0`), at slow; 140 MHz: 1.351 and 1.001 ns; input hold at least 0.122 ns (fast), BIST pins included; no live pin without slack; 353 constant pins in `bist`, as its rule expects, none in `func` and `shift` | own memory path check at each grade |
 | capture in test mode | timed at the test clock, setup and hold, slow and fast | `shift` leaves `scan_en` free: setup 0.836 ns past the latches at the top, hold +0.047 ns; `scan_en` timed with no exception; at 150 MHz in the `capture` mode, flat: setup 0.440 ns past the latches, hold 0.036 ns | so-c4aa16d; make check-capture-timing |
-| layout, sign-off and flat timing on port paths | within 20 ps at the slow and fast corners | not met at 150 MHz: setup at slow up to 0.247 ns below sign-off at the top (`dr_data[429]`) and 0.140 ns in the partition (`scan_out[4]`), hold at fast up to 0.122 ns (`dr_data[455]`) (open, see below) | make port-agreement on so-c4aa16d's build |
+| layout, sign-off and flat timing on port paths | within 20 ps at the slow and fast corners | not met at 150 MHz: setup at slow up to 0.247 ns below sign-off at the top (`dr_data[429]`) and 0.140 ns in the partition (`scan_out[4]`), hold at fast up to 0.122 ns (`dr_data[455]`) (open, see below) | make port-agreement on copies of so-c4aa16d's layouts and extraction |
 | static IR drop, each level's share of 3% | 1.5% a level | 150 MHz: partition 0.144%, top 0.289%; 140 MHz: partition 0.135%, top 0.270% | so-c4aa16d |
 | power on the workload, typical corner, 150 MHz | block at most 77.2 mW, busiest partition copy at most 13.3 mW | block 63.48 mW with every copy at the busiest copy's 9.79 mW; copies 7.66, 9.79, 8.40 and 7.77 mW (the top's own cells and memories 24.31 mW, the block as the top and the four 57.94 mW) | so-c4aa16d, goals; copies from make power-copies on so-c4aa16d's build |
 | energy per event at 150 MHz | at most 160 pJ | 122.8 pJ (63.48 mW at 3.446 events a cycle and 150 MHz) | so-c4aa16d, goals |
@@ -174,7 +174,7 @@ run.
 | coverage | 90% of lines and branches | 100% and 100% at both levels | so-c4aa16d |
 | mutants | 85% of 30, 70% of 20 in control | partition 90.0% and 100% (27 of 30: the descending-element survivor of release 1.6's draw now fails `bist_traffic`; three survivors listed in doc/testplan.rst), top 96.7% and 95% | so-c4aa16d |
 | event queue depth | 8 to 24, 16 planned | 15, unchanged | floorplan check |
-| repeatable layout | same result from one commit | the final DEF and GDS of both levels equal release 1.5's byte for byte, in the incremental build and the clean run, after every flow script that both products share had changed | runs/release-1.6.rst |
+| repeatable layout | same result from one commit | the final DEF and GDS of all three levels equal byte for byte between the clean run so-c4aa16d and the earlier whole run of commit 8672c2f, and the trial flow of the same settings | runs/release-1.8.rst |
 
 Worst slacks by grade, level, mode and corner, from the level timing on the sign-off runs'
 extraction (`make level-timing`, and `make check-grade SPEED_GRADE=140`), which reproduces each
@@ -312,11 +312,10 @@ Open:
   more than the 20 ps asked for. Each counts from a register at the mean clock arrival, and the
   flow's pick and sign-off's differ in how much clock tree they share with the port registers,
   which sets the clock reconvergence credit. Acamar-DLS at 150 MHz (`make port-agreement` on
-  so-eb3b0a5's build, the same layout): setup at slow up to 0.190 ns below sign-off at the top
-  (`rtout_data[8]`) and 0.148 ns in the partition (`ev_credit[2]`), hold at fast up to 0.106 ns
-  (`dr_data[89]`). Acamar-DLS-2K at 150 MHz (`make port-agreement TOP=acamar_dls_2k` on the
-  incremental build of the same layout): setup at slow up to 0.239 ns below sign-off
-  (`dr_data[45]`), hold at fast up to 0.110 ns (`dr_data[190]`).
+  copies of so-c4aa16d's layouts and extraction): setup at slow up to 0.247 ns below sign-off at
+  the top (`dr_data[429]`) and 0.140 ns in the partition (`scan_out[4]`), hold at fast up to
+  0.122 ns (`dr_data[455]`). Acamar-DLS-2K at 150 MHz (the same, `TOP=acamar_dls_2k`): setup at
+  slow up to 0.168 ns below sign-off (`scan_out[4]`), hold at fast up to 0.078 ns (`dr_data[87]`).
 - Acamar-DLS-2K's synapse memory read takes up to 7.07 ns with the late derate, longer than the
   150 MHz period; it meets its margin only through the memory clock offset of about 1.2 ns. The
   macro's view gives no minimum cycle time (only a 0.4 ns pulse width, which sign-off checks), so
