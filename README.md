@@ -90,7 +90,7 @@ in parentheses.
 |---|---|---|---|
 | sign-off at 150 MHz | SIGNOFF PASS of signoff/acamar_dls_2k_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
 | sign-off at 140 MHz, same layout | SIGNOFF PASS of signoff/acamar_dls_2k.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
-| release bars | nothing open | SIGNOFF PASS with the release bars for `acamar_dls_2k_150` (31 checks) and `acamar_dls_2k` (31) | release-014bb48 |
+| release bars | nothing open | SIGNOFF PASS with the release bars for `acamar_dls_2k_150` (31 checks) and `acamar_dls_2k` (31) | release-c4aa16d |
 | function | the derivative's runs pass on the RTL and in gate simulation of both products; coverage and mutant rates of the test plan | the twelve runs of designs/acamar_dls_2k.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both grades; `upper_half` (upper-half rows, wraps at 511 and across 255/256, feedback on synapses 1,024 to 2,047, configuration at words 256 to 511, `PRODUCT`, a stalled crossbar with feedback and a write to the same word) and `bist_upper` (faults in both synapse memories' upper halves, one found only by the late March C- elements); coverage 100% of lines and 99.7% of branches, mutants 96.7% and 85% | so-c4aa16d |
 | setup, every mode, slow and fast, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches see the table below | so-c4aa16d |
 | hold, every mode and corner, both grades | slack not negative | +0.042 ns (fast corner) | so-c4aa16d |
@@ -141,7 +141,7 @@ run.
 | sign-off at 150 MHz, partition | SIGNOFF PASS of signoff/dls_ring_150.toml | SIGNOFF PASS, 29 checks | so-c4aa16d |
 | sign-off at 150 MHz, top | SIGNOFF PASS of signoff/acamar_dls_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
 | sign-off at 140 MHz, same layouts | SIGNOFF PASS of signoff/dls_ring.toml and signoff/acamar_dls.toml | SIGNOFF PASS, 29 and 30 checks, lock compared | so-c4aa16d |
-| release bars | nothing open | SIGNOFF PASS with the release bars for `dls_ring_150` (30 checks), `acamar_dls_150` (31), `dls_ring` (30) and `acamar_dls` (31) | release-014bb48 |
+| release bars | nothing open | SIGNOFF PASS with the release bars for `dls_ring_150` (30 checks), `acamar_dls_150` (31), `dls_ring` (30) and `acamar_dls` (31) | release-c4aa16d |
 | function | every run passes on the RTL and in gate simulation | the twelve runs of design.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both levels and both grades, each transcript agreeing with the reference model | so-c4aa16d |
 | cell library | one library for layout and sign-off | the PDK's standard-cell Liberty at slow, typical and fast, in synthesis, layout, views, sign-off and every own check | so-c4aa16d |
 | setup, every mode, slow and fast, each level, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches and on functional paths, see the table below | so-c4aa16d |
