@@ -672,3 +672,14 @@ file.
      - 0
      - 5.199
      - crosstalk.rst
+   * - so-c4aa16d
+     - c4aa16d
+     - clean run of the release, all levels, both grades
+     - sign-off, SIGNOFF PASS of all six; release bars pass; make atpg passes; own checks fail on 2K crosstalk, partition noise, 2K memory read margin and spare share at 150 MHz
+     - 0.000 (latches); past them +0.440 (base flat), +0.184 (derivative flat) at 150 MHz; with the coupling bound +0.091 and -0.375
+     - 0
+     - +0.044 (partition), +0.047 (base top), +0.042 (derivative top)
+     - 0 edges short
+     - 0
+     - 5.199
+     - release-1.8.rst, crosstalk.rst
