@@ -249,8 +249,9 @@ Closed:
   both products, the testbench's runs for the derivative, its floorplan from two trials, memory
   clock offsets of its own, its sign-off at both grades, its own checks and its hand-off
   (runs/closure-2k.rst).
-- Both products from one commit: the base block's netlists and layouts are release 1.5's byte for
-  byte, and the partition is the same in both (its GDS, LEF and Liberty).
+- Both products from one commit, and the partition the same in both (its GDS, LEF and Liberty).
+  Until release 1.7 the base block's netlists and layouts were release 1.5's byte for byte; release
+  1.8's repair changed every level.
 - Closed from release 1.5's list: each top counts the partitions at the partition run of its own
   grade (the macro's report), with a bad case (`make partition-grade-case`); the design
   descriptions state the clock of the configurations that use them (designs/*_150.json); the
@@ -402,6 +403,12 @@ growth is compared with the base top's, read from the same build.
 
 
 ## Rebuilding earlier releases
+
+To rebuild release 1.7, check out commit cc29797 (the sources, scripts and records of 014bb48's
+release), link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--record` and then
+`make handoff`. The SHA-256 of each hand-off file is in runs/release-1.7.rst. Release 1.8's flow
+repairs against the coupling bound and its RTL registers the partitions' BIST results, so it
+reproduces none of release 1.7's layouts.
 
 To rebuild release 1.6, check out commit c85ab80 (the sources and scripts of ed595d9 with the
 release's records), link `build/` to an empty folder, and run `make signoff SIGNOFF_ARGS=--record`
