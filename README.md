@@ -370,7 +370,8 @@ make ci
 ```
 
 It needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools
-named in tools/README.rst, OpenROAD, Verilator, KLayout and the IHP SG13G2 PDK in `$PDK_ROOT`. The
+named in tools/README.rst, OpenROAD, Verilator, KLayout, ngspice (for the noise margins) and the IHP
+SG13G2 PDK in `$PDK_ROOT`. The
 pattern generator also needs g++ and Python's venv module: `make atpg` installs the pinned packages
 of scripts/atpg/requirements.txt (numpy and python-sat) from PyPI into build/atpg/venv. Make
 `build/` a link to a folder with room, or let make create it.
@@ -379,7 +380,10 @@ of scripts/atpg/requirements.txt (numpy and python-sat) from PyPI into build/atp
 |---|---|
 | `make synth` | netlists of the partition and both tops in build/synth/ |
 | `make flow` | the partition and both tops to GDS in build/flow/, with the partition's views, closed at 150 MHz |
-| `make signoff` | everything from a clean checkout: the partition and both tops, their sign-off at 150 MHz and at 140 MHz (six configurations), the own checks of both tops at 150 MHz (with the at-speed capture timing), those that depend on the period again at 140 MHz (`make check-grade SPEED_GRADE=140`), the proof of the metal-only ECO stage, and `make atpg` |
+| `make signoff` | everything from a clean checkout: the partition and both tops, their sign-off at 150 MHz and at 140 MHz (six configurations), the own checks of both tops at 150 MHz (with the at-speed capture timing), those that depend on the period again at 140 MHz (`make check-grade SPEED_GRADE=140`), crosstalk delay, noise and electromigration of both tops at both grades with their bad cases, the proof of the metal-only ECO stage, and `make atpg` |
+| `make check-crosstalk` | after `make signoff`: each level alone and flat with the coupling bound, refined by switching windows where it fails, for the top that `TOP` names at `SPEED_GRADE` (run it with `-j 4`); `make check-crosstalk-cases` for its bad inputs |
+| `make check-noise` | after `make signoff`: the glitch bound of every net against its inputs' noise margins, from `make noise-margins` (ngspice on the kit's cell netlists); `make check-noise-case` |
+| `make check-em` | after `make signoff`: current density of every supply segment and via at the workload and at the activity bound, and the signal nets' RMS screen; `make check-em-case` |
 | `make atpg` | after `make flow`: both products' stuck-at patterns in build/atpg/TOP/ (model, patterns.stil, fault_classes.txt, report.txt, summary.json), their coverage without ports, their validation on the final netlists, and the validation's bad case |
 | `make check-capture-timing` | after `make signoff`: the capture cycle in test mode at the grade's period, flat across both levels, for the top that `TOP` names |
 | `make handoff` | after `make signoff`: both products in build/handoff/, a folder for each top (`acamar_dls/`, `acamar_dls_2k/`) and one for the shared partition (`dls_ring/`): GDS, netlists, DEF, LEF, Liberty at three corners, SPEF, SDC by speed grade, mode and corner (LEVEL_GRADE_MODE_CORNER.sdc), budgets, pin order, scan chains, integration and BIST notes, each top's stuck-at patterns (TOP_stuck_at.stil), fault classes and coverage report with the test pattern notes, with MANIFEST |
