@@ -101,7 +101,11 @@ Every own check of release 1.7 passed for Acamar-DLS at both grades and for Acam
   placement for a growth of about a tenth, and the derivative's top grew by about a quarter with the
   repair.
 
-Both are listed as open, with the fixes proposed in the README. The metal-only ECO proof passed
+Both are listed as open, with the fixes proposed in the README. After the release, each own
+check that fails got a row in tb/pending under a key without a colon, with its figure, this run
+and its command: these two, the derivative's crosstalk at 150 MHz, the partition's noise net and
+port agreement of both products. Until then the list held a single ``*`` row, which covered
+nothing. The metal-only ECO proof passed
 on the new partition (frozen 3 of 3, slack with hold 0.038 ns after the ECO, routing), and the
 patch that needs an exclusive OR stops the stage.
 

@@ -15,6 +15,14 @@ with one more, `fb_synapse[10]`. The define `ACAMAR_DLS_2K` selects the derivati
 
 <img src="doc/images/acamar_dls_final.png" alt="Routed top level of Acamar-DLS" width="180"> <img src="doc/images/acamar_dls_2k_final.png" alt="Routed top level of Acamar-DLS-2K" width="180"> <img src="doc/images/dls_ring_final.png" alt="Routed partition" width="300">
 
+**Not signed off.** The sign-off command gives SIGNOFF PASS for all six configurations, but own
+checks of the project fail, and neither product is signed off while they do. Each stands in
+tb/pending with its figure, its run and the command that measures it: crosstalk setup of
+Acamar-DLS-2K at 150 MHz (-0.375 ns flat), its memory read margin at 150 MHz (0.315 ns against
+0.333 ns) and its spare share (1.38% against 1.5%), the noise of one partition data net in `bist`
+(1.074 of its margin), and port agreement at 150 MHz of both products (up to 0.247 ns against
+20 ps). The figures are in the tables below and the causes under Status, Open.
+
 **Release 1.8.** Crosstalk and electromigration of both products. Every level is timed with the
 coupling capacitance of the sign-off extraction counted twice against setup and not at all for
 hold, alone and flat, in every mode at both grades; every net's glitch is bounded against the DC
@@ -90,7 +98,7 @@ in parentheses.
 |---|---|---|---|
 | sign-off at 150 MHz | SIGNOFF PASS of signoff/acamar_dls_2k_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
 | sign-off at 140 MHz, same layout | SIGNOFF PASS of signoff/acamar_dls_2k.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
-| release bars | nothing open | SIGNOFF PASS with the release bars for `acamar_dls_2k_150` (31 checks) and `acamar_dls_2k` (31) | release-c4aa16d |
+| release bars | nothing open | SIGNOFF PASS with the release bars for `acamar_dls_2k_150` (31 checks) and `acamar_dls_2k` (31); not signed off while the own checks in tb/pending fail | release-c4aa16d |
 | function | the derivative's runs pass on the RTL and in gate simulation of both products; coverage and mutant rates of the test plan | the twelve runs of designs/acamar_dls_2k.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both grades; `upper_half` (upper-half rows, wraps at 511 and across 255/256, feedback on synapses 1,024 to 2,047, configuration at words 256 to 511, `PRODUCT`, a stalled crossbar with feedback and a write to the same word) and `bist_upper` (faults in both synapse memories' upper halves, one found only by the late March C- elements); coverage 100% of lines and 99.7% of branches, mutants 96.7% and 85% | so-c4aa16d |
 | setup, every mode, slow and fast, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches see the table below | so-c4aa16d |
 | hold, every mode and corner, both grades | slack not negative | +0.042 ns (fast corner) | so-c4aa16d |
@@ -141,7 +149,7 @@ run.
 | sign-off at 150 MHz, partition | SIGNOFF PASS of signoff/dls_ring_150.toml | SIGNOFF PASS, 29 checks | so-c4aa16d |
 | sign-off at 150 MHz, top | SIGNOFF PASS of signoff/acamar_dls_150.toml, lock compared | SIGNOFF PASS, 30 checks, lock compared | so-c4aa16d |
 | sign-off at 140 MHz, same layouts | SIGNOFF PASS of signoff/dls_ring.toml and signoff/acamar_dls.toml | SIGNOFF PASS, 29 and 30 checks, lock compared | so-c4aa16d |
-| release bars | nothing open | SIGNOFF PASS with the release bars for `dls_ring_150` (30 checks), `acamar_dls_150` (31), `dls_ring` (30) and `acamar_dls` (31) | release-c4aa16d |
+| release bars | nothing open | SIGNOFF PASS with the release bars for `dls_ring_150` (30 checks), `acamar_dls_150` (31), `dls_ring` (30) and `acamar_dls` (31); not signed off while the own checks in tb/pending fail (partition noise, port agreement) | release-c4aa16d |
 | function | every run passes on the RTL and in gate simulation | the twelve runs of design.json pass on the RTL and in sign-off's gate simulation on the synthesis and final netlists, at both levels and both grades, each transcript agreeing with the reference model | so-c4aa16d |
 | cell library | one library for layout and sign-off | the PDK's standard-cell Liberty at slow, typical and fast, in synthesis, layout, views, sign-off and every own check | so-c4aa16d |
 | setup, every mode, slow and fast, each level, both grades | slack not negative | 0.000 ns as reported (the lockup latches borrow); past the latches and on functional paths, see the table below | so-c4aa16d |
@@ -287,7 +295,7 @@ Closed:
   growth by cause with spares apart (the derivative's against the base top), spare reach and
   share, and the power breakdown.
 
-Open:
+Open (each failing own check has a row in tb/pending):
 
 - Acamar-DLS-2K at 150 MHz misses the crosstalk bound: -0.375 ns flat at 92 endpoints, -0.336 ns
   at 78 with the switching windows, on the paths from the held read word's valid register through
@@ -445,7 +453,7 @@ from commit 83ace54 (runs/release-1.2.rst), release 1.1 from commit b86ed2f
 | Folder | Content |
 |---|---|
 | rtl/ | RTL |
-| tb/ | testbench and SRAM models with fault injection |
+| tb/ | testbench, SRAM models with fault injection, and the list of open items (tb/pending) |
 | model/ | protocol models and reference model |
 | constraints/ | SDC by level, mode and speed grade, partition budgets |
 | flow/ | layout scripts, one per stage |
