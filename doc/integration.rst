@@ -344,8 +344,8 @@ times 4 plus lane), the address, a zero byte and the 16 data bits.
    * - write lane 1 of the same word (neuron 0x005, delay 3)
      - ``2510000605``, since bits [24:16] of the half hold the neuron and bits [28:25] the delay,
        so the upper lane holds 3 * 512 + 5
-   * - make key 0x2A a row of 4 synapses at word 0x10
-     - ``202A000410`` (lane 0 holds the base 0x10 and length bits [7:0]) and ``212A000004``
+   * - make key 0x2A a row of 1 synapse at word 0x10
+     - ``202A000110`` (lane 0 holds the base 0x10 and length bits [7:0]) and ``212A000004``
        (lane 1 holds length bits [9:8] and the valid bit)
    * - send spike 0x2A
      - ``100000002A``
@@ -626,7 +626,8 @@ Chip test: memory BIST
 BIST tests all 19 memory macros at once with March C- at the part's clock rate. You run it from the tester through
 the router link after a reset, with ``scan_en`` and ``test_mode`` held low. The link must otherwise
 stay quiet until the run has ended, because a spike or memory access sent during the run is held at
-the input and blocks the register reads behind it.
+the input and blocks the register reads behind it. No-operation and undefined opcodes go on, as
+register accesses do.
 
 Send the packets below in order. The write is taken once ``rtin_ready`` is high after reset. Send
 the ``STATUS`` read again after each return until the return shows ``bist_done``, then read the two

@@ -266,7 +266,9 @@ Registers
      - Acamar-DLS-2K: [0] reads 1. Acamar-DLS has no register here, and 0x04 reads 0.
 
 Bits 12 to 14 are sticky: an event sets its bit, and a write of ``STATUS`` with a 1 in that bit
-clears it. An event on the edge of the clearing write leaves the bit set. Reset clears them.
+clears it. A ``STATUS`` write clears bits 12 to 14 on the edge after it leaves the input register,
+and an event on that edge leaves its bit set, so a tick lost on the edge at which the clearing
+write is accepted is cleared with it. Reset clears them.
 
 ``invalid_key`` is set by a spike that is translated while ``spike_en`` is high and whose key table
 entry has the valid bit low, such as a key that was never written, or one written invalid by the
@@ -276,11 +278,11 @@ dropped while ``spike_en`` is low, by a key table read or write, or by BIST. Rel
 
 ``invalid_key`` is not in link order. It is set on the edge at which expansion takes the spike's
 entry from the key table stage, and an entry that is not valid is taken on the first edge after it
-reaches the stage. An entry reaches the stage once the entry ahead of it has left; a valid row
-leaves the stage when its expansion starts, not when it ends. A packet or a ``STATUS`` access takes
-effect in the cycle in which it leaves the input register: the cycle after its acceptance if
-nothing waits ahead of it there, later if it waits behind an earlier packet (such as a read whose
-response has not left yet, or a spike that waits for the key table stage).
+reaches the stage. An entry reaches the stage on the edge after the entry ahead of it has left; a
+valid row leaves the stage when its expansion starts, not when it ends. A packet or a ``STATUS``
+access takes effect in the cycle in which it leaves the input register: the cycle after its
+acceptance if nothing waits ahead of it there, later if it waits behind an earlier packet (such as
+a read whose response has not left yet, or a spike that waits for the key table stage).
 
 Without contention (the input register, the key table stage and expansion idle), a spike accepted
 at edge a0 is looked up at a1, its entry is in the stage from a2, and the bit is set at a3. A
@@ -300,9 +302,10 @@ such a response, too, to clear only what the earlier spikes set.
 You tell the products apart by reading ``PRODUCT``.
 
 Other addresses read as 0 and ignore writes. With ``spike_en`` low, spikes are accepted and
-dropped. With ``feedback_en`` low, feedback is accepted and dropped. ``bist_done`` and the fail
-bits keep their values until the next BIST start or reset, and ``bist_pass`` is ``bist_done`` with
-no fail bit set.
+dropped. With ``feedback_en`` low, feedback is accepted and dropped. ``feedback_en`` is applied as
+a feedback is accepted; a ``CONTROL`` write changes it on the edge at which the write leaves the
+input register. ``bist_done`` and the fail bits keep their values until the next BIST start or
+reset, and ``bist_pass`` is ``bist_done`` with no fail bit set.
 
 .. list-table:: Macro numbers in the BIST fail bits
    :header-rows: 1
@@ -335,10 +338,13 @@ same edge, and before every packet accepted later. When a tick takes effect, slo
 with every event of the packets ahead of the tick, and T becomes T + 1. Events of packets after the
 tick use the new timestep, however long earlier rows take to expand.
 
-Ticks that cannot take effect yet (during a long row, during BIST, or while a drain is still
-running on a lane) wait in a pending count, which ``STATUS`` shows. The block holds at most 15
-pending ticks. A sixteenth is lost and sets ``STATUS.tick_overflow``. Ticks during reset and
-before ``STATUS.ready`` are ignored.
+Ticks that cannot take effect yet (during a long row, during BIST, or while a partition's crossbar
+buffer holds events or one of its banks has no free queue entry) wait in a pending count, which
+``STATUS`` shows. A tick takes effect, and ``STATUS`` counts it, when all four partitions have its
+marker. Each partition drains the slot when the marker reaches the head of its bank queues, so a
+lane can start the drain before ``STATUS`` counts the tick, and up to 15 counted ticks can wait for
+earlier drains. The block holds at most 15 pending ticks. A sixteenth is lost and sets
+``STATUS.tick_overflow``. Ticks during reset and before ``STATUS.ready`` are ignored.
 
 Drain
 -----
@@ -361,7 +367,9 @@ timestep later (saturating at 15), low one earlier (saturating at 0). Feedback i
 once, in its own order, as an atomic read-modify-write of the delay field. A row read of the same
 word sees the delay either before or after the update, never a mix; the order between feedback and
 spikes is otherwise free. No configuration write to the same word falls between the read and the
-write of a feedback update. ``fb_ready`` is low during reset, the clear after it, and BIST.
+write of a feedback update. Feedback uses the synapse memory port after configuration accesses,
+and a row gives up a cycle to a feedback read that has waited 15 cycles. ``fb_ready`` is low
+during reset, the clear after it, and BIST.
 
 On Acamar-DLS-2K the neuron core must drive ``fb_synapse[10]``. With the pin tied low, the feedback
 of synapse 1,500 goes to synapse 476.
@@ -380,6 +388,8 @@ No port accepts a transfer during reset or before this clear has ended: ``rtin_r
 ``fb_ready`` stay low, ``rtout_valid`` and ``dr_valid`` stay low, and ticks are ignored. The clear
 ends at most 300 cycles after ``rst_n`` rises, and ``STATUS.ready`` then reads 1. A packet or
 feedback presented in the first cycle in which ``rtin_ready`` or ``fb_ready`` is high is accepted.
+The first tick that counts is one on the edge before ``rtin_ready`` and ``fb_ready`` first rise
+after reset; earlier ticks are ignored.
 
 BIST
 ----
@@ -387,8 +397,9 @@ BIST
 Writing 1 to ``CONTROL.bist_start`` starts a BIST run, which tests all 19 macros with March C- at
 the core clock. From the acceptance of that write until ``bist_done``, spikes and accesses to the three
 memories (targets 0 to 2) are held at the input in link order, feedback is held (``fb_ready``
-low) and ticks wait as pending. Register accesses go on, so you can poll ``STATUS``. A packet that
-is held blocks the packets behind it, so send nothing but register accesses until ``bist_done``.
+low) and ticks wait as pending. Register accesses go on, so you can poll ``STATUS``. No-operation
+and undefined opcodes go on, as register accesses do. A packet that is held blocks the packets
+behind it, so send nothing but register accesses until ``bist_done``.
 
 Ticks accepted before the start write take effect, and their drains end, before the march. The run
 waits until expansion is idle, every event credit has returned and every drain has ended.
@@ -460,7 +471,8 @@ Without contention, the first accumulator write of a spike takes place at most 1
 edge at which the spike is accepted. Expansion issues up to four events a cycle, each partition
 takes up to two a cycle, and each bank performs one read-modify-write a cycle. On uniformly random
 targets and delays, with rows of 16 synapses or more and a tick every 1,024 cycles, the block
-sustains at least 3 events a cycle.
+sustains at least 3 events a cycle. Spikes are taken at most once every two cycles, so rows of
+fewer than 8 synapses give fewer than 4 events a cycle.
 
 Partition ``dls_ring``
 ----------------------

@@ -263,8 +263,13 @@ The testbench can take each as a directed run (section Directed runs).
    before it is still in the input register or in expansion.
 #. A BIST start write is ordered with ticks as a spike is. Ticks ahead of it take effect and drain
    before the march starts. Ticks after it stay pending until ``bist_done``.
-#. A tick also waits while the partition's drain is running and while the crossbar buffer has no
-   room for its marker.
+#. A partition gets a tick's marker once its crossbar buffer is empty and each of its four banks
+   has a credit, and the tick takes effect when all four partitions have its marker. A tick does
+   not wait for a drain: its marker waits in each bank queue behind earlier events and markers,
+   so up to ``EVENT_QUEUE_DEPTH`` ticks that have taken effect can wait for earlier drains. The
+   message model is narrower than the RTL here, since it also holds a tick back until the
+   partition's drain has ended; the bank pipeline model, which sends a marker on any credit,
+   covers several markers in one queue.
 #. Expansion reads a synapse word once, so both halves of a row word see one version of a delay.
 #. A configuration write to a synapse memory waits while a feedback update is between its read
    and its write, and until the rows of all earlier spikes have been read. Feedback accepted before
@@ -474,8 +479,8 @@ catch.
    fault 5, pipeline fault 7).
 #. End a drain while events wait behind its marker, and count the ``ev_credit`` pulses of that
    bank. Never two in one cycle, and every credit comes home (rules 8 and 9, pipeline fault 6).
-#. Send ticks on consecutive edges while a drain is running. The pending count rises and each tick
-   drains in order (rule 3).
+#. Send ticks on consecutive edges while a drain is running. Each tick drains in order, and the
+   pending count rises only while the bank queues have no free entry (rule 3).
 
 Acamar-DLS-2K
 -------------

@@ -404,7 +404,7 @@ module acamar_dls
 
   // Partitions
   // Their scan chains follow one another in order here. The layout flow puts the top's own
-  // segment ahead of partition 0 and ends the chains at scan_out.
+  // segment after partition 3, last in each chain, and ends the chains at scan_out.
   dls_ring u_ring_0 (
     .clk        (clk),
     .rst_n      (rst_sync_n),
