@@ -389,7 +389,8 @@ No port accepts a transfer during reset or before this clear has ended: ``rtin_r
 ends at most 300 cycles after ``rst_n`` rises, and ``STATUS.ready`` then reads 1. A packet or
 feedback presented in the first cycle in which ``rtin_ready`` or ``fb_ready`` is high is accepted.
 The first tick that counts is one on the edge before ``rtin_ready`` and ``fb_ready`` first rise
-after reset; earlier ticks are ignored.
+after reset, that is, on the last edge at which both still read low, one edge before the first edge
+that can accept a packet or feedback; earlier ticks are ignored.
 
 BIST
 ----
